@@ -1,0 +1,201 @@
+FLEXEN-NIE plan
+===============
+
+FLEXEN-NIE is the NVMe initiator engine of the RAID-on-chip controller. One
+engine serves the chip's 16 NVMe drive ports. It is hardened flat in ASAP7 at
+1.0 GHz, with 16 SRAM macros and about 48,000 standard cells. The ports,
+formats, registers and ordering rules are in the interface note
+(FLEXEN-NIE interface). This note gives the units, the memories, the clocks,
+the floorplan and the budgets behind them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Does
+   * - ``u_intake``
+     - ``nie_intake``
+     - Takes commands, checks them, allocates command IDs, assembles SQEs and
+       posts SQ tails
+   * - ``u_prp_builder``
+     - ``nie_prp_builder``
+     - Takes scatter lists, checks them, fills PRP1 and PRP2 and writes PRP
+       lists with ``PRP_LANES`` lanes
+   * - ``u_cid_table``
+     - ``nie_cid_table``
+     - Two 256x34 macros (``u_bank0``, ``u_bank1``), bank drive[3], row
+       {drive[2:0], slot}
+   * - ``u_mem_banks``
+     - ``nie_mem_banks``
+     - Seven macro pairs with a bank controller each, the read return mux,
+       and the clear after reset
+   * - ``u_axi_slave``
+     - ``nie_axi_slave``
+     - Drive-side AXI4 slave: decode, read scheduling, CQE writes
+   * - ``u_cpl_scanner``
+     - ``nie_cpl_scanner``
+     - CQ heads and phases, CQE checks, frees, drive flush
+   * - ``u_cpl_merge``
+     - ``nie_cpl_merge``
+     - Merges drive and engine completions onto ``rc_cpl``
+   * - ``u_doorbell``
+     - ``nie_doorbell``
+     - Unrung tails and heads, doorbell writes on the master
+   * - ``u_regs``
+     - ``nie_regs``
+     - Registers, in the ``clk`` domain
+   * - ``u_apb_bridge``
+     - ``nie_apb_bridge``
+     - APB slave on ``pclk`` and its four-phase handshake into ``clk``
+   * - ``u_passthru``
+     - ``nie_passthru``
+     - Two register stages each way, no reset
+   * - wrappers
+     - ``nie_sram_256x128``, ``nie_sram_256x34``, ``nie_clock_gate``,
+       ``nie_sync2``, ``nie_reset_sync``
+     - The macro, ICG and synchronizer cells behind their own modules
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair instance
+     - Use
+     - Row of a 256-bit word
+   * - ``u_pair_prp0``, ``u_pair_prp1``
+     - PRP lists, list l in pair l[4]
+     - {l[3:0], entry[5:2]}, four 8-byte entries a row
+   * - ``u_pair_cq``
+     - CQs, entries 2k and 2k+1 of drive d in one row
+     - {d, k}, even entry in the west macro (bits 127:0)
+   * - ``u_pair_sq0`` to ``u_pair_sq3``
+     - SQs, drive d in pair d[3:2]
+     - {d[1:0], slot, half}, bytes 31:0 of the SQE in half 0
+
+Each pair instance holds ``u_sram_west`` (bits 127:0) and ``u_sram_east``
+(bits 255:128), each a ``nie_sram_256x128``. Both macros of a pair share the
+address and have their own write enable. The macros have one port and a read
+latency of one cycle.
+
+Internal interfaces
+-------------------
+
+Every unit runs on ``clk`` with ``rst_n`` from the core reset synchronizer,
+used as a synchronous reset. Requests are valid/ready unless noted. An
+internal write port of ``u_mem_banks`` commits the row to the macro in the
+cycle of its transfer, so a later action that depends on the write is always
+ordered after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+   * - ``u_intake``
+     - ``u_prp_builder``
+     - ``build_valid``, ``build_ready``, ``build_discard`` (consume the list
+       only), ``build_nlb[15:0]``, ``build_sector_4k``
+   * - ``u_prp_builder``
+     - ``u_intake``
+     - ``verdict_valid``, ``verdict_ready``, ``verdict_ok``,
+       ``verdict_status[14:0]``, ``verdict_prp1[63:0]``,
+       ``verdict_prp2[63:0]``, ``verdict_list_used``, ``verdict_list[4:0]``
+   * - ``u_prp_builder``
+     - ``u_mem_banks``
+     - ``prp_wr_valid``, ``prp_wr_ready``, ``prp_wr_pair`` (l[4]),
+       ``prp_wr_row[7:0]``, ``prp_wr_data[255:0]``
+   * - ``u_intake``
+     - ``u_mem_banks``
+     - ``sq_wr_valid``, ``sq_wr_ready``, ``sq_wr_pair[1:0]``,
+       ``sq_wr_row[7:0]``, ``sq_wr_data[255:0]``
+   * - ``u_intake``
+     - ``u_cid_table``
+     - ``alloc_valid``, ``alloc_ready``, ``alloc_drive[3:0]``,
+       ``alloc_slot[4:0]``, ``alloc_entry[33:0]``
+   * - ``u_intake``
+     - ``u_doorbell``
+     - ``sq_tail_valid``, ``sq_tail_drive[3:0]``, ``sq_tail_value[4:0]``
+       (always taken)
+   * - ``u_intake``
+     - ``u_cpl_merge``
+     - ``eng_cpl_valid``, ``eng_cpl_ready``, ``eng_cpl_tag[15:0]``,
+       ``eng_cpl_status[14:0]``
+   * - ``u_intake``
+     - ``u_cpl_scanner``
+     - ``intake_busy``, ``intake_busy_drive[3:0]`` (a command past its checks)
+   * - ``u_axi_slave``
+     - ``u_mem_banks``
+     - ``drv_rd_valid``, ``drv_rd_pair[2:0]``, ``drv_rd_row[7:0]`` (always
+       granted, one a cycle; data in ``drv_rd_data[255:0]`` from the read
+       register two cycles later); ``drv_wr_valid``, ``drv_wr_ready``,
+       ``drv_wr_row[7:0]``, ``drv_wr_half[1:0]``, ``drv_wr_data[255:0]``
+       (CQ pair); ``drv_wr_drive[3:0]``
+   * - ``u_mem_banks``
+     - ``u_axi_slave``
+     - ``starved[6:0]`` (an internal write has waited 4 cycles at the pair),
+       ``init_done``
+   * - ``u_mem_banks``
+     - ``u_cpl_scanner``
+     - ``cq_commit_valid``, ``cq_commit_drive[3:0]`` (a drive's CQ write
+       committed)
+   * - ``u_cpl_scanner``
+     - ``u_mem_banks``
+     - ``cq_rd_valid``, ``cq_rd_ready``, ``cq_rd_row[7:0]``, data in
+       ``cq_rd_data[255:0]`` two cycles after the transfer;
+       ``cq_clr_valid``, ``cq_clr_ready``, ``cq_clr_row[7:0]`` (flush)
+   * - ``u_cpl_scanner``
+     - ``u_cid_table``
+     - ``lookup_valid``, ``lookup_ready``, ``lookup_drive[3:0]``,
+       ``lookup_slot[4:0]``, data in ``lookup_entry[33:0]`` two cycles after
+       the transfer; ``release_valid``, ``release_ready``,
+       ``release_drive[3:0]``, ``release_slot[4:0]`` (writes the entry free)
+   * - ``u_cpl_scanner``
+     - ``u_intake``
+     - ``cid_free_valid``, ``cid_free_drive[3:0]``, ``cid_free_slot[4:0]``;
+       ``sq_head[15:0][4:0]``; ``flush_done[15:0]``
+   * - ``u_cpl_scanner``
+     - ``u_prp_builder``
+     - ``list_free_valid``, ``list_free_index[4:0]``
+   * - ``u_cpl_scanner``
+     - ``u_cpl_merge``
+     - ``drv_cpl_valid``, ``drv_cpl_ready``, ``drv_cpl_engine``,
+       ``drv_cpl_tag[15:0]``, ``drv_cpl_status[14:0]``,
+       ``drv_cpl_dw0[31:0]``
+   * - ``u_cpl_scanner``
+     - ``u_doorbell``
+     - ``cq_head_valid``, ``cq_head_drive[3:0]``, ``cq_head_value[4:0]``
+       (always taken)
+   * - ``u_regs``
+     - units
+     - ``drive_enable[15:0]``, ``drive_dstrd[15:0][3:0]``,
+       ``ns_active[15:0][3:0]``, ``ns_4k[15:0][3:0]``,
+       ``ns_id[15:0][3:0][31:0]``, ``db_base[15:0][63:2]``,
+       ``window_base[63:17]``, ``flush_start[15:0]``
+   * - units
+     - ``u_regs``
+     - ``flushing[15:0]`` and ``flush_done[15:0]`` (scanner),
+       ``sq_tail`` (intake), ``sq_head``, ``cq_head``, ``cq_phase``
+       (scanner), ``unexpected_inc`` (scanner), ``db_error_inc`` (doorbell),
+       ``reject_inc`` (merge, on each engine completion sent),
+       ``init_done`` (banks)
+   * - ``u_apb_bridge``
+     - ``u_regs``
+     - ``reg_req`` (level, four-phase), ``reg_ack``, qualified data
+       ``reg_write``, ``reg_addr[11:2]``, ``reg_wdata[31:0]``; back
+       ``reg_rdata[31:0]``, ``reg_err``, held while ``reg_ack`` is high;
+       ``core_in_reset`` into the ``pclk`` synchronizer
+
+Clear after reset
+^^^^^^^^^^^^^^^^^
+
+After the synchronized core reset ends, ``u_mem_banks`` writes zero to the 256
+rows of the CQ pair and ``u_cid_table`` writes zero to its 256 rows in both
+banks, one row a cycle. ``init_done`` rises when both are done, and the slave,
+the intake and the builder hold their ready signals low until then.
