@@ -199,3 +199,112 @@ After the synchronized core reset ends, ``u_mem_banks`` writes zero to the 256
 rows of the CQ pair and ``u_cid_table`` writes zero to its 256 rows in both
 banks, one row a cycle. ``init_done`` rises when both are done, and the slave,
 the intake and the builder hold their ready signals low until then.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 1.000 ns and ``pclk`` at 10.000 ns, asynchronous to each
+other. The crossings are:
+
+- the APB bridge's req into ``clk`` and ack into ``pclk``, each through a
+  two-flop synchronizer, with the address, direction and write data held in
+  ``pclk`` registers that load only while req and ack are low, so they cross
+  as qualified data,
+- the core's reset state into ``pclk``, through a two-flop synchronizer,
+- the two reset synchronizers, one a domain.
+
+Every flop with a reset takes a synchronous one from its domain's
+synchronizer, because no ASAP7 scan flop has an asynchronous reset. In
+``test_mode`` both synchronizers are bypassed, so scan controls the resets
+directly. The pass-through registers have no reset.
+
+Modes
+^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``pclk``
+     - ``test_mode``
+     - ``scan_en``
+     - Resets
+   * - ``func``
+     - 1.000 ns
+     - 10.000 ns
+     - 0
+     - 0
+     - live
+   * - ``shift``
+     - 10.000 ns
+     - 10.000 ns
+     - 1
+     - 1
+     - held inactive
+
+Full scan uses 24 chains of at most 500 flops, each chain in one clock
+domain. The reset synchronizers are the only flops left off. Clock gates are
+ICGs behind ``nie_clock_gate``, with their test enable on ``scan_en``.
+
+Clock windows
+^^^^^^^^^^^^^
+
+The limits are 350 ps of insertion delay to every flop and SRAM clock pin and
+80 ps of skew, at SS with the 5% late derate on the clock path, and 250 to
+330 ps of arrival at the pass-through stages. Nominal arrivals must therefore
+stay at or below 350 / 1.05 = 333 ps, and the pass-through stages between
+250 / 0.95 = 264 ps (early derate) and 330 / 1.05 = 314 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Nominal arrival
+     - Reason
+   * - SRAM clock pins
+     - 275 to 290 ps
+     - Early, so the read data has time through the pair mux
+   * - Bank registers that feed the SRAMs
+     - 310 to 333 ps
+     - Late, so hold into the SRAM pins has margin
+   * - Pass-through stages
+     - 280 to 314 ps
+     - Inside the neighbours' window when derated either way
+   * - Port registers
+     - within 30 ps of their mean
+     - Port budgets count from the mean
+   * - All other flops
+     - at most 333 ps
+     - Insertion limit
+
+Hold into the SRAMs has about 25 ps of skew at SS and about 14 ps at FF on
+its side. That leaves a thin margin (FF clock-to-Q of about 50 ps against
+50 ps of hold and 10 ps of uncertainty), so some SRAM inputs need hold
+buffers in the pair channels.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at SS, 5% OCV, 30 ps setup uncertainty
+   * - Drive read
+     - AR transfer at edge 0 into the burst address register, macro samples
+       the address at edge 1, pair mux and wire into the read register at
+       edge 2, R port register at edge 3, first R transfer at edge 4
+   * - Macro to read register
+     - 218 ps access in the macro's typical-only Liberty, 240 ps with its 10%
+       derate, which leaves about 650 ps for wire and the 7:1 pair mux
+       (estimate, typical-only model)
+   * - Pass-through
+     - Pin to stage A at the west edge, A to B across the die over the macro
+       row on M6, B to pin at the east edge
+
+Port budgets are 500 ps for the pass-through, 400 ps for the RAID core
+channels, 450 ps for both AXI ports and 4 ns for APB, each in and out,
+counted from the mean clock arrival at the port registers. Minimum input and
+output delays are zero. Every input is driven by ``BUFx4_ASAP7_75t_R`` and
+every output drives 4 fF.
