@@ -1,20 +1,33 @@
 #!/usr/bin/env bash
-cd "$(dirname "$0")/../.."
-SIM=${SIM:-poppy}
-LOG_DIR=${LOG_DIR:-build/unit}
-mkdir -p "$LOG_DIR"
-failed=0
-trap 'exit $failed' EXIT
+set -u
 
-# unit TOP FILE_LIST
-unit() {
-  if timeout 120 $SIM sim -f "$2" --top "$1" --seed 1 > "$LOG_DIR/$1.log" 2>&1; then
-    echo "PASS $1"
+cd "$(dirname "$0")/../.."
+log_dir=$(mktemp -d)
+failures=0
+
+# RUNNER
+# A bench passes when the simulator exits 0 and prints PASS and no FAIL.
+run_bench() {
+  local unit=$1
+  local seed=${2:-1}
+  local log="$log_dir/$unit.$seed.log"
+  if poppy sim -f "tests/unit/$unit.f" --top "${unit}_tb" --seed "$seed" > "$log" 2>&1 \
+      && grep -q "PASS" "$log" && ! grep -q "FAIL" "$log"; then
+    echo "PASS $unit seed $seed"
   else
-    echo "FAIL $1"
-    tail -20 "$LOG_DIR/$1.log"
-    failed=1
+    echo "FAIL $unit seed $seed (log $log)"
+    failures=$((failures + 1))
   fi
 }
 
-unit nie_axi_slave_tb tests/unit/nie_axi_slave.f
+# BENCHES
+run_bench nie_passthru
+run_bench nie_sync2
+run_bench nie_reset_sync
+run_bench nie_clock_gate
+run_bench nie_regs
+run_bench nie_apb_bridge
+run_bench nie_apb_bridge 2
+
+echo "$failures failed"
+[ "$failures" -eq 0 ]

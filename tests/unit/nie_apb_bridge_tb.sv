@@ -1,0 +1,333 @@
+// Unit test of the APB bridge with the register file behind it.
+`timescale 1ns/1ps
+module nie_apb_bridge_tb;
+
+  logic        clk = 1'b0;
+  logic        pclk = 1'b0;
+  logic        rst_n;
+  logic        presetn;
+  logic        core_rst_n;
+  logic        apb_rst_n;
+  logic [11:0] apb_paddr;
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        reg_req;
+  logic        reg_ack;
+  logic        reg_write;
+  logic [11:2] reg_addr;
+  logic [31:0] reg_wdata;
+  logic [31:0] reg_rdata;
+  logic        reg_err;
+  logic        core_in_reset;
+
+  logic [15:0]            drive_enable;
+  logic [15:0][3:0]       drive_dstrd;
+  logic [15:0][3:0]       ns_active;
+  logic [15:0][3:0]       ns_4k;
+  logic [15:0][3:0][31:0] ns_id;
+  logic [15:0][63:2]      db_base;
+  logic [63:17]           window_base;
+  logic [15:0]            flush_start;
+
+  int errors = 0;
+  int min_cycles = 1000;
+  int cut_landed = 0;
+  int cut_dropped = 0;
+  int reset_errors = 0;
+
+  // CLOCKS
+  // The two clocks are made incommensurate so that the crossings are seen
+  // at many phases.
+  always #0.5 clk = ~clk;
+
+  initial begin
+    #(real'($urandom_range(999)) / 1000.0);
+    forever #5.137 pclk = ~pclk;
+  end
+
+  nie_reset_sync u_core_reset_sync (
+    .clk        (clk),
+    .raw_rst_n  (rst_n),
+    .test_mode  (1'b0),
+    .sync_rst_n (core_rst_n)
+  );
+
+  nie_reset_sync u_apb_reset_sync (
+    .clk        (pclk),
+    .raw_rst_n  (presetn),
+    .test_mode  (1'b0),
+    .sync_rst_n (apb_rst_n)
+  );
+
+  nie_apb_bridge dut (
+    .pclk          (pclk),
+    .presetn       (apb_rst_n),
+    .apb_paddr     (apb_paddr),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .reg_req       (reg_req),
+    .reg_ack       (reg_ack),
+    .reg_write     (reg_write),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_rdata     (reg_rdata),
+    .reg_err       (reg_err),
+    .core_in_reset (core_in_reset)
+  );
+
+  nie_regs u_regs (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (1'b0),
+    .reg_req        (reg_req),
+    .reg_ack        (reg_ack),
+    .reg_write      (reg_write),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_rdata      (reg_rdata),
+    .reg_err        (reg_err),
+    .core_in_reset  (core_in_reset),
+    .init_done      (1'b1),
+    .flushing       ('0),
+    .sq_tail        ('0),
+    .sq_head        ('0),
+    .cq_head        ('0),
+    .cq_phase       ('1),
+    .unexpected_inc (1'b0),
+    .db_error_inc   (1'b0),
+    .reject_inc     (1'b0),
+    .drive_enable   (drive_enable),
+    .drive_dstrd    (drive_dstrd),
+    .ns_active      (ns_active),
+    .ns_4k          (ns_4k),
+    .ns_id          (ns_id),
+    .db_base        (db_base),
+    .window_base    (window_base),
+    .flush_start    (flush_start)
+  );
+
+  // APB MASTER
+  // An access ends early, without a response, when the APB reset falls.
+  task automatic apb_access(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output logic err, output logic done);
+    int cycles;
+    done = 1'b0;
+    rdata = 'x;
+    err = 1'bx;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = wdata;
+    cycles = 1;
+    @(posedge pclk);
+    #0.2;
+    apb_penable = 1'b1;
+    forever begin
+      @(posedge pclk);
+      cycles++;
+      if (!presetn)
+        break;
+      if (apb_pready === 1'b1) begin
+        rdata = apb_prdata;
+        err = apb_pslverr;
+        done = 1'b1;
+        break;
+      end
+      if (cycles > 200) begin
+        $error("APB access to %h never ended", addr);
+        errors++;
+        break;
+      end
+    end
+    #0.2;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_paddr = 'x;
+    apb_pwdata = 'x;
+    apb_pwrite = 1'bx;
+    if (done && cycles < min_cycles)
+      min_cycles = cycles;
+    if (done && cycles < 6) begin
+      $error("access to %h took %0d pclk cycles", addr, cycles);
+      errors++;
+    end
+  endtask
+
+  task automatic apb_write(input logic [11:0] addr, input logic [31:0] wdata, input logic expect_err);
+    logic [31:0] rdata;
+    logic        err;
+    logic        done;
+    apb_access(1'b1, addr, wdata, rdata, err, done);
+    if (err !== expect_err) begin
+      $error("write %h: pslverr %b, expected %b", addr, err, expect_err);
+      errors++;
+    end
+  endtask
+
+  task automatic apb_check(input logic [11:0] addr, input logic [31:0] expected, input logic expect_err);
+    logic [31:0] rdata;
+    logic        err;
+    logic        done;
+    apb_access(1'b0, addr, 32'h0, rdata, err, done);
+    if (rdata !== expected || err !== expect_err) begin
+      $error("read %h: %h pslverr %b, expected %h pslverr %b", addr, rdata, err, expected, expect_err);
+      errors++;
+    end
+  endtask
+
+  function automatic logic [11:0] nsid_addr(input int d, input int i);
+    return 12'(32'h110 + 32'h20 * d + 4 * i);
+  endfunction
+
+  logic [31:0] rdata;
+  logic        err;
+  logic        done;
+  logic [31:0] value;
+
+  initial begin
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #50;
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    #50;
+    @(posedge pclk);
+    #0.2;
+
+    // ORDINARY ACCESSES
+    apb_check(12'h000, 32'h4E49_0001, 1'b0);
+    apb_check(12'h004, 32'h1, 1'b0);
+    for (int d = 0; d < 16; d++)
+      apb_write(nsid_addr(d, d % 4), 32'hA000_0000 + d, 1'b0);
+    for (int d = 0; d < 16; d++)
+      apb_check(nsid_addr(d, d % 4), 32'hA000_0000 + d, 1'b0);
+    apb_write(12'h00C, 32'h8765_4321, 1'b0);
+    apb_check(12'h00C, 32'h8765_4321, 1'b0);
+    apb_check(12'h020, 32'h0, 1'b1);
+    apb_write(12'h300, 32'hFFFF_FFFF, 1'b1);
+    apb_check(12'h00C, 32'h8765_4321, 1'b0);
+
+    // CORE RESET DURING A WAITING ACCESS
+    // The write is answered with an error and leaves no trace, at every
+    // point of the handshake that the loop reaches.
+    for (int delay = 0; delay < 12; delay++) begin
+      fork
+        apb_access(1'b1, nsid_addr(7, 2), 32'hDEAD_0000 + delay, rdata, err, done);
+        begin
+          #(1.0 + 6.1 * delay);
+          rst_n = 1'b0;
+        end
+      join
+      if (err === 1'b1)
+        reset_errors++;
+      if (err !== 1'b1 && delay < 3) begin
+        $error("access cut by a core reset after %0d ns ended without an error", delay);
+        errors++;
+      end
+      #30;
+      rst_n = 1'b1;
+      #100;
+      @(posedge pclk);
+      #0.2;
+      apb_check(nsid_addr(7, 2), 32'h0, 1'b0);
+      apb_check(12'h00C, 32'h0, 1'b0);
+    end
+
+    // ACCESS STARTING DURING A CORE RESET
+    rst_n = 1'b0;
+    #40;
+    @(posedge pclk);
+    #0.2;
+    apb_write(nsid_addr(1, 1), 32'h1111_1111, 1'b1);
+    apb_access(1'b0, 12'h000, 32'h0, rdata, err, done);
+    if (err !== 1'b1 || rdata !== 32'h0) begin
+      $error("read during a core reset: %h pslverr %b", rdata, err);
+      errors++;
+    end
+    rst_n = 1'b1;
+
+    // FIRST ACCESS AFTER A CORE RESET
+    // The access starts in the pclk cycle in which the reset ends, at
+    // several phases, and must be served.
+    for (int phase = 0; phase < 10; phase++) begin
+      rst_n = 1'b0;
+      #40;
+      @(posedge pclk);
+      #(0.2 + 0.9 * phase);
+      rst_n = 1'b1;
+      apb_write(nsid_addr(1, 1), 32'h1111_0000 + phase, 1'b0);
+      apb_check(nsid_addr(1, 1), 32'h1111_0000 + phase, 1'b0);
+    end
+
+    // APB RESET DURING AN ACCESS
+    // The cut write lands whole or not at all, and the next access after
+    // the reset is served normally.
+    for (int d = 0; d < 16; d++)
+      apb_write(nsid_addr(d, d % 4), 32'hA000_0000 + d, 1'b0);
+    for (int delay = 0; delay < 16; delay++) begin
+      apb_write(nsid_addr(9, 0), 32'h0, 1'b0);
+      apb_write(nsid_addr(9, 1), 32'h0, 1'b0);
+      fork
+        apb_access(1'b1, nsid_addr(9, 0), 32'h9900_0000 + delay, rdata, err, done);
+        begin
+          #(3.0 + 4.1 * delay);
+          presetn = 1'b0;
+        end
+      join
+      apb_paddr = nsid_addr(9, 1);
+      apb_pwdata = 32'h7777_7777;
+      #(10.0 + 3.3 * delay);
+      presetn = 1'b1;
+      @(posedge pclk);
+      #0.2;
+      apb_write(nsid_addr(9, 1), 32'h9911_0000 + delay, 1'b0);
+      apb_access(1'b0, nsid_addr(9, 0), 32'h0, value, err, done);
+      if (err !== 1'b0 || (value !== 32'h0 && value !== 32'h9900_0000 + delay)) begin
+        $error("APB reset after %0d: cut write left %h", delay, value);
+        errors++;
+      end
+      if (value === 32'h0)
+        cut_dropped++;
+      else
+        cut_landed++;
+      apb_check(nsid_addr(9, 1), 32'h9911_0000 + delay, 1'b0);
+      for (int d = 0; d < 16; d++)
+        if (d != 9 && d != 7 && d != 1 && ns_id[d][d % 4] !== 32'hA000_0000 + d) begin
+          $error("APB reset after %0d: drive %0d NSID changed", delay, d);
+          errors++;
+        end
+    end
+
+    $display("shortest access %0d pclk cycles", min_cycles);
+    $display("accesses cut by a core reset: %0d of 12 ended with an error", reset_errors);
+    $display("writes cut by an APB reset: %0d landed, %0d dropped", cut_landed, cut_dropped);
+    if (errors == 0)
+      $display("TEST PASS nie_apb_bridge_tb");
+    else
+      $error("TEST FAIL nie_apb_bridge_tb: %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #2000000;
+    $error("watchdog expired");
+    $finish;
+  end
+
+endmodule

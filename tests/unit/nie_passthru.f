@@ -1,0 +1,2 @@
+rtl/nie_passthru.sv
+tests/unit/nie_passthru_tb.sv
