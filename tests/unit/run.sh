@@ -28,6 +28,10 @@ run_bench nie_clock_gate
 run_bench nie_regs
 run_bench nie_apb_bridge
 run_bench nie_apb_bridge 2
+run_bench nie_prp_builder
+run_bench nie_prp_builder 2
+run_bench nie_prp_builder_lanes1
+run_bench nie_prp_builder_lanes4
 
 echo "$failures failed"
 [ "$failures" -eq 0 ]

@@ -1,0 +1,537 @@
+// PRP builder: checks scatter lists, fills PRP1 and PRP2 and writes PRP lists.
+module nie_prp_builder #(
+  parameter int PRP_LANES = 2
+) (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          init_done,
+  input  logic [63:17]  window_base,
+
+  // COMMAND START
+  input  logic          build_valid,
+  output logic          build_ready,
+  input  logic          build_discard,
+  input  logic [15:0]   build_nlb,
+  input  logic          build_sector_4k,
+
+  // SCATTER ENTRIES
+  input  logic          rc_sg_valid,
+  output logic          rc_sg_ready,
+  input  logic [127:0]  rc_sg_data,
+
+  // VERDICT
+  output logic          verdict_valid,
+  input  logic          verdict_ready,
+  input  logic          verdict_release,  // with the transfer: free the list, the command was dropped
+  output logic          verdict_ok,
+  output logic [14:0]   verdict_status,
+  output logic [63:0]   verdict_prp1,
+  output logic [63:0]   verdict_prp2,
+  output logic          verdict_list_used,
+  output logic [4:0]    verdict_list,
+
+  // LIST ROW WRITES
+  output logic          prp_wr_valid,
+  input  logic          prp_wr_ready,
+  output logic          prp_wr_pair,
+  output logic [7:0]    prp_wr_row,
+  output logic [255:0]  prp_wr_data,
+
+  // LIST FREES
+  input  logic          list_free_valid,
+  input  logic [4:0]    list_free_index
+);
+
+  localparam int LANES = PRP_LANES;
+  localparam logic [14:0] STATUS_SHAPE = 15'h4013;
+  localparam logic [14:0] STATUS_SIZE = 15'h4002;
+  localparam logic [7:0] MAX_PAGES = 8'd65;
+
+  // COMMAND STATE
+  logic        cmd_open;    // build taken, last entry not yet taken
+  logic        cmd_busy;    // build taken, verdict not yet formed
+  logic        cmd_discard;
+  logic        cmd_first;
+  logic [28:0] cmd_expected;
+  logic        build_fire;
+
+  assign build_ready = init_done && !cmd_busy;
+  assign build_fire = build_valid && build_ready;
+
+  // INPUT QUEUE
+  logic        in_ready;
+  logic [1:0]  in_count;
+  logic        in_rd_ptr;
+  logic        in_wr_ptr;
+  logic [63:0] in_addr [2];
+  logic [31:0] in_len [2];
+  logic        in_last [2];
+  logic        in_first [2];
+  logic        in_push;
+  logic        in_pop;
+  logic        in_push_last;
+  logic [1:0]  in_count_next;
+  logic        cmd_open_next;
+
+  assign rc_sg_ready = in_ready;
+  assign in_push = rc_sg_valid && in_ready;
+  assign in_push_last = in_push && rc_sg_data[96];
+  assign in_count_next = in_count + {1'b0, in_push} - {1'b0, in_pop};
+  assign cmd_open_next = (cmd_open && !in_push_last) || build_fire;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_ready <= 1'b0;
+      in_count <= 2'd0;
+      in_rd_ptr <= 1'b0;
+      in_wr_ptr <= 1'b0;
+      cmd_open <= 1'b0;
+      cmd_first <= 1'b0;
+    end else begin
+      in_ready <= cmd_open_next && (in_count_next != 2'd2);
+      in_count <= in_count_next;
+      cmd_open <= cmd_open_next;
+      if (in_push)
+        in_wr_ptr <= !in_wr_ptr;
+      if (in_pop)
+        in_rd_ptr <= !in_rd_ptr;
+      if (build_fire)
+        cmd_first <= 1'b1;
+      else if (in_push)
+        cmd_first <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_push) begin
+      in_addr[in_wr_ptr] <= rc_sg_data[63:0];
+      in_len[in_wr_ptr] <= rc_sg_data[95:64];
+      in_last[in_wr_ptr] <= rc_sg_data[96];
+      in_first[in_wr_ptr] <= cmd_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (build_fire) begin
+      cmd_discard <= build_discard;
+      cmd_expected <= ({12'd0, build_nlb} + 29'd1) << (build_sector_4k ? 12 : 9);
+    end
+  end
+
+  // ENTRY CHECKS
+  logic [63:0] head_addr;
+  logic [31:0] head_len;
+  logic        head_last;
+  logic        head_first;
+  logic [13:0] head_page_carry;
+  logic [11:0] head_end_offset;
+  logic        head_shape_bad;
+
+  assign head_addr = in_addr[in_rd_ptr];
+  assign head_len = in_len[in_rd_ptr];
+  assign head_last = in_last[in_rd_ptr];
+  assign head_first = in_first[in_rd_ptr];
+
+  // The page count is len[31:12] plus a carry of 0 to 2 from the low bits,
+  // so only a 14-bit sum is needed here.
+  assign head_page_carry = {2'b00, head_addr[11:0]} + {2'b00, head_len[11:0]} + 14'h0FFF;
+  assign head_end_offset = head_addr[11:0] + head_len[11:0];
+  assign head_shape_bad = (head_addr[1:0] != 2'b00)
+                       || (head_len[1:0] != 2'b00)
+                       || (!head_first && (head_addr[11:0] != 12'd0))
+                       || (!head_last && (head_end_offset != 12'd0));
+
+  logic        ent_valid;
+  logic [63:0] ent_addr;
+  logic [31:0] ent_len;
+  logic [1:0]  ent_carry;
+  logic        ent_last;
+  logic        ent_first;
+  logic        ent_shape_bad;
+  logic        ent_take;
+
+  assign in_pop = (in_count != 2'd0) && ent_take;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ent_valid <= 1'b0;
+    else if (ent_take)
+      ent_valid <= (in_count != 2'd0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_pop) begin
+      ent_addr <= head_addr;
+      ent_len <= head_len;
+      ent_carry <= head_page_carry[13:12];
+      ent_last <= head_last;
+      ent_first <= head_first;
+      ent_shape_bad <= head_shape_bad;
+    end
+  end
+
+  // RUNNING TOTALS
+  logic        exp_take;
+  logic        ent_load;
+  logic [7:0]  ent_pages;
+  logic        ent_pages_big;
+  logic [8:0]  pages_sum;
+  logic [32:0] bytes_sum;
+  logic [7:0]  page_total;
+  logic [31:0] byte_total;
+  logic        byte_overflow;
+  logic        err_shape;
+  logic        err_pages;
+  logic        err_shape_next;
+  logic        err_pages_next;
+  logic        ent_skip;
+
+  assign ent_load = ent_valid && exp_take;
+  assign ent_take = !ent_valid || exp_take;
+  assign ent_pages = {1'b0, ent_len[18:12]} + {6'd0, ent_carry};
+  assign ent_pages_big = (ent_len[31:19] != 13'd0);
+  assign pages_sum = {1'b0, page_total} + {1'b0, ent_pages};
+  assign bytes_sum = {1'b0, byte_total} + {1'b0, ent_len};
+  assign err_shape_next = err_shape || ent_shape_bad;
+  assign err_pages_next = err_pages || ent_pages_big || (pages_sum > {1'b0, MAX_PAGES});
+  assign ent_skip = cmd_discard || err_shape_next || err_pages_next;
+
+  // EXPANSION
+  logic        exp_valid;
+  logic [51:0] exp_base;
+  logic [7:0]  exp_remain;
+  logic [6:0]  exp_page;
+  logic        exp_last;
+  logic        exp_emit;
+  logic        exp_done;
+  logic        row_space;
+  logic [7:0]  exp_step;
+  logic        list_end;
+
+  assign exp_emit = exp_valid && (exp_remain != 8'd0) && row_space;
+  assign exp_done = exp_valid && ((exp_remain == 8'd0) || (row_space && (exp_remain <= 8'(LANES))));
+  assign exp_take = !exp_valid || exp_done;
+  assign exp_step = (exp_remain < 8'(LANES)) ? exp_remain : 8'(LANES);
+  assign list_end = exp_done && exp_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      exp_valid <= 1'b0;
+      exp_page <= 7'd0;
+      page_total <= 8'd0;
+      byte_total <= 32'd0;
+      byte_overflow <= 1'b0;
+      err_shape <= 1'b0;
+      err_pages <= 1'b0;
+    end else begin
+      if (exp_take)
+        exp_valid <= ent_valid;
+      if (build_fire) begin
+        exp_page <= 7'd0;
+        page_total <= 8'd0;
+        byte_total <= 32'd0;
+        byte_overflow <= 1'b0;
+        err_shape <= 1'b0;
+        err_pages <= 1'b0;
+      end else begin
+        if (exp_emit)
+          exp_page <= exp_page + exp_step[6:0];
+        if (ent_load) begin
+          page_total <= err_pages_next ? page_total : pages_sum[7:0];
+          byte_total <= bytes_sum[31:0];
+          byte_overflow <= byte_overflow || bytes_sum[32];
+          err_shape <= err_shape_next;
+          err_pages <= err_pages_next;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ent_load) begin
+      exp_base <= ent_addr[63:12];
+      exp_remain <= ent_skip ? 8'd0 : ent_pages;
+      exp_last <= ent_last;
+    end else if (exp_emit) begin
+      exp_base <= exp_base + 52'(LANES);
+      exp_remain <= exp_remain - exp_step;
+    end
+  end
+
+  // PRP1 AND SECOND PAGE
+  logic [63:0] prp1;
+  logic [51:0] second_page;
+
+  always_ff @(posedge clk) begin
+    if (ent_load && ent_first)
+      prp1 <= ent_addr;
+  end
+
+  // LANES
+  logic [51:0] lane_addr [LANES];
+  logic [6:0]  lane_page [LANES];
+  logic [6:0]  lane_entry [LANES];
+  logic        lane_list [LANES];
+  logic        lane_next_row [LANES];
+  logic [6:0]  cur_entry;
+
+  assign cur_entry = (exp_page == 7'd0) ? 7'd0 : exp_page - 7'd1;
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      lane_addr[k] = exp_base + 52'(k);
+      lane_page[k] = exp_page + 7'(k);
+      lane_entry[k] = lane_page[k] - 7'd1;
+      lane_list[k] = exp_emit && (8'(k) < exp_remain) && (lane_page[k] != 7'd0);
+      lane_next_row[k] = (lane_entry[k][6:2] != cur_entry[6:2]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < LANES; k++) begin
+      if (lane_list[k] && (lane_page[k] == 7'd1))
+        second_page <= lane_addr[k];
+    end
+  end
+
+  // ROW ASSEMBLY
+  logic [51:0] row_buf [3];
+  logic [2:0]  row_buf_valid;
+  logic [51:0] row_out [4];
+  logic        row_full;
+  logic [51:0] buf_next [3];
+  logic [2:0]  buf_valid_next;
+
+  always_comb begin
+    row_full = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      if (s < 3)
+        row_out[s] = row_buf_valid[s] ? row_buf[s] : 52'd0;
+      else
+        row_out[s] = 52'd0;
+    end
+    for (int s = 0; s < 3; s++) begin
+      buf_next[s] = row_buf[s];
+      buf_valid_next[s] = row_buf_valid[s];
+    end
+    for (int k = 0; k < LANES; k++) begin
+      if (lane_list[k] && !lane_next_row[k]) begin
+        row_out[lane_entry[k][1:0]] = lane_addr[k];
+        if (lane_entry[k][1:0] == 2'd3)
+          row_full = 1'b1;
+      end
+    end
+    if (row_full)
+      buf_valid_next = 3'b000;
+    for (int k = 0; k < LANES; k++) begin
+      if (lane_list[k] && (lane_entry[k][1:0] != 2'd3) && (row_full == lane_next_row[k])) begin
+        buf_next[lane_entry[k][1:0]] = lane_addr[k];
+        buf_valid_next[lane_entry[k][1:0]] = 1'b1;
+      end
+    end
+  end
+
+  // FINISH
+  typedef enum logic [1:0] {
+    FIN_IDLE,
+    FIN_FLUSH,
+    FIN_DRAIN,
+    FIN_VERDICT
+  } fin_state_t;
+
+  fin_state_t  fin_state;
+  logic        flush_push;
+  logic        flush_needed;
+  logic        list_wanted;
+  logic        any_error;
+  logic        size_bad;
+  logic [1:0]  rows_count;
+
+  assign list_wanted = (exp_page > 7'd2);
+  assign size_bad = byte_overflow || (byte_total != {3'd0, cmd_expected});
+  assign any_error = cmd_discard || err_shape || err_pages || size_bad;
+  assign flush_needed = !any_error && list_wanted && (row_buf_valid != 3'b000);
+  assign flush_push = (fin_state == FIN_FLUSH) && flush_needed && row_space;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      row_buf_valid <= 3'b000;
+    else if (build_fire || flush_push)
+      row_buf_valid <= 3'b000;
+    else if (exp_emit)
+      row_buf_valid <= buf_valid_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (exp_emit) begin
+      for (int s = 0; s < 3; s++)
+        row_buf[s] <= buf_next[s];
+    end
+  end
+
+  // ROW QUEUE
+  logic [51:0] rows_data [2][4];
+  logic [3:0]  rows_index [2];
+  logic        rows_rd_ptr;
+  logic        rows_wr_ptr;
+  logic        rows_push;
+  logic        rows_pop;
+  logic [3:0]  push_index;
+  logic        list_held;
+  logic [4:0]  list_index;
+
+  assign row_space = (rows_count != 2'd2);
+  assign rows_push = (exp_emit && row_full) || flush_push;
+  assign rows_pop = prp_wr_valid && prp_wr_ready;
+  assign push_index = cur_entry[5:2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rows_count <= 2'd0;
+      rows_rd_ptr <= 1'b0;
+      rows_wr_ptr <= 1'b0;
+    end else begin
+      rows_count <= rows_count + {1'b0, rows_push} - {1'b0, rows_pop};
+      if (rows_push)
+        rows_wr_ptr <= !rows_wr_ptr;
+      if (rows_pop)
+        rows_rd_ptr <= !rows_rd_ptr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rows_push) begin
+      rows_index[rows_wr_ptr] <= push_index;
+      for (int s = 0; s < 4; s++)
+        rows_data[rows_wr_ptr][s] <= row_out[s];
+    end
+  end
+
+  assign prp_wr_valid = (rows_count != 2'd0) && list_held;
+  assign prp_wr_pair = list_index[4];
+  assign prp_wr_row = {list_index[3:0], rows_index[rows_rd_ptr]};
+
+  always_comb begin
+    for (int s = 0; s < 4; s++)
+      prp_wr_data[64*s +: 64] = {rows_data[rows_rd_ptr][s], 12'd0};
+  end
+
+  // LIST POOL
+  logic [31:0] list_free_map;
+  logic        pool_any;
+  logic [4:0]  pool_pick;
+  logic        list_wait;
+  logic        list_take;
+  logic        list_drop;
+  logic        release_fire;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pool_any <= 1'b0;
+      pool_pick <= 5'd0;
+    end else begin
+      pool_any <= (list_free_map != 32'd0);
+      pool_pick <= 5'd0;
+      for (int i = 31; i >= 0; i--) begin
+        if (list_free_map[i])
+          pool_pick <= 5'(i);
+      end
+    end
+  end
+
+  // Take a list once the third page is out, so it is held before the first row is queued.
+  // The pick is a cycle old, so it is taken only while its bit still reads free.
+  assign list_wait = cmd_busy && !list_held
+                  && ((rows_count != 2'd0) || ((fin_state == FIN_IDLE) && list_wanted && !err_shape && !err_pages));
+  assign list_take = list_wait && pool_any && list_free_map[pool_pick];
+  assign list_drop = (fin_state == FIN_DRAIN) && (rows_count == 2'd0) && !verdict_valid && any_error && list_held;
+  assign release_fire = verdict_valid && verdict_ready && verdict_release && verdict_list_used;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      list_free_map <= '1;
+      list_held <= 1'b0;
+    end else begin
+      for (int i = 0; i < 32; i++) begin
+        if (list_take && (pool_pick == 5'(i)))
+          list_free_map[i] <= 1'b0;
+        else if ((list_free_valid && (list_free_index == 5'(i)))
+              || (list_drop && (list_index == 5'(i)))
+              || (release_fire && (verdict_list == 5'(i))))
+          list_free_map[i] <= 1'b1;
+      end
+      if (list_take)
+        list_held <= 1'b1;
+      else if ((fin_state == FIN_DRAIN) && (rows_count == 2'd0) && !verdict_valid)
+        list_held <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (list_take)
+      list_index <= pool_pick;
+  end
+
+  // VERDICT
+  logic        verdict_load;
+  logic [63:0] list_address;
+
+  assign verdict_load = (fin_state == FIN_DRAIN) && (rows_count == 2'd0) && !verdict_valid;
+  assign list_address = {window_base, list_index[4:1], 3'b011, list_index[0], 9'd0};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fin_state <= FIN_IDLE;
+      cmd_busy <= 1'b0;
+      verdict_valid <= 1'b0;
+    end else begin
+      if (build_fire)
+        cmd_busy <= 1'b1;
+      case (fin_state)
+        FIN_IDLE: begin
+          if (list_end)
+            fin_state <= FIN_FLUSH;
+        end
+        FIN_FLUSH: begin
+          if (flush_push || !flush_needed)
+            fin_state <= FIN_DRAIN;
+        end
+        FIN_DRAIN: begin
+          if (verdict_load) begin
+            fin_state <= FIN_IDLE;
+            cmd_busy <= 1'b0;
+          end
+        end
+        default: fin_state <= FIN_IDLE;
+      endcase
+      if (verdict_load)
+        verdict_valid <= 1'b1;
+      else if (verdict_ready)
+        verdict_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (verdict_load) begin
+      verdict_ok <= !any_error;
+      if (cmd_discard)
+        verdict_status <= 15'd0;
+      else if (err_shape)
+        verdict_status <= STATUS_SHAPE;
+      else if (err_pages || size_bad)
+        verdict_status <= STATUS_SIZE;
+      else
+        verdict_status <= 15'd0;
+      verdict_prp1 <= prp1;
+      if (exp_page == 7'd2)
+        verdict_prp2 <= {second_page, 12'd0};
+      else if (list_wanted)
+        verdict_prp2 <= list_address;
+      else
+        verdict_prp2 <= 64'd0;
+      verdict_list_used <= !any_error && list_held;
+      verdict_list <= list_index;
+    end
+  end
+
+endmodule

@@ -1,0 +1,3 @@
+rtl/nie_prp_builder.sv
+tests/unit/nie_prp_builder_tb.sv
+--timescale 1ns/1ps

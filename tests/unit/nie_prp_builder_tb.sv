@@ -1,0 +1,580 @@
+// Unit testbench of the PRP builder with a list memory model and random stalls.
+`timescale 1ns/1ps
+module nie_prp_builder_tb;
+
+  parameter int PRP_LANES = 2;
+
+  logic          clk = 1'b0;
+  logic          rst_n = 1'b0;
+  logic          init_done = 1'b0;
+  logic [63:17]  window_base = 47'(64'h0000_0040_0002_0000 >> 17);
+  logic          build_valid = 1'b0;
+  logic          build_ready;
+  logic          build_discard = 1'b0;
+  logic [15:0]   build_nlb = '0;
+  logic          build_sector_4k = 1'b0;
+  logic          rc_sg_valid = 1'b0;
+  logic          rc_sg_ready;
+  logic [127:0]  rc_sg_data = '0;
+  logic          verdict_valid;
+  logic          verdict_ready = 1'b0;
+  logic          verdict_release = 1'b0;
+  logic          verdict_ok;
+  logic [14:0]   verdict_status;
+  logic [63:0]   verdict_prp1;
+  logic [63:0]   verdict_prp2;
+  logic          verdict_list_used;
+  logic [4:0]    verdict_list;
+  logic          prp_wr_valid;
+  logic          prp_wr_ready = 1'b0;
+  logic          prp_wr_pair;
+  logic [7:0]    prp_wr_row;
+  logic [255:0]  prp_wr_data;
+  logic          list_free_valid = 1'b0;
+  logic [4:0]    list_free_index = '0;
+
+  nie_prp_builder #(.PRP_LANES(PRP_LANES)) dut (.*);
+
+  always #0.5 clk = !clk;
+
+  // LIST MEMORY MODEL
+  logic [63:0] list_mem [32][64];
+  logic        list_out [32];  // owned by a command that has its verdict
+  int          errors = 0;
+  int          wr_stall_pct = 30;
+  int          sg_gap_pct = 20;
+  int          verdict_stall_pct = 30;
+  bit          hold_lists = 1'b0;
+
+  always @(posedge clk) begin
+    if (prp_wr_valid && prp_wr_ready) begin
+      if (list_out[{prp_wr_pair, prp_wr_row[7:4]}]) begin
+        $error("row write into list %0d that a command still owns", {prp_wr_pair, prp_wr_row[7:4]});
+        errors++;
+      end
+      for (int j = 0; j < 4; j++)
+        list_mem[{prp_wr_pair, prp_wr_row[7:4]}][{prp_wr_row[3:0], 2'(j)}] = prp_wr_data[64*j +: 64];
+    end
+  end
+
+  always @(posedge clk) begin
+    prp_wr_ready <= ($urandom_range(99) >= wr_stall_pct);
+  end
+
+  // STIMULUS TYPES
+  typedef struct {
+    logic [63:0] addr;
+    logic [31:0] len;
+  } entry_t;
+
+  typedef struct {
+    bit          discard;
+    logic [15:0] nlb;
+    bit          sector_4k;
+    bit          ok;
+    logic [14:0] status;
+    logic [63:0] prp1;
+    logic [63:0] prp2;
+    int          pages;
+    bit          release_it;
+  } expect_t;
+
+  entry_t  entries [$];
+  expect_t expects [$];
+  logic [51:0] page_list [$][$];
+  int      verdicts_seen = 0;
+  int      seen_ok = 0;
+  int      seen_list = 0;
+  int      seen_shape = 0;
+  int      seen_size = 0;
+  int      verdicts_sent = 0;
+
+  // REFERENCE
+  function automatic void reference(input entry_t list [$], input bit discard, input logic [15:0] nlb,
+                                    input bit sector_4k, output expect_t e, output logic [51:0] pages [$]);
+    longint total;
+    int     count;
+    bit     shape_bad;
+    logic [63:0] end_addr;
+    pages = {};
+    total = 0;
+    count = 0;
+    shape_bad = 1'b0;
+    foreach (list[i]) begin
+      end_addr = list[i].addr + 64'(list[i].len);
+      if (list[i].addr[1:0] != 0 || list[i].len[1:0] != 0)
+        shape_bad = 1'b1;
+      if (i != 0 && list[i].addr[11:0] != 0)
+        shape_bad = 1'b1;
+      if (i != list.size() - 1 && end_addr[11:0] != 0)
+        shape_bad = 1'b1;
+      total += longint'(list[i].len);
+      if (list[i].len != 0)
+        count += int'(((end_addr - 64'd1) >> 12) - (list[i].addr >> 12)) + 1;
+      if (list[i].len != 0 && count <= 70) begin
+        for (logic [63:0] p = list[i].addr >> 12; p <= (end_addr - 64'd1) >> 12; p++)
+          pages.push_back(p[51:0]);
+      end
+    end
+    e.discard = discard;
+    e.nlb = nlb;
+    e.sector_4k = sector_4k;
+    e.pages = count;
+    e.ok = !discard && !shape_bad && count <= 65 && total == (longint'(nlb) + 1) * (sector_4k ? 4096 : 512);
+    if (discard)
+      e.status = 15'd0;
+    else if (shape_bad)
+      e.status = 15'h4013;
+    else if (!e.ok)
+      e.status = 15'h4002;
+    else
+      e.status = 15'd0;
+    e.prp1 = list.size() != 0 ? list[0].addr : 64'd0;
+    e.prp2 = (count == 2) ? {pages[1], 12'd0} : 64'd0;
+    e.release_it = 1'b0;
+  endfunction
+
+  // LIST GENERATION
+  function automatic void make_list(input int kind, output entry_t list [$], output logic [15:0] nlb,
+                                    output bit sector_4k);
+    logic [63:0] base;
+    longint total;
+    logic [63:0] cursor;
+    logic [63:0] stop;
+    int pieces;
+    entry_t en;
+    list = {};
+    sector_4k = $urandom_range(1);
+    if ($urandom_range(3) == 0)
+      nlb = 16'($urandom_range(sector_4k ? 64 : 520));
+    else
+      nlb = 16'($urandom_range(sector_4k ? 8 : 40));
+    if (kind == 4) begin
+      sector_4k = 1'b1;
+      nlb = 16'(8 + $urandom_range(20));
+    end
+    if (kind == 5) begin
+      sector_4k = 1'b1;
+      nlb = 16'(65 + $urandom_range(3));
+    end
+    total = (longint'(nlb) + 1) * (sector_4k ? 4096 : 512);
+    base = {$urandom(), $urandom()};
+    base[1:0] = 2'b00;
+    if ($urandom_range(1) == 0)
+      base[11:0] = 12'd0;
+    cursor = base;
+    stop = base + 64'(total);
+    pieces = $urandom_range(1, 4);
+    while (cursor != stop) begin
+      logic [63:0] next;
+      next = ((cursor >> 12) + 64'($urandom_range(1, 6))) << 12;
+      if (pieces <= 1 || next >= stop)
+        next = stop;
+      en.addr = cursor;
+      en.len = 32'(next - cursor);
+      list.push_back(en);
+      cursor = next;
+      pieces--;
+    end
+    case (kind)
+      1: begin
+        if (list.size() > 1) begin
+          list[list.size() - 1].addr[11:0] = 12'h100;
+        end else begin
+          list[0].len[1:0] = 2'b10;
+        end
+      end
+      2: nlb = nlb + 16'd1;
+      3: begin
+        en.addr = {$urandom(), 20'h0, 12'h0};
+        en.len = 32'h4000_0000 + 32'($urandom_range(7) * 4096);
+        list.push_front(en);
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // DRIVERS
+  task automatic send_list(input entry_t list [$], input bit discard, input logic [15:0] nlb,
+                           input bit sector_4k, input expect_t e, input logic [51:0] pages [$]);
+    expects.push_back(e);
+    page_list.push_back(pages);
+    build_valid <= 1'b1;
+    build_discard <= discard;
+    build_nlb <= nlb;
+    build_sector_4k <= sector_4k;
+    @(posedge clk);
+    while (!build_ready)
+      @(posedge clk);
+    build_valid <= 1'b0;
+    foreach (list[i]) begin
+      while ($urandom_range(99) < sg_gap_pct) begin
+        rc_sg_valid <= 1'b0;
+        @(posedge clk);
+      end
+      rc_sg_valid <= 1'b1;
+      rc_sg_data <= {31'h5A5A, (i == list.size() - 1), list[i].len, list[i].addr};
+      @(posedge clk);
+      while (!rc_sg_ready)
+        @(posedge clk);
+    end
+    rc_sg_valid <= 1'b0;
+    rc_sg_data <= '0;
+    verdicts_sent++;
+  endtask
+
+  task automatic send_command(input int kind, input bit discard);
+    entry_t list [$];
+    logic [15:0] nlb;
+    bit sector_4k;
+    expect_t e;
+    logic [51:0] pages [$];
+    make_list(kind, list, nlb, sector_4k);
+    reference(list, discard, nlb, sector_4k, e, pages);
+    e.release_it = e.ok && e.pages > 2 && ($urandom_range(7) == 0);
+    send_list(list, discard, nlb, sector_4k, e, pages);
+  endtask
+
+  // MODEL VECTORS
+  function automatic void split_hex(input string line, output logic [63:0] values [$]);
+    logic [63:0] value;
+    bit in_token;
+    values = {};
+    value = 0;
+    in_token = 1'b0;
+    for (int i = 0; i < line.len(); i++) begin
+      byte c;
+      c = line[i];
+      if ((c >= "0" && c <= "9") || (c >= "a" && c <= "f")) begin
+        value = (value << 4) | ((c <= "9") ? 64'(c - "0") : 64'(c - "a" + 10));
+        in_token = 1'b1;
+      end else if (in_token) begin
+        values.push_back(value);
+        value = 0;
+        in_token = 1'b0;
+      end
+    end
+    if (in_token)
+      values.push_back(value);
+  endfunction
+
+  task automatic vector_run(output int count);
+    int fd;
+    string line;
+    logic [63:0] v [$];
+    count = 0;
+    fd = $fopen("tests/cases/prp_vectors.txt", "r");
+    if (fd == 0) begin
+      $error("cannot open tests/cases/prp_vectors.txt");
+      errors++;
+      return;
+    end
+    while ($fgets(line, fd) != 0) begin
+      entry_t list [$];
+      entry_t en;
+      expect_t e;
+      logic [51:0] pages [$];
+      int n;
+      int at;
+      if (line.len() < 2 || line[0] == "#")
+        continue;
+      split_hex(line, v);
+      n = int'(v[2]);
+      list = {};
+      for (int i = 0; i < n; i++) begin
+        en.addr = v[3 + 2 * i];
+        en.len = v[4 + 2 * i][31:0];
+        list.push_back(en);
+      end
+      at = 3 + 2 * n;
+      e.discard = 1'b0;
+      e.nlb = v[1][15:0];
+      e.sector_4k = v[0][0];
+      e.ok = v[at][0];
+      e.status = v[at + 1][14:0];
+      e.prp1 = v[at + 2];
+      e.prp2 = v[at + 3];
+      pages = {e.prp1[63:12]};
+      for (int j = 0; j < int'(v[at + 4]); j++)
+        pages.push_back(v[at + 5 + j][63:12]);
+      if (v[at + 4] != 0)
+        e.pages = int'(v[at + 4]) + 1;
+      else
+        e.pages = (e.prp2 != 0) ? 2 : 1;
+      e.release_it = 1'b0;
+      send_list(list, 1'b0, e.nlb, e.sector_4k, e, pages);
+      count++;
+    end
+    $fclose(fd);
+  endtask
+
+  // VERDICT CHECK
+  logic [4:0] held [$];
+
+  always @(posedge clk) begin
+    verdict_ready <= ($urandom_range(99) >= verdict_stall_pct);
+    verdict_release <= (expects.size() != 0) ? expects[0].release_it : 1'b0;
+    if (verdict_valid && verdict_ready) begin
+      expect_t e;
+      logic [51:0] pages [$];
+      if (expects.size() == 0) begin
+        $error("verdict with no command");
+        errors++;
+      end else begin
+        e = expects.pop_front();
+        pages = page_list.pop_front();
+        verdicts_seen++;
+        seen_ok += e.ok;
+        seen_list += (e.ok && e.pages > 2);
+        seen_shape += (e.status == 15'h4013);
+        seen_size += (e.status == 15'h4002);
+        if (verdict_release != e.release_it) begin
+          $error("bench release flag out of step");
+          errors++;
+        end
+        if (verdict_ok !== e.ok || verdict_status !== e.status) begin
+          $error("verdict %0d: ok %0b status %h, expected ok %0b status %h (pages %0d)",
+                 verdicts_seen, verdict_ok, verdict_status, e.ok, e.status, e.pages);
+          errors++;
+        end
+        if (e.ok) begin
+          if (verdict_prp1 !== e.prp1) begin
+            $error("verdict %0d: PRP1 %h, expected %h", verdicts_seen, verdict_prp1, e.prp1);
+            errors++;
+          end
+          if (verdict_list_used !== (e.pages > 2)) begin
+            $error("verdict %0d: list used %0b with %0d pages", verdicts_seen, verdict_list_used, e.pages);
+            errors++;
+          end
+          if (e.pages <= 2 && verdict_prp2 !== e.prp2) begin
+            $error("verdict %0d: PRP2 %h, expected %h", verdicts_seen, verdict_prp2, e.prp2);
+            errors++;
+          end
+          if (e.pages > 2) begin
+            logic [63:0] want;
+            want = {window_base, verdict_list[4:1], 3'b011, verdict_list[0], 9'd0};
+            if (verdict_prp2 !== want) begin
+              $error("verdict %0d: PRP2 %h, expected list address %h", verdicts_seen, verdict_prp2, want);
+              errors++;
+            end
+            if (list_out[verdict_list]) begin
+              $error("verdict %0d: list %0d handed out twice", verdicts_seen, verdict_list);
+              errors++;
+            end
+            for (int j = 0; j < ((e.pages - 1 + 3) / 4) * 4; j++) begin
+              logic [63:0] got;
+              got = list_mem[verdict_list][j];
+              want = (j < e.pages - 1) ? {pages[j + 1], 12'd0} : 64'd0;
+              if (got !== want) begin
+                $error("verdict %0d: list %0d entry %0d is %h, expected %h", verdicts_seen, verdict_list, j, got, want);
+                errors++;
+              end
+            end
+            if (!e.release_it) begin
+              list_out[verdict_list] = 1'b1;
+              held.push_back(verdict_list);
+            end
+          end
+        end else if (verdict_list_used) begin
+          $error("verdict %0d: rejected list reports a list", verdicts_seen);
+          errors++;
+        end
+      end
+    end
+  end
+
+  // LIST RETURN
+  always @(posedge clk) begin
+    list_free_valid <= 1'b0;
+    if (!hold_lists && held.size() != 0 && $urandom_range(3) == 0) begin
+      int pick;
+      pick = $urandom_range(held.size() - 1);
+      list_free_valid <= 1'b1;
+      list_free_index <= held[pick];
+      list_out[held[pick]] = 1'b0;
+      held.delete(pick);
+    end
+  end
+
+  // RATE
+  int      rate_cycle = 0;
+  int      rate_last = -1;
+  int      rate_gap [$];
+
+  always @(posedge clk) begin
+    rate_cycle++;
+    if (rc_sg_valid && rc_sg_ready) begin
+      rate_gap.push_back(rate_cycle - rate_last);
+      rate_last = rate_cycle;
+    end
+  end
+
+  task automatic wait_idle();
+    int guard;
+    guard = 0;
+    while (expects.size() != 0 && guard < 20000) begin
+      @(posedge clk);
+      guard++;
+    end
+    if (expects.size() != 0) begin
+      $error("verdicts stopped with %0d outstanding", expects.size());
+      errors++;
+    end
+  endtask
+
+  task automatic rate_run(input int pages_each, input int count);
+    entry_t list [$];
+    entry_t en;
+    expect_t e;
+    logic [51:0] pages [$];
+    logic [63:0] base;
+    base = {$urandom(), 32'h0} & ~64'hFFF;
+    list = {};
+    for (int i = 0; i < count; i++) begin
+      en.addr = base + 64'(i * pages_each * 4096);
+      en.len = 32'(pages_each * 4096);
+      list.push_back(en);
+    end
+    reference(list, 1'b0, 16'(count * pages_each - 1), 1'b1, e, pages);
+    expects.push_back(e);
+    page_list.push_back(pages);
+    build_valid <= 1'b1;
+    build_discard <= 1'b0;
+    build_nlb <= 16'(count * pages_each - 1);
+    build_sector_4k <= 1'b1;
+    @(posedge clk);
+    while (!build_ready)
+      @(posedge clk);
+    build_valid <= 1'b0;
+    rate_gap = {};
+    foreach (list[i]) begin
+      rc_sg_valid <= 1'b1;
+      rc_sg_data <= {31'h0, (i == list.size() - 1), list[i].len, list[i].addr};
+      @(posedge clk);
+      while (!rc_sg_ready)
+        @(posedge clk);
+    end
+    rc_sg_valid <= 1'b0;
+    wait_idle();
+    // the input queue and the check stage fill first, so the steady gap starts at the fifth entry
+    for (int i = 4; i < rate_gap.size(); i++) begin
+      int want;
+      want = (pages_each + PRP_LANES - 1) / PRP_LANES;
+      if (rate_gap[i] != want) begin
+        $error("entry %0d of a %0d-page run taken after %0d cycles, expected %0d", i, pages_each, rate_gap[i], want);
+        errors++;
+      end
+    end
+  endtask
+
+  // SEQUENCE
+  initial begin
+    int kind;
+    int seed;
+    int vector_count;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    foreach (list_out[i])
+      list_out[i] = 1'b0;
+    repeat (4) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (3) @(posedge clk);
+    if (rc_sg_ready || build_ready) begin
+      $error("ready before init_done");
+      errors++;
+    end
+    init_done <= 1'b1;
+
+    // cases from the reference model
+    vector_run(vector_count);
+    wait_idle();
+    if (vector_count < 150) begin
+      $error("only %0d model vectors read", vector_count);
+      errors++;
+    end
+
+    // random mix
+    for (int n = 0; n < 300; n++) begin
+      kind = $urandom_range(9);
+      if (kind > 5)
+        kind = 0;
+      send_command(kind, ($urandom_range(15) == 0));
+    end
+    wait_idle();
+
+    // rate with no stalls
+    wr_stall_pct = 0;
+    verdict_stall_pct = 0;
+    rate_run(PRP_LANES, 64 / PRP_LANES);
+    rate_run(2 * PRP_LANES, 64 / (2 * PRP_LANES));
+    rate_run(1, 40);
+
+    // pool exhaustion: 32 lists held, the next waits for a free
+    hold_lists = 1'b1;
+    while (held.size() < 32) begin
+      expect_t e;
+      logic [51:0] pages [$];
+      entry_t list [$];
+      entry_t en;
+      en.addr = {$urandom(), 32'h0000_0000};
+      en.len = 32'h3000;
+      list = {en};
+      reference(list, 1'b0, 16'd2, 1'b1, e, pages);
+      expects.push_back(e);
+      page_list.push_back(pages);
+      build_valid <= 1'b1;
+      build_discard <= 1'b0;
+      build_nlb <= 16'd2;
+      build_sector_4k <= 1'b1;
+      @(posedge clk);
+      while (!build_ready)
+        @(posedge clk);
+      build_valid <= 1'b0;
+      rc_sg_valid <= 1'b1;
+      rc_sg_data <= {31'h0, 1'b1, en.len, en.addr};
+      @(posedge clk);
+      while (!rc_sg_ready)
+        @(posedge clk);
+      rc_sg_valid <= 1'b0;
+      wait_idle();
+    end
+    fork
+      send_command(4, 1'b0);
+    join_none
+    repeat (200) @(posedge clk);
+    if (expects.size() != 1 || !expects[0].ok || expects[0].pages <= 2) begin
+      $error("pool test: the stalled command is not the one drawn");
+      errors++;
+    end else if (verdict_valid) begin
+      $error("list built with no free list");
+      errors++;
+    end
+    hold_lists = 1'b0;
+    wait fork;
+    wait_idle();
+
+    // reject storm: 40 rejected multi-page lists, then a good one
+    for (int n = 0; n < 40; n++)
+      send_command(2, 1'b0);
+    wait_idle();
+    for (int n = 0; n < 20; n++)
+      send_command(0, 1'b0);
+    wait_idle();
+
+    repeat (20) @(posedge clk);
+    if (errors == 0)
+      $display("PASS nie_prp_builder lanes %0d verdicts %0d ok %0d lists %0d shape %0d size %0d",
+               PRP_LANES, verdicts_seen, seen_ok, seen_list, seen_shape, seen_size);
+    else
+      $error("FAIL nie_prp_builder: %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #200000;
+    $error("watchdog");
+    $finish;
+  end
+
+endmodule
