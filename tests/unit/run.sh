@@ -32,6 +32,11 @@ run_bench nie_prp_builder
 run_bench nie_prp_builder 2
 run_bench nie_prp_builder_lanes1
 run_bench nie_prp_builder_lanes4
+run_bench nie_cpl_scanner
+run_bench nie_cpl_scanner 2
+run_bench nie_cpl_merge
+run_bench nie_doorbell
+run_bench nie_doorbell 2
 
 echo "$failures failed"
 [ "$failures" -eq 0 ]

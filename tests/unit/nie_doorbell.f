@@ -1,0 +1,2 @@
+rtl/nie_doorbell.sv
+tests/unit/nie_doorbell_tb.sv
