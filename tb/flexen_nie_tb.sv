@@ -1,0 +1,1645 @@
+// Self-checking top-level testbench of the NVMe initiator engine.
+module flexen_nie_tb;
+
+  import nie_tb_pkg::*;
+  import nie_axi_txn::*;
+
+  // CLOCKS
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  real  period_ns;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The APB clock starts 3.3 ns late so that its edges never meet the core clock's.
+  initial begin
+    #3.3;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  longint cycle = 0;
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // DUT PORTS
+  logic          rst_n = 1'b0;
+  logic          presetn = 1'b0;
+  logic [23:0]   scan_out;
+  logic [287:0]  pt_in_data;
+  logic [287:0]  pt_out_data;
+  logic [7:0]    pt_cr_in;
+  logic [7:0]    pt_cr_out;
+  logic          rc_cmd_valid = 1'b0;
+  logic          rc_cmd_ready;
+  logic [127:0]  rc_cmd_data = '0;
+  logic          rc_sg_valid = 1'b0;
+  logic          rc_sg_ready;
+  logic [127:0]  rc_sg_data = '0;
+  logic          rc_cpl_valid;
+  logic          rc_cpl_ready = 1'b1;
+  logic [63:0]   rc_cpl_data;
+  logic [7:0]    s_axi_awid = '0;
+  logic [16:0]   s_axi_awaddr = '0;
+  logic [7:0]    s_axi_awlen = '0;
+  logic [2:0]    s_axi_awsize = 3'd5;
+  logic [1:0]    s_axi_awburst = 2'b01;
+  logic          s_axi_awvalid = 1'b0;
+  logic          s_axi_awready;
+  logic [255:0]  s_axi_wdata = '0;
+  logic [31:0]   s_axi_wstrb = '0;
+  logic          s_axi_wlast = 1'b0;
+  logic          s_axi_wvalid = 1'b0;
+  logic          s_axi_wready;
+  logic [7:0]    s_axi_bid;
+  logic [1:0]    s_axi_bresp;
+  logic          s_axi_bvalid;
+  logic          s_axi_bready = 1'b1;
+  logic [7:0]    s_axi_arid = '0;
+  logic [16:0]   s_axi_araddr = '0;
+  logic [7:0]    s_axi_arlen = '0;
+  logic [2:0]    s_axi_arsize = 3'd5;
+  logic [1:0]    s_axi_arburst = 2'b01;
+  logic          s_axi_arvalid = 1'b0;
+  logic          s_axi_arready;
+  logic [7:0]    s_axi_rid;
+  logic [255:0]  s_axi_rdata;
+  logic [1:0]    s_axi_rresp;
+  logic          s_axi_rlast;
+  logic          s_axi_rvalid;
+  logic          s_axi_rready = 1'b1;
+  logic [63:0]   m_axi_awaddr;
+  logic          m_axi_awvalid;
+  logic          m_axi_awready = 1'b1;
+  logic [63:0]   m_axi_wdata;
+  logic [7:0]    m_axi_wstrb;
+  logic          m_axi_wvalid;
+  logic          m_axi_wready = 1'b1;
+  logic [1:0]    m_axi_bresp = '0;
+  logic          m_axi_bvalid = 1'b0;
+  logic          m_axi_bready;
+  logic [11:0]   apb_paddr = '0;
+  logic          apb_psel = 1'b0;
+  logic          apb_penable = 1'b0;
+  logic          apb_pwrite = 1'b0;
+  logic [31:0]   apb_pwdata = '0;
+  logic [31:0]   apb_prdata;
+  logic          apb_pready;
+  logic          apb_pslverr;
+
+  flexen_nie dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .pclk           (pclk),
+    .presetn        (presetn),
+    .test_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (24'h000000),
+    .scan_out       (scan_out),
+    .pt_in_data     (pt_in_data),
+    .pt_out_data    (pt_out_data),
+    .pt_cr_in       (pt_cr_in),
+    .pt_cr_out      (pt_cr_out),
+    .rc_cmd_valid   (rc_cmd_valid),
+    .rc_cmd_ready   (rc_cmd_ready),
+    .rc_cmd_data    (rc_cmd_data),
+    .rc_sg_valid    (rc_sg_valid),
+    .rc_sg_ready    (rc_sg_ready),
+    .rc_sg_data     (rc_sg_data),
+    .rc_cpl_valid   (rc_cpl_valid),
+    .rc_cpl_ready   (rc_cpl_ready),
+    .rc_cpl_data    (rc_cpl_data),
+    .s_axi_awid     (s_axi_awid),
+    .s_axi_awaddr   (s_axi_awaddr),
+    .s_axi_awlen    (s_axi_awlen),
+    .s_axi_awsize   (s_axi_awsize),
+    .s_axi_awburst  (s_axi_awburst),
+    .s_axi_awvalid  (s_axi_awvalid),
+    .s_axi_awready  (s_axi_awready),
+    .s_axi_wdata    (s_axi_wdata),
+    .s_axi_wstrb    (s_axi_wstrb),
+    .s_axi_wlast    (s_axi_wlast),
+    .s_axi_wvalid   (s_axi_wvalid),
+    .s_axi_wready   (s_axi_wready),
+    .s_axi_bid      (s_axi_bid),
+    .s_axi_bresp    (s_axi_bresp),
+    .s_axi_bvalid   (s_axi_bvalid),
+    .s_axi_bready   (s_axi_bready),
+    .s_axi_arid     (s_axi_arid),
+    .s_axi_araddr   (s_axi_araddr),
+    .s_axi_arlen    (s_axi_arlen),
+    .s_axi_arsize   (s_axi_arsize),
+    .s_axi_arburst  (s_axi_arburst),
+    .s_axi_arvalid  (s_axi_arvalid),
+    .s_axi_arready  (s_axi_arready),
+    .s_axi_rid      (s_axi_rid),
+    .s_axi_rdata    (s_axi_rdata),
+    .s_axi_rresp    (s_axi_rresp),
+    .s_axi_rlast    (s_axi_rlast),
+    .s_axi_rvalid   (s_axi_rvalid),
+    .s_axi_rready   (s_axi_rready),
+    .m_axi_awaddr   (m_axi_awaddr),
+    .m_axi_awvalid  (m_axi_awvalid),
+    .m_axi_awready  (m_axi_awready),
+    .m_axi_wdata    (m_axi_wdata),
+    .m_axi_wstrb    (m_axi_wstrb),
+    .m_axi_wvalid   (m_axi_wvalid),
+    .m_axi_wready   (m_axi_wready),
+    .m_axi_bresp    (m_axi_bresp),
+    .m_axi_bvalid   (m_axi_bvalid),
+    .m_axi_bready   (m_axi_bready),
+    .apb_paddr      (apb_paddr),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_pwdata     (apb_pwdata),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr)
+  );
+
+  // RANDOM NUMBERS
+  logic [31:0] seed;
+  logic [31:0] rng_state;
+
+  function automatic logic [31:0] rand32();
+    logic [31:0] value;
+    value = rng_state;
+    value ^= value << 13;
+    value ^= value >> 17;
+    value ^= value << 5;
+    rng_state = value;
+    return value;
+  endfunction
+
+  function automatic int range(int low, int high);
+    if (high <= low)
+      return low;
+    return low + int'(rand32() % 32'(high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(rand32() % 100) < percent;
+  endfunction
+
+  // ERRORS AND THE END OF A RUN
+  int    error_count = 0;
+  string test_name;
+
+  function automatic void fail(string message);
+    error_count++;
+    $error("cycle %0d: %s", cycle, message);
+  endfunction
+
+  task automatic finish_run();
+    if (pt_mismatches != 0)
+      error_count++;
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d check failures in %s", error_count, test_name);
+    end
+    $finish;
+  endtask
+
+  task automatic abort_run(string reason);
+    $error("cycle %0d: %s", cycle, reason);
+    $display("BENCH FAIL %s", reason);
+    $finish;
+  endtask
+
+  // PASS-THROUGH
+  longint pt_checked;
+  longint pt_mismatches;
+
+  nie_passthru_check u_passthru_check (
+    .clk         (clk),
+    .seed        (seed),
+    .pt_in_data  (pt_in_data),
+    .pt_out_data (pt_out_data),
+    .pt_cr_in    (pt_cr_in),
+    .pt_cr_out   (pt_cr_out),
+    .checked     (pt_checked),
+    .mismatches  (pt_mismatches)
+  );
+
+  // KNOBS
+  int cmd_gap_percent = 0;
+  int sg_gap_percent = 0;
+  int cpl_stall_percent = 0;
+  int rready_stall_percent = 0;
+  int bready_stall_percent = 0;
+  int db_awready_stall_percent = 0;
+  int db_wready_stall_percent = 0;
+  int db_bresp_delay_max = 0;
+  int axi_gap_percent = 0;
+  int cqe_delay_max = 0;
+  int fetch_burst_max = 8;
+  int cqe_group_percent = 30;
+  int db_error_budget = 0;
+  logic [1:0] db_error_resp = RESP_SLVERR;
+
+  // REGISTER SHADOW
+  drive_config_t drive_config [DRIVES];
+  logic [63:0]   db_base [DRIVES];
+  logic [31:0]   ctrl_shadow [DRIVES];
+  logic [63:0]   window_base = '0;
+  longint        disable_cycle [DRIVES];
+  bit            engine_enabled [16];
+
+  // Counters the engine should hold, since the last core reset
+  int expect_unexpected = 0;
+  int expect_db_errors = 0;
+  int expect_rejects = 0;
+
+  // SCOREBOARD
+  nie_command by_tag [int];
+  int         outstanding [DRIVES];
+  int         engine_order [DRIVES][$];
+  int         drive_order [DRIVES][$];
+  int         flush_last_slot [DRIVES];
+  int         accepted_count [DRIVES];
+  int         transferred_count [DRIVES];
+  int         sqe_expected_abs [DRIVES];
+  nie_command expect_sqe [DRIVES][$];
+  bit [3:0]   generation_modes = 4'b1111;
+  int         next_tag = 1;
+  longint     completions_seen = 0;
+  longint     commands_sent = 0;
+  longint     cmd_cycles [$];
+  longint     cpl_cycles [$];
+
+  // RAID CORE AGENT
+  typedef struct {
+    logic [127:0] data;
+    bit           first;
+    bit           last;
+    longint       pages;
+    bit           measure;
+  } sg_item_t;
+
+  nie_command cmd_queue [$];
+  sg_item_t   sg_queue [$];
+  longint     sg_list_start = 0;
+  longint     prp_pages_sum = 0;
+  longint     prp_cycles_sum = 0;
+  bit         prp_measure = 0;
+
+  function automatic int take_tag();
+    int tag;
+    do begin
+      tag = next_tag;
+      next_tag = (next_tag + 1) % 65536;
+    end while (by_tag.exists(tag));
+    return tag;
+  endfunction
+
+  function automatic void send_command(nie_command c);
+    sg_item_t item;
+    cmd_queue.push_back(c);
+    if (!c.has_list())
+      return;
+    for (int i = 0; i < c.sg_addr.size(); i++) begin
+      logic [63:0] end_addr;
+      item.data = c.sg_word(i);
+      item.first = (i == 0);
+      item.last = (i == c.sg_addr.size() - 1);
+      end_addr = c.sg_addr[i] + 64'(c.sg_len[i]);
+      item.pages = longint'((end_addr - 64'd1) >> 12) - longint'(c.sg_addr[i] >> 12) + 1;
+      item.measure = prp_measure;
+      sg_queue.push_back(item);
+    end
+  endfunction
+
+  function automatic void command_transferred(nie_command c);
+    int d;
+    d = c.drive;
+    c.gen_accepted = accepted_count[d];
+    c.gen_all = transferred_count[d];
+    transferred_count[d]++;
+    c.evaluate(drive_config[d], window_base);
+    c.issue_cycle = cycle;
+    by_tag[c.tag] = c;
+    outstanding[d]++;
+    commands_sent++;
+    cmd_cycles.push_back(cycle);
+    if (c.status != ST_SUCCESS) begin
+      engine_order[d].push_back(c.tag);
+      expect_rejects++;
+    end else begin
+      accepted_count[d]++;
+      sqe_expected_abs[d]++;
+      expect_sqe[d].push_back(c);
+    end
+  endfunction
+
+  always @(posedge clk) begin : raid_cmd
+    bit holding;
+    if (!rst_n) begin
+      rc_cmd_valid <= 1'b0;
+    end else begin
+      holding = rc_cmd_valid && !rc_cmd_ready;
+      if (rc_cmd_valid && rc_cmd_ready)
+        command_transferred(cmd_queue.pop_front());
+      if (!holding) begin
+        if (cmd_queue.size() > 0 && outstanding[cmd_queue[0].drive] < MAX_OUTSTANDING
+            && !chance(cmd_gap_percent)) begin
+          rc_cmd_valid <= 1'b1;
+          rc_cmd_data <= cmd_queue[0].cmd_word();
+        end else begin
+          rc_cmd_valid <= 1'b0;
+          rc_cmd_data <= {rand32(), rand32(), rand32(), rand32()};
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin : raid_sg
+    bit       holding;
+    sg_item_t item;
+    if (!rst_n) begin
+      rc_sg_valid <= 1'b0;
+    end else begin
+      holding = rc_sg_valid && !rc_sg_ready;
+      if (rc_sg_valid && rc_sg_ready) begin
+        item = sg_queue.pop_front();
+        if (item.first)
+          sg_list_start = cycle;
+        if (item.last && !item.first && item.measure) begin
+          prp_cycles_sum += cycle - sg_list_start;
+        end
+        if (!item.last && item.measure)
+          prp_pages_sum += item.pages;
+      end
+      if (!holding) begin
+        if (sg_queue.size() > 0 && !chance(sg_gap_percent)) begin
+          rc_sg_valid <= 1'b1;
+          rc_sg_data <= sg_queue[0].data;
+        end else begin
+          rc_sg_valid <= 1'b0;
+          rc_sg_data <= {rand32(), rand32(), rand32(), rand32()};
+        end
+      end
+    end
+  end
+
+  // COMPLETION CHECKS
+  int drive_flush_pending [DRIVES];
+
+  function automatic void completion_seen(logic [63:0] word);
+    int          tag;
+    bit          engine;
+    logic [14:0] status;
+    logic [31:0] dw0;
+    nie_command  c;
+    int          d;
+
+    tag = int'(word[15:0]);
+    status = word[30:16];
+    engine = word[31];
+    dw0 = word[63:32];
+    completions_seen++;
+    cpl_cycles.push_back(cycle);
+
+    if (!by_tag.exists(tag)) begin
+      fail($sformatf("completion for tag %04h that is not outstanding (word %h)", tag, word));
+      return;
+    end
+    c = by_tag[tag];
+    d = c.drive;
+
+    if (c.flushed) begin
+      if (!engine || status != ST_SQ_DELETED || dw0 != 0)
+        fail($sformatf("tag %04h drive %0d: flush completion %h, expected engine status 0008",
+                       tag, d, word));
+      if (c.slot >= 0) begin
+        if (c.slot <= flush_last_slot[d])
+          fail($sformatf("tag %04h drive %0d: flush completion of slot %0d after slot %0d",
+                         tag, d, c.slot, flush_last_slot[d]));
+        flush_last_slot[d] = c.slot;
+      end
+      drive_flush_pending[d]--;
+    end else if (c.status != ST_SUCCESS) begin
+      if (!engine || status != c.status || dw0 != 0)
+        fail($sformatf("tag %04h drive %0d: got %s status %04h dw0 %h, expected engine status %04h",
+                       tag, d, engine ? "engine" : "drive", status, dw0, c.status));
+      if (engine_order[d].size() == 0 || engine_order[d][0] != tag)
+        fail($sformatf("tag %04h drive %0d: engine completion out of command order", tag, d));
+      foreach (engine_order[d][i])
+        if (engine_order[d][i] == tag) begin
+          engine_order[d].delete(i);
+          break;
+        end
+    end else begin
+      if (!c.posted) begin
+        fail($sformatf("tag %04h drive %0d: completion %h before the drive posted its CQE",
+                       tag, d, word));
+      end else begin
+        if (engine || status != c.cqe_status || dw0 != c.cqe_dw0)
+          fail($sformatf("tag %04h drive %0d: got %s status %04h dw0 %h, expected drive status %04h dw0 %h",
+                         tag, d, engine ? "engine" : "drive", status, dw0, c.cqe_status, c.cqe_dw0));
+        if (drive_order[d].size() == 0 || drive_order[d][0] != tag)
+          fail($sformatf("tag %04h drive %0d: drive completion out of posting order", tag, d));
+        foreach (drive_order[d][i])
+          if (drive_order[d][i] == tag) begin
+            drive_order[d].delete(i);
+            break;
+          end
+      end
+    end
+    by_tag.delete(tag);
+    outstanding[d]--;
+  endfunction
+
+  always @(posedge clk) begin : raid_cpl
+    if (rst_n && rc_cpl_valid && rc_cpl_ready)
+      completion_seen(rc_cpl_data);
+    rc_cpl_ready <= !chance(cpl_stall_percent);
+  end
+
+  // DRIVE MODELS
+  bit         dm_active [DRIVES];      // queues created and drive running
+  bit         dm_hold [DRIVES];        // fetch, but post no CQE
+  bit         dm_freeze_head [DRIVES]; // report a stale SQ head
+  int         dm_tail_abs [DRIVES];
+  int         dm_fetch_abs [DRIVES];
+  int         dm_head_abs [DRIVES];
+  int         dm_head_report [DRIVES];
+  int         dm_head_report_abs [DRIVES];
+  int         dm_cq_tail_abs [DRIVES];
+  int         dm_cq_head_abs [DRIVES];
+  int         dm_cid_tag [DRIVES][32];
+  bit         dm_slot_used [DRIVES][32];
+  int         dm_unexpected_pending [DRIVES];
+  nie_command dm_ready [DRIVES][$];
+  longint     dm_ready_cycle [DRIVES][$];
+  logic [127:0] cq_shadow [DRIVES][32];
+  int         list_holder [LISTS];
+  int         pending_writes = 0;
+  int         pending_reads = 0;
+  int         drive_rr = 0;
+
+  function automatic void drive_reset_model(int d);
+    dm_active[d] = 0;
+    dm_hold[d] = 0;
+    dm_freeze_head[d] = 0;
+    dm_tail_abs[d] = 0;
+    dm_fetch_abs[d] = 0;
+    dm_head_abs[d] = 0;
+    dm_head_report[d] = 0;
+    dm_head_report_abs[d] = 0;
+    dm_cq_tail_abs[d] = 0;
+    dm_cq_head_abs[d] = 0;
+    dm_unexpected_pending[d] = 0;
+    sqe_expected_abs[d] = 0;
+    for (int s = 0; s < 32; s++) begin
+      dm_cid_tag[d][s] = -1;
+      dm_slot_used[d][s] = 0;
+      cq_shadow[d][s] = '0;
+    end
+    dm_ready[d].delete();
+    dm_ready_cycle[d].delete();
+  endfunction
+
+  // AXI MASTER OF THE DRIVES
+  axi_read  read_queue [$];
+  axi_read  read_flight [$];
+  axi_write aw_queue [$];
+  axi_write w_queue [$];
+  axi_write b_queue [$];
+  logic [7:0] next_id = 8'h00;
+
+  function automatic logic [7:0] take_id(int d);
+    next_id = next_id + 8'd1;
+    return (d >= 0) ? {4'(d), next_id[3:0]} : next_id;
+  endfunction
+
+  function automatic void queue_read(axi_read r);
+    r.id = take_id(r.drive);
+    read_queue.push_back(r);
+    pending_reads++;
+  endfunction
+
+  function automatic void queue_write(axi_write w);
+    w.id = take_id(w.drive);
+    aw_queue.push_back(w);
+    w_queue.push_back(w);
+    pending_writes++;
+  endfunction
+
+  function automatic void read_accepted(axi_read r);
+    bit          refused;
+    logic [16:0] beat_addr;
+    r.accept_cycle = cycle;
+    r.ready_count = 0;
+    r.started = 0;
+    r.beat = 0;
+    refused = bad_burst(r.addr, r.len, r.size, r.burst);
+    for (int i = 0; i <= int'(r.len) && i < 16; i++) begin
+      beat_addr = r.beat_address(i);
+      r.expect_resp[i] = refused ? RESP_SLVERR
+                                 : region_response(beat_addr, 0, engine_enabled[beat_addr[16:13]]);
+    end
+    read_flight.push_back(r);
+  endfunction
+
+  always @(posedge clk) begin : axi_read_channels
+    axi_read r;
+    bit      holding;
+    if (!rst_n) begin
+      s_axi_arvalid <= 1'b0;
+      s_axi_rready <= 1'b1;
+    end else begin
+      foreach (read_flight[i])
+        if (!read_flight[i].started && s_axi_rready)
+          read_flight[i].ready_count++;
+
+      if (s_axi_rvalid && s_axi_rready) begin
+        if (read_flight.size() == 0) begin
+          fail("R beat with no read outstanding");
+        end else begin
+          r = read_flight[0];
+          if (!r.started) begin
+            r.started = 1;
+            if (r.ready_count > 4 && !r.late_reported)
+              fail($sformatf("read latency: first beat of read %h (addr %h len %0d) after %0d ready cycles",
+                             r.id, r.addr, r.len, r.ready_count));
+          end
+          if (s_axi_rid != r.id)
+            fail($sformatf("read ID %h, expected %h", s_axi_rid, r.id));
+          if (r.beat < 16) begin
+            r.resp[r.beat] = s_axi_rresp;
+            r.data[r.beat] = s_axi_rdata;
+            if (s_axi_rresp != r.expect_resp[r.beat])
+              fail($sformatf("read %h beat %0d at %h: response %0d, expected %0d",
+                             r.id, r.beat, r.beat_address(r.beat), s_axi_rresp, r.expect_resp[r.beat]));
+            if (s_axi_rresp != RESP_OKAY && s_axi_rdata != '0)
+              fail($sformatf("read %h beat %0d: error beat with nonzero data", r.id, r.beat));
+          end
+          if (s_axi_rlast != (r.beat == int'(r.len)))
+            fail($sformatf("read %h beat %0d of %0d: RLAST %0b", r.id, r.beat, int'(r.len) + 1, s_axi_rlast));
+          r.beat++;
+          if (r.beat > int'(r.len)) begin
+            void'(read_flight.pop_front());
+            pending_reads--;
+            r.done = 1;
+            read_finished(r);
+          end
+        end
+      end
+
+      foreach (read_flight[i])
+        if (!read_flight[i].started && read_flight[i].ready_count > 4 && !read_flight[i].late_reported) begin
+          read_flight[i].late_reported = 1;
+          fail($sformatf("read latency: read %h (addr %h) has no beat after %0d ready cycles",
+                         read_flight[i].id, read_flight[i].addr, read_flight[i].ready_count));
+        end
+
+      holding = s_axi_arvalid && !s_axi_arready;
+      if (s_axi_arvalid && s_axi_arready)
+        read_accepted(read_queue.pop_front());
+      if (!holding) begin
+        if (read_queue.size() > 0 && !chance(axi_gap_percent)) begin
+          r = read_queue[0];
+          s_axi_arvalid <= 1'b1;
+          s_axi_arid <= r.id;
+          s_axi_araddr <= r.addr;
+          s_axi_arlen <= r.len;
+          s_axi_arsize <= r.size;
+          s_axi_arburst <= r.burst;
+        end else begin
+          s_axi_arvalid <= 1'b0;
+          s_axi_araddr <= 17'(rand32());
+        end
+      end
+      s_axi_rready <= !chance(rready_stall_percent);
+    end
+  end
+
+  always @(posedge clk) begin : axi_write_channels
+    axi_write w;
+    bit       aw_holding;
+    bit       w_holding;
+    if (!rst_n) begin
+      s_axi_awvalid <= 1'b0;
+      s_axi_wvalid <= 1'b0;
+      s_axi_bready <= 1'b1;
+    end else begin
+      if (s_axi_bvalid && s_axi_bready) begin
+        if (b_queue.size() == 0) begin
+          fail("B response with no write outstanding");
+        end else begin
+          w = b_queue.pop_front();
+          w.resp = s_axi_bresp;
+          w.done = 1;
+          pending_writes--;
+          if (s_axi_bid != w.id)
+            fail($sformatf("write ID %h, expected %h", s_axi_bid, w.id));
+          if (s_axi_bresp != w.expect_resp)
+            fail($sformatf("write %h at %h len %0d: response %0d, expected %0d",
+                           w.id, w.addr, w.len, s_axi_bresp, w.expect_resp));
+        end
+      end
+
+      aw_holding = s_axi_awvalid && !s_axi_awready;
+      if (s_axi_awvalid && s_axi_awready) begin
+        w = aw_queue.pop_front();
+        w.expect_resp = w.predict(engine_enabled);
+        b_queue.push_back(w);
+      end
+      if (!aw_holding) begin
+        if (aw_queue.size() > 0 && !chance(axi_gap_percent)) begin
+          w = aw_queue[0];
+          s_axi_awvalid <= 1'b1;
+          s_axi_awid <= w.id;
+          s_axi_awaddr <= w.addr;
+          s_axi_awlen <= w.len;
+          s_axi_awsize <= w.size;
+          s_axi_awburst <= w.burst;
+        end else begin
+          s_axi_awvalid <= 1'b0;
+          s_axi_awaddr <= 17'(rand32());
+        end
+      end
+
+      w_holding = s_axi_wvalid && !s_axi_wready;
+      if (s_axi_wvalid && s_axi_wready) begin
+        w = w_queue[0];
+        w.beats_sent++;
+        if (w.beats_sent > int'(w.len))
+          void'(w_queue.pop_front());
+      end
+      if (!w_holding) begin
+        if (w_queue.size() > 0 && !chance(axi_gap_percent)) begin
+          w = w_queue[0];
+          s_axi_wvalid <= 1'b1;
+          s_axi_wdata <= w.data[w.beats_sent % 16];
+          s_axi_wstrb <= w.strb[w.beats_sent % 16];
+          s_axi_wlast <= (w.beats_sent == int'(w.len));
+        end else begin
+          s_axi_wvalid <= 1'b0;
+          s_axi_wstrb <= rand32();
+        end
+      end
+      s_axi_bready <= !chance(bready_stall_percent);
+    end
+  end
+
+  // SQE AND LIST CHECKS
+  axi_read probe_done [$];
+
+  function automatic void check_generation(nie_command c, int generation);
+    bit [3:0] fits;
+    fits[0] = (generation == (c.gen_accepted % 256));
+    fits[1] = (generation == ((c.gen_accepted + 1) % 256));
+    fits[2] = (generation == (c.gen_all % 256));
+    fits[3] = (generation == ((c.gen_all + 1) % 256));
+    if ((generation_modes & fits) == 0)
+      fail($sformatf("tag %04h drive %0d: generation %0d fits no count (accepted %0d, transferred %0d)",
+                     c.tag, c.drive, generation, c.gen_accepted, c.gen_all));
+    else
+      generation_modes &= fits;
+  endfunction
+
+  function automatic void sqe_fetched(int d, int slot, logic [511:0] sqe);
+    nie_command   c;
+    logic [15:0]  cid;
+    int           cid_slot;
+    logic [63:0]  prp2_expect;
+    logic [511:0] expected;
+    logic [63:0]  offset;
+    int           list;
+    axi_read      r;
+    int           entries;
+
+    dm_head_abs[d]++;
+    if (!dm_freeze_head[d]) begin
+      dm_head_report[d] = dm_head_abs[d] % 32;
+      dm_head_report_abs[d] = dm_head_abs[d];
+    end
+    if (expect_sqe[d].size() == 0) begin
+      fail($sformatf("drive %0d slot %0d: SQE with no command expected: %h", d, slot, sqe));
+      return;
+    end
+    c = expect_sqe[d].pop_front();
+    cid = sqe[31:16];
+    cid_slot = int'(cid[4:0]);
+
+    if (cid[15:13] != 3'b000)
+      fail($sformatf("tag %04h drive %0d: CID %04h has bits 15:13 set", c.tag, d, cid));
+    check_generation(c, int'(cid[12:5]));
+    if (dm_cid_tag[d][cid_slot] != -1)
+      fail($sformatf("tag %04h drive %0d: CID slot %0d still held by tag %04h",
+                     c.tag, d, cid_slot, dm_cid_tag[d][cid_slot]));
+    for (int s = 0; s < cid_slot; s++)
+      if (!dm_slot_used[d][s]) begin
+        fail($sformatf("tag %04h drive %0d: CID slot %0d taken while slot %0d was never used",
+                       c.tag, d, cid_slot, s));
+        break;
+      end
+    dm_slot_used[d][cid_slot] = 1;
+    dm_cid_tag[d][cid_slot] = c.tag;
+
+    prp2_expect = c.prp2;
+    if (c.list_used) begin
+      offset = sqe[319:256] - window_base;
+      list = -1;
+      for (int l = 0; l < LISTS; l++)
+        if (sqe[319:256] == list_address(window_base, l))
+          list = l;
+      if (list < 0) begin
+        fail($sformatf("tag %04h drive %0d: PRP2 %h is no list address", c.tag, d, sqe[319:256]));
+      end else begin
+        if (list_holder[list] != -1)
+          fail($sformatf("tag %04h drive %0d: list %0d still held by tag %04h",
+                         c.tag, d, list, list_holder[list]));
+        list_holder[list] = c.tag;
+        c.list_index = list;
+        prp2_expect = sqe[319:256];
+      end
+    end
+    expected = c.expected_sqe(cid, prp2_expect);
+    if (sqe !== expected) begin
+      fail($sformatf("tag %04h drive %0d slot %0d: SQE differs", c.tag, d, slot));
+      for (int i = 0; i < 8; i++)
+        if (sqe[64 * i +: 64] !== expected[64 * i +: 64])
+          $display("  bytes %0d:%0d got %h expected %h", 8 * i + 7, 8 * i, sqe[64 * i +: 64],
+                   expected[64 * i +: 64]);
+    end
+    c.fetched = 1;
+    c.cid = int'(cid);
+    c.slot = cid_slot;
+
+    if (c.list_used && c.list_index >= 0) begin
+      r = new();
+      r.drive = d;
+      r.kind = KIND_LIST;
+      r.command = c;
+      r.addr = 17'(offset);
+      entries = c.pages.size() - 1;
+      r.len = 8'((entries * 8 + 31) / 32 - 1);
+      queue_read(r);
+    end else begin
+      dm_ready[d].push_back(c);
+      dm_ready_cycle[d].push_back(cycle + range(0, cqe_delay_max));
+    end
+  endfunction
+
+  function automatic void list_fetched(axi_read r);
+    nie_command  c;
+    int          entries;
+    logic [63:0] entry;
+    c = r.command;
+    entries = c.pages.size() - 1;
+    for (int i = 0; i < entries; i++) begin
+      entry = r.data[i / 4][64 * (i % 4) +: 64];
+      if (entry !== c.pages[i + 1]) begin
+        fail($sformatf("tag %04h drive %0d list %0d entry %0d: %h, expected %h",
+                       c.tag, c.drive, c.list_index, i, entry, c.pages[i + 1]));
+        break;
+      end
+    end
+    if (dm_active[r.drive] && !c.flushed) begin
+      dm_ready[r.drive].push_back(c);
+      dm_ready_cycle[r.drive].push_back(cycle + range(0, cqe_delay_max));
+    end
+  endfunction
+
+  function automatic void read_finished(axi_read r);
+    case (r.kind)
+      KIND_SQE:
+        if (dm_active[r.drive])
+          for (int i = 0; i < r.slots; i++)
+            sqe_fetched(r.drive, r.first_slot + i, {r.data[2 * i + 1], r.data[2 * i]});
+      KIND_LIST:
+        list_fetched(r);
+      default:
+        probe_done.push_back(r);
+    endcase
+  endfunction
+
+  // CQE POSTING
+  function automatic logic [127:0] make_cqe(int d, logic [15:0] cid, logic [14:0] status,
+                                            logic [31:0] dw0);
+    logic [127:0] cqe;
+    bit           phase;
+    phase = ((dm_cq_tail_abs[d] / 32) % 2) == 0;
+    cqe = '0;
+    cqe[31:0] = dw0;
+    cqe[63:32] = rand32();
+    cqe[79:64] = 16'(dm_head_report[d]);
+    cqe[95:80] = 16'(d + 1);
+    cqe[111:96] = cid;
+    cqe[112] = phase;
+    cqe[127:113] = status;
+    return cqe;
+  endfunction
+
+  // Takes up to count ready commands and writes their CQEs in one burst.
+  function automatic void post_cqes(int d, int count);
+    axi_write     w;
+    int           entry;
+    int           first_beat;
+    int           pick;
+    nie_command   c;
+    logic [127:0] cqe;
+    logic [14:0]  status;
+    logic [31:0]  dw0;
+
+    w = new();
+    w.drive = d;
+    w.kind = KIND_CQE;
+    entry = dm_cq_tail_abs[d] % 32;
+    w.addr = 17'(32'h2000 * d + 32'h1000 + 32'h10 * entry);
+    first_beat = entry / 2;
+    for (int k = 0; k < count; k++) begin
+      entry = dm_cq_tail_abs[d] % 32;
+      if (dm_unexpected_pending[d] > 0 && k == 0) begin
+        cqe = make_cqe(d, unexpected_cid(d), 15'(rand32()), rand32());
+        dm_unexpected_pending[d]--;
+        expect_unexpected++;
+      end else begin
+        pick = range(0, dm_ready[d].size() - 1);
+        c = dm_ready[d][pick];
+        dm_ready[d].delete(pick);
+        dm_ready_cycle[d].delete(pick);
+        status = chance(12) ? 15'(rand32()) : 15'h0000;
+        dw0 = rand32();
+        cqe = make_cqe(d, 16'(c.cid), status, dw0);
+        c.posted = 1;
+        c.cqe_status = status;
+        c.cqe_dw0 = dw0;
+        drive_order[d].push_back(c.tag);
+        dm_cid_tag[d][c.slot] = -1;
+        if (c.list_index >= 0)
+          list_holder[c.list_index] = -1;
+      end
+      cq_shadow[d][entry] = cqe;
+      w.data[entry / 2 - first_beat][128 * (entry % 2) +: 128] = cqe;
+      w.strb[entry / 2 - first_beat][16 * (entry % 2) +: 16] = 16'hFFFF;
+      w.len = 8'(entry / 2 - first_beat);
+      dm_cq_tail_abs[d]++;
+    end
+    queue_write(w);
+  endfunction
+
+  // A command ID that the engine must count as unexpected.
+  function automatic logic [15:0] unexpected_cid(int d);
+    for (int s = 31; s >= 0; s--)
+      if (!dm_slot_used[d][s])
+        return {3'b000, 8'(rand32()), 5'(s)};
+    for (int s = 0; s < 32; s++)
+      if (dm_cid_tag[d][s] != -1 && by_tag.exists(dm_cid_tag[d][s]))
+        return 16'(by_tag[dm_cid_tag[d][s]].cid) ^ 16'h1000;
+    return {3'b101, 13'(rand32())};
+  endfunction
+
+  function automatic int ready_now(int d);
+    int count;
+    count = 0;
+    foreach (dm_ready_cycle[d][i])
+      if (dm_ready_cycle[d][i] <= cycle)
+        count++;
+    return count;
+  endfunction
+
+  always @(posedge clk) begin : drive_models
+    int      d;
+    int      avail;
+    int      slots;
+    int      room;
+    int      ready;
+    int      count;
+    int      entry;
+    axi_read r;
+    if (rst_n) begin
+      for (int k = 0; k < DRIVES; k++) begin
+        d = (drive_rr + k) % DRIVES;
+        if (!dm_active[d])
+          continue;
+
+        // SQE fetch
+        avail = dm_tail_abs[d] - dm_fetch_abs[d];
+        if (avail > 0 && read_queue.size() < 4) begin
+          slots = range(1, fetch_burst_max);
+          if (slots > avail)
+            slots = avail;
+          if (slots > 32 - dm_fetch_abs[d] % 32)
+            slots = 32 - dm_fetch_abs[d] % 32;
+          r = new();
+          r.drive = d;
+          r.kind = KIND_SQE;
+          r.first_slot = dm_fetch_abs[d] % 32;
+          r.slots = slots;
+          r.addr = 17'(32'h2000 * d + 32'h40 * r.first_slot);
+          r.len = 8'(2 * slots - 1);
+          queue_read(r);
+          dm_fetch_abs[d] += slots;
+        end
+
+        // CQE post
+        room = 31 - (dm_cq_tail_abs[d] - dm_cq_head_abs[d]);
+        ready = dm_hold[d] ? 0 : ready_now(d);
+        if ((ready > 0 || dm_unexpected_pending[d] > 0) && room > 0 && aw_queue.size() < 4) begin
+          entry = dm_cq_tail_abs[d] % 32;
+          count = 1;
+          if (chance(cqe_group_percent))
+            count = range(2, 4);
+          if (count > ready + (dm_unexpected_pending[d] > 0 ? 1 : 0))
+            count = ready + (dm_unexpected_pending[d] > 0 ? 1 : 0);
+          if (count > room)
+            count = room;
+          if (count > 32 - entry)
+            count = 32 - entry;
+          post_cqes(d, count);
+        end
+      end
+      drive_rr = (drive_rr + 1) % DRIVES;
+    end
+  end
+
+  // DOORBELL SLAVE
+  typedef struct {
+    logic [63:0] addr;
+    longint      when;
+  } db_addr_t;
+
+  typedef struct {
+    logic [63:0] data;
+    logic [7:0]  strb;
+  } db_data_t;
+
+  db_addr_t db_aw [$];
+  db_data_t db_w [$];
+  longint   db_b_due [$];
+  logic [1:0] db_b_resp [$];
+  int       db_outstanding = 0;
+  longint   doorbells_seen = 0;
+  logic     m_awvalid_prev = 0;
+  logic     m_wvalid_prev = 0;
+
+  function automatic void doorbell_seen(db_addr_t aw, db_data_t wd);
+    int          d;
+    bit          head;
+    logic [31:0] value;
+    logic [31:0] other;
+    int          next_abs;
+    int          step;
+
+    d = -1;
+    head = 0;
+    for (int i = 0; i < DRIVES; i++) begin
+      if (aw.addr == db_base[i]) begin
+        d = i;
+        head = 0;
+      end else if (aw.addr == db_base[i] + (64'd4 << drive_config[i].dstrd)) begin
+        d = i;
+        head = 1;
+      end
+    end
+    doorbells_seen++;
+    if (d < 0) begin
+      fail($sformatf("doorbell at %h matches no drive", aw.addr));
+      return;
+    end
+    if (wd.strb != (aw.addr[2] ? 8'hF0 : 8'h0F))
+      fail($sformatf("doorbell at %h: strobes %h", aw.addr, wd.strb));
+    value = aw.addr[2] ? wd.data[63:32] : wd.data[31:0];
+    other = aw.addr[2] ? wd.data[31:0] : wd.data[63:32];
+    if (other != 0 || value[31:5] != 0)
+      fail($sformatf("doorbell at %h: data %h", aw.addr, wd.data));
+    if (!engine_enabled[d] && aw.when > disable_cycle[d] + 16) begin
+      fail($sformatf("drive %0d: %s doorbell %0d while disabled", d, head ? "head" : "tail", value));
+      return;
+    end
+    if (!dm_active[d])
+      return;
+
+    if (!head) begin
+      step = (int'(value[4:0]) - dm_tail_abs[d] % 32 + 32) % 32;
+      next_abs = dm_tail_abs[d] + step;
+      if (next_abs > sqe_expected_abs[d])
+        fail($sformatf("drive %0d: tail %0d rings %0d entries, only %0d commands accepted",
+                       d, value, next_abs, sqe_expected_abs[d]));
+      else if (next_abs - dm_head_report_abs[d] > 31)
+        fail($sformatf("drive %0d: tail %0d overruns the SQ (head %0d reported)", d, value,
+                       dm_head_report[d]));
+      else
+        dm_tail_abs[d] = next_abs;
+    end else begin
+      step = (int'(value[4:0]) - dm_cq_head_abs[d] % 32 + 32) % 32;
+      next_abs = dm_cq_head_abs[d] + step;
+      if (next_abs > dm_cq_tail_abs[d])
+        fail($sformatf("drive %0d: CQ head %0d passes the %0d CQEs posted", d, value, dm_cq_tail_abs[d]));
+      else
+        dm_cq_head_abs[d] = next_abs;
+    end
+  endfunction
+
+  always @(posedge clk) begin : doorbell_slave
+    db_addr_t aw;
+    if (!rst_n) begin
+      db_aw.delete();
+      db_w.delete();
+      db_b_due.delete();
+      db_b_resp.delete();
+      db_outstanding = 0;
+      m_axi_bvalid <= 1'b0;
+      m_awvalid_prev <= 1'b0;
+      m_wvalid_prev <= 1'b0;
+    end else begin
+      if (m_axi_bready !== 1'b1)
+        fail("m_axi_bready is low");
+      if (m_axi_awvalid && !m_awvalid_prev && !m_axi_wvalid)
+        fail("doorbell AWVALID rose without WVALID");
+      if (m_axi_wvalid && !m_wvalid_prev && !m_axi_awvalid)
+        fail("doorbell WVALID rose without AWVALID");
+      m_awvalid_prev <= m_axi_awvalid && !m_axi_awready;
+      m_wvalid_prev <= m_axi_wvalid && !m_axi_wready;
+
+      if (m_axi_bvalid && m_axi_bready) begin
+        void'(db_b_due.pop_front());
+        void'(db_b_resp.pop_front());
+        db_outstanding--;
+      end
+      if (m_axi_awvalid && m_axi_awready) begin
+        aw.addr = m_axi_awaddr;
+        aw.when = cycle;
+        db_aw.push_back(aw);
+        db_outstanding++;
+        if (db_outstanding > 4)
+          fail($sformatf("%0d doorbell writes outstanding", db_outstanding));
+      end
+      if (m_axi_wvalid && m_axi_wready)
+        db_w.push_back('{data: m_axi_wdata, strb: m_axi_wstrb});
+      while (db_aw.size() > 0 && db_w.size() > 0) begin
+        doorbell_seen(db_aw.pop_front(), db_w.pop_front());
+        db_b_due.push_back(cycle + range(0, db_bresp_delay_max));
+        if (db_error_budget > 0) begin
+          db_error_budget--;
+          expect_db_errors++;
+          db_b_resp.push_back(db_error_resp);
+        end else begin
+          db_b_resp.push_back(RESP_OKAY);
+        end
+      end
+      if (db_b_due.size() > 0 && db_b_due[0] <= cycle && !(m_axi_bvalid && !m_axi_bready)) begin
+        m_axi_bvalid <= 1'b1;
+        m_axi_bresp <= db_b_resp[0];
+      end else if (!(m_axi_bvalid && !m_axi_bready)) begin
+        m_axi_bvalid <= 1'b0;
+        m_axi_bresp <= 2'(rand32());
+      end
+      m_axi_awready <= !chance(db_awready_stall_percent);
+      m_axi_wready <= !chance(db_wready_stall_percent);
+    end
+  end
+
+  // HANDSHAKE RULES
+  // A source holds valid and its payload until the transfer.
+  logic [63:0]  cpl_hold_data;
+  logic         cpl_hold = 0;
+  logic [263:0] r_hold_data;
+  logic         r_hold = 0;
+  logic [9:0]   b_hold_data;
+  logic         b_hold = 0;
+  logic [63:0]  maw_hold_data;
+  logic         maw_hold = 0;
+  logic [71:0]  mw_hold_data;
+  logic         mw_hold = 0;
+
+  always @(posedge clk) begin : stability_checks
+    if (!rst_n) begin
+      cpl_hold <= 0;
+      r_hold <= 0;
+      b_hold <= 0;
+      maw_hold <= 0;
+      mw_hold <= 0;
+    end else begin
+      if (cpl_hold && (!rc_cpl_valid || rc_cpl_data != cpl_hold_data))
+        fail("rc_cpl changed before its transfer");
+      if (r_hold && (!s_axi_rvalid || {s_axi_rid, s_axi_rdata} != r_hold_data))
+        fail("R beat changed before its transfer");
+      if (b_hold && (!s_axi_bvalid || {s_axi_bid, s_axi_bresp} != b_hold_data))
+        fail("B response changed before its transfer");
+      if (maw_hold && (!m_axi_awvalid || m_axi_awaddr != maw_hold_data))
+        fail("doorbell AW changed before its transfer");
+      if (mw_hold && (!m_axi_wvalid || {m_axi_wstrb, m_axi_wdata} != mw_hold_data))
+        fail("doorbell W changed before its transfer");
+      cpl_hold <= rc_cpl_valid && !rc_cpl_ready;
+      cpl_hold_data <= rc_cpl_data;
+      r_hold <= s_axi_rvalid && !s_axi_rready;
+      r_hold_data <= {s_axi_rid, s_axi_rdata};
+      b_hold <= s_axi_bvalid && !s_axi_bready;
+      b_hold_data <= {s_axi_bid, s_axi_bresp};
+      maw_hold <= m_axi_awvalid && !m_axi_awready;
+      maw_hold_data <= m_axi_awaddr;
+      mw_hold <= m_axi_wvalid && !m_axi_wready;
+      mw_hold_data <= {m_axi_wstrb, m_axi_wdata};
+    end
+  end
+
+  // CORE RESET GUARD
+  // Ports stay closed from the second edge of rst_n low until 256 edges after it rises.
+  int     reset_low_edges = 0;
+  int     since_release = 1000;
+  longint ready_cycle [string];
+
+  always @(posedge clk) begin : reset_guard
+    bit closed;
+    if (!rst_n) begin
+      reset_low_edges <= reset_low_edges + 1;
+      since_release <= 0;
+    end else begin
+      reset_low_edges <= 0;
+      if (since_release < 1000)
+        since_release <= since_release + 1;
+    end
+    closed = (!rst_n && reset_low_edges >= 1) || (rst_n && since_release < 256);
+    if (closed) begin
+      if (rc_cmd_ready || rc_sg_ready || s_axi_awready || s_axi_wready || s_axi_arready)
+        fail($sformatf("a ready is high during the core reset or clear (cmd %0b sg %0b aw %0b w %0b ar %0b)",
+                       rc_cmd_ready, rc_sg_ready, s_axi_awready, s_axi_wready, s_axi_arready));
+      if (rc_cpl_valid || s_axi_bvalid || s_axi_rvalid || m_axi_awvalid || m_axi_wvalid)
+        fail($sformatf("a valid is high during the core reset or clear (cpl %0b b %0b r %0b maw %0b mw %0b)",
+                       rc_cpl_valid, s_axi_bvalid, s_axi_rvalid, m_axi_awvalid, m_axi_wvalid));
+    end
+  end
+
+  // APB MASTER
+  bit apb_abort = 0;
+
+  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, output bit aborted);
+    int waited;
+    aborted = 0;
+    rdata = '0;
+    error = 0;
+    @(posedge pclk);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= addr;
+    apb_pwdata <= wdata;
+    @(posedge pclk);
+    if (apb_abort) begin
+      aborted = 1;
+      return;
+    end
+    apb_penable <= 1'b1;
+    waited = 0;
+    do begin
+      @(posedge pclk);
+      if (apb_abort) begin
+        aborted = 1;
+        return;
+      end
+      waited++;
+      if (waited > 400)
+        abort_run($sformatf("APB access to %h never ended", addr));
+    end while (!apb_pready);
+    rdata = apb_prdata;
+    error = apb_pslverr;
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_paddr <= 12'(rand32());
+    apb_pwdata <= rand32();
+  endtask
+
+  task automatic apb_write(input logic [11:0] addr, input logic [31:0] data, input bit expect_error = 0);
+    logic [31:0] rdata;
+    bit          error;
+    bit          aborted;
+    apb_access(1, addr, data, rdata, error, aborted);
+    if (error != expect_error)
+      fail($sformatf("APB write %h to %h: PSLVERR %0b, expected %0b", data, addr, error, expect_error));
+  endtask
+
+  task automatic apb_read(input logic [11:0] addr, output logic [31:0] data, input bit expect_error = 0);
+    bit error;
+    bit aborted;
+    apb_access(0, addr, '0, data, error, aborted);
+    if (error != expect_error)
+      fail($sformatf("APB read of %h: PSLVERR %0b, expected %0b", addr, error, expect_error));
+  endtask
+
+  task automatic apb_check(input logic [11:0] addr, input logic [31:0] expected, input logic [31:0] mask = '1);
+    logic [31:0] data;
+    apb_read(addr, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("register %h reads %h, expected %h (mask %h)", addr, data, expected, mask));
+  endtask
+
+  // SEQUENCES
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic void clear_bench_state();
+    cmd_queue.delete();
+    sg_queue.delete();
+    read_queue.delete();
+    read_flight.delete();
+    aw_queue.delete();
+    w_queue.delete();
+    b_queue.delete();
+    probe_done.delete();
+    pending_reads = 0;
+    pending_writes = 0;
+    by_tag.delete();
+    for (int d = 0; d < DRIVES; d++) begin
+      outstanding[d] = 0;
+      engine_order[d].delete();
+      drive_order[d].delete();
+      expect_sqe[d].delete();
+      accepted_count[d] = 0;
+      transferred_count[d] = 0;
+      drive_flush_pending[d] = 0;
+      flush_last_slot[d] = -1;
+      engine_enabled[d] = 0;
+      ctrl_shadow[d] = '0;
+      drive_config[d].enabled = 0;
+      drive_config[d].dstrd = 0;
+      drive_config[d].active = 0;
+      drive_config[d].sector_4k = 0;
+      for (int i = 0; i < 4; i++)
+        drive_config[d].nsid[i] = '0;
+      db_base[d] = '0;
+      disable_cycle[d] = 0;
+      drive_reset_model(d);
+    end
+    for (int l = 0; l < LISTS; l++)
+      list_holder[l] = -1;
+    window_base = '0;
+    expect_unexpected = 0;
+    expect_db_errors = 0;
+    expect_rejects = 0;
+  endfunction
+
+  // Asserts rst_n between clock edges and resets the RAID core and drive side with it.
+  task automatic core_reset_assert();
+    @(negedge clk);
+    rst_n = 1'b0;
+    rc_cmd_valid = 1'b0;
+    rc_sg_valid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    m_axi_bvalid = 1'b0;
+    clear_bench_state();
+  endtask
+
+  task automatic core_reset_release();
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_ready();
+    logic [31:0] data;
+    int          polls;
+    polls = 0;
+    do begin
+      apb_read(REG_STATUS, data);
+      polls++;
+      if (polls > 100)
+        abort_run("STATUS.READY never rose");
+    end while (!data[0]);
+  endtask
+
+  task automatic write_window(logic [63:0] base);
+    window_base = base;
+    apb_write(REG_WINDOW_LO, base[31:0]);
+    apb_write(REG_WINDOW_HI, base[63:32]);
+  endtask
+
+  // Sets up a drive's doorbells and namespaces, leaving it disabled.
+  task automatic configure_drive(int d, logic [3:0] dstrd, logic [63:0] base, logic [3:0] active,
+                                 logic [3:0] sector_4k);
+    drive_config[d].dstrd = dstrd;
+    drive_config[d].active = active;
+    drive_config[d].sector_4k = sector_4k;
+    db_base[d] = base;
+    for (int i = 0; i < 4; i++) begin
+      drive_config[d].nsid[i] = 32'h1 + 32'(i) + 32'(d * 16);
+      apb_write(drive_reg(d, DRV_NSID0 + 4 * i), drive_config[d].nsid[i]);
+    end
+    apb_write(drive_reg(d, DRV_DB_LO), base[31:0]);
+    apb_write(drive_reg(d, DRV_DB_HI), base[63:32]);
+    ctrl_shadow[d] = {16'h0000, sector_4k, active, dstrd, 4'h0};
+    apb_write(drive_reg(d, DRV_CTRL), ctrl_shadow[d]);
+  endtask
+
+  task automatic enable_drive(int d);
+    drive_reset_model(d);
+    dm_active[d] = 1;
+    ctrl_shadow[d][0] = 1'b1;
+    apb_write(drive_reg(d, DRV_CTRL), ctrl_shadow[d]);
+    drive_config[d].enabled = 1;
+    engine_enabled[d] = 1;
+  endtask
+
+  function automatic logic [63:0] default_db_base(int d);
+    return 64'h0000_00F0_0000_0000 + 64'h1_0000 * d + ((d % 3 == 1) ? 64'h4 : 64'h0);
+  endfunction
+
+  // Configures drives 0 to count-1 with mixed strides and sector sizes and enables them.
+  task automatic bring_up(int count);
+    for (int d = 0; d < count; d++) begin
+      configure_drive(d, 4'((d % 4 == 3) ? (d % 3) + 1 : 0), default_db_base(d), 4'b0111,
+                      4'b0010 | ((d % 2) ? 4'b0100 : 4'b0000));
+      enable_drive(d);
+    end
+  endtask
+
+  task automatic start_run();
+    logic [31:0] data;
+    core_reset_assert();
+    presetn = 1'b0;
+    wait_cycles(20);
+    presetn = 1'b1;
+    wait_cycles(5);
+    core_reset_release();
+    wait_ready();
+    apb_check(REG_ID, ID_VALUE);
+    write_window(64'h0000_0123_4566_0000);
+  endtask
+
+  // Disables a drive, expects its flush, and waits for FLUSHING to fall.
+  task automatic disable_drive(int d);
+    logic [31:0] data;
+    int          polls;
+    dm_active[d] = 0;
+    flush_last_slot[d] = -1;
+    foreach (by_tag[tag]) begin
+      nie_command c;
+      c = by_tag[tag];
+      if (c.drive == d && c.status == ST_SUCCESS && !c.posted) begin
+        c.flushed = 1;
+        drive_flush_pending[d]++;
+        if (c.list_index >= 0)
+          list_holder[c.list_index] = -1;
+      end
+    end
+    expect_sqe[d].delete();
+    dm_ready[d].delete();
+    dm_ready_cycle[d].delete();
+    ctrl_shadow[d][0] = 1'b0;
+    apb_write(drive_reg(d, DRV_CTRL), ctrl_shadow[d]);
+    drive_config[d].enabled = 0;
+    engine_enabled[d] = 0;
+    disable_cycle[d] = cycle;
+    polls = 0;
+    do begin
+      apb_read(drive_reg(d, DRV_STATE), data);
+      polls++;
+      if (polls > 200)
+        abort_run($sformatf("drive %0d never finished its flush", d));
+    end while (data[1]);
+    if (data !== 32'h8000_0000)
+      fail($sformatf("drive %0d: STATE %h after the flush, expected 80000000", d, data));
+    for (int s = 0; s < 32; s++)
+      cq_shadow[d][s] = '0;
+  endtask
+
+  // Waits until every command has completed and the drive side is quiet.
+  task automatic wait_idle(int limit = 200000);
+    int waited;
+    int quiet;
+    waited = 0;
+    quiet = 0;
+    while (quiet < 40) begin
+      @(posedge clk);
+      if (cmd_queue.size() == 0 && sg_queue.size() == 0 && by_tag.size() == 0
+          && pending_reads == 0 && pending_writes == 0 && db_outstanding == 0)
+        quiet++;
+      else
+        quiet = 0;
+      waited++;
+      if (waited > limit) begin
+        foreach (by_tag[tag])
+          $display("  outstanding tag %04h drive %0d status %04h fetched %0b posted %0b flushed %0b",
+                   tag, by_tag[tag].drive, by_tag[tag].status, by_tag[tag].fetched,
+                   by_tag[tag].posted, by_tag[tag].flushed);
+        abort_run($sformatf("not idle after %0d cycles: %0d commands, %0d entries queued, %0d outstanding",
+                            limit, cmd_queue.size(), sg_queue.size(), by_tag.size()));
+      end
+    end
+  endtask
+
+  task automatic check_counters();
+    apb_check(REG_UNEXPECTED, 32'(expect_unexpected));
+    apb_check(REG_DB_ERRORS, 32'(expect_db_errors));
+    apb_check(REG_REJECTS, 32'(expect_rejects));
+  endtask
+
+  // Reads every register and compares it with the shadow.
+  task automatic check_all_registers(int skip_drive = -1, int skip_offset = -1,
+                                     logic [31:0] alternative = '0);
+    logic [31:0] data;
+    apb_check(REG_ID, ID_VALUE);
+    apb_check(REG_STATUS, 32'h1);
+    apb_check(REG_WINDOW_LO, {window_base[31:17], 17'h0});
+    apb_check(REG_WINDOW_HI, window_base[63:32]);
+    for (int d = 0; d < DRIVES; d++) begin
+      for (int offset = 0; offset < 'h20; offset += 4) begin
+        logic [31:0] expected;
+        logic [31:0] mask;
+        mask = '1;
+        case (offset)
+          DRV_CTRL:  begin expected = ctrl_shadow[d]; mask = 32'h0000_FFF1; end
+          DRV_STATE: begin expected = {31'h0, engine_enabled[d]}; mask = 32'h0000_0003; end
+          DRV_DB_LO: begin expected = {db_base[d][31:2], 2'b00}; mask = 32'hFFFF_FFFC; end
+          DRV_DB_HI: expected = db_base[d][63:32];
+          default:   expected = drive_config[d].nsid[(offset - DRV_NSID0) / 4];
+        endcase
+        apb_read(drive_reg(d, offset), data);
+        if (d == skip_drive && offset == skip_offset && (data & mask) == (alternative & mask))
+          continue;
+        if ((data & mask) !== (expected & mask))
+          fail($sformatf("drive %0d register +%02h reads %h, expected %h", d, offset, data, expected));
+      end
+    end
+  endtask
+
+  // COMMAND BUILDERS
+  function automatic logic [63:0] random_page();
+    return {1'b0, 31'(rand32()), rand32()[31:12], 12'h000};
+  endfunction
+
+  function automatic logic [7:0] opcode_for(logic [1:0] direction);
+    case (direction)
+      2'b00: return chance(50) ? 8'h00 : 8'h84;
+      2'b01: return chance(70) ? 8'h01 : 8'h05;
+      2'b10: return chance(70) ? 8'h02 : 8'h86;
+      default: return 8'h03;
+    endcase
+  endfunction
+
+  // A command that passes every check and touches exactly pages pages.
+  function automatic nie_command build_command(int d, int pages, int entries, logic [1:0] direction,
+                                               int ns, int offset = -1);
+    nie_command c;
+    bit         sector_4k;
+    longint     total;
+    longint     low;
+    longint     high;
+    longint     bytes_before;
+    int         cuts [$];
+    int         run_pages [$];
+    int         remaining;
+
+    c = new();
+    c.tag = take_tag();
+    c.drive = d;
+    c.opcode = opcode_for(direction);
+    c.reserved = 0;
+    c.nsid = drive_config[d].nsid[ns];
+    c.slba = {rand32()[15:0], rand32()};
+    sector_4k = drive_config[d].sector_4k[ns];
+    if (direction == 2'b00) begin
+      c.nlb = 16'(range(0, 255));
+      return c;
+    end
+    if (entries > pages)
+      entries = pages;
+    if (entries < 1)
+      entries = 1;
+
+    if (offset < 0)
+      offset = chance(40) ? 4 * range(1, 1023) : 0;
+    if (sector_4k) begin
+      if (pages == 1)
+        offset = 0;
+      total = (offset != 0) ? longint'(pages - 1) * 4096 : longint'(pages) * 4096;
+    end else begin
+      low = longint'(pages - 1) * 4096 - offset + 1;
+      if (low < 1)
+        low = 1;
+      high = longint'(pages) * 4096 - offset;
+      low = ((low + 511) / 512) * 512;
+      high = (high / 512) * 512;
+      total = low + 512 * longint'(range(0, int'((high - low) / 512)));
+    end
+    c.nlb = 16'(total / (sector_4k ? 4096 : 512) - 1);
+
+    remaining = pages;
+    for (int i = 0; i < entries; i++) begin
+      int run;
+      run = (i == entries - 1) ? remaining : range(1, remaining - (entries - 1 - i));
+      run_pages.push_back(run);
+      remaining -= run;
+    end
+    bytes_before = 0;
+    for (int i = 0; i < entries; i++) begin
+      logic [63:0] addr;
+      longint      len;
+      addr = random_page() + ((i == 0) ? 64'(offset) : 64'h0);
+      if (i < entries - 1)
+        len = longint'(run_pages[i]) * 4096 - ((i == 0) ? offset : 0);
+      else
+        len = total - bytes_before;
+      bytes_before += len;
+      c.sg_addr.push_back(addr);
+      c.sg_len.push_back(32'(len));
+      c.sg_ignored.push_back(31'(rand32()));
+    end
+    return c;
+  endfunction
+
+  function automatic nie_command random_command(int d, int max_pages = 16, int max_entries = 4);
+    int pages;
+    pages = range(1, max_pages);
+    return build_command(d, pages, range(1, max_entries), chance(5) ? 2'b00 : (chance(50) ? 2'b01 : 2'b10),
+                         range(1, 2));
+  endfunction
+
+  // Prints cycles per event over the middle half of a list of event cycles.
+  function automatic real steady_rate(longint times [$]);
+    int first;
+    int last;
+    if (times.size() < 8)
+      return 0.0;
+    first = times.size() / 4;
+    last = (3 * times.size()) / 4;
+    return real'(times[last] - times[first]) / real'(last - first);
+  endfunction
+
+  // RUNS
+  task automatic run_workload();
+    int total;
+    bring_up(16);
+    cqe_delay_max = 0;
+    cmd_gap_percent = 0;
+    sg_gap_percent = 0;
+    total = 1600;
+    for (int i = 0; i < total; i++)
+      send_command(random_command(i % 16));
+    cmd_cycles.delete();
+    cpl_cycles.delete();
+    wait_idle();
+    $display("FIGURE cycles_per_submission %0.2f", steady_rate(cmd_cycles));
+    $display("FIGURE cycles_per_completion %0.2f", steady_rate(cpl_cycles));
+    check_counters();
+  endtask
+
+  task automatic run_prp_rate();
+    real rate;
+    bring_up(16);
+    prp_measure = 1;
+    for (int i = 0; i < 160; i++) begin
+      nie_command c;
+      int         entries;
+      int         per_entry;
+      entries = range(2, 4);
+      per_entry = 2 * range(1, 8);
+      if (per_entry * entries > 64)
+        per_entry = 2 * (64 / (2 * entries));
+      c = build_command(i % 16, per_entry * entries, entries, 2'b10, 1, 0);
+      send_command(c);
+    end
+    wait_idle();
+    prp_measure = 0;
+    rate = (prp_cycles_sum > 0) ? real'(prp_pages_sum) / real'(prp_cycles_sum) : 0.0;
+    $display("FIGURE prp_entries_per_cycle %0.2f", rate);
+    $display("FIGURE prp_lanes 2");
+    check_counters();
+  endtask
+
+  int run_limit_cycles = 400000;
+
+  // WATCHDOG
+  initial begin
+    wait (cycle > 0);
+    forever begin
+      @(posedge clk);
+      if (cycle > run_limit_cycles)
+        abort_run($sformatf("watchdog: %s still running after %0d cycles", test_name, cycle));
+    end
+  end
+
+  // MAIN
+  initial begin
+    int seed_value;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed_value))
+      seed_value = 1;
+    seed = 32'(seed_value);
+    rng_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
+    if (rng_state == 0)
+      rng_state = 32'h1;
+    clear_bench_state();
+    start_run();
+    case (test_name)
+      "workload": run_workload();
+      "prp_rate": run_prp_rate();
+      default:    abort_run($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(20);
+    finish_run();
+  end
+
+endmodule
