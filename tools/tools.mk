@@ -1,0 +1,23 @@
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+EQUIV_TOOL := eqcheck
+
+# SYNTHESIS
+# $(call run_synthesis,OUT_DIR)
+define run_synthesis
+SYNTH_OUT=$(1) $(SYNTH_TOOL) --run-record $(1)/record.json tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+endef
+
+# LAYOUT STAGE
+# $(call run_stage,SCRIPT,LOG)
+define run_stage
+$(PNR_TOOL) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+endef
+
+# EQUIVALENCE
+# $(call run_equivalence,WORK_DIR,NETLIST)
+define run_equivalence
+tools/equivalence.sh $(1) $(2)
+endef
+
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(EQUIV_TOOL) --version
