@@ -29,7 +29,8 @@ module nie_apb_bridge (
     CAPTURED,
     WAIT_ACK,
     ABORT,
-    RESPOND
+    RESPOND,
+    DRAIN
   } bridge_state_t;
 
   bridge_state_t state;
@@ -54,7 +55,7 @@ module nie_apb_bridge (
   // QUALIFIED ACCESS REGISTERS
   // They load only while req and the synchronized ack are both low, so the
   // clk side never samples them while they move.
-  assign capture = presetn && apb_psel && (state == IDLE) && !ack_seen;
+  assign capture = presetn && apb_psel && (state == IDLE) && !reg_req && !ack_seen;
 
   always_ff @(posedge pclk) begin
     if (capture) begin
@@ -65,10 +66,14 @@ module nie_apb_bridge (
   end
 
   // ACCESS SEQUENCE
+  // The APB reset leaves a raised req alone and the access is then drained
+  // without a response, because the clk side may already have seen it and
+  // would otherwise sample the next access's data. Only the core's reset
+  // state clears req directly.
   always_ff @(posedge pclk) begin
     if (!presetn) begin
-      state <= IDLE;
-      reg_req <= 1'b0;
+      reg_req <= reg_req && !core_reset_seen;
+      state <= (reg_req && !core_reset_seen) ? DRAIN : IDLE;
       hold_count <= '0;
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
@@ -128,6 +133,13 @@ module nie_apb_bridge (
 
         RESPOND: begin
           state <= IDLE;
+        end
+
+        DRAIN: begin
+          if (ack_seen || core_reset_seen) begin
+            reg_req <= 1'b0;
+            state <= IDLE;
+          end
         end
 
         default: begin

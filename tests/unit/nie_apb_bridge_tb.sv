@@ -43,7 +43,12 @@ module nie_apb_bridge_tb;
   // CLOCKS
   // The two clocks are made incommensurate so that the crossings are seen
   // at many phases.
-  always #0.5 clk = ~clk;
+  real clk_half_ns = 0.5;
+
+  initial begin
+    void'($value$plusargs("clk_half_ns=%f", clk_half_ns));
+    forever #(clk_half_ns) clk = ~clk;
+  end
 
   initial begin
     #(real'($urandom_range(999)) / 1000.0);
@@ -264,15 +269,21 @@ module nie_apb_bridge_tb;
 
     // FIRST ACCESS AFTER A CORE RESET
     // The access starts in the pclk cycle in which the reset ends, at
-    // several phases, and must be served.
+    // several phases, and must be served. A core clock slower than a third
+    // of pclk lets the reset state linger past the bridge's wait, so there
+    // the access may instead end with an error and no effect.
     for (int phase = 0; phase < 10; phase++) begin
       rst_n = 1'b0;
       #40;
       @(posedge pclk);
       #(0.2 + 0.9 * phase);
       rst_n = 1'b1;
-      apb_write(nsid_addr(1, 1), 32'h1111_0000 + phase, 1'b0);
-      apb_check(nsid_addr(1, 1), 32'h1111_0000 + phase, 1'b0);
+      apb_access(1'b1, nsid_addr(1, 1), 32'h1111_0000 + phase, rdata, err, done);
+      if (err !== 1'b0 && !(clk_half_ns > 1.6 && err === 1'b1)) begin
+        $error("first write after a core reset, phase %0d: pslverr %b", phase, err);
+        errors++;
+      end
+      apb_check(nsid_addr(1, 1), err ? 32'h0 : 32'h1111_0000 + phase, 1'b0);
     end
 
     // APB RESET DURING AN ACCESS

@@ -202,8 +202,14 @@ module nie_regs_tb;
       check_read(12'(a), 32'h0, 1'b0);
     write_reg(12'h000, 32'hFFFF_FFFF, 1'b0);
     check_read(12'h000, 32'h4E49_0001, 1'b0);
-    write_reg(12'h008, 32'hFFFF_FFFF, 1'b0);
-    model_write(12'h008, 32'hFFFF_FFFF);
+    for (int n = 0; n < 4; n++) begin
+      wdata = $urandom();
+      write_reg(12'h008, wdata, 1'b0);
+      model_write(12'h008, wdata);
+      #1;
+      check_outputs("window low written");
+      check_read(12'h008, model_window[31:0], 1'b0);
+    end
     write_reg(12'h00C, 32'h1234_5678, 1'b0);
     model_write(12'h00C, 32'h1234_5678);
     check_outputs("window written");

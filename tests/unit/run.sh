@@ -7,11 +7,13 @@ failures=0
 
 # RUNNER
 # A bench passes when the simulator exits 0 and prints PASS and no FAIL.
+# Arguments after the seed are passed to the bench as plusargs.
 run_bench() {
   local unit=$1
   local seed=${2:-1}
+  shift $(( $# < 2 ? $# : 2 ))
   local log="$log_dir/$unit.$seed.log"
-  if poppy sim -f "tests/unit/$unit.f" --top "${unit}_tb" --seed "$seed" > "$log" 2>&1 \
+  if poppy sim -f "tests/unit/$unit.f" --top "${unit}_tb" --seed "$seed" "$@" > "$log" 2>&1 \
       && grep -q "PASS" "$log" && ! grep -q "FAIL" "$log"; then
     echo "PASS $unit seed $seed"
   else
@@ -28,6 +30,7 @@ run_bench nie_clock_gate
 run_bench nie_regs
 run_bench nie_apb_bridge
 run_bench nie_apb_bridge 2
+run_bench nie_apb_bridge 3 +clk_half_ns=4.0
 run_bench nie_prp_builder
 run_bench nie_prp_builder 2
 run_bench nie_prp_builder_lanes1
