@@ -122,7 +122,8 @@ module nie_doorbell (
   assign bus_free = (!m_axi_awvalid || m_axi_awready) && (!m_axi_wvalid || m_axi_wready);
   assign issue = stage_valid && bus_free && outstanding < 3'd4 && drive_enable[stage_drive] && init_done;
   assign stage_drop = stage_valid && !drive_enable[stage_drive];
-  assign take = pick_valid && init_done && (!stage_valid || issue || stage_drop);
+  // The stage refills only once it is empty, which keeps the bus readies off the pick path.
+  assign take = pick_valid && init_done && (!stage_valid || stage_drop);
 
   always_ff @(posedge clk) begin
     if (!rst_n)

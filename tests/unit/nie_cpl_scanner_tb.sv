@@ -489,6 +489,7 @@ module nie_cpl_scanner_tb;
     rst_n = 1'b1;
 
     // Random traffic on every drive, with bogus CQEs and pairs in one beat
+    commit_late = 1'b1;
     for (int i = 0; i < 3000; i++) begin
       @(negedge clk);
       traffic_step($urandom_range(15), 1'b1);
@@ -496,8 +497,8 @@ module nie_cpl_scanner_tb;
     wait_quiet(5000);
     check_drained("random traffic");
 
-    // Long run on one drive so its head wraps twice, with late commits
-    commit_late = 1'b1;
+    // Long run on one drive so its head wraps twice, with commits in the write's cycle
+    commit_late = 1'b0;
     for (int i = 0; i < 600; i++) begin
       @(negedge clk);
       traffic_step(3, 1'b1);
@@ -506,13 +507,13 @@ module nie_cpl_scanner_tb;
     check_drained("phase wrap");
     if (sequence_count[3] < 64)
       fail("drive 3 did not wrap twice");
-    commit_late = 1'b0;
 
     // A CQE committed just after the grant of the head read that misses it
     ready_percent = 100;
     write_percent = 100;
-    for (int t = 0; t < 8; t++) begin
+    for (int t = 0; t < 12; t++) begin
       int s0;
+      commit_late = t[0];
       allocate(5, s0);
       allocate(5, slot);
       post(5, cid_of(5, s0), 1'b1, s0, 1'b0, '0, 1'b0, 0);

@@ -227,7 +227,21 @@ module nie_doorbell_tb;
 
     // Posts before init_done ring nothing, and flush_done drops them
     drive_enable = '1;
-    run(100);
+    for (int i = 0; i < 4; i++) begin
+      @(negedge clk);
+      sq_tail_valid = 1'b1;
+      sq_tail_drive = 4'd9;
+      sq_tail_value = next_value[18];
+      next_value[18]++;
+      cq_head_valid = 1'b1;
+      cq_head_drive = 4'd9;
+      cq_head_value = next_value[19];
+      next_value[19]++;
+    end
+    @(negedge clk);
+    sq_tail_valid = 1'b0;
+    cq_head_valid = 1'b0;
+    repeat (10) @(negedge clk);
     flush_done[9] = 1'b1;
     @(negedge clk);
     flush_done[9] = 1'b0;
@@ -238,8 +252,8 @@ module nie_doorbell_tb;
     repeat (200) @(negedge clk);
     if (rung_any[18] || rung_any[19])
       fail("drive 9 rang values dropped by flush_done");
-    last_posted[18] = 5'd17;
-    last_posted[19] = 5'd18;
+    last_posted[18] = next_value[18] - 5'd1;
+    last_posted[19] = next_value[19] - 5'd1;
 
     // Random traffic on all drives
     run(4000);
@@ -275,7 +289,7 @@ module nie_doorbell_tb;
       fail("fewer than two doorbells in 8 cycles");
     settle();
 
-    // Fairness: with all 32 sources dirty and the bus stalled, the next 34 doorbells cover every source
+    // Fairness: with all 32 sources dirty and the bus stalled, the next 36 doorbells cover every source
     ready_percent = 0;
     repeat (20) @(negedge clk);
     for (int d = 0; d < 16; d++) begin
@@ -296,14 +310,46 @@ module nie_doorbell_tb;
     cq_head_valid = 1'b0;
     ring_log.delete();
     ready_percent = 100;
-    repeat (200) @(negedge clk);
+    // Drive 0 keeps posting its SQ tail, which must not hold the others off
+    for (int i = 0; i < 200; i++) begin
+      @(negedge clk);
+      sq_tail_valid = 1'b1;
+      sq_tail_drive = 4'd0;
+      sq_tail_value = next_value[0];
+      last_posted[0] = next_value[0];
+      next_value[0]++;
+    end
+    @(negedge clk);
+    sq_tail_valid = 1'b0;
     for (int s = 0; s < 32; s++) begin
       bit seen;
       seen = 1'b0;
-      for (int i = 0; i < 34 && i < ring_log.size(); i++)
+      for (int i = 0; i < 36 && i < ring_log.size(); i++)
         seen |= ring_log[i] == s;
       if (!seen)
-        fail($sformatf("source %0d not served among the first 34 doorbells", s));
+        fail($sformatf("source %0d not served among the first 36 doorbells", s));
+    end
+    settle();
+
+    // Short bursts to one drive, so that the last post often meets the pick of its source
+    for (int b = 0; b < 60; b++) begin
+      for (int i = 0; i <= b % 5; i++) begin
+        @(negedge clk);
+        sq_tail_valid = 1'b1;
+        sq_tail_drive = 4'd4;
+        sq_tail_value = next_value[8];
+        last_posted[8] = next_value[8];
+        next_value[8]++;
+        cq_head_valid = 1'b1;
+        cq_head_drive = 4'd4;
+        cq_head_value = next_value[9];
+        last_posted[9] = next_value[9];
+        next_value[9]++;
+      end
+      @(negedge clk);
+      sq_tail_valid = 1'b0;
+      cq_head_valid = 1'b0;
+      repeat (b % 7) @(negedge clk);
     end
     settle();
 
