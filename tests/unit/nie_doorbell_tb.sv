@@ -36,6 +36,7 @@ module nie_doorbell_tb;
   int post_percent = 30;
   int ready_percent = 60;
   int error_percent = 10;
+  int b_delay_max = 6;
   int rings = 0;
   int error_responses = 0;
   int errors_counted = 0;
@@ -159,7 +160,7 @@ module nie_doorbell_tb;
           ring_count[s]++;
           ring_log.push_back(s);
         end
-        b_delay.push_back($urandom_range(6));
+        b_delay.push_back($urandom_range(b_delay_max));
       end
       for (int i = 0; i < b_delay.size(); i++)
         b_delay[i]--;
@@ -356,6 +357,13 @@ module nie_doorbell_tb;
     post_percent = 30;
     ready_percent = 40;
     error_percent = 30;
+    run(1000);
+    settle();
+
+    // Slow responses, so the limit of 4 outstanding holds the bus
+    post_percent = 60;
+    ready_percent = 100;
+    b_delay_max = 30;
     run(1000);
     settle();
 
