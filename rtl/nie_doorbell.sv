@@ -61,6 +61,8 @@ module nie_doorbell (
   logic              stage_drop;
   logic              take;
   logic [63:2]       address;
+  logic [63:2]       bus_address;
+  logic [4:0]        bus_value;
 
   // UNRUNG VALUES
   always_ff @(posedge clk) begin
@@ -171,11 +173,14 @@ module nie_doorbell (
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      m_axi_awaddr <= {address, 2'b00};
-      m_axi_wdata <= address[2] ? {27'd0, stage_value, 32'd0} : {32'd0, 27'd0, stage_value};
-      m_axi_wstrb <= address[2] ? 8'hF0 : 8'h0F;
+      bus_address <= address;
+      bus_value <= stage_value;
     end
   end
+
+  assign m_axi_awaddr = {bus_address, 2'b00};
+  assign m_axi_wdata = bus_address[2] ? {27'd0, bus_value, 32'd0} : {32'd0, 27'd0, bus_value};
+  assign m_axi_wstrb = bus_address[2] ? 8'hF0 : 8'h0F;
 
   // RESPONSES
   assign m_axi_bready = 1'b1;
