@@ -40,6 +40,10 @@ run_bench nie_cpl_scanner 2
 run_bench nie_cpl_merge
 run_bench nie_doorbell
 run_bench nie_doorbell 2
+run_bench nie_mem_banks
+run_bench nie_cid_table
+run_bench nie_axi_slave
+run_bench nie_axi_slave 2
 
 echo "$failures failed"
 [ "$failures" -eq 0 ]
