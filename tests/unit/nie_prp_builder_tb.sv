@@ -472,9 +472,8 @@ module nie_prp_builder_tb;
     int kind;
     int seed;
     int vector_count;
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    void'($urandom(seed));
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
     foreach (list_out[i])
       list_out[i] = 1'b0;
     repeat (4) @(posedge clk);

@@ -35,6 +35,8 @@ run_bench nie_prp_builder
 run_bench nie_prp_builder 2
 run_bench nie_prp_builder_lanes1
 run_bench nie_prp_builder_lanes4
+run_bench nie_intake
+run_bench nie_intake 2
 run_bench nie_cpl_scanner
 run_bench nie_cpl_scanner 2
 run_bench nie_cpl_merge
@@ -44,6 +46,7 @@ run_bench nie_mem_banks
 run_bench nie_cid_table
 run_bench nie_axi_slave
 run_bench nie_axi_slave 2
+run_bench flexen_nie_smoke
 
 echo "$failures failed"
 [ "$failures" -eq 0 ]
