@@ -147,6 +147,26 @@ module nie_cpl_merge_tb;
         fail($sformatf("only %0d completions in 100 cycles with the sink ready", received - start_count));
     end
 
+    // Core reset in mid-traffic: nothing valid during it, and traffic from the first cycle after it
+    sink_percent = 50;
+    drive_percent = 50;
+    engine_percent = 50;
+    repeat (100) @(negedge clk);
+    rst_n = 1'b0;
+    repeat (3) begin
+      @(negedge clk);
+      if (rc_cpl_valid || drv_cpl_ready || eng_cpl_ready)
+        fail("merge active during reset");
+    end
+    drive_expected.delete();
+    engine_expected.delete();
+    wait_both = 2'b00;
+    rst_n = 1'b1;
+    @(negedge clk);
+    rejects = 0;
+    engine_received = 0;
+    repeat (1000) @(negedge clk);
+
     // Drain
     drive_percent = 0;
     engine_percent = 0;

@@ -158,7 +158,7 @@ module nie_cpl_scanner_tb;
 
   command_t    commands [16][32];
   expect_t     expected [16][$];
-  logic [15:0] engine_expected [$];
+  logic [15:0] engine_expected [16][$];
   logic [7:0]  generation [16];
   logic [4:0]  tail [16];
   bit          phase [16];
@@ -315,12 +315,13 @@ module nie_cpl_scanner_tb;
     if (rst_n && drv_cpl_valid && drv_cpl_ready) begin
       if (drv_cpl_engine) begin
         engine_seen++;
-        if (engine_expected.size() == 0)
+        d = drv_cpl_tag[15:12];
+        if (engine_expected[d].size() == 0)
           fail($sformatf("engine completion %h not expected", drv_cpl_tag));
-        else if (engine_expected[0] != drv_cpl_tag || drv_cpl_status != 15'h0008 || drv_cpl_dw0 != 32'd0)
-          fail($sformatf("engine completion %h status %h, expected %h", drv_cpl_tag, drv_cpl_status, engine_expected[0]));
+        else if (engine_expected[d][0] != drv_cpl_tag || drv_cpl_status != 15'h0008 || drv_cpl_dw0 != 32'd0)
+          fail($sformatf("engine completion %h status %h, expected %h", drv_cpl_tag, drv_cpl_status, engine_expected[d][0]));
         else
-          void'(engine_expected.pop_front());
+          void'(engine_expected[d].pop_front());
       end else begin
         completions_seen++;
         d = drv_cpl_tag[15:12];
@@ -413,39 +414,27 @@ module nie_cpl_scanner_tb;
       fail($sformatf("%s: %0d unexpected CQEs counted, %0d posted", phase_name, unexpected_seen, unexpected_expected));
   endtask
 
-  // Flush drive d while the intake holds it for busy_cycles
-  task automatic flush(input int d, input int busy_cycles);
-    int slots [$];
+  // Expect engine completions for every busy slot of drive d, in slot order
+  task automatic expect_flush(input int d);
     for (int s = 0; s < 32; s++) begin
       if (commands[d][s].busy) begin
         if (commands[d][s].posted)
           fail("flush test expects no posted command");
-        engine_expected.push_back(commands[d][s].tag);
+        engine_expected[d].push_back(commands[d][s].tag);
       end
     end
-    @(negedge clk);
-    intake_busy = busy_cycles != 0;
-    intake_busy_drive = 4'(d);
-    flush_start = 16'(1) << d;
-    @(negedge clk);
-    flush_start = '0;
-    if (!flushing[d])
-      fail("FLUSHING not raised");
-    for (int i = 0; i < busy_cycles; i++) begin
-      @(negedge clk);
-      if (engine_seen != 0 || cq_clr_valid)
-        fail("flush went ahead while the intake was busy with the drive");
-    end
-    intake_busy = 1'b0;
+  endtask
+
+  task automatic wait_flush_done(input int d);
     for (int i = 0; i < 4000 && !flush_done[d]; i++)
       @(posedge clk);
     if (!flush_done[d])
-      fail("flush did not finish");
+      fail($sformatf("flush of drive %0d did not finish", d));
     @(negedge clk);
     if (flushing[d])
       fail("FLUSHING still set");
-    if (engine_expected.size() != 0)
-      fail($sformatf("%0d engine completions missing", engine_expected.size()));
+    if (engine_expected[d].size() != 0)
+      fail($sformatf("%0d engine completions of drive %0d missing", engine_expected[d].size(), d));
     for (int k = 0; k < 16; k++) begin
       if (cq_mem[{4'(d), 4'(k)}] != '0)
         fail($sformatf("CQ row %0d of drive %0d not cleared", k, d));
@@ -456,6 +445,64 @@ module nie_cpl_scanner_tb;
     phase[d] = 1'b1;
     rung_head[d] = '0;
     last_sq_head[d] = '0;
+  endtask
+
+  // Flush drive d while the intake holds it for busy_cycles
+  task automatic flush(input int d, input int busy_cycles);
+    int engine_start;
+    expect_flush(d);
+    @(negedge clk);
+    intake_busy = busy_cycles != 0;
+    intake_busy_drive = 4'(d);
+    flush_start = 16'(1) << d;
+    @(negedge clk);
+    flush_start = '0;
+    if (!flushing[d])
+      fail("FLUSHING not raised");
+    engine_start = engine_seen;
+    for (int i = 0; i < busy_cycles; i++) begin
+      @(negedge clk);
+      if (engine_seen != engine_start || cq_clr_valid)
+        fail("flush went ahead while the intake was busy with the drive");
+    end
+    intake_busy = 1'b0;
+    wait_flush_done(d);
+  endtask
+
+  // Core reset in the middle of traffic: every valid low during it, state back to reset values
+  task automatic core_reset();
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (3) begin
+      @(negedge clk);
+      if (cq_rd_valid || cq_clr_valid || lookup_valid || release_valid || drv_cpl_valid || cq_head_valid
+          || cid_free_valid || list_free_valid || unexpected_inc || flushing != '0 || flush_done != '0)
+        fail("valid output during reset");
+    end
+    write_queue.delete();
+    for (int r = 0; r < 256; r++)
+      cq_mem[r] = '0;
+    for (int r = 0; r < 512; r++)
+      cid_mem[r] = '0;
+    for (int d = 0; d < 16; d++) begin
+      if (cq_head[d] != 0 || cq_phase[d] != 1'b1 || sq_head[d] != 0)
+        fail("drive state not reset");
+      expected[d].delete();
+      engine_expected[d].delete();
+      tail[d] = '0;
+      phase[d] = 1'b1;
+      rung_head[d] = '0;
+      last_sq_head[d] = '0;
+      generation[d] = '0;
+      for (int s = 0; s < 32; s++)
+        commands[d][s] = '{1'b0, 1'b0, 8'd0, 16'd0, 1'b0, 5'd0};
+    end
+    for (int l = 0; l < 32; l++)
+      list_owner_valid[l] = 1'b0;
+    unexpected_expected = 0;
+    rst_n = 1'b1;
+    @(negedge clk);
+    unexpected_seen = 0;
   endtask
 
   // STIMULUS
@@ -545,6 +592,26 @@ module nie_cpl_scanner_tb;
     wait_quiet(5000);
     check_drained("flush");
 
+    // Two flushes at once: the second waits for the first
+    for (int i = 0; i < 5; i++) begin
+      allocate(10, slot);
+      allocate(11, slot);
+    end
+    expect_flush(10);
+    expect_flush(11);
+    @(negedge clk);
+    flush_start = 16'h0C00;
+    @(negedge clk);
+    flush_start = '0;
+    if (flushing != 16'h0C00)
+      fail("FLUSHING not raised for both drives");
+    fork
+      wait_flush_done(10);
+      wait_flush_done(11);
+    join
+    wait_quiet(5000);
+    check_drained("double flush");
+
     // The flushed drive works again from entry 0
     for (int i = 0; i < 200; i++) begin
       @(negedge clk);
@@ -572,6 +639,26 @@ module nie_cpl_scanner_tb;
       fail("slower than one completion in 8 cycles");
     wait_quiet(5000);
     check_drained("rate");
+
+    // Core reset in mid-traffic, then traffic from the first cycle after it
+    ready_percent = 70;
+    write_percent = 75;
+    fork
+      for (int i = 0; i < 300; i++) begin
+        @(negedge clk);
+        traffic_step($urandom_range(15), 1'b1);
+      end
+      begin
+        repeat (150) @(negedge clk);
+        core_reset();
+      end
+    join
+    for (int i = 0; i < 1000; i++) begin
+      @(negedge clk);
+      traffic_step($urandom_range(15), 1'b1);
+    end
+    wait_quiet(5000);
+    check_drained("after reset");
 
     $display("completions %0d, engine %0d, unexpected %0d, frees %0d, head posts %0d",
              completions_seen, engine_seen, unexpected_seen, cid_free_seen, head_posts);

@@ -367,6 +367,27 @@ module nie_doorbell_tb;
     run(1000);
     settle();
 
+    // Core reset in mid-traffic: no valid during it, unrung values gone, bus usable in the first cycle after it
+    b_delay_max = 6;
+    error_percent = 0;
+    run(200);
+    rst_n = 1'b0;
+    repeat (3) begin
+      @(negedge clk);
+      if (m_axi_awvalid || m_axi_wvalid)
+        fail("doorbell valid during reset");
+    end
+    aw_queue.delete();
+    w_queue.delete();
+    b_delay.delete();
+    outstanding = 0;
+    for (int s = 0; s < 32; s++)
+      last_posted[s] = last_rung[s];
+    rst_n = 1'b1;
+    post_random();
+    run(200);
+    settle();
+
     if (max_outstanding < 4)
       fail("never reached 4 outstanding writes");
     if (errors_counted != error_responses)
