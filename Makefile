@@ -1,0 +1,127 @@
+TOP := flexen_nie
+BUILD ?= build/$(TOP)
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+include tools/tools.mk
+
+# DESIGN
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+
+# KIT
+# Flops come in their slow-corner views of three thresholds; the macros have only a typical view.
+VT_FLAVORS := LVT RVT SLVT
+SLOW_LIB_FILES := $(foreach vt,$(VT_FLAVORS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACRO_LIB_FILES := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x34.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
+
+# Small drives that congest, the flop without a scan twin, negative-edge flops and latches stay out.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* DHL* DLL*
+
+# SETTINGS BY STAGE
+SYNTH_EFFORT := medium
+PLACE_DENSITY := 0.65
+RESET_SYNC_STAGE := hold_stage
+EQUIV_BUDGET_S := 1200
+
+export TOP THREADS PLATFORM_DIR SLOW_LIB_FILES MACRO_LIB_FILES TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE_CELLS
+export RTL_FILES SYNTH_EFFORT PLACE_DENSITY RESET_SYNC_STAGE EQUIV_BUDGET_S
+export FLOW_DIR := $(CURDIR)/flow
+export FLOW_SDC := $(CURDIR)/$(FUNC_SDC)
+export SYNTH_SDC := $(FUNC_SDC)
+
+# Shift paths are timed in the same session as functional ones, so that hold repair also covers them.
+export FLOW_SCAN_FREE := 1
+
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+SETTINGS = $(TOP) $(VT_FLAVORS) $(DONT_USE_CELLS) $(SYNTH_EFFORT) $(PLACE_DENSITY) $(RESET_SYNC_STAGE) $(PLATFORM_DIR)
+
+# A stamp holds the hash of its inputs' content and settings, and is rewritten only when that hash changes, so
+# that a stage reruns on new content and never on a new date alone.
+define content_stamp
+@mkdir -p $(dir $@)
+@{ sha256sum $(filter-out FORCE,$^); echo '$(SETTINGS)'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: all synth floorplan pdn taps scan place ci-flow check-floorplan-test eqcheck early clean FORCE
+all: place
+
+# SYNTHESIS
+$(STAMPS)/synth: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(content_stamp)
+
+$(BUILD)/synth/synth.v: $(STAMPS)/synth
+	@mkdir -p $(BUILD)/synth
+	$(call run_synthesis,$(BUILD)/synth)
+
+synth: $(BUILD)/synth/synth.v
+
+# LAYOUT STAGES
+# $(call layout_stage,NAME,INPUT,SCRIPT)
+define layout_stage
+$(STAMPS)/$(1): $(2) flow/$(3) flow/load.tcl $(FUNC_SDC) tools/tools.mk FORCE
+	$$(content_stamp)
+
+$(BUILD)/$(1).odb: $(STAMPS)/$(1)
+	@mkdir -p $(LOGS)
+	SYNTH_NETLIST=$(2) STAGE_INPUT=$(2) STAGE_OUTPUT=$(BUILD)/$(1) $$(call run_stage,flow/$(3),$(LOGS)/$(1).log)
+endef
+
+$(eval $(call layout_stage,1_floorplan,$(BUILD)/synth/synth.v,floorplan.tcl))
+$(eval $(call layout_stage,2_pdn,$(BUILD)/1_floorplan.odb,pdn.tcl))
+$(eval $(call layout_stage,3_taps,$(BUILD)/2_pdn.odb,taps.tcl))
+$(eval $(call layout_stage,4_scan_swap,$(BUILD)/3_taps.odb,scan_swap.tcl))
+$(eval $(call layout_stage,5_global_place,$(BUILD)/4_scan_swap.odb,global_place.tcl))
+$(eval $(call layout_stage,6_scan_stitch,$(BUILD)/5_global_place.odb,scan_stitch.tcl))
+$(eval $(call layout_stage,7_detail_place,$(BUILD)/6_scan_stitch.odb,detail_place.tcl))
+
+floorplan: $(BUILD)/1_floorplan.odb
+pdn: $(BUILD)/2_pdn.odb
+taps: $(BUILD)/3_taps.odb
+scan: $(BUILD)/6_scan_stitch.odb
+place: $(BUILD)/7_detail_place.odb
+
+# CI FLOW
+# The constraint checks read the log of a session that loads the stitched design, because the timer reports a
+# name that matches nothing and an unconstrained endpoint only as warnings.
+ci-flow: $(BUILD)/6_scan_stitch.odb check-floorplan-test
+	STAGE_INPUT=$(BUILD)/6_scan_stitch.odb $(call run_stage,flow/check_placed.tcl,$(LOGS)/check_placed.log)
+	@if grep -E '^\[WARNING STA-[0-9]+\].*(not found|does nothing)|^Warning: There (is|are) ' $(LOGS)/check_placed.log; then \
+	  echo "ci-flow: constraint faults above"; exit 1; fi
+	@grep -h '^FLOORPLAN\|^SCAN' $(LOGS)/1_floorplan.log $(LOGS)/4_scan_swap.log $(LOGS)/6_scan_stitch.log
+	python3 scripts/check_floorplan.py --def $(BUILD)/6_scan_stitch.def --util-def $(BUILD)/4_scan_swap.def --lef $(CELL_LEFS) $(MACRO_LEFS) --flow flow
+	@echo "ci-flow: passed"
+
+# The floorplan check must fail on a placement whose CQ east macro is mirrored.
+check-floorplan-test: $(BUILD)/6_scan_stitch.odb
+	sed -f tests/cases/floorplan_east_mirrored.sed $(BUILD)/6_scan_stitch.def > $(BUILD)/floorplan_east_mirrored.def
+	@if python3 scripts/check_floorplan.py --def $(BUILD)/floorplan_east_mirrored.def --util-def $(BUILD)/4_scan_swap.def \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) --flow flow > $(BUILD)/floorplan_east_mirrored.txt; then \
+	  echo "check-floorplan-test: the check passed a mirrored east macro"; exit 1; fi
+	grep -F 'FAIL u_mem_banks.u_pair_cq.u_sram_east.u_macro is FN, not R0' $(BUILD)/floorplan_east_mirrored.txt
+
+# EQUIVALENCE
+eqcheck: $(BUILD)/6_scan_stitch.odb
+	SYNTH_STAGES=$(BUILD)/synth/stages $(call run_equivalence,$(BUILD)/eqcheck,$(BUILD)/6_scan_stitch.v)
+
+# EARLY SIGN-OFF
+early: $(BUILD)/6_scan_stitch.odb
+	signoff run signoff/$(TOP).toml --early $(BUILD)/6_scan_stitch.def
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,18 @@
+# LIBRARIES
+set_thread_count $::env(THREADS)
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) { read_lef $lef }
+foreach lef $::env(MACRO_LEFS) { read_lef $lef }
+foreach lib $::env(SLOW_LIB_FILES) { read_liberty $lib }
+foreach lib $::env(MACRO_LIB_FILES) { read_liberty $lib }
+
+# DESIGN
+if {[info exists stage_input_netlist]} {
+  read_verilog $stage_input_netlist
+  link_design $::env(TOP)
+} else {
+  read_db $::env(STAGE_INPUT)
+}
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
