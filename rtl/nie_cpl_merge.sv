@@ -35,7 +35,7 @@ module nie_cpl_merge (
   logic        out_free;
 
   // ARBITRATION
-  // The inputs see only the skid register, so rc_cpl_ready never reaches them.
+  // The inputs see only the skid register and never rc_cpl_ready.
   always_comb begin
     take_drive = 1'b0;
     take_engine = 1'b0;

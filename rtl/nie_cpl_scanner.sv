@@ -1,4 +1,4 @@
-// Scans the drives' completion queues, checks each CQE against the command ID table and flushes drives.
+// Completion queue scanner with the drive flush.
 module nie_cpl_scanner (
   input  logic              clk,
   input  logic              rst_n,
@@ -176,8 +176,8 @@ module nie_cpl_scanner (
 
   assign pick = upper_any ? upper_pick : lower_pick;
 
-  // Every read in flight may still push a CQE, so a read starts only while the queue has room for all of them.
-  // A new read waits for the last one's grant to keep the banks' ready off the pick path.
+  // A read starts only while the queue has room for every read in flight, because each may still push a CQE.
+  // A new read also waits for the last one's grant, which keeps the banks' ready off the pick path.
   assign occupancy = 4'(queue_count) + 4'(cq_rd_valid) + 4'(s1_valid) + 4'(s2_valid) + 4'(c_valid);
   assign scan_hold = flush_state != FLUSH_IDLE && flush_state != FLUSH_INTAKE;
   assign read_granted = cq_rd_valid && cq_rd_ready;
@@ -208,7 +208,7 @@ module nie_cpl_scanner (
   end
 
   // PENDING AND IN-FLIGHT FLAGS
-  // A commit in the cycle of the grant keeps the flag set, since the read may have missed it.
+  // A commit in the cycle of the grant keeps the flag set. That costs at most one extra read.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= '0;
@@ -334,7 +334,7 @@ module nie_cpl_scanner (
   end
 
   // LOOKUP
-  // One lookup at a time, so a CQE that repeats a command ID finds the slot already released.
+  // Lookups run one at a time. A CQE that repeats a command ID then finds its slot already released.
   assign lookup_busy = lookup_valid || l1_valid || l2_valid || e_valid;
   assign queue_pop = !lookup_busy && flush_state != FLUSH_WALK && queue_count != 3'd0;
   assign load_lookup = queue_pop || (!lookup_busy && flush_state == FLUSH_WALK && !walk_issued);
@@ -427,7 +427,7 @@ module nie_cpl_scanner (
   assign release_taken = release_valid && release_ready;
 
   // FREES AND COUNTS
-  // The command ID goes back to the intake only after its release is written, so a new allocation is never overwritten.
+  // Free the command ID only after its release is written. An earlier free could let a new allocation be overwritten.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cid_free_valid <= 1'b0;

@@ -72,7 +72,7 @@ module nie_doorbell (
       cq_value[cq_head_drive] <= cq_head_value;
   end
 
-  // A post in the cycle of the pick keeps its dirty bit, so the newer value is rung after the one taken.
+  // A post in the cycle of the pick keeps its dirty bit. The newer value is then rung after the one taken.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dirty <= '0;
@@ -124,7 +124,7 @@ module nie_doorbell (
   assign bus_free = (!m_axi_awvalid || m_axi_awready) && (!m_axi_wvalid || m_axi_wready);
   assign issue = stage_valid && bus_free && outstanding < 3'd4 && drive_enable[stage_drive] && init_done;
   assign stage_drop = stage_valid && !drive_enable[stage_drive];
-  // The stage refills only once it is empty, which keeps the bus readies off the pick path.
+  // The stage refills only once it is empty, to keep the bus readies off the pick path.
   assign take = pick_valid && init_done && (!stage_valid || stage_drop);
 
   always_ff @(posedge clk) begin
