@@ -11,13 +11,18 @@ module nie_reset_sync (
 
   // SYNCHRONIZER
   // Both flops lack a reset, because no scan flop of the kit has an
-  // asynchronous one. Assertion is therefore seen two edges late.
+  // asynchronous one.
   always_ff @(posedge clk) begin
     meta_stage <= raw_rst_n;
     hold_stage <= meta_stage;
   end
 
-  // TEST BYPASS
-  assign sync_rst_n = test_mode ? raw_rst_n : hold_stage;
+  // ASSERTION AND BYPASS
+  // The raw reset is ANDed in so that every port closes at the first edge of
+  // the reset. Release still waits for hold_stage, two edges late, so the
+  // path from the raw reset matters for assertion alone. A pulse that spans
+  // a single edge can let go between edges, but hold_stage then falls and
+  // gives one more synchronous reset edge before the clean release.
+  assign sync_rst_n = raw_rst_n && (test_mode || hold_stage);
 
 endmodule

@@ -40,13 +40,21 @@ module nie_reset_sync_tb;
     #0.1;
     expect_level(1'b1, "two edges after release");
 
+    @(negedge clk);
     raw_rst_n = 1'b0;
+    #0.1;
+    expect_level(1'b0, "at once after assertion");
+    // A reset that spans one edge may let go between edges, but it must be
+    // followed by one more reset edge and a synchronized release.
     @(posedge clk);
     #0.1;
-    expect_level(1'b1, "one edge after assertion");
+    raw_rst_n = 1'b1;
     @(posedge clk);
     #0.1;
-    expect_level(1'b0, "two edges after assertion");
+    expect_level(1'b0, "one edge after a short reset");
+    @(posedge clk);
+    #0.1;
+    expect_level(1'b1, "two edges after a short reset");
 
     // TEST BYPASS
     test_mode = 1'b1;
