@@ -333,6 +333,10 @@ module nie_cpl_scanner (
     end
   end
 
+  // The read credit bounds the queue and the reads in flight together, so the queue never overflows.
+  assert property (@(posedge clk) disable iff (!rst_n) occupancy <= 4'(QUEUE_DEPTH))
+    else $error("CQE queue overflow");
+
   // LOOKUP
   // Lookups run one at a time. A CQE that repeats a command ID then finds its slot already released.
   assign lookup_busy = lookup_valid || l1_valid || l2_valid || e_valid;
