@@ -134,6 +134,13 @@ module nie_axi_slave (
   logic         beat_issue;
   logic [2:0]   reserved;       // return buffer places held by issued beats
   logic [2:0]   reserved_next;
+  logic [2:0]   reserved_up;
+  logic [2:0]   reserved_down;
+  logic         room_next;      // at most three places held after this edge
+  logic         not_full;
+  logic         below_three;
+  logic         issue_if_fire;
+  logic         issue_if_hold;
 
   logic         issue_valid;
   logic         issue_read;
@@ -161,8 +168,9 @@ module nie_axi_slave (
   // ARREADY is registered. It is set only when every beat of the earlier
   // reads has issued and at most three of them still hold the return
   // buffer, so the first beat of a read taken now issues in the next cycle
-  // and reaches the port within four cycles that have RREADY high.
-  assign s_axi_arready = arready_q && !(|starved);
+  // and reaches the port within four cycles that have RREADY high. It is
+  // also held low while an internal write at any pair is starved.
+  assign s_axi_arready = arready_q;
   assign ar_fire = s_axi_arvalid && s_axi_arready;
   assign r_fire = s_axi_rvalid && s_axi_rready;
 
@@ -173,7 +181,27 @@ module nie_axi_slave (
   assign credit_ok = (reserved != 3'(RETURN_DEPTH)) || r_fire;
   assign burst_issue = burst_active && credit_ok;
   assign beat_issue = ar_fire || burst_issue;
-  assign reserved_next = reserved + 3'(beat_issue) - 3'(r_fire);
+
+  // RETURN PLACES
+  // RREADY and ARVALID arrive late, so the next count and the room test are
+  // made for both values of the R transfer from the registers alone, and the
+  // transfer only picks one at the end.
+  assign reserved_up = reserved + 3'd1;
+  assign reserved_down = reserved - 3'd1;
+  assign not_full = (reserved != 3'(RETURN_DEPTH));
+  assign below_three = (reserved < 3'(RETURN_DEPTH - 1));
+  assign issue_if_fire = ar_fire || burst_active;
+  assign issue_if_hold = ar_fire || (burst_active && not_full);
+
+  always_comb begin
+    if (r_fire) begin
+      reserved_next = issue_if_fire ? reserved : reserved_down;
+      room_next = issue_if_fire ? not_full : 1'b1;
+    end else begin
+      reserved_next = issue_if_hold ? reserved_up : reserved;
+      room_next = issue_if_hold ? below_three : not_full;
+    end
+  end
 
   always_comb begin
     if (ar_fire)
@@ -190,15 +218,17 @@ module nie_axi_slave (
       burst_active <= 1'b0;
       reserved <= '0;
     end else begin
-      arready_q <= init_done && !burst_active_next && (reserved_next < 3'(RETURN_DEPTH));
+      arready_q <= init_done && !burst_active_next && room_next && !(|starved);
       burst_active <= burst_active_next;
       reserved <= reserved_next;
     end
   end
 
   // BURST ADDRESS
+  // While ARREADY is high no burst is left to issue, so the registers take the
+  // AR fields in every such cycle and ARVALID only qualifies the valid bits.
   always_ff @(posedge clk) begin
-    if (ar_fire) begin
+    if (arready_q) begin
       burst_addr <= s_axi_araddr[16:5] + 12'd1;
       burst_left <= s_axi_arlen;
       burst_id <= s_axi_arid;
@@ -218,21 +248,21 @@ module nie_axi_slave (
       issue_read <= 1'b0;
     end else begin
       issue_valid <= beat_issue;
-      if (ar_fire)
-        issue_read <= ar_beat[13];
+      if (arready_q)
+        issue_read <= s_axi_arvalid && ar_beat[13];
       else
         issue_read <= burst_issue && burst_beat[13];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ar_fire) begin
+    if (arready_q) begin
       issue_resp <= ar_beat[12:11];
       drv_rd_pair <= ar_beat[10:8];
       drv_rd_row <= ar_beat[7:0];
       issue_id <= s_axi_arid;
       issue_last <= (s_axi_arlen == 8'd0);
-    end else if (burst_issue) begin
+    end else begin
       issue_resp <= burst_beat[12:11];
       drv_rd_pair <= burst_beat[10:8];
       drv_rd_row <= burst_beat[7:0];
@@ -266,9 +296,20 @@ module nie_axi_slave (
   end
 
   // RETURN BUFFER
+  // RREADY moves only the pointers. The R port is the entry that the read
+  // pointer selects, so the wide mux hangs on registers that settle early.
   always_ff @(posedge clk) begin
-    if (stage2_valid) begin
+    if (stage2_valid)
       return_data[return_wr_ptr] <= drv_rd_data & {256{stage2_read}};
+  end
+
+  // The beat's ID, response and last flag are reset, so that the R port
+  // shows no unknown control value before the first read.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < RETURN_DEPTH; i++)
+        return_info[i] <= '0;
+    end else if (stage2_valid) begin
       return_info[return_wr_ptr] <= {stage2_id, stage2_resp, stage2_last};
     end
   end
@@ -374,14 +415,23 @@ module nie_axi_slave (
 
   always_ff @(posedge clk) begin
     if (aw_fire) begin
-      s_axi_bid <= s_axi_awid;
       write_addr <= s_axi_awaddr[16:5];
       write_err <= burst_error(s_axi_awaddr[11:5], s_axi_awlen, s_axi_awsize, s_axi_awburst);
-      write_resp <= RESP_OKAY;
     end else if (w_fire) begin
       write_addr <= write_addr + 12'd1;
-      if (beat_resp > write_resp)
-        write_resp <= beat_resp;
+    end
+  end
+
+  // RESPONSE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s_axi_bid <= '0;
+      write_resp <= RESP_OKAY;
+    end else if (aw_fire) begin
+      s_axi_bid <= s_axi_awid;
+      write_resp <= RESP_OKAY;
+    end else if (w_fire && beat_resp > write_resp) begin
+      write_resp <= beat_resp;
     end
   end
 

@@ -63,8 +63,10 @@ module nie_cid_table (
   // MACRO CONTROLS
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      bank_ce[b] = clearing || grant_release[b] || grant_lookup[b] || grant_alloc[b];
-      bank_we[b] = clearing || grant_release[b] || grant_alloc[b];
+      bank_ce[b] = clearing || (release_valid && release_bank[b]) || (lookup_valid && lookup_bank[b]) ||
+                   (alloc_valid && alloc_bank[b]);
+      bank_we[b] = clearing || (release_valid && release_bank[b]) ||
+                   (alloc_valid && alloc_bank[b] && !(lookup_valid && lookup_bank[b]));
       if (clearing)
         bank_addr[b] = clear_row;
       else if (grant_release[b])
@@ -73,7 +75,7 @@ module nie_cid_table (
         bank_addr[b] = {lookup_drive[2:0], lookup_slot};
       else
         bank_addr[b] = {alloc_drive[2:0], alloc_slot};
-      bank_wdata[b] = grant_alloc[b] ? alloc_entry : '0;
+      bank_wdata[b] = (clearing || (release_valid && release_bank[b])) ? '0 : alloc_entry;
     end
   end
 

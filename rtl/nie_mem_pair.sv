@@ -25,7 +25,7 @@ module nie_mem_pair (
   logic       we_west;
   logic       we_east;
   logic       int_go;
-  logic [2:0] wait_count;   // cycles the internal request lost to drive reads
+  logic [1:0] wait_count;   // cycles the internal request lost to drive reads
 
   // ARBITRATION
   // The drive read takes the pair whenever it is present, so its address
@@ -59,15 +59,20 @@ module nie_mem_pair (
   );
 
   // STARVATION
+  // Starved is a register that rises in the fourth refused cycle, so that the
+  // slave, which registers it once more, holds ARREADY low from the fifth.
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       wait_count <= '0;
-    else if (!int_valid || !rd_valid)
+      starved <= 1'b0;
+    end else if (!int_valid || !rd_valid) begin
       wait_count <= '0;
-    else if (wait_count != 3'd4)
-      wait_count <= wait_count + 3'd1;
+      starved <= 1'b0;
+    end else begin
+      if (wait_count != 2'd3)
+        wait_count <= wait_count + 2'd1;
+      starved <= (wait_count >= 2'd2);
+    end
   end
-
-  assign starved = (wait_count == 3'd4);
 
 endmodule

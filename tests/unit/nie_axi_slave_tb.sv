@@ -355,6 +355,7 @@ module nie_axi_slave_tb;
   logic [7:0] b_expect_id [$];
   logic [1:0] b_expect_resp [$];
   int b_count = 0;
+  bit starved_before = 0;
   int commits = 0;
 
   // MONITOR
@@ -415,11 +416,12 @@ module nie_axi_slave_tb;
         errors++;
       end
 
-      // no read is accepted while a starved write waits
-      if (arvalid && arready && |starved) begin
-        $error("AR accepted while an internal write is starved");
+      // no read is accepted once a write has waited four cycles
+      if (arvalid && arready && starved_before) begin
+        $error("AR accepted after an internal write waited four cycles");
         errors++;
       end
+      starved_before = |starved;
 
       // read bound and read data
       if (rvalid) begin

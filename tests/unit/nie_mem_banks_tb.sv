@@ -162,7 +162,7 @@ module nie_mem_banks_tb;
     repeat (8) begin
       @(posedge clk);
       check(!sq_wr_ready, "internal write beat a drive read");
-      check(starved[4] == (waited >= 4), $sformatf("starved wrong after %0d refused cycles", waited));
+      check(starved[4] == (waited >= 3), $sformatf("starved wrong after %0d refused cycles", waited));
       check((starved & 7'b1101111) == '0, "starved at another pair");
       waited++;
     end
