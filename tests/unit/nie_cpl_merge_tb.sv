@@ -128,8 +128,8 @@ module nie_cpl_merge_tb;
     eng_cpl_valid = 1'b0;
     wait_both = 2'b00;
     repeat (3) @(negedge clk);
-    if (rc_cpl_valid !== 1'b0)
-      fail("rc_cpl_valid set in reset");
+    if (rc_cpl_valid !== 1'b0 || $isunknown({drv_cpl_ready, eng_cpl_ready, reject_inc}))
+      fail("rc_cpl_valid set or a control output unknown in reset");
     rst_n = 1'b1;
 
     repeat (3000) @(negedge clk);

@@ -533,6 +533,10 @@ module nie_cpl_scanner_tb;
     for (int l = 0; l < 32; l++)
       list_owner_valid[l] = 1'b0;
     repeat (5) @(negedge clk);
+    // Control outputs are known from the reset on, although the registers start unknown
+    if ($isunknown({cq_rd_valid, cq_clr_valid, lookup_valid, release_valid, drv_cpl_valid, cq_head_valid, cid_free_valid,
+                    list_free_valid, unexpected_inc, flushing, flush_done, cq_head, cq_phase, sq_head}))
+      fail("control output unknown in reset");
     rst_n = 1'b1;
 
     // Random traffic on every drive, with bogus CQEs and pairs in one beat

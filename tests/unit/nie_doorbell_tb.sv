@@ -224,6 +224,8 @@ module nie_doorbell_tb;
       ring_count[s] = 0;
     end
     repeat (4) @(negedge clk);
+    if ($isunknown({m_axi_awvalid, m_axi_wvalid, m_axi_bready, db_error_inc}) || m_axi_awvalid || m_axi_wvalid)
+      fail("doorbell valid set or unknown in reset");
     rst_n = 1'b1;
 
     // Posts before init_done ring nothing, and flush_done drops them
