@@ -164,6 +164,12 @@ module nie_axi_slave_tb;
   int cycle = 0;
   bit traffic = 0;
   bit preload_done = 0;
+  bit rready_high = 0;
+  bit reset_mid = 0;
+  int preload_sq = 0;
+  int preload_prp = 0;
+  int beats_moved = 0;
+  int busy_cycles = 0;
 
   function automatic logic [255:0] random_word();
     logic [255:0] w;
@@ -272,6 +278,8 @@ module nie_axi_slave_tb;
   always @(posedge clk) begin
     if (!rst_n)
       rready <= 1'b0;
+    else if (rready_high)
+      rready <= 1'b1;
     else if (stall_left > 0) begin
       rready <= 1'b0;
       stall_left <= stall_left - 1;
@@ -307,17 +315,32 @@ module nie_axi_slave_tb;
         sq_wr_valid <= 1'b0;
       if (prp_wr_valid && prp_wr_ready)
         prp_wr_valid <= 1'b0;
-      if ((!sq_wr_valid || sq_wr_ready) && (traffic ? ($urandom % 6 == 0) : !preload_done)) begin
-        sq_wr_valid <= 1'b1;
-        sq_wr_pair <= $urandom;
-        sq_wr_row <= $urandom;
-        sq_wr_data <= random_word();
-      end
-      if ((!prp_wr_valid || prp_wr_ready) && (traffic ? ($urandom % 8 == 0) : !preload_done)) begin
-        prp_wr_valid <= 1'b1;
-        prp_wr_pair <= $urandom;
-        prp_wr_row <= $urandom;
-        prp_wr_data <= random_word();
+      if (!preload_done) begin
+        if ((!sq_wr_valid || sq_wr_ready) && preload_sq < 1024) begin
+          sq_wr_valid <= 1'b1;
+          {sq_wr_pair, sq_wr_row} <= preload_sq;
+          sq_wr_data <= random_word();
+          preload_sq <= preload_sq + 1;
+        end
+        if ((!prp_wr_valid || prp_wr_ready) && preload_prp < 512) begin
+          prp_wr_valid <= 1'b1;
+          {prp_wr_pair, prp_wr_row} <= preload_prp;
+          prp_wr_data <= random_word();
+          preload_prp <= preload_prp + 1;
+        end
+      end else begin
+        if ((!sq_wr_valid || sq_wr_ready) && traffic && $urandom % 6 == 0) begin
+          sq_wr_valid <= 1'b1;
+          sq_wr_pair <= $urandom;
+          sq_wr_row <= $urandom;
+          sq_wr_data <= random_word();
+        end
+        if ((!prp_wr_valid || prp_wr_ready) && traffic && $urandom % 8 == 0) begin
+          prp_wr_valid <= 1'b1;
+          prp_wr_pair <= $urandom;
+          prp_wr_row <= $urandom;
+          prp_wr_data <= random_word();
+        end
       end
     end
   end
@@ -360,7 +383,32 @@ module nie_axi_slave_tb;
 
   // MONITOR
   always @(posedge clk) begin
-    if (rst_n) begin
+    // internal writes commit whatever the reset
+    if (sq_wr_valid && sq_wr_ready)
+      ref_mem[3 + sq_wr_pair][sq_wr_row] = sq_wr_data;
+    if (prp_wr_valid && prp_wr_ready)
+      ref_mem[prp_wr_pair][prp_wr_row] = prp_wr_data;
+    if (!init_done && (arready || awready || wready)) begin
+      $error("a ready is high before the clear has finished");
+      errors++;
+    end
+    if (!rst_n) begin
+      reads.delete();
+      snoops.delete();
+      cq_writes.delete();
+      cq_check_edge.delete();
+      cq_check_data.delete();
+      b_expect_id.delete();
+      b_expect_resp.delete();
+      beat_index = 0;
+      starved_before = 0;
+      for (int r = 0; r < 256; r++)
+        ref_mem[2][r] = '0;
+    end else begin
+      if (rvalid && rready)
+        beats_moved++;
+      if (rvalid || reads.size() != 0)
+        busy_cycles++;
       // drive reads and internal accesses at the macros
       if (drv_rd_valid)
         snoops.push_back('{drv_rd_pair, drv_rd_row, ref_mem[drv_rd_pair][drv_rd_row]});
@@ -368,10 +416,6 @@ module nie_axi_slave_tb;
         cq_check_edge.push_back(cycle + 2);
         cq_check_data.push_back(ref_mem[2][cq_rd_row]);
       end
-      if (sq_wr_valid && sq_wr_ready)
-        ref_mem[3 + sq_wr_pair][sq_wr_row] = sq_wr_data;
-      if (prp_wr_valid && prp_wr_ready)
-        ref_mem[prp_wr_pair][prp_wr_row] = prp_wr_data;
       if (cq_clr_valid && cq_clr_ready)
         ref_mem[2][cq_clr_row] = '0;
       if (drv_wr_valid && drv_wr_ready) begin
@@ -556,10 +600,11 @@ module nie_axi_slave_tb;
   always @(posedge clk)
     bready <= ($urandom % 3 != 0);
 
-  initial begin
+  int writes_sent = 0;
+
+  task automatic write_traffic();
     int kind;
-    wait (traffic);
-    for (int n = 0; n < WRITES; n++) begin
+    while (writes_sent < WRITES) begin
       kind = $urandom % 10;
       if (kind < 6)
         axi_write({4'($urandom), 4'b1000, 9'($urandom)}, 1 + $urandom % 3, 0,
@@ -570,13 +615,31 @@ module nie_axi_slave_tb;
         axi_write({4'($urandom), 2'b00, 11'($urandom)}, 1, 0, 0);
       else
         axi_write(17'($urandom), 1 + $urandom % 2, 0, 1);
+      writes_sent++;
       repeat ($urandom % 6) @(posedge clk);
+    end
+  endtask
+
+  // A core reset drops the write in progress, as the interconnect is reset with the slave.
+  initial begin
+    wait (traffic);
+    while (writes_sent < WRITES) begin
+      fork
+        write_traffic();
+        @(negedge rst_n);
+      join_any
+      disable fork;
+      awvalid <= 1'b0;
+      wvalid <= 1'b0;
+      wait (rst_n);
     end
   end
 
   // SEQUENCE
   initial begin
     int timeout;
+    rready_high = $test$plusargs("rready_high");
+    reset_mid = $test$plusargs("reset_mid");
     for (int p = 0; p < 7; p++)
       for (int r = 0; r < 256; r++)
         ref_mem[p][r] = (p == 2) ? '0 : 'x;
@@ -602,11 +665,22 @@ module nie_axi_slave_tb;
     repeat (4) @(posedge clk);
     traffic = 1;
     timeout = 0;
-    while ((ar_done < READS || b_count < WRITES) && timeout < 200000) begin
+    if (reset_mid) begin
+      wait (ar_sent >= READS / 2);
+      repeat ($urandom % 8) @(posedge clk);
+      $display("core reset at cycle %0d with %0d reads outstanding", cycle, reads.size());
+      rst_n <= 1'b0;
+      repeat (3) @(posedge clk);
+      rst_n <= 1'b1;
+      wait (init_done);
+      $display("ready again at cycle %0d", cycle);
+    end
+    while (!(ar_sent == READS && reads.size() == 0 && writes_sent == WRITES && b_expect_id.size() == 0) &&
+           timeout < 200000) begin
       @(posedge clk);
       timeout++;
     end
-    if (ar_done < READS || b_count < WRITES) begin
+    if (timeout >= 200000) begin
       $error("timed out with %0d reads and %0d writes done", ar_done, b_count);
       errors++;
     end
@@ -617,6 +691,7 @@ module nie_axi_slave_tb;
     $display("reads %0d, first beats checked %0d, worst RREADY-high cycles before first beat %0d", ar_done,
              bound_checks, worst_high);
     $display("writes %0d, CQ commits %0d, worst internal wait %0d", b_count, commits, worst_wait);
+    $display("read beats a busy cycle %0.3f", real'(beats_moved) / real'(busy_cycles));
     if (errors == 0)
       $display("TEST PASS");
     else

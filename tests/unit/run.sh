@@ -46,6 +46,8 @@ run_bench nie_mem_banks
 run_bench nie_cid_table
 run_bench nie_axi_slave
 run_bench nie_axi_slave 2
+run_bench nie_axi_slave 3 +rready_high
+run_bench nie_axi_slave 4 +reset_mid
 run_bench flexen_nie_smoke
 
 echo "$failures failed"
