@@ -226,13 +226,14 @@ module nie_intake (
   logic       vfy_valid;
   logic       vfy_accept;
   logic [3:0] vfy_drive;
+  logic [1:0] vfy_same;
   logic       wr_valid;
   logic       wr_accept;
   logic [3:0] wr_drive;
   logic [4:0] room_tail;
   logic [4:0] room_head;
   logic [31:0] room_map;
-  logic       room_pending_vfy;
+  logic [1:0] room_pending_vfy;
   logic       room_pending_wr;
   logic [4:0] room_used;
   logic [1:0] room_pending;
@@ -242,7 +243,7 @@ module nie_intake (
     room_tail <= sq_tail[res_drive];
     room_head <= sq_head[res_drive];
     room_map <= cid_free_map[res_drive];
-    room_pending_vfy <= vfy_valid && vfy_accept && (vfy_drive == res_drive);
+    room_pending_vfy <= vfy_same;
     room_pending_wr <= wr_valid && wr_accept && (wr_drive == res_drive);
   end
 
@@ -252,29 +253,56 @@ module nie_intake (
       room_free_count = room_free_count + {5'd0, room_map[i]};
   end
 
+  always_comb begin
+    vfy_same = 2'd0;
+    for (int i = 0; i < 2; i++) begin
+      if ((2'(i) < vq_count) && vq[vq_rd_ptr ^ 1'(i)].accept && (vq[vq_rd_ptr ^ 1'(i)].drive == res_drive))
+        vfy_same = vfy_same + 2'd1;
+    end
+  end
+
   assign room_used = room_tail - room_head;
-  assign room_pending = {1'b0, room_pending_vfy} + {1'b0, room_pending_wr};
+  assign room_pending = room_pending_vfy + {1'b0, room_pending_wr};
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       res_room <= 1'b0;
     else
       res_room <= ({1'b0, room_used} + {4'd0, room_pending} <= 6'd30)
-               && (room_free_count > {5'd0, room_pending_vfy});
+               && (room_free_count > {4'd0, room_pending_vfy});
   end
 
   // Builder start
   logic build_fire;
 
   assign res_go = res_valid && (res_reject || (res_settle == 2'd3 && res_room));
-  assign build_valid = res_go && res_has_list && !vfy_valid;
+  assign build_valid = res_go && res_has_list && (vq_count != 2'd2);
   assign build_discard = res_reject;
   assign build_nlb = res_nlb;
   assign build_sector_4k = res_sector_4k;
   assign build_fire = build_valid && build_ready;
-  assign res_take = res_has_list ? build_fire : (res_go && !vfy_valid);
+  assign res_take = res_has_list ? build_fire : (res_go && (vq_count != 2'd2));
 
-  // VERDICT STAGE
+  // VERDICT QUEUE
+  // Two commands may wait here, so the builder can take the next list while
+  // the head still waits for its verdict.
+  typedef struct packed {
+    logic        accept;
+    logic        has_list;
+    logic [15:0] tag;
+    logic [3:0]  drive;
+    logic [7:0]  opcode;
+    logic [31:0] nsid;
+    logic [47:0] lba;
+    logic [15:0] nlb;
+    logic [14:0] status;
+  } waiting_t;
+
+  waiting_t    vq [2];
+  logic [1:0]  vq_count;
+  logic        vq_rd_ptr;
+  logic        vq_wr_ptr;
+  logic        vq_push;
   logic        vfy_has_list;
   logic [15:0] vfy_tag;
   logic [7:0]  vfy_opcode;
@@ -289,16 +317,31 @@ module nie_intake (
   logic        vfy_done;
   logic        vfy_fire;
 
+  assign vq_push = res_valid && res_take;
+  assign vfy_valid = (vq_count != 2'd0);
+  assign vfy_accept = vq[vq_rd_ptr].accept;
+  assign vfy_has_list = vq[vq_rd_ptr].has_list;
+  assign vfy_tag = vq[vq_rd_ptr].tag;
+  assign vfy_drive = vq[vq_rd_ptr].drive;
+  assign vfy_opcode = vq[vq_rd_ptr].opcode;
+  assign vfy_nsid = vq[vq_rd_ptr].nsid;
+  assign vfy_lba = vq[vq_rd_ptr].lba;
+  assign vfy_nlb = vq[vq_rd_ptr].nlb;
+  assign vfy_status = vq[vq_rd_ptr].status;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      vfy_valid <= 1'b0;
+      vq_count <= 2'd0;
+      vq_rd_ptr <= 1'b0;
+      vq_wr_ptr <= 1'b0;
       vfy_settle <= 2'd0;
     end else begin
-      if (res_valid && res_take)
-        vfy_valid <= 1'b1;
-      else if (vfy_fire)
-        vfy_valid <= 1'b0;
-      if (res_valid && res_take)
+      vq_count <= vq_count + {1'b0, vq_push} - {1'b0, vfy_fire};
+      if (vq_push)
+        vq_wr_ptr <= !vq_wr_ptr;
+      if (vfy_fire)
+        vq_rd_ptr <= !vq_rd_ptr;
+      if (vfy_fire || (vq_push && (vq_count == 2'd0)))
         vfy_settle <= 2'd0;
       else if (vfy_settle != 2'd3)
         vfy_settle <= vfy_settle + 2'd1;
@@ -306,20 +349,20 @@ module nie_intake (
   end
 
   always_ff @(posedge clk) begin
-    if (res_valid && res_take) begin
-      vfy_accept <= !res_reject;
-      vfy_has_list <= res_has_list;
-      vfy_tag <= res_tag;
-      vfy_drive <= res_drive;
-      vfy_opcode <= res_opcode;
-      vfy_nsid <= res_nsid;
-      vfy_lba <= res_lba;
-      vfy_nlb <= res_nlb;
-      vfy_status <= res_status;
+    if (vq_push) begin
+      vq[vq_wr_ptr].accept <= !res_reject;
+      vq[vq_wr_ptr].has_list <= res_has_list;
+      vq[vq_wr_ptr].tag <= res_tag;
+      vq[vq_wr_ptr].drive <= res_drive;
+      vq[vq_wr_ptr].opcode <= res_opcode;
+      vq[vq_wr_ptr].nsid <= res_nsid;
+      vq[vq_wr_ptr].lba <= res_lba;
+      vq[vq_wr_ptr].nlb <= res_nlb;
+      vq[vq_wr_ptr].status <= res_status;
     end
   end
 
-  // Lowest free slot of the drive, two cycles behind the map
+  // Lowest free slot of the head's drive, two cycles behind the map
   always_ff @(posedge clk) begin
     vfy_map <= cid_free_map[vfy_drive];
     vfy_slot <= 5'd0;

@@ -48,15 +48,41 @@ module nie_prp_builder #(
   localparam logic [7:0] MAX_PAGES = 8'd65;
 
   // COMMAND STATE
+  // Two lists can be in flight: one still taking entries or expanding, and
+  // one whose rows drain before its verdict. Their parameters queue here.
   logic        cmd_open;    // build taken, last entry not yet taken
-  logic        cmd_busy;    // build taken, verdict not yet formed
-  logic        cmd_discard;
   logic        cmd_first;
-  logic [28:0] cmd_expected;
+  logic        cmdq_discard [2];
+  logic [28:0] cmdq_expected [2];
+  logic [1:0]  cmdq_count;
+  logic        cmdq_wr_ptr;
+  logic        cmdq_rd_ptr;
   logic        build_fire;
+  logic        list_end;
 
-  assign build_ready = init_done && !cmd_busy;
+  assign build_ready = init_done && !cmd_open && (cmdq_count != 2'd2);
   assign build_fire = build_valid && build_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmdq_count <= 2'd0;
+      cmdq_wr_ptr <= 1'b0;
+      cmdq_rd_ptr <= 1'b0;
+    end else begin
+      cmdq_count <= cmdq_count + {1'b0, build_fire} - {1'b0, list_end};
+      if (build_fire)
+        cmdq_wr_ptr <= !cmdq_wr_ptr;
+      if (list_end)
+        cmdq_rd_ptr <= !cmdq_rd_ptr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (build_fire) begin
+      cmdq_discard[cmdq_wr_ptr] <= build_discard;
+      cmdq_expected[cmdq_wr_ptr] <= ({12'd0, build_nlb} + 29'd1) << (build_sector_4k ? 12 : 9);
+    end
+  end
 
   // INPUT QUEUE
   logic        in_ready;
@@ -108,13 +134,6 @@ module nie_prp_builder #(
       in_len[in_wr_ptr] <= rc_sg_data[95:64];
       in_last[in_wr_ptr] <= rc_sg_data[96];
       in_first[in_wr_ptr] <= cmd_first;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (build_fire) begin
-      cmd_discard <= build_discard;
-      cmd_expected <= ({12'd0, build_nlb} + 29'd1) << (build_sector_4k ? 12 : 9);
     end
   end
 
@@ -173,6 +192,7 @@ module nie_prp_builder #(
   // RUNNING TOTALS
   logic        exp_take;
   logic        ent_load;
+  logic        ent_discard;
   logic [7:0]  ent_pages;
   logic        ent_pages_big;
   logic [8:0]  pages_sum;
@@ -186,15 +206,35 @@ module nie_prp_builder #(
   logic        err_pages_next;
   logic        ent_skip;
 
+  // A first entry starts from zero, so the totals need no clear between lists.
+  // It may load in the cycle its predecessor ends, and then takes the next
+  // list's parameters.
   assign ent_load = ent_valid && exp_take;
   assign ent_take = !ent_valid || exp_take;
+  assign ent_discard = (ent_first && list_end) ? cmdq_discard[!cmdq_rd_ptr] : cmdq_discard[cmdq_rd_ptr];
   assign ent_pages = {1'b0, ent_len[18:12]} + {6'd0, ent_carry};
   assign ent_pages_big = (ent_len[31:19] != 13'd0);
-  assign pages_sum = {1'b0, page_total} + {1'b0, ent_pages};
-  assign bytes_sum = {1'b0, byte_total} + {1'b0, ent_len};
-  assign err_shape_next = err_shape || ent_shape_bad;
-  assign err_pages_next = err_pages || ent_pages_big || (pages_sum > {1'b0, MAX_PAGES});
-  assign ent_skip = cmd_discard || err_shape_next || err_pages_next;
+  assign pages_sum = (ent_first ? 9'd0 : {1'b0, page_total}) + {1'b0, ent_pages};
+  assign bytes_sum = (ent_first ? 33'd0 : {1'b0, byte_total}) + {1'b0, ent_len};
+  assign err_shape_next = (err_shape && !ent_first) || ent_shape_bad;
+  assign err_pages_next = (err_pages && !ent_first) || ent_pages_big || (pages_sum > {1'b0, MAX_PAGES});
+  assign ent_skip = ent_discard || err_shape_next || err_pages_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      page_total <= 8'd0;
+      byte_total <= 32'd0;
+      byte_overflow <= 1'b0;
+      err_shape <= 1'b0;
+      err_pages <= 1'b0;
+    end else if (ent_load) begin
+      page_total <= err_pages_next ? page_total : pages_sum[7:0];
+      byte_total <= bytes_sum[31:0];
+      byte_overflow <= (byte_overflow && !ent_first) || bytes_sum[32];
+      err_shape <= err_shape_next;
+      err_pages <= err_pages_next;
+    end
+  end
 
   // EXPANSION
   logic        exp_valid;
@@ -206,10 +246,13 @@ module nie_prp_builder #(
   logic        exp_done;
   logic        row_space;
   logic [7:0]  exp_step;
-  logic        list_end;
+  logic        fin_valid;
+  logic        fin_flush;
 
-  assign exp_emit = exp_valid && (exp_remain != 8'd0) && row_space;
-  assign exp_done = exp_valid && ((exp_remain == 8'd0) || (row_space && (exp_remain <= 8'(LANES))));
+  assign exp_emit = exp_valid && (exp_remain != 8'd0) && row_space && !fin_flush;
+  assign exp_done = exp_valid
+                 && ((exp_remain == 8'd0) || (exp_emit && (exp_remain <= 8'(LANES))))
+                 && (!exp_last || (!fin_valid && row_space));
   assign exp_take = !exp_valid || exp_done;
   assign exp_step = (exp_remain < 8'(LANES)) ? exp_remain : 8'(LANES);
   assign list_end = exp_done && exp_last;
@@ -218,32 +261,13 @@ module nie_prp_builder #(
     if (!rst_n) begin
       exp_valid <= 1'b0;
       exp_page <= 7'd0;
-      page_total <= 8'd0;
-      byte_total <= 32'd0;
-      byte_overflow <= 1'b0;
-      err_shape <= 1'b0;
-      err_pages <= 1'b0;
     end else begin
       if (exp_take)
         exp_valid <= ent_valid;
-      if (build_fire) begin
+      if (list_end)
         exp_page <= 7'd0;
-        page_total <= 8'd0;
-        byte_total <= 32'd0;
-        byte_overflow <= 1'b0;
-        err_shape <= 1'b0;
-        err_pages <= 1'b0;
-      end else begin
-        if (exp_emit)
-          exp_page <= exp_page + exp_step[6:0];
-        if (ent_load) begin
-          page_total <= err_pages_next ? page_total : pages_sum[7:0];
-          byte_total <= bytes_sum[31:0];
-          byte_overflow <= byte_overflow || bytes_sum[32];
-          err_shape <= err_shape_next;
-          err_pages <= err_pages_next;
-        end
-      end
+      else if (exp_emit)
+        exp_page <= exp_page + exp_step[6:0];
     end
   end
 
@@ -331,32 +355,28 @@ module nie_prp_builder #(
     end
   end
 
-  // FINISH
-  typedef enum logic [1:0] {
-    FIN_IDLE,
-    FIN_FLUSH,
-    FIN_DRAIN,
-    FIN_VERDICT
-  } fin_state_t;
+  // LIST END
+  logic [6:0]  end_pages;
+  logic        end_size_bad;
+  logic        end_error;
+  logic        end_list;
+  logic        end_partial;
+  logic        flush_now;
+  logic        flush_later;
+  logic        fin_flush_push;
 
-  fin_state_t  fin_state;
-  logic        flush_push;
-  logic        flush_needed;
-  logic        list_wanted;
-  logic        any_error;
-  logic        size_bad;
-  logic [1:0]  rows_count;
-
-  assign list_wanted = (exp_page > 7'd2);
-  assign size_bad = byte_overflow || (byte_total != {3'd0, cmd_expected});
-  assign any_error = cmd_discard || err_shape || err_pages || size_bad;
-  assign flush_needed = !any_error && list_wanted && (row_buf_valid != 3'b000);
-  assign flush_push = (fin_state == FIN_FLUSH) && flush_needed && row_space;
+  assign end_pages = exp_emit ? exp_page + exp_step[6:0] : exp_page;
+  assign end_size_bad = byte_overflow || (byte_total != {3'd0, cmdq_expected[cmdq_rd_ptr]});
+  assign end_error = cmdq_discard[cmdq_rd_ptr] || err_shape || err_pages || end_size_bad;
+  assign end_list = !end_error && (end_pages > 7'd2);
+  assign end_partial = (buf_valid_next != 3'b000);
+  assign flush_now = list_end && end_list && !row_full && end_partial;
+  assign flush_later = list_end && end_list && row_full && end_partial;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       row_buf_valid <= 3'b000;
-    else if (build_fire || flush_push)
+    else if (fin_flush_push || (list_end && !flush_later))
       row_buf_valid <= 3'b000;
     else if (exp_emit)
       row_buf_valid <= buf_valid_next;
@@ -372,18 +392,24 @@ module nie_prp_builder #(
   // ROW QUEUE
   logic [51:0] rows_data [2][4];
   logic [3:0]  rows_index [2];
+  logic [1:0]  rows_count;
   logic        rows_rd_ptr;
   logic        rows_wr_ptr;
   logic        rows_push;
   logic        rows_pop;
   logic [3:0]  push_index;
+  logic [1:0]  fin_rows;     // rows of the finishing list still queued
+  logic [3:0]  fin_flush_index;
   logic        list_held;
   logic [4:0]  list_index;
+  logic        fin_list_held;
+  logic [4:0]  fin_list_index;
+  logic        pop_list_held;
 
   assign row_space = (rows_count != 2'd2);
-  assign rows_push = (exp_emit && row_full) || flush_push;
+  assign rows_push = (exp_emit && row_full) || flush_now || fin_flush_push;
   assign rows_pop = prp_wr_valid && prp_wr_ready;
-  assign push_index = cur_entry[5:2];
+  assign push_index = fin_flush_push ? fin_flush_index : cur_entry[5:2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -407,21 +433,81 @@ module nie_prp_builder #(
     end
   end
 
-  assign prp_wr_valid = (rows_count != 2'd0) && list_held;
-  assign prp_wr_pair = list_index[4];
-  assign prp_wr_row = {list_index[3:0], rows_index[rows_rd_ptr]};
+  // Rows of the finishing list leave first, and take its list.
+  assign pop_list_held = (fin_rows != 2'd0) ? fin_list_held : list_held;
+  assign prp_wr_valid = (rows_count != 2'd0) && pop_list_held;
+  assign prp_wr_pair = (fin_rows != 2'd0) ? fin_list_index[4] : list_index[4];
+  assign prp_wr_row = {(fin_rows != 2'd0) ? fin_list_index[3:0] : list_index[3:0], rows_index[rows_rd_ptr]};
 
   always_comb begin
     for (int s = 0; s < 4; s++)
       prp_wr_data[64*s +: 64] = {rows_data[rows_rd_ptr][s], 12'd0};
   end
 
+  // FINISHING LIST
+  logic        fin_ok;
+  logic [14:0] fin_status;
+  logic [63:0] fin_prp1;
+  logic [51:0] fin_second_page;
+  logic        fin_two_pages;
+  logic        fin_many_pages;
+  logic        verdict_load;
+
+  assign fin_flush_push = fin_flush && row_space;
+  assign verdict_load = fin_valid && !fin_flush && (fin_rows == 2'd0) && !verdict_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fin_valid <= 1'b0;
+      fin_flush <= 1'b0;
+      fin_rows <= 2'd0;
+    end else begin
+      if (list_end)
+        fin_valid <= 1'b1;
+      else if (verdict_load)
+        fin_valid <= 1'b0;
+      if (list_end)
+        fin_flush <= flush_later;
+      else if (fin_flush_push)
+        fin_flush <= 1'b0;
+      if (list_end)
+        fin_rows <= rows_count + {1'b0, rows_push} - {1'b0, rows_pop};
+      else
+        fin_rows <= fin_rows + {1'b0, fin_flush_push} - {1'b0, rows_pop && (fin_rows != 2'd0)};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (list_end) begin
+      fin_ok <= !end_error;
+      if (cmdq_discard[cmdq_rd_ptr])
+        fin_status <= 15'd0;
+      else if (err_shape)
+        fin_status <= STATUS_SHAPE;
+      else if (err_pages || end_size_bad)
+        fin_status <= STATUS_SIZE;
+      else
+        fin_status <= 15'd0;
+      fin_prp1 <= prp1;
+      fin_second_page <= second_page;
+      for (int k = 0; k < LANES; k++) begin
+        if (lane_list[k] && (lane_page[k] == 7'd1))
+          fin_second_page <= lane_addr[k];
+      end
+      fin_two_pages <= (end_pages == 7'd2);
+      fin_many_pages <= (end_pages > 7'd2);
+      fin_flush_index <= cur_entry[5:2] + 4'd1;
+    end
+  end
+
   // LIST POOL
   logic [31:0] list_free_map;
   logic        pool_any;
   logic [4:0]  pool_pick;
-  logic        list_wait;
-  logic        list_take;
+  logic        pool_ready;
+  logic        fin_take;
+  logic        cur_want;
+  logic        cur_take;
   logic        list_drop;
   logic        release_fire;
 
@@ -439,98 +525,81 @@ module nie_prp_builder #(
     end
   end
 
-  // Take a list once the third page is out, so it is held before the first row is queued.
-  // The pick is a cycle old, so it is taken only while its bit still reads free.
-  assign list_wait = cmd_busy && !list_held
-                  && ((rows_count != 2'd0) || ((fin_state == FIN_IDLE) && list_wanted && !err_shape && !err_pages));
-  assign list_take = list_wait && pool_any && list_free_map[pool_pick];
-  assign list_drop = (fin_state == FIN_DRAIN) && (rows_count == 2'd0) && !verdict_valid && any_error && list_held;
+  // Take a list once the third page is out, so it is held before the first
+  // row is queued. The pick is a cycle old, so it is taken only while its
+  // bit still reads free.
+  assign pool_ready = pool_any && list_free_map[pool_pick];
+  assign fin_take = fin_valid && !fin_list_held && (fin_rows != 2'd0) && pool_ready;
+  assign cur_want = !list_held && !list_end
+                 && ((rows_count > fin_rows)
+                  || ((exp_page > 7'd2) && !err_shape && !err_pages && !cmdq_discard[cmdq_rd_ptr]));
+  assign cur_take = cur_want && pool_ready && !fin_take;
+  assign list_drop = verdict_load && !fin_ok && fin_list_held;
   assign release_fire = verdict_valid && verdict_ready && verdict_release && verdict_list_used;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       list_free_map <= '1;
       list_held <= 1'b0;
+      fin_list_held <= 1'b0;
     end else begin
       for (int i = 0; i < 32; i++) begin
-        if (list_take && (pool_pick == 5'(i)))
+        if ((fin_take || cur_take) && (pool_pick == 5'(i)))
           list_free_map[i] <= 1'b0;
         else if ((list_free_valid && (list_free_index == 5'(i)))
-              || (list_drop && (list_index == 5'(i)))
+              || (list_drop && (fin_list_index == 5'(i)))
               || (release_fire && (verdict_list == 5'(i))))
           list_free_map[i] <= 1'b1;
       end
-      if (list_take)
-        list_held <= 1'b1;
-      else if ((fin_state == FIN_DRAIN) && (rows_count == 2'd0) && !verdict_valid)
+      if (list_end)
         list_held <= 1'b0;
+      else if (cur_take)
+        list_held <= 1'b1;
+      if (list_end)
+        fin_list_held <= list_held;
+      else if (fin_take)
+        fin_list_held <= 1'b1;
+      else if (verdict_load)
+        fin_list_held <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (list_take)
+    if (cur_take)
       list_index <= pool_pick;
+    if (list_end)
+      fin_list_index <= list_index;
+    else if (fin_take)
+      fin_list_index <= pool_pick;
   end
 
   // VERDICT
-  logic        verdict_load;
   logic [63:0] list_address;
 
-  assign verdict_load = (fin_state == FIN_DRAIN) && (rows_count == 2'd0) && !verdict_valid;
-  assign list_address = {window_base, list_index[4:1], 3'b011, list_index[0], 9'd0};
+  assign list_address = {window_base, fin_list_index[4:1], 3'b011, fin_list_index[0], 9'd0};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fin_state <= FIN_IDLE;
-      cmd_busy <= 1'b0;
+    if (!rst_n)
       verdict_valid <= 1'b0;
-    end else begin
-      if (build_fire)
-        cmd_busy <= 1'b1;
-      case (fin_state)
-        FIN_IDLE: begin
-          if (list_end)
-            fin_state <= FIN_FLUSH;
-        end
-        FIN_FLUSH: begin
-          if (flush_push || !flush_needed)
-            fin_state <= FIN_DRAIN;
-        end
-        FIN_DRAIN: begin
-          if (verdict_load) begin
-            fin_state <= FIN_IDLE;
-            cmd_busy <= 1'b0;
-          end
-        end
-        default: fin_state <= FIN_IDLE;
-      endcase
-      if (verdict_load)
-        verdict_valid <= 1'b1;
-      else if (verdict_ready)
-        verdict_valid <= 1'b0;
-    end
+    else if (verdict_load)
+      verdict_valid <= 1'b1;
+    else if (verdict_ready)
+      verdict_valid <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
     if (verdict_load) begin
-      verdict_ok <= !any_error;
-      if (cmd_discard)
-        verdict_status <= 15'd0;
-      else if (err_shape)
-        verdict_status <= STATUS_SHAPE;
-      else if (err_pages || size_bad)
-        verdict_status <= STATUS_SIZE;
-      else
-        verdict_status <= 15'd0;
-      verdict_prp1 <= prp1;
-      if (exp_page == 7'd2)
-        verdict_prp2 <= {second_page, 12'd0};
-      else if (list_wanted)
+      verdict_ok <= fin_ok;
+      verdict_status <= fin_status;
+      verdict_prp1 <= fin_prp1;
+      if (fin_two_pages)
+        verdict_prp2 <= {fin_second_page, 12'd0};
+      else if (fin_many_pages)
         verdict_prp2 <= list_address;
       else
         verdict_prp2 <= 64'd0;
-      verdict_list_used <= !any_error && list_held;
-      verdict_list <= list_index;
+      verdict_list_used <= fin_ok && fin_list_held;
+      verdict_list <= fin_list_index;
     end
   end
 

@@ -95,6 +95,8 @@ module nie_intake_tb;
   bit check_slot = 1'b1;
 
   int room_waits = 0;
+  int alloc_start = 0;
+  logic alloc_seen = 1'b0;
   int late_rejects = 0;
 
   always @(posedge clk) begin
@@ -103,6 +105,9 @@ module nie_intake_tb;
       room_waits++;
     if (verdict_valid && verdict_ready && verdict_release && verdict_list_used)
       late_rejects++;
+    if (alloc_valid && !alloc_seen)
+      alloc_start = cycle;
+    alloc_seen <= alloc_valid;
   end
 
   // DRIVE MODEL
@@ -278,7 +283,7 @@ module nie_intake_tb;
       end
       if (check_slot) begin
         for (int s = 0; s < slot; s++) begin
-          if (!cid_busy[drive][s] && cycle - cid_free_at[drive][s] > 8) begin
+          if (!cid_busy[drive][s] && alloc_start - cid_free_at[drive][s] > 4) begin
             $error("tag %h took slot %0d while slot %0d was free", c.tag, slot, s);
             errors++;
             break;
