@@ -248,8 +248,10 @@ Completions
      - CQE dword 0 (zero for the engine's own)
 
 Completions return out of order. Engine completions of one drive keep their
-commands' order. A drive's completions keep the order in which the drive
-posted them.
+commands' order, with one exception: the completions of a flush come in slot
+order, and their order against the rejects of commands sent during the flush
+is free. A drive's completions keep the order in which the drive posted
+them.
 
 Drive window
 ------------
