@@ -328,6 +328,18 @@ module nie_axi_slave (
     end
   end
 
+  // BUFFER CHECKS
+  // Both hold by the reservation at issue and by the ARREADY rule, which the
+  // issue and burst registers rely on when they follow ARREADY alone.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!stage2_valid || r_fire || return_count != 3'(RETURN_DEPTH))
+        else $error("return buffer overrun");
+      assert (!arready_q || !burst_active)
+        else $error("ARREADY high while a burst is still issuing");
+    end
+  end
+
   assign s_axi_rvalid = (return_count != 3'd0);
   assign s_axi_rdata = return_data[return_rd_ptr];
   assign {s_axi_rid, s_axi_rresp, s_axi_rlast} = return_info[return_rd_ptr];
