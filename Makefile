@@ -58,7 +58,7 @@ define content_stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan pdn taps scan place ci-flow check-floorplan-test eqcheck early clean FORCE
+.PHONY: all synth floorplan pdn taps scan place report-place ci-flow check-floorplan-test eqcheck early clean FORCE
 all: place
 
 # SYNTHESIS
@@ -125,3 +125,10 @@ early: $(BUILD)/6_scan_stitch.odb
 
 clean:
 	rm -rf $(BUILD)
+
+# TIMING BY MODE
+# Each mode is timed alone, as sign-off does, with scan enable under its mode's case analysis.
+report-place: $(BUILD)/7_detail_place.odb
+	STAGE_INPUT=$< FLOW_SDC=$(CURDIR)/$(FUNC_SDC) FLOW_SCAN_FREE= $(call run_stage,flow/report_timing.tcl,$(LOGS)/timing_func.log)
+	STAGE_INPUT=$< FLOW_SDC=$(CURDIR)/$(SHIFT_SDC) $(call run_stage,flow/report_timing.tcl,$(LOGS)/timing_shift.log)
+	@grep -h '^TIMING\|^worst slack\|^tns' $(LOGS)/timing_func.log $(LOGS)/timing_shift.log

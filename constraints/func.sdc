@@ -21,7 +21,7 @@ set_case_analysis 0 [get_ports test_mode]
 
 # Scan enable is low in functional mode. The layout flow sets FLOW_SCAN_FREE to leave it free, so that the shift
 # paths between scan flops also get hold repair.
-if {![info exists ::env(FLOW_SCAN_FREE)]} {
+if {![info exists ::env(FLOW_SCAN_FREE)] || $::env(FLOW_SCAN_FREE) ne "1"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 

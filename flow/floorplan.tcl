@@ -45,19 +45,15 @@ set strip_min 14.0
 set site_width 0.054
 set row_height 0.27
 set target_util 0.52
+set target_aspect 2.1
 set core_area [expr {($cell_area + $macro_area) / $target_util}]
-set core_width [expr {sqrt($core_area * 2.0)}]
-if {$core_width < $row_length + 2 * $strip_min} {
-  set core_width [expr {$row_length + 2 * $strip_min}]
-}
-set core_height [expr {$core_area / $core_width}]
-if {$core_width / $core_height > 2.2} {
-  set core_height [expr {$core_width / 2.2}]
-}
-set sites [expr {int(ceil($core_width / $site_width))}]
+
 # Rows come in multiples of eight, so that the macro row's south edge falls on the M4 track pitch and the macros
 # stay flush with the north edge after place_macro snaps them to the tracks.
-set rows [expr {8 * int(ceil($core_height / $row_height / 8))}]
+set rows [expr {8 * round(sqrt($core_area / $target_aspect) / $row_height / 8)}]
+set core_height [expr {$rows * $row_height}]
+set core_width [expr {max($core_area / $core_height, $row_length + 2 * $strip_min)}]
+set sites [expr {int(round($core_width / $site_width))}]
 set core_space 2.16
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $core_space
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl

@@ -67,7 +67,7 @@ reason = "the register block's acknowledge returns to pclk through the bridge's 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset_state"]
+from = ["u_regs.core_in_reset"]
 reason = "the core's reset state reaches pclk through a synchronizer, so that an access during a core reset ends with PSLVERR"
 
 [[crossing]]
