@@ -93,8 +93,11 @@ module nie_intake_tb;
   int fetch_pct = 40;
   bit fast_drive = 1'b0;
   bit check_slot = 1'b1;
+  int free_focus = -1;
 
   int room_waits = 0;
+  int sq_full_cycles = 0;
+  int ids_out_cycles = 0;
   int alloc_start = 0;
   logic alloc_seen = 1'b0;
   int late_rejects = 0;
@@ -103,6 +106,10 @@ module nie_intake_tb;
     cycle++;
     if (dut.res_valid && !dut.res_reject && dut.res_settle == 2'd3 && !dut.res_room)
       room_waits++;
+    if (5'(model_tail[5] - model_head[5]) >= 5'd29)
+      sq_full_cycles++;
+    if (cid_busy_count(5) >= 31)
+      ids_out_cycles++;
     if (verdict_valid && verdict_ready && verdict_release && verdict_list_used)
       late_rejects++;
     if (alloc_valid && !alloc_seen)
@@ -121,6 +128,14 @@ module nie_intake_tb;
   bit           row_written [16][32][2];
   bit           alloc_written [16][32];
   bit           flush_wait [16];
+
+  function automatic int cid_busy_count(input int d);
+    int n;
+    n = 0;
+    for (int s = 0; s < 32; s++)
+      n += cid_busy[d][s];
+    return n;
+  endfunction
 
   // Random readiness
   always @(posedge clk) begin
@@ -149,7 +164,7 @@ module nie_intake_tb;
       logic [4:0] slot;
       drive = {sq_wr_pair, sq_wr_row[7:6]};
       slot = sq_wr_row[5:1];
-      if (5'(slot - model_head[drive]) == 5'd31) begin
+      if (5'(slot - model_head[drive]) == 5'd31 || 5'(model_tail[drive] - model_head[drive]) == 5'd31) begin
         $error("SQE written into a full SQ of drive %0d", drive);
         errors++;
       end
@@ -329,7 +344,7 @@ module nie_intake_tb;
       if ($urandom_range(99) < free_pct || fast_drive) begin
         int d;
         int s;
-        d = $urandom_range(15);
+        d = (free_focus >= 0) ? free_focus : $urandom_range(15);
         s = $urandom_range(31);
         for (int i = 0; i < 32; i++) begin
           if (cid_busy[d][(s + i) % 32]) begin
@@ -475,11 +490,16 @@ module nie_intake_tb;
     end
     wait_quiet(20000);
 
-    // one drive, slow fetches and frees: SQ and command IDs run out
+    // one drive: slow fetches fill its SQ, then slow frees use up its IDs
     fetch_pct = 3;
-    free_pct = 2;
+    free_pct = 60;
+    free_focus = 5;
     check_slot = 1'b1;
-    for (int n = 0; n < 120; n++) begin
+    for (int n = 0; n < 240; n++) begin
+      if (n == 120) begin
+        fetch_pct = 60;
+        free_pct = 2;
+      end
       command_t c;
       c = draw(5, 0);
       c.check_reject = 1'b0;
@@ -490,6 +510,7 @@ module nie_intake_tb;
     end
     fetch_pct = 40;
     free_pct = 60;
+    free_focus = -1;
     wait_quiet(40000);
 
     // rate: every command accepted, no stalls, builder answers after 5 cycles
@@ -579,8 +600,8 @@ module nie_intake_tb;
 
     repeat (10) @(posedge clk);
     if (errors == 0 && accepted > 300 && rejected > 100)
-      $display("PASS nie_intake accepted %0d rejected %0d room waits %0d late rejects %0d",
-               accepted, rejected, room_waits, late_rejects);
+      $display("PASS nie_intake accepted %0d rejected %0d room waits %0d full SQ %0d no IDs %0d late rejects %0d",
+               accepted, rejected, room_waits, sq_full_cycles, ids_out_cycles, late_rejects);
     else
       $error("FAIL nie_intake: %0d errors, accepted %0d rejected %0d", errors, accepted, rejected);
     $finish;
