@@ -331,9 +331,20 @@ module nie_mem_banks (
       drv_rd_data <= read_mux;
   end
 
-  always_ff @(posedge clk) begin
-    if (cq_read_done)
-      cq_rd_data <= pair_data[CQ_PAIR];
+  // SCANNER READ RETURN
+  // Only the fields the scanner checks are registered: dword 0, the SQ head
+  // and dword 3 of each CQE. The other bits read zero.
+  for (genvar h = 0; h < 2; h++) begin : g_cqe_fields
+    always_ff @(posedge clk) begin
+      if (cq_read_done) begin
+        cq_rd_data[128*h +: 32] <= pair_data[CQ_PAIR][128*h +: 32];
+        cq_rd_data[128*h + 64 +: 5] <= pair_data[CQ_PAIR][128*h + 64 +: 5];
+        cq_rd_data[128*h + 96 +: 32] <= pair_data[CQ_PAIR][128*h + 96 +: 32];
+      end
+    end
+
+    assign cq_rd_data[128*h + 32 +: 32] = '0;
+    assign cq_rd_data[128*h + 69 +: 27] = '0;
   end
 
 endmodule

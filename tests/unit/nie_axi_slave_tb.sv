@@ -216,6 +216,13 @@ module nie_axi_slave_tb;
     return burst != 2'b01 || size != 3'd5 || len > 8'd15 || (int'(addr[11:5]) + int'(len) > 127);
   endfunction
 
+  // Fields that the scanner read returns: dword 0, SQ head bits 4:0 and dword 3 of each CQE.
+  function automatic logic [255:0] cqe_fields(input logic [255:0] row);
+    logic [127:0] half_mask;
+    half_mask = {32'hFFFF_FFFF, 27'd0, 5'h1F, 32'd0, 32'hFFFF_FFFF};
+    return row & {half_mask, half_mask};
+  endfunction
+
   // CLOCK COUNT
   always @(posedge clk)
     cycle <= cycle + 1;
@@ -442,7 +449,7 @@ module nie_axi_slave_tb;
       // scanner read data two cycles after its transfer
       if (cq_check_edge.size() > 0 && cq_check_edge[0] == cycle) begin
         void'(cq_check_edge.pop_front());
-        if (cq_rd_data !== cq_check_data.pop_front()) begin
+        if (cq_rd_data !== cqe_fields(cq_check_data.pop_front())) begin
           $error("scanner read data mismatch");
           errors++;
         end

@@ -54,6 +54,13 @@ module nie_mem_banks_tb;
     return {8{32'(pair * 1000 + row) ^ 32'hA5C3_0000}};
   endfunction
 
+  // Fields that the scanner read returns: dword 0, SQ head bits 4:0 and dword 3 of each CQE.
+  function automatic logic [255:0] cqe_fields(input logic [255:0] row);
+    logic [127:0] half_mask;
+    half_mask = {32'hFFFF_FFFF, 27'd0, 5'h1F, 32'd0, 32'hFFFF_FFFF};
+    return row & {half_mask, half_mask};
+  endfunction
+
   // Drive read of one row; returns the data two cycles after the macro took the address.
   task automatic drive_read(input int pair, input int row, output logic [255:0] data);
     drv_rd_valid <= 1'b1;
@@ -148,7 +155,7 @@ module nie_mem_banks_tb;
     cq_rd_valid <= 1'b0;
     @(posedge clk);
     @(posedge clk);
-    check(cq_rd_data === {{4{32'h1111_2222}}, {4{32'h3333_4444}}}, "half write changed the other half");
+    check(cq_rd_data === cqe_fields({{4{32'h1111_2222}}, {4{32'h3333_4444}}}), "half write changed the other half");
 
     // STARVATION AT ONE SQ PAIR
     sq_wr_valid <= 1'b1;
