@@ -453,8 +453,9 @@ module nie_axi_slave (
       drv_wr_row <= {write_drive, write_addr[8:5]};
       drv_wr_half <= beat_half;
       drv_wr_data <= s_axi_wdata;
-      drv_wr_drive <= write_drive;
     end
   end
+
+  assign drv_wr_drive = drv_wr_row[7:4];
 
 endmodule
