@@ -97,8 +97,10 @@ module nie_intake (
     end
   end
 
+  // The register is empty whenever ready is high, so it loads without
+  // rc_cmd_valid in its enable.
   always_ff @(posedge clk) begin
-    if (rc_cmd_valid && cmd_ready)
+    if (cmd_ready)
       in_cmd <= rc_cmd_data;
   end
 

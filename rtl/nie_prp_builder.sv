@@ -128,8 +128,10 @@ module nie_prp_builder #(
     end
   end
 
+  // The free slot loads whenever ready is high, so rc_sg_valid drives no
+  // register enables.
   always_ff @(posedge clk) begin
-    if (in_push) begin
+    if (in_ready) begin
       in_addr[in_wr_ptr] <= rc_sg_data[63:0];
       in_len[in_wr_ptr] <= rc_sg_data[95:64];
       in_last[in_wr_ptr] <= rc_sg_data[96];
