@@ -76,6 +76,23 @@ module nie_intake (
   logic [15:0][31:0] cid_free_map;
   logic [15:0][7:0]  generation;
 
+  // WAITING COMMANDS
+  typedef struct packed {
+    logic        accept;
+    logic        has_list;
+    logic [15:0] tag;
+    logic [3:0]  drive;
+    logic [7:0]  opcode;
+    logic [31:0] nsid;
+    logic [47:0] lba;
+    logic [15:0] nlb;
+    logic [14:0] status;
+  } waiting_t;
+
+  waiting_t    vq [2];
+  logic [1:0]  vq_count;
+  logic        vq_rd_ptr;
+
   // INPUT REGISTER
   logic         in_valid;
   logic [127:0] in_cmd;
@@ -288,21 +305,6 @@ module nie_intake (
   // VERDICT QUEUE
   // Two commands may wait here, so the builder can take the next list while
   // the head still waits for its verdict.
-  typedef struct packed {
-    logic        accept;
-    logic        has_list;
-    logic [15:0] tag;
-    logic [3:0]  drive;
-    logic [7:0]  opcode;
-    logic [31:0] nsid;
-    logic [47:0] lba;
-    logic [15:0] nlb;
-    logic [14:0] status;
-  } waiting_t;
-
-  waiting_t    vq [2];
-  logic [1:0]  vq_count;
-  logic        vq_rd_ptr;
   logic        vq_wr_ptr;
   logic        vq_push;
   logic        vfy_has_list;
