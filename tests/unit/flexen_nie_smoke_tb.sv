@@ -218,11 +218,36 @@ module flexen_nie_smoke_tb;
   logic [127:0] cqe;
   int           waited;
 
+  // CONTROL OUTPUTS KNOWN
+  // From the second edge of the resets on, no handshake output may be X.
+  function automatic logic controls_known();
+    return !$isunknown({rc_cmd_ready, rc_sg_ready, rc_cpl_valid, s_axi_awready, s_axi_wready,
+                        s_axi_bvalid, s_axi_arready, s_axi_rvalid, m_axi_awvalid, m_axi_wvalid,
+                        m_axi_bready, apb_pready, apb_pslverr, scan_out});
+  endfunction
+
   initial begin
     // RESET
-    repeat (20) @(posedge clk);
+    repeat (2) @(posedge clk);
+    repeat (2) @(posedge pclk);
+    while (!rst_n) begin
+      @(negedge clk);
+      if (!controls_known())
+        fail("a control output is unknown during reset");
+      if (rc_cmd_ready || rc_sg_ready || s_axi_awready || s_axi_wready || s_axi_arready)
+        fail("a port is ready during reset");
+    end
+  end
+
+  initial begin
+    // RESET
+    repeat (30) @(posedge clk);
     rst_n = 1'b1;
     presetn = 1'b1;
+    repeat (3) @(posedge clk);
+    #0.1;
+    if (!controls_known())
+      fail("a control output is unknown after reset");
 
     // WAIT FOR READY
     waited = 0;
