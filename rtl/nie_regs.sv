@@ -249,8 +249,6 @@ module nie_regs (
             active_bits <= access_wdata[11:8];
             sector_bits <= access_wdata[15:12];
           end
-          DRIVE_STATE: begin
-          end
           DRIVE_DB_LO: begin
             db_bits[31:2] <= access_wdata[31:2];
           end
@@ -258,7 +256,8 @@ module nie_regs (
             db_bits[63:32] <= access_wdata;
           end
           default: begin
-            nsid_words[word_index[1:0]] <= access_wdata;
+            if (word_index[2])
+              nsid_words[word_index[1:0]] <= access_wdata;
           end
         endcase
       end
