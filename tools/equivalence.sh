@@ -26,7 +26,9 @@ cp -r "$SYNTH_STAGES" "$work/in/stages"
 # JOB
 lib_list=$(for lib in $SLOW_LIB_FILES $MACRO_LIB_FILES; do printf "'%s', " "$lib"; done | sed 's/, $//')
 cat > "$work/job.yaml" <<JOB
-input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: '$TOP'
 verilog_design2_top: '$TOP'
 liberty_files: [$lib_list]
