@@ -3,6 +3,47 @@ source $::env(FLOW_DIR)/load.tcl
 # LAYERS
 set_routing_layers -signal M2-M7 -clock M2-M7
 
+# PASS-THROUGH FENCES
+# Each pass-through stage sits in the strip beside its pins, at the height of the macro row, so that the only long
+# wire is the stage-to-stage segment over the macros.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set row_llx [$core xMax]
+set row_urx [$core xMin]
+set row_lly [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+  set box [$inst getBBox]
+  set row_llx [expr {min($row_llx, [$box xMin])}]
+  set row_urx [expr {max($row_urx, [$box xMax])}]
+  set row_lly [expr {min($row_lly, [$box yMin])}]
+}
+set halo [expr {round(1.0 * $dbu)}]
+set strips [dict create \
+  west [list [$core xMin] $row_lly [expr {$row_llx - $halo}] [$core yMax]] \
+  east [list [expr {$row_urx + $halo}] $row_lly [$core xMax] [$core yMax]]]
+set stages [dict create \
+  west {fwd_stage_a 288 credit_stage_b 8} \
+  east {fwd_stage_b 288 credit_stage_a 8}]
+
+dict for {side members} $stages {
+  set region [odb::dbRegion_create $block passthru_$side]
+  odb::dbBox_create $region {*}[dict get $strips $side]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region passthru_$side]
+  dict for {stage width} $members {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {[string match "*u_passthru.$stage*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+        $group addInst $inst
+        incr found
+      }
+    }
+    if {$found != $width} { error "expected $width flops of u_passthru.$stage, found $found" }
+  }
+}
+
 # PLACEMENT
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
