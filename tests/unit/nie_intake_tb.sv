@@ -598,6 +598,55 @@ module nie_intake_tb;
       send(draw(3, 0));
     wait_quiet(20000);
 
+    // core reset in the middle of traffic, then the first command right after it
+    fork
+      begin
+        for (int n = 0; n < 60; n++)
+          send(draw($urandom_range(13), 0));
+      end
+    join_none
+    repeat (90) @(posedge clk);
+    rst_n <= 1'b0;
+    init_done <= 1'b0;
+    disable fork;
+    rc_cmd_valid <= 1'b0;
+    verdict_valid <= 1'b0;
+    // the last transfers before the reset are still checked at the next edge
+    repeat (2) @(posedge clk);
+    sent.delete();
+    to_build.delete();
+    at_verdict.delete();
+    verdict_wait = 0;
+    for (int d = 0; d < 16; d++) begin
+      model_tail[d] = 5'd0;
+      model_head[d] = 5'd0;
+      model_generation[d] = 8'd0;
+      sq_head[d] <= 5'd0;
+      for (int s = 0; s < 32; s++) begin
+        cid_busy[d][s] = 1'b0;
+        cid_free_at[d][s] = -100;
+        alloc_written[d][s] = 1'b0;
+        row_written[d][s][0] = 1'b0;
+        row_written[d][s][1] = 1'b0;
+      end
+    end
+    repeat (3) @(posedge clk);
+    if (rc_cmd_ready || build_valid || verdict_ready || alloc_valid || sq_wr_valid || sq_tail_valid
+        || eng_cpl_valid || intake_busy) begin
+      $error("intake ports active in reset");
+      errors++;
+    end
+    rst_n <= 1'b1;
+    repeat (5) @(posedge clk);
+    if (rc_cmd_ready || build_valid || alloc_valid || sq_wr_valid || sq_tail_valid || eng_cpl_valid) begin
+      $error("intake ports active before init_done");
+      errors++;
+    end
+    init_done <= 1'b1;
+    for (int n = 0; n < 60; n++)
+      send(draw($urandom_range(15), 0));
+    wait_quiet(20000);
+
     repeat (10) @(posedge clk);
     if (errors == 0 && accepted > 300 && rejected > 100)
       $display("PASS nie_intake accepted %0d rejected %0d room waits %0d full SQ %0d no IDs %0d late rejects %0d",

@@ -561,6 +561,42 @@ module nie_prp_builder_tb;
       send_command(0, 1'b0);
     wait_idle();
 
+    // core reset in the middle of traffic, then the first command right after it
+    fork
+      begin
+        for (int n = 0; n < 40; n++)
+          send_command(0, 1'b0);
+      end
+    join_none
+    repeat (57) @(posedge clk);
+    rst_n <= 1'b0;
+    init_done <= 1'b0;
+    disable fork;
+    build_valid <= 1'b0;
+    rc_sg_valid <= 1'b0;
+    // the last transfers before the reset are still checked at the next edge
+    repeat (2) @(posedge clk);
+    expects.delete();
+    page_list.delete();
+    held.delete();
+    foreach (list_out[i])
+      list_out[i] = 1'b0;
+    repeat (3) @(posedge clk);
+    if (rc_sg_ready || build_ready || verdict_valid || prp_wr_valid) begin
+      $error("builder ports active in reset");
+      errors++;
+    end
+    rst_n <= 1'b1;
+    repeat (5) @(posedge clk);
+    if (rc_sg_ready || build_ready || verdict_valid || prp_wr_valid) begin
+      $error("builder ports active before init_done");
+      errors++;
+    end
+    init_done <= 1'b1;
+    for (int n = 0; n < 60; n++)
+      send_command(4, 1'b0);
+    wait_idle();
+
     repeat (20) @(posedge clk);
     if (errors == 0)
       $display("PASS nie_prp_builder lanes %0d verdicts %0d ok %0d lists %0d shape %0d size %0d",
