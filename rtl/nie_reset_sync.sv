@@ -10,19 +10,21 @@ module nie_reset_sync (
   logic hold_stage;
 
   // SYNCHRONIZER
-  // Both flops lack a reset, because no scan flop of the kit has an
-  // asynchronous one.
-  always_ff @(posedge clk) begin
-    meta_stage <= raw_rst_n;
-    hold_stage <= meta_stage;
+  // These two flops alone take the raw reset as an asynchronous clear, so
+  // every port closes at the first edge of a reset, and the release still
+  // reaches the domain two edges late. They are kept off the scan chains,
+  // which is why a non-scan cell with a clear can serve here.
+  always_ff @(posedge clk or negedge raw_rst_n) begin
+    if (!raw_rst_n) begin
+      meta_stage <= 1'b0;
+      hold_stage <= 1'b0;
+    end else begin
+      meta_stage <= 1'b1;
+      hold_stage <= meta_stage;
+    end
   end
 
-  // ASSERTION AND BYPASS
-  // The raw reset is ANDed in so that every port closes at the first edge of
-  // the reset. Release still waits for hold_stage, two edges late, so the
-  // path from the raw reset matters for assertion alone. A pulse that spans
-  // a single edge can let go between edges, but hold_stage then falls and
-  // gives one more synchronous reset edge before the clean release.
-  assign sync_rst_n = raw_rst_n && (test_mode || hold_stage);
+  // TEST BYPASS
+  assign sync_rst_n = test_mode ? raw_rst_n : hold_stage;
 
 endmodule

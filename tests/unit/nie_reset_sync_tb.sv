@@ -28,6 +28,8 @@ module nie_reset_sync_tb;
     // ASSERTION AND RELEASE
     test_mode = 1'b0;
     raw_rst_n = 1'b0;
+    #0.2;
+    expect_level(1'b0, "at once after power-up assertion");
     repeat (3) @(posedge clk);
     #0.1;
     expect_level(1'b0, "held in reset");
@@ -44,17 +46,32 @@ module nie_reset_sync_tb;
     raw_rst_n = 1'b0;
     #0.1;
     expect_level(1'b0, "at once after assertion");
-    // A reset that spans one edge may let go between edges, but it must be
-    // followed by one more reset edge and a synchronized release.
     @(posedge clk);
     #0.1;
     raw_rst_n = 1'b1;
+    #0.1;
+    expect_level(1'b0, "release between edges");
     @(posedge clk);
     #0.1;
     expect_level(1'b0, "one edge after a short reset");
     @(posedge clk);
     #0.1;
     expect_level(1'b1, "two edges after a short reset");
+
+    // A pulse that falls between two edges must still give a full reset.
+    @(posedge clk);
+    #0.2;
+    raw_rst_n = 1'b0;
+    #0.2;
+    raw_rst_n = 1'b1;
+    #0.05;
+    expect_level(1'b0, "after a pulse between edges");
+    @(posedge clk);
+    #0.1;
+    expect_level(1'b0, "one edge after a pulse between edges");
+    @(posedge clk);
+    #0.1;
+    expect_level(1'b1, "two edges after a pulse between edges");
 
     // TEST BYPASS
     test_mode = 1'b1;
