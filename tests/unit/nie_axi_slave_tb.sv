@@ -386,6 +386,8 @@ module nie_axi_slave_tb;
   logic [1:0] b_expect_resp [$];
   int b_count = 0;
   bit starved_before = 0;
+  bit commit_seen = 0;
+  logic [3:0] commit_drive;
   int commits = 0;
 
   // MONITOR
@@ -409,6 +411,7 @@ module nie_axi_slave_tb;
       b_expect_resp.delete();
       beat_index = 0;
       starved_before = 0;
+      commit_seen = 0;
       for (int r = 0; r < 256; r++)
         ref_mem[2][r] = '0;
     end else begin
@@ -526,7 +529,20 @@ module nie_axi_slave_tb;
       if (arvalid && arready)
         reads.push_back('{arid, araddr, arlen, expect_error(araddr, arlen, arsize, arburst), 0, 0});
 
-      // write responses
+      // commit pulse one cycle after each CQE write
+      if (cq_commit_valid !== commit_seen || (commit_seen && cq_commit_drive !== commit_drive)) begin
+        $error("commit pulse %b drive %0d, expected %b drive %0d", cq_commit_valid, cq_commit_drive, commit_seen,
+               commit_drive);
+        errors++;
+      end
+      commit_seen = drv_wr_valid && drv_wr_ready;
+      commit_drive = drv_wr_drive;
+
+      // write responses, only after every CQE of the write is committed
+      if (bvalid && cq_writes.size() != 0) begin
+        $error("write response before its CQE writes were committed");
+        errors++;
+      end
       if (bvalid && bready) begin
         if (b_expect_id.size() == 0) begin
           $error("unexpected write response");

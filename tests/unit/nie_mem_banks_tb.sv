@@ -204,14 +204,23 @@ module nie_mem_banks_tb;
           $sformatf("CQ turns %0d %0d %0d", grants[0], grants[1], grants[2]));
 
     // DRIVE READ AT THE CQ PAIR HOLDS EVERY CQ REQUESTER
+    waited = 0;
     drv_rd_valid <= 1'b1;
     drv_rd_pair <= 3'd2;
     cq_rd_valid <= 1'b1;
+    drv_wr_valid <= 1'b1;
+    drv_wr_drive <= 4'h9;
     repeat (3) begin
       @(posedge clk);
-      check(!cq_rd_ready, "scanner read beat a drive read");
+      check(!cq_rd_ready && !drv_wr_ready, "CQ requester beat a drive read");
+      check(!cq_commit_valid || waited == 0, "commit pulse without a commit");
+      waited++;
     end
     drv_rd_valid <= 1'b0;
+    do @(posedge clk); while (!drv_wr_ready);
+    drv_wr_valid <= 1'b0;
+    @(posedge clk);
+    check(cq_commit_valid && cq_commit_drive == 4'h9, "commit pulse of a delayed write missing");
     do @(posedge clk); while (!cq_rd_ready);
     cq_rd_valid <= 1'b0;
 
