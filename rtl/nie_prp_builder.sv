@@ -87,8 +87,6 @@ module nie_prp_builder #(
   // INPUT QUEUE
   logic        in_ready;
   logic [1:0]  in_count;
-  logic        in_rd_ptr;
-  logic        in_wr_ptr;
   logic [63:0] in_addr [2];
   logic [31:0] in_len [2];
   logic        in_last [2];
@@ -99,8 +97,10 @@ module nie_prp_builder #(
   logic [1:0]  in_count_next;
   logic        cmd_open_next;
 
-  assign rc_sg_ready = in_ready;
-  assign in_push = rc_sg_valid && in_ready;
+  logic        pace_ok;
+
+  assign rc_sg_ready = in_ready && pace_ok;
+  assign in_push = rc_sg_valid && rc_sg_ready;
   assign in_push_last = in_push && rc_sg_data[96];
   assign in_count_next = in_count + {1'b0, in_push} - {1'b0, in_pop};
   assign cmd_open_next = (cmd_open && !in_push_last) || build_fire;
@@ -109,18 +109,12 @@ module nie_prp_builder #(
     if (!rst_n) begin
       in_ready <= 1'b0;
       in_count <= 2'd0;
-      in_rd_ptr <= 1'b0;
-      in_wr_ptr <= 1'b0;
       cmd_open <= 1'b0;
       cmd_first <= 1'b0;
     end else begin
       in_ready <= cmd_open_next && (in_count_next != 2'd2);
       in_count <= in_count_next;
       cmd_open <= cmd_open_next;
-      if (in_push)
-        in_wr_ptr <= !in_wr_ptr;
-      if (in_pop)
-        in_rd_ptr <= !in_rd_ptr;
       if (build_fire)
         cmd_first <= 1'b1;
       else if (in_push)
@@ -128,14 +122,87 @@ module nie_prp_builder #(
     end
   end
 
-  // The free slot loads whenever ready is high, so rc_sg_valid drives no
-  // register enables.
+  // ENTRY PACING
+  // After an entry of n pages the next entry of the same list is taken
+  // ceil(n / LANES) cycles later, so the input queue never runs ahead of the
+  // lanes. Entries that will be skipped go at one a cycle.
+  logic        open_discard;
+  logic        pace_pending;
+  logic        pace_first;
+  logic [19:0] pace_len_high;
+  logic [1:0]  pace_carry;
+  logic [13:0] port_page_carry;
+  logic [7:0]  pace_pages;
+  logic [8:0]  pace_sum;
+  logic        pace_over;
+  logic [7:0]  pace_total;
+  logic        pace_total_over;
+  logic [7:0]  pace_cycles;
+  logic [6:0]  pace_wait;
+
+  assign port_page_carry = {2'b00, rc_sg_data[11:0]} + {2'b00, rc_sg_data[75:64]} + 14'h0FFF;
+  assign pace_pages = {1'b0, pace_len_high[6:0]} + {6'd0, pace_carry};
+  assign pace_sum = (pace_first ? 9'd0 : {1'b0, pace_total}) + {1'b0, pace_pages};
+  assign pace_over = (pace_total_over && !pace_first) || (pace_len_high[19:7] != 13'd0) || (pace_sum > {1'b0, MAX_PAGES});
+  assign pace_cycles = (pace_over || open_discard) ? 8'd1 : (pace_pages + 8'(LANES - 1)) / 8'(LANES);
+  assign pace_ok = pace_pending ? (pace_cycles <= 8'd1) : (pace_wait == 7'd0);
+
   always_ff @(posedge clk) begin
-    if (in_ready) begin
-      in_addr[in_wr_ptr] <= rc_sg_data[63:0];
-      in_len[in_wr_ptr] <= rc_sg_data[95:64];
-      in_last[in_wr_ptr] <= rc_sg_data[96];
-      in_first[in_wr_ptr] <= cmd_first;
+    if (!rst_n) begin
+      pace_pending <= 1'b0;
+      pace_wait <= 7'd0;
+      pace_total <= 8'd0;
+      pace_total_over <= 1'b0;
+    end else begin
+      pace_pending <= in_push && !rc_sg_data[96];
+      if (pace_pending) begin
+        pace_wait <= (pace_cycles <= 8'd1) ? 7'd0 : pace_cycles[6:0] - 7'd2;
+        pace_total <= pace_sum[7:0];
+        pace_total_over <= pace_over;
+      end else if (pace_wait != 7'd0) begin
+        pace_wait <= pace_wait - 7'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_push) begin
+      pace_len_high <= rc_sg_data[95:76];
+      pace_carry <= port_page_carry[13:12];
+      pace_first <= cmd_first;
+    end
+    if (build_fire)
+      open_discard <= build_discard;
+  end
+
+  // The head is always slot 0, so the checks read it without a mux. A free
+  // slot loads whenever ready is high, so rc_sg_valid drives no register
+  // enables.
+  logic in_load_head;
+  logic in_load_tail;
+  logic in_shift;
+
+  assign in_load_head = in_ready && ((in_count == 2'd0) || ((in_count == 2'd1) && in_pop));
+  assign in_load_tail = in_ready && (in_count == 2'd1) && !in_pop;
+  assign in_shift = (in_count == 2'd2) && in_pop;
+
+  always_ff @(posedge clk) begin
+    if (in_load_head) begin
+      in_addr[0] <= rc_sg_data[63:0];
+      in_len[0] <= rc_sg_data[95:64];
+      in_last[0] <= rc_sg_data[96];
+      in_first[0] <= cmd_first;
+    end else if (in_shift) begin
+      in_addr[0] <= in_addr[1];
+      in_len[0] <= in_len[1];
+      in_last[0] <= in_last[1];
+      in_first[0] <= in_first[1];
+    end
+    if (in_load_tail) begin
+      in_addr[1] <= rc_sg_data[63:0];
+      in_len[1] <= rc_sg_data[95:64];
+      in_last[1] <= rc_sg_data[96];
+      in_first[1] <= cmd_first;
     end
   end
 
@@ -148,10 +215,10 @@ module nie_prp_builder #(
   logic [11:0] head_end_offset;
   logic        head_shape_bad;
 
-  assign head_addr = in_addr[in_rd_ptr];
-  assign head_len = in_len[in_rd_ptr];
-  assign head_last = in_last[in_rd_ptr];
-  assign head_first = in_first[in_rd_ptr];
+  assign head_addr = in_addr[0];
+  assign head_len = in_len[0];
+  assign head_last = in_last[0];
+  assign head_first = in_first[0];
 
   // The page count is len[31:12] plus a carry of 0 to 2 from the low bits,
   // so only a 14-bit sum is needed here.
@@ -240,7 +307,10 @@ module nie_prp_builder #(
 
   // EXPANSION
   logic        exp_valid;
-  logic [51:0] exp_base;
+  logic [6:0]  exp_low;        // page address bits 18:12
+  logic [44:0] exp_high;       // page address bits 63:19
+  logic [44:0] exp_high_next;
+  logic [7:0]  exp_low_step;
   logic [7:0]  exp_remain;
   logic [6:0]  exp_page;
   logic        exp_last;
@@ -273,13 +343,22 @@ module nie_prp_builder #(
     end
   end
 
+  // The page address steps by LANES in a 7-bit low part. An expanded entry
+  // moves fewer than 128 pages, so the high part carries at most once and
+  // its successor is formed at the load instead of in the loop.
+  assign exp_low_step = {1'b0, exp_low} + 8'(LANES);
+
   always_ff @(posedge clk) begin
     if (ent_load) begin
-      exp_base <= ent_addr[63:12];
+      exp_low <= ent_addr[18:12];
+      exp_high <= ent_addr[63:19];
+      exp_high_next <= ent_addr[63:19] + 45'd1;
       exp_remain <= ent_skip ? 8'd0 : ent_pages;
       exp_last <= ent_last;
     end else if (exp_emit) begin
-      exp_base <= exp_base + 52'(LANES);
+      exp_low <= exp_low_step[6:0];
+      if (exp_low_step[7])
+        exp_high <= exp_high_next;
       exp_remain <= exp_remain - exp_step;
     end
   end
@@ -287,10 +366,19 @@ module nie_prp_builder #(
   // PRP1 AND SECOND PAGE
   logic [63:0] prp1;
   logic [51:0] second_page;
+  logic        second_next;  // the second page is second_page + 1
 
+  // The second page is the first entry's next page, unless the first entry
+  // has only one page, and then it is the second entry's base.
   always_ff @(posedge clk) begin
-    if (ent_load && ent_first)
+    if (ent_load && ent_first) begin
       prp1 <= ent_addr;
+      second_page <= ent_addr[63:12];
+      second_next <= 1'b1;
+    end else if (ent_load && (page_total == 8'd1)) begin
+      second_page <= ent_addr[63:12];
+      second_next <= 1'b0;
+    end
   end
 
   // LANES
@@ -303,9 +391,12 @@ module nie_prp_builder #(
 
   assign cur_entry = (exp_page == 7'd0) ? 7'd0 : exp_page - 7'd1;
 
+  logic [7:0]  lane_low [LANES];
+
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      lane_addr[k] = exp_base + 52'(k);
+      lane_low[k] = {1'b0, exp_low} + 8'(k);
+      lane_addr[k] = {lane_low[k][7] ? exp_high_next : exp_high, lane_low[k][6:0]};
       lane_page[k] = exp_page + 7'(k);
       lane_entry[k] = lane_page[k] - 7'd1;
       lane_list[k] = exp_emit && (8'(k) < exp_remain) && (lane_page[k] != 7'd0);
@@ -313,12 +404,6 @@ module nie_prp_builder #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < LANES; k++) begin
-      if (lane_list[k] && (lane_page[k] == 7'd1))
-        second_page <= lane_addr[k];
-    end
-  end
 
   // ROW ASSEMBLY
   logic [51:0] row_buf [3];
@@ -451,6 +536,7 @@ module nie_prp_builder #(
   logic [14:0] fin_status;
   logic [63:0] fin_prp1;
   logic [51:0] fin_second_page;
+  logic        fin_second_next;
   logic        fin_two_pages;
   logic        fin_many_pages;
   logic        verdict_load;
@@ -492,10 +578,7 @@ module nie_prp_builder #(
         fin_status <= 15'd0;
       fin_prp1 <= prp1;
       fin_second_page <= second_page;
-      for (int k = 0; k < LANES; k++) begin
-        if (lane_list[k] && (lane_page[k] == 7'd1))
-          fin_second_page <= lane_addr[k];
-      end
+      fin_second_next <= second_next;
       fin_two_pages <= (end_pages == 7'd2);
       fin_many_pages <= (end_pages > 7'd2);
       fin_flush_index <= cur_entry[5:2] + 4'd1;
@@ -513,24 +596,46 @@ module nie_prp_builder #(
   logic        list_drop;
   logic        release_fire;
 
+  // Consecutive lists go to different pairs where they can, so that drive
+  // reads of the list just rung do not hold off the rows of the next one.
+  logic        pool_pair;
+  logic        pool_taken;
+  logic [15:0] pool_half;
+  logic        pool_half_any;
+
+  assign pool_half = pool_pair ? list_free_map[31:16] : list_free_map[15:0];
+  assign pool_half_any = (pool_half != 16'd0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pool_any <= 1'b0;
       pool_pick <= 5'd0;
+      pool_pair <= 1'b0;
+      pool_taken <= 1'b0;
     end else begin
+      pool_taken <= fin_take || cur_take;
+      if (fin_take || cur_take)
+        pool_pair <= !pool_pick[4];
       pool_any <= (list_free_map != 32'd0);
       pool_pick <= 5'd0;
-      for (int i = 31; i >= 0; i--) begin
-        if (list_free_map[i])
-          pool_pick <= 5'(i);
+      if (pool_half_any) begin
+        for (int i = 15; i >= 0; i--) begin
+          if (pool_half[i])
+            pool_pick <= {pool_pair, 4'(i)};
+        end
+      end else begin
+        for (int i = 31; i >= 0; i--) begin
+          if (list_free_map[i])
+            pool_pick <= 5'(i);
+        end
       end
     end
   end
 
   // Take a list once the third page is out, so it is held before the first
-  // row is queued. The pick is a cycle old, so it is taken only while its
-  // bit still reads free.
-  assign pool_ready = pool_any && list_free_map[pool_pick];
+  // row is queued. The pick is a cycle old and only a take clears a bit, so
+  // no take follows another directly.
+  assign pool_ready = pool_any && !pool_taken;
   assign fin_take = fin_valid && !fin_list_held && (fin_rows != 2'd0) && pool_ready;
   assign cur_want = !list_held && !list_end
                  && ((rows_count > fin_rows)
@@ -595,7 +700,7 @@ module nie_prp_builder #(
       verdict_status <= fin_status;
       verdict_prp1 <= fin_prp1;
       if (fin_two_pages)
-        verdict_prp2 <= {fin_second_page, 12'd0};
+        verdict_prp2 <= {fin_second_page + {51'd0, fin_second_next}, 12'd0};
       else if (fin_many_pages)
         verdict_prp2 <= list_address;
       else

@@ -422,25 +422,37 @@ module nie_prp_builder_tb;
     end
   endtask
 
-  task automatic rate_run(input int pages_each, input int count);
+  // Sends one list with no gaps and checks every entry's spacing: ceil(n / lanes)
+  // cycles after an entry of n pages, and one cycle once the list is past 65
+  // pages or discarded.
+  task automatic rate_run(input int pages_each, input int count, input bit discard = 1'b0,
+                          input longint first_len = 0);
     entry_t list [$];
     entry_t en;
     expect_t e;
     logic [51:0] pages [$];
     logic [63:0] base;
+    logic [63:0] cursor;
+    longint total;
+    int cumulative;
+    bit over;
     base = {$urandom(), 32'h0} & ~64'hFFF;
+    cursor = base;
     list = {};
+    total = 0;
     for (int i = 0; i < count; i++) begin
-      en.addr = base + 64'(i * pages_each * 4096);
-      en.len = 32'(pages_each * 4096);
+      en.addr = cursor;
+      en.len = (i == 0 && first_len != 0) ? 32'(first_len) : 32'(pages_each * 4096);
       list.push_back(en);
+      cursor += 64'(en.len);
+      total += longint'(en.len);
     end
-    reference(list, 1'b0, 16'(count * pages_each - 1), 1'b1, e, pages);
+    reference(list, discard, 16'((total / 4096) - 1), 1'b1, e, pages);
     expects.push_back(e);
     page_list.push_back(pages);
     build_valid <= 1'b1;
-    build_discard <= 1'b0;
-    build_nlb <= 16'(count * pages_each - 1);
+    build_discard <= discard;
+    build_nlb <= 16'((total / 4096) - 1);
     build_sector_4k <= 1'b1;
     @(posedge clk);
     while (!build_ready)
@@ -456,12 +468,18 @@ module nie_prp_builder_tb;
     end
     rc_sg_valid <= 1'b0;
     wait_idle();
-    // the input queue and the check stage fill first, so the steady gap starts at the fifth entry
-    for (int i = 4; i < rate_gap.size(); i++) begin
+    cumulative = 0;
+    over = 1'b0;
+    for (int i = 1; i < rate_gap.size(); i++) begin
       int want;
-      want = (pages_each + PRP_LANES - 1) / PRP_LANES;
+      int n;
+      n = int'(list[i - 1].len / 4096);
+      cumulative += n;
+      over = over || (cumulative > 65);
+      want = (over || discard) ? 1 : (n + PRP_LANES - 1) / PRP_LANES;
       if (rate_gap[i] != want) begin
-        $error("entry %0d of a %0d-page run taken after %0d cycles, expected %0d", i, pages_each, rate_gap[i], want);
+        $error("entry %0d of a run of %0d-page entries taken after %0d cycles, expected %0d",
+               i, n, rate_gap[i], want);
         errors++;
       end
     end
@@ -508,6 +526,35 @@ module nie_prp_builder_tb;
     rate_run(PRP_LANES, 64 / PRP_LANES);
     rate_run(2 * PRP_LANES, 64 / (2 * PRP_LANES));
     rate_run(1, 40);
+    rate_run(3, 20);
+    rate_run(16, 8);
+    rate_run(5, 10, 1'b1);
+    rate_run(2, 10, 1'b0, 64'h4000_0000);
+
+    // page addresses that carry far into the high bits
+    begin
+      entry_t list [$];
+      entry_t en;
+      expect_t e;
+      logic [51:0] pages [$];
+      en.addr = 64'h1234_567F_FFFF_D000;
+      en.len = 32'h6000;
+      list = {en};
+      en.addr = 64'h0000_0000_FFFF_8000;
+      en.len = 32'hA000;
+      list.push_back(en);
+      reference(list, 1'b0, 16'd15, 1'b1, e, pages);
+      send_list(list, 1'b0, 16'd15, 1'b1, e, pages);
+      en.addr = 64'h0000_0000_0007_F000;
+      en.len = 32'h1000;
+      list = {en};
+      en.addr = 64'h0000_0000_00FF_F000;
+      en.len = 32'h3000;
+      list.push_back(en);
+      reference(list, 1'b0, 16'd3, 1'b1, e, pages);
+      send_list(list, 1'b0, 16'd3, 1'b1, e, pages);
+      wait_idle();
+    end
 
     // pool exhaustion: 32 lists held, the next waits for a free
     hold_lists = 1'b1;
