@@ -385,7 +385,7 @@ module nie_axi_slave_tb;
   logic [7:0] b_expect_id [$];
   logic [1:0] b_expect_resp [$];
   int b_count = 0;
-  bit starved_before = 0;
+  int refused [7] = '{default: 0};
   bit commit_seen = 0;
   logic [3:0] commit_drive;
   int commits = 0;
@@ -410,7 +410,7 @@ module nie_axi_slave_tb;
       b_expect_id.delete();
       b_expect_resp.delete();
       beat_index = 0;
-      starved_before = 0;
+      refused = '{default: 0};
       commit_seen = 0;
       for (int r = 0; r < 256; r++)
         ref_mem[2][r] = '0;
@@ -470,12 +470,20 @@ module nie_axi_slave_tb;
         errors++;
       end
 
-      // no read is accepted once a write has waited four cycles
-      if (arvalid && arready && starved_before) begin
-        $error("AR accepted after an internal write waited four cycles");
-        errors++;
+      // no read is accepted once an internal request has waited four cycles
+      for (int p = 0; p < 7; p++) begin
+        bit request;
+        if (arvalid && arready && refused[p] >= 4) begin
+          $error("AR accepted after an internal request at pair %0d waited %0d cycles", p, refused[p]);
+          errors++;
+        end
+        case (p)
+          0, 1: request = prp_wr_valid && prp_wr_pair == p[0];
+          2: request = drv_wr_valid || cq_rd_valid || cq_clr_valid;
+          default: request = sq_wr_valid && sq_wr_pair == 2'(p - 3);
+        endcase
+        refused[p] = (request && drv_rd_valid && drv_rd_pair == 3'(p)) ? refused[p] + 1 : 0;
       end
-      starved_before = |starved;
 
       // read bound and read data
       if (rvalid) begin
