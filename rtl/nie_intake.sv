@@ -239,9 +239,11 @@ module nie_intake (
     end
   end
 
-  // The checks below read a snapshot two cycles old. Only this stage
-  // consumes SQ entries and IDs, and it waits for a fresh snapshot after
-  // taking a command, so a stale view can only be short of room.
+  // ROOM CHECK
+  // The check reads a snapshot two cycles old. SQ entries and IDs are taken
+  // only by commands already past this stage, which the pending counts
+  // cover, and each command waits for a fresh snapshot, so a stale view can
+  // only be short of room.
   logic       vfy_valid;
   logic       vfy_accept;
   logic [3:0] vfy_drive;

@@ -22,7 +22,7 @@ module nie_prp_builder #(
   // VERDICT
   output logic          verdict_valid,
   input  logic          verdict_ready,
-  input  logic          verdict_release,  // with the transfer: free the list, the command was dropped
+  input  logic          verdict_release,  // frees the list at the transfer
   output logic          verdict_ok,
   output logic [14:0]   verdict_status,
   output logic [63:0]   verdict_prp1,

@@ -480,6 +480,11 @@ module nie_intake_tb;
       $error("command ready before init_done");
       errors++;
     end
+    if ($isunknown({rc_cmd_ready, build_valid, verdict_ready, alloc_valid, sq_wr_valid, sq_tail_valid,
+                    eng_cpl_valid, intake_busy, sq_tail})) begin
+      $error("control output unknown after reset");
+      errors++;
+    end
     init_done <= 1'b1;
 
     // random mix with stalls everywhere

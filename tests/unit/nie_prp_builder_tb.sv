@@ -501,6 +501,10 @@ module nie_prp_builder_tb;
       $error("ready before init_done");
       errors++;
     end
+    if ($isunknown({rc_sg_ready, build_ready, verdict_valid, prp_wr_valid})) begin
+      $error("control output unknown after reset");
+      errors++;
+    end
     init_done <= 1'b1;
 
     // cases from the reference model
