@@ -46,7 +46,7 @@ module nie_apb_bridge (
     .data_out (ack_seen)
   );
 
-  nie_sync2 u_core_reset_sync (
+  nie_sync2 u_reset_state_sync (
     .clk      (pclk),
     .data_in  (core_in_reset),
     .data_out (core_reset_seen)
