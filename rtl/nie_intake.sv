@@ -368,8 +368,12 @@ module nie_intake (
     end
   end
 
-  // Lowest free slot of the head's drive, two cycles behind the map
+  // Lowest free slot and ENABLE of the head's drive. ENABLE is checked again
+  // here because a flush only waits for a command in the write stage. The
+  // value is a cycle old, which the scanner's two cycles from the disable to
+  // its check of intake_busy allow.
   always_ff @(posedge clk) begin
+    vfy_enabled <= drive_enable[vfy_drive] && !flushing[vfy_drive];
     vfy_map <= cid_free_map[vfy_drive];
     vfy_slot <= 5'd0;
     for (int i = 31; i >= 0; i--) begin
@@ -378,9 +382,6 @@ module nie_intake (
     end
   end
 
-  // ENABLE is checked again here, because a flush only waits for a command
-  // that is already in the write stage.
-  assign vfy_enabled = drive_enable[vfy_drive] && !flushing[vfy_drive];
   assign vfy_done = (vfy_settle == 2'd3) && (!vfy_has_list || verdict_valid);
   assign verdict_ready = vfy_valid && vfy_has_list && (vfy_settle == 2'd3) && !wr_valid;
   assign verdict_release = !(vfy_accept && vfy_enabled);

@@ -563,42 +563,46 @@ module nie_intake_tb;
     verdict_delay_min = 1;
     verdict_delay_max = 8;
 
-    // disable drive 3 while its commands stream in, then flush it
-    fork
-      begin
-        for (int n = 0; n < 40; n++) begin
-          command_t c;
-          c = draw(3, 0);
-          c.racy = 1'b1;
-          send(c);
+    // disable drive 3 while its commands stream in, then flush it, at many offsets
+    for (int round = 0; round < 12; round++) begin
+      int offset;
+      offset = 20 + $urandom_range(80);
+      fork
+        begin
+          for (int n = 0; n < 30; n++) begin
+            command_t c;
+            c = draw(3, 0);
+            c.racy = 1'b1;
+            send(c);
+          end
         end
-      end
-      begin
-        repeat (60) @(posedge clk);
-        drive_enable[3] <= 1'b0;
-        @(posedge clk);
-        flushing[3] <= 1'b1;
-        @(posedge clk);
-        @(posedge clk);
-        while (intake_busy && intake_busy_drive == 4'd3)
+        begin
+          repeat (offset) @(posedge clk);
+          drive_enable[3] <= 1'b0;
           @(posedge clk);
-        flush_wait[3] = 1'b1;
-        repeat (30) @(posedge clk);
-        for (int s = 0; s < 32; s++)
-          cid_busy[3][s] = 1'b0;
-        model_tail[3] = 5'd0;
-        model_head[3] = 5'd0;
-        sq_head[3] <= 5'd0;
-        flush_done[3] <= 1'b1;
-        flush_wait[3] = 1'b0;
-        @(posedge clk);
-        flush_done[3] <= 1'b0;
-        flushing[3] <= 1'b0;
-      end
-    join
-    wait_quiet(20000);
-    drive_enable[3] <= 1'b1;
-    @(posedge clk);
+          flushing[3] <= 1'b1;
+          @(posedge clk);
+          @(posedge clk);
+          while (intake_busy && intake_busy_drive == 4'd3)
+            @(posedge clk);
+          flush_wait[3] = 1'b1;
+          repeat (30) @(posedge clk);
+          for (int s = 0; s < 32; s++)
+            cid_busy[3][s] = 1'b0;
+          model_tail[3] = 5'd0;
+          model_head[3] = 5'd0;
+          sq_head[3] <= 5'd0;
+          flush_done[3] <= 1'b1;
+          flush_wait[3] = 1'b0;
+          @(posedge clk);
+          flush_done[3] <= 1'b0;
+          flushing[3] <= 1'b0;
+        end
+      join
+      wait_quiet(20000);
+      drive_enable[3] <= 1'b1;
+      @(posedge clk);
+    end
     for (int n = 0; n < 20; n++)
       send(draw(3, 0));
     wait_quiet(20000);
