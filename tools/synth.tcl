@@ -12,6 +12,10 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# Build each reset synchronizer alone, with its test bypass as its own mux. Merged into the logic behind it, the
+# raw reset reached every register in functional mode, where case analysis on test_mode no longer cut it.
+set_keep_hierarchy -ports nie_reset_sync
+
 # DESIGN
 read_rtl -top $::env(TOP) {*}$::env(RTL_FILES)
 link_design $::env(TOP)
