@@ -1,9 +1,13 @@
 include = "signoff/flexen_nie.limits.toml"
 design = "design.json"
 
+# A partial run on an earlier stage names it, as in -D layout=7_detail_place.
+[vars]
+layout = "final"
+
 [files]
 synth = "build/flexen_nie/synth/synth.v"
-def = "build/flexen_nie/final.def"
+def = "build/flexen_nie/$layout.def"
 gds = "build/flexen_nie/final.gds"
 
 # MODES
@@ -48,12 +52,6 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "outside resets, each sampled only by its domain's reset synchronizer while test_mode is low"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "both resets are held inactive by case analysis while the chains shift, and the synchronizers are bypassed"
 
 [[crossing]]
 scheme = "synchroniser"
