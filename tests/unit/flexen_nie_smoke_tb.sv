@@ -127,15 +127,19 @@ module flexen_nie_smoke_tb;
   logic [31:0] doorbell_value [$];
 
   always @(posedge clk) begin
-    if (m_axi_awvalid && m_axi_wvalid) begin
+    if (!rst_n) begin
+      m_axi_bvalid <= 1'b0;
+    end else if (m_axi_awvalid && m_axi_wvalid) begin
       doorbell_addr.push_back(m_axi_awaddr);
       doorbell_value.push_back(m_axi_wstrb == 8'hF0 ? m_axi_wdata[63:32] : m_axi_wdata[31:0]);
       if (m_axi_wstrb != 8'h0F && m_axi_wstrb != 8'hF0)
         fail($sformatf("doorbell strobes %h", m_axi_wstrb));
-    end else if (m_axi_awvalid != m_axi_wvalid) begin
-      fail("doorbell address and data valid apart");
+      m_axi_bvalid <= 1'b1;
+    end else begin
+      if (m_axi_awvalid != m_axi_wvalid)
+        fail("doorbell address and data valid apart");
+      m_axi_bvalid <= 1'b0;
     end
-    m_axi_bvalid <= m_axi_awvalid && m_axi_wvalid;
   end
 
   // APB
