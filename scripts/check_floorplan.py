@@ -311,6 +311,20 @@ def main():
             net = pin_net.get((source, CLOCK_THROUGH[kind]))
         return None
 
+    def first_stage(flop):
+        net = pin_net.get((flop, "D"))
+        for _ in range(8):
+            source = driver(net)
+            if source is None:
+                return False
+            master = components[source]["master"]
+            if master.startswith(("SDF", "DFF")):
+                return clock_root(source) != clock_root(flop)
+            if not master.startswith(("BUF", "INV", "HB")):
+                return False
+            net = pin_net.get((source, "A"))
+        return False
+
     scan_flops = {n for n, c in components.items() if SCAN_FLOP.match(c["master"])}
     chained = set()
     chains = 0
@@ -319,7 +333,7 @@ def main():
         end = pin_net.get(("PIN", f"scan_out[{index}]"))
         if not report.check(start and end, f"chain {index} has no scan ports"):
             continue
-        net, length, domains = start, 0, set()
+        net, length, domains, last = start, 0, set(), None
         while net != end:
             following = [i for i, p in loads.get(net, []) if p == "SI"]
             if not report.check(len(following) == 1, f"chain {index}: {len(following)} scan inputs on net {net}"):
@@ -331,11 +345,13 @@ def main():
             length += 1
             domains.add(clock_root(flop))
             net = pin_net.get((flop, "QN"))
+            last = flop
         else:
             chains += 1
             print(f"chain {index}: {length} flops on {','.join(sorted(str(d) for d in domains))}")
             report.check(length <= CHAIN_MAX, f"chain {index} holds {length} flops")
             report.check(len(domains) == 1 and None not in domains, f"chain {index} spans clocks {domains}")
+            report.check(length == 0 or not first_stage(last), f"chain {index} ends on synchronizer stage {last}")
     report.check(chains == CHAIN_COUNT, f"{chains} chains, expected {CHAIN_COUNT}")
     unchained = scan_flops - chained
     report.check(not unchained, f"{len(unchained)} scan flops on no chain, e.g. {sorted(unchained)[:3]}")
