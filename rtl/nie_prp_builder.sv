@@ -265,9 +265,13 @@ module nie_prp_builder #(
   logic [7:0]  ent_pages;
   logic        ent_pages_big;
   logic [8:0]  pages_sum;
-  logic [32:0] bytes_sum;
+  logic [16:0] bytes_low_sum;
+  logic [16:0] bytes_high_sum;
+  logic [15:0] byte_high_final;
   logic [7:0]  page_total;
-  logic [31:0] byte_total;
+  logic [15:0] byte_low;
+  logic [15:0] byte_high;
+  logic        byte_carry;     // carry from byte_low not yet in byte_high
   logic        byte_overflow;
   logic        err_shape;
   logic        err_pages;
@@ -284,7 +288,10 @@ module nie_prp_builder #(
   assign ent_pages = {1'b0, ent_len[18:12]} + {6'd0, ent_carry};
   assign ent_pages_big = (ent_len[31:19] != 13'd0);
   assign pages_sum = (ent_first ? 9'd0 : {1'b0, page_total}) + {1'b0, ent_pages};
-  assign bytes_sum = (ent_first ? 33'd0 : {1'b0, byte_total}) + {1'b0, ent_len};
+  // The byte total adds in two halves, and the low half's carry joins the
+  // high half one entry later. The last carry is added at the list end.
+  assign bytes_low_sum = (ent_first ? 17'd0 : {1'b0, byte_low}) + {1'b0, ent_len[15:0]};
+  assign bytes_high_sum = (ent_first ? 17'd0 : {1'b0, byte_high} + {16'd0, byte_carry}) + {1'b0, ent_len[31:16]};
   assign err_shape_next = (err_shape && !ent_first) || ent_shape_bad;
   assign err_pages_next = (err_pages && !ent_first) || ent_pages_big || (pages_sum > {1'b0, MAX_PAGES});
   assign ent_skip = ent_discard || err_shape_next || err_pages_next;
@@ -292,14 +299,18 @@ module nie_prp_builder #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       page_total <= 8'd0;
-      byte_total <= 32'd0;
+      byte_low <= 16'd0;
+      byte_high <= 16'd0;
+      byte_carry <= 1'b0;
       byte_overflow <= 1'b0;
       err_shape <= 1'b0;
       err_pages <= 1'b0;
     end else if (ent_load) begin
       page_total <= err_pages_next ? page_total : pages_sum[7:0];
-      byte_total <= bytes_sum[31:0];
-      byte_overflow <= (byte_overflow && !ent_first) || bytes_sum[32];
+      byte_low <= bytes_low_sum[15:0];
+      byte_carry <= bytes_low_sum[16];
+      byte_high <= bytes_high_sum[15:0];
+      byte_overflow <= (byte_overflow && !ent_first) || bytes_high_sum[16];
       err_shape <= err_shape_next;
       err_pages <= err_pages_next;
     end
@@ -453,7 +464,9 @@ module nie_prp_builder #(
   logic        fin_flush_push;
 
   assign end_pages = exp_emit ? exp_page + exp_step[6:0] : exp_page;
-  assign end_size_bad = byte_overflow || (byte_total != {3'd0, cmdq_expected[cmdq_rd_ptr]});
+  assign byte_high_final = byte_high + {15'd0, byte_carry};
+  assign end_size_bad = byte_overflow || (byte_carry && (byte_high == 16'hFFFF))
+                     || ({byte_high_final, byte_low} != {3'd0, cmdq_expected[cmdq_rd_ptr]});
   assign end_error = cmdq_discard[cmdq_rd_ptr] || err_shape || err_pages || end_size_bad;
   assign end_list = !end_error && (end_pages > 7'd2);
   assign end_partial = (buf_valid_next != 3'b000);
