@@ -19,11 +19,8 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 # Functional mode holds the test bypass of the reset synchronizers off.
 set_case_analysis 0 [get_ports test_mode]
 
-# Scan enable is low in functional mode. The layout flow sets FLOW_SCAN_FREE to leave it free, so that the shift
-# paths between scan flops also get hold repair.
-if {![info exists ::env(FLOW_SCAN_FREE)] || $::env(FLOW_SCAN_FREE) ne "1"} {
-  set_case_analysis 0 [get_ports scan_en]
-}
+# Scan enable is low in functional mode.
+set_case_analysis 0 [get_ports scan_en]
 
 # PORT ELECTRICAL
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -83,17 +80,20 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[23]}]
 
 # CROSSINGS
 # The APB bridge moves each access across by a req/ack handshake through two-flop synchronizers, and its address,
-# direction and write data are held until the handshake ends. Bound every clk/pclk path to one core period and drop
-# its hold check, because the two clocks have no phase relation.
+# direction and write data are held until the handshake ends. Every path between the clocks is bounded to one
+# core period and loses its hold check, because the two clocks have no phase relation.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# No hold check from pclk into clk, the clocks being asynchronous.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-# The core reset state and the ack return into pclk through synchronizers as well.
+# The ack and the core's reset state return into pclk through synchronizers, bounded to one core period.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# No hold check from clk into pclk, the clocks being asynchronous.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
-# Both resets are asynchronous inputs that only the first stages of their reset synchronizers sample in this mode.
-# Bound them to one core period and drop the hold check, because their edges have no relation to either clock.
+# Both resets are asynchronous inputs that only their reset synchronizers see in this mode.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock pclk 0 [get_ports presetn]
+# Each raw reset is bounded to one core period, because its edges have no relation to either clock.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# No hold check from the raw resets, for the same reason.
 set_false_path -hold -from [get_ports {rst_n presetn}]
