@@ -43,9 +43,6 @@ export FLOW_DIR := $(CURDIR)/flow
 export FLOW_SDC := $(CURDIR)/$(FUNC_SDC)
 export SYNTH_SDC := $(FUNC_SDC)
 
-# Shift paths are timed in the same session as functional ones, so that hold repair also covers them.
-export FLOW_SCAN_FREE := 1
-
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 SETTINGS = $(TOP) $(VT_FLAVORS) $(DONT_USE_CELLS) $(SYNTH_EFFORT) $(PLACE_DENSITY) $(RESET_SYNC_STAGE) $(PLATFORM_DIR)
@@ -58,7 +55,7 @@ define content_stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan pdn taps scan place report-place ci-flow check-floorplan-test eqcheck early clean FORCE
+.PHONY: all synth floorplan pdn taps scan place cts report-place report-cts ci-flow check-floorplan-test eqcheck early clean FORCE
 all: place
 
 # SYNTHESIS
@@ -72,14 +69,15 @@ $(BUILD)/synth/synth.v: $(STAMPS)/synth
 synth: $(BUILD)/synth/synth.v
 
 # LAYOUT STAGES
-# $(call layout_stage,NAME,INPUT,SCRIPT)
+# $(call layout_stage,NAME,INPUT,SCRIPT[,SDC,AFTER_TREE])
 define layout_stage
-$(STAMPS)/$(1): $(2) flow/$(3) flow/load.tcl $(FUNC_SDC) tools/tools.mk FORCE
+$(STAMPS)/$(1): $(2) flow/$(3) flow/load.tcl $(or $(4),$(FUNC_SDC)) tools/tools.mk FORCE
 	$$(content_stamp)
 
 $(BUILD)/$(1).odb: $(STAMPS)/$(1)
 	@mkdir -p $(LOGS)
-	SYNTH_NETLIST=$(2) STAGE_INPUT=$(2) STAGE_OUTPUT=$(BUILD)/$(1) $$(call run_stage,flow/$(3),$(LOGS)/$(1).log)
+	SYNTH_NETLIST=$(2) STAGE_INPUT=$(2) STAGE_OUTPUT=$(BUILD)/$(1) FLOW_SDC=$(CURDIR)/$(or $(4),$(FUNC_SDC)) \
+	  CLOCK_TREE_BUILT=$(5) $$(call run_stage,flow/$(3),$(LOGS)/$(1).log)
 endef
 
 $(eval $(call layout_stage,1_floorplan,$(BUILD)/synth/synth.v,floorplan.tcl))
@@ -89,12 +87,15 @@ $(eval $(call layout_stage,4_scan_swap,$(BUILD)/3_taps.odb,scan_swap.tcl))
 $(eval $(call layout_stage,5_global_place,$(BUILD)/4_scan_swap.odb,global_place.tcl))
 $(eval $(call layout_stage,6_scan_stitch,$(BUILD)/5_global_place.odb,scan_stitch.tcl))
 $(eval $(call layout_stage,7_detail_place,$(BUILD)/6_scan_stitch.odb,detail_place.tcl))
+$(eval $(call layout_stage,8_cts,$(BUILD)/7_detail_place.odb,cts.tcl))
+$(eval $(call layout_stage,9_shift_hold,$(BUILD)/8_cts.odb,shift_hold.tcl,$(SHIFT_SDC),1))
 
 floorplan: $(BUILD)/1_floorplan.odb
 pdn: $(BUILD)/2_pdn.odb
 taps: $(BUILD)/3_taps.odb
 scan: $(BUILD)/6_scan_stitch.odb
 place: $(BUILD)/7_detail_place.odb
+cts: $(BUILD)/9_shift_hold.odb
 
 # CI FLOW
 # The constraint checks read the log of a session that loads the stitched design, because the timer reports a
@@ -128,7 +129,15 @@ clean:
 
 # TIMING BY MODE
 # Each mode is timed alone, as sign-off does, with scan enable under its mode's case analysis.
+# $(call report_modes,STAGE,AFTER_TREE)
+define report_modes
+STAGE_INPUT=$(BUILD)/$(1).odb FLOW_SDC=$(CURDIR)/$(FUNC_SDC) CLOCK_TREE_BUILT=$(2) $(call run_stage,flow/report_timing.tcl,$(LOGS)/timing_$(1)_func.log)
+STAGE_INPUT=$(BUILD)/$(1).odb FLOW_SDC=$(CURDIR)/$(SHIFT_SDC) CLOCK_TREE_BUILT=$(2) $(call run_stage,flow/report_timing.tcl,$(LOGS)/timing_$(1)_shift.log)
+grep -h '^TIMING\|^worst slack\|^tns\|^ARRIVAL' $(LOGS)/timing_$(1)_func.log $(LOGS)/timing_$(1)_shift.log
+endef
+
 report-place: $(BUILD)/7_detail_place.odb
-	STAGE_INPUT=$< FLOW_SDC=$(CURDIR)/$(FUNC_SDC) FLOW_SCAN_FREE= $(call run_stage,flow/report_timing.tcl,$(LOGS)/timing_func.log)
-	STAGE_INPUT=$< FLOW_SDC=$(CURDIR)/$(SHIFT_SDC) $(call run_stage,flow/report_timing.tcl,$(LOGS)/timing_shift.log)
-	@grep -h '^TIMING\|^worst slack\|^tns' $(LOGS)/timing_func.log $(LOGS)/timing_shift.log
+	$(call report_modes,7_detail_place,0)
+
+report-cts: $(BUILD)/9_shift_hold.odb
+	$(call report_modes,9_shift_hold,1)

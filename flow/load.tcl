@@ -13,6 +13,9 @@ if {[info exists stage_input_netlist]} {
 } else {
   read_db $::env(STAGE_INPUT)
 }
+if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT) eq "1"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
