@@ -194,7 +194,17 @@ module flexen_nie_tb;
     $error("cycle %0d: %s", cycle, message);
   endfunction
 
+  longint sqes_checked = 0;
+  longint lists_checked = 0;
+  longint cqes_posted = 0;
+  longint reads_done = 0;
+  longint writes_done = 0;
+  longint max_read_wait = 0;
+
   task automatic finish_run();
+    $display("commands %0d, completions %0d, SQEs %0d, lists %0d, CQEs %0d, reads %0d, writes %0d, doorbells %0d, pass-through cycles %0d, worst first-beat wait %0d",
+             commands_sent, completions_seen, sqes_checked, lists_checked, cqes_posted, reads_done,
+             writes_done, doorbells_seen, pt_checked, max_read_wait);
     if (pt_mismatches != 0)
       error_count++;
     if (error_count == 0) begin
@@ -454,6 +464,18 @@ module flexen_nie_tb;
     outstanding[d]--;
   endfunction
 
+  bit trace = 0;
+  always @(posedge clk) begin : channel_trace
+    if (trace && rst_n) begin
+      if (rc_cmd_valid && rc_cmd_ready) $display("%0d cmd %h", cycle, rc_cmd_data[19:0]);
+      if (rc_sg_valid && rc_sg_ready) $display("%0d sg  %h len %h last %0b", cycle, rc_sg_data[63:0], rc_sg_data[95:64], rc_sg_data[96]);
+      if (rc_cpl_valid && rc_cpl_ready) $display("%0d cpl %h", cycle, rc_cpl_data);
+      if (s_axi_arvalid && s_axi_arready) $display("%0d ar  %h len %0d", cycle, s_axi_araddr, s_axi_arlen);
+      if (s_axi_awvalid && s_axi_awready) $display("%0d aw  %h len %0d", cycle, s_axi_awaddr, s_axi_awlen);
+      if (m_axi_awvalid && m_axi_awready) $display("%0d db  %h %h", cycle, m_axi_awaddr, m_axi_wdata);
+    end
+  end
+
   always @(posedge clk) begin : raid_cpl
     if (rst_n && rc_cpl_valid && rc_cpl_ready)
       completion_seen(rc_cpl_data);
@@ -462,7 +484,9 @@ module flexen_nie_tb;
 
   // DRIVE MODELS
   bit         dm_active [DRIVES];      // queues created and drive running
-  bit         dm_hold [DRIVES];        // fetch, but post no CQE
+  int         dm_post_budget [DRIVES]; // CQEs still allowed, -1 for no limit
+  int         dm_force_group [DRIVES]; // post exactly this many in one write
+  bit         dm_partial_next [DRIVES];
   bit         dm_freeze_head [DRIVES]; // report a stale SQ head
   int         dm_tail_abs [DRIVES];
   int         dm_fetch_abs [DRIVES];
@@ -484,7 +508,9 @@ module flexen_nie_tb;
 
   function automatic void drive_reset_model(int d);
     dm_active[d] = 0;
-    dm_hold[d] = 0;
+    dm_post_budget[d] = -1;
+    dm_force_group[d] = 0;
+    dm_partial_next[d] = 0;
     dm_freeze_head[d] = 0;
     dm_tail_abs[d] = 0;
     dm_fetch_abs[d] = 0;
@@ -564,6 +590,8 @@ module flexen_nie_tb;
           r = read_flight[0];
           if (!r.started) begin
             r.started = 1;
+            if (r.ready_count > max_read_wait)
+              max_read_wait = r.ready_count;
             if (r.ready_count > 4 && !r.late_reported)
               fail($sformatf("read latency: first beat of read %h (addr %h len %0d) after %0d ready cycles",
                              r.id, r.addr, r.len, r.ready_count));
@@ -585,6 +613,7 @@ module flexen_nie_tb;
           if (r.beat > int'(r.len)) begin
             void'(read_flight.pop_front());
             pending_reads--;
+            reads_done++;
             r.done = 1;
             read_finished(r);
           end
@@ -636,6 +665,7 @@ module flexen_nie_tb;
           w.resp = s_axi_bresp;
           w.done = 1;
           pending_writes--;
+          writes_done++;
           if (s_axi_bid != w.id)
             fail($sformatf("write ID %h, expected %h", s_axi_bid, w.id));
           if (s_axi_bresp != w.expect_resp)
@@ -769,6 +799,9 @@ module flexen_nie_tb;
           $display("  bytes %0d:%0d got %h expected %h", 8 * i + 7, 8 * i, sqe[64 * i +: 64],
                    expected[64 * i +: 64]);
     end
+    sqes_checked++;
+    if (trace)
+      $display("%0d fetched tag %04h drive %0d slot %0d cid %04h", cycle, c.tag, d, slot, cid);
     c.fetched = 1;
     c.cid = int'(cid);
     c.slot = cid_slot;
@@ -794,6 +827,7 @@ module flexen_nie_tb;
     logic [63:0] entry;
     c = r.command;
     entries = c.pages.size() - 1;
+    lists_checked++;
     for (int i = 0; i < entries; i++) begin
       entry = r.data[i / 4][64 * (i % 4) +: 64];
       if (entry !== c.pages[i + 1]) begin
@@ -862,7 +896,7 @@ module flexen_nie_tb;
         dm_unexpected_pending[d]--;
         expect_unexpected++;
       end else begin
-        pick = range(0, dm_ready[d].size() - 1);
+        pick = pick_ready(d);
         c = dm_ready[d][pick];
         dm_ready[d].delete(pick);
         dm_ready_cycle[d].delete(pick);
@@ -870,6 +904,7 @@ module flexen_nie_tb;
         dw0 = rand32();
         cqe = make_cqe(d, 16'(c.cid), status, dw0);
         c.posted = 1;
+        cqes_posted++;
         c.cqe_status = status;
         c.cqe_dw0 = dw0;
         drive_order[d].push_back(c.tag);
@@ -878,19 +913,39 @@ module flexen_nie_tb;
           list_holder[c.list_index] = -1;
       end
       cq_shadow[d][entry] = cqe;
+      if (dm_post_budget[d] > 0)
+        dm_post_budget[d]--;
       w.data[entry / 2 - first_beat][128 * (entry % 2) +: 128] = cqe;
       w.strb[entry / 2 - first_beat][16 * (entry % 2) +: 16] = 16'hFFFF;
       w.len = 8'(entry / 2 - first_beat);
       dm_cq_tail_abs[d]++;
     end
+
+    // A partly strobed odd half must be dropped, so it carries a CQE that would be noticed.
+    if (count == 1 && entry % 2 == 0 && dm_partial_next[d]) begin
+      dm_partial_next[d] = 0;
+      w.data[0][255:128] = make_cqe(d, unexpected_cid(d), 15'h0000, rand32());
+      w.strb[0][31:16] = 16'h7FFE;
+    end
     queue_write(w);
   endfunction
 
+  function automatic int pick_ready(int d);
+    int choices [$];
+    foreach (dm_ready_cycle[d][i])
+      if (dm_ready_cycle[d][i] <= cycle)
+        choices.push_back(i);
+    if (choices.size() == 0)
+      return 0;
+    return choices[range(0, choices.size() - 1)];
+  endfunction
+
   // A command ID that the engine must count as unexpected.
+  // Its generation is 128 ahead of the drive's count, so no command allocated soon can match it.
   function automatic logic [15:0] unexpected_cid(int d);
     for (int s = 31; s >= 0; s--)
       if (!dm_slot_used[d][s])
-        return {3'b000, 8'(rand32()), 5'(s)};
+        return {3'b000, 8'(transferred_count[d] + 128), 5'(s)};
     for (int s = 0; s < 32; s++)
       if (dm_cid_tag[d][s] != -1 && by_tag.exists(dm_cid_tag[d][s]))
         return 16'(by_tag[dm_cid_tag[d][s]].cid) ^ 16'h1000;
@@ -914,6 +969,7 @@ module flexen_nie_tb;
     int      ready;
     int      count;
     int      entry;
+    int      extra;
     axi_read r;
     if (rst_n) begin
       for (int k = 0; k < DRIVES; k++) begin
@@ -942,14 +998,30 @@ module flexen_nie_tb;
 
         // CQE post
         room = 31 - (dm_cq_tail_abs[d] - dm_cq_head_abs[d]);
-        ready = dm_hold[d] ? 0 : ready_now(d);
-        if ((ready > 0 || dm_unexpected_pending[d] > 0) && room > 0 && aw_queue.size() < 4) begin
-          entry = dm_cq_tail_abs[d] % 32;
+        entry = dm_cq_tail_abs[d] % 32;
+        ready = ready_now(d);
+        extra = (dm_unexpected_pending[d] > 0) ? 1 : 0;
+        if (dm_post_budget[d] == 0) begin
+          ready = 0;
+          extra = 0;
+        end
+        if (aw_queue.size() >= 4 || room <= 0) begin
+          ready = 0;
+          extra = 0;
+        end
+        if (dm_force_group[d] > 0) begin
+          if (ready >= dm_force_group[d] && room >= dm_force_group[d] && dm_force_group[d] <= 32 - entry) begin
+            post_cqes(d, dm_force_group[d]);
+            dm_force_group[d] = 0;
+          end
+        end else if (ready + extra > 0) begin
           count = 1;
           if (chance(cqe_group_percent))
             count = range(2, 4);
-          if (count > ready + (dm_unexpected_pending[d] > 0 ? 1 : 0))
-            count = ready + (dm_unexpected_pending[d] > 0 ? 1 : 0);
+          if (count > ready + extra)
+            count = ready + extra;
+          if (dm_post_budget[d] > 0 && count > dm_post_budget[d])
+            count = dm_post_budget[d];
           if (count > room)
             count = room;
           if (count > 32 - entry)
@@ -1379,6 +1451,7 @@ module flexen_nie_tb;
       if (c.drive == d && c.status == ST_SUCCESS && !c.posted) begin
         c.flushed = 1;
         drive_flush_pending[d]++;
+        expect_rejects++;
         if (c.list_index >= 0)
           list_holder[c.list_index] = -1;
       end
@@ -1567,6 +1640,138 @@ module flexen_nie_tb;
     return real'(times[last] - times[first]) / real'(last - first);
   endfunction
 
+  // DRIVE-SIDE PROBES
+  task automatic wait_read(axi_read r);
+    int waited;
+    waited = 0;
+    while (!r.done) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 20000)
+        abort_run($sformatf("read at %h never completed", r.addr));
+    end
+  endtask
+
+  task automatic wait_write(axi_write w);
+    int waited;
+    waited = 0;
+    while (!w.done) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 20000)
+        abort_run($sformatf("write at %h never completed", w.addr));
+    end
+  endtask
+
+  // Reads and checks the responses, which the read channel predicts from the address.
+  task automatic probe_read(logic [16:0] addr, int len, logic [2:0] size = 3'd5,
+                            logic [1:0] burst = 2'b01, bit wait_done = 1);
+    axi_read r;
+    r = new();
+    r.addr = addr;
+    r.len = 8'(len);
+    r.size = size;
+    r.burst = burst;
+    queue_read(r);
+    if (wait_done)
+      wait_read(r);
+  endtask
+
+  // Reads CQ entries of a quiet drive and compares them with what was posted.
+  task automatic check_cq_contents(int d, int first_entry, int entries);
+    axi_read r;
+    int      beats;
+    r = new();
+    r.addr = 17'(32'h2000 * d + 32'h1000 + 32'h20 * (first_entry / 2));
+    beats = (entries + 1) / 2;
+    r.len = 8'(beats - 1);
+    queue_read(r);
+    wait_read(r);
+    for (int e = 0; e < 2 * beats && first_entry / 2 * 2 + e < 32; e++) begin
+      int          entry;
+      logic [127:0] got;
+      entry = first_entry / 2 * 2 + e;
+      got = r.data[e / 2][128 * (e % 2) +: 128];
+      if (r.resp[e / 2] == RESP_OKAY && got !== cq_shadow[d][entry])
+        fail($sformatf("drive %0d CQ entry %0d reads %h, expected %h", d, entry, got, cq_shadow[d][entry]));
+    end
+  endtask
+
+  task automatic probe_write(logic [16:0] addr, int len, logic [2:0] size = 3'd5,
+                             logic [1:0] burst = 2'b01, logic [255:0] data = '0,
+                             logic [31:0] strb = '1);
+    axi_write w;
+    w = new();
+    w.addr = addr;
+    w.len = 8'(len);
+    w.size = size;
+    w.burst = burst;
+    for (int i = 0; i < 16; i++) begin
+      w.data[i] = data;
+      w.strb[i] = strb;
+    end
+    queue_write(w);
+    wait_write(w);
+  endtask
+
+  // A beat of two CQEs with the expected phase and IDs that no command holds.
+  function automatic logic [255:0] stray_cqes(int d);
+    return {make_cqe(d, unexpected_cid(d), 15'h0000, rand32()),
+            make_cqe(d, unexpected_cid(d), 15'h0000, rand32())};
+  endfunction
+
+  // Waits until every command of a drive has been fetched and its list read.
+  task automatic wait_fetched(int d, int count, int limit = 50000);
+    int waited;
+    waited = 0;
+    while (dm_ready[d].size() < count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit)
+        abort_run($sformatf("drive %0d: %0d of %0d commands fetched", d, dm_ready[d].size(), count));
+    end
+  endtask
+
+  task automatic wait_completed(int tag, int limit = 50000);
+    int waited;
+    waited = 0;
+    while (by_tag.exists(tag)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit)
+        abort_run($sformatf("tag %04h never completed", tag));
+    end
+  endtask
+
+  // Turns a valid command into one that fails a given check.
+  function automatic nie_command broken_command(int d, string fault);
+    nie_command c;
+    int         last;
+    c = build_command(d, (fault == "pages") ? 66 : range(3, 8), 3, 2'b01, 0, 0);
+    last = c.sg_addr.size() - 1;
+    case (fault)
+      "direction":    c.opcode = 8'h03;
+      "reserved":     c.reserved = 4'h8;
+      "namespace":    c.nsid = 32'hDEAD_0000 + 32'(d);
+      "inactive":     c.nsid = drive_config[d].nsid[3];
+      "address":      c.sg_addr[0] += 64'h2;
+      "length":       c.sg_len[last] -= 32'h2;
+      "second_start": c.sg_addr[1] += 64'h200;
+      "first_end": begin
+        c.sg_len[0] -= 32'h200;
+        c.sg_len[1] += 32'h200;
+      end
+      "middle_end": begin
+        c.sg_len[1] -= 32'h400;
+        c.sg_len[last] += 32'h400;
+      end
+      "total_up":     c.nlb += 16'h1;
+      "total_down":   c.nlb -= 16'h1;
+      default: ;
+    endcase
+    return c;
+  endfunction
+
   // RUNS
   task automatic run_workload();
     int total;
@@ -1608,6 +1813,620 @@ module flexen_nie_tb;
     check_counters();
   endtask
 
+  task automatic run_errors();
+    nie_command c;
+    nie_command held [$];
+    int         tags [$];
+    logic [31:0] data;
+    string      faults [$];
+    int         start_head;
+
+    bring_up(16);
+
+    // Drive-side errors on an idle drive, before its first CQE
+    probe_write(17'h1C000, 0, 3'd5, 2'b00, stray_cqes(14));
+    probe_write(17'h1C000, 0, 3'd4, 2'b01, stray_cqes(14));
+    probe_write(17'h1C000, 16, 3'd5, 2'b01, stray_cqes(14));
+    probe_write(17'h1C000, 0, 3'd5, 2'b10, stray_cqes(14));
+    probe_write(17'h1BFE0, 1, 3'd5, 2'b01, stray_cqes(14));
+    probe_write(17'h1C000, 0, 3'd5, 2'b01, stray_cqes(14), 32'h00FF_FF00);
+    probe_write(17'h1C000, 0, 3'd5, 2'b01, stray_cqes(14), 32'h0001_8000);
+    check_cq_contents(14, 0, 4);
+    probe_write(17'h1A000, 0);
+    probe_write(17'h1A800, 0);
+    probe_write(17'h1AC00, 1);
+    probe_write(17'h1ABE0, 1);
+    probe_write(17'h1B200, 3);
+    probe_read(17'h1A800, 0);
+    probe_read(17'h1ABE0, 2);
+    probe_read(17'h1B1E0, 1);
+    probe_read(17'h1BF00, 3);
+    probe_read(17'h1A010, 1);
+    probe_read(17'h1A000, 1, 3'd5, 2'b00);
+    probe_read(17'h1A000, 1, 3'd5, 2'b10);
+    probe_read(17'h1A000, 1, 3'd6, 2'b01);
+    probe_read(17'h1A000, 16, 3'd5, 2'b01);
+    probe_read(17'h1AFE0, 1);
+
+    // A disabled drive answers SLVERR on its queues but still serves its lists
+    disable_drive(15);
+    probe_read(17'h1E000, 1);
+    probe_read(17'h1EC00, 15);
+    probe_read(17'h1F000, 0);
+    probe_write(17'h1F000, 0, 3'd5, 2'b01, stray_cqes(15));
+    for (int i = 0; i < 3; i++) begin
+      send_command(build_command(15, 2, 1, 2'b10, 1));
+      send_command(build_command(15, 1, 1, 2'b00, 0));
+    end
+
+    // Each command check, in its order
+    faults = '{"direction", "reserved", "namespace", "inactive", "address", "length", "second_start",
+               "first_end", "middle_end", "total_up", "total_down", "pages"};
+    foreach (faults[i])
+      for (int d = 0; d < 4; d++) begin
+        send_command(broken_command(d, faults[i]));
+        send_command(build_command(d, range(1, 4), range(1, 3), 2'b10, range(0, 2)));
+      end
+    c = build_command(2, 2, 2, 2'b01, 0);
+    c.opcode = 8'h07;
+    c.reserved = 4'h1;
+    send_command(c);
+    c = build_command(3, 1, 1, 2'b00, 0);
+    c.nsid = 32'hFFFF_FFFF;
+    send_command(c);
+
+    // Single-sector and whole-page commands in both sector sizes, and the 65-page limit
+    for (int d = 0; d < 4; d++) begin
+      send_command(build_command(d, 1, 1, 2'b01, 0, 0));
+      c = build_command(d, 1, 1, 2'b10, 0, 0);
+      c.nlb = 0;
+      c.sg_len[0] = 32'd512;
+      send_command(c);
+      c = build_command(d, 1, 1, 2'b10, 1, 0);
+      send_command(c);
+      c = build_command(d, 1, 1, 2'b10, 1, 0);
+      c.sg_len[0] = 32'd512;
+      send_command(c);
+      send_command(build_command(d, 65, 4, 2'b10, 0, 0));
+      send_command(build_command(d, 65, 2, 2'b01, 1, 12));
+    end
+    wait_idle();
+
+    // Rejected multi-page commands free their lists
+    for (int i = 0; i < 33; i++)
+      send_command(broken_command(i % 12, (i % 2) ? "total_up" : "total_down"));
+    send_command(build_command(5, 3, 1, 2'b10, 0));
+    for (int i = 0; i < 33; i++)
+      send_command(broken_command(6, "total_up"));
+    send_command(build_command(6, 3, 2, 2'b01, 1));
+    wait_idle();
+
+    // SQ full: the drive reports a stale head, so the engine must stop at 31 entries
+    apb_read(drive_reg(3, DRV_STATE), data);
+    start_head = int'(data[20:16]);
+    dm_freeze_head[3] = 1;
+    dm_post_budget[3] = 0;
+    for (int i = 0; i < 31; i++)
+      send_command(build_command(3, range(1, 2), 1, 2'b10, 0));
+    wait_fetched(3, 31);
+    dm_post_budget[3] = 30;
+    for (int i = 0; i < 20; i++)
+      send_command(build_command(3, 1, 1, 2'b01, 0));
+    c = build_command(4, 1, 1, 2'b10, 0);
+    send_command(c);
+    wait_cycles(3000);
+    apb_read(drive_reg(3, DRV_STATE), data);
+    if (data[12:8] != 5'(start_head + 31) || data[20:16] != 5'(start_head))
+      fail($sformatf("drive 3 STATE %h with a full SQ, expected tail %0d and head %0d", data,
+                     (start_head + 31) % 32, start_head));
+    if (c.fetched)
+      fail($sformatf("a command behind a full SQ went ahead of it (tag %04h transferred at cycle %0d)",
+                     c.tag, c.issue_cycle));
+    dm_freeze_head[3] = 0;
+    dm_head_report[3] = dm_head_abs[3] % 32;
+    dm_head_report_abs[3] = dm_head_abs[3];
+    dm_post_budget[3] = -1;
+    wait_idle();
+
+    // All command IDs but one busy while the SQ is empty
+    dm_post_budget[5] = 0;
+    for (int i = 0; i < 31; i++)
+      send_command(build_command(5, 1, 1, 2'b01, 0));
+    wait_fetched(5, 31);
+    dm_unexpected_pending[5] = 1;
+    dm_post_budget[5] = 1;
+    wait_cycles(500);
+    dm_post_budget[5] = -1;
+    wait_idle();
+
+    // List pool exhausted by valid commands, then released
+    dm_post_budget[7] = 0;
+    dm_post_budget[8] = 0;
+    for (int i = 0; i < 16; i++) begin
+      send_command(build_command(7, 3, 1, 2'b10, 0));
+      send_command(build_command(8, 3, 2, 2'b01, 1));
+    end
+    wait_fetched(7, 16);
+    wait_fetched(8, 16);
+    c = build_command(9, 3, 1, 2'b10, 0);
+    send_command(c);
+    wait_cycles(3000);
+    if (c.fetched)
+      fail("a 3-page command went ahead with all 32 lists held");
+    dm_post_budget[7] = -1;
+    wait_completed(c.tag);
+    dm_post_budget[8] = -1;
+    wait_idle();
+
+    // Doorbell errors, unexpected CQEs and a dropped partial half in traffic
+    db_error_budget = 3;
+    db_error_resp = RESP_SLVERR;
+    dm_unexpected_pending[1] = 2;
+    dm_unexpected_pending[2] = 2;
+    dm_partial_next[0] = 1;
+    dm_partial_next[9] = 1;
+    for (int i = 0; i < 120; i++)
+      send_command(random_command(i % 12, 6, 3));
+    wait_idle();
+    db_error_budget = 2;
+    db_error_resp = RESP_DECERR;
+    for (int i = 0; i < 60; i++)
+      send_command(random_command(i % 12, 6, 3));
+    wait_idle();
+    check_counters();
+  endtask
+
+  task automatic run_wrap();
+    bring_up(4);
+    cqe_group_percent = 50;
+    cqe_delay_max = 40;
+    for (int i = 0; i < 1100; i++)
+      send_command(random_command(i % 4, 3, 2));
+    wait_idle();
+    for (int d = 0; d < 4; d++) begin
+      logic [31:0] data;
+      apb_read(drive_reg(d, DRV_STATE), data);
+      if (data[12:8] != 5'(accepted_count[d]) || data[20:16] != 5'(accepted_count[d])
+          || data[28:24] != 5'(dm_cq_tail_abs[d]) || data[31] != (((dm_cq_tail_abs[d] / 32) % 2) == 0)
+          || data[1:0] != 2'b01)
+        fail($sformatf("drive %0d STATE %h after %0d commands and %0d CQEs", d, data,
+                       accepted_count[d], dm_cq_tail_abs[d]));
+    end
+    check_counters();
+  endtask
+
+  task automatic run_backpressure();
+    bring_up(16);
+    cmd_gap_percent = 30;
+    sg_gap_percent = 30;
+    cpl_stall_percent = 40;
+    rready_stall_percent = 40;
+    bready_stall_percent = 40;
+    db_awready_stall_percent = 40;
+    db_wready_stall_percent = 40;
+    db_bresp_delay_max = 12;
+    axi_gap_percent = 30;
+    cqe_delay_max = 60;
+    for (int i = 0; i < 500; i++)
+      send_command(random_command(range(0, 15)));
+    wait_idle();
+    check_counters();
+  endtask
+
+  // Re-creates the queues of the first count drives after a core reset.
+  task automatic after_reset_setup(int count);
+    wait_ready();
+    for (int d = 0; d < DRIVES; d++) begin
+      logic [31:0] data;
+      apb_read(drive_reg(d, DRV_STATE), data);
+      if (data !== 32'h8000_0000)
+        fail($sformatf("drive %0d STATE %h after the core reset", d, data));
+    end
+    apb_check(drive_reg(0, DRV_CTRL), 32'h0);
+    apb_check(REG_WINDOW_LO, 32'h0);
+    write_window(64'h0000_0123_4566_0000);
+    bring_up(count);
+  endtask
+
+  longint first_transfer [string];
+  longint first_ready [string];
+
+  always @(posedge clk) begin : first_access_monitor
+    if (rst_n) begin
+      if (rc_cmd_ready && !first_ready.exists("cmd")) first_ready["cmd"] = cycle;
+      if (rc_sg_ready && !first_ready.exists("sg")) first_ready["sg"] = cycle;
+      if (s_axi_arready && !first_ready.exists("ar")) first_ready["ar"] = cycle;
+      if (s_axi_awready && !first_ready.exists("aw")) first_ready["aw"] = cycle;
+      if (s_axi_wready && !first_ready.exists("w")) first_ready["w"] = cycle;
+      if (rc_cmd_valid && rc_cmd_ready && !first_transfer.exists("cmd")) first_transfer["cmd"] = cycle;
+      if (rc_sg_valid && rc_sg_ready && !first_transfer.exists("sg")) first_transfer["sg"] = cycle;
+      if (s_axi_arvalid && s_axi_arready && !first_transfer.exists("ar")) first_transfer["ar"] = cycle;
+      if (s_axi_awvalid && s_axi_awready && !first_transfer.exists("aw")) first_transfer["aw"] = cycle;
+      if (s_axi_wvalid && s_axi_wready && !first_transfer.exists("w")) first_transfer["w"] = cycle;
+    end
+  end
+
+  // Resets the core with an APB access in flight, another during the reset and one just after.
+  task automatic core_reset_in_traffic(string where);
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    longint      release_cycle;
+    axi_write    w;
+
+    $display("core reset %s at cycle %0d", where, cycle);
+    fork
+      apb_access(1, drive_reg(0, DRV_NSID0 + 12), 32'h1234_5678, data, error, aborted);
+      begin
+        repeat (3) @(posedge pclk);
+        core_reset_assert();
+      end
+    join
+    wait_cycles(20);
+    apb_access(1, REG_WINDOW_LO, 32'hFFFE_0000, data, error, aborted);
+    if (!error)
+      fail("APB write during the core reset ended without PSLVERR");
+    apb_access(0, REG_ID, '0, data, error, aborted);
+    if (!error)
+      fail("APB read during the core reset ended without PSLVERR");
+
+    // Every port has a transfer waiting for the first ready cycle
+    send_command(build_command(0, 2, 2, 2'b10, 0));
+    read_queue.delete();
+    probe_read(17'h00000, 1, 3'd5, 2'b01, 0);
+    w = new();
+    w.addr = 17'h03000;
+    w.strb[0] = '1;
+    queue_write(w);
+    first_transfer.delete();
+    first_ready.delete();
+    wait_cycles(30);
+    core_reset_release();
+    release_cycle = cycle;
+    apb_access(0, REG_ID, '0, data, error, aborted);
+    if (!error && data != ID_VALUE)
+      fail($sformatf("first APB read after the core reset: %h", data));
+    apb_check(REG_WINDOW_LO, 32'h0);
+    wait_idle();
+    foreach (first_ready[port])
+      if (!first_transfer.exists(port) || first_transfer[port] != first_ready[port])
+        fail($sformatf("port %s: ready at cycle %0d but first transfer at %0d", port, first_ready[port],
+                       first_transfer.exists(port) ? first_transfer[port] : -1));
+    if (first_ready.size() != 5)
+      fail($sformatf("only %0d of 5 ports became ready after the core reset", first_ready.size()));
+    else
+      $display("ports ready %0d cycles after rst_n rose", first_ready["cmd"] - release_cycle);
+    after_reset_setup(8);
+  endtask
+
+  task automatic run_core_reset();
+    int waited;
+    bring_up(8);
+    fetch_burst_max = 8;
+    cqe_group_percent = 100;
+
+    // In a 16-beat read
+    rready_stall_percent = 30;
+    for (int i = 0; i < 200; i++)
+      send_command(random_command(i % 8, 4, 2));
+    for (int i = 0; i < 8; i++)
+      probe_read(17'(32'h2000 * i + 32'h0C00), 15, 3'd5, 2'b01, 0);
+    waited = 0;
+    while (!(read_flight.size() > 0 && read_flight[0].len == 15 && read_flight[0].beat >= 3
+             && read_flight[0].beat <= 12) && waited < 50000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 50000)
+      fail("no 16-beat read to reset in");
+    core_reset_in_traffic("in a 16-beat read");
+    rready_stall_percent = 0;
+
+    // In a multi-beat CQE write
+    axi_gap_percent = 50;
+    for (int i = 0; i < 200; i++)
+      send_command(random_command(i % 8, 4, 2));
+    waited = 0;
+    while (!(w_queue.size() > 0 && w_queue[0].kind == KIND_CQE && w_queue[0].len > 0
+             && w_queue[0].beats_sent >= 1 && s_axi_wvalid) && waited < 50000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 50000)
+      fail("no CQE burst to reset in");
+    core_reset_in_traffic("in a CQE burst");
+    axi_gap_percent = 0;
+
+    // Between two entries of one list
+    cqe_group_percent = 30;
+    sg_gap_percent = 50;
+    for (int i = 0; i < 200; i++)
+      send_command(random_command(i % 8, 16, 4));
+    waited = 0;
+    while (!(rc_sg_valid && !rc_sg_ready && sg_queue.size() > 0 && !sg_queue[0].first)
+           && waited < 50000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 50000)
+      fail("no list to reset in");
+    core_reset_in_traffic("between two entries of a list");
+    sg_gap_percent = 0;
+
+    // The re-enabled drives work, and each command pairs with its own list
+    for (int i = 0; i < 200; i++)
+      send_command(random_command(i % 8, 16, 4));
+    wait_idle();
+    check_counters();
+  endtask
+
+  bit feeding = 0;
+
+  task automatic feed_traffic(int drives);
+    while (feeding) begin
+      if (cmd_queue.size() < 6)
+        send_command(random_command(range(0, drives - 1), 6, 3));
+      @(posedge clk);
+    end
+  endtask
+
+  // Drops presetn a number of pclk edges into a register write, then checks every register.
+  task automatic apb_reset_at(int edges, int d);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    logic [31:0] rdata;
+    bit          error;
+    bit          aborted;
+    logic [11:0] addr;
+
+    addr = drive_reg(d, DRV_NSID0 + 12);
+    old_value = drive_config[d].nsid[3];
+    new_value = rand32();
+    fork
+      apb_access(1, addr, new_value, rdata, error, aborted);
+      begin
+        repeat (edges) @(posedge pclk);
+        @(negedge pclk);
+        presetn = 1'b0;
+        apb_abort = 1;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_paddr = 12'(rand32());
+        apb_pwdata = rand32();
+      end
+    join
+    if (!aborted)
+      $display("presetn %0d edges into the write came after it ended", edges);
+    repeat (3) @(posedge pclk);
+    @(negedge pclk);
+    presetn = 1'b1;
+    apb_abort = 0;
+
+    // The first access after presetn rises
+    apb_read(addr, data);
+    if (data != old_value && !(edges >= 1 && data == new_value))
+      fail($sformatf("presetn %0d edges into a write left %h, expected %h%s", edges, data, old_value,
+                     (edges >= 1) ? $sformatf(" or %h", new_value) : ""));
+    drive_config[d].nsid[3] = data;
+    check_all_registers();
+  endtask
+
+  task automatic run_apb_reset();
+    bring_up(8);
+    feeding = 1;
+    fork
+      feed_traffic(8);
+    join_none
+    for (int edges = 0; edges < 9; edges++)
+      apb_reset_at(edges, edges % 16);
+    feeding = 0;
+    wait_idle();
+    check_counters();
+  endtask
+
+  task automatic run_review();
+    nie_command c;
+    int         tags [$];
+    logic [31:0] data;
+
+    bring_up(16);
+    for (int d = 0; d < DRIVES; d++) begin
+      if ((32'h2000 * d) % 4096 != 0 || (32'h2000 * d + 32'h1000) % 4096 != 0
+          || (window_base % 4096) != 0)
+        fail($sformatf("drive %0d: queue base not page aligned", d));
+    end
+
+    // Fetch and post through every drive's pages, then read its CQ back
+    for (int d = 0; d < DRIVES; d++)
+      for (int i = 0; i < 3; i++)
+        send_command(build_command(d, range(3, 9), range(1, 3), 2'b10, range(0, 2)));
+    wait_idle();
+    for (int d = 0; d < DRIVES; d++)
+      check_cq_contents(d, 0, 4);
+
+    // Two CQEs in one beat, and two across a beat boundary in one burst
+    for (int d = 0; d < 4; d++) begin
+      dm_post_budget[d] = 0;
+      for (int i = 0; i < 3; i++)
+        send_command(build_command(d, 1, 1, 2'b01, 0));
+    end
+    for (int d = 0; d < 4; d++) begin
+      wait_fetched(d, 3);
+      dm_post_budget[d] = -1;
+      if (dm_cq_tail_abs[d] % 2 == 0) begin
+        dm_force_group[d] = 2;
+        wait_cycles(50);
+        dm_force_group[d] = 0;
+      end else begin
+        dm_force_group[d] = 2;
+      end
+    end
+    wait_idle();
+
+    // Two writes before the scanner comes, and writes that meet its read
+    for (int gap = 0; gap < 24; gap++) begin
+      int d;
+      d = gap % 16;
+      dm_post_budget[d] = 0;
+      send_command(build_command(d, 1, 1, 2'b10, 0));
+      send_command(build_command(d, 1, 1, 2'b10, 0));
+      wait_fetched(d, 2);
+      dm_post_budget[d] = 1;
+      wait_cycles(gap % 12);
+      dm_post_budget[d] = -1;
+      wait_idle();
+    end
+
+    // Back-to-back 16-beat reads with ready stalls while the engine writes SQEs and lists
+    rready_stall_percent = 25;
+    for (int i = 0; i < 200; i++)
+      send_command(random_command(i % 16, 16, 4));
+    for (int i = 0; i < 60; i++)
+      probe_read(17'(32'h2000 * (i % 16) + 32'h0C00), 15, 3'd5, 2'b01, 0);
+    wait_idle();
+    rready_stall_percent = 0;
+
+    // A large doorbell stride
+    disable_drive(5);
+    configure_drive(5, 4'd9, 64'h0000_0A00_0000_0004, 4'b0011, 4'b0000);
+    enable_drive(5);
+    for (int i = 0; i < 40; i++)
+      send_command(random_command(5, 4, 2));
+    wait_idle();
+
+    // Flush with 16 multi-page commands outstanding, lists in a disabled drive's page
+    disable_drive(0);
+    probe_read(17'h00C00, 15);
+    dm_post_budget[2] = 0;
+    dm_post_budget[3] = 0;
+    for (int i = 0; i < 16; i++) begin
+      send_command(build_command(2, 3, 2, 2'b10, 0));
+      send_command(build_command(3, 4, 1, 2'b01, 1));
+    end
+    wait_fetched(2, 16);
+    wait_fetched(3, 16);
+    if (list_holder[0] == -1 || list_holder[1] == -1)
+      fail("lists 0 and 1 were not in use with the whole pool held");
+    c = build_command(4, 3, 1, 2'b10, 0);
+    send_command(c);
+    wait_cycles(1000);
+    disable_drive(2);
+    wait_cycles(2000);
+    if (by_tag.exists(c.tag) && !c.posted)
+      fail("a 3-page command did not go ahead after a flush freed 16 lists");
+    dm_post_budget[3] = -1;
+    wait_idle();
+
+    // Re-enabled from CQ entry 0 with phase 1
+    enable_drive(2);
+    check_cq_contents(2, 0, 32);
+    for (int i = 0; i < 50; i++)
+      send_command(random_command(2, 8, 3));
+    wait_idle();
+    enable_drive(0);
+    for (int i = 0; i < 20; i++)
+      send_command(random_command(0, 8, 3));
+    wait_idle();
+    check_counters();
+  endtask
+
+  // Feeds the reference model's PRP vectors through the engine and through this bench's model.
+  task automatic run_prp_vectors();
+    int          file;
+    string       line;
+    int          cases;
+    int          drive;
+    logic [63:0] values [$];
+
+    write_window(64'h0000_0040_0002_0000);
+    bring_up(16);
+    file = $fopen("tests/cases/prp_vectors.txt", "r");
+    if (file == 0)
+      abort_run("tests/cases/prp_vectors.txt is missing");
+    cases = 0;
+    drive = 0;
+    while (!$feof(file)) begin
+      int          position;
+      int          count;
+      int          index;
+      logic [63:0] value;
+      nie_command  c;
+      bit          ok;
+      logic [63:0] prp2;
+      int          list_entries;
+      string       token;
+
+      if ($fgets(line, file) == 0)
+        break;
+      if (line.len() == 0 || line[0] == "#")
+        continue;
+      values.delete();
+      token = "";
+      for (int i = 0; i < line.len(); i++) begin
+        if (line[i] == " " || line[i] == "\t" || line[i] == "\n" || line[i] == "\r") begin
+          if (token.len() > 0) begin
+            void'($sscanf(token, "%h", value));
+            values.push_back(value);
+          end
+          token = "";
+        end else begin
+          token = {token, string'(line[i])};
+        end
+      end
+      if (token.len() > 0) begin
+        void'($sscanf(token, "%h", value));
+        values.push_back(value);
+      end
+      if (values.size() < 3)
+        continue;
+
+      c = new();
+      c.tag = take_tag();
+      c.drive = drive;
+      c.opcode = 8'h02;
+      c.reserved = 0;
+      c.nsid = drive_config[drive].nsid[values[0] != 0 ? 1 : 0];
+      c.slba = 48'(cases);
+      c.nlb = 16'(values[1]);
+      count = int'(values[2]);
+      index = 3;
+      for (int i = 0; i < count; i++) begin
+        c.sg_addr.push_back(values[index]);
+        c.sg_len.push_back(32'(values[index + 1]));
+        c.sg_ignored.push_back(31'(rand32()));
+        index += 2;
+      end
+      ok = values[index] != 0;
+      c.evaluate(drive_config[drive], window_base);
+      if (ok != (c.status == ST_SUCCESS) || (!ok && c.status != 15'(values[index + 1])))
+        fail($sformatf("vector %0d: status %04h here, %0d/%04h in the vector", cases, c.status, ok,
+                       values[index + 1]));
+      if (ok) begin
+        list_entries = int'(values[index + 4]);
+        prp2 = c.list_used ? list_address(window_base, 0) : c.prp2;
+        if (c.prp1 != values[index + 2] || prp2 != values[index + 3])
+          fail($sformatf("vector %0d: PRP1 %h PRP2 %h here, %h %h in the vector", cases, c.prp1, prp2,
+                         values[index + 2], values[index + 3]));
+        if (list_entries != (c.list_used ? c.pages.size() - 1 : 0))
+          fail($sformatf("vector %0d: %0d list entries in the vector", cases, list_entries));
+        else
+          for (int i = 0; i < list_entries; i++)
+            if (c.pages[i + 1] != values[index + 5 + i])
+              fail($sformatf("vector %0d: list entry %0d differs", cases, i));
+      end
+      send_command(c);
+      cases++;
+      drive = (drive + 1) % DRIVES;
+    end
+    $fclose(file);
+    $display("%0d PRP vectors", cases);
+    if (cases == 0)
+      fail("no PRP vectors read");
+    wait_idle();
+    check_counters();
+  endtask
+
   int run_limit_cycles = 400000;
 
   // WATCHDOG
@@ -1625,6 +2444,7 @@ module flexen_nie_tb;
     int seed_value;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    trace = $test$plusargs("trace");
     if (!$value$plusargs("seed=%d", seed_value))
       seed_value = 1;
     seed = 32'(seed_value);
@@ -1634,9 +2454,16 @@ module flexen_nie_tb;
     clear_bench_state();
     start_run();
     case (test_name)
-      "workload": run_workload();
-      "prp_rate": run_prp_rate();
-      default:    abort_run($sformatf("unknown test %s", test_name));
+      "workload":     run_workload();
+      "prp_rate":     run_prp_rate();
+      "errors":       run_errors();
+      "wrap":         run_wrap();
+      "backpressure": run_backpressure();
+      "core_reset":   run_core_reset();
+      "apb_reset":    run_apb_reset();
+      "review":       run_review();
+      "prp_vectors":  run_prp_vectors();
+      default:        abort_run($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
     finish_run();
