@@ -122,7 +122,7 @@ eqcheck: $(BUILD)/6_scan_stitch.odb
 
 # EARLY SIGN-OFF
 early: $(BUILD)/6_scan_stitch.odb
-	signoff run signoff/$(TOP).toml --early $(BUILD)/6_scan_stitch.def
+	signoff run signoff/$(TOP).toml -j 4 --early $(BUILD)/6_scan_stitch.def --out $(BUILD)/early
 
 clean:
 	rm -rf $(BUILD)
