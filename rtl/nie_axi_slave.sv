@@ -76,9 +76,7 @@ module nie_axi_slave (
 
   function automatic logic burst_error(input logic [11:5] start, input logic [7:0] len, input logic [2:0] size,
                                        input logic [1:0] burst);
-    logic [7:0] last_beat;
-    last_beat = {1'b0, start} + {4'b0, len[3:0]};
-    return (burst != 2'b01) || (size != 3'd5) || (len[7:4] != 4'd0) || last_beat[7];
+    return (burst != 2'b01) || (size != 3'd5) || (len[7:4] != 4'd0) || ({1'b0, start} + {4'b0, len[3:0]} > 8'd127);
   endfunction
 
   // READ BEAT DECODE
