@@ -194,6 +194,11 @@ module flexen_nie_tb;
     $error("cycle %0d: %s", cycle, message);
   endfunction
 
+  longint pt_checked;
+  longint pt_mismatches;
+  longint commands_sent = 0;
+  longint completions_seen = 0;
+  longint doorbells_seen = 0;
   longint sqes_checked = 0;
   longint lists_checked = 0;
   longint cqes_posted = 0;
@@ -205,6 +210,11 @@ module flexen_nie_tb;
     $display("commands %0d, completions %0d, SQEs %0d, lists %0d, CQEs %0d, reads %0d, writes %0d, doorbells %0d, pass-through cycles %0d, worst first-beat wait %0d",
              commands_sent, completions_seen, sqes_checked, lists_checked, cqes_posted, reads_done,
              writes_done, doorbells_seen, pt_checked, max_read_wait);
+    if (sqes_checked > 0)
+      $display("generation counts %s", generation_modes[0] ? "accepted commands from 0"
+                                     : generation_modes[1] ? "accepted commands from 1"
+                                     : generation_modes[2] ? "transferred commands from 0"
+                                     : "transferred commands from 1");
     if (pt_mismatches != 0)
       error_count++;
     if (error_count == 0) begin
@@ -222,8 +232,6 @@ module flexen_nie_tb;
   endtask
 
   // PASS-THROUGH
-  longint pt_checked;
-  longint pt_mismatches;
 
   nie_passthru_check u_passthru_check (
     .clk         (clk),
@@ -249,6 +257,7 @@ module flexen_nie_tb;
   int cqe_delay_max = 0;
   int fetch_burst_max = 8;
   int cqe_group_percent = 30;
+  bit fetch_enabled = 1;
   int db_error_budget = 0;
   logic [1:0] db_error_resp = RESP_SLVERR;
 
@@ -277,8 +286,6 @@ module flexen_nie_tb;
   nie_command expect_sqe [DRIVES][$];
   bit [3:0]   generation_modes = 4'b1111;
   int         next_tag = 1;
-  longint     completions_seen = 0;
-  longint     commands_sent = 0;
   longint     cmd_cycles [$];
   longint     cpl_cycles [$];
 
@@ -294,6 +301,8 @@ module flexen_nie_tb;
   nie_command cmd_queue [$];
   sg_item_t   sg_queue [$];
   longint     sg_list_start = 0;
+  longint     sg_previous_cycle = 0;
+  longint     sg_previous_pages = 0;
   longint     prp_pages_sum = 0;
   longint     prp_cycles_sum = 0;
   bit         prp_measure = 0;
@@ -376,6 +385,12 @@ module flexen_nie_tb;
       holding = rc_sg_valid && !rc_sg_ready;
       if (rc_sg_valid && rc_sg_ready) begin
         item = sg_queue.pop_front();
+        if (!item.first && item.measure && sg_gap_percent == 0
+            && cycle - sg_previous_cycle != (sg_previous_pages + 1) / 2)
+          fail($sformatf("list entry taken %0d cycles after an entry of %0d pages, expected %0d",
+                         cycle - sg_previous_cycle, sg_previous_pages, (sg_previous_pages + 1) / 2));
+        sg_previous_cycle = cycle;
+        sg_previous_pages = item.pages;
         if (item.first)
           sg_list_start = cycle;
         if (item.last && !item.first && item.measure) begin
@@ -438,7 +453,7 @@ module flexen_nie_tb;
                        tag, d, engine ? "engine" : "drive", status, dw0, c.status));
       if (engine_order[d].size() == 0 || engine_order[d][0] != tag)
         fail($sformatf("tag %04h drive %0d: engine completion out of command order", tag, d));
-      foreach (engine_order[d][i])
+      for (int i = 0; i < engine_order[d].size(); i++)
         if (engine_order[d][i] == tag) begin
           engine_order[d].delete(i);
           break;
@@ -453,7 +468,7 @@ module flexen_nie_tb;
                          tag, d, engine ? "engine" : "drive", status, dw0, c.cqe_status, c.cqe_dw0));
         if (drive_order[d].size() == 0 || drive_order[d][0] != tag)
           fail($sformatf("tag %04h drive %0d: drive completion out of posting order", tag, d));
-        foreach (drive_order[d][i])
+        for (int i = 0; i < drive_order[d].size(); i++)
           if (drive_order[d][i] == tag) begin
             drive_order[d].delete(i);
             break;
@@ -864,7 +879,7 @@ module flexen_nie_tb;
     cqe = '0;
     cqe[31:0] = dw0;
     cqe[63:32] = rand32();
-    cqe[79:64] = 16'(dm_head_report[d]);
+    cqe[79:64] = {11'(rand32()), 5'(dm_head_report[d])};
     cqe[95:80] = 16'(d + 1);
     cqe[111:96] = cid;
     cqe[112] = phase;
@@ -932,7 +947,7 @@ module flexen_nie_tb;
 
   function automatic int pick_ready(int d);
     int choices [$];
-    foreach (dm_ready_cycle[d][i])
+    for (int i = 0; i < dm_ready_cycle[d].size(); i++)
       if (dm_ready_cycle[d][i] <= cycle)
         choices.push_back(i);
     if (choices.size() == 0)
@@ -941,21 +956,27 @@ module flexen_nie_tb;
   endfunction
 
   // A command ID that the engine must count as unexpected.
-  // Its generation is 128 ahead of the drive's count, so no command allocated soon can match it.
+  int unexpected_kind = 0;
+
+  // A free slot gets a generation 128 ahead of the drive's count, so no command allocated soon can match it.
   function automatic logic [15:0] unexpected_cid(int d);
+    unexpected_kind++;
+    if (unexpected_kind % 3 == 0)
+      return {3'(range(1, 7)), 13'(rand32())};
+    if (unexpected_kind % 3 == 2)
+      for (int s = 0; s < 32; s++)
+        if (dm_cid_tag[d][s] != -1 && by_tag.exists(dm_cid_tag[d][s]))
+          return 16'(by_tag[dm_cid_tag[d][s]].cid) ^ 16'h1000;
     for (int s = 31; s >= 0; s--)
-      if (!dm_slot_used[d][s])
+      if (dm_cid_tag[d][s] == -1)
         return {3'b000, 8'(transferred_count[d] + 128), 5'(s)};
-    for (int s = 0; s < 32; s++)
-      if (dm_cid_tag[d][s] != -1 && by_tag.exists(dm_cid_tag[d][s]))
-        return 16'(by_tag[dm_cid_tag[d][s]].cid) ^ 16'h1000;
     return {3'b101, 13'(rand32())};
   endfunction
 
   function automatic int ready_now(int d);
     int count;
     count = 0;
-    foreach (dm_ready_cycle[d][i])
+    for (int i = 0; i < dm_ready_cycle[d].size(); i++)
       if (dm_ready_cycle[d][i] <= cycle)
         count++;
     return count;
@@ -979,7 +1000,7 @@ module flexen_nie_tb;
 
         // SQE fetch
         avail = dm_tail_abs[d] - dm_fetch_abs[d];
-        if (avail > 0 && read_queue.size() < 4) begin
+        if (avail > 0 && read_queue.size() < 4 && fetch_enabled) begin
           slots = range(1, fetch_burst_max);
           if (slots > avail)
             slots = avail;
@@ -1049,7 +1070,6 @@ module flexen_nie_tb;
   longint   db_b_due [$];
   logic [1:0] db_b_resp [$];
   int       db_outstanding = 0;
-  longint   doorbells_seen = 0;
   logic     m_awvalid_prev = 0;
   logic     m_wvalid_prev = 0;
 
@@ -1439,10 +1459,8 @@ module flexen_nie_tb;
     write_window(64'h0000_0123_4566_0000);
   endtask
 
-  // Disables a drive, expects its flush, and waits for FLUSHING to fall.
-  task automatic disable_drive(int d);
-    logic [31:0] data;
-    int          polls;
+  // Marks a drive's outstanding commands for the flush that disabling it starts.
+  function automatic void expect_flush(int d);
     dm_active[d] = 0;
     flush_last_slot[d] = -1;
     foreach (by_tag[tag]) begin
@@ -1460,10 +1478,14 @@ module flexen_nie_tb;
     dm_ready[d].delete();
     dm_ready_cycle[d].delete();
     ctrl_shadow[d][0] = 1'b0;
-    apb_write(drive_reg(d, DRV_CTRL), ctrl_shadow[d]);
     drive_config[d].enabled = 0;
     engine_enabled[d] = 0;
     disable_cycle[d] = cycle;
+  endfunction
+
+  task automatic wait_flushed(int d);
+    logic [31:0] data;
+    int          polls;
     polls = 0;
     do begin
       apb_read(drive_reg(d, DRV_STATE), data);
@@ -1475,6 +1497,14 @@ module flexen_nie_tb;
       fail($sformatf("drive %0d: STATE %h after the flush, expected 80000000", d, data));
     for (int s = 0; s < 32; s++)
       cq_shadow[d][s] = '0;
+  endtask
+
+  // Disables a drive, expects its flush, and waits for FLUSHING to fall.
+  task automatic disable_drive(int d);
+    expect_flush(d);
+    apb_write(drive_reg(d, DRV_CTRL), ctrl_shadow[d]);
+    disable_cycle[d] = cycle;
+    wait_flushed(d);
   endtask
 
   // Waits until every command has completed and the drive side is quiet.
@@ -1619,6 +1649,28 @@ module flexen_nie_tb;
       c.sg_len.push_back(32'(len));
       c.sg_ignored.push_back(31'(rand32()));
     end
+    return c;
+  endfunction
+
+  // A 4 KiB-sector command whose entries are page aligned and each span the given pages.
+  function automatic nie_command build_paged_command(int d, int ns, int entry_pages [$]);
+    nie_command c;
+    longint     total;
+    c = new();
+    c.tag = take_tag();
+    c.drive = d;
+    c.opcode = opcode_for(2'b10);
+    c.reserved = 0;
+    c.nsid = drive_config[d].nsid[ns];
+    c.slba = {rand32()[15:0], rand32()};
+    total = 0;
+    foreach (entry_pages[i]) begin
+      c.sg_addr.push_back(random_page());
+      c.sg_len.push_back(32'(entry_pages[i] * 4096));
+      c.sg_ignored.push_back(31'(rand32()));
+      total += longint'(entry_pages[i]) * 4096;
+    end
+    c.nlb = 16'(total / 4096 - 1);
     return c;
   endfunction
 
@@ -1787,6 +1839,8 @@ module flexen_nie_tb;
     wait_idle();
     $display("FIGURE cycles_per_submission %0.2f", steady_rate(cmd_cycles));
     $display("FIGURE cycles_per_completion %0.2f", steady_rate(cpl_cycles));
+    if (steady_rate(cmd_cycles) > 8.0 || steady_rate(cpl_cycles) > 8.0)
+      fail("the engine is slower than one command and one completion every 8 cycles");
     check_counters();
   endtask
 
@@ -1794,22 +1848,33 @@ module flexen_nie_tb;
     real rate;
     bring_up(16);
     prp_measure = 1;
-    for (int i = 0; i < 160; i++) begin
-      nie_command c;
-      int         entries;
-      int         per_entry;
-      entries = range(2, 4);
-      per_entry = 2 * range(1, 8);
-      if (per_entry * entries > 64)
-        per_entry = 2 * (64 / (2 * entries));
-      c = build_command(i % 16, per_entry * entries, entries, 2'b10, 1, 0);
-      send_command(c);
+    for (int batch = 0; batch < 6; batch++) begin
+      fetch_enabled = 0;
+      for (int i = 0; i < 30; i++) begin
+        int entry_pages [$];
+        int entries;
+        int pages;
+        entries = range(2, 4);
+        pages = 0;
+        for (int e = 0; e < entries; e++) begin
+          entry_pages.push_back(2 * range(1, 8));
+          pages += entry_pages[e];
+        end
+        if (pages <= 64)
+          send_command(build_paged_command(i % 16, 1, entry_pages));
+      end
+      while (sg_queue.size() > 0)
+        @(posedge clk);
+      fetch_enabled = 1;
+      wait_idle();
     end
     wait_idle();
     prp_measure = 0;
     rate = (prp_cycles_sum > 0) ? real'(prp_pages_sum) / real'(prp_cycles_sum) : 0.0;
     $display("FIGURE prp_entries_per_cycle %0.2f", rate);
     $display("FIGURE prp_lanes 2");
+    if (rate < 1.99 || rate > 2.01)
+      fail($sformatf("PRP builder takes %0.2f pages a cycle, expected 2", rate));
     check_counters();
   endtask
 
@@ -2022,8 +2087,10 @@ module flexen_nie_tb;
       if (data !== 32'h8000_0000)
         fail($sformatf("drive %0d STATE %h after the core reset", d, data));
     end
-    apb_check(drive_reg(0, DRV_CTRL), 32'h0);
+    for (int d = 0; d < DRIVES; d++)
+      apb_check(drive_reg(d, DRV_CTRL), 32'h0, 32'h0000_FFF1);
     apb_check(REG_WINDOW_LO, 32'h0);
+    check_counters();
     write_window(64'h0000_0123_4566_0000);
     bring_up(count);
   endtask
@@ -2124,6 +2191,7 @@ module flexen_nie_tb;
 
     // In a multi-beat CQE write
     axi_gap_percent = 50;
+    cqe_delay_max = 40;
     for (int i = 0; i < 200; i++)
       send_command(random_command(i % 8, 4, 2));
     waited = 0;
@@ -2136,6 +2204,7 @@ module flexen_nie_tb;
       fail("no CQE burst to reset in");
     core_reset_in_traffic("in a CQE burst");
     axi_gap_percent = 0;
+    cqe_delay_max = 0;
 
     // Between two entries of one list
     cqe_group_percent = 30;
@@ -2212,8 +2281,37 @@ module flexen_nie_tb;
     check_all_registers();
   endtask
 
+  // Read-only fields, unmapped addresses and the ignored address bits.
+  task automatic check_register_rules();
+    logic [31:0] data;
+    apb_write(REG_ID, 32'h0);
+    apb_write(REG_STATUS, 32'h0);
+    apb_write(REG_UNEXPECTED, 32'hFFFF);
+    apb_write(REG_DB_ERRORS, 32'hFFFF);
+    apb_write(REG_REJECTS, 32'hFFFF);
+    apb_write(drive_reg(3, DRV_STATE), 32'h0000_1F1F);
+    apb_check(REG_ID, ID_VALUE);
+    apb_check(REG_ID | 12'h003, ID_VALUE);
+    apb_check(REG_STATUS, 32'h1, 32'h1);
+    check_counters();
+    apb_check(drive_reg(3, DRV_STATE), 32'h8000_0001, 32'h8000_0003);
+    foreach (unmapped_addresses[i]) begin
+      apb_write(unmapped_addresses[i], 32'hFFFF_FFFF, 1);
+      apb_read(unmapped_addresses[i], data, 1);
+      if (data != 0)
+        fail($sformatf("unmapped address %h reads %h", unmapped_addresses[i], data));
+    end
+    apb_write(REG_WINDOW_HI | 12'h002, window_base[63:32]);
+    apb_write(REG_WINDOW_LO | 12'h001, window_base[31:0] | 32'h0001_FFFF);
+    apb_check(REG_WINDOW_LO, window_base[31:0]);
+    apb_check(REG_WINDOW_HI, window_base[63:32]);
+  endtask
+
+  logic [11:0] unmapped_addresses [$] = '{12'h01C, 12'h020, 12'h0FC, 12'h300, 12'hFFC};
+
   task automatic run_apb_reset();
     bring_up(8);
+    check_register_rules();
     feeding = 1;
     fork
       feed_traffic(8);
@@ -2311,7 +2409,20 @@ module flexen_nie_tb;
     c = build_command(4, 3, 1, 2'b10, 0);
     send_command(c);
     wait_cycles(1000);
-    disable_drive(2);
+
+    // Completions held back keep the flush running, and CTRL refuses writes meanwhile
+    cpl_stall_percent = 100;
+    wait_cycles(10);
+    expect_flush(2);
+    apb_write(drive_reg(2, DRV_CTRL), ctrl_shadow[2]);
+    disable_cycle[2] = cycle;
+    apb_read(drive_reg(2, DRV_STATE), data);
+    if (data[1:0] != 2'b10)
+      fail($sformatf("drive 2 STATE %h with its flush held, expected FLUSHING and not ENABLED", data));
+    apb_write(drive_reg(2, DRV_CTRL), ctrl_shadow[2] | 32'h1, 1);
+    apb_check(drive_reg(2, DRV_CTRL), ctrl_shadow[2], 32'h0000_FFF1);
+    cpl_stall_percent = 0;
+    wait_flushed(2);
     wait_cycles(2000);
     if (by_tag.exists(c.tag) && !c.posted)
       fail("a 3-page command did not go ahead after a flush freed 16 lists");

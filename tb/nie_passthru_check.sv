@@ -43,8 +43,8 @@ module nie_passthru_check (
       checked <= checked + 1;
       if (pt_out_data !== data_history[1] || pt_cr_out !== credit_history[1]) begin
         mismatches <= mismatches + 1;
-        $error("pass-through: out %h/%h, expected %h/%h", pt_out_data[31:0], pt_cr_out,
-               data_history[1][31:0], credit_history[1]);
+        $error("pass-through: data bits %h and credit bits %h differ from the input two cycles before",
+               pt_out_data ^ data_history[1], pt_cr_out ^ credit_history[1]);
       end
     end
 
