@@ -907,7 +907,7 @@ module flexen_nie_tb;
     for (int k = 0; k < count; k++) begin
       entry = dm_cq_tail_abs[d] % 32;
       if (dm_unexpected_pending[d] > 0 && k == 0) begin
-        cqe = make_cqe(d, unexpected_cid(d), 15'(rand32()), rand32());
+        cqe = make_cqe(d, unexpected_cid(d, 1), 15'(rand32()), rand32());
         dm_unexpected_pending[d]--;
         expect_unexpected++;
       end else begin
@@ -957,19 +957,33 @@ module flexen_nie_tb;
 
   // A command ID that the engine must count as unexpected.
   int unexpected_kind = 0;
+  int unexpected_free = 0;
+  int unexpected_stale = 0;
+  int unexpected_high_bits = 0;
 
   // A free slot gets a generation 128 ahead of the drive's count, so no command allocated soon can match it.
-  function automatic logic [15:0] unexpected_cid(int d);
+  function automatic logic [15:0] unexpected_cid(int d, bit count = 0);
     unexpected_kind++;
-    if (unexpected_kind % 3 == 0)
+    if (unexpected_kind % 3 == 0) begin
+      if (count)
+        unexpected_high_bits++;
       return {3'(range(1, 7)), 13'(rand32())};
+    end
     if (unexpected_kind % 3 == 2)
       for (int s = 0; s < 32; s++)
-        if (dm_cid_tag[d][s] != -1 && by_tag.exists(dm_cid_tag[d][s]))
+        if (dm_cid_tag[d][s] != -1 && by_tag.exists(dm_cid_tag[d][s])) begin
+          if (count)
+            unexpected_stale++;
           return 16'(by_tag[dm_cid_tag[d][s]].cid) ^ 16'h1000;
+        end
     for (int s = 31; s >= 0; s--)
-      if (dm_cid_tag[d][s] == -1)
+      if (dm_cid_tag[d][s] == -1) begin
+        if (count)
+          unexpected_free++;
         return {3'b000, 8'(transferred_count[d] + 128), 5'(s)};
+      end
+    if (count)
+      unexpected_high_bits++;
     return {3'b101, 13'(rand32())};
   endfunction
 
@@ -1112,6 +1126,8 @@ module flexen_nie_tb;
 
     if (!head) begin
       step = (int'(value[4:0]) - dm_tail_abs[d] % 32 + 32) % 32;
+      if (step == 0)
+        fail($sformatf("drive %0d: tail %0d rung again", d, value));
       next_abs = dm_tail_abs[d] + step;
       if (next_abs > sqe_expected_abs[d])
         fail($sformatf("drive %0d: tail %0d rings %0d entries, only %0d commands accepted",
@@ -1123,6 +1139,8 @@ module flexen_nie_tb;
         dm_tail_abs[d] = next_abs;
     end else begin
       step = (int'(value[4:0]) - dm_cq_head_abs[d] % 32 + 32) % 32;
+      if (step == 0)
+        fail($sformatf("drive %0d: CQ head %0d rung again", d, value));
       next_abs = dm_cq_head_abs[d] + step;
       if (next_abs > dm_cq_tail_abs[d])
         fail($sformatf("drive %0d: CQ head %0d passes the %0d CQEs posted", d, value, dm_cq_tail_abs[d]));
@@ -2035,10 +2053,16 @@ module flexen_nie_tb;
     wait_idle();
     db_error_budget = 2;
     db_error_resp = RESP_DECERR;
+    dm_unexpected_pending[1] = 2;
+    dm_unexpected_pending[2] = 2;
     for (int i = 0; i < 60; i++)
       send_command(random_command(i % 12, 6, 3));
     wait_idle();
     check_counters();
+    $display("unexpected CQEs: %0d free IDs, %0d stale generations, %0d with bits 15:13 set",
+             unexpected_free, unexpected_stale, unexpected_high_bits);
+    if (unexpected_free == 0 || unexpected_stale == 0 || unexpected_high_bits == 0)
+      fail("not every kind of unexpected CQE was posted");
   endtask
 
   task automatic run_wrap();
@@ -2150,9 +2174,12 @@ module flexen_nie_tb;
     wait_cycles(30);
     core_reset_release();
     release_cycle = cycle;
+    apb_access(0, REG_STATUS, '0, data, error, aborted);
+    if (!error && data[0] && cycle - release_cycle < 256)
+      fail($sformatf("STATUS.READY read 1 only %0d cycles after the core reset", cycle - release_cycle));
     apb_access(0, REG_ID, '0, data, error, aborted);
-    if (!error && data != ID_VALUE)
-      fail($sformatf("first APB read after the core reset: %h", data));
+    if (error || data != ID_VALUE)
+      fail($sformatf("second APB read after the core reset: %h, PSLVERR %0b", data, error));
     apb_check(REG_WINDOW_LO, 32'h0);
     wait_idle();
     foreach (first_ready[port])
@@ -2391,6 +2418,21 @@ module flexen_nie_tb;
     enable_drive(5);
     for (int i = 0; i < 40; i++)
       send_command(random_command(5, 4, 2));
+    wait_idle();
+
+    // Namespace fields and the stride changed while the drive is enabled
+    ctrl_shadow[6][11:8] = 4'b1001;
+    ctrl_shadow[6][15:12] = 4'b1000;
+    ctrl_shadow[6][7:4] = 4'd2;
+    drive_config[6].active = 4'b1001;
+    drive_config[6].sector_4k = 4'b1000;
+    drive_config[6].dstrd = 4'd2;
+    apb_write(drive_reg(6, DRV_CTRL), ctrl_shadow[6]);
+    for (int i = 0; i < 10; i++) begin
+      send_command(build_command(6, range(1, 5), 2, 2'b01, 3));
+      send_command(build_command(6, range(1, 5), 2, 2'b10, 0));
+      send_command(build_command(6, range(1, 5), 2, 2'b10, 1));
+    end
     wait_idle();
 
     // Flush with 16 multi-page commands outstanding, lists in a disabled drive's page
