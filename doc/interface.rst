@@ -539,8 +539,8 @@ Core reset (``rst_n`` alone)
 Registers, queues, command IDs, lists and both AXI interfaces return to their
 reset values. Commands outstanding at the reset are lost, and no completion
 is returned for them. While ``rst_n`` is asserted and until the engine has
-cleared both CQ macros and the command ID table (256 cycles after the
-synchronized reset ends), ``rc_cmd_ready``, ``rc_sg_ready``,
+cleared both CQ macros and the command ID table (256 rows, one a cycle,
+so the ports are ready no later than 264 cycles after ``rst_n`` rises), ``rc_cmd_ready``, ``rc_sg_ready``,
 ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low and
 ``rc_cpl_valid``, ``s_axi_bvalid``, ``s_axi_rvalid``, ``m_axi_awvalid`` and
 ``m_axi_wvalid`` are low. STATUS.READY then rises. Every drive comes out
