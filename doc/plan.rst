@@ -192,6 +192,37 @@ ordered after it.
        ``reg_rdata[31:0]``, ``reg_err``, held while ``reg_ack`` is high;
        ``core_in_reset`` into the ``pclk`` synchronizer
 
+Signals added in the RTL
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``verdict_release``
+     - ``u_intake`` to ``u_prp_builder``
+     - Read in the cycle of a verdict transfer. When high and the verdict
+       used a list, the builder frees that list (a command rejected after a
+       good verdict)
+   * - ``cid_init_done``
+     - ``u_cid_table`` to ``u_mem_banks``
+     - The CID table's clear is done. The banks' ``init_done`` is the
+       registered AND of both clears and is the one the units use
+   * - ``init_done``
+     - ``u_mem_banks`` to the slave, intake, builder and doorbell unit
+     - Every ready and valid of these units stays low until it rises
+   * - ``flushing``, ``flush_done``
+     - ``u_cpl_scanner`` to ``u_intake``, ``u_doorbell`` and ``u_regs``
+     - A flush is running, and it has ended
+   * - ``scan_en``
+     - top to ``u_regs``
+     - Test enable of the register file's clock gates
+
+The CQ read data carries only the fields that the scanner uses (dword 0,
+SQ head bits 4:0 and dword 3 of each CQE). The other bits read zero.
+
 Clear after reset
 ^^^^^^^^^^^^^^^^^
 
@@ -214,7 +245,11 @@ other. The crossings are:
 - the two reset synchronizers, one a domain.
 
 Every flop with a reset takes a synchronous one from its domain's
-synchronizer, because no ASAP7 scan flop has an asynchronous reset. In
+synchronizer, because no ASAP7 scan flop has an asynchronous reset. The two
+flops of each reset synchronizer are the exception. They use the kit's flop
+with an asynchronous clear, so the synchronized reset asserts as soon as the
+raw reset falls and releases two edges after it rises, and no port stays
+ready in the first cycles of a reset. These flops are off the scan chains. In
 ``test_mode`` both synchronizers are bypassed, so scan controls the resets
 directly. The pass-through registers have no reset.
 
