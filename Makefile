@@ -55,7 +55,7 @@ define content_stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan pdn taps scan place cts report-place report-cts ci-flow check-floorplan-test eqcheck early clean FORCE
+.PHONY: all synth floorplan pdn taps scan place cts global-route report-place report-cts ci-flow check-floorplan-test eqcheck early clean FORCE
 all: place
 
 # SYNTHESIS
@@ -89,6 +89,7 @@ $(eval $(call layout_stage,6_scan_stitch,$(BUILD)/5_global_place.odb,scan_stitch
 $(eval $(call layout_stage,7_detail_place,$(BUILD)/6_scan_stitch.odb,detail_place.tcl))
 $(eval $(call layout_stage,8_cts,$(BUILD)/7_detail_place.odb,cts.tcl))
 $(eval $(call layout_stage,9_shift_hold,$(BUILD)/8_cts.odb,shift_hold.tcl,$(SHIFT_SDC),1))
+$(eval $(call layout_stage,10_global_route,$(BUILD)/9_shift_hold.odb,global_route.tcl,$(FUNC_SDC),1))
 
 floorplan: $(BUILD)/1_floorplan.odb
 pdn: $(BUILD)/2_pdn.odb
@@ -96,6 +97,7 @@ taps: $(BUILD)/3_taps.odb
 scan: $(BUILD)/6_scan_stitch.odb
 place: $(BUILD)/7_detail_place.odb
 cts: $(BUILD)/9_shift_hold.odb
+global-route: $(BUILD)/10_global_route.odb
 
 # CI FLOW
 # The constraint checks read the log of a session that loads the stitched design, because the timer reports a
@@ -140,4 +142,5 @@ report-place: $(BUILD)/7_detail_place.odb
 	$(call report_modes,7_detail_place,0)
 
 report-cts: $(BUILD)/9_shift_hold.odb
+global-route: $(BUILD)/10_global_route.odb
 	$(call report_modes,9_shift_hold,1)
