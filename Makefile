@@ -142,5 +142,4 @@ report-place: $(BUILD)/7_detail_place.odb
 	$(call report_modes,7_detail_place,0)
 
 report-cts: $(BUILD)/9_shift_hold.odb
-global-route: $(BUILD)/10_global_route.odb
 	$(call report_modes,9_shift_hold,1)
