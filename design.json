@@ -1,28 +1,95 @@
 {
   "top": "flexen_nie",
-  "files": ["rtl/nie_sync2.sv", "rtl/nie_reset_sync.sv", "rtl/nie_clock_gate.sv", "rtl/nie_sram_256x128.sv", "rtl/nie_sram_256x34.sv", "rtl/nie_mem_pair.sv", "rtl/nie_passthru.sv", "rtl/nie_apb_bridge.sv", "rtl/nie_regs.sv", "rtl/nie_intake.sv", "rtl/nie_prp_builder.sv", "rtl/nie_cid_table.sv", "rtl/nie_mem_banks.sv", "rtl/nie_axi_slave.sv", "rtl/nie_cpl_scanner.sv", "rtl/nie_cpl_merge.sv", "rtl/nie_doorbell.sv", "rtl/flexen_nie.sv"],
+  "files": [
+    "rtl/nie_sync2.sv",
+    "rtl/nie_reset_sync.sv",
+    "rtl/nie_clock_gate.sv",
+    "rtl/nie_sram_256x128.sv",
+    "rtl/nie_sram_256x34.sv",
+    "rtl/nie_mem_pair.sv",
+    "rtl/nie_passthru.sv",
+    "rtl/nie_apb_bridge.sv",
+    "rtl/nie_regs.sv",
+    "rtl/nie_intake.sv",
+    "rtl/nie_prp_builder.sv",
+    "rtl/nie_cid_table.sv",
+    "rtl/nie_mem_banks.sv",
+    "rtl/nie_axi_slave.sv",
+    "rtl/nie_cpl_scanner.sv",
+    "rtl/nie_cpl_merge.sv",
+    "rtl/nie_doorbell.sv",
+    "rtl/flexen_nie.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "flexen_nie_tb",
-    "files": ["tb/nie_tb_pkg.sv", "tb/nie_axi_txn.sv", "tb/nie_passthru_check.sv", "tb/flexen_nie_tb.sv"],
+    "files": [
+      "tb/nie_tb_pkg.sv",
+      "tb/nie_axi_txn.sv",
+      "tb/nie_passthru_check.sv",
+      "tb/flexen_nie_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/prp_vectors.txt"],
+    "data": [
+      "tests/cases/prp_vectors.txt"
+    ],
     "seconds": 20,
-    "plusargs": ["+test=workload", "+test=prp_rate", "+test=errors", "+test=wrap", "+test=backpressure +seed=2",
-                 "+test=core_reset", "+test=apb_reset", "+test=review", "+test=prp_vectors"],
+    "plusargs": [
+      "+test=workload",
+      "+test=prp_rate",
+      "+test=errors",
+      "+test=wrap",
+      "+test=backpressure +seed=2",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=review",
+      "+test=prp_vectors"
+    ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/nie_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_256x34"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x34"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -25,6 +25,10 @@ module nie_reset_sync (
   end
 
   // TEST BYPASS
-  assign sync_rst_n = test_mode ? raw_rst_n : hold_stage;
+  // Written as an AND-OR rather than a mux, because synthesis turned the mux
+  // into a consensus form in which test_mode at 0 no longer cut the raw reset
+  // off the domain. Both forms agree, since hold_stage is clear while the raw
+  // reset is low.
+  assign sync_rst_n = hold_stage | (test_mode & raw_rst_n);
 
 endmodule
