@@ -21,3 +21,8 @@ tools/equivalence.sh $(1) $(2)
 endef
 
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(EQUIV_TOOL) --version
+
+# SIMULATION
+# Unit benches run four-state in the simulator, one bench a call.
+UNIT_SIM := poppy sim
+export UNIT_SIM
