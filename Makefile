@@ -8,6 +8,7 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 include tools/tools.mk
 -include model/model.mk
 -include scripts/checks.mk
+include tests/tests.mk
 
 # DESIGN
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")

@@ -13,7 +13,7 @@ run_bench() {
   local seed=${2:-1}
   shift $(( $# < 2 ? $# : 2 ))
   local log="$log_dir/$unit.$seed.log"
-  if poppy sim -f "tests/unit/$unit.f" --top "${unit}_tb" --seed "$seed" "$@" > "$log" 2>&1 \
+  if ${UNIT_SIM:?the simulator command comes from tools/tools.mk} -f "tests/unit/$unit.f" --top "${unit}_tb" --seed "$seed" "$@" > "$log" 2>&1 \
       && grep -q "PASS" "$log" && ! grep -q "FAIL" "$log"; then
     echo "PASS $unit seed $seed"
   else
