@@ -1,5 +1,5 @@
 # UNIT BENCHES
-.PHONY: unit model-test bench-signoff mutants-signoff
+.PHONY: unit model-test bench-signoff mutants-signoff ci
 
 unit:
 	tests/unit/run.sh
@@ -15,3 +15,7 @@ bench-signoff:
 
 mutants-signoff:
 	signoff run signoff/flexen_nie.toml --only lock,design,bench,mutants --out build/signoff/mutants
+
+# CONTINUOUS INTEGRATION
+ci:
+	tests/ci_steps.sh
