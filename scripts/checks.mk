@@ -1,0 +1,148 @@
+.PHONY: checks checks-selftest check-inputs check-scan-chains check-scan-shift check-reset-x \
+  check-layout-targets layout-figures clock-arrival-doc
+
+comma := ,
+
+CHECKS := build/checks
+CHECK_THREADS := 4
+SIM_TIMEOUT_S := 1200
+LAYOUT_TIMEOUT_S := 1200
+
+# DATABASE UNDER CHECK
+# The final database when there is one, else the stage with the highest number.
+CHECK_STAGE ?= $(if $(wildcard $(BUILD)/final.odb),final,$(basename $(shell ls $(BUILD) 2>/dev/null | grep -E '^[0-9]+_[a-z_]+\.odb$$' | sort -n | tail -1)))
+CHECK_DB := $(BUILD)/$(CHECK_STAGE).odb
+CHECK_NETLIST := $(BUILD)/$(CHECK_STAGE).v
+CHECK_OUT := $(CHECKS)/$(CHECK_STAGE)
+
+CHECK_TARGETS := check-scan-chains check-scan-shift check-reset-x check-layout-targets
+
+checks:
+	@echo "checks on $(CHECK_STAGE)"
+	@failed=; for target in $(CHECK_TARGETS); do \
+	  $(MAKE) --no-print-directory $$target CHECK_STAGE=$(CHECK_STAGE) || failed="$$failed $$target"; done; \
+	if [ -n "$$failed" ]; then echo "checks on $(CHECK_STAGE): FAIL$$failed"; exit 1; fi; \
+	echo "checks on $(CHECK_STAGE): PASS"
+
+check-inputs:
+	@test -n "$(CHECK_STAGE)" || { echo "no layout database in $(BUILD)"; exit 1; }
+	@test -f $(CHECK_DB) || { echo "$(CHECK_DB) is missing"; exit 1; }
+	@test -f $(CHECK_NETLIST) || { echo "$(CHECK_NETLIST) is missing"; exit 1; }
+	@mkdir -p $(CHECK_OUT)
+
+# CELL MODELS
+# The kit has Verilog models of its RVT cells only. The LVT and SLVT cells have the same functions, so renamed
+# copies of the RVT models stand in for them. The macros take the project's own models.
+KIT_VERILOG := $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS := $(CHECKS)/cells/models.f
+
+$(CELL_MODELS):
+	@mkdir -p $(@D)
+	@rm -f $@.new
+	@for file in $(KIT_VERILOG)/asap7sc7p5t_*.v $(KIT_VERILOG)/empty.v; do \
+	  test -f $$file || { echo "$$file is missing"; exit 1; }; \
+	  echo $$file >> $@.new; \
+	  for flavour in L SL; do \
+	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_'$$flavour'/g' $$file > $(@D)/$${flavour}_$$(basename $$file); \
+	    echo $(@D)/$${flavour}_$$(basename $$file) >> $@.new; \
+	  done; \
+	done
+	@echo tests/models/fakeram_256x128.sv >> $@.new
+	@echo tests/models/fakeram7_256x34.sv >> $@.new
+	@mv $@.new $@
+
+# SCAN CHAINS
+check-scan-chains: check-inputs
+	python3 scripts/scan_chains.py --netlist $(CHECK_NETLIST) --table $(CHECK_OUT)/chains.tsv \
+	  --plusargs $(CHECK_OUT)/chains.f
+
+# SCAN SHIFT
+# The chain table is taken even where a chain misses its targets, because the shift can still be judged.
+check-scan-shift: check-inputs $(CELL_MODELS)
+	@rm -f $(CHECK_OUT)/chains.f
+	-@python3 scripts/scan_chains.py --netlist $(CHECK_NETLIST) --table $(CHECK_OUT)/chains.tsv \
+	  --plusargs $(CHECK_OUT)/chains.f > $(CHECK_OUT)/chains.log
+	@test -f $(CHECK_OUT)/chains.f && [ $$(wc -l < $(CHECK_OUT)/chains.f) -eq 24 ] || \
+	  { cat $(CHECK_OUT)/chains.log; echo "check-scan-shift: the chains could not be traced"; exit 1; }
+	timeout $(SIM_TIMEOUT_S) tools/netlist_sim.sh -f $(CELL_MODELS) -f $(CHECK_OUT)/chains.f +incdir+scripts \
+	  $(CHECK_NETLIST) scripts/scan_shift_tb.sv --top scan_shift_tb > $(CHECK_OUT)/scan_shift.log 2>&1 || \
+	  { tail -30 $(CHECK_OUT)/scan_shift.log; exit 1; }
+	@grep '^chain\|^SCAN SHIFT' $(CHECK_OUT)/scan_shift.log
+	@grep -q '^SCAN SHIFT PASS' $(CHECK_OUT)/scan_shift.log
+
+# UNKNOWN CONTROL OUTPUTS AFTER RESET
+check-reset-x: check-inputs $(CELL_MODELS)
+	timeout $(SIM_TIMEOUT_S) tools/netlist_sim.sh -f $(CELL_MODELS) +incdir+scripts \
+	  $(CHECK_NETLIST) scripts/reset_x_tb.sv --top reset_x_tb > $(CHECK_OUT)/reset_x.log 2>&1 || \
+	  { tail -30 $(CHECK_OUT)/reset_x.log; exit 1; }
+	@grep -v '^\s*$$' $(CHECK_OUT)/reset_x.log | tail -3
+	@grep -q '^RESET X PASS' $(CHECK_OUT)/reset_x.log
+
+# LAYOUT TARGETS
+layout-figures: check-inputs
+	@rm -f $(CHECK_OUT)/sinks.tsv $(CHECK_OUT)/cells.tsv $(CHECK_OUT)/layout.tsv
+	THREADS=$(CHECK_THREADS) STAGE_INPUT=$(CHECK_DB) FLOW_SDC=$(CURDIR)/$(FUNC_SDC) CLOCK_TREE_BUILT=1 \
+	  FIGURES_DIR=$(CHECK_OUT) timeout $(LAYOUT_TIMEOUT_S) $(call run_stage,scripts/layout_figures.tcl,$(CHECK_OUT)/layout_figures.log)
+
+check-layout-targets: layout-figures
+	python3 scripts/layout_targets.py --figures $(CHECK_OUT) --doc $(CHECK_OUT)/clock_arrival.rst
+
+# The table is written whether or not the targets are met.
+clock-arrival-doc: layout-figures
+	@rm -f $(CHECK_OUT)/clock_arrival.rst
+	-python3 scripts/layout_targets.py --figures $(CHECK_OUT) --doc $(CHECK_OUT)/clock_arrival.rst
+	@test -f $(CHECK_OUT)/clock_arrival.rst || { echo "clock-arrival-doc: no table written"; exit 1; }
+	cp $(CHECK_OUT)/clock_arrival.rst doc/clock_arrival.rst
+
+# SELF-TEST
+# Each check must fail on its bad input, with the fault it was given named in its report.
+SELFTEST := $(CHECKS)/selftest
+
+# $(call expect_failure,NAME,COMMAND,LOG,LINE)
+define expect_failure
+@if $(2) > $(3) 2>&1; then echo "checks-selftest: $(1) passed a bad input"; exit 1; fi
+@grep -F -q -- '$(4)' $(3) || { tail -20 $(3); echo "checks-selftest: $(1) failed without naming '$(4)'"; exit 1; }
+@echo "checks-selftest: $(1) fails as it must: $(4)"
+
+endef
+
+checks-selftest: check-inputs $(CELL_MODELS)
+	@mkdir -p $(SELFTEST)
+	$(call expect_failure,scan chains on a missing netlist,\
+	  python3 scripts/scan_chains.py --netlist $(SELFTEST)/missing.v --table $(SELFTEST)/missing.tsv,\
+	  $(SELFTEST)/chains_missing.log,FAIL cannot read)
+	head -c 2000000 $(CHECK_NETLIST) > $(SELFTEST)/truncated.v
+	$(call expect_failure,scan chains on a cut netlist,\
+	  python3 scripts/scan_chains.py --netlist $(SELFTEST)/truncated.v --table $(SELFTEST)/truncated.tsv,\
+	  $(SELFTEST)/chains_truncated.log,FAIL cannot read)
+	sed -f tests/cases/scan_flop_on_pclk.sed $(CHECK_NETLIST) > $(SELFTEST)/flop_on_pclk.v
+	$(call expect_failure,scan chains with a flop on the other clock,\
+	  python3 scripts/scan_chains.py --netlist $(SELFTEST)/flop_on_pclk.v --table $(SELFTEST)/flop_on_pclk.tsv,\
+	  $(SELFTEST)/chains_flop_on_pclk.log,is clocked by clk$(comma)pclk)
+	sed -f tests/cases/scan_enable_tied_low.sed $(CHECK_NETLIST) > $(SELFTEST)/scan_enable_tied_low.v
+	python3 scripts/scan_chains.py --netlist $(SELFTEST)/scan_enable_tied_low.v --table $(SELFTEST)/tied.tsv \
+	  --plusargs $(SELFTEST)/tied.f > $(SELFTEST)/chains_tied.log
+	$(call expect_failure,scan shift with one scan enable tied low,\
+	  timeout $(SIM_TIMEOUT_S) tools/netlist_sim.sh -f $(CELL_MODELS) -f $(SELFTEST)/tied.f +incdir+scripts \
+	  $(SELFTEST)/scan_enable_tied_low.v scripts/scan_shift_tb.sv --top scan_shift_tb,\
+	  $(SELFTEST)/scan_shift_tied.log,SCAN SHIFT FAIL: 1 of 24 chains)
+	sed -f tests/cases/reset_x_arready.sed $(CHECK_NETLIST) > $(SELFTEST)/reset_x_arready.v
+	$(call expect_failure,reset check with an unknown AR ready,\
+	  timeout $(SIM_TIMEOUT_S) tools/netlist_sim.sh -f $(CELL_MODELS) +incdir+scripts \
+	  $(SELFTEST)/reset_x_arready.v scripts/reset_x_tb.sv --top reset_x_tb,\
+	  $(SELFTEST)/reset_x_arready.log,s_axi_arready unknown)
+	@mkdir -p $(SELFTEST)/empty
+	$(call expect_failure,layout targets without figures,\
+	  python3 scripts/layout_targets.py --figures $(SELFTEST)/empty,\
+	  $(SELFTEST)/layout_empty.log,FAIL cannot read)
+	@test -f $(CHECK_OUT)/sinks.tsv || $(MAKE) --no-print-directory layout-figures CHECK_STAGE=$(CHECK_STAGE)
+	@mkdir -p $(SELFTEST)/missed
+	for table in sinks cells layout; do \
+	  sed -f tests/cases/layout_targets_missed.sed $(CHECK_OUT)/$$table.tsv > $(SELFTEST)/missed/$$table.tsv; done
+	$(call expect_failure,layout targets on late and slow figures,\
+	  python3 scripts/layout_targets.py --figures $(SELFTEST)/missed,\
+	  $(SELFTEST)/layout_missed.log,FAIL insertion delay 371.0 ps)
+	@for line in 'FAIL skew on clk' 'arrive after 330 ps' 'FAIL hold buffers take' 'FAIL SLVT cells are'; do \
+	  grep -F -q -- "$$line" $(SELFTEST)/layout_missed.log || { echo "checks-selftest: no '$$line'"; exit 1; }; \
+	  echo "checks-selftest: layout targets on late and slow figures fail as they must: $$line"; done
+	@echo "checks-selftest: PASS"
