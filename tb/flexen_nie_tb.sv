@@ -1621,7 +1621,7 @@ module flexen_nie_tb;
     c.slba = {rand32()[15:0], rand32()};
     sector_4k = drive_config[d].sector_4k[ns];
     if (direction == 2'b00) begin
-      c.nlb = 16'(range(0, 255));
+      c.nlb = 16'(rand32());
       return c;
     end
     if (entries > pages)
@@ -1972,6 +1972,11 @@ module flexen_nie_tb;
       send_command(c);
       send_command(build_command(d, 65, 4, 2'b10, 0, 0));
       send_command(build_command(d, 65, 2, 2'b01, 1, 12));
+      send_command(build_command(d, 65, 1, 2'b10, 0, 2048));
+      c = build_command(d, 1, 1, 2'b01, 0, 0);
+      c.nlb = 16'hFFFF;
+      c.sg_len[0] = 32'h8000_0000;
+      send_command(c);
     end
     wait_idle();
 
@@ -2217,10 +2222,15 @@ module flexen_nie_tb;
     rready_stall_percent = 0;
 
     // In a multi-beat CQE write
-    axi_gap_percent = 50;
-    cqe_delay_max = 40;
-    for (int i = 0; i < 200; i++)
-      send_command(random_command(i % 8, 4, 2));
+    dm_post_budget[0] = 0;
+    for (int i = 0; i < 4; i++)
+      send_command(build_command(0, 1, 1, 2'b10, 0));
+    for (int i = 0; i < 100; i++)
+      send_command(random_command(1 + i % 7, 4, 2));
+    wait_fetched(0, 4);
+    axi_gap_percent = 80;
+    dm_post_budget[0] = -1;
+    dm_force_group[0] = 4;
     waited = 0;
     while (!(w_queue.size() > 0 && w_queue[0].kind == KIND_CQE && w_queue[0].len > 0
              && w_queue[0].beats_sent >= 1 && s_axi_wvalid) && waited < 50000) begin
@@ -2231,7 +2241,6 @@ module flexen_nie_tb;
       fail("no CQE burst to reset in");
     core_reset_in_traffic("in a CQE burst");
     axi_gap_percent = 0;
-    cqe_delay_max = 0;
 
     // Between two entries of one list
     cqe_group_percent = 30;

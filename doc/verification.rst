@@ -1,0 +1,331 @@
+FLEXEN-NIE verification
+=======================
+
+The top-level testbench (``tb/flexen_nie_tb.sv``, module ``flexen_nie_tb``)
+drives every port of ``flexen_nie`` and checks what comes out against the
+interface note (FLEXEN-NIE interface). It was written from that note alone,
+without reading the RTL, and uses no parameter override, no hierarchical
+reference into ``dut``, no DPI and no file writes. It runs in Verilator
+(``--binary --timing``) and in the team's simulator. Each run is chosen with
+``+test=NAME`` and is deterministic for a given ``+seed``. A passing run ends
+with ``BENCH PASS``. A failed check prints ``$error``. Verilator stops at the
+first one, and the simulator goes on and ends the run with ``BENCH FAIL``
+and the count of failed checks. A run that cannot go on (a hang, a missing
+file, the watchdog) ends with ``BENCH FAIL`` and its reason.
+
+Structure
+---------
+
+The bench is one top module with its agents as clocked processes, and three
+small files beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/nie_tb_pkg.sv``
+     - Limits, status values, the register map, the command record and the
+       reference model of the command checks, PRP1, PRP2 and the PRP list
+   * - ``tb/nie_axi_txn.sv``
+     - Drive-side read and write transactions and the response each burst
+       should get
+   * - ``tb/nie_passthru_check.sv``
+     - Random pass-through and credit traffic and its two-cycle check
+   * - ``tb/flexen_nie_tb.sv``
+     - Clocks, resets, agents, scoreboard, runs
+
+The agents are:
+
+- The RAID core agent offers commands and their scatter lists on ``rc_cmd``
+  and ``rc_sg``, with optional random gaps. It keeps at most 31 commands
+  outstanding to a drive and drops everything untransferred when ``rst_n``
+  falls. Ignored bits of each scatter entry are random.
+- Sixteen drive models share the AXI4 slave port through one bench-side
+  master with in-order read and write queues. A drive watches the doorbell
+  master for its own tail and head addresses, fetches the SQ slots it has
+  been rung for (two beats a slot, or one burst of up to eight slots), reads
+  the PRP list when PRP2 is a list address, and after a random delay posts
+  CQEs for fetched commands in random order. A post is one CQE, two in one
+  beat, or a burst of up to four across beat boundaries, with a random
+  status, dword 0 and dword 1 and random bits 15:5 in the SQ head field.
+- The doorbell slave answers the master with random ``awready``,
+  ``wready`` and response delays, and can answer SLVERR or DECERR.
+- The APB master runs on ``pclk``, which starts 3.3 ns after ``clk`` so
+  that their edges never meet.
+
+``clk`` takes its period from ``+period_ns`` (1 ns by default) and ``pclk``
+is 10 ns. A watchdog ends every run at 400,000 cycles.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule checked
+   * - Completion scoreboard
+     - Every ``rc_cpl`` transfer is for an outstanding tag, exactly once, with
+       the right engine flag, status and dword 0. Engine completions of a
+       drive keep command order, flush completions keep slot order, and a
+       drive's completions keep its posting order.
+   * - Reference model
+     - Check order and statuses, PRP1, PRP2, list address and list entries,
+       from the note's Command checks and Submission queue entries sections
+   * - SQE check
+     - All 64 bytes of every fetched SQE. CID bits 15:13 zero, no busy slot
+       reused, a slot used only after every lower one has been used, and a
+       generation that steps with the drive's accepted commands
+   * - PRP list check
+     - PRP2 is one of the 32 list addresses, no list serves two commands, and
+       every entry matches
+   * - Read latency
+     - On every drive read of every run, the first beat comes at most 4
+       ``rready``-high cycles after the AR transfer
+   * - AXI slave
+     - IDs, order, ``rlast``, every beat's response from the window map and
+       the burst rules, zero data on error beats, the worst response of each
+       write, partial CQE halves
+   * - Doorbells
+     - One 32-bit lane with strobes 0x0F or 0xF0 and zeros in the other lane,
+       address from DB_BASE and DSTRD, AWVALID and WVALID rising together, at
+       most 4 outstanding, BREADY high, no value rung twice, a tail that never
+       passes the accepted commands or overruns the SQ, a head that never
+       passes the posted CQEs, no doorbell to a disabled drive
+   * - Handshakes
+     - Valid and payload held until the transfer on ``rc_cpl``, R, B and the
+       doorbell AW and W channels
+   * - Core reset
+     - Every ready and valid listed in the note is low from the second edge
+       of ``rst_n`` low until 256 edges after it rises
+   * - Pass-through
+     - ``pt_out_data`` and ``pt_cr_out`` equal the inputs of two cycles
+       before, on every cycle of every run, through both resets
+   * - Registers
+     - Counters, STATE, the flush result, read-only fields, unmapped
+       addresses and every register after an APB reset
+   * - Rates
+     - At most 8 cycles per accepted command and per completion in the
+       workload, and the PRP builder's entry timing in ``prp_rate``
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does
+     - Rules and review findings
+   * - ``workload``
+     - 1,600 commands of 1 to 16 pages and 1 to 4 entries to 16 drives that
+       answer at once, completions out of order. Prints
+       ``cycles_per_submission`` and ``cycles_per_completion``. Its activity
+       is the one used for power.
+     - Rates, SQEs, completions
+   * - ``prp_rate``
+     - 180 commands whose entries each span 2 to 16 pages in 4 KiB sectors,
+       in batches that drives fetch only after the lists are built. Checks
+       that each entry is taken ceil(n / 2) cycles after the one before, and
+       prints ``prp_entries_per_cycle`` and ``prp_lanes``.
+     - Rates
+   * - ``errors``
+     - Every command check against its status and order (direction 11b,
+       bits 31:28, disabled drive, unknown and inactive NSID, each list shape
+       fault, total off by one block up and down, 66 pages), each followed by
+       a good command. Single-sector and one-page commands in both sector
+       sizes, 65 pages. 33 rejected multi-page commands then a good 3-page
+       one, and 33 rejects on one drive. SQ full behind a stale SQ head.
+       31 busy command IDs with an empty SQ. The list pool held by 32
+       commands. Window errors, bad bursts and partial strobes. Doorbell
+       SLVERR and DECERR. Unexpected CQEs of all three kinds.
+     - R4, m1, m3, Command checks, Drive window, Bursts, CQE writes,
+       Doorbells, Completion scanning
+   * - ``wrap``
+     - 1,100 commands on 4 drives with grouped CQEs: more than 30 rounds of
+       each SQ and CQ, and the generation past 255. STATE is checked at the
+       end.
+     - Completion scanning, phases, generation
+   * - ``backpressure`` (seed 2)
+     - 500 commands with random stalls on ``rc_cpl_ready``, ``rready``,
+       ``bready``, the doorbell readies and responses, and gaps on every
+       bench-driven valid
+     - Handshakes, read latency under stalls
+   * - ``core_reset``
+     - ``rst_n`` alone in a 16-beat read, in a multi-beat CQE write and
+       between two entries of a list, with the drive side reset too. An APB
+       write in flight when it falls, a write and a read during it
+       (PSLVERR), STATUS and ID read just after it, a transfer waiting on
+       every port for its first ready cycle, every drive disabled afterwards,
+       and drives re-enabled and working.
+     - R5, R6, Resets, S4
+   * - ``apb_reset``
+     - Register access rules, then ``presetn`` alone 0 to 8 ``pclk`` edges
+       into a register write while commands keep flowing. The first access
+       after each reset reads the target, which must hold the old value or,
+       once the access phase had begun, the new one. Every register is then
+       read back.
+     - R7, Registers
+   * - ``review``
+     - Page-aligned queue bases and traffic through every drive's 8 KiB with
+       the CQ read back at 0x1000. Two CQEs in one beat and two across a
+       beat boundary. Two CQ writes at gaps of 0 to 11 cycles. 16-beat list
+       reads back to back with ``rready`` stalls while SQEs and lists are
+       written. A drive with DSTRD 9. CTRL fields changed on an enabled
+       drive. Lists 0 and 1 served from a disabled drive's page. A flush
+       with 16 three-page commands outstanding, held by ``rc_cpl_ready`` so
+       that a CTRL write meets FLUSHING, which frees lists for another
+       drive's 3-page command. The drive re-enabled from CQ entry 0 with
+       phase 1.
+     - R1, R2, R3, m2, S1, S2, S3, S5, S6
+   * - ``prp_vectors``
+     - The 197 cases of ``tests/cases/prp_vectors.txt``, written by
+       ``model/gen_prp_vectors.py`` from the Python model. Each is checked
+       against this bench's model and then sent through the engine.
+     - Agreement of the two models with the RTL
+
+R8 (clock windows) and m4 (utilization) concern the layout and are not
+bench matters.
+
+Results
+-------
+
+The table gives the results of the runs on the integrated RTL, in Verilator
+with ``+period_ns=1`` and the default seed unless the run names one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Figures
+   * - ``workload``
+     - Pass
+     - ``cycles_per_submission`` 7.28, ``cycles_per_completion`` 7.28
+   * - ``prp_rate``
+     - Fail (listed miss below)
+     - ``prp_entries_per_cycle`` 1.93, ``prp_lanes`` 2
+   * - ``errors``
+     - Pass
+     -
+   * - ``wrap``
+     - Pass
+     -
+   * - ``backpressure``
+     - Pass
+     -
+   * - ``core_reset``
+     - Pass
+     - Ports ready 260 cycles after ``rst_n`` rises
+   * - ``apb_reset``
+     - Pass
+     -
+   * - ``review``
+     - Pass
+     -
+   * - ``prp_vectors``
+     - Pass
+     - 197 cases
+
+Listed misses
+^^^^^^^^^^^^^
+
+- ``prp_rate``: the PRP builder sometimes takes the next entry of a list
+  later than ceil(n / 2) cycles after an entry of n pages, even when no
+  drive is reading. For example an entry of 2 pages is followed 3 cycles
+  later, and one of 4 pages 7 cycles later. The figure falls from 2 to
+  about 1.93, and to about 1.69 when drives read lists while they are being
+  built, since drive reads win over the builder's writes at the PRP pairs.
+
+Checks seen failing
+-------------------
+
+Each main check was made to fail once. A wrapper around the top, kept only
+in the build folder, corrupted one port at a time on a selected event, and
+the named run ended with ``BENCH FAIL`` and the message shown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault injected
+     - Run
+     - Check that failed
+   * - Bit 40 of ``rc_cpl_data`` flipped on one completion
+     - ``workload``
+     - Completion scoreboard (dword 0)
+   * - A status bit flipped on an engine completion
+     - ``errors``
+     - Completion scoreboard (status)
+   * - An NSID bit flipped in a fetched SQE
+     - ``workload``
+     - SQE check
+   * - A bit flipped in a PRP list entry
+     - ``workload``
+     - PRP list check
+   * - R channel held off for 3 cycles after one AR
+     - ``workload``
+     - Read latency
+   * - DECERR answered as SLVERR
+     - ``errors``
+     - AXI slave (read response)
+   * - Zero data replaced on error beats
+     - ``errors``
+     - AXI slave (error data)
+   * - A write response flipped
+     - ``errors``
+     - AXI slave (write response)
+   * - RID and RLAST corrupted
+     - ``workload``
+     - AXI slave (ID, last)
+   * - Doorbell strobes 0xFF
+     - ``workload``
+     - Doorbell format
+   * - A doorbell value one too high
+     - ``workload``
+     - Doorbell order (tail passes the accepted commands)
+   * - WVALID late on one doorbell
+     - ``workload``
+     - Doorbell AWVALID and WVALID rule
+   * - One pass-through bit flipped
+     - ``workload``
+     - Pass-through
+   * - ``rc_cmd_ready`` high 100 cycles after ``rst_n`` rises
+     - ``core_reset``
+     - Core reset guard
+   * - An ID register bit flipped on reads
+     - ``workload``
+     - Register check
+   * - A generation bit flipped in an SQE
+     - ``workload``
+     - SQE check (generation)
+   * - ``rc_cpl_data`` changed while stalled
+     - ``backpressure``
+     - Handshake hold
+   * - One completion dropped
+     - ``workload``
+     - Scoreboard end of run (command never completed)
+
+Limits
+------
+
+- A drive cannot have 32 busy command IDs while the RAID core keeps to 31
+  outstanding commands, because an ID is freed before its completion is
+  transferred. The ``errors`` run reaches 31 busy IDs with an empty SQ,
+  and the wait for a free ID is not reached.
+- The scanner's read and a CQ write to the same entry are made to meet by
+  sweeping the gap between two writes. The bench cannot see whether a given
+  write fell inside the window, so this case rests on the sweep.
+- The slot check is partial. A slot must be free and every lower slot must
+  have been used before, but a lower slot freed just before the allocation
+  is not caught, because the bench cannot see the moment of the free.
+- The generation rule is read in the first SQEs of a run as the count of
+  accepted or of transferred commands, from 0 or from 1, and then held.
+  The design counts accepted commands from 0.
+- Round-robin order of the doorbell unit and the scanner is not checked.
+- The counters are not run up to their 0xFFFF stop.
+- A register write that meets a command's check is not tested, since the
+  note leaves the order free.
+- The six-cycle minimum of an APB access is not checked.
+- In ``apb_reset`` the registers written are the inactive NSID3 entries,
+  so that a write that lands late cannot disturb traffic.
