@@ -75,7 +75,7 @@ check-reset-x: check-inputs $(CELL_MODELS)
 	timeout $(SIM_TIMEOUT_S) tools/netlist_sim.sh -f $(CELL_MODELS) +incdir+scripts \
 	  $(CHECK_NETLIST) scripts/reset_x_tb.sv --top reset_x_tb > $(CHECK_OUT)/reset_x.log 2>&1 || \
 	  { tail -30 $(CHECK_OUT)/reset_x.log; exit 1; }
-	@grep -v '^\s*$$' $(CHECK_OUT)/reset_x.log | tail -3
+	@grep -i 'at the end\|unknown\|^RESET X' $(CHECK_OUT)/reset_x.log
 	@grep -q '^RESET X PASS' $(CHECK_OUT)/reset_x.log
 
 # LAYOUT TARGETS

@@ -89,6 +89,8 @@ module reset_x_tb;
 
     // REPORT
     failures = 0;
+    for (int i = 0; i < CONTROLS; i++)
+      $display("%-14s %b at the end", control_names[i], controls[i]);
     for (int i = 0; i < CONTROLS; i++) begin
       if (unknown_cycles[i] != 0) begin
         $display("%s unknown in %0d of %0d cycles, first in cycle %0d", control_names[i], unknown_cycles[i],
