@@ -10,7 +10,7 @@ LAYOUT_TIMEOUT_S := 1200
 
 # DATABASE UNDER CHECK
 # The final database when there is one, else the stage with the highest number.
-CHECK_STAGE ?= $(if $(wildcard $(BUILD)/final.odb),final,$(basename $(shell ls $(BUILD) 2>/dev/null | grep -E '^[0-9]+_[a-z_]+\.odb$$' | sort -n | tail -1)))
+CHECK_STAGE ?= $(if $(wildcard $(BUILD)/final.odb),final,$(basename $(shell ls $(BUILD) 2>/dev/null | grep -E '^[0-9]+_[a-z0-9_]+\.odb$$' | sort -n | tail -1)))
 CHECK_DB := $(BUILD)/$(CHECK_STAGE).odb
 CHECK_NETLIST := $(BUILD)/$(CHECK_STAGE).v
 CHECK_OUT := $(CHECKS)/$(CHECK_STAGE)
