@@ -192,7 +192,10 @@ Results
 -------
 
 The table gives the results of the runs on the integrated RTL, in Verilator
-with ``+period_ns=1`` and the default seed unless the run names one.
+with ``+period_ns=1`` and the default seed unless the run names one. The
+simulator gives the same results, with 6.87 cycles in ``workload``, because
+its processes draw from the bench's random stream in another order. All nine
+runs take about 3 seconds in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -202,7 +205,7 @@ with ``+period_ns=1`` and the default seed unless the run names one.
      - Figures
    * - ``workload``
      - Pass
-     - ``cycles_per_submission`` 7.28, ``cycles_per_completion`` 7.28
+     - ``cycles_per_submission`` 6.89, ``cycles_per_completion`` 6.89
    * - ``prp_rate``
      - Fail (listed miss below)
      - ``prp_entries_per_cycle`` 1.93, ``prp_lanes`` 2
@@ -231,12 +234,14 @@ with ``+period_ns=1`` and the default seed unless the run names one.
 Listed misses
 ^^^^^^^^^^^^^
 
-- ``prp_rate``: the PRP builder sometimes takes the next entry of a list
-  later than ceil(n / 2) cycles after an entry of n pages, even when no
-  drive is reading. For example an entry of 2 pages is followed 3 cycles
-  later, and one of 4 pages 7 cycles later. The figure falls from 2 to
-  about 1.93, and to about 1.69 when drives read lists while they are being
-  built, since drive reads win over the builder's writes at the PRP pairs.
+- ``prp_rate``: the PRP builder takes 27 of 354 entries later than
+  ceil(n / 2) cycles after an entry of n pages, although no drive is
+  reading. An entry of 2 pages is followed 2 or 3 cycles later instead of 1,
+  and one of 4 pages up to 7 cycles later instead of 2. The first case is at
+  cycle 9683 (3 cycles after an entry of 4 pages). The figure is 1.93 pages
+  a cycle instead of 2. With drives reading lists while they are built it
+  fell to about 1.69, which the note allows, since drive reads win over the
+  builder's writes at the PRP pairs.
 
 Checks seen failing
 -------------------

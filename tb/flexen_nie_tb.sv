@@ -303,6 +303,8 @@ module flexen_nie_tb;
   longint     sg_list_start = 0;
   longint     sg_previous_cycle = 0;
   longint     sg_previous_pages = 0;
+  int         entries_timed = 0;
+  int         entries_off_time = 0;
   longint     prp_pages_sum = 0;
   longint     prp_cycles_sum = 0;
   bit         prp_measure = 0;
@@ -385,10 +387,15 @@ module flexen_nie_tb;
       holding = rc_sg_valid && !rc_sg_ready;
       if (rc_sg_valid && rc_sg_ready) begin
         item = sg_queue.pop_front();
-        if (!item.first && item.measure && sg_gap_percent == 0
-            && cycle - sg_previous_cycle != (sg_previous_pages + 1) / 2)
-          fail($sformatf("list entry taken %0d cycles after an entry of %0d pages, expected %0d",
-                         cycle - sg_previous_cycle, sg_previous_pages, (sg_previous_pages + 1) / 2));
+        if (!item.first && item.measure && sg_gap_percent == 0) begin
+          entries_timed++;
+          if (cycle - sg_previous_cycle != (sg_previous_pages + 1) / 2) begin
+            entries_off_time++;
+            if (entries_off_time <= 5)
+              $display("cycle %0d: list entry taken %0d cycles after an entry of %0d pages, expected %0d",
+                       cycle, cycle - sg_previous_cycle, sg_previous_pages, (sg_previous_pages + 1) / 2);
+          end
+        end
         sg_previous_cycle = cycle;
         sg_previous_pages = item.pages;
         if (item.first)
@@ -1891,6 +1898,9 @@ module flexen_nie_tb;
     rate = (prp_cycles_sum > 0) ? real'(prp_pages_sum) / real'(prp_cycles_sum) : 0.0;
     $display("FIGURE prp_entries_per_cycle %0.2f", rate);
     $display("FIGURE prp_lanes 2");
+    if (entries_off_time > 0)
+      fail($sformatf("%0d of %0d list entries taken off ceil(n / 2) cycles after the entry before",
+                     entries_off_time, entries_timed));
     if (rate < 1.99 || rate > 2.01)
       fail($sformatf("PRP builder takes %0.2f pages a cycle, expected 2", rate));
     check_counters();
