@@ -176,8 +176,9 @@ Runs
        drive. Lists 0 and 1 served from a disabled drive's page. A flush
        with 16 three-page commands outstanding, held by ``rc_cpl_ready`` so
        that a CTRL write meets FLUSHING, which frees lists for another
-       drive's 3-page command. The drive re-enabled from CQ entry 0 with
-       phase 1.
+       drive's 3-page command, and commands sent to the drive during the
+       flush. The drive re-enabled from CQ entry 0 with phase 1. Then 16
+       flushes of one drive at a time while the other drives keep working.
      - R1, R2, R3, m2, S1, S2, S3, S5, S6
    * - ``prp_vectors``
      - The 197 cases of ``tests/cases/prp_vectors.txt``, written by
@@ -225,7 +226,7 @@ runs take about 3 seconds in Verilator.
      - Pass
      -
    * - ``review``
-     - Pass
+     - Fail (listed miss below)
      -
    * - ``prp_vectors``
      - Pass
@@ -242,6 +243,14 @@ Listed misses
   a cycle instead of 2. With drives reading lists while they are built it
   fell to about 1.69, which the note allows, since drive reads win over the
   builder's writes at the PRP pairs.
+
+- ``review``: in the first STATE read that shows FLUSHING low, the SQ tail
+  sometimes still holds its value from before the flush, while the SQ head,
+  CQ head and phase are already reset. The first case is drive 14 at cycle
+  29248, which reads 0x80001100. A read 70 cycles later shows 0x80000000,
+  and the next command goes to slot 0, so we have seen no effect beyond the
+  register. It happened in about one flush in twenty while other drives had
+  traffic, and never with the engine otherwise idle.
 
 Checks seen failing
 -------------------

@@ -1820,6 +1820,9 @@ module flexen_nie_tb;
     end
   endtask
 
+  string fault_names [$] = '{"direction", "reserved", "namespace", "inactive", "address", "length",
+                             "second_start", "first_end", "middle_end", "total_up", "total_down", "pages"};
+
   // Turns a valid command into one that fails a given check.
   function automatic nie_command broken_command(int d, string fault);
     nie_command c;
@@ -1953,8 +1956,7 @@ module flexen_nie_tb;
     end
 
     // Each command check, in its order
-    faults = '{"direction", "reserved", "namespace", "inactive", "address", "length", "second_start",
-               "first_end", "middle_end", "total_up", "total_down", "pages"};
+    faults = fault_names;
     foreach (faults[i])
       for (int d = 0; d < 4; d++) begin
         send_command(broken_command(d, faults[i]));
@@ -2111,8 +2113,12 @@ module flexen_nie_tb;
     db_bresp_delay_max = 12;
     axi_gap_percent = 30;
     cqe_delay_max = 60;
-    for (int i = 0; i < 500; i++)
-      send_command(random_command(range(0, 15)));
+    for (int i = 0; i < 500; i++) begin
+      if (chance(10))
+        send_command(broken_command(range(0, 15), fault_names[range(0, fault_names.size() - 1)]));
+      else
+        send_command(random_command(range(0, 15)));
+    end
     wait_idle();
     check_counters();
   endtask
@@ -2277,10 +2283,21 @@ module flexen_nie_tb;
 
   bit feeding = 0;
 
+  int feed_skip = -1;
+
+  function automatic bit queued_for(int d);
+    foreach (cmd_queue[i])
+      if (cmd_queue[i].drive == d)
+        return 1;
+    return 0;
+  endfunction
+
   task automatic feed_traffic(int drives);
+    int d;
     while (feeding) begin
-      if (cmd_queue.size() < 6)
-        send_command(random_command(range(0, drives - 1), 6, 3));
+      d = range(0, drives - 1);
+      if (cmd_queue.size() < 6 && d != feed_skip)
+        send_command(random_command(d, 6, 3));
       @(posedge clk);
     end
   endtask
@@ -2456,6 +2473,8 @@ module flexen_nie_tb;
 
     // Flush with 16 multi-page commands outstanding, lists in a disabled drive's page
     disable_drive(0);
+    probe_read(17'h00000, 1);
+    probe_read(17'h01000, 0);
     probe_read(17'h00C00, 15);
     dm_post_budget[2] = 0;
     dm_post_budget[3] = 0;
@@ -2482,6 +2501,9 @@ module flexen_nie_tb;
       fail($sformatf("drive 2 STATE %h with its flush held, expected FLUSHING and not ENABLED", data));
     apb_write(drive_reg(2, DRV_CTRL), ctrl_shadow[2] | 32'h1, 1);
     apb_check(drive_reg(2, DRV_CTRL), ctrl_shadow[2], 32'h0000_FFF1);
+    send_command(build_command(2, 3, 2, 2'b10, 0));
+    send_command(build_command(2, 1, 1, 2'b00, 0));
+    wait_cycles(200);
     cpl_stall_percent = 0;
     wait_flushed(2);
     wait_cycles(2000);
@@ -2499,6 +2521,31 @@ module flexen_nie_tb;
     enable_drive(0);
     for (int i = 0; i < 20; i++)
       send_command(random_command(0, 8, 3));
+    wait_idle();
+
+    // Flushes of one drive while the others keep working
+    feed_skip = 0;
+    feeding = 1;
+    fork
+      feed_traffic(16);
+    join_none
+    for (int round = 0; round < 16; round++) begin
+      int d;
+      int count;
+      d = (round * 5) % 16;
+      feed_skip = d;
+      wait_cycles(300);
+      count = range(1, 12);
+      dm_post_budget[d] = range(0, 3);
+      for (int i = 0; i < count; i++)
+        send_command(random_command(d, 8, 3));
+      while (queued_for(d))
+        @(posedge clk);
+      wait_cycles(400);
+      disable_drive(d);
+      enable_drive(d);
+    end
+    feeding = 0;
     wait_idle();
     check_counters();
   endtask
