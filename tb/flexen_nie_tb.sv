@@ -2120,6 +2120,22 @@ module flexen_nie_tb;
         send_command(random_command(range(0, 15)));
     end
     wait_idle();
+
+    // Completions held until the CQs fill, then released
+    cpl_stall_percent = 100;
+    for (int i = 0; i < 4 * 31; i++)
+      send_command(random_command(i % 4, 4, 2));
+    wait_cycles(4000);
+    cpl_stall_percent = 40;
+    wait_idle();
+
+    // Doorbells held so that unrung tails and heads pile up
+    db_awready_stall_percent = 100;
+    for (int i = 0; i < 200; i++)
+      send_command(random_command(range(4, 11), 4, 2));
+    wait_cycles(3000);
+    db_awready_stall_percent = 40;
+    wait_idle();
     check_counters();
   endtask
 
@@ -2273,6 +2289,14 @@ module flexen_nie_tb;
       fail("no list to reset in");
     core_reset_in_traffic("between two entries of a list");
     sg_gap_percent = 0;
+
+    // At random points of traffic
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 100; i++)
+        send_command(random_command(i % 8, 16, 4));
+      wait_cycles(range(50, 1500));
+      core_reset_in_traffic("at a random point");
+    end
 
     // The re-enabled drives work, and each command pairs with its own list
     for (int i = 0; i < 200; i++)
