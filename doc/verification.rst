@@ -177,7 +177,7 @@ Runs
        with 16 three-page commands outstanding, held by ``rc_cpl_ready`` so
        that a CTRL write meets FLUSHING, which frees lists for another
        drive's 3-page command, and commands sent to the drive during the
-       flush. The drive re-enabled from CQ entry 0 with phase 1. Then 16
+       flush. The drive re-enabled from CQ entry 0 with phase 1. Then 32
        flushes of one drive at a time while the other drives keep working.
      - R1, R2, R3, m2, S1, S2, S3, S5, S6
    * - ``prp_vectors``

@@ -2553,7 +2553,7 @@ module flexen_nie_tb;
     fork
       feed_traffic(16);
     join_none
-    for (int round = 0; round < 16; round++) begin
+    for (int round = 0; round < 32; round++) begin
       int d;
       int count;
       d = (round * 5) % 16;
