@@ -67,6 +67,7 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=review",
+      "+test=review +seed=2",
       "+test=prp_vectors"
     ],
     "timescale": "1ns/1ps"
