@@ -195,8 +195,8 @@ Results
 The table gives the results of the runs on the integrated RTL, in Verilator
 with ``+period_ns=1`` and the default seed unless the run names one. The
 simulator gives the same results, with 6.87 cycles in ``workload``, because
-its processes draw from the bench's random stream in another order. All nine
-runs take about 3 seconds in Verilator.
+its processes draw from the bench's random stream in another order. All ten
+runs take about 4 seconds in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -226,6 +226,9 @@ runs take about 3 seconds in Verilator.
      - Pass
      -
    * - ``review``
+     - Pass
+     -
+   * - ``review`` (seed 2)
      - Fail (listed miss below)
      -
    * - ``prp_vectors``
@@ -244,13 +247,17 @@ Listed misses
   fell to about 1.69, which the note allows, since drive reads win over the
   builder's writes at the PRP pairs.
 
-- ``review``: in the first STATE read that shows FLUSHING low, the SQ tail
-  sometimes still holds its value from before the flush, while the SQ head,
-  CQ head and phase are already reset. The first case is drive 14 at cycle
-  29248, which reads 0x80001100. A read 70 cycles later shows 0x80000000,
-  and the next command goes to slot 0, so we have seen no effect beyond the
-  register. It happened in about one flush in twenty while other drives had
-  traffic, and never with the engine otherwise idle.
+- ``review`` (seed 2): in the first STATE read that shows FLUSHING low, the
+  SQ tail sometimes still holds its value from before the flush, while the
+  SQ head, CQ head and phase are already reset. In Verilator the first case
+  is drive 4 at cycle 26958, which reads 0x80000600. In the simulator it is
+  drive 5 at cycle 23758, which reads 0x80001D00 after 0x9C1C1D02 at the
+  poll before, and a read 70 cycles later shows 0x80000000. The next
+  command goes to slot 0, so we have seen no effect beyond the register. It
+  happened in about one flush in twenty while other drives had traffic, and
+  never with the engine otherwise idle. The run is kept with seed 2, where
+  it shows in both simulators, beside the default seed, where it does not
+  show in Verilator.
 
 Checks seen failing
 -------------------
@@ -295,7 +302,10 @@ the named run ended with ``BENCH FAIL`` and the message shown.
    * - Doorbell strobes 0xFF
      - ``workload``
      - Doorbell format
-   * - A doorbell value one too high
+   * - A doorbell's unused lane made nonzero
+     - ``workload``
+     - Doorbell format (data)
+   * - A tail doorbell value one too high
      - ``workload``
      - Doorbell order (tail passes the accepted commands)
    * - WVALID late on one doorbell
@@ -313,6 +323,9 @@ the named run ended with ``BENCH FAIL`` and the message shown.
    * - A generation bit flipped in an SQE
      - ``workload``
      - SQE check (generation)
+   * - A slot bit flipped in an SQE's command ID
+     - ``workload``
+     - Drive completion order, then the command never completes
    * - ``rc_cpl_data`` changed while stalled
      - ``backpressure``
      - Handshake hold
