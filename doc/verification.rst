@@ -238,9 +238,9 @@ runs take about 4 seconds in Verilator.
 Listed misses
 ^^^^^^^^^^^^^
 
-- ``prp_rate``: the PRP builder takes 27 of 354 entries later than
-  ceil(n / 2) cycles after an entry of n pages, although no drive is
-  reading. An entry of 2 pages is followed 2 or 3 cycles later instead of 1,
+- ``prp_rate``: the PRP builder takes 32 of 370 entries (27 of 354 in the
+  simulator) later than ceil(n / 2) cycles after an entry of n pages,
+  although no drive is reading. An entry of 2 pages is followed 2 or 3 cycles later instead of 1,
   and one of 4 pages up to 7 cycles later instead of 2. The first case is at
   cycle 9683 (3 cycles after an entry of 4 pages). The figure is 1.93 pages
   a cycle instead of 2. With drives reading lists while they are built it
