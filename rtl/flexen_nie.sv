@@ -112,6 +112,7 @@ module flexen_nie #(
   logic                   cid_init_done;
   logic [15:0]            flushing;
   logic [15:0]            flush_done;
+  logic [15:0]            flush_visible;
   logic [15:0][4:0]       sq_tail;
   logic [15:0][4:0]       sq_head;
   logic [15:0][4:0]       cq_head;
@@ -241,6 +242,11 @@ module flexen_nie #(
     .pt_cr_out   (pt_cr_out)
   );
 
+  // FLUSH STATE FOR THE REGISTERS
+  // FLUSHING stays set through the cycle of flush_done, because the intake
+  // clears the drive's SQ tail only at the end of that cycle.
+  assign flush_visible = flushing | flush_done;
+
   // APB BRIDGE
   nie_apb_bridge u_apb_bridge (
     .pclk          (pclk),
@@ -277,7 +283,7 @@ module flexen_nie #(
     .reg_err        (reg_err),
     .core_in_reset  (core_in_reset),
     .init_done      (init_done),
-    .flushing       (flushing),
+    .flushing       (flush_visible),
     .sq_tail        (sq_tail),
     .sq_head        (sq_head),
     .cq_head        (cq_head),
