@@ -623,12 +623,13 @@ module flexen_nie_tb;
           if (r.beat < 16) begin
             r.resp[r.beat] = s_axi_rresp;
             r.data[r.beat] = s_axi_rdata;
-            if (s_axi_rresp != r.expect_resp[r.beat])
-              fail($sformatf("read %h beat %0d at %h: response %0d, expected %0d",
-                             r.id, r.beat, r.beat_address(r.beat), s_axi_rresp, r.expect_resp[r.beat]));
-            if (s_axi_rresp != RESP_OKAY && s_axi_rdata != '0)
-              fail($sformatf("read %h beat %0d: error beat with nonzero data", r.id, r.beat));
           end
+          if (s_axi_rresp != ((r.beat < 16) ? r.expect_resp[r.beat] : RESP_SLVERR))
+            fail($sformatf("read %h beat %0d at %h: response %0d, expected %0d", r.id, r.beat,
+                           r.beat_address(r.beat), s_axi_rresp,
+                           (r.beat < 16) ? r.expect_resp[r.beat] : RESP_SLVERR));
+          if (s_axi_rresp != RESP_OKAY && s_axi_rdata != '0)
+            fail($sformatf("read %h beat %0d: error beat with nonzero data", r.id, r.beat));
           if (s_axi_rlast != (r.beat == int'(r.len)))
             fail($sformatf("read %h beat %0d of %0d: RLAST %0b", r.id, r.beat, int'(r.len) + 1, s_axi_rlast));
           r.beat++;
@@ -2470,6 +2471,8 @@ module flexen_nie_tb;
     for (int i = 0; i < 60; i++)
       probe_read(17'(32'h2000 * (i % 16) + 32'h0C00), 15, 3'd5, 2'b01, 0);
     wait_idle();
+
+    wait_idle();
     rready_stall_percent = 0;
 
     // A large doorbell stride
@@ -2570,6 +2573,35 @@ module flexen_nie_tb;
       enable_drive(d);
     end
     feeding = 0;
+    wait_idle();
+
+    // Random reads over the whole window and writes outside the CQs, in traffic
+    for (int i = 0; i < 200; i++)
+      send_command(random_command(i % 16, 8, 3));
+    for (int i = 0; i < 300; i++) begin
+      axi_read  r;
+      axi_write w;
+      r = new();
+      r.addr = 17'(rand32());
+      r.len = 8'(chance(80) ? range(0, 15) : range(16, 255));
+      r.size = chance(90) ? 3'd5 : 3'(range(0, 7));
+      r.burst = chance(90) ? 2'b01 : 2'(range(0, 3));
+      queue_read(r);
+      if (i % 3 == 0) begin
+        w = new();
+        w.addr = {4'(range(0, 15)), chance(50) ? 13'(range(0, 32'h0FFF)) : 13'(range(32'h1200, 32'h1FFF))};
+        w.len = 8'(chance(90) ? range(0, 15) : range(16, 255));
+        w.size = chance(90) ? 3'd5 : 3'(range(0, 7));
+        w.burst = chance(90) ? 2'b01 : 2'(range(0, 3));
+        for (int b = 0; b < 16; b++) begin
+          w.data[b] = {8{rand32()}};
+          w.strb[b] = chance(80) ? 32'hFFFF_FFFF : rand32();
+        end
+        queue_write(w);
+      end
+      while (read_queue.size() > 8)
+        @(posedge clk);
+    end
     wait_idle();
     check_counters();
   endtask
