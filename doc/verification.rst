@@ -196,7 +196,7 @@ The table gives the results of the runs on the integrated RTL, in Verilator
 with ``+period_ns=1`` and the default seed unless the run names one. The
 simulator gives the same results, with 6.87 cycles in ``workload``, because
 its processes draw from the bench's random stream in another order. All ten
-runs take about 4 seconds in Verilator.
+runs take about 5 seconds in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -229,7 +229,7 @@ runs take about 4 seconds in Verilator.
      - Pass
      -
    * - ``review`` (seed 2)
-     - Fail (listed miss below)
+     - Pass
      -
    * - ``prp_vectors``
      - Pass
@@ -240,24 +240,26 @@ Listed misses
 
 - ``prp_rate``: the PRP builder takes 32 of 370 entries (27 of 354 in the
   simulator) later than ceil(n / 2) cycles after an entry of n pages,
-  although no drive is reading. An entry of 2 pages is followed 2 or 3 cycles later instead of 1,
-  and one of 4 pages up to 7 cycles later instead of 2. The first case is at
-  cycle 9683 (3 cycles after an entry of 4 pages). The figure is 1.93 pages
-  a cycle instead of 2. With drives reading lists while they are built it
+  although no drive is reading. An entry of 2 pages is followed 2 or 3
+  cycles later instead of 1, and one of 4 pages up to 7 cycles later
+  instead of 2. The first case is at cycle 9683 (3 cycles after an entry of
+  4 pages). The figure is 1.93 pages a cycle instead of 2. With drives reading lists while they are built it
   fell to about 1.69, which the note allows, since drive reads win over the
   builder's writes at the PRP pairs.
 
-- ``review`` (seed 2): in the first STATE read that shows FLUSHING low, the
-  SQ tail sometimes still holds its value from before the flush, while the
-  SQ head, CQ head and phase are already reset. In Verilator the first case
-  is drive 4 at cycle 26958, which reads 0x80000600. In the simulator it is
-  drive 5 at cycle 23758, which reads 0x80001D00 after 0x9C1C1D02 at the
-  poll before, and a read 70 cycles later shows 0x80000000. The next
-  command goes to slot 0, so we have seen no effect beyond the register. It
-  happened in about one flush in twenty while other drives had traffic, and
-  never with the engine otherwise idle. The run is kept with seed 2, where
-  it shows in both simulators, beside the default seed, where it does not
-  show in Verilator.
+Faults found and since fixed
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- ``review`` (seed 2): in the first STATE read that showed FLUSHING low,
+  the SQ tail sometimes still held its value from before the flush, while
+  the SQ head, CQ head and phase were already reset. In Verilator the first
+  case was drive 4 at cycle 26958, which read 0x80000600. In the simulator
+  it was drive 5 at cycle 23758, which read 0x80001D00 after 0x9C1C1D02 at
+  the poll before, and a read 70 cycles later showed 0x80000000. It
+  happened in about one flush in twenty while other drives had traffic.
+  FLUSHING now stays set until the tail is cleared, and the run passes with
+  seeds 1 to 22. The run stays in with seed 2, where it showed in both
+  simulators.
 
 Checks seen failing
 -------------------
