@@ -148,13 +148,16 @@ Runs
        end.
      - Completion scanning, phases, generation
    * - ``backpressure`` (seed 2)
-     - 500 commands with random stalls on ``rc_cpl_ready``, ``rready``,
-       ``bready``, the doorbell readies and responses, and gaps on every
-       bench-driven valid
-     - Handshakes, read latency under stalls
+     - 500 commands, one in ten failing a random check, with random stalls
+       on ``rc_cpl_ready``, ``rready``, ``bready``, the doorbell readies and
+       responses, and gaps on every bench-driven valid. Then completions
+       held until four CQs fill, and doorbells held while 200 commands
+       arrive, so that unrung values pile up.
+     - Handshakes, read latency under stalls, Doorbells
    * - ``core_reset``
-     - ``rst_n`` alone in a 16-beat read, in a multi-beat CQE write and
-       between two entries of a list, with the drive side reset too. An APB
+     - ``rst_n`` alone in a 16-beat read, in a multi-beat CQE write,
+       between two entries of a list and at four random points of traffic,
+       with the drive side reset too. An APB
        write in flight when it falls, a write and a read during it
        (PSLVERR), STATUS and ID read just after it, a transfer waiting on
        every port for its first ready cycle, every drive disabled afterwards,
@@ -178,8 +181,10 @@ Runs
        that a CTRL write meets FLUSHING, which frees lists for another
        drive's 3-page command, and commands sent to the drive during the
        flush. The drive re-enabled from CQ entry 0 with phase 1. Then 32
-       flushes of one drive at a time while the other drives keep working.
-     - R1, R2, R3, m2, S1, S2, S3, S5, S6
+       flushes of one drive at a time while the other drives keep working,
+       and 300 reads at random addresses, sizes and lengths with 100 writes
+       outside the CQs, while commands flow.
+     - R1, R2, R3, m2, S1, S2, S3, S5, S6, Drive window, Bursts
    * - ``prp_vectors``
      - The 197 cases of ``tests/cases/prp_vectors.txt``, written by
        ``model/gen_prp_vectors.py`` from the Python model. Each is checked

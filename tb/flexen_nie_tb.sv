@@ -969,7 +969,8 @@ module flexen_nie_tb;
   int unexpected_stale = 0;
   int unexpected_high_bits = 0;
 
-  // A free slot gets a generation 128 ahead of the drive's count, so no command allocated soon can match it.
+  // A free slot gets a generation 128 ahead of the drive's count, so that no command
+  // allocated soon can match it.
   function automatic logic [15:0] unexpected_cid(int d, bit count = 0);
     unexpected_kind++;
     if (unexpected_kind % 3 == 0) begin
@@ -1473,7 +1474,6 @@ module flexen_nie_tb;
   endtask
 
   task automatic start_run();
-    logic [31:0] data;
     core_reset_assert();
     presetn = 1'b0;
     wait_cycles(20);
@@ -1912,8 +1912,6 @@ module flexen_nie_tb;
 
   task automatic run_errors();
     nie_command c;
-    nie_command held [$];
-    int         tags [$];
     logic [31:0] data;
     string      faults [$];
     int         start_head;
@@ -2413,7 +2411,6 @@ module flexen_nie_tb;
 
   task automatic run_review();
     nie_command c;
-    int         tags [$];
     logic [31:0] data;
 
     bring_up(16);
