@@ -217,6 +217,8 @@ module flexen_nie_tb;
                                      : "transferred commands from 1");
     if (pt_mismatches != 0)
       error_count++;
+    if (pt_checked < 1000)
+      fail($sformatf("pass-through checked on only %0d cycles", pt_checked));
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1868,6 +1870,8 @@ module flexen_nie_tb;
     wait_idle();
     $display("FIGURE cycles_per_submission %0.2f", steady_rate(cmd_cycles));
     $display("FIGURE cycles_per_completion %0.2f", steady_rate(cpl_cycles));
+    if (cmd_cycles.size() < 1000 || cpl_cycles.size() < 1000)
+      fail($sformatf("only %0d commands and %0d completions to measure", cmd_cycles.size(), cpl_cycles.size()));
     if (steady_rate(cmd_cycles) > 8.0 || steady_rate(cpl_cycles) > 8.0)
       fail("the engine is slower than one command and one completion every 8 cycles");
     check_counters();
@@ -1902,6 +1906,8 @@ module flexen_nie_tb;
     rate = (prp_cycles_sum > 0) ? real'(prp_pages_sum) / real'(prp_cycles_sum) : 0.0;
     $display("FIGURE prp_entries_per_cycle %0.2f", rate);
     $display("FIGURE prp_lanes 2");
+    if (entries_timed < 200)
+      fail($sformatf("only %0d list entries timed", entries_timed));
     if (entries_off_time > 0)
       fail($sformatf("%0d of %0d list entries taken off ceil(n / 2) cycles after the entry before",
                      entries_off_time, entries_timed));
