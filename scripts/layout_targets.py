@@ -17,6 +17,7 @@ CLOCKS = ("clk", "pclk")
 PHYSICAL_TYPES = {"CORE_WELLTAP", "CORE_SPACER", "ENDCAP", "CORE_ANTENNACELL"}
 PHYSICAL_NAMES = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 HOLD_BUFFER = re.compile(r"^hold\d+$")
+HOLD_CELL = re.compile(r"^HB\d")
 PASSTHRU_STAGES = [
     ("fwd_stage_a", "west to east, stage A"),
     ("fwd_stage_b", "west to east, stage B"),
@@ -218,7 +219,8 @@ def main():
     if not standard or cell_area <= 0 or core_area <= 0:
         faults.append("no standard cells or no core area in the layout figures")
     else:
-        holds = [c for c in standard if HOLD_BUFFER.match(c["instance"])]
+        # The router names the buffers of its hold repair holdN. Delay cells of the kit count wherever they stand.
+        holds = [c for c in standard if HOLD_BUFFER.match(c["instance"]) or HOLD_CELL.match(c["master"])]
         hold_area = sum(c["area"] for c in holds)
         hold_pct = 100 * hold_area / cell_area
         print(f"hold buffers {len(holds)}, {hold_area:.1f} um2, {hold_pct:.2f}% of {cell_area:.1f} um2 cell area "
