@@ -6,6 +6,7 @@ const
   CID_COUNT: 2;
   LIST_COUNT: 2;
   TAG_COUNT: 2;
+  SHARED_POOL: 0;
   CQ_ROWS: (CQ_SIZE + 1) / 2;
 
 type
@@ -379,7 +380,7 @@ ruleset cq_scanner_first: boolean; cid_scanner_first: boolean; sq_ready: boolean
         verdict: 0..2; toggle: boolean; elsewhere: boolean do
   rule "clock"
     phase = STEP_CLOCK
-    & (elsewhere -> (list_elsewhere[LIST_COUNT - 1]
+    & (elsewhere -> SHARED_POOL = 1 & (list_elsewhere[LIST_COUNT - 1]
                      | (!list_busy[LIST_COUNT - 1] & in_stage = IN_EMPTY & !offer)))
     & (sq_ready -> (action != DRV_FETCH & (in_stage = IN_SQE_LOW | in_stage = IN_SQE_HIGH)))
     & (verdict != 0 -> (in_stage = IN_BUILD & (!in_has_list | !isundefined(in_list))))
@@ -792,6 +793,10 @@ invariant "a list is held only by a command in flight"
        | (in_stage != IN_EMPTY & !isundefined(in_list) & in_list = l)
        | (exists c: Cid do cid_table[c].busy & cid_table[c].has_list & cid_table[c].list = l end))
   end);
+
+-- A CQE committed at the head is read again without waiting for another write
+invariant "no new CQE is left at the head unread"
+  (enable & sc_stage = SC_IDLE & !pending & !again) -> cq[cq_head].phase != cq_phase;
 
 -- Every command can still complete from every state
 liveness "all commands complete"

@@ -617,6 +617,10 @@ invariant "drive never holds more commands than CIDs"
 invariant "posted CQEs lie between the engine's head and the drive's tail"
   posted_count = (drv_cq_tail + CQ_SIZE - cq_head) % CQ_SIZE;
 
+-- A CQE committed at the head is read again without waiting for another write
+invariant "no new CQE is left at the head unread"
+  (!scan_busy & !pending & !scan_again) -> cq[cq_head].phase != cq_phase;
+
 -- Every command can still complete from every state
 liveness "all commands complete"
   (forall t: Tag do host[t] = HOST_IDLE end);

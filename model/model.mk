@@ -1,0 +1,16 @@
+# PROTOCOL MODELS
+
+MODEL_RUN := bash model/run_model.sh
+
+.PHONY: model model-test
+
+model:
+	$(MODEL_RUN) model/queue_protocol.m queue_protocol
+	$(MODEL_RUN) model/queue_protocol.m queue_protocol_wide SQ_SIZE=4 CQ_SIZE=4
+	$(MODEL_RUN) model/pipeline.m pipeline
+
+# REFERENCE MODEL
+
+model-test:
+	cd model && PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider test_nie_model.py
+	PYTHONDONTWRITEBYTECODE=1 python3 model/gen_prp_vectors.py --check
