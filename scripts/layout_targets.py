@@ -74,8 +74,8 @@ def write_doc(path, figures_dir, layout, sinks, commit):
         "stage register, at SS, 0.63 V and 100 C. Early arrivals carry the constraints' 0.95 derate and late ones "
         f"the 1.05 derate. Every sink must be reached by {INSERTION_MAX_PS:.0f} ps late, and the pass-through "
         f"stages must lie between {PASSTHRU_WINDOW_PS[0]:.0f} ps early and {PASSTHRU_WINDOW_PS[1]:.0f} ps late.",
-        f"The figures come from ``{layout['database']}`` at commit {commit}, with parasitics "
-        f"{layout['parasitics']}. "
+        f"The figures come from ``{layout['database']}``, with parasitics {layout['parasitics']}. "
+        f"The check ran on the checkout at commit {commit}. "
         + ("" if layout["parasitics"].startswith("extracted")
            else "That database is not routed yet, so the wire delays of the clock tree are estimates. ")
         + "The SRAM clock pins load the tree with the pin capacitance of the macros' typical-only Liberty, so "
@@ -251,6 +251,13 @@ def main():
     if args.doc:
         if srams and passthru:
             commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
+            # The build reads the working tree, so changes that were not committed are named with the commit.
+            changed = subprocess.run(["git", "status", "--porcelain", "--", "rtl", "constraints", "flow", "tools",
+                                      "Makefile", "design.json"], capture_output=True, text=True).stdout.split("\n")
+            changed = sorted({line[3:].split("/")[0] for line in changed if line.strip()})
+            if commit and changed:
+                names = ", ".join(changed[:-1]) + " and " + changed[-1] if len(changed) > 1 else changed[0]
+                commit += f", with changes not yet committed in {names}"
             if not commit:
                 faults.append("no commit to name in the clock arrival table")
             else:
