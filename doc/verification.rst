@@ -151,8 +151,9 @@ Runs
      - 500 commands, one in ten failing a random check, with random stalls
        on ``rc_cpl_ready``, ``rready``, ``bready``, the doorbell readies and
        responses, and gaps on every bench-driven valid. Then completions
-       held until four CQs fill, and doorbells held while 200 commands
-       arrive, so that unrung values pile up.
+       held until four CQs fill, doorbell responses slowed until four
+       writes are outstanding, and doorbells held while 200 commands arrive,
+       so that unrung values pile up.
      - Handshakes, read latency under stalls, Doorbells
    * - ``core_reset``
      - ``rst_n`` alone in a 16-beat read, in a multi-beat CQE write,

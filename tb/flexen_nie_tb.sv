@@ -1095,6 +1095,7 @@ module flexen_nie_tb;
   longint   db_b_due [$];
   logic [1:0] db_b_resp [$];
   int       db_outstanding = 0;
+  int       db_outstanding_max = 0;
   logic     m_awvalid_prev = 0;
   logic     m_wvalid_prev = 0;
 
@@ -1191,6 +1192,8 @@ module flexen_nie_tb;
         aw.when = cycle;
         db_aw.push_back(aw);
         db_outstanding++;
+        if (db_outstanding > db_outstanding_max)
+          db_outstanding_max = db_outstanding;
         if (db_outstanding > 4)
           fail($sformatf("%0d doorbell writes outstanding", db_outstanding));
       end
@@ -2133,6 +2136,15 @@ module flexen_nie_tb;
     wait_cycles(4000);
     cpl_stall_percent = 40;
     wait_idle();
+
+    // Slow doorbell responses, so that four writes are outstanding
+    db_bresp_delay_max = 150;
+    for (int i = 0; i < 200; i++)
+      send_command(random_command(range(0, 15), 4, 2));
+    wait_idle();
+    db_bresp_delay_max = 12;
+    if (db_outstanding_max != 4)
+      fail($sformatf("at most %0d doorbell writes were outstanding", db_outstanding_max));
 
     // Doorbells held so that unrung tails and heads pile up
     db_awready_stall_percent = 100;
