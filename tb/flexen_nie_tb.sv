@@ -527,6 +527,8 @@ module flexen_nie_tb;
   logic [127:0] cq_shadow [DRIVES][32];
   int         list_holder [LISTS];
   int         pending_writes = 0;
+  int         cqe_pairs_in_beat = 0;
+  int         cqe_pairs_across_beats = 0;
   int         pending_reads = 0;
   int         drive_rr = 0;
 
@@ -912,6 +914,10 @@ module flexen_nie_tb;
     w.drive = d;
     w.kind = KIND_CQE;
     entry = dm_cq_tail_abs[d] % 32;
+    if (count == 2 && entry % 2 == 0)
+      cqe_pairs_in_beat++;
+    if (count == 2 && entry % 2 == 1)
+      cqe_pairs_across_beats++;
     w.addr = 17'(32'h2000 * d + 32'h1000 + 32'h10 * entry);
     first_beat = entry / 2;
     for (int k = 0; k < count; k++) begin
@@ -1016,6 +1022,7 @@ module flexen_nie_tb;
     int      count;
     int      entry;
     int      extra;
+    int      forced_ready;
     axi_read r;
     if (rst_n) begin
       for (int k = 0; k < DRIVES; k++) begin
@@ -1046,6 +1053,7 @@ module flexen_nie_tb;
         room = 31 - (dm_cq_tail_abs[d] - dm_cq_head_abs[d]);
         entry = dm_cq_tail_abs[d] % 32;
         ready = ready_now(d);
+        forced_ready = (aw_queue.size() < 4) ? ready : 0;
         extra = (dm_unexpected_pending[d] > 0) ? 1 : 0;
         if (dm_post_budget[d] == 0) begin
           ready = 0;
@@ -1055,8 +1063,10 @@ module flexen_nie_tb;
           ready = 0;
           extra = 0;
         end
+        // A forced group goes out whatever the budget, which keeps other posts back meanwhile
         if (dm_force_group[d] > 0) begin
-          if (ready >= dm_force_group[d] && room >= dm_force_group[d] && dm_force_group[d] <= 32 - entry) begin
+          if (forced_ready >= dm_force_group[d] && room >= dm_force_group[d]
+              && dm_force_group[d] <= 32 - entry) begin
             post_cqes(d, dm_force_group[d]);
             dm_force_group[d] = 0;
           end
@@ -2056,6 +2066,15 @@ module flexen_nie_tb;
     end
     wait_fetched(7, 16);
     wait_fetched(8, 16);
+    begin
+      int held;
+      held = 0;
+      for (int l = 0; l < LISTS; l++)
+        if (list_holder[l] != -1)
+          held++;
+      if (held != LISTS)
+        fail($sformatf("only %0d lists held where all 32 should be", held));
+    end
     c = build_command(9, 3, 1, 2'b10, 0);
     send_command(c);
     wait_cycles(3000);
@@ -2326,6 +2345,19 @@ module flexen_nie_tb;
 
   int feed_skip = -1;
 
+  // Has the drive post exactly count CQEs in one write.
+  task automatic post_group(int d, int count);
+    int waited;
+    dm_force_group[d] = count;
+    waited = 0;
+    while (dm_force_group[d] != 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 20000)
+        abort_run($sformatf("drive %0d never posted a group of %0d", d, count));
+    end
+  endtask
+
   function automatic bit queued_for(int d);
     foreach (cmd_queue[i])
       if (cmd_queue[i].drive == d)
@@ -2449,21 +2481,22 @@ module flexen_nie_tb;
     // Two CQEs in one beat, and two across a beat boundary in one burst
     for (int d = 0; d < 4; d++) begin
       dm_post_budget[d] = 0;
-      for (int i = 0; i < 3; i++)
+      for (int i = 0; i < 6; i++)
         send_command(build_command(d, 1, 1, 2'b01, 0));
     end
     for (int d = 0; d < 4; d++) begin
-      wait_fetched(d, 3);
+      wait_fetched(d, 6);
+      if (dm_cq_tail_abs[d] % 2 == 1)
+        post_group(d, 1);
+      post_group(d, 2);
+      post_group(d, 1);
+      post_group(d, 2);
       dm_post_budget[d] = -1;
-      if (dm_cq_tail_abs[d] % 2 == 0) begin
-        dm_force_group[d] = 2;
-        wait_cycles(50);
-        dm_force_group[d] = 0;
-      end else begin
-        dm_force_group[d] = 2;
-      end
     end
     wait_idle();
+    if (cqe_pairs_in_beat == 0 || cqe_pairs_across_beats == 0)
+      fail($sformatf("%0d CQE pairs in one beat and %0d across a beat boundary", cqe_pairs_in_beat,
+                     cqe_pairs_across_beats));
 
     // Two writes before the scanner comes, and writes that meet its read
     for (int gap = 0; gap < 24; gap++) begin
