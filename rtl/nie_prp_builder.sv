@@ -123,9 +123,11 @@ module nie_prp_builder #(
   end
 
   // ENTRY PACING
-  // After an entry of n pages the next entry of the same list is taken
-  // ceil(n / LANES) cycles later, so the input queue never runs ahead of the
-  // lanes. Entries that will be skipped go at one a cycle.
+  // After an entry of n pages the next entry is taken ceil(n / LANES) cycles
+  // later, so the input queue never runs ahead of the lanes. This holds after
+  // a list's last entry too, or the next list starts behind by that entry's
+  // steps and its entries back up. Entries that will be skipped go at one a
+  // cycle.
   logic        open_discard;
   logic        pace_pending;
   logic        pace_first;
@@ -154,7 +156,7 @@ module nie_prp_builder #(
       pace_total <= 8'd0;
       pace_total_over <= 1'b0;
     end else begin
-      pace_pending <= in_push && !rc_sg_data[96];
+      pace_pending <= in_push;
       if (pace_pending) begin
         pace_wait <= (pace_cycles <= 8'd1) ? 7'd0 : pace_cycles[6:0] - 7'd2;
         pace_total <= pace_sum[7:0];
@@ -332,7 +334,10 @@ module nie_prp_builder #(
   logic        fin_valid;
   logic        fin_flush;
 
-  assign exp_emit = exp_valid && (exp_remain != 8'd0) && row_space && !fin_flush;
+  // The next list's first step may run beside the flush of the last list's
+  // partial row. With up to four lanes, as the row assembly assumes, that
+  // step reaches no fourth entry and pushes no row of its own.
+  assign exp_emit = exp_valid && (exp_remain != 8'd0) && row_space;
   assign exp_done = exp_valid
                  && ((exp_remain == 8'd0) || (exp_emit && (exp_remain <= 8'(LANES))))
                  && (!exp_last || (!fin_valid && row_space));
@@ -374,22 +379,12 @@ module nie_prp_builder #(
     end
   end
 
-  // PRP1 AND SECOND PAGE
+  // PRP1
   logic [63:0] prp1;
-  logic [51:0] second_page;
-  logic        second_next;  // the second page is second_page + 1
 
-  // The second page is the first entry's next page, unless the first entry
-  // has only one page, and then it is the second entry's base.
   always_ff @(posedge clk) begin
-    if (ent_load && ent_first) begin
+    if (ent_load && ent_first)
       prp1 <= ent_addr;
-      second_page <= ent_addr[63:12];
-      second_next <= 1'b1;
-    end else if (ent_load && (page_total == 8'd1)) begin
-      second_page <= ent_addr[63:12];
-      second_next <= 1'b0;
-    end
   end
 
   // LANES
@@ -404,14 +399,29 @@ module nie_prp_builder #(
 
   logic [7:0]  lane_low [LANES];
 
+  // The lanes show the next step whether or not it is taken this cycle, so
+  // the row muxes do not wait for the stall terms. Rows and the row buffer
+  // only load on a taken step.
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
       lane_low[k] = {1'b0, exp_low} + 8'(k);
       lane_addr[k] = {lane_low[k][7] ? exp_high_next : exp_high, lane_low[k][6:0]};
       lane_page[k] = exp_page + 7'(k);
       lane_entry[k] = lane_page[k] - 7'd1;
-      lane_list[k] = exp_emit && (8'(k) < exp_remain) && (lane_page[k] != 7'd0);
+      lane_list[k] = exp_valid && (8'(k) < exp_remain) && (lane_page[k] != 7'd0);
       lane_next_row[k] = (lane_entry[k][6:2] != cur_entry[6:2]);
+    end
+  end
+
+  // SECOND PAGE
+  // The lane that shows page 1 holds the second page, so the verdict needs
+  // no adder. It shows the same address until the step is taken.
+  logic [51:0] second_page;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < LANES; k++) begin
+      if (lane_list[k] && (lane_page[k] == 7'd1))
+        second_page <= lane_addr[k];
     end
   end
 
@@ -434,10 +444,10 @@ module nie_prp_builder #(
     end
     for (int s = 0; s < 3; s++) begin
       buf_next[s] = row_buf[s];
-      buf_valid_next[s] = row_buf_valid[s];
+      buf_valid_next[s] = row_buf_valid[s] && !fin_flush;
     end
     for (int k = 0; k < LANES; k++) begin
-      if (lane_list[k] && !lane_next_row[k]) begin
+      if (lane_list[k] && !lane_next_row[k] && !fin_flush) begin
         row_out[lane_entry[k][1:0]] = lane_addr[k];
         if (lane_entry[k][1:0] == 2'd3)
           row_full = 1'b1;
@@ -456,6 +466,7 @@ module nie_prp_builder #(
   // LIST END
   logic [6:0]  end_pages;
   logic        end_size_bad;
+  logic        end_early_error;
   logic        end_error;
   logic        end_list;
   logic        end_partial;
@@ -463,12 +474,18 @@ module nie_prp_builder #(
   logic        flush_later;
   logic        fin_flush_push;
 
-  assign end_pages = exp_emit ? exp_page + exp_step[6:0] : exp_page;
+  assign end_pages = (exp_remain != 8'd0) ? exp_page + exp_step[6:0] : exp_page;
   assign byte_high_final = byte_high + {15'd0, byte_carry};
   assign end_size_bad = byte_overflow || (byte_carry && (byte_high == 16'hFFFF))
                      || ({byte_high_final, byte_low} != {3'd0, cmdq_expected[cmdq_rd_ptr]});
-  assign end_error = cmdq_discard[cmdq_rd_ptr] || err_shape || err_pages || end_size_bad;
-  assign end_list = !end_error && (end_pages > 7'd2);
+  assign end_early_error = cmdq_discard[cmdq_rd_ptr] || err_shape || err_pages;
+  assign end_error = end_early_error || end_size_bad;
+
+  // A list whose only fault is its byte total still flushes its last row,
+  // as it has already queued its full ones. The row goes into the list it
+  // holds, which the verdict frees, and the byte compare stays off the row
+  // queue.
+  assign end_list = !end_early_error && (end_pages > 7'd2);
   assign end_partial = (buf_valid_next != 3'b000);
   assign flush_now = list_end && end_list && !row_full && end_partial;
   assign flush_later = list_end && end_list && row_full && end_partial;
@@ -476,10 +493,12 @@ module nie_prp_builder #(
   always_ff @(posedge clk) begin
     if (!rst_n)
       row_buf_valid <= 3'b000;
-    else if (fin_flush_push || (list_end && !flush_later))
+    else if (list_end && !flush_later)
       row_buf_valid <= 3'b000;
     else if (exp_emit)
       row_buf_valid <= buf_valid_next;
+    else if (fin_flush_push)
+      row_buf_valid <= 3'b000;
   end
 
   always_ff @(posedge clk) begin
@@ -525,8 +544,9 @@ module nie_prp_builder #(
     end
   end
 
+  // A free slot loads every cycle, and a push only moves the pointer.
   always_ff @(posedge clk) begin
-    if (rows_push) begin
+    if (row_space) begin
       rows_index[rows_wr_ptr] <= push_index;
       for (int s = 0; s < 4; s++)
         rows_data[rows_wr_ptr][s] <= row_out[s];
@@ -549,10 +569,15 @@ module nie_prp_builder #(
   logic [14:0] fin_status;
   logic [63:0] fin_prp1;
   logic [51:0] fin_second_page;
-  logic        fin_second_next;
+  logic        fin_second_fresh;  // the second page is still in second_page
   logic        fin_two_pages;
   logic        fin_many_pages;
   logic        verdict_load;
+  logic [51:0] fin_second;
+
+  // The second page is copied the cycle after the list end, as the list may
+  // end in the step that shows it. No list ends in that cycle.
+  assign fin_second = fin_second_fresh ? second_page : fin_second_page;
 
   assign fin_flush_push = fin_flush && row_space;
   assign verdict_load = fin_valid && !fin_flush && (fin_rows == 2'd0) && !verdict_valid;
@@ -562,7 +587,9 @@ module nie_prp_builder #(
       fin_valid <= 1'b0;
       fin_flush <= 1'b0;
       fin_rows <= 2'd0;
+      fin_second_fresh <= 1'b0;
     end else begin
+      fin_second_fresh <= list_end;
       if (list_end)
         fin_valid <= 1'b1;
       else if (verdict_load)
@@ -590,12 +617,12 @@ module nie_prp_builder #(
       else
         fin_status <= 15'd0;
       fin_prp1 <= prp1;
-      fin_second_page <= second_page;
-      fin_second_next <= second_next;
       fin_two_pages <= (end_pages == 7'd2);
       fin_many_pages <= (end_pages > 7'd2);
       fin_flush_index <= cur_entry[5:2] + 4'd1;
     end
+    if (fin_second_fresh)
+      fin_second_page <= second_page;
   end
 
   // LIST POOL
@@ -647,10 +674,11 @@ module nie_prp_builder #(
 
   // Take a list once the third page is out, so it is held before the first
   // row is queued. The pick is a cycle old and only a take clears a bit, so
-  // no take follows another directly.
+  // no take follows another directly. A take in the cycle of the list end
+  // goes to the finishing list, which keeps the end out of the free map.
   assign pool_ready = pool_any && !pool_taken;
   assign fin_take = fin_valid && !fin_list_held && (fin_rows != 2'd0) && pool_ready;
-  assign cur_want = !list_held && !list_end
+  assign cur_want = !list_held
                  && ((rows_count > fin_rows)
                   || ((exp_page > 7'd2) && !err_shape && !err_pages && !cmdq_discard[cmdq_rd_ptr]));
   assign cur_take = cur_want && pool_ready && !fin_take;
@@ -676,7 +704,7 @@ module nie_prp_builder #(
       else if (cur_take)
         list_held <= 1'b1;
       if (list_end)
-        fin_list_held <= list_held;
+        fin_list_held <= list_held || cur_take;
       else if (fin_take)
         fin_list_held <= 1'b1;
       else if (verdict_load)
@@ -688,7 +716,7 @@ module nie_prp_builder #(
     if (cur_take)
       list_index <= pool_pick;
     if (list_end)
-      fin_list_index <= list_index;
+      fin_list_index <= list_held ? list_index : pool_pick;
     else if (fin_take)
       fin_list_index <= pool_pick;
   end
@@ -713,7 +741,7 @@ module nie_prp_builder #(
       verdict_status <= fin_status;
       verdict_prp1 <= fin_prp1;
       if (fin_two_pages)
-        verdict_prp2 <= {fin_second_page + {51'd0, fin_second_next}, 12'd0};
+        verdict_prp2 <= {fin_second, 12'd0};
       else if (fin_many_pages)
         verdict_prp2 <= list_address;
       else

@@ -485,6 +485,64 @@ module nie_prp_builder_tb;
     end
   endtask
 
+  // Sends lists back to back with no gaps, each entry a multiple of the lanes,
+  // and checks the spacing inside every list. The first entry of a list may
+  // wait on the list before it.
+  task automatic train_run(input int count);
+    int   sizes [$];
+    int   late;
+    sg_gap_pct = 0;
+    rate_gap = {};
+    sizes = {};
+    for (int l = 0; l < count; l++) begin
+      entry_t list [$];
+      entry_t en;
+      expect_t e;
+      logic [51:0] pages [$];
+      int entries;
+      int total;
+      entries = $urandom_range(4, 2);
+      do begin
+        list = {};
+        total = 0;
+        en.addr = {$urandom(), 20'($urandom_range(1023, 0)), 12'h000};
+        for (int i = 0; i < entries; i++) begin
+          en.len = 32'(PRP_LANES * $urandom_range(8, 1) * 4096);
+          list.push_back(en);
+          total += int'(en.len / 4096);
+          en.addr += 64'(en.len);
+        end
+      end while (total > 64);
+      reference(list, 1'b0, 16'(total - 1), 1'b1, e, pages);
+      foreach (list[i])
+        sizes.push_back((i == 0) ? -1 : int'(list[i - 1].len / 4096));
+      send_list(list, 1'b0, 16'(total - 1), 1'b1, e, pages);
+    end
+    wait_idle();
+    late = 0;
+    if (rate_gap.size() != sizes.size()) begin
+      $error("train took %0d entries, sent %0d", rate_gap.size(), sizes.size());
+      errors++;
+    end
+    foreach (sizes[i]) begin
+      int want;
+      if (sizes[i] >= 0) begin
+        want = (sizes[i] + PRP_LANES - 1) / PRP_LANES;
+        if (rate_gap[i] != want) begin
+          if (late < 5)
+            $error("train entry %0d taken %0d cycles after an entry of %0d pages, expected %0d",
+                   i, rate_gap[i], sizes[i], want);
+          late++;
+        end
+      end
+    end
+    if (late != 0) begin
+      $error("%0d of %0d train entries taken late", late, sizes.size());
+      errors++;
+    end
+    sg_gap_pct = 20;
+  endtask
+
   // SEQUENCE
   initial begin
     int kind;
@@ -534,6 +592,7 @@ module nie_prp_builder_tb;
     rate_run(16, 8);
     rate_run(5, 10, 1'b1);
     rate_run(2, 10, 1'b0, 64'h4000_0000);
+    train_run(60);
 
     // page addresses that carry far into the high bits
     begin
