@@ -10,7 +10,8 @@ LAYOUT_TIMEOUT_S := 1200
 
 # DATABASE UNDER CHECK
 # The final database when there is one, else the stage with the highest number.
-CHECK_STAGE ?= $(if $(wildcard $(BUILD)/final.odb),final,$(basename $(shell ls $(BUILD) 2>/dev/null | grep -E '^[0-9]+_[a-z0-9_]+\.odb$$' | sort -n | tail -1)))
+LATEST_STAGE := $(if $(wildcard $(BUILD)/final.odb),final,$(basename $(shell ls $(BUILD) 2>/dev/null | grep -E '^[0-9]+_[a-z0-9_]+\.odb$$' | sort -n | tail -1)))
+CHECK_STAGE ?= $(LATEST_STAGE)
 CHECK_DB := $(BUILD)/$(CHECK_STAGE).odb
 CHECK_NETLIST := $(BUILD)/$(CHECK_STAGE).v
 CHECK_OUT := $(CHECKS)/$(CHECK_STAGE)
@@ -28,6 +29,10 @@ check-inputs:
 	@test -n "$(CHECK_STAGE)" || { echo "no layout database in $(BUILD)"; exit 1; }
 	@test -f $(CHECK_DB) || { echo "$(CHECK_DB) is missing"; exit 1; }
 	@test -f $(CHECK_NETLIST) || { echo "$(CHECK_NETLIST) is missing"; exit 1; }
+ifeq ($(CHECK_STAGE),$(LATEST_STAGE))
+	@newer=$$(find $(BUILD)/ -maxdepth 1 -name '*.odb' -newer $(CHECK_DB) | head -3 | xargs); \
+	  test -z "$$newer" || { echo "$(CHECK_DB) is older than $$newer, so a build is running or left it stale"; exit 1; }
+endif
 	@mkdir -p $(CHECK_OUT)
 
 # CELL MODELS
@@ -107,7 +112,12 @@ define expect_failure
 endef
 
 checks-selftest: check-inputs $(CELL_MODELS)
-	@mkdir -p $(SELFTEST)
+	@mkdir -p $(SELFTEST)/stale
+	touch -d '1 hour ago' $(SELFTEST)/stale/final.odb $(SELFTEST)/stale/final.v
+	touch $(SELFTEST)/stale/7_detail_place.odb
+	$(call expect_failure,the choice of a database older than a stage,\
+	  $(MAKE) --no-print-directory check-inputs BUILD=$(SELFTEST)/stale,\
+	  $(SELFTEST)/stale.log,a build is running or left it stale)
 	$(call expect_failure,scan chains on a missing netlist,\
 	  python3 scripts/scan_chains.py --netlist $(SELFTEST)/missing.v --table $(SELFTEST)/missing.tsv,\
 	  $(SELFTEST)/chains_missing.log,FAIL cannot read)
