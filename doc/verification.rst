@@ -198,11 +198,12 @@ bench matters.
 Results
 -------
 
-The table gives the results of the runs on the integrated RTL, in Verilator
-with ``+period_ns=1`` and the default seed unless the run names one. The
-simulator gives the same results, with 6.87 cycles in ``workload``, because
-its processes draw from the bench's random stream in another order. All ten
-runs take about 5 seconds in Verilator.
+The table gives the results of the runs on the RTL of commit d9b8cb2, in
+Verilator with ``+period_ns=1`` and the default seed unless the run names
+one. The simulator gives the same results, with 6.85 cycles in
+``workload``, because its processes draw from the bench's random stream in
+another order. The ten runs send 36,384 commands and take about 5 seconds
+in Verilator. The sign-off's bench check passes on this commit.
 
 .. list-table::
    :header-rows: 1
@@ -212,17 +213,17 @@ runs take about 5 seconds in Verilator.
      - Figures
    * - ``workload``
      - Pass
-     - ``cycles_per_submission`` 6.89, ``cycles_per_completion`` 6.89
+     - ``cycles_per_submission`` 6.86, ``cycles_per_completion`` 6.85
    * - ``prp_rate``
-     - Fail (listed miss below)
-     - ``prp_entries_per_cycle`` 1.93, ``prp_lanes`` 2
+     - Pass
+     - ``prp_entries_per_cycle`` 2.00, ``prp_lanes`` 2
    * - ``errors``
      - Pass
      -
    * - ``wrap``
      - Pass
      -
-   * - ``backpressure``
+   * - ``backpressure`` (seed 2)
      - Pass
      -
    * - ``core_reset``
@@ -241,21 +242,17 @@ runs take about 5 seconds in Verilator.
      - Pass
      - 197 cases
 
-Listed misses
-^^^^^^^^^^^^^
-
-- ``prp_rate``: the PRP builder takes 32 of 370 entries (27 of 354 in the
-  simulator) later than ceil(n / 2) cycles after an entry of n pages,
-  although no drive is reading. An entry of 2 pages is followed 2 or 3
-  cycles later instead of 1, and one of 4 pages up to 7 cycles later
-  instead of 2. The first case is at cycle 9683 (3 cycles after an entry of
-  4 pages). The figure is 1.93 pages a cycle instead of 2. With drives reading lists while they are built it
-  fell to about 1.69, which the note allows, since drive reads win over the
-  builder's writes at the PRP pairs.
-
 Faults found and since fixed
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
+- ``prp_rate``: the PRP builder took 32 of 370 entries (27 of 354 in the
+  simulator) later than ceil(n / 2) cycles after an entry of n pages,
+  although no drive was reading. An entry of 2 pages was followed 2 or 3
+  cycles later instead of 1, and one of 4 pages up to 7 cycles later
+  instead of 2. The first case was at cycle 9683 (3 cycles after an entry
+  of 4 pages), and the figure was 1.93 pages a cycle. With drives reading
+  lists while they were built it fell to about 1.69. Since commit d9b8cb2
+  every entry is on time with seeds 1 to 6.
 - ``review`` (seed 2): in the first STATE read that showed FLUSHING low,
   the SQ tail sometimes still held its value from before the flush, while
   the SQ head, CQ head and phase were already reset. In Verilator the first
@@ -263,9 +260,13 @@ Faults found and since fixed
   it was drive 5 at cycle 23758, which read 0x80001D00 after 0x9C1C1D02 at
   the poll before, and a read 70 cycles later showed 0x80000000. It
   happened in about one flush in twenty while other drives had traffic.
-  FLUSHING now stays set until the tail is cleared, and the run passes with
-  seeds 1 to 22. The run stays in with seed 2, where it showed in both
-  simulators.
+  Since commit 0cffc6f FLUSHING stays set until the tail is cleared, and
+  the run passes with seeds 1 to 22. The run stays in with seed 2, where it
+  showed in both simulators.
+
+The ``prp_rate`` run builds its lists while drives do not fetch, because
+drive reads win over the builder's writes at the PRP pairs and would slow
+it below the stated rate.
 
 Checks seen failing
 -------------------
