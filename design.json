@@ -68,7 +68,8 @@
       "+test=apb_reset",
       "+test=review",
       "+test=review +seed=2",
-      "+test=prp_vectors"
+      "+test=prp_vectors",
+      "+test=counters"
     ],
     "timescale": "1ns/1ps"
   },

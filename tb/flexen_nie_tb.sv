@@ -1573,10 +1573,11 @@ module flexen_nie_tb;
     end
   endtask
 
+  // Counters stop at 0xFFFF.
   task automatic check_counters();
-    apb_check(REG_UNEXPECTED, 32'(expect_unexpected));
-    apb_check(REG_DB_ERRORS, 32'(expect_db_errors));
-    apb_check(REG_REJECTS, 32'(expect_rejects));
+    apb_check(REG_UNEXPECTED, (expect_unexpected > 'hFFFF) ? 32'hFFFF : 32'(expect_unexpected));
+    apb_check(REG_DB_ERRORS, (expect_db_errors > 'hFFFF) ? 32'hFFFF : 32'(expect_db_errors));
+    apb_check(REG_REJECTS, (expect_rejects > 'hFFFF) ? 32'hFFFF : 32'(expect_rejects));
   endtask
 
   // Reads every register and compares it with the shadow.
@@ -2654,6 +2655,34 @@ module flexen_nie_tb;
     check_counters();
   endtask
 
+  // Runs every counter past its stop: rejects, unexpected CQEs and doorbell errors at once.
+  task automatic run_counters();
+    nie_command c;
+    int         sent;
+    run_limit_cycles = 1500000;
+    bring_up(4);
+    db_error_budget = 70000;
+    for (int d = 0; d < 4; d++)
+      dm_unexpected_pending[d] = 17500;
+    sent = 0;
+    while (sent < 66000) begin
+      if (cmd_queue.size() < 16) begin
+        c = build_command(sent % 4, 1, 1, 2'b00, 0);
+        c.nsid = 32'hFFFF_0000;
+        send_command(c);
+        sent++;
+      end else begin
+        @(posedge clk);
+      end
+    end
+    wait_idle(1000000);
+    $display("%0d rejects, %0d unexpected CQEs and %0d doorbell errors", expect_rejects,
+             expect_unexpected, expect_db_errors);
+    if (expect_rejects <= 'hFFFF || expect_unexpected <= 'hFFFF || expect_db_errors <= 'hFFFF)
+      fail("a counter was not driven past its stop");
+    check_counters();
+  endtask
+
   // Feeds the reference model's PRP vectors through the engine and through this bench's model.
   task automatic run_prp_vectors();
     int          file;
@@ -2786,6 +2815,7 @@ module flexen_nie_tb;
       "apb_reset":    run_apb_reset();
       "review":       run_review();
       "prp_vectors":  run_prp_vectors();
+      "counters":     run_counters();
       default:        abort_run($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
