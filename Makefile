@@ -36,7 +36,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* DHL* DLL*
 
 # SETTINGS BY STAGE
 SYNTH_EFFORT := medium
-PLACE_DENSITY := 0.65
+PLACE_DENSITY := 0.40
 RESET_SYNC_STAGE := hold_stage
 EQUIV_BUDGET_S := 1200
 
@@ -58,7 +58,7 @@ define content_stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan pdn taps scan place cts global-route report-place report-cts ci-flow check-floorplan-test eqcheck early clean FORCE
+.PHONY: all synth floorplan pdn taps scan place cts global-route route eco final gds signoff signoff-partial report-place report-cts report-route ci-flow check-floorplan-test eqcheck early clean FORCE
 all: place
 
 # SYNTHESIS
@@ -72,9 +72,9 @@ $(BUILD)/synth/synth.v: $(STAMPS)/synth
 synth: $(BUILD)/synth/synth.v
 
 # LAYOUT STAGES
-# $(call layout_stage,NAME,INPUT,SCRIPT[,SDC,AFTER_TREE])
+# $(call layout_stage,NAME,INPUT,SCRIPT[,SDC,AFTER_TREE,MORE_SCRIPTS])
 define layout_stage
-$(STAMPS)/$(1): $(2) flow/$(3) flow/load.tcl $(or $(4),$(FUNC_SDC)) tools/tools.mk FORCE
+$(STAMPS)/$(1): $(2) flow/$(3) flow/load.tcl $(6) $(or $(4),$(FUNC_SDC)) tools/tools.mk FORCE
 	$$(content_stamp)
 
 $(BUILD)/$(1).odb: $(STAMPS)/$(1)
@@ -90,9 +90,23 @@ $(eval $(call layout_stage,4_scan_swap,$(BUILD)/3_taps.odb,scan_swap.tcl))
 $(eval $(call layout_stage,5_global_place,$(BUILD)/4_scan_swap.odb,global_place.tcl))
 $(eval $(call layout_stage,6_scan_stitch,$(BUILD)/5_global_place.odb,scan_stitch.tcl))
 $(eval $(call layout_stage,7_detail_place,$(BUILD)/6_scan_stitch.odb,detail_place.tcl))
-$(eval $(call layout_stage,8_cts,$(BUILD)/7_detail_place.odb,cts.tcl))
+$(eval $(call layout_stage,8_cts,$(BUILD)/7_detail_place.odb,cts.tcl,,,flow/clock_groups.tcl))
 $(eval $(call layout_stage,9_shift_hold,$(BUILD)/8_cts.odb,shift_hold.tcl,$(SHIFT_SDC),1))
 $(eval $(call layout_stage,10_global_route,$(BUILD)/9_shift_hold.odb,global_route.tcl,$(FUNC_SDC),1))
+$(eval $(call layout_stage,11_detail_route,$(BUILD)/10_global_route.odb,detail_route.tcl,$(FUNC_SDC),1))
+$(eval $(call layout_stage,12_eco,$(BUILD)/11_detail_route.odb,eco.tcl,$(FUNC_SDC),1,flow/clock_groups.tcl))
+$(eval $(call layout_stage,final,$(BUILD)/12_eco.odb,fill.tcl,$(FUNC_SDC),1))
+
+# GDS
+# The macros have no layout in the kit, so their cells stay empty in the stream.
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(STAMPS)/gds: $(BUILD)/final.odb flow/merge_gds.py FORCE
+	$(content_stamp)
+
+$(BUILD)/final.gds: $(STAMPS)/gds
+	python3 flow/merge_gds.py --def $(BUILD)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --allow-empty 'fakeram.*' --out $@ > $(LOGS)/gds.log 2>&1 \
+	  || { tail -20 $(LOGS)/gds.log; exit 1; }
 
 floorplan: $(BUILD)/1_floorplan.odb
 pdn: $(BUILD)/2_pdn.odb
@@ -101,6 +115,20 @@ scan: $(BUILD)/6_scan_stitch.odb
 place: $(BUILD)/7_detail_place.odb
 cts: $(BUILD)/9_shift_hold.odb
 global-route: $(BUILD)/10_global_route.odb
+route: $(BUILD)/11_detail_route.odb
+eco: $(BUILD)/12_eco.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+
+# SIGN-OFF
+# One whole run of the sign-off command on the final layout, then the project's own checks.
+signoff: $(BUILD)/final.gds
+	signoff run signoff/$(TOP).toml
+	$(MAKE) checks
+
+# Between layouts, the timing and clock groups alone.
+signoff-partial: $(BUILD)/final.gds
+	signoff run signoff/$(TOP).toml --only slack,electrical,clocks --out build/signoff_partial
 
 # CI FLOW
 # The constraint checks read the log of a session that loads the stitched design, because the timer reports a
@@ -134,10 +162,10 @@ clean:
 
 # TIMING BY MODE
 # Each mode is timed alone, as sign-off does, with scan enable under its mode's case analysis.
-# $(call report_modes,STAGE,AFTER_TREE)
+# $(call report_modes,STAGE,AFTER_TREE[,ROUTED])
 define report_modes
-STAGE_INPUT=$(BUILD)/$(1).odb FLOW_SDC=$(CURDIR)/$(FUNC_SDC) CLOCK_TREE_BUILT=$(2) $(call run_stage,flow/report_timing.tcl,$(LOGS)/timing_$(1)_func.log)
-STAGE_INPUT=$(BUILD)/$(1).odb FLOW_SDC=$(CURDIR)/$(SHIFT_SDC) CLOCK_TREE_BUILT=$(2) $(call run_stage,flow/report_timing.tcl,$(LOGS)/timing_$(1)_shift.log)
+STAGE_INPUT=$(BUILD)/$(1).odb FLOW_SDC=$(CURDIR)/$(FUNC_SDC) CLOCK_TREE_BUILT=$(2) ROUTED=$(3) $(call run_stage,flow/report_timing.tcl,$(LOGS)/timing_$(1)_func.log)
+STAGE_INPUT=$(BUILD)/$(1).odb FLOW_SDC=$(CURDIR)/$(SHIFT_SDC) CLOCK_TREE_BUILT=$(2) ROUTED=$(3) $(call run_stage,flow/report_timing.tcl,$(LOGS)/timing_$(1)_shift.log)
 grep -h '^TIMING\|^worst slack\|^tns\|^ARRIVAL' $(LOGS)/timing_$(1)_func.log $(LOGS)/timing_$(1)_shift.log
 endef
 
@@ -146,3 +174,6 @@ report-place: $(BUILD)/7_detail_place.odb
 
 report-cts: $(BUILD)/9_shift_hold.odb
 	$(call report_modes,9_shift_hold,1)
+
+report-route: $(BUILD)/final.odb
+	$(call report_modes,final,1,1)

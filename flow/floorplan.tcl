@@ -115,6 +115,31 @@ foreach gap_llx $pair_gaps {
     [expr {round(($gap_llx + $pair_gap) * $dbu)}] [expr {round($core_ury * $dbu)}]]
 }
 
+# The channels carry each macro's 128 read and 128 write wires down to the band, and a cell there would take the
+# tracks that reach them. Their rows are removed up to the top of the write pins. The rows above, beside the address
+# and clock pins, stay for the clock buffers and the hold buffers of those pins.
+set pin_zone_top [expr {$macro_y + 74.5}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] > round($pin_zone_top * $dbu)} continue
+  foreach channel $channels {
+    lassign $channel pair channel_llx channel_urx
+    if {[$box xMin] >= round(($channel_llx - 1) * $dbu) && [$box xMax] <= round(($channel_urx + 1) * $dbu)} {
+      odb::dbRow_destroy $row
+      break
+    }
+  }
+}
+
+# The rows left at the top of each channel are kept from the placer by a soft blockage, which the legalizer still
+# fills. Logic drawn there by the write pins below would leave no room for the macros' clock buffers.
+foreach channel $channels {
+  lassign $channel pair channel_llx channel_urx
+  set blockage [odb::dbBlockage_create $block [expr {round($channel_llx * $dbu)}] [expr {round($pin_zone_top * $dbu)}] \
+    [expr {round($channel_urx * $dbu)}] [expr {round($core_ury * $dbu)}]]
+  $blockage setSoft
+}
+
 # PINS
 set band_top [expr {$macro_y - 1}]
 set centre [expr {($core_llx + $core_urx) / 2}]
@@ -126,8 +151,11 @@ proc port_names {patterns} {
   return $names
 }
 
-set_io_pin_constraint -pin_names [port_names {pt_in_data[*] pt_cr_out[*]}] -region left:[expr {$macro_y + 1}]-[expr {$core_ury - 1}]
-set_io_pin_constraint -pin_names [port_names {pt_out_data[*] pt_cr_in[*]}] -region right:[expr {$macro_y + 1}]-[expr {$core_ury - 1}]
+# The pass-through takes the upper half of the row. Its M6 segment over the macros then stays clear of the read
+# wires, which leave the channels over the lower 37 um of the macros, where the read pins are.
+set passthru_low [expr {$core_ury - 42}]
+set_io_pin_constraint -pin_names [port_names {pt_in_data[*] pt_cr_out[*]}] -region left:[expr {$passthru_low}]-[expr {$core_ury - 1}]
+set_io_pin_constraint -pin_names [port_names {pt_out_data[*] pt_cr_in[*]}] -region right:[expr {$passthru_low}]-[expr {$core_ury - 1}]
 set_io_pin_constraint -pin_names [port_names {rc_*}] -region left:[expr {$core_lly + 1}]-$band_top
 set_io_pin_constraint -pin_names [port_names {s_axi_*}] -region bottom:[expr {$centre - 75}]-[expr {$centre + 75}]
 set_io_pin_constraint -pin_names [port_names {m_axi_*}] -region bottom:[expr {$centre + 80}]-[expr {$centre + 130}]

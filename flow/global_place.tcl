@@ -45,7 +45,8 @@ dict for {side members} $stages {
 }
 
 # PLACEMENT
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.85 -routability_max_inflation_ratio 4 \
+  -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
 # CHECKPOINT
 write_db $::env(STAGE_OUTPUT).odb

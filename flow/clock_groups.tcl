@@ -1,0 +1,147 @@
+# CLOCK SINK GROUPS
+# Arrivals are nominal: the late arrival taken back over the 5% late derate of the clock path. On a routed design
+# each pin's offset between extraction and the estimate is added, so that sizing on the estimate aims at what
+# extraction will read.
+set ::arrival_offset [dict create]
+set ::resized_clock_drivers {}
+
+proc nominal_arrival {pin} {
+  set offset 0.0
+  if {[dict exists $::arrival_offset [get_full_name $pin]]} { set offset [dict get $::arrival_offset [get_full_name $pin]] }
+  expr {[get_property $pin arrival_max_rise] / 1.05 + $offset}
+}
+
+# Records each pin's offset: the arrival after extraction less the arrival on the estimate.
+proc measure_arrival_offsets {pins} {
+  set ::arrival_offset [dict create]
+set ::resized_clock_drivers {}
+  extract_parasitics -for_timing
+  set extracted [dict create]
+  foreach pin $pins { dict set extracted [get_full_name $pin] [expr {[get_property $pin arrival_max_rise] / 1.05}] }
+  estimate_parasitics -placement
+  set offsets [dict create]
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    dict set offsets $name [expr {[dict get $extracted $name] - [get_property $pin arrival_max_rise] / 1.05}]
+  }
+  set ::arrival_offset $offsets
+}
+
+proc arrival_range {pins} {
+  set low 1e9
+  set high -1e9
+  set sum 0.0
+  foreach pin $pins {
+    set value [nominal_arrival $pin]
+    set low [expr {min($low, $value)}]
+    set high [expr {max($high, $value)}]
+    set sum [expr {$sum + $value}]
+  }
+  return [list $low [expr {$sum / max(1, [llength $pins])}] $high]
+}
+
+proc register_clock_pin {pin} {
+  set cell [get_cells -of_objects $pin]
+  if {![get_property [get_lib_cells -of_objects $cell] is_sequential]} { return "" }
+  if {[string match fakeram* [get_property $cell ref_name]]} { return "" }
+  return [get_pins -of_objects $cell -filter "name == CLK"]
+}
+
+proc clock_sink_groups {} {
+  set groups [dict create sram {} feeding {} passthru {} port {} other {}]
+  set taken [dict create]
+
+  foreach cell [get_cells -hierarchical *] {
+    if {![string match fakeram* [get_property $cell ref_name]]} continue
+    dict lappend groups sram [get_pins -of_objects $cell -filter "name == clk"]
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] eq "clk"} continue
+      foreach start [get_fanin -to $pin -startpoints_only -flat] {
+        if {[get_property $start direction] ne "input" || [get_property $start lib_pin_name] ne "CLK"} continue
+        set name [get_full_name $start]
+        if {![dict exists $taken $name]} { dict set taken $name feeding; dict lappend groups feeding $start }
+      }
+    }
+  }
+
+  foreach pin [get_pins -hierarchical u_passthru.*/CLK] {
+    set name [get_full_name $pin]
+    if {![dict exists $taken $name]} { dict set taken $name passthru; dict lappend groups passthru $pin }
+  }
+
+  set inputs [get_ports -filter "direction == input" {pt_* rc_* s_axi_* m_axi_*}]
+  set outputs [get_ports -filter "direction == output" {pt_* rc_* s_axi_* m_axi_*}]
+  set port_pins {}
+  foreach end [get_fanout -from $inputs -endpoints_only -flat] {
+    if {[get_property $end direction] eq "input"} { lappend port_pins {*}[register_clock_pin $end] }
+  }
+  foreach start [get_fanin -to $outputs -startpoints_only -flat] {
+    if {[get_property $start direction] eq "input" && [get_property $start lib_pin_name] eq "CLK"} { lappend port_pins $start }
+  }
+  foreach pin $port_pins {
+    set name [get_full_name $pin]
+    if {[dict exists $taken $name] && [dict get $taken $name] ne "feeding"} continue
+    if {[dict exists $taken "port $name"]} continue
+    dict set taken "port $name" 1
+    dict lappend groups port $pin
+  }
+
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    if {![dict exists $taken [get_full_name $pin]]} { dict lappend groups other $pin }
+  }
+  return $groups
+}
+
+# Sizes the buffer that drives each net of the given clock pins, so that those pins on that net land as far inside
+# the window as the cells allow, nearest its middle among the sizes that fit, without the slew at any of them
+# passing the limit. A net that comes early even behind the slowest size gets a second buffer in front of its
+# driver, and is sized again. At a level of one, the buffer a stage further up is sized instead.
+proc best_clock_driver {inst members window cells slew_limit} {
+  lassign $window window_low window_high
+  set middle [expr {($window_low + $window_high) / 2.0}]
+  set original [[$inst getMaster] getName]
+  set best [list $original 1e9 0.0]
+  foreach cell $cells {
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    estimate_parasitics -placement
+    lassign [arrival_range $members] low mean high
+    set slew 0.0
+    foreach pin $members { set slew [expr {max($slew, [get_property $pin slew_max])}] }
+    if {$slew > $slew_limit} continue
+    set outside [expr {max(0.0, $window_low - $low) + max(0.0, $high - $window_high)}]
+    set error [expr {100.0 * $outside + abs($mean - $middle)}]
+    if {$error < [lindex $best 1]} { set best [list $cell $error [expr {$window_low - $low}]] }
+  }
+  if {[lindex $best 0] ne $original} { lappend ::resized_clock_drivers $inst }
+  $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  return [lindex $best 2]
+}
+
+proc size_clock_drivers {pins window cells slew_limit {level 0}} {
+  set block [ord::get_db_block]
+  set by_net [dict create]
+  foreach pin $pins {
+    set net [get_nets -of_objects $pin]
+    for {set step 0} {$step < $level} {incr step} {
+      set driver [get_pins -of_objects $net -filter "direction == output"]
+      set net [get_nets -of_objects [get_pins [get_full_name [get_cells -of_objects $driver]]/A]]
+    }
+    dict lappend by_net [get_full_name $net] $pin
+  }
+  set index 0
+  dict for {net members} $by_net {
+    set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set early [best_clock_driver $inst $members $window $cells $slew_limit]
+    if {$early > 1.0} {
+      lassign [$inst getLocation] x y
+      lappend ::resized_clock_drivers [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$inst getName]/A] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clock_delay -net_name clock_delay]
+      best_clock_driver $inst $members $window $cells $slew_limit
+    }
+  }
+  estimate_parasitics -placement
+}

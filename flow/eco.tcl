@@ -1,0 +1,75 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/clock_groups.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# TIMING ON THE ROUTES
+extract_parasitics -for_timing
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# CLOCK WINDOWS ON THE ROUTES
+# The tree was sized on estimated wires, which read its long wires slower than extraction does, by 8 to 17 ps and
+# not alike for every net. Each pin's offset between the two is measured once, the clock buffers are sized again
+# on the estimate plus that offset, and only the nets of the buffers that changed are routed again.
+set groups [clock_sink_groups]
+measure_arrival_offsets [concat {*}[dict values $groups]]
+set leaf_cells {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R}
+set slow_cells {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+global_route -start_incremental
+size_clock_drivers [dict get $groups passthru] {282 311} $leaf_cells 50
+size_clock_drivers [dict get $groups port] {284 300} $leaf_cells 50
+size_clock_drivers [dict get $groups feeding] {311 324} $slow_cells 50
+size_clock_drivers [dict get $groups sram] {277 288} $slow_cells 50 1
+size_clock_drivers [dict get $groups sram] {277 288} {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L} 50
+set touched [dict create]
+foreach inst $::resized_clock_drivers {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+  }
+}
+# Only the changed buffers may move while they are legalized, because a moved cell would leave its wires behind.
+set changed [dict create]
+foreach inst $::resized_clock_drivers { dict set changed [$inst getName] 1 }
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[dict exists $changed [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+detailed_route -verbose 0
+puts "ECO [llength $::resized_clock_drivers] clock buffers changed, [dict size $touched] nets routed again"
+set ::arrival_offset [dict create]
+
+# REPAIR ROUNDS
+# Each round repairs on extracted wires, routes the changed nets again and extracts afresh, and a round that
+# loses is taken back. Hold keeps 5 ps in hand, because the fast corner is not loaded in this session.
+repair_routed_timing -rounds 3 -hold_margin 5 -extract_args {-for_timing}
+check_wiring
+
+# REPORTS
+extract_parasitics -for_timing
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set groups [clock_sink_groups]
+dict for {name pins} $groups {
+  lassign [arrival_range $pins] low mean high
+  puts [format "CTS %-9s %5d pins, nominal %6.1f to %6.1f ps, mean %6.1f on the routes" $name [llength $pins] $low $high $mean]
+}
+
+# CHECKPOINT
+write_db $::env(STAGE_OUTPUT).odb
+write_def $::env(STAGE_OUTPUT).def
+write_verilog $::env(STAGE_OUTPUT).v
