@@ -8,6 +8,7 @@ model:
 	$(MODEL_RUN) model/queue_protocol.m queue_protocol
 	$(MODEL_RUN) model/queue_protocol.m queue_protocol_wide SQ_SIZE=4 CQ_SIZE=4
 	$(MODEL_RUN) model/pipeline.m pipeline
+	$(MODEL_RUN) model/pipeline.m pipeline_shared_pool CQ_SIZE=2 SHARED_POOL=1
 
 # REFERENCE MODEL
 

@@ -20,14 +20,14 @@ type
 
   Phase: enum { STEP_HOST, STEP_DRIVE, STEP_CLOCK };
   HostState: enum { HOST_IDLE, HOST_SENT };
-  IntakeStage: enum { IN_EMPTY, IN_BUILD, IN_ALLOC, IN_SQE_LOW, IN_SQE_HIGH, IN_TAIL };
+  IntakeStage: enum { INTAKE_EMPTY, INTAKE_BUILD, INTAKE_ALLOC, INTAKE_SQE_LOW, INTAKE_SQE_HIGH, INTAKE_TAIL };
   ScanStage: enum {
-    SC_IDLE, SC_READ, SC_READ_WAIT, SC_COMPARE,
-    SC_LOOKUP, SC_LOOKUP_WAIT, SC_CHECK, SC_RELEASE,
-    SC_FLUSH_LOOKUP, SC_FLUSH_WAIT, SC_FLUSH_CHECK, SC_FLUSH_RELEASE, SC_FLUSH_CLEAR
+    SCAN_IDLE, SCAN_READ, SCAN_READ_WAIT, SCAN_COMPARE,
+    SCAN_LOOKUP, SCAN_LOOKUP_WAIT, SCAN_CHECK, SCAN_RELEASE,
+    SCAN_FLUSH_LOOKUP, SCAN_FLUSH_WAIT, SCAN_FLUSH_CHECK, SCAN_FLUSH_RELEASE, SCAN_FLUSH_CLEAR
   };
   SlotState: enum { SLOT_EMPTY, SLOT_LOW, SLOT_WRITTEN, SLOT_POSTED, SLOT_FETCHED };
-  DriveAction: enum { DRV_NONE, DRV_FETCH, DRV_POST_ONE, DRV_POST_TWO, DRV_TAKE_TAIL, DRV_TAKE_HEAD };
+  DriveAction: enum { DRIVE_NONE, DRIVE_FETCH, DRIVE_POST_ONE, DRIVE_POST_TWO, DRIVE_TAKE_TAIL, DRIVE_TAKE_HEAD };
 
   CidEntry: record
     busy: boolean;
@@ -83,11 +83,11 @@ var
   flushing: boolean;
 
   -- Intake and builder
-  in_stage: IntakeStage;
-  in_tag: Tag;
-  in_has_list: boolean;
-  in_list: ListId;
-  in_cid: Cid;
+  intake_stage: IntakeStage;
+  intake_tag: Tag;
+  intake_has_list: boolean;
+  intake_list: ListId;
+  intake_cid: Cid;
   free_cid: array[Cid] of boolean;
   list_busy: array[ListId] of boolean;
   list_elsewhere: array[ListId] of boolean;    -- held by another drive's command
@@ -101,29 +101,29 @@ var
   cq: array[CqIndex] of CqEntry;
 
   -- Scanner
-  sc_stage: ScanStage;
+  scan_stage: ScanStage;
   pending: boolean;
   again: boolean;
   cq_head: CqIndex;
   cq_phase: Bit;
   sq_head: SqIndex;
-  sc_entry: CqEntry;
-  sc_lookup: CidEntry;
-  sc_slot: Cid;
-  sc_row: CqRow;
+  scan_entry: CqEntry;
+  scan_lookup: CidEntry;
+  scan_slot: Cid;
+  scan_row: CqRow;
 
   -- Doorbell unit
   unrung_tail: SqIndex;
   unrung_head: CqIndex;
 
   -- Drive
-  drv_sq_tail: SqIndex;
-  drv_sq_head: SqIndex;
-  drv_cq_tail: CqIndex;
-  drv_cq_head: CqIndex;
-  drv_phase: Bit;
-  drv_cmd: array[Cid] of DriveCommand;
-  drv_write: CqWrite;
+  drive_sq_tail: SqIndex;
+  drive_sq_head: SqIndex;
+  drive_cq_tail: CqIndex;
+  drive_cq_head: CqIndex;
+  drive_phase: Bit;
+  drive_command: array[Cid] of DriveCommand;
+  drive_write: CqWrite;
 
   -- Checker state
   slot_state: array[SqIndex] of SlotState;
@@ -144,7 +144,7 @@ end;
 
 function cq_used(): 0..CQ_SIZE;
 begin
-  return (drv_cq_tail + CQ_SIZE - drv_cq_head) % CQ_SIZE;
+  return (drive_cq_tail + CQ_SIZE - drive_cq_head) % CQ_SIZE;
 end;
 
 procedure complete(t: Tag);
@@ -158,17 +158,17 @@ begin
   offer := false;
   undefine offer_tag;
   undefine offer_list;
-  action := DRV_NONE;
+  action := DRIVE_NONE;
   undefine action_cids;
 end;
 
 procedure clear_intake();
 begin
-  in_stage := IN_EMPTY;
-  undefine in_tag;
-  undefine in_has_list;
-  undefine in_list;
-  undefine in_cid;
+  intake_stage := INTAKE_EMPTY;
+  undefine intake_tag;
+  undefine intake_has_list;
+  undefine intake_list;
+  undefine intake_cid;
 end;
 
 procedure clear_cid_entry(c: Cid);
@@ -181,32 +181,32 @@ end;
 
 procedure clear_scan_data();
 begin
-  undefine sc_entry;
-  undefine sc_lookup;
-  undefine sc_slot;
-  undefine sc_row;
+  undefine scan_entry;
+  undefine scan_lookup;
+  undefine scan_slot;
+  undefine scan_row;
 end;
 
 procedure clear_drive_write();
 begin
-  drv_write.valid := false;
-  undefine drv_write.first;
-  undefine drv_write.count;
-  undefine drv_write.cids;
-  undefine drv_write.tags;
-  undefine drv_write.sqhd;
+  drive_write.valid := false;
+  undefine drive_write.first;
+  undefine drive_write.count;
+  undefine drive_write.cids;
+  undefine drive_write.tags;
+  undefine drive_write.sqhd;
 end;
 
 procedure drive_restart();
 begin
-  drv_sq_tail := 0;
-  drv_sq_head := 0;
-  drv_cq_tail := 0;
-  drv_cq_head := 0;
-  drv_phase := 1;
+  drive_sq_tail := 0;
+  drive_sq_head := 0;
+  drive_cq_tail := 0;
+  drive_cq_head := 0;
+  drive_phase := 1;
   for c: Cid do
-    drv_cmd[c].held := false;
-    undefine drv_cmd[c].tag;
+    drive_command[c].held := false;
+    undefine drive_command[c].tag;
   end;
   clear_drive_write();
 end;
@@ -270,7 +270,7 @@ begin
     undefine cq[e];
     cq[e].phase := 0;
   end;
-  sc_stage := SC_IDLE;
+  scan_stage := SCAN_IDLE;
   pending := false;
   again := false;
   cq_head := 0;
@@ -298,7 +298,7 @@ end;
 
 ruleset t: Tag; with_list: boolean do
   rule "host offers command"
-    phase = STEP_HOST & host[t] = HOST_IDLE & in_stage = IN_EMPTY
+    phase = STEP_HOST & host[t] = HOST_IDLE & intake_stage = INTAKE_EMPTY
   ==>
   begin
     offer := true;
@@ -319,11 +319,11 @@ begin
 end;
 
 rule "drive fetches SQE"
-  phase = STEP_DRIVE & enable & drv_sq_head != drv_sq_tail
-  & (exists c: Cid do !drv_cmd[c].held end)
+  phase = STEP_DRIVE & enable & drive_sq_head != drive_sq_tail
+  & (exists c: Cid do !drive_command[c].held end)
 ==>
 begin
-  action := DRV_FETCH;
+  action := DRIVE_FETCH;
   phase := STEP_CLOCK;
 end;
 
@@ -331,7 +331,7 @@ rule "drive takes SQ tail doorbell"
   phase = STEP_DRIVE & enable & !isundefined(unrung_tail)
 ==>
 begin
-  action := DRV_TAKE_TAIL;
+  action := DRIVE_TAKE_TAIL;
   phase := STEP_CLOCK;
 end;
 
@@ -339,17 +339,17 @@ rule "drive takes CQ head doorbell"
   phase = STEP_DRIVE & enable & !isundefined(unrung_head)
 ==>
 begin
-  action := DRV_TAKE_HEAD;
+  action := DRIVE_TAKE_HEAD;
   phase := STEP_CLOCK;
 end;
 
 ruleset c: Cid do
   rule "drive posts one CQE"
-    phase = STEP_DRIVE & enable & !drv_write.valid & drv_cmd[c].held
+    phase = STEP_DRIVE & enable & !drive_write.valid & drive_command[c].held
     & cq_used() < CQ_SIZE - 1
   ==>
   begin
-    action := DRV_POST_ONE;
+    action := DRIVE_POST_ONE;
     action_cids[0] := c;
     phase := STEP_CLOCK;
   end;
@@ -358,12 +358,12 @@ end;
 -- Entries 2k and 2k+1 share one 256-bit row and can be posted in one beat
 ruleset a: Cid; b: Cid do
   rule "drive posts two CQEs in one beat"
-    phase = STEP_DRIVE & enable & !drv_write.valid & a != b
-    & drv_cmd[a].held & drv_cmd[b].held
-    & drv_cq_tail % 2 = 0 & cq_used() < CQ_SIZE - 2
+    phase = STEP_DRIVE & enable & !drive_write.valid & a != b
+    & drive_command[a].held & drive_command[b].held
+    & drive_cq_tail % 2 = 0 & cq_used() < CQ_SIZE - 2
   ==>
   begin
-    action := DRV_POST_TWO;
+    action := DRIVE_POST_TWO;
     action_cids[0] := a;
     action_cids[1] := b;
     phase := STEP_CLOCK;
@@ -381,14 +381,14 @@ ruleset cq_scanner_first: boolean; cid_scanner_first: boolean; sq_ready: boolean
   rule "clock"
     phase = STEP_CLOCK
     & (elsewhere -> SHARED_POOL = 1 & (list_elsewhere[LIST_COUNT - 1]
-                     | (!list_busy[LIST_COUNT - 1] & in_stage = IN_EMPTY & !offer)))
-    & (sq_ready -> (action != DRV_FETCH & (in_stage = IN_SQE_LOW | in_stage = IN_SQE_HIGH)))
-    & (verdict != 0 -> (in_stage = IN_BUILD & (!in_has_list | !isundefined(in_list))))
+                     | (!list_busy[LIST_COUNT - 1] & intake_stage = INTAKE_EMPTY & !offer)))
+    & (sq_ready -> (action != DRIVE_FETCH & (intake_stage = INTAKE_SQE_LOW | intake_stage = INTAKE_SQE_HIGH)))
+    & (verdict != 0 -> (intake_stage = INTAKE_BUILD & (!intake_has_list | !isundefined(intake_list))))
     & (toggle -> !flushing)
-    & (cq_scanner_first -> (drv_write.valid & (sc_stage = SC_READ | sc_stage = SC_FLUSH_CLEAR)))
-    & (cid_scanner_first -> (in_stage = IN_ALLOC
-        & (sc_stage = SC_LOOKUP | sc_stage = SC_RELEASE
-           | sc_stage = SC_FLUSH_LOOKUP | sc_stage = SC_FLUSH_RELEASE)))
+    & (cq_scanner_first -> (drive_write.valid & (scan_stage = SCAN_READ | scan_stage = SCAN_FLUSH_CLEAR)))
+    & (cid_scanner_first -> (intake_stage = INTAKE_ALLOC
+        & (scan_stage = SCAN_LOOKUP | scan_stage = SCAN_RELEASE
+           | scan_stage = SCAN_FLUSH_LOOKUP | scan_stage = SCAN_FLUSH_RELEASE)))
   ==>
   var
     now_enable: boolean;
@@ -414,7 +414,7 @@ ruleset cq_scanner_first: boolean; cid_scanner_first: boolean; sq_ready: boolean
     -- Values every unit samples this cycle
     now_enable := enable;
     now_flushing := flushing;
-    now_busy := in_stage != IN_EMPTY;
+    now_busy := intake_stage != INTAKE_EMPTY;
     now_sq_head := sq_head;
     for c: Cid do
       now_free[c] := free_cid[c];
@@ -422,9 +422,9 @@ ruleset cq_scanner_first: boolean; cid_scanner_first: boolean; sq_ready: boolean
     end;
 
     -- CQ PAIR ARBITRATION
-    scan_reads := sc_stage = SC_READ;
-    scan_clears := sc_stage = SC_FLUSH_CLEAR;
-    drive_commits := drv_write.valid;
+    scan_reads := scan_stage = SCAN_READ;
+    scan_clears := scan_stage = SCAN_FLUSH_CLEAR;
+    drive_commits := drive_write.valid;
     if (scan_reads | scan_clears) & drive_commits then
       read_grant := scan_reads & cq_scanner_first;
       clear_grant := scan_clears & cq_scanner_first;
@@ -436,10 +436,10 @@ ruleset cq_scanner_first: boolean; cid_scanner_first: boolean; sq_ready: boolean
     end;
 
     -- CID TABLE PORT ARBITRATION
-    alloc_wants := in_stage = IN_ALLOC & sq_next(sq_tail) != now_sq_head
+    alloc_wants := intake_stage = INTAKE_ALLOC & sq_next(sq_tail) != now_sq_head
       & (exists c: Cid do now_free[c] end);
-    scan_wants_port := sc_stage = SC_LOOKUP | sc_stage = SC_RELEASE
-      | sc_stage = SC_FLUSH_LOOKUP | sc_stage = SC_FLUSH_RELEASE;
+    scan_wants_port := scan_stage = SCAN_LOOKUP | scan_stage = SCAN_RELEASE
+      | scan_stage = SCAN_FLUSH_LOOKUP | scan_stage = SCAN_FLUSH_RELEASE;
     if alloc_wants & scan_wants_port then
       alloc_grant := !cid_scanner_first;
       scan_port_grant := cid_scanner_first;
@@ -453,75 +453,75 @@ ruleset cq_scanner_first: boolean; cid_scanner_first: boolean; sq_ready: boolean
     if commit_grant then
       if now_enable then
         for i: 0..1 do
-          if i < drv_write.count then
-            entry := (drv_write.first + i) % CQ_SIZE;
-            cq[entry].phase := drv_phase;
-            cq[entry].cid := drv_write.cids[i];
-            cq[entry].sqhd := drv_write.sqhd;
-            cq[entry].tag := drv_write.tags[i];
+          if i < drive_write.count then
+            entry := (drive_write.first + i) % CQ_SIZE;
+            cq[entry].phase := drive_phase;
+            cq[entry].cid := drive_write.cids[i];
+            cq[entry].sqhd := drive_write.sqhd;
+            cq[entry].tag := drive_write.tags[i];
           end;
         end;
-        drv_cq_tail := (drv_write.first + drv_write.count) % CQ_SIZE;
-        if drv_write.first + drv_write.count >= CQ_SIZE then
-          drv_phase := 1 - drv_phase;
+        drive_cq_tail := (drive_write.first + drive_write.count) % CQ_SIZE;
+        if drive_write.first + drive_write.count >= CQ_SIZE then
+          drive_phase := 1 - drive_phase;
         end;
       end;
       clear_drive_write();
     end;
 
     -- SCANNER
-    switch sc_stage
-    case SC_IDLE:
+    switch scan_stage
+    case SCAN_IDLE:
       if now_flushing & !now_busy then
-        sc_slot := 0;
-        sc_stage := SC_FLUSH_LOOKUP;
+        scan_slot := 0;
+        scan_stage := SCAN_FLUSH_LOOKUP;
       elsif pending | again then
-        sc_stage := SC_READ;
+        scan_stage := SCAN_READ;
       end;
 
-    case SC_READ:
+    case SCAN_READ:
       if read_grant then
-        copy_cq_entry(cq_head, sc_entry);
-        sc_stage := SC_READ_WAIT;
+        copy_cq_entry(cq_head, scan_entry);
+        scan_stage := SCAN_READ_WAIT;
       end;
 
-    case SC_READ_WAIT:
-      sc_stage := SC_COMPARE;
+    case SCAN_READ_WAIT:
+      scan_stage := SCAN_COMPARE;
 
-    case SC_COMPARE:
-      if sc_entry.phase = cq_phase then
-        sc_stage := SC_LOOKUP;
+    case SCAN_COMPARE:
+      if scan_entry.phase = cq_phase then
+        scan_stage := SCAN_LOOKUP;
       else
         again := false;
         clear_scan_data();
-        sc_stage := SC_IDLE;
+        scan_stage := SCAN_IDLE;
       end;
 
-    case SC_LOOKUP:
+    case SCAN_LOOKUP:
       if scan_port_grant then
-        copy_cid_entry(sc_entry.cid, sc_lookup);
-        sc_stage := SC_LOOKUP_WAIT;
+        copy_cid_entry(scan_entry.cid, scan_lookup);
+        scan_stage := SCAN_LOOKUP_WAIT;
       end;
 
-    case SC_LOOKUP_WAIT:
-      sc_stage := SC_CHECK;
+    case SCAN_LOOKUP_WAIT:
+      scan_stage := SCAN_CHECK;
 
-    case SC_CHECK:
-      assert sc_lookup.busy "CQE names a free CID";
-      assert sc_lookup.tag = sc_entry.tag "CID table entry belongs to another command";
-      sc_stage := SC_RELEASE;
+    case SCAN_CHECK:
+      assert scan_lookup.busy "CQE names a free CID";
+      assert scan_lookup.tag = scan_entry.tag "CID table entry belongs to another command";
+      scan_stage := SCAN_RELEASE;
 
-    case SC_RELEASE:
+    case SCAN_RELEASE:
       if scan_port_grant then
-        released := sc_entry.cid;
+        released := scan_entry.cid;
         assert cid_table[released].busy "released CID is already free";
         if cid_table[released].has_list then
           list_busy[cid_table[released].list] := false;
         end;
         clear_cid_entry(released);
         freed[released] := true;
-        complete(sc_entry.tag);
-        sq_head := sc_entry.sqhd;
+        complete(scan_entry.tag);
+        sq_head := scan_entry.sqhd;
         undefine cq[cq_head].cid;
         undefine cq[cq_head].sqhd;
         undefine cq[cq_head].tag;
@@ -532,61 +532,61 @@ ruleset cq_scanner_first: boolean; cid_scanner_first: boolean; sq_ready: boolean
         unrung_head := cq_head;
         again := true;
         clear_scan_data();
-        sc_stage := SC_IDLE;
+        scan_stage := SCAN_IDLE;
       end;
 
-    case SC_FLUSH_LOOKUP:
+    case SCAN_FLUSH_LOOKUP:
       if scan_port_grant then
-        copy_cid_entry(sc_slot, sc_lookup);
-        sc_stage := SC_FLUSH_WAIT;
+        copy_cid_entry(scan_slot, scan_lookup);
+        scan_stage := SCAN_FLUSH_WAIT;
       end;
 
-    case SC_FLUSH_WAIT:
-      sc_stage := SC_FLUSH_CHECK;
+    case SCAN_FLUSH_WAIT:
+      scan_stage := SCAN_FLUSH_CHECK;
 
-    case SC_FLUSH_CHECK:
-      if sc_lookup.busy then
-        sc_stage := SC_FLUSH_RELEASE;
-      elsif sc_slot < CID_COUNT - 1 then
-        sc_slot := sc_slot + 1;
-        undefine sc_lookup;
-        sc_stage := SC_FLUSH_LOOKUP;
+    case SCAN_FLUSH_CHECK:
+      if scan_lookup.busy then
+        scan_stage := SCAN_FLUSH_RELEASE;
+      elsif scan_slot < CID_COUNT - 1 then
+        scan_slot := scan_slot + 1;
+        undefine scan_lookup;
+        scan_stage := SCAN_FLUSH_LOOKUP;
       else
-        undefine sc_lookup;
-        sc_row := 0;
-        sc_stage := SC_FLUSH_CLEAR;
+        undefine scan_lookup;
+        scan_row := 0;
+        scan_stage := SCAN_FLUSH_CLEAR;
       end;
 
-    case SC_FLUSH_RELEASE:
+    case SCAN_FLUSH_RELEASE:
       if scan_port_grant then
-        if cid_table[sc_slot].has_list then
-          list_busy[cid_table[sc_slot].list] := false;
+        if cid_table[scan_slot].has_list then
+          list_busy[cid_table[scan_slot].list] := false;
         end;
-        complete(cid_table[sc_slot].tag);
-        clear_cid_entry(sc_slot);
-        freed[sc_slot] := true;
-        undefine sc_lookup;
-        if sc_slot < CID_COUNT - 1 then
-          sc_slot := sc_slot + 1;
-          sc_stage := SC_FLUSH_LOOKUP;
+        complete(cid_table[scan_slot].tag);
+        clear_cid_entry(scan_slot);
+        freed[scan_slot] := true;
+        undefine scan_lookup;
+        if scan_slot < CID_COUNT - 1 then
+          scan_slot := scan_slot + 1;
+          scan_stage := SCAN_FLUSH_LOOKUP;
         else
-          sc_row := 0;
-          sc_stage := SC_FLUSH_CLEAR;
+          scan_row := 0;
+          scan_stage := SCAN_FLUSH_CLEAR;
         end;
       end;
 
-    case SC_FLUSH_CLEAR:
+    case SCAN_FLUSH_CLEAR:
       if clear_grant then
         for e: CqIndex do
-          if e / 2 = sc_row then
+          if e / 2 = scan_row then
             undefine cq[e];
             cq[e].phase := 0;
           end;
         end;
-        if sc_row < CQ_ROWS - 1 then
-          sc_row := sc_row + 1;
+        if scan_row < CQ_ROWS - 1 then
+          scan_row := scan_row + 1;
         else
-          assert in_stage = IN_EMPTY "flush ends while a command is past its checks";
+          assert intake_stage = INTAKE_EMPTY "flush ends while a command is past its checks";
           sq_tail := 0;
           sq_head := 0;
           cq_head := 0;
@@ -601,7 +601,7 @@ ruleset cq_scanner_first: boolean; cid_scanner_first: boolean; sq_ready: boolean
           end;
           flushing := false;
           clear_scan_data();
-          sc_stage := SC_IDLE;
+          scan_stage := SCAN_IDLE;
         end;
       end;
     end;
@@ -621,44 +621,44 @@ ruleset cq_scanner_first: boolean; cid_scanner_first: boolean; sq_ready: boolean
     end;
 
     -- INTAKE
-    switch in_stage
-    case IN_EMPTY:
+    switch intake_stage
+    case INTAKE_EMPTY:
       if offer then
         host[offer_tag] := HOST_SENT;
         if !now_enable | now_flushing then
           complete(offer_tag);
         else
-          in_tag := offer_tag;
-          in_has_list := offer_list;
+          intake_tag := offer_tag;
+          intake_has_list := offer_list;
           if offer_list then
-            in_stage := IN_BUILD;
+            intake_stage := INTAKE_BUILD;
           else
-            in_stage := IN_ALLOC;
+            intake_stage := INTAKE_ALLOC;
           end;
         end;
       end;
 
-    case IN_BUILD:
-      if in_has_list & isundefined(in_list) then
+    case INTAKE_BUILD:
+      if intake_has_list & isundefined(intake_list) then
         for l := LIST_COUNT - 1 to 0 by -1 do
           if !list_busy[l] then
-            in_list := l;
+            intake_list := l;
           end;
         end;
-        if !isundefined(in_list) then
-          list_busy[in_list] := true;
+        if !isundefined(intake_list) then
+          list_busy[intake_list] := true;
         end;
       elsif verdict = 1 then
-        in_stage := IN_ALLOC;
+        intake_stage := INTAKE_ALLOC;
       elsif verdict = 2 then
-        if in_has_list then
-          list_busy[in_list] := false;
+        if intake_has_list then
+          list_busy[intake_list] := false;
         end;
-        complete(in_tag);
+        complete(intake_tag);
         clear_intake();
       end;
 
-    case IN_ALLOC:
+    case INTAKE_ALLOC:
       if alloc_grant then
         chosen := CID_COUNT - 1;
         for c := CID_COUNT - 1 to 0 by -1 do
@@ -669,35 +669,35 @@ ruleset cq_scanner_first: boolean; cid_scanner_first: boolean; sq_ready: boolean
         assert !cid_table[chosen].busy "CID allocated while its table entry is busy";
         free_cid[chosen] := false;
         cid_table[chosen].busy := true;
-        cid_table[chosen].tag := in_tag;
-        cid_table[chosen].has_list := in_has_list;
-        if in_has_list then
-          cid_table[chosen].list := in_list;
+        cid_table[chosen].tag := intake_tag;
+        cid_table[chosen].has_list := intake_has_list;
+        if intake_has_list then
+          cid_table[chosen].list := intake_list;
         end;
-        in_cid := chosen;
-        in_stage := IN_SQE_LOW;
+        intake_cid := chosen;
+        intake_stage := INTAKE_SQE_LOW;
       end;
 
-    case IN_SQE_LOW:
+    case INTAKE_SQE_LOW:
       if sq_ready then
         assert slot_state[sq_tail] = SLOT_EMPTY | slot_state[sq_tail] = SLOT_FETCHED
           "SQE written over an entry the drive has not fetched";
-        sq[sq_tail].low := in_tag;
-        sq[sq_tail].cid := in_cid;
+        sq[sq_tail].low := intake_tag;
+        sq[sq_tail].cid := intake_cid;
         slot_state[sq_tail] := SLOT_LOW;
-        in_stage := IN_SQE_HIGH;
+        intake_stage := INTAKE_SQE_HIGH;
       end;
 
-    case IN_SQE_HIGH:
+    case INTAKE_SQE_HIGH:
       if sq_ready then
-        sq[sq_tail].high := in_tag;
+        sq[sq_tail].high := intake_tag;
         slot_state[sq_tail] := SLOT_WRITTEN;
-        in_stage := IN_TAIL;
+        intake_stage := INTAKE_TAIL;
       end;
 
-    case IN_TAIL:
+    case INTAKE_TAIL:
       slot_state[sq_tail] := SLOT_POSTED;
-      slot_tag[sq_tail] := in_tag;
+      slot_tag[sq_tail] := intake_tag;
       sq_tail := sq_next(sq_tail);
       unrung_tail := sq_tail;
       clear_intake();
@@ -713,41 +713,41 @@ ruleset cq_scanner_first: boolean; cid_scanner_first: boolean; sq_ready: boolean
 
     -- DRIVE
     switch action
-    case DRV_FETCH:
-      assert slot_state[drv_sq_head] = SLOT_POSTED "drive fetches an SQE that was not rung";
-      assert sq[drv_sq_head].low = slot_tag[drv_sq_head] & sq[drv_sq_head].high = slot_tag[drv_sq_head]
+    case DRIVE_FETCH:
+      assert slot_state[drive_sq_head] = SLOT_POSTED "drive fetches an SQE that was not rung";
+      assert sq[drive_sq_head].low = slot_tag[drive_sq_head] & sq[drive_sq_head].high = slot_tag[drive_sq_head]
         "fetched SQE differs from the one written";
-      assert !drv_cmd[sq[drv_sq_head].cid].held "CID in use twice at the drive";
-      drv_cmd[sq[drv_sq_head].cid].held := true;
-      drv_cmd[sq[drv_sq_head].cid].tag := slot_tag[drv_sq_head];
-      slot_state[drv_sq_head] := SLOT_FETCHED;
-      undefine slot_tag[drv_sq_head];
-      undefine sq[drv_sq_head];
-      drv_sq_head := sq_next(drv_sq_head);
+      assert !drive_command[sq[drive_sq_head].cid].held "CID in use twice at the drive";
+      drive_command[sq[drive_sq_head].cid].held := true;
+      drive_command[sq[drive_sq_head].cid].tag := slot_tag[drive_sq_head];
+      slot_state[drive_sq_head] := SLOT_FETCHED;
+      undefine slot_tag[drive_sq_head];
+      undefine sq[drive_sq_head];
+      drive_sq_head := sq_next(drive_sq_head);
 
-    case DRV_TAKE_TAIL:
-      drv_sq_tail := unrung_tail;
+    case DRIVE_TAKE_TAIL:
+      drive_sq_tail := unrung_tail;
       undefine unrung_tail;
 
-    case DRV_TAKE_HEAD:
-      drv_cq_head := unrung_head;
+    case DRIVE_TAKE_HEAD:
+      drive_cq_head := unrung_head;
       undefine unrung_head;
 
-    case DRV_POST_ONE, DRV_POST_TWO:
-      drv_write.valid := true;
-      drv_write.first := drv_cq_tail;
-      drv_write.sqhd := drv_sq_head;
-      if action = DRV_POST_ONE then
-        drv_write.count := 1;
+    case DRIVE_POST_ONE, DRIVE_POST_TWO:
+      drive_write.valid := true;
+      drive_write.first := drive_cq_tail;
+      drive_write.sqhd := drive_sq_head;
+      if action = DRIVE_POST_ONE then
+        drive_write.count := 1;
       else
-        drv_write.count := 2;
+        drive_write.count := 2;
       end;
       for i: 0..1 do
-        if i < drv_write.count then
-          drv_write.cids[i] := action_cids[i];
-          drv_write.tags[i] := drv_cmd[action_cids[i]].tag;
-          drv_cmd[action_cids[i]].held := false;
-          undefine drv_cmd[action_cids[i]].tag;
+        if i < drive_write.count then
+          drive_write.cids[i] := action_cids[i];
+          drive_write.tags[i] := drive_command[action_cids[i]].tag;
+          drive_command[action_cids[i]].held := false;
+          undefine drive_command[action_cids[i]].tag;
         end;
       end;
     end;
@@ -761,8 +761,8 @@ ruleset cq_scanner_first: boolean; cid_scanner_first: boolean; sq_ready: boolean
         undefine unrung_tail;
         undefine unrung_head;
         for c: Cid do
-          drv_cmd[c].held := false;
-          undefine drv_cmd[c].tag;
+          drive_command[c].held := false;
+          undefine drive_command[c].tag;
         end;
         clear_drive_write();
       else
@@ -790,13 +790,13 @@ invariant "a list is held only by a command in flight"
   (forall l: ListId do
     list_busy[l] ->
       (list_elsewhere[l]
-       | (in_stage != IN_EMPTY & !isundefined(in_list) & in_list = l)
+       | (intake_stage != INTAKE_EMPTY & !isundefined(intake_list) & intake_list = l)
        | (exists c: Cid do cid_table[c].busy & cid_table[c].has_list & cid_table[c].list = l end))
   end);
 
 -- A CQE committed at the head is read again without waiting for another write
 invariant "no new CQE is left at the head unread"
-  (enable & sc_stage = SC_IDLE & !pending & !again) -> cq[cq_head].phase != cq_phase;
+  (enable & scan_stage = SCAN_IDLE & !pending & !again) -> cq[cq_head].phase != cq_phase;
 
 -- Every command can still complete from every state
 liveness "all commands complete"

@@ -21,9 +21,9 @@ type
   Pointer: 0..7;
 
   HostState: enum { HOST_IDLE, HOST_SENT };
-  IntakeStage: enum { IN_EMPTY, IN_BUILD, IN_VERDICT, IN_ALLOC, IN_SQE_LOW, IN_SQE_HIGH, IN_POST };
+  IntakeStage: enum { INTAKE_EMPTY, INTAKE_BUILD, INTAKE_VERDICT, INTAKE_ALLOC, INTAKE_SQE_LOW, INTAKE_SQE_HIGH, INTAKE_POST };
   SlotState: enum { SLOT_EMPTY, SLOT_WRITING, SLOT_RUNG, SLOT_FETCHED };
-  DriveStage: enum { DRV_FREE, DRV_FETCHED, DRV_READY };
+  DriveStage: enum { DRIVE_FREE, DRIVE_FETCHED, DRIVE_READY };
   BellKind: enum { BELL_SQ_TAIL, BELL_CQ_HEAD };
 
   Intake: record
@@ -108,14 +108,14 @@ var
   scan_data: CqEntry;
 
   -- Drive
-  drv_sq_tail: SqIndex;
-  drv_sq_head: SqIndex;
-  drv_cq_tail: CqIndex;
-  drv_cq_head: CqIndex;
-  drv_phase: Bit;
+  drive_sq_tail: SqIndex;
+  drive_sq_head: SqIndex;
+  drive_cq_tail: CqIndex;
+  drive_cq_head: CqIndex;
+  drive_phase: Bit;
   fetching: boolean;
   fetch_low: SqeLow;
-  drive_cmd: array[Cid] of DriveCommand;
+  drive_command: array[Cid] of DriveCommand;
 
   -- Checker state
   slot_state: array[SqIndex] of SlotState;
@@ -148,7 +148,7 @@ end;
 
 procedure clear_intake();
 begin
-  intake.stage := IN_EMPTY;
+  intake.stage := INTAKE_EMPTY;
   undefine intake.tag;
   undefine intake.has_list;
   undefine intake.list;
@@ -197,11 +197,11 @@ end;
 
 procedure free_drive_command(c: Cid);
 begin
-  drive_cmd[c].stage := DRV_FREE;
-  undefine drive_cmd[c].tag;
-  undefine drive_cmd[c].has_list;
-  undefine drive_cmd[c].list;
-  undefine drive_cmd[c].rows;
+  drive_command[c].stage := DRIVE_FREE;
+  undefine drive_command[c].tag;
+  undefine drive_command[c].has_list;
+  undefine drive_command[c].list;
+  undefine drive_command[c].rows;
 end;
 
 
@@ -246,11 +246,11 @@ begin
   scan_busy := false;
   scan_again := false;
   undefine scan_data;
-  drv_sq_tail := 0;
-  drv_sq_head := 0;
-  drv_cq_tail := 0;
-  drv_cq_head := 0;
-  drv_phase := 1;
+  drive_sq_tail := 0;
+  drive_sq_head := 0;
+  drive_cq_tail := 0;
+  drive_cq_head := 0;
+  drive_phase := 1;
   fetching := false;
   undefine fetch_low;
 end;
@@ -260,7 +260,7 @@ end;
 
 ruleset t: Tag; with_list: boolean do
   rule "host sends command"
-    host[t] = HOST_IDLE & intake.stage = IN_EMPTY
+    host[t] = HOST_IDLE & intake.stage = INTAKE_EMPTY
   ==>
   begin
     host[t] := HOST_SENT;
@@ -268,9 +268,9 @@ ruleset t: Tag; with_list: boolean do
     intake.has_list := with_list;
     if with_list then
       intake.rows := 0;
-      intake.stage := IN_BUILD;
+      intake.stage := INTAKE_BUILD;
     else
-      intake.stage := IN_VERDICT;
+      intake.stage := INTAKE_VERDICT;
     end;
   end;
 end;
@@ -279,7 +279,7 @@ end;
 -- PRP BUILDER
 
 rule "builder takes list"
-  intake.stage = IN_BUILD & isundefined(intake.list) & list_free()
+  intake.stage = INTAKE_BUILD & isundefined(intake.list) & list_free()
 ==>
 var
   chosen: ListId;
@@ -295,20 +295,20 @@ begin
 end;
 
 rule "builder writes list row"
-  intake.stage = IN_BUILD & !isundefined(intake.list) & intake.rows < LIST_ROWS
+  intake.stage = INTAKE_BUILD & !isundefined(intake.list) & intake.rows < LIST_ROWS
 ==>
 begin
   assert lists[intake.list].busy "list row written to a free list";
   lists[intake.list].rows[intake.rows] := intake.tag;
   intake.rows := intake.rows + 1;
   if intake.rows = LIST_ROWS then
-    intake.stage := IN_VERDICT;
+    intake.stage := INTAKE_VERDICT;
   end;
 end;
 
 -- A rejected command frees its list with its engine completion
 rule "builder rejects"
-  intake.stage = IN_VERDICT
+  intake.stage = INTAKE_VERDICT
 ==>
 begin
   if intake.has_list then
@@ -319,17 +319,17 @@ begin
 end;
 
 rule "builder accepts"
-  intake.stage = IN_VERDICT
+  intake.stage = INTAKE_VERDICT
 ==>
 begin
-  intake.stage := IN_ALLOC;
+  intake.stage := INTAKE_ALLOC;
 end;
 
 
 -- INTAKE
 
 rule "intake allocates CID"
-  intake.stage = IN_ALLOC & sq_next(sq_tail) != sq_head & cid_free()
+  intake.stage = INTAKE_ALLOC & sq_next(sq_tail) != sq_head & cid_free()
 ==>
 var
   chosen: Cid;
@@ -347,11 +347,11 @@ begin
     cids[chosen].list := intake.list;
   end;
   intake.cid := chosen;
-  intake.stage := IN_SQE_LOW;
+  intake.stage := INTAKE_SQE_LOW;
 end;
 
 rule "intake writes SQE low half"
-  intake.stage = IN_SQE_LOW
+  intake.stage = INTAKE_SQE_LOW
 ==>
 begin
   assert slot_state[sq_tail] = SLOT_EMPTY | slot_state[sq_tail] = SLOT_FETCHED
@@ -359,11 +359,11 @@ begin
   slot_state[sq_tail] := SLOT_WRITING;
   sq[sq_tail].low.tag := intake.tag;
   sq[sq_tail].low.cid := intake.cid;
-  intake.stage := IN_SQE_HIGH;
+  intake.stage := INTAKE_SQE_HIGH;
 end;
 
 rule "intake writes SQE high half"
-  intake.stage = IN_SQE_HIGH
+  intake.stage = INTAKE_SQE_HIGH
 ==>
 begin
   sq[sq_tail].high.tag := intake.tag;
@@ -373,11 +373,11 @@ begin
   else
     undefine sq[sq_tail].high.list;
   end;
-  intake.stage := IN_POST;
+  intake.stage := INTAKE_POST;
 end;
 
 rule "intake posts tail"
-  intake.stage = IN_POST
+  intake.stage = INTAKE_POST
 ==>
 begin
   if intake.has_list then
@@ -427,29 +427,29 @@ begin
   value := bells[0].value;
   if bells[0].kind = BELL_SQ_TAIL then
     assert value < SQ_SIZE "SQ tail out of range";
-    assert value != drv_sq_tail "SQ tail rung without a new entry";
-    index := drv_sq_tail;
+    assert value != drive_sq_tail "SQ tail rung without a new entry";
+    index := drive_sq_tail;
     while index != value do
       assert slot_state[index] = SLOT_RUNG "SQ tail exposes an entry that is not written";
       index := sq_next(index);
     end;
-    drv_sq_tail := value;
+    drive_sq_tail := value;
   else
     assert value < CQ_SIZE "CQ head out of range";
-    released := (value + CQ_SIZE - drv_cq_head) % CQ_SIZE;
-    outstanding := (drv_cq_tail + CQ_SIZE - drv_cq_head) % CQ_SIZE;
+    released := (value + CQ_SIZE - drive_cq_head) % CQ_SIZE;
+    outstanding := (drive_cq_tail + CQ_SIZE - drive_cq_head) % CQ_SIZE;
     assert released <= outstanding "CQ head passes an entry that was not posted";
-    drv_cq_head := value;
+    drive_cq_head := value;
   end;
   pop_bell();
 end;
 
 rule "drive fetches SQE low half"
-  !fetching & drv_sq_head != drv_sq_tail
+  !fetching & drive_sq_head != drive_sq_tail
 ==>
 begin
-  assert !isundefined(sq[drv_sq_head].low.tag) "fetch of an unwritten SQE";
-  fetch_low := sq[drv_sq_head].low;
+  assert !isundefined(sq[drive_sq_head].low.tag) "fetch of an unwritten SQE";
+  fetch_low := sq[drive_sq_head].low;
   fetching := true;
 end;
 
@@ -460,66 +460,66 @@ var
   high: SqeHigh;
   cid: Cid;
 begin
-  assert !isundefined(sq[drv_sq_head].high.tag) "fetch of an unwritten SQE";
-  high.tag := sq[drv_sq_head].high.tag;
-  high.has_list := sq[drv_sq_head].high.has_list;
+  assert !isundefined(sq[drive_sq_head].high.tag) "fetch of an unwritten SQE";
+  high.tag := sq[drive_sq_head].high.tag;
+  high.has_list := sq[drive_sq_head].high.has_list;
   if high.has_list then
-    high.list := sq[drv_sq_head].high.list;
+    high.list := sq[drive_sq_head].high.list;
   end;
   cid := fetch_low.cid;
-  assert slot_state[drv_sq_head] = SLOT_RUNG "fetched SQE was not rung";
-  assert fetch_low.tag = slot_tag[drv_sq_head] & high.tag = slot_tag[drv_sq_head]
+  assert slot_state[drive_sq_head] = SLOT_RUNG "fetched SQE was not rung";
+  assert fetch_low.tag = slot_tag[drive_sq_head] & high.tag = slot_tag[drive_sq_head]
     "fetched SQE differs from the one written";
-  assert drive_cmd[cid].stage = DRV_FREE "CID in use twice at the drive";
-  drive_cmd[cid].tag := high.tag;
-  drive_cmd[cid].has_list := high.has_list;
+  assert drive_command[cid].stage = DRIVE_FREE "CID in use twice at the drive";
+  drive_command[cid].tag := high.tag;
+  drive_command[cid].has_list := high.has_list;
   if high.has_list then
-    drive_cmd[cid].list := high.list;
-    drive_cmd[cid].rows := 0;
-    drive_cmd[cid].stage := DRV_FETCHED;
+    drive_command[cid].list := high.list;
+    drive_command[cid].rows := 0;
+    drive_command[cid].stage := DRIVE_FETCHED;
   else
-    drive_cmd[cid].stage := DRV_READY;
+    drive_command[cid].stage := DRIVE_READY;
   end;
-  slot_state[drv_sq_head] := SLOT_FETCHED;
-  undefine slot_tag[drv_sq_head];
-  undefine sq[drv_sq_head];
-  drv_sq_head := sq_next(drv_sq_head);
+  slot_state[drive_sq_head] := SLOT_FETCHED;
+  undefine slot_tag[drive_sq_head];
+  undefine sq[drive_sq_head];
+  drive_sq_head := sq_next(drive_sq_head);
   fetching := false;
   undefine fetch_low;
 end;
 
 ruleset c: Cid do
   rule "drive reads list row"
-    drive_cmd[c].stage = DRV_FETCHED
+    drive_command[c].stage = DRIVE_FETCHED
   ==>
   var
     row: RowCount;
   begin
-    row := drive_cmd[c].rows;
-    assert lists[drive_cmd[c].list].busy "drive reads a free list";
-    assert !isundefined(lists[drive_cmd[c].list].rows[row])
-      & lists[drive_cmd[c].list].rows[row] = drive_cmd[c].tag
+    row := drive_command[c].rows;
+    assert lists[drive_command[c].list].busy "drive reads a free list";
+    assert !isundefined(lists[drive_command[c].list].rows[row])
+      & lists[drive_command[c].list].rows[row] = drive_command[c].tag
       "list row differs from the one written for the command";
-    drive_cmd[c].rows := row + 1;
-    if drive_cmd[c].rows = LIST_ROWS then
-      drive_cmd[c].stage := DRV_READY;
-      undefine drive_cmd[c].rows;
+    drive_command[c].rows := row + 1;
+    if drive_command[c].rows = LIST_ROWS then
+      drive_command[c].stage := DRIVE_READY;
+      undefine drive_command[c].rows;
     end;
   end;
 
   rule "drive posts CQE"
-    drive_cmd[c].stage = DRV_READY & cq_next(drv_cq_tail) != drv_cq_head
+    drive_command[c].stage = DRIVE_READY & cq_next(drive_cq_tail) != drive_cq_head
   ==>
   begin
-    cq[drv_cq_tail].cid := c;
-    cq[drv_cq_tail].sqhd := drv_sq_head;
-    cq[drv_cq_tail].phase := drv_phase;
+    cq[drive_cq_tail].cid := c;
+    cq[drive_cq_tail].sqhd := drive_sq_head;
+    cq[drive_cq_tail].phase := drive_phase;
     pending := true;
-    posted[posted_count] := drive_cmd[c].tag;
+    posted[posted_count] := drive_command[c].tag;
     posted_count := posted_count + 1;
-    drv_cq_tail := cq_next(drv_cq_tail);
-    if drv_cq_tail = 0 then
-      drv_phase := 1 - drv_phase;
+    drive_cq_tail := cq_next(drive_cq_tail);
+    if drive_cq_tail = 0 then
+      drive_phase := 1 - drive_phase;
     end;
     free_drive_command(c);
   end;
@@ -529,27 +529,27 @@ end;
 -- Entries 2k and 2k+1 share a 256-bit row, so a drive may post both in one write
 ruleset a: Cid; b: Cid do
   rule "drive posts two CQEs in one beat"
-    a != b & drive_cmd[a].stage = DRV_READY & drive_cmd[b].stage = DRV_READY
-    & drv_cq_tail % 2 = 0
-    & cq_next(drv_cq_tail) != drv_cq_head & cq_next(cq_next(drv_cq_tail)) != drv_cq_head
+    a != b & drive_command[a].stage = DRIVE_READY & drive_command[b].stage = DRIVE_READY
+    & drive_cq_tail % 2 = 0
+    & cq_next(drive_cq_tail) != drive_cq_head & cq_next(cq_next(drive_cq_tail)) != drive_cq_head
   ==>
   var
     second: CqIndex;
   begin
-    second := cq_next(drv_cq_tail);
-    cq[drv_cq_tail].cid := a;
-    cq[drv_cq_tail].sqhd := drv_sq_head;
-    cq[drv_cq_tail].phase := drv_phase;
+    second := cq_next(drive_cq_tail);
+    cq[drive_cq_tail].cid := a;
+    cq[drive_cq_tail].sqhd := drive_sq_head;
+    cq[drive_cq_tail].phase := drive_phase;
     cq[second].cid := b;
-    cq[second].sqhd := drv_sq_head;
-    cq[second].phase := drv_phase;
+    cq[second].sqhd := drive_sq_head;
+    cq[second].phase := drive_phase;
     pending := true;
-    posted[posted_count] := drive_cmd[a].tag;
-    posted[posted_count + 1] := drive_cmd[b].tag;
+    posted[posted_count] := drive_command[a].tag;
+    posted[posted_count + 1] := drive_command[b].tag;
     posted_count := posted_count + 2;
-    drv_cq_tail := cq_next(second);
-    if drv_cq_tail = 0 then
-      drv_phase := 1 - drv_phase;
+    drive_cq_tail := cq_next(second);
+    if drive_cq_tail = 0 then
+      drive_phase := 1 - drive_phase;
     end;
     free_drive_command(a);
     free_drive_command(b);
@@ -612,10 +612,10 @@ end;
 -- PROPERTIES
 
 invariant "drive never holds more commands than CIDs"
-  (forall c: Cid do drive_cmd[c].stage != DRV_FREE -> cids[c].busy end);
+  (forall c: Cid do drive_command[c].stage != DRIVE_FREE -> cids[c].busy end);
 
 invariant "posted CQEs lie between the engine's head and the drive's tail"
-  posted_count = (drv_cq_tail + CQ_SIZE - cq_head) % CQ_SIZE;
+  posted_count = (drive_cq_tail + CQ_SIZE - cq_head) % CQ_SIZE;
 
 -- A CQE committed at the head is read again without waiting for another write
 invariant "no new CQE is left at the head unread"
