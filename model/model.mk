@@ -2,13 +2,16 @@
 
 MODEL_RUN := bash model/run_model.sh
 
-.PHONY: model model-test
+.PHONY: model model-test model-tools
 
-model:
+model: model-tools
 	$(MODEL_RUN) model/queue_protocol.m queue_protocol
 	$(MODEL_RUN) model/queue_protocol.m queue_protocol_wide SQ_SIZE=4 CQ_SIZE=4
 	$(MODEL_RUN) model/pipeline.m pipeline
 	$(MODEL_RUN) model/pipeline.m pipeline_shared_pool CQ_SIZE=2 SHARED_POOL=1
+
+model-tools:
+	command -v rumur > /dev/null || (apt-get update && apt-get install -y rumur)
 
 # REFERENCE MODEL
 
