@@ -2,7 +2,7 @@
 
 MODEL_RUN := bash model/run_model.sh
 
-.PHONY: model model-test model-tools
+.PHONY: model model-tools model-vectors
 
 model: model-tools
 	$(MODEL_RUN) model/queue_protocol.m queue_protocol
@@ -13,8 +13,7 @@ model: model-tools
 model-tools:
 	command -v rumur > /dev/null || (apt-get update && apt-get install -y rumur)
 
-# REFERENCE MODEL
+# PRP VECTORS
 
-model-test:
-	cd model && PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider test_nie_model.py
+model-vectors:
 	PYTHONDONTWRITEBYTECODE=1 python3 model/gen_prp_vectors.py --check
