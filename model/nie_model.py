@@ -276,8 +276,6 @@ class Engine:
         self.db_errors = 0
         self.rejects = 0
         self.waiting = None
-        self.next_scan = 0
-        self.next_doorbell = 0
 
     # REGISTERS
 
@@ -467,10 +465,9 @@ class Engine:
         return completions
 
     def scan_pending(self):
-        """Serve every pending drive in round-robin order."""
+        """Serve every pending drive once, in drive order."""
         completions = []
-        for step in range(DRIVES):
-            drive = (self.next_scan + step) % DRIVES
+        for drive in range(DRIVES):
             if self.drives[drive].pending and self.drives[drive].enabled:
                 completions += self.scan(drive)
         return completions
@@ -511,10 +508,9 @@ class Engine:
         return Doorbell(address, value << 32 if upper else value, 0xF0 if upper else 0x0F)
 
     def ring(self):
-        """Drain every unrung value, drives in round-robin order, SQ tail before CQ head."""
+        """Drain every unrung value in drive order, SQ tail before CQ head."""
         writes = []
-        for step in range(DRIVES):
-            drive = (self.next_doorbell + step) % DRIVES
+        for drive in range(DRIVES):
             state = self.drives[drive]
             if not state.enabled:
                 state.unrung_tail = state.unrung_head = None

@@ -450,6 +450,22 @@ def test_newer_value_replaces_unrung():
     assert tail.data == 3
 
 
+def test_doorbell_errors_count():
+    engine = engine_with_drive()
+    engine.doorbell_response("OKAY")
+    engine.doorbell_response("SLVERR")
+    engine.doorbell_response("DECERR")
+    assert engine.db_errors == 2
+
+
+def test_pending_drives_scanned():
+    engine = engine_with_drive()
+    accepted = engine.offer(command(opcode=FLUSH, tag=6))
+    engine.post_cqe(3, 0, make_cqe(accepted.cid, 1, 0, 1))
+    assert [completion.tag for completion in engine.scan_pending()] == [6]
+    assert engine.scan_pending() == []
+
+
 def test_disabled_drive_gets_no_doorbells():
     engine = engine_with_drive()
     engine.offer(command(opcode=FLUSH))
