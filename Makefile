@@ -58,7 +58,7 @@ define content_stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan pdn taps scan place cts global-route route eco final gds signoff signoff-partial report-place report-cts report-route ci-flow check-floorplan-test eqcheck early clean FORCE
+.PHONY: all synth floorplan pdn taps scan place cts global-route route eco final gds views signoff signoff-partial report-place report-cts report-route ci-flow check-floorplan-test eqcheck early clean FORCE
 all: place
 
 # SYNTHESIS
@@ -119,6 +119,36 @@ route: $(BUILD)/11_detail_route.odb
 eco: $(BUILD)/12_eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
+
+# HAND-OFF VIEWS
+# Liberty for each corner in a session of its own, from the functional constraints without their driving cells,
+# which write_timing_model would fold into every arc. The LEF and the SDC are also committed in views/.
+VIEWS := $(BUILD)/views
+VIEW_SDC := $(VIEWS)/$(TOP).sdc
+TYPICAL_LIB_FILES := $(subst _SS_,_TT_,$(SLOW_LIB_FILES))
+FAST_LIB_FILES := $(subst _SS_,_FF_,$(SLOW_LIB_FILES))
+
+$(VIEW_SDC): $(FUNC_SDC) $(BUILD)/final.odb
+	@mkdir -p $(VIEWS)
+	{ echo '# Written by make views from the functional constraints, without their driving cells.'; \
+	  grep -v '^set_driving_cell' $(FUNC_SDC); } > $@
+
+# $(call view_corner,CORNER,LIBRARIES)
+define view_corner
+$(VIEWS)/$(TOP)_$(1).lib: $(BUILD)/final.odb $(VIEW_SDC) flow/views.tcl
+	STAGE_INPUT=$(BUILD)/final.odb VIEW_SDC=$(CURDIR)/$(VIEW_SDC) VIEW_CORNER=$(1) VIEW_LIB_FILES="$(2)" \
+	  VIEW_OUTPUT=$(VIEWS)/$(TOP) $$(call run_stage,flow/views.tcl,$(LOGS)/views_$(1).log)
+endef
+$(eval $(call view_corner,slow,$(SLOW_LIB_FILES)))
+$(eval $(call view_corner,typical,$(TYPICAL_LIB_FILES)))
+$(eval $(call view_corner,fast,$(FAST_LIB_FILES)))
+
+$(VIEWS)/$(TOP).lef: $(VIEWS)/$(TOP)_slow.lib flow/order_lef_pins.py
+	python3 flow/order_lef_pins.py --lef $(VIEWS)/$(TOP).unordered.lef --out $@
+
+views: $(BUILD)/final.gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_typical.lib $(VIEWS)/$(TOP)_fast.lib
+	mkdir -p views
+	cp $(VIEWS)/$(TOP).lef $(VIEW_SDC) views/
 
 # SIGN-OFF
 # One whole run of the sign-off command on the final layout, then the project's own checks.
