@@ -24,7 +24,7 @@ run_step() {
 
 # STEPS
 run_step unit make unit
-run_step model make model-test
+run_step model make model-test model-vectors
 run_step bench make ${CI_BENCH_TARGET:-mutants-signoff}
 run_step flow make ci-flow
 run_step eqcheck make eqcheck
