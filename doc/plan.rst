@@ -343,3 +343,280 @@ channels, 450 ps for both AXI ports and 4 ns for APB, each in and out,
 counted from the mean clock arrival at the port registers. Minimum input and
 output delays are zero. Every input is driven by ``BUFx4_ASAP7_75t_R`` and
 every output drives 4 fF.
+
+Models
+------
+
+We wrote the engine's behaviour as a Python reference model before the RTL,
+and checked the queue protocol and the two pipelines that share its state in
+Rumur. ``make model`` runs the Rumur models outside CI. ``make model-test`` runs
+the reference model's tests, and ``make model-vectors`` checks that the PRP
+vector file matches its generator.
+
+Reference model
+^^^^^^^^^^^^^^^
+
+``model/nie_model.py`` follows the interface note: command checks in their
+order, the PRP verdict, PRP1, PRP2 and list contents, SQE assembly, command ID
+allocation, CQE scanning, doorbell writes, the drive window and drive flush.
+It is untimed, so a flush completes as soon as no command of the drive waits
+in the intake. ``model/test_nie_model.py`` holds 74 test cases typed from the
+interface note.
+
+``tests/cases/prp_vectors.txt`` comes from ``model/gen_prp_vectors.py`` and
+holds 197 scatter lists with their verdicts. It covers every page count from
+1 to 65, 1 to 4 entries, both sector sizes and every kind of rejection. The
+file assumes a window base of 0x0000004000020000 and list 0 for every case
+that needs a list. List 0 is the first list the builder takes after a core
+reset. For any later list, a bench takes the list index from the PRP2 that the
+engine wrote, checks that it names a list that was free, and reads the
+expected entries at that list's address.
+
+We had to decide the following where the interface note leaves a choice:
+
+- A command takes the drive's generation counter as it stands and the
+  counter then steps, so the first command after a core reset has
+  generation 0. Rejected commands do not step it.
+- The model takes the lowest free list. The note allows any free list, and
+  the builder alternates between the two PRP pairs, so the model and the RTL
+  agree on the list only for the first one after a core reset.
+- When an NSID matches more than one active entry, the lowest entry gives the
+  sector size.
+- The page count adds the pages that each entry touches, so a page named by
+  two entries counts twice, as it would in the PRP list.
+- A scatter entry of zero length is outside the channel's rules, and the
+  model refuses it rather than giving a status.
+- A CQ beat sets the pending flag only when it writes at least one half. This
+  cannot be seen at the ports.
+- The model serves pending drives and rings doorbells in drive order, with a
+  drive's SQ tail before its CQ head. The order between drives is free, so a
+  bench compares doorbells drive by drive.
+
+Protocol models
+^^^^^^^^^^^^^^^
+
+``model/queue_protocol.m`` holds the messages between the engine and one
+drive: list row writes, SQE writes in two 256-bit rows, tail posts, SQ tail
+and CQ head doorbells through an ordered channel of two writes, SQE fetches in
+two reads, list reads, CQE posts with their phase (one or two in a beat), the
+scanner's head read and its compare. A message that the receiving state does
+not expect fails an assertion.
+
+``model/pipeline.m`` steps the intake, the PRP list pool, the command ID table
+port, the CQ pair, the scanner and the drive once a cycle. It holds the command
+ID table, the free bitmap, the SQ tail and head, the CQ head and phase, the
+pending flag and the flush sequence. Every unit samples the state at the edge
+and writes the next state, so a value written in one cycle is seen in the next.
+The stalls are the ones the plan states: the CQ pair and the command ID table
+each grant one access a cycle, drive reads beat the intake's SQ writes, and
+any valid/ready handshake may wait.
+
+Both models check:
+
+- ownership: an SQE is never written over an entry the drive has not fetched,
+  a command ID is never held twice at the drive, the free bitmap always agrees
+  with the command ID table, and a list is held only by a command in flight,
+- data: a fetched SQE and each list row it names are the ones written for
+  that command, and the tail is posted only after both SQE rows and the whole
+  list are written,
+- order: completions reach the RAID core in the order the drive posted them,
+  and no completion is returned twice or for a command that is not
+  outstanding,
+- progress: no new-phase CQE is left at the head while the scanner is idle
+  with the pending flag clear, and from every state every command can still
+  complete.
+
+The models abstract the host tag into a small set of names, the SQE and CQE
+contents into the tag of the command they belong to, and the PRP builder's
+timing into a verdict that may come in any cycle. Idle fields are undefined,
+which keeps the state count down.
+
+Sizes
+^^^^^
+
+At full size the SQ holds 31 entries, the RAID core keeps at most 31 commands
+outstanding to a drive, and there are 32 command IDs and 32 lists. So a
+command past its checks always finds SQ space and a free command ID, as long
+as the drive reports its true SQ head in every CQE, and it
+can wait only for a list that another drive holds. We kept these relations in
+the pipeline model and took the smallest sizes at which they hold and at which
+a beat can carry two CQEs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - SQ entries
+     - CQ entries
+     - IDs
+     - Lists
+     - Commands
+     - States
+     - Time
+   * - ``queue_protocol``
+     - 2
+     - 2
+     - 2
+     - 1
+     - 3
+     - 3,532
+     - under 1 s
+   * - ``queue_protocol_wide``
+     - 4
+     - 4
+     - 2
+     - 1
+     - 3
+     - 472,970
+     - 9 s
+   * - ``pipeline``
+     - 3
+     - 4
+     - 2
+     - 2
+     - 2
+     - 3,627,734
+     - 80 to 135 s
+   * - ``pipeline_shared_pool``
+     - 3
+     - 2
+     - 2
+     - 2
+     - 2
+     - 799,424
+     - 20 to 35 s
+
+The queue protocol model runs at an SQ and CQ of two entries, which hold one
+each, with three commands and one list, so the intake waits for SQ space,
+command IDs and the list. At that size a beat never carries two CQEs, so the
+wide run repeats it with four entries. In ``pipeline_shared_pool`` another
+drive takes and returns the last list while the intake is empty, which makes
+the intake wait for a list, also during a flush. Times are from two threads on
+a shared machine. Every run must end within five minutes, or ``make model``
+fails.
+
+What the models leave out
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- The CID generation. A correct drive never posts a stale command ID, so the
+  generation check and the UNEXPECTED count are left to the reference model
+  and the bench.
+- More than one drive, except for the list pool in ``pipeline_shared_pool``.
+- Doorbell write responses, the limit of four outstanding writes and the
+  doorbell stride.
+- AXI error responses, partial strobes, bursts, the read latency bound and
+  the starved-write rule, which the pipeline model covers only as a stall that
+  may last any number of cycles.
+- Back-pressure on ``rc_cpl``. Completions are taken at once in the pipeline
+  model.
+- Resets and the APB bridge.
+- In the pipeline model an SQE fetch is one atomic read, and list contents are
+  not held. The queue protocol model checks both.
+- Two CQEs in one beat together with the shared list pool. The two runs cover
+  each on its own.
+- Waits for SQ space and command IDs in the pipeline model, which the sizes
+  above make unreachable, as they are at full size.
+
+Decisions
+^^^^^^^^^
+
+- A CQ write commit and the scanner's head read use the one port of the CQ
+  pair, so they never fall in one cycle. If they ever did, the flag would be
+  set, so that the entry is read again.
+- ``cid_free_valid`` pulses in the cycle of the release write and never
+  earlier. A free sent at the lookup lets the intake allocate the ID and then
+  lose its entry to the late release.
+- A write to ENABLE takes effect at the clock edge. A command checked in that
+  cycle sees the old value and is past its checks from the next cycle, which
+  is the first cycle in which the flush samples ``intake_busy``.
+- The flush starts only from an idle scanner. While it waits for the intake,
+  the scanner goes on consuming CQEs committed before the disable. CQEs left
+  in the CQ are cleared, and their commands complete with status 0x0008.
+- The flush leaves the pending flag as it is. After the drive is enabled
+  again, the scanner reads a cleared entry, finds the old phase and stops.
+- The scanner handles one CQE at a time: head read, lookup, release. There is
+  no bypass between two CQEs.
+- The drive stops when it is disabled, because firmware disables a drive only
+  after it has stopped. A CQ write not yet committed then gets SLVERR.
+
+Findings
+^^^^^^^^
+
+The models pass at the sizes above. At smaller sizes they found two ways for
+a flush to wait forever. Both need a command of the drive that has passed its
+checks and still waits when ENABLE is cleared:
+
+- With one list and two commands, the first command holds the list and the
+  drive stops. The second passes its checks, waits for a list, and the flush
+  waits for it. At full size the drive's other commands hold at most 30 of the
+  32 lists, so the command waits for a list that another drive holds. The
+  flush of one drive therefore depends on other drives freeing lists. A drive
+  that hangs while enabled can hold up another drive's flush, as it already
+  holds up every command behind it.
+- With an SQ of two entries and two commands outstanding, the second command
+  waits for SQ space that the stopped drive never frees. At full size this
+  needs more than 31 commands outstanding to one drive, so the flush relies on
+  the RAID core's limit.
+
+With the faults below seeded into a copy, the models fail as they should:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Result
+   * - Pending flag cleared at the compare rather than at the head read
+     - A CQE written between the read and the compare is left unread
+   * - Scanner does not read the head again after a CQE
+     - The second CQE of a beat is left unread
+   * - Flush does not wait for the intake
+     - Flush ends while a command is past its checks
+   * - Free bitmap set at the lookup rather than at the release
+     - Bitmap and command ID table disagree
+   * - Tail posted after the first SQE row only
+     - Drive fetches an unwritten SQE row
+   * - Verdict before the last list row is written
+     - Tail posted before its list is complete, and the drive reads a wrong
+       row
+   * - SQ space not checked
+     - A tail doorbell rings no new entry
+   * - List not freed at completion
+     - Commands can no longer complete
+
+Bench cases
+^^^^^^^^^^^
+
+Each case below comes from a model trace. The bench checks for every case that
+every command gets exactly one completion and that a command sent after it
+completes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+     - Expected
+   * - Disable while a command is checked
+     - Clear ENABLE of drive d while commands to d are offered, at every
+       offset from 3 cycles before to 3 cycles after the command's transfer
+     - Each command gets either an engine completion with status 0x0008 at
+       its check, or an SQE and then a 0x0008 completion from the flush.
+       FLUSHING falls, and after ENABLE is set again a command to d
+       completes
+   * - Flush behind a list wait
+     - Let commands to other drives hold all 32 lists, send a list command to
+       drive d, clear ENABLE of d, then complete one command of another drive
+     - The command to d is queued, the flush completes it with 0x0008, and
+       FLUSHING falls only after that
+   * - CQE between head read and compare
+     - After a drive's CQE write, write the next CQE of the same drive 0 to
+       10 cycles later, as single CQEs and as two CQEs in one beat
+     - Every CQE completes without a further write, in posting order
+   * - Two CQEs in one beat at the wrap
+     - Post entries 30 and 31 in one beat
+     - Both complete, the phase flips once, and the CQ head doorbell reads 0
+   * - Flush with unconsumed CQEs
+     - Clear ENABLE of drive d in the cycle after a CQE write of d is
+       answered, and again 1 to 10 cycles later
+     - That command completes exactly once, either from the drive or with
+       0x0008
