@@ -26,3 +26,9 @@ TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(EQUIV_TOOL) --v
 # Unit benches run four-state in the simulator, one bench a call.
 UNIT_SIM := poppy sim
 export UNIT_SIM
+
+# SIZE BY UNIT
+# $(call run_size_trial,OUT_DIR,LANES)
+define run_size_trial
+SIZE_OUT=$(1) PRP_LANES=$(2) $(SYNTH_TOOL) tools/size_by_unit.tcl > $(1)/size.log 2>&1 || { tail -20 $(1)/size.log; exit 1; }
+endef
