@@ -192,6 +192,12 @@ Runs
        against this bench's model and then sent through the engine.
      - Agreement of the two models with the RTL
 
+   * - ``counters``
+     - 66,000 rejected commands, 70,000 unexpected CQEs and 70,000 doorbell
+       errors at once, which take REJECTS, UNEXPECTED and DB_ERRORS past
+       0xFFFF
+     - Registers (counters stop at 0xFFFF)
+
 R8 (clock windows) and m4 (utilization) concern the layout and are not
 bench matters.
 
@@ -202,8 +208,8 @@ The table gives the results of the runs on the RTL of commit d9b8cb2, in
 Verilator with ``+period_ns=1`` and the default seed unless the run names
 one. The simulator gives the same results, with 6.85 cycles in
 ``workload``, because its processes draw from the bench's random stream in
-another order. The ten runs send 36,384 commands and take about 5 seconds
-in Verilator. The sign-off's bench check passes on this commit.
+another order. The eleven runs send about 102,000 commands and take
+about 7 seconds in Verilator, of which ``counters`` takes 2.3. The sign-off's bench check passes on this commit.
 
 .. list-table::
    :header-rows: 1
@@ -241,6 +247,9 @@ in Verilator. The sign-off's bench check passes on this commit.
    * - ``prp_vectors``
      - Pass
      - 197 cases
+   * - ``counters``
+     - Pass
+     -
 
 Faults found and since fixed
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -359,7 +368,6 @@ Limits
   accepted or of transferred commands, from 0 or from 1, and then held.
   The design counts accepted commands from 0.
 - Round-robin order of the doorbell unit and the scanner is not checked.
-- The counters are not run up to their 0xFFFF stop.
 - A register write that meets a command's check is not tested, since the
   note leaves the order free.
 - The six-cycle minimum of an APB access is not checked.
