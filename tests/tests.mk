@@ -1,5 +1,5 @@
 # UNIT BENCHES
-.PHONY: unit model-test bench-signoff mutants-signoff ci
+.PHONY: unit model-test bench-signoff mutants-signoff ci size-trial
 
 unit:
 	tests/unit/run.sh
@@ -19,3 +19,14 @@ mutants-signoff:
 # CONTINUOUS INTEGRATION
 ci:
 	tests/ci_steps.sh
+
+# SIZE TRIAL
+# Cells by unit at each lane count, from a synthesis that keeps the units as modules.
+SIZE_LANES := 1 2 3 4
+
+size-trial:
+	@for lanes in $(SIZE_LANES); do \
+	  mkdir -p build/size/lanes$$lanes; \
+	  $(call run_size_trial,build/size/lanes$$lanes,$$lanes); \
+	done
+	python3 scripts/size_by_unit.py $(foreach l,$(SIZE_LANES),build/size/lanes$(l)/cell_usage.rpt)
