@@ -620,3 +620,93 @@ completes.
        answered, and again 1 to 10 cycles later
      - That command completes exactly once, either from the drive or with
        0x0008
+
+Size
+----
+
+``make size-trial`` synthesizes the design once for each lane count, with
+the units kept as modules for counting and the logic still optimised across
+their borders. The counts are standard cells without scan, taps, the clock
+tree or repair, at RTL commit d9b8cb2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - 1 lane
+     - 2 lanes
+     - 3 lanes
+     - 4 lanes
+   * - Intake
+     - 8,635
+     - 8,819
+     - 8,835
+     - 8,896
+   * - PRP builder
+     - 5,402
+     - 5,579
+     - 6,040
+     - 6,317
+   * - Command ID table
+     - 147
+     - 150
+     - 146
+     - 157
+   * - Bank controllers and read mux
+     - 2,247
+     - 2,243
+     - 2,248
+     - 2,250
+   * - AXI slave
+     - 3,661
+     - 3,727
+     - 3,309
+     - 3,735
+   * - Scanner
+     - 2,833
+     - 2,803
+     - 2,828
+     - 2,839
+   * - Completion merge
+     - 463
+     - 467
+     - 476
+     - 473
+   * - Doorbell unit
+     - 2,006
+     - 1,998
+     - 1,959
+     - 2,071
+   * - Registers
+     - 12,372
+     - 12,054
+     - 12,159
+     - 12,377
+   * - APB bridge
+     - 249
+     - 251
+     - 243
+     - 241
+   * - Pass-through
+     - 888
+     - 888
+     - 888
+     - 888
+   * - Wrappers, synchronizers and glue
+     - 3,596
+     - 3,555
+     - 3,978
+     - 3,698
+   * - Total
+     - 42,499
+     - 42,534
+     - 43,109
+     - 43,942
+
+A lane costs about 450 cells, far less than the 1,500 we estimated, and the
+registers take 12,000 cells against 9,000. Scan, the clock tree and repair
+then add about 6,000 cells. With two lanes the placed design holds about
+48,600 cells, which is the nearest to the planned 48,000 of the two counts
+that meet the PRP rate of two entries a cycle, and one lane differs from it
+by less than the spread between synthesis runs. ``PRP_LANES`` therefore stays
+at 2.
