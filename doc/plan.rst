@@ -705,8 +705,7 @@ tree or repair, at RTL commit d9b8cb2.
 
 A lane costs about 450 cells, far less than the 1,500 we estimated, and the
 registers take 12,000 cells against 9,000. Scan, the clock tree and repair
-then add about 6,000 cells. With two lanes the placed design holds about
-48,600 cells, which is the nearest to the planned 48,000 of the two counts
-that meet the PRP rate of two entries a cycle, and one lane differs from it
-by less than the spread between synthesis runs. ``PRP_LANES`` therefore stays
-at 2.
+then add about 6,000 cells, so with two lanes the placed design holds about
+48,600 cells, near the planned 48,000. One lane would save less than the
+spread between synthesis runs and halve the PRP rate, and three or four
+would move further from the plan. ``PRP_LANES`` therefore stays at 2.
