@@ -1521,7 +1521,9 @@ module flexen_nie_tb;
     ctrl_shadow[d][0] = 1'b0;
     drive_config[d].enabled = 0;
     engine_enabled[d] = 0;
-    disable_cycle[d] = cycle;
+
+    // Doorbells stay legal until the write that disables the drive has ended.
+    disable_cycle[d] = 64'h0FFF_FFFF_FFFF_FFFF;
   endfunction
 
   task automatic wait_flushed(int d);
