@@ -30,6 +30,11 @@ if {$routed} {
 }
 
 # CLOCK SINKS
+# Where the flow loads both corners, the arrivals are taken at the slow one.
+set scene_option {}
+if {[llength [sta::get_scenes]] > 1} {
+  set scene_option {-scene slow}
+}
 set sink_file [open $out_dir/sinks.tsv w]
 puts $sink_file "pin\tkind\tclock\tearly_ps\tlate_ps"
 foreach pin [all_registers -clock_pins] {
@@ -43,7 +48,7 @@ foreach pin [all_registers -clock_pins] {
   } else {
     set kind flop
   }
-  with_output_to_variable text {report_arrival $pin}
+  with_output_to_variable text {report_arrival {*}$scene_option $pin}
   if {![regexp {\((\S+) \^\) r ([-\d.]+):([-\d.]+)} $text -> clock early late]} {
     error "no rising arrival at $name: $text"
   }
