@@ -24,6 +24,7 @@ SLOW_LIB_FILES := $(foreach vt,$(VT_FLAVORS),\
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+FAST_LIB_FILES := $(subst _SS_,_FF_,$(SLOW_LIB_FILES))
 MACRO_LIB_FILES := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x34.lib
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -40,7 +41,7 @@ PLACE_DENSITY := 0.40
 RESET_SYNC_STAGE := hold_stage
 EQUIV_BUDGET_S := 1200
 
-export TOP THREADS PLATFORM_DIR SLOW_LIB_FILES MACRO_LIB_FILES TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE_CELLS
+export TOP THREADS PLATFORM_DIR SLOW_LIB_FILES FAST_LIB_FILES MACRO_LIB_FILES TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE_CELLS
 export RTL_FILES SYNTH_EFFORT PLACE_DENSITY RESET_SYNC_STAGE EQUIV_BUDGET_S
 export FLOW_DIR := $(CURDIR)/flow
 export FLOW_SDC := $(CURDIR)/$(FUNC_SDC)
@@ -126,7 +127,6 @@ gds: $(BUILD)/final.gds
 VIEWS := $(BUILD)/views
 VIEW_SDC := $(VIEWS)/$(TOP).sdc
 TYPICAL_LIB_FILES := $(subst _SS_,_TT_,$(SLOW_LIB_FILES))
-FAST_LIB_FILES := $(subst _SS_,_FF_,$(SLOW_LIB_FILES))
 
 $(VIEW_SDC): $(FUNC_SDC) $(BUILD)/final.odb
 	@mkdir -p $(VIEWS)
@@ -152,7 +152,7 @@ views: $(BUILD)/final.gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_typical.lib $(VIEW
 
 # SIGN-OFF
 # One whole run of the sign-off command on the final layout, then the project's own checks.
-signoff: $(BUILD)/final.gds
+signoff: $(BUILD)/final.gds views
 	signoff run signoff/$(TOP).toml
 	$(MAKE) checks
 

@@ -1,9 +1,20 @@
 source $::env(FLOW_DIR)/load.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 
+# PORT BUFFERS
+# Every port that switches meets a buffer first. The test ports stand under case analysis in this mode, so they
+# are buffered by hand, and their nets get a tree of their own below.
+buffer_ports -inputs -outputs
+foreach port {scan_en test_mode} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [[[ord::get_db_block] findBTerm $port] getNet] \
+    -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
+
 # ELECTRICAL REPAIR
+# Nets of ports under case analysis keep all their loads unless asked. Scan enable reaches every flop and clock
+# gate, so its net would keep 300 ps of slew at the far ones.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 
 # LEGALIZE
 detailed_placement
