@@ -32,6 +32,15 @@ modes = ["shift"]
 input_pct = [0, 20]
 output_pct = [0, 20]
 
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/flexen_nie.lef"
+built = "build/flexen_nie/views/flexen_nie.lef"
+
+[[rebuilt]]
+committed = "views/flexen_nie.sdc"
+built = "build/flexen_nie/views/flexen_nie.sdc"
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
