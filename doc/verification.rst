@@ -371,5 +371,8 @@ Limits
 - A register write that meets a command's check is not tested, since the
   note leaves the order free.
 - The six-cycle minimum of an APB access is not checked.
+- The bench sends no drive access to a drive while the APB write that
+  enables or disables it is in flight, since the response then depends on
+  which side of the write the access falls.
 - In ``apb_reset`` the registers written are the inactive NSID3 entries,
   so that a write that lands late cannot disturb traffic.
