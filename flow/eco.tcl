@@ -11,43 +11,68 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # CLOCK WINDOWS ON THE ROUTES
 # The tree was sized on estimated wires, which read its long wires slower than extraction does, by 8 to 17 ps and
-# not alike for every net. Each pin's offset between the two is measured once, the clock buffers are sized again
+# not alike for every net. Each pin's offset between the two is measured, the clock buffers are sized again
 # on the estimate plus that offset, and only the nets of the buffers that changed are routed again.
-set groups [clock_sink_groups]
-measure_arrival_offsets [concat {*}[dict values $groups]]
 set leaf_cells {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R}
 set slow_cells {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
-global_route -start_incremental
-size_clock_drivers [dict get $groups passthru] {282 311} $leaf_cells 50
-size_clock_drivers [dict get $groups port] {284 300} $leaf_cells 50
-size_clock_drivers [dict get $groups feeding] {311 324} $slow_cells 50
-size_clock_drivers [dict get $groups sram] {277 288} $slow_cells 50 1
-size_clock_drivers [dict get $groups sram] {277 288} {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L} 50
-set touched [dict create]
-foreach inst $::resized_clock_drivers {
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+set top_cells {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set block [ord::get_db_block]
+
+# Two passes, because a moved tap changes the wires whose offsets the first pass measured.
+foreach pass {1 2} {
+  set groups [clock_sink_groups]
+  measure_arrival_offsets [concat {*}[dict values $groups]]
+  set ::resized_clock_drivers {}
+  global_route -start_incremental
+  size_clock_drivers [dict get $groups passthru] {282 311} $leaf_cells 50
+  size_clock_drivers [dict get $groups port] {284 300} $leaf_cells 50
+  size_clock_drivers [dict get $groups feeding] {311 324} $slow_cells 50
+
+  # A macro pair that stays late behind the strongest sizes takes its tap from the net one stage further up the
+  # tree, and its buffers are sized again. The top buffer comes first, because its fallback adds a stage.
+  size_clock_drivers [dict get $groups sram] {277 288} $top_cells 50
+  size_clock_drivers [dict get $groups sram] {277 288} $slow_cells 50 1
+  set by_net [dict create]
+  foreach pin [dict get $groups sram] { dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin }
+  dict for {net pins} $by_net {
+    lassign [arrival_range $pins] low mean high
+    if {$high <= 290} continue
+    set top [$block findInst [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]]]
+    set tap [[[[$top findITerm A] getNet] getFirstOutput] getInst]
+    set tapped [[$tap findITerm A] getNet]
+    set upper [[[[[$tapped getFirstOutput] getInst] findITerm A] getNet] getName]
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect [$block findNet $upper]
+    lappend ::resized_clock_drivers $tap [[$tapped getFirstOutput] getInst]
+    puts [format "ECO tap of %s moved from %s to %s" $net [$tapped getName] $upper]
   }
+  size_clock_drivers [dict get $groups sram] {277 288} $slow_cells 50 1
+  set touched [dict create]
+  foreach inst $::resized_clock_drivers {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+    }
+  }
+  # Only the changed buffers may move while they are legalized, because a moved cell would leave its wires behind.
+  set changed [dict create]
+  foreach inst $::resized_clock_drivers { dict set changed [$inst getName] 1 }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $changed [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  detailed_route -verbose 0
+  puts "ECO [llength $::resized_clock_drivers] clock buffers changed, [dict size $touched] nets routed again"
 }
-# Only the changed buffers may move while they are legalized, because a moved cell would leave its wires behind.
-set changed [dict create]
-foreach inst $::resized_clock_drivers { dict set changed [$inst getName] 1 }
-set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[dict exists $changed [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-global_route -end_incremental
-detailed_route -verbose 0
-puts "ECO [llength $::resized_clock_drivers] clock buffers changed, [dict size $touched] nets routed again"
 set ::arrival_offset [dict create]
 
 # REPAIR ROUNDS
