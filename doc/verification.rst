@@ -282,7 +282,9 @@ Checks seen failing
 
 Each main check was made to fail once. A wrapper around the top, kept only
 in the build folder, corrupted one port at a time on a selected event, and
-the named run ended with ``BENCH FAIL`` and the message shown.
+the named run ended with ``BENCH FAIL`` and the message shown. The PRP
+entry timing and the STATE check after a flush failed on the design itself,
+as described under Results.
 
 .. list-table::
    :header-rows: 1
