@@ -55,7 +55,8 @@ The agents are:
   that their edges never meet.
 
 ``clk`` takes its period from ``+period_ns`` (1 ns by default) and ``pclk``
-is 10 ns. A watchdog ends every run at 400,000 cycles.
+is 10 ns. A watchdog ends every run at 400,000 cycles, and ``counters`` at
+1,500,000.
 
 Checks
 ------
