@@ -227,8 +227,8 @@ address is the window base plus 0x2000 x (l / 2) + 0xC00 + 0x200 x (l mod 2)
 for list l, 0 to 31. Any free list can serve any drive.
 
 The slot is the lowest free command ID slot of the drive. The generation is a
-counter of each drive that steps by one at every command accepted for that
-drive, and is 0 after a core reset.
+counter of each drive that steps by one at every command whose SQE is
+written, and is 0 after a core reset. Rejected commands do not step it.
 
 Completions
 ^^^^^^^^^^^
@@ -566,7 +566,9 @@ With the RAID core always offering and drives that answer at once, the engine
 accepts one command every 8 cycles or faster in steady state, and returns one
 completion every 8 cycles or faster. The PRP builder takes a scatter entry
 that touches n pages and, when the next entry of the same list is offered,
-takes it ceil(n / PRP_LANES) cycles later. ``PRP_LANES`` is 2.
+takes it ceil(n / PRP_LANES) cycles later, as long as no drive reads the PRP
+pairs and no list is waited for. Drive reads win over list writes at a pair,
+so a list read while lists are built slows the builder. ``PRP_LANES`` is 2.
 
 The testbench prints these figures from its workload and PRP runs:
 
