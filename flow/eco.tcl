@@ -75,6 +75,45 @@ foreach pass {1 2} {
 }
 set ::arrival_offset [dict create]
 
+# SCAN ENABLE AND TEST MODE TREES
+# Scan enable and test mode stand under case analysis in this mode, so the timing repairs of the earlier stages
+# left weak buffers on their trees, up to 400 ps of slew at the scan flops. Their case is lifted for one electrical
+# repair, and the cells that the repair added or resized are legalized alone and their nets routed again.
+set before [dict create]
+foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+global_route -start_incremental
+extract_parasitics -for_timing
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} { dict set changed $name $inst }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $changed [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+set touched [dict create]
+foreach inst [dict values $changed] {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+detailed_route -verbose 0
+puts "ECO [dict size $changed] cells changed on the test trees, [dict size $touched] nets routed again"
+
 # REPAIR ROUNDS
 # Each round repairs on extracted wires, routes the changed nets again and extracts afresh, and a round that
 # loses is taken back. Hold keeps 5 ps in hand, because the fast corner is not loaded in this session.

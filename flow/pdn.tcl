@@ -40,7 +40,9 @@ define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeram7_256x34} -ha
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.6 -pitch 2.4 -offset 0.6
 add_pdn_stripe -grid macros -layer M8 -width 1.6 -spacing 2.0 -pitch 10.0 -offset 2.0
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078
+# The stack from an M5 strap to a 1.6 um M8 strap is cut to six rows, because M6 and M7 pads as tall as the M8
+# strap break the maximum width of those layers.
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 # Vias between the M8 and M9 straps at the default cut pitch break the cut spacing rule.
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114
 
