@@ -1,0 +1,24 @@
+Runs
+====
+
+Each row is one run of the flow, judged at the stage it reached. Setup and hold
+are the flow's own worst slacks in the functional mode at the slow corner, on
+estimated wires up to global route and on extracted wires after it. Overflow is
+the global router's first figure, in tracks over the adjusted capacity. Area is
+the placed cell area without fill. Records of the runs that decided something
+are beside this table.
+
+=========  ==================  =====  ========  ===========  =========  =====  ==============  ====================
+Run        Stage reached       WNS    TNS       Hold (ps)    Overflow   DRC    Area (um2)      Record
+                               (ps)   (ps)
+=========  ==================  =====  ========  ===========  =========  =====  ==============  ====================
+base       global route        -19.9  -19.9     +6.3         4,615      .      .               congestion.rst
+e1         global route        -46.2  -46.2     +10.8        2,189      .      .               congestion.rst
+e3         global route        -93.0  -301.9    +15.1        2,147      .      .               congestion.rst
+e4         global route        +25.8  0         +16.3        3,485      .      .               congestion.rst
+e5         global route        +47.1  0         +24.0        1,671      .      .               congestion.rst
+e6         global route        +20.8  0         +14.6        3,001      .      .               congestion.rst
+e7         global route        +58.4  0         +14.5        1,527      .      .               congestion.rst
+e8         global route        +47.3  0         +27.9        1,636      .      .               congestion.rst
+route1     final, GDS          +43.8  0         +12.0        1,517      0      .               clock_windows.rst
+=========  ==================  =====  ========  ===========  =========  =====  ==============  ====================
