@@ -26,7 +26,10 @@ foreach pass {1 2} {
   global_route -start_incremental
   size_clock_drivers [dict get $groups passthru] {282 311} $leaf_cells 50
   size_clock_drivers [dict get $groups port] {284 300} $leaf_cells 50
-  size_clock_drivers [dict get $groups feeding] {311 324} $slow_cells 50
+
+  # The registers feeding the macros are held to the lower part of their window, because some are port registers
+  # too, and sign-off holds port registers within 50 ps of their mean.
+  size_clock_drivers [dict get $groups feeding] {311 318} $slow_cells 50
 
   # A macro pair that stays late behind the strongest sizes takes its tap from the net one stage further up the
   # tree, and its buffers are sized again. The top buffer comes first, because its fallback adds a stage.
