@@ -206,6 +206,11 @@ foreach pin [dict get $groups feeding] {
 }
 set index 0
 dict for {net pins} $by_net {
+
+  # A leaf that already comes late enough keeps its registers, because a buffer would put them past the window.
+  lassign [arrival_range [get_pins $pins]] low mean high
+  if {$low >= 321} continue
+
   set x 0.0
   set y 0.0
   foreach pin $pins {
@@ -219,8 +224,8 @@ dict for {net pins} $by_net {
   incr index
 }
 
-# Each buffer is sized into 311 to 324 ps on the routes, inside the window of 310 to 333 ps and within 30 ps of the port
-# registers' mean for those that are port registers too.
+# Each buffer is sized into 311 to 324 ps on the routes, inside the window of 310 to 333 ps and within 30 ps of
+# the port registers' mean for those that are port registers too.
 size_clock_drivers [dict get $groups feeding] {321 334} $feeding_cells 50
 lassign [arrival_range [dict get $groups feeding]] low mean high
 puts [format "CTS %d buffers for registers feeding the macros, %.1f to %.1f ps" $index $low $high]
