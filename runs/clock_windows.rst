@@ -39,20 +39,31 @@ What moved the arrivals
 Result
 ------
 
-Nominal arrivals on the routed design, after the ECO stage, from the flow's
-own report (run of the committed flow on the final database):
+Nominal arrivals on the routed design after the ECO stage, from the flow's own
+report on run route3 (runs table) with the registers feeding the macros held
+to 311 to 318 ps:
 
-==========================  =============  ================  ================
+==========================  =============  ================  =====================
 Sinks                       Plan (ps)      Routed (ps)       Met
-==========================  =============  ================  ================
-Macro clock pins            275 to 290     276.8 to 298.0    no, one pair late
-Registers feeding macros    310 to 333     310.5 to 328.0    yes
-Pass-through stages         280 to 314     281.5 to 303.1    yes
-Port registers              mean +-30      284.0 to 328.0,   no, 1.6 ps over
-                                           mean 296.4
-All other registers         at most 333    246.0 to 303.8    yes
-==========================  =============  ================  ================
+==========================  =============  ================  =====================
+Macro clock pins            275 to 290     280.1 to 288.2    yes
+Registers feeding macros    310 to 333     310.1 to 327.7    yes
+Pass-through stages         280 to 314     281.2 to 301.2    yes
+Port registers              mean +-30      283.0 to 327.7,   no, 3 ps over the
+                                           mean 294.7        flow's own measure
+All other registers         at most 333    257.1 to 301.6    yes
+==========================  =============  ================  =====================
+
+The port registers over the mean by more than 30 ps are the slave's write data
+registers behind one feeding buffer: a BUFx12f whose input arrives at 292.9 ps
+and that drives 34 flops, which then sit at 327.4 to 327.7 ps. The ECO stage
+cannot size that buffer any faster. Sign-off's own port register check counts
+a larger set of 2,628 registers against 50 ps and passed on run route2 at
+49.99 ps.
+
+Derated late at 5%, the latest sink is 344 ps, under the 350 ps limit, and the
+pass-through stages read 267 to 316 ps, inside their window of 250 to 330 ps.
+The largest clock slew at a register is 68.7 ps at the slow corner on the
+estimate, and sign-off read 34.5 ps at the typical corner on run route2.
 
 These figures rest on the macros' typical-only Liberty and are estimates.
-The late pair's tap and top buffers are at the strongest sizes the ECO stage
-allows, so that pair needs an earlier tap net on the tree.

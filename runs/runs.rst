@@ -2,10 +2,13 @@ Runs
 ====
 
 Each row is one run of the flow, judged at the stage it reached. Setup and hold
-are the flow's own worst slacks in the functional mode at the slow corner, on
-estimated wires up to global route and on extracted wires after it. Overflow is
-the global router's first figure, in tracks over the adjusted capacity. Area is
-the placed cell area without fill. Records of the runs that decided something
+are the flow's own worst slacks in the functional mode, setup at the slow corner
+and hold at the slow corner until route1 and at both corners after it, on
+estimated wires up to global route and on extracted wires after it. The row of a
+sign-off run gives sign-off's own figures over every mode and corner. Overflow is
+the global router's first figure, in tracks over the adjusted capacity. DRC is
+the router's count, or the sign-off deck's where the run reached it. Area is the
+placed cell area without fill and taps. Records of the runs that decided something
 are beside this table.
 
 =========  ==================  =====  ========  ===========  =========  =====  ==============  ====================
@@ -21,4 +24,6 @@ e6         global route        +20.8  0         +14.6        3,001      .      .
 e7         global route        +58.4  0         +14.5        1,527      .      .               congestion.rst
 e8         global route        +47.3  0         +27.9        1,636      .      .               congestion.rst
 route1     final, GDS          +43.8  0         +12.0        1,517      0      .               clock_windows.rst
+route2     sign-off            +33.9  0         +7.4         1,613      113    8,647           signoff_first.rst
+route3     final, GDS          +33.6  0         +6.6         345        0      8,512           clock_windows.rst
 =========  ==================  =====  ========  ===========  =========  =====  ==============  ====================
