@@ -1,5 +1,5 @@
 # UNIT BENCHES
-.PHONY: unit model-test bench-signoff mutants-signoff ci size-trial
+.PHONY: unit model-test bench-signoff mutants-signoff ci size-trial picture
 
 unit:
 	tests/unit/run.sh
@@ -30,3 +30,7 @@ size-trial:
 	  $(call run_size_trial,build/size/lanes$$lanes,$$lanes); \
 	done
 	python3 scripts/size_by_unit.py $(foreach l,$(SIZE_LANES),build/size/lanes$(l)/cell_usage.rpt)
+
+# LAYOUT PICTURE
+picture:
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) scripts/layout_picture.py build/flexen_nie/final.gds doc/images/layout.png
