@@ -2060,14 +2060,17 @@ module flexen_nie_tb;
     dm_post_budget[5] = -1;
     wait_idle();
 
-    // List pool exhausted by valid commands, then released
+    // List pool exhausted by valid commands, then released. Two-page commands of two
+    // entries go first and must leave the whole pool to the three-page ones.
     dm_post_budget[7] = 0;
     dm_post_budget[8] = 0;
+    for (int i = 0; i < 4; i++)
+      send_command(build_command(7, 2, 2, 2'b10, 0));
     for (int i = 0; i < 16; i++) begin
       send_command(build_command(7, 3, 1, 2'b10, 0));
       send_command(build_command(8, 3, 2, 2'b01, 1));
     end
-    wait_fetched(7, 16);
+    wait_fetched(7, 20);
     wait_fetched(8, 16);
     begin
       int held;
@@ -2526,6 +2529,33 @@ module flexen_nie_tb;
     wait_idle();
     rready_stall_percent = 0;
 
+    // CQE writes and scanner reads win the CQ pair from back-to-back 16-beat CQ reads
+    dm_post_budget[1] = 0;
+    for (int i = 0; i < 8; i++)
+      send_command(build_command(1, 1, 1, 2'b10, 0));
+    wait_fetched(1, 8);
+    streaming = 1;
+    fork
+      stream_cq_reads(2);
+    join_none
+    wait_cycles(100);
+    dm_post_budget[1] = -1;
+    begin
+      int waited;
+      waited = 0;
+      while (outstanding[1] > 0 && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (outstanding[1] > 0)
+        fail($sformatf("drive 1: %0d commands still outstanding after %0d cycles of CQ reads",
+                       outstanding[1], waited));
+      else
+        $display("drive 1 completed under back-to-back CQ reads in %0d cycles", waited);
+    end
+    streaming = 0;
+    wait_idle();
+
     // A large doorbell stride
     disable_drive(5);
     configure_drive(5, 4'd9, 64'h0000_0A00_0000_0004, 4'b0011, 4'b0000);
@@ -2655,6 +2685,17 @@ module flexen_nie_tb;
     end
     wait_idle();
     check_counters();
+  endtask
+
+  bit streaming = 0;
+
+  // Keeps 16-beat reads of a drive's CQ queued until streaming falls.
+  task automatic stream_cq_reads(int d);
+    while (streaming) begin
+      if (read_queue.size() < 3)
+        probe_read(17'(32'h2000 * d + 32'h1000), 15, 3'd5, 2'b01, 0);
+      @(posedge clk);
+    end
   endtask
 
   // Runs every counter past its stop: rejects, unexpected CQEs and doorbell errors at once.
