@@ -138,7 +138,9 @@ Runs
        a good command. Single-sector and one-page commands in both sector
        sizes, 65 pages. 33 rejected multi-page commands then a good 3-page
        one, and 33 rejects on one drive. SQ full behind a stale SQ head.
-       31 busy command IDs with an empty SQ. The list pool held by 32
+       31 busy command IDs with an empty SQ. Four two-page commands of two
+       entries held outstanding, which must leave all 32 lists to the
+       three-page commands that follow, and the list pool held by those 32
        commands. Window errors, bad bursts and partial strobes. Doorbell
        SLVERR and DECERR. Unexpected CQEs of all three kinds.
      - R4, m1, m3, Command checks, Drive window, Bursts, CQE writes,
@@ -177,7 +179,9 @@ Runs
        the CQ read back at 0x1000. Two CQEs in one beat and two across a
        beat boundary. Two CQ writes at gaps of 0 to 11 cycles. 16-beat list
        reads back to back with ``rready`` stalls while SQEs and lists are
-       written. A drive with DSTRD 9. CTRL fields changed on an enabled
+       written. Eight CQEs posted while 16-beat CQ reads of another drive
+       run back to back, which must all complete within 2,000 cycles. A
+       drive with DSTRD 9. CTRL fields changed on an enabled
        drive. Lists 0 and 1 served from a disabled drive's page. A flush
        with 16 three-page commands outstanding, held by ``rc_cpl_ready`` so
        that a CTRL write meets FLUSHING, which frees lists for another
@@ -353,6 +357,90 @@ as described under Results.
    * - One completion dropped
      - ``workload``
      - Scoreboard end of run (command never completed)
+
+Mutants and coverage
+--------------------
+
+The sign-off's mutant check was run with the default draw on the bench of
+commit 6d1cfbb and on commit 620623f. Its coverage check passed on both.
+On commit 620623f the sign-off's bench check passes, the eleven runs take
+9.8 seconds in Verilator (7.6 before), and ``errors`` and ``review`` also
+pass in the simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - All modules (bar 26 of 30)
+     - Control logic (bar 14 of 20)
+   * - Commit 6d1cfbb
+     - 25 caught, 1 proved equivalent
+     - 18 caught, 1 proved equivalent
+   * - Commit 620623f
+     - 26 caught, 1 proved equivalent
+     - 18 caught, 1 proved equivalent
+
+The new stimulus catches the mutant that moves the list take from the third
+page to the first (``exp_page > 7'd2`` read as ``> 0`` in the PRP builder).
+A two-page command of two entries then holds a list until its completion,
+so the 32 three-page commands of ``errors`` find only 28 lists, and the run
+ends when drive 7 has 18 of its 20 commands fetched.
+
+The other survivors stay, for these reasons.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run fails
+   * - Intake, bit 3 of the free ID count stuck at 0 inside the sum
+     - The count comes out 8 short only when at least 8 free IDs sit below
+       the mutated step, and it holds a command back only when the true
+       count is at most 8 above the commands still in the verify queue.
+       Since ID 31 is always free, the hold ends once those commands take
+       their IDs. It costs a few cycles, and no port rule sees it.
+   * - PRP builder, reset of ``pace_pending`` lost
+     - The register loads the scatter transfer every cycle, and
+       ``rc_sg_ready`` is low through the reset, so it is 0 before the reset
+       ends.
+   * - APB bridge, reset value of ``hold_count`` 2 instead of 0
+     - The counter is used only in CAPTURED and ABORT. CAPTURED is entered
+       from IDLE, which clears it, and ABORT loads it, so the reset value is
+       never read.
+   * - Doorbell unit, dirty bits of a disabled drive kept
+     - The pick already skips disabled drives, and the end of the flush
+       clears the bits before the drive can be enabled again.
+   * - Memory pair, starvation count cleared by a read instead of by its
+       absence (control logic)
+     - The slave leaves a cycle without a read at the pair after every burst
+       and every few short reads, and the waiting write takes it. In the new
+       ``review`` case eight CQEs complete in 164 cycles under back-to-back
+       16-beat reads, and in 269 with the mutant.
+   * - PRP builder, ``!err_shape`` inverted in the list take (control logic)
+     - A good list is then taken when its first row is queued instead of at
+       its third page, a cycle or two later and within the row queue. A list
+       that fails its shape check may take a list and drop it at its verdict.
+       Neither shows at the ports.
+
+The coverage check lists seven points that no run reaches. The defaults of
+the full case statements in the APB bridge and in the register block have
+no input that leads to them. The DRAIN state of the APB bridge is never
+seen waiting for its acknowledge, a drive completion in the scanner is never
+transferred while no flush completion is pending, and no flush waits for a
+command of its drive in the intake.
+
+Open finding
+^^^^^^^^^^^^
+
+A flush does not wait for a command of its drive that has passed its checks
+and waits for a free list. In ``errors``, with all 32 lists held, a
+three-page command to drive 9 was transferred at cycle 16315, and drive 9
+was disabled at cycle 19378. A STATE read that ended at cycle 20438 gave
+0x80000000, so FLUSHING had fallen, and the command was completed with
+status 0x0008 at cycle 20460, after lists were freed. The note asks the
+flush to wait for such a command and to complete every outstanding command
+before FLUSHING falls. The case is not in the runs, because it fails on this
+RTL.
 
 Limits
 ------
