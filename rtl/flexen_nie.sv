@@ -193,8 +193,7 @@ module flexen_nie #(
   logic [4:0]   cid_free_slot;
   logic         list_free_valid;
   logic [4:0]   list_free_index;
-  logic         intake_busy;
-  logic [3:0]   intake_busy_drive;
+  logic [15:0]  intake_busy;
   logic         drv_cpl_valid;
   logic         drv_cpl_ready;
   logic         drv_cpl_engine;
@@ -346,7 +345,6 @@ module flexen_nie #(
     .eng_cpl_tag       (eng_cpl_tag),
     .eng_cpl_status    (eng_cpl_status),
     .intake_busy       (intake_busy),
-    .intake_busy_drive (intake_busy_drive),
     .cid_free_valid    (cid_free_valid),
     .cid_free_drive    (cid_free_drive),
     .cid_free_slot     (cid_free_slot),
@@ -534,7 +532,6 @@ module flexen_nie #(
     .cq_head_value     (cq_head_value),
     .flush_start       (flush_start),
     .intake_busy       (intake_busy),
-    .intake_busy_drive (intake_busy_drive),
     .flushing          (flushing),
     .flush_done        (flush_done),
     .sq_head           (sq_head),

@@ -49,8 +49,7 @@ module nie_cpl_scanner (
 
   // FLUSH
   input  logic [15:0]       flush_start,
-  input  logic              intake_busy,
-  input  logic [3:0]        intake_busy_drive,
+  input  logic [15:0]       intake_busy,
   output logic [15:0]       flushing,
   output logic [15:0]       flush_done,
 
@@ -496,7 +495,7 @@ module nie_cpl_scanner (
             flush_state <= FLUSH_INTAKE;
         end
         FLUSH_INTAKE: begin
-          if (!(intake_busy && intake_busy_drive == flush_drive))
+          if (!intake_busy[flush_drive])
             flush_state <= FLUSH_DRAIN;
         end
         FLUSH_DRAIN: begin

@@ -58,8 +58,7 @@ module nie_intake (
   output logic [14:0]             eng_cpl_status,
 
   // SCANNER
-  output logic                    intake_busy,
-  output logic [3:0]              intake_busy_drive,
+  output logic [15:0]             intake_busy,
   input  logic                    cid_free_valid,
   input  logic [3:0]              cid_free_drive,
   input  logic [4:0]              cid_free_slot,
@@ -369,9 +368,10 @@ module nie_intake (
   end
 
   // Lowest free slot and ENABLE of the head's drive. ENABLE is checked again
-  // here because a flush only waits for a command in the write stage. The
-  // value is a cycle old, which the scanner's two cycles from the disable to
-  // its check of intake_busy allow.
+  // here so that a command held here when its drive is disabled is rejected
+  // rather than written. The value is a cycle old. A command that still sees
+  // the drive enabled is written, and the flush, which waits for it, then
+  // completes it from the command ID table.
   always_ff @(posedge clk) begin
     vfy_enabled <= drive_enable[vfy_drive] && !flushing[vfy_drive];
     vfy_map <= cid_free_map[vfy_drive];
@@ -388,6 +388,7 @@ module nie_intake (
   assign vfy_fire = vfy_valid && vfy_done && !wr_valid;
 
   // WRITE STAGE
+  logic        wr_checked;
   logic        wr_alloc_pending;
   logic        wr_row0_pending;
   logic        wr_row1_pending;
@@ -433,12 +434,14 @@ module nie_intake (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wr_valid <= 1'b0;
+      wr_checked <= 1'b0;
       wr_accept <= 1'b0;
       wr_alloc_pending <= 1'b0;
       wr_row0_pending <= 1'b0;
       wr_row1_pending <= 1'b0;
     end else if (vfy_fire) begin
       wr_valid <= 1'b1;
+      wr_checked <= vfy_accept;
       wr_accept <= vfy_accepted;
       wr_alloc_pending <= vfy_accepted;
       wr_row0_pending <= vfy_accepted;
@@ -452,6 +455,7 @@ module nie_intake (
         wr_row1_pending <= 1'b0;
       if (wr_post || cpl_fire) begin
         wr_valid <= 1'b0;
+        wr_checked <= 1'b0;
         wr_accept <= 1'b0;
       end
     end
@@ -503,8 +507,35 @@ module nie_intake (
   assign eng_cpl_tag = wr_tag;
   assign eng_cpl_status = wr_status;
 
-  assign intake_busy = wr_valid && wr_accept;
-  assign intake_busy_drive = wr_drive;
+  // DRIVES HELD FOR THE FLUSH
+  // A command that passed its checks holds its drive's bit until its SQE is
+  // posted or its rejection is taken. The mask is registered and so shows a
+  // command a cycle late. The scanner first reads it two cycles after the
+  // disable, which still covers a command checked just before the disable.
+  logic [15:0] busy_next;
+
+  always_comb begin
+    busy_next = '0;
+    for (int d = 0; d < 16; d++) begin
+      if (chk_valid && !chk_drive_off && (chk_drive == 4'(d)))
+        busy_next[d] = 1'b1;
+      if (res_valid && !res_reject && (res_drive == 4'(d)))
+        busy_next[d] = 1'b1;
+      for (int i = 0; i < 2; i++) begin
+        if (((vq_count == 2'd2) || ((vq_count == 2'd1) && (vq_rd_ptr == 1'(i)))) && vq[i].accept && (vq[i].drive == 4'(d)))
+          busy_next[d] = 1'b1;
+      end
+      if (wr_valid && wr_checked && (wr_drive == 4'(d)))
+        busy_next[d] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      intake_busy <= '0;
+    else
+      intake_busy <= busy_next;
+  end
 
   // PER-DRIVE STATE
   always_ff @(posedge clk) begin

@@ -41,8 +41,7 @@ module nie_cpl_scanner_tb;
   logic [3:0]        cq_head_drive;
   logic [4:0]        cq_head_value;
   logic [15:0]       flush_start;
-  logic              intake_busy;
-  logic [3:0]        intake_busy_drive;
+  logic [15:0]       intake_busy;
   logic [15:0]       flushing;
   logic [15:0]       flush_done;
   logic [15:0][4:0]  sq_head;
@@ -447,13 +446,15 @@ module nie_cpl_scanner_tb;
     last_sq_head[d] = '0;
   endtask
 
-  // Flush drive d while the intake holds it for busy_cycles
+  // Flush drive d while the intake holds it for busy_cycles. The intake holds
+  // the next drive all along, which must not stop the flush.
   task automatic flush(input int d, input int busy_cycles);
     int engine_start;
     expect_flush(d);
     @(negedge clk);
-    intake_busy = busy_cycles != 0;
-    intake_busy_drive = 4'(d);
+    intake_busy = 16'(1) << ((d + 1) % 16);
+    if (busy_cycles != 0)
+      intake_busy[d] = 1'b1;
     flush_start = 16'(1) << d;
     @(negedge clk);
     flush_start = '0;
@@ -465,8 +466,9 @@ module nie_cpl_scanner_tb;
       if (engine_seen != engine_start || cq_clr_valid)
         fail("flush went ahead while the intake was busy with the drive");
     end
-    intake_busy = 1'b0;
+    intake_busy[d] = 1'b0;
     wait_flush_done(d);
+    intake_busy = '0;
   endtask
 
   // Core reset in the middle of traffic: every valid low during it, state back to reset values
@@ -512,8 +514,7 @@ module nie_cpl_scanner_tb;
 
   initial begin
     flush_start = '0;
-    intake_busy = 1'b0;
-    intake_busy_drive = '0;
+    intake_busy = '0;
     bank_write = 1'b0;
     cq_rd_ready = 1'b0;
     for (int r = 0; r < 256; r++)

@@ -44,8 +44,7 @@ module nie_intake_tb;
   logic                    eng_cpl_ready = 1'b0;
   logic [15:0]             eng_cpl_tag;
   logic [14:0]             eng_cpl_status;
-  logic                    intake_busy;
-  logic [3:0]              intake_busy_drive;
+  logic [15:0]             intake_busy;
   logic                    cid_free_valid = 1'b0;
   logic [3:0]              cid_free_drive = '0;
   logic [4:0]              cid_free_slot = '0;
@@ -76,6 +75,7 @@ module nie_intake_tb;
     bit          list_used;
     logic [4:0]  list;
     bit          racy;   // drive disabled around its checks: either outcome is right
+    bit          flushed; // drive disabled while it waits: rejected with 0x0008
   } command_t;
 
   command_t sent [$];     // in order, until completed or posted
@@ -94,6 +94,8 @@ module nie_intake_tb;
   bit fast_drive = 1'b0;
   bit check_slot = 1'b1;
   int free_focus = -1;
+  bit hold_verdict = 1'b0;
+  bit hold_build = 1'b0;
 
   int room_waits = 0;
   int sq_full_cycles = 0;
@@ -142,7 +144,7 @@ module nie_intake_tb;
     alloc_ready <= ($urandom_range(99) >= stall_pct);
     sq_wr_ready <= ($urandom_range(99) >= stall_pct);
     eng_cpl_ready <= ($urandom_range(99) >= stall_pct);
-    build_ready <= ($urandom_range(99) >= stall_pct);
+    build_ready <= ($urandom_range(99) >= stall_pct) && !hold_build;
   end
 
   // Table and bank writes
@@ -203,11 +205,15 @@ module nie_intake_tb;
       command_t c;
       c = at_verdict.pop_front();
       verdict_valid <= 1'b0;
-      if (verdict_release && c.verdict_ok && !c.check_reject && !c.racy) begin
+      if (verdict_release && c.verdict_ok && !c.check_reject && !c.racy && !c.flushed) begin
         $error("list of tag %h released with no reason", c.tag);
         errors++;
       end
-    end else if (!verdict_valid && at_verdict.size() != 0) begin
+      if (!verdict_release && c.flushed) begin
+        $error("list of tag %h kept after its drive was disabled", c.tag);
+        errors++;
+      end
+    end else if (!verdict_valid && at_verdict.size() != 0 && !hold_verdict) begin
       if (verdict_wait == 0) begin
         verdict_wait = $urandom_range(verdict_delay_max, verdict_delay_min);
       end else if (verdict_wait == 1) begin
@@ -243,7 +249,14 @@ module nie_intake_tb;
     c = sent.pop_front();
     want_reject = c.check_reject || (c.has_list && !c.verdict_ok);
     want_status = c.check_reject ? c.check_status : c.verdict_status;
-    if (c.racy) begin
+    if (c.flushed) begin
+      if (posted || tag !== c.tag || status !== 15'h0008) begin
+        $error("tag %h held at a disable: %s status %h, expected a reject with 0008", c.tag,
+               posted ? "posted" : "rejected", status);
+        errors++;
+        return;
+      end
+    end else if (c.racy) begin
       if (!posted && status != 15'h0008 && !(want_reject && status == want_status)) begin
         $error("tag %h near a disable: status %h", c.tag, status);
         errors++;
@@ -425,6 +438,7 @@ module nie_intake_tb;
       c.list_used = 1'b0;
     end
     c.racy = 1'b0;
+    c.flushed = 1'b0;
     return c;
   endfunction
 
@@ -583,7 +597,7 @@ module nie_intake_tb;
           flushing[3] <= 1'b1;
           @(posedge clk);
           @(posedge clk);
-          while (intake_busy && intake_busy_drive == 4'd3)
+          while (intake_busy[3])
             @(posedge clk);
           flush_wait[3] = 1'b1;
           repeat (30) @(posedge clk);
@@ -607,6 +621,88 @@ module nie_intake_tb;
       send(draw(3, 0));
     wait_quiet(20000);
 
+    // flush of drive 4 while its command waits for the verdict (rounds 0 to 3),
+    // for the builder in the resource stage (4 and 5) and in the check stage (6 and 7)
+    for (int round = 0; round < 8; round++) begin
+      command_t c;
+      int held;
+      if (round < 4)
+        hold_verdict = 1'b1;
+      else
+        hold_build = 1'b1;
+      if (round >= 6) begin
+        command_t ahead;
+        ahead = draw(5, 0);
+        ahead.check_reject = 1'b0;
+        ahead.check_status = 15'd0;
+        ahead.nsid = ns_id[5][0];
+        ahead.sector_4k = ns_4k[5][0];
+        ahead.opcode[1:0] = 2'b01;
+        ahead.has_list = 1'b1;
+        send(ahead);
+      end
+      c = draw(4, 0);
+      c.check_reject = 1'b0;
+      c.check_status = 15'd0;
+      c.nsid = ns_id[4][0];
+      c.sector_4k = ns_4k[4][0];
+      c.opcode[1:0] = 2'b01;
+      c.has_list = 1'b1;
+      c.verdict_ok = 1'b1;
+      c.list_used = 1'b1;
+      c.flushed = 1'b1;
+      send(c);
+      if (round < 4) begin
+        while (at_verdict.size() == 0)
+          @(posedge clk);
+      end else if (round < 6) begin
+        while (!(dut.res_valid && dut.res_tag == c.tag))
+          @(posedge clk);
+      end else begin
+        while (!(dut.chk_valid && dut.chk_tag == c.tag))
+          @(posedge clk);
+      end
+      repeat (round % 2) @(posedge clk);
+      drive_enable[4] <= 1'b0;
+      @(posedge clk);
+      flushing[4] <= 1'b1;
+      @(posedge clk);
+      @(posedge clk);
+      held = 0;
+      fork
+        begin
+          while (intake_busy[4] && held < 1000) begin
+            @(posedge clk);
+            held++;
+          end
+          if (sent.size() != 0) begin
+            $error("flush of drive 4 went on after %0d cycles while tag %h waited in the intake", held, c.tag);
+            errors++;
+          end
+        end
+        begin
+          repeat (40 + (round % 4) * 50) @(posedge clk);
+          hold_verdict = 1'b0;
+          hold_build = 1'b0;
+        end
+      join
+      flush_wait[4] = 1'b1;
+      repeat (10) @(posedge clk);
+      for (int s = 0; s < 32; s++)
+        cid_busy[4][s] = 1'b0;
+      model_tail[4] = 5'd0;
+      model_head[4] = 5'd0;
+      sq_head[4] <= 5'd0;
+      flush_done[4] <= 1'b1;
+      flush_wait[4] = 1'b0;
+      @(posedge clk);
+      flush_done[4] <= 1'b0;
+      flushing[4] <= 1'b0;
+      wait_quiet(2000);
+      drive_enable[4] <= 1'b1;
+      @(posedge clk);
+    end
+
     // core reset in the middle of traffic, then the first command right after it
     fork
       begin
@@ -626,6 +722,8 @@ module nie_intake_tb;
     to_build.delete();
     at_verdict.delete();
     verdict_wait = 0;
+    // a verdict raised in these cycles belongs to a lost command
+    verdict_valid <= 1'b0;
     for (int d = 0; d < 16; d++) begin
       model_tail[d] = 5'd0;
       model_head[d] = 5'd0;
