@@ -129,7 +129,9 @@ ordered after it.
        ``eng_cpl_status[14:0]``
    * - ``u_intake``
      - ``u_cpl_scanner``
-     - ``intake_busy``, ``intake_busy_drive[3:0]`` (a command past its checks)
+     - ``intake_busy[15:0]`` (registered, one bit a drive, set while a
+       command of the drive is past its checks and not yet written or
+       rejected)
    * - ``u_axi_slave``
      - ``u_mem_banks``
      - ``drv_rd_valid``, ``drv_rd_pair[2:0]``, ``drv_rd_row[7:0]`` (always
