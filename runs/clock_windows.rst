@@ -57,9 +57,13 @@ All other registers         at most 333    257.1 to 301.6    yes
 The port registers over the mean by more than 30 ps are the slave's write data
 registers behind one feeding buffer: a BUFx12f whose input arrives at 292.9 ps
 and that drives 34 flops, which then sit at 327.4 to 327.7 ps. The ECO stage
-cannot size that buffer any faster. Sign-off's own port register check counts
-a larger set of 2,628 registers against 50 ps and passed on run route2 at
-49.99 ps.
+cannot size that buffer any faster. Splitting such buffers in two on the routes
+was tried and made it worse (the latest feeding register went to 336.3 ps), so
+it is not in the flow. Sign-off's own port register check counts
+a larger set of about 2,630 registers against 50 ps. It passed on run route2
+at 49.99 ps, and on the committed flow at 41.1 ps, with the latest at 323.9 ps
+and a mean of 282.8 ps. By sign-off's own count the plan's 30 ps is therefore
+not met, though its 50 ps limit is.
 
 Derated late at 5%, the latest sink is 344 ps, under the 350 ps limit, and the
 pass-through stages read 267 to 316 ps, inside their window of 250 to 330 ps.

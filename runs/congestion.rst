@@ -73,13 +73,19 @@ removes the channel rows over the read and write pins (the rows above the
 write pins stay for the macros' clock buffers, under a soft blockage), places
 at a density of 0.40 with the routability target at 0.85 and cells swelling up
 to four times, and narrows the supply stacks (see the power grid record).
-On the committed flow:
+On the flow as first committed (run route1), and after the power grid's
+shorter macro stacks and the port buffers (run route3):
 
 ::
 
-  [INFO GRT-9010] 1401 gcell edges exceed the adjusted capacity by 1517 tracks
-  [INFO GRT-9011] Tightest area (131.1, 73.0) (133.4, 75.2) um: 98% of what detailed routing can fill; 0.0% of the die is above 100%.
-  [INFO DRT-0199]   Number of violations = 0.
+  route1  [INFO GRT-9010] 1401 gcell edges exceed the adjusted capacity by 1517 tracks
+          [INFO GRT-9011] Tightest area (131.1, 73.0) (133.4, 75.2) um: 98% of what detailed routing can fill; 0.0% of the die is above 100%.
+  route3  [INFO GRT-9010] 337 gcell edges exceed the adjusted capacity by 345 tracks
+          [INFO GRT-9011] Tightest area (132.2, 73.0) (134.5, 75.2) um: 102% of what detailed routing can fill; 0.0% of the die is above 100%.
+          [INFO DRT-0199]   Number of violations = 0.
+
+The figure moves by several hundred tracks between runs of nearly the same
+flow, so a single trial's figure above is only a rough guide.
 
 Detailed routing ends with no violation, but the global route still has
 overflow. Removing the rest needs the read return mux built along the row,
