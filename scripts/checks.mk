@@ -18,7 +18,7 @@ CHECK_OUT := $(CHECKS)/$(CHECK_STAGE)
 
 CHECK_TARGETS := check-scan-chains check-scan-shift check-reset-x check-layout-targets
 
-checks:
+checks: check-inputs
 	@echo "checks on $(CHECK_STAGE)"
 	@failed=; for target in $(CHECK_TARGETS); do \
 	  $(MAKE) --no-print-directory $$target CHECK_STAGE=$(CHECK_STAGE) || failed="$$failed $$target"; done; \
@@ -29,9 +29,10 @@ check-inputs:
 	@test -n "$(CHECK_STAGE)" || { echo "no layout database in $(BUILD)"; exit 1; }
 	@test -f $(CHECK_DB) || { echo "$(CHECK_DB) is missing"; exit 1; }
 	@test -f $(CHECK_NETLIST) || { echo "$(CHECK_NETLIST) is missing"; exit 1; }
-ifeq ($(CHECK_STAGE),$(LATEST_STAGE))
+ifneq ($(origin CHECK_STAGE),command line)
 	@newer=$$(find $(BUILD)/ -maxdepth 1 -name '*.odb' -newer $(CHECK_DB) | head -3 | xargs); \
-	  test -z "$$newer" || { echo "$(CHECK_DB) is older than $$newer, so a build is running or left it stale"; exit 1; }
+	  test -z "$$newer" || { echo "$(CHECK_DB) is older than $$newer, so a build is running or left it stale;" \
+	  "name the stage as CHECK_STAGE=$(CHECK_STAGE) to check it all the same"; exit 1; }
 endif
 	@mkdir -p $(CHECK_OUT)
 
@@ -116,7 +117,7 @@ checks-selftest: check-inputs $(CELL_MODELS)
 	touch -d '1 hour ago' $(SELFTEST)/stale/final.odb $(SELFTEST)/stale/final.v
 	touch $(SELFTEST)/stale/7_detail_place.odb
 	$(call expect_failure,the choice of a database older than a stage,\
-	  $(MAKE) --no-print-directory check-inputs BUILD=$(SELFTEST)/stale,\
+	  env MAKEFLAGS= $(MAKE) --no-print-directory check-inputs BUILD=$(SELFTEST)/stale,\
 	  $(SELFTEST)/stale.log,a build is running or left it stale)
 	$(call expect_failure,scan chains on a missing netlist,\
 	  python3 scripts/scan_chains.py --netlist $(SELFTEST)/missing.v --table $(SELFTEST)/missing.tsv,\
