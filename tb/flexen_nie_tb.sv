@@ -162,27 +162,50 @@ module flexen_nie_tb;
   );
 
   // RANDOM NUMBERS
-  logic [31:0] seed;
-  logic [31:0] rng_state;
+  // Every process draws from its own stream, because the order in which
+  // processes wake on one edge is free and differs between builds.
+  localparam int STREAM_MAIN     = 0;
+  localparam int STREAM_FEED     = 1;
+  localparam int STREAM_CMD      = 2;
+  localparam int STREAM_SG       = 3;
+  localparam int STREAM_CPL      = 4;
+  localparam int STREAM_READ     = 5;
+  localparam int STREAM_WRITE    = 6;
+  localparam int STREAM_DRIVE    = 7;
+  localparam int STREAM_DOORBELL = 8;
+  localparam int STREAMS         = 9;
 
-  function automatic logic [31:0] rand32();
+  logic [31:0] seed;
+  logic [31:0] rng_state [STREAMS];
+
+  function automatic logic [31:0] rand32(int stream);
     logic [31:0] value;
-    value = rng_state;
+    value = rng_state[stream];
     value ^= value << 13;
     value ^= value >> 17;
     value ^= value << 5;
-    rng_state = value;
+    rng_state[stream] = value;
     return value;
   endfunction
 
-  function automatic int range(int low, int high);
+  function automatic int range(int stream, int low, int high);
     if (high <= low)
       return low;
-    return low + int'(rand32() % 32'(high - low + 1));
+    return low + int'(rand32(stream) % 32'(high - low + 1));
   endfunction
 
-  function automatic bit chance(int percent);
-    return int'(rand32() % 100) < percent;
+  function automatic bit chance(int stream, int percent);
+    return int'(rand32(stream) % 100) < percent;
+  endfunction
+
+  function automatic void seed_streams(logic [31:0] value);
+    for (int s = 0; s < STREAMS; s++) begin
+      rng_state[s] = 32'h9E37_79B9 ^ ((value + 32'h6D2B_79F5 * 32'(s)) * 32'h0101_0101);
+      if (rng_state[s] == 0)
+        rng_state[s] = 32'h1;
+      repeat (8)
+        void'(rand32(s));
+    end
   endfunction
 
   // ERRORS AND THE END OF A RUN
@@ -237,7 +260,6 @@ module flexen_nie_tb;
 
   nie_passthru_check u_passthru_check (
     .clk         (clk),
-    .seed        (seed),
     .pt_in_data  (pt_in_data),
     .pt_out_data (pt_out_data),
     .pt_cr_in    (pt_cr_in),
@@ -359,7 +381,7 @@ module flexen_nie_tb;
     end
   endfunction
 
-  always @(posedge clk) begin : raid_cmd
+  task automatic raid_cmd_edge();
     bit holding;
     if (!rst_n) begin
       rc_cmd_valid <= 1'b0;
@@ -369,18 +391,18 @@ module flexen_nie_tb;
         command_transferred(cmd_queue.pop_front());
       if (!holding) begin
         if (cmd_queue.size() > 0 && outstanding[cmd_queue[0].drive] < MAX_OUTSTANDING
-            && !chance(cmd_gap_percent)) begin
+            && !chance(STREAM_CMD, cmd_gap_percent)) begin
           rc_cmd_valid <= 1'b1;
           rc_cmd_data <= cmd_queue[0].cmd_word();
         end else begin
           rc_cmd_valid <= 1'b0;
-          rc_cmd_data <= {rand32(), rand32(), rand32(), rand32()};
+          rc_cmd_data <= {rand32(STREAM_CMD), rand32(STREAM_CMD), rand32(STREAM_CMD), rand32(STREAM_CMD)};
         end
       end
     end
-  end
+  endtask
 
-  always @(posedge clk) begin : raid_sg
+  task automatic raid_sg_edge();
     bit       holding;
     sg_item_t item;
     if (!rst_n) begin
@@ -409,16 +431,16 @@ module flexen_nie_tb;
           prp_pages_sum += item.pages;
       end
       if (!holding) begin
-        if (sg_queue.size() > 0 && !chance(sg_gap_percent)) begin
+        if (sg_queue.size() > 0 && !chance(STREAM_SG, sg_gap_percent)) begin
           rc_sg_valid <= 1'b1;
           rc_sg_data <= sg_queue[0].data;
         end else begin
           rc_sg_valid <= 1'b0;
-          rc_sg_data <= {rand32(), rand32(), rand32(), rand32()};
+          rc_sg_data <= {rand32(STREAM_SG), rand32(STREAM_SG), rand32(STREAM_SG), rand32(STREAM_SG)};
         end
       end
     end
-  end
+  endtask
 
   // COMPLETION CHECKS
   int drive_flush_pending [DRIVES];
@@ -445,7 +467,16 @@ module flexen_nie_tb;
     c = by_tag[tag];
     d = c.drive;
 
-    if (c.flushed) begin
+    if (c.flush_or_drive && engine) begin
+      expect_rejects++;
+      for (int i = 0; i < drive_order[d].size(); i++)
+        if (drive_order[d][i] == tag) begin
+          drive_order[d].delete(i);
+          break;
+        end
+    end
+
+    if (c.flushed || (c.flush_or_drive && engine)) begin
       if (!engine || status != ST_SQ_DELETED || dw0 != 0)
         fail($sformatf("tag %04h drive %0d: flush completion %h, expected engine status 0008",
                        tag, d, word));
@@ -500,11 +531,11 @@ module flexen_nie_tb;
     end
   end
 
-  always @(posedge clk) begin : raid_cpl
+  task automatic raid_cpl_edge();
     if (rst_n && rc_cpl_valid && rc_cpl_ready)
       completion_seen(rc_cpl_data);
-    rc_cpl_ready <= !chance(cpl_stall_percent);
-  end
+    rc_cpl_ready <= !chance(STREAM_CPL, cpl_stall_percent);
+  endtask
 
   // DRIVE MODELS
   bit         dm_active [DRIVES];      // queues created and drive running
@@ -598,7 +629,7 @@ module flexen_nie_tb;
     read_flight.push_back(r);
   endfunction
 
-  always @(posedge clk) begin : axi_read_channels
+  task automatic axi_read_channels_edge();
     axi_read r;
     bit      holding;
     if (!rst_n) begin
@@ -658,7 +689,7 @@ module flexen_nie_tb;
       if (s_axi_arvalid && s_axi_arready)
         read_accepted(read_queue.pop_front());
       if (!holding) begin
-        if (read_queue.size() > 0 && !chance(axi_gap_percent)) begin
+        if (read_queue.size() > 0 && !chance(STREAM_READ, axi_gap_percent)) begin
           r = read_queue[0];
           s_axi_arvalid <= 1'b1;
           s_axi_arid <= r.id;
@@ -668,14 +699,14 @@ module flexen_nie_tb;
           s_axi_arburst <= r.burst;
         end else begin
           s_axi_arvalid <= 1'b0;
-          s_axi_araddr <= 17'(rand32());
+          s_axi_araddr <= 17'(rand32(STREAM_READ));
         end
       end
-      s_axi_rready <= !chance(rready_stall_percent);
+      s_axi_rready <= !chance(STREAM_READ, rready_stall_percent);
     end
-  end
+  endtask
 
-  always @(posedge clk) begin : axi_write_channels
+  task automatic axi_write_channels_edge();
     axi_write w;
     bit       aw_holding;
     bit       w_holding;
@@ -708,7 +739,7 @@ module flexen_nie_tb;
         b_queue.push_back(w);
       end
       if (!aw_holding) begin
-        if (aw_queue.size() > 0 && !chance(axi_gap_percent)) begin
+        if (aw_queue.size() > 0 && !chance(STREAM_WRITE, axi_gap_percent)) begin
           w = aw_queue[0];
           s_axi_awvalid <= 1'b1;
           s_axi_awid <= w.id;
@@ -718,7 +749,7 @@ module flexen_nie_tb;
           s_axi_awburst <= w.burst;
         end else begin
           s_axi_awvalid <= 1'b0;
-          s_axi_awaddr <= 17'(rand32());
+          s_axi_awaddr <= 17'(rand32(STREAM_WRITE));
         end
       end
 
@@ -730,7 +761,7 @@ module flexen_nie_tb;
           void'(w_queue.pop_front());
       end
       if (!w_holding) begin
-        if (w_queue.size() > 0 && !chance(axi_gap_percent)) begin
+        if (w_queue.size() > 0 && !chance(STREAM_WRITE, axi_gap_percent)) begin
           w = w_queue[0];
           s_axi_wvalid <= 1'b1;
           s_axi_wdata <= w.data[w.beats_sent % 16];
@@ -738,27 +769,47 @@ module flexen_nie_tb;
           s_axi_wlast <= (w.beats_sent == int'(w.len));
         end else begin
           s_axi_wvalid <= 1'b0;
-          s_axi_wstrb <= rand32();
+          s_axi_wstrb <= rand32(STREAM_WRITE);
         end
       end
-      s_axi_bready <= !chance(bready_stall_percent);
+      s_axi_bready <= !chance(STREAM_WRITE, bready_stall_percent);
     end
-  end
+  endtask
 
   // SQE AND LIST CHECKS
   axi_read probe_done [$];
 
+  // A command flushed before its fetch may or may not have had its SQE written,
+  // so the first SQE after such a flush settles how many of them stepped the generation.
+  int gen_skipped [DRIVES];
+  int gen_unknown [DRIVES];
+
+  function automatic bit generation_is(int generation, int count);
+    return generation == ((count % 256) + 256) % 256;
+  endfunction
+
   function automatic void check_generation(nie_command c, int generation);
     bit [3:0] fits;
-    fits[0] = (generation == (c.gen_accepted % 256));
-    fits[1] = (generation == ((c.gen_accepted + 1) % 256));
-    fits[2] = (generation == (c.gen_all % 256));
-    fits[3] = (generation == ((c.gen_all + 1) % 256));
-    if ((generation_modes & fits) == 0)
-      fail($sformatf("tag %04h drive %0d: generation %0d fits no count (accepted %0d, transferred %0d)",
-                     c.tag, c.drive, generation, c.gen_accepted, c.gen_all));
-    else
-      generation_modes &= fits;
+    int       d;
+    int       accepted;
+    int       all;
+    d = c.drive;
+    for (int k = 0; k <= gen_unknown[d]; k++) begin
+      accepted = c.gen_accepted - gen_skipped[d] - k;
+      all = c.gen_all - gen_skipped[d] - k;
+      fits[0] = generation_is(generation, accepted);
+      fits[1] = generation_is(generation, accepted + 1);
+      fits[2] = generation_is(generation, all);
+      fits[3] = generation_is(generation, all + 1);
+      if ((generation_modes & fits) != 0) begin
+        generation_modes &= fits;
+        gen_skipped[d] += k;
+        gen_unknown[d] = 0;
+        return;
+      end
+    end
+    fail($sformatf("tag %04h drive %0d: generation %0d fits no count (accepted %0d, transferred %0d, %0d skipped, up to %0d more)",
+                   c.tag, c.drive, generation, c.gen_accepted, c.gen_all, gen_skipped[d], gen_unknown[d]));
   endfunction
 
   function automatic void sqe_fetched(int d, int slot, logic [511:0] sqe);
@@ -844,7 +895,7 @@ module flexen_nie_tb;
       queue_read(r);
     end else begin
       dm_ready[d].push_back(c);
-      dm_ready_cycle[d].push_back(cycle + range(0, cqe_delay_max));
+      dm_ready_cycle[d].push_back(cycle + range(STREAM_READ, 0, cqe_delay_max));
     end
   endfunction
 
@@ -865,7 +916,7 @@ module flexen_nie_tb;
     end
     if (dm_active[r.drive] && !c.flushed) begin
       dm_ready[r.drive].push_back(c);
-      dm_ready_cycle[r.drive].push_back(cycle + range(0, cqe_delay_max));
+      dm_ready_cycle[r.drive].push_back(cycle + range(STREAM_READ, 0, cqe_delay_max));
     end
   endfunction
 
@@ -883,15 +934,15 @@ module flexen_nie_tb;
   endfunction
 
   // CQE POSTING
-  function automatic logic [127:0] make_cqe(int d, logic [15:0] cid, logic [14:0] status,
+  function automatic logic [127:0] make_cqe(int stream, int d, logic [15:0] cid, logic [14:0] status,
                                             logic [31:0] dw0);
     logic [127:0] cqe;
     bit           phase;
     phase = ((dm_cq_tail_abs[d] / 32) % 2) == 0;
     cqe = '0;
     cqe[31:0] = dw0;
-    cqe[63:32] = rand32();
-    cqe[79:64] = {11'(rand32()), 5'(dm_head_report[d])};
+    cqe[63:32] = rand32(stream);
+    cqe[79:64] = {11'(rand32(stream)), 5'(dm_head_report[d])};
     cqe[95:80] = 16'(d + 1);
     cqe[111:96] = cid;
     cqe[112] = phase;
@@ -923,7 +974,7 @@ module flexen_nie_tb;
     for (int k = 0; k < count; k++) begin
       entry = dm_cq_tail_abs[d] % 32;
       if (dm_unexpected_pending[d] > 0 && k == 0) begin
-        cqe = make_cqe(d, unexpected_cid(d, 1), 15'(rand32()), rand32());
+        cqe = make_cqe(STREAM_DRIVE, d, unexpected_cid(STREAM_DRIVE, d, 1), 15'(rand32(STREAM_DRIVE)), rand32(STREAM_DRIVE));
         dm_unexpected_pending[d]--;
         expect_unexpected++;
       end else begin
@@ -931,9 +982,9 @@ module flexen_nie_tb;
         c = dm_ready[d][pick];
         dm_ready[d].delete(pick);
         dm_ready_cycle[d].delete(pick);
-        status = chance(12) ? 15'(rand32()) : 15'h0000;
-        dw0 = rand32();
-        cqe = make_cqe(d, 16'(c.cid), status, dw0);
+        status = chance(STREAM_DRIVE, 12) ? 15'(rand32(STREAM_DRIVE)) : 15'h0000;
+        dw0 = rand32(STREAM_DRIVE);
+        cqe = make_cqe(STREAM_DRIVE, d, 16'(c.cid), status, dw0);
         c.posted = 1;
         cqes_posted++;
         c.cqe_status = status;
@@ -955,7 +1006,7 @@ module flexen_nie_tb;
     // A partly strobed odd half must be dropped, so it carries a CQE that would be noticed.
     if (count == 1 && entry % 2 == 0 && dm_partial_next[d]) begin
       dm_partial_next[d] = 0;
-      w.data[0][255:128] = make_cqe(d, unexpected_cid(d), 15'h0000, rand32());
+      w.data[0][255:128] = make_cqe(STREAM_DRIVE, d, unexpected_cid(STREAM_DRIVE, d), 15'h0000, rand32(STREAM_DRIVE));
       w.strb[0][31:16] = 16'h7FFE;
     end
     queue_write(w);
@@ -968,7 +1019,7 @@ module flexen_nie_tb;
         choices.push_back(i);
     if (choices.size() == 0)
       return 0;
-    return choices[range(0, choices.size() - 1)];
+    return choices[range(STREAM_DRIVE, 0, choices.size() - 1)];
   endfunction
 
   // A command ID that the engine must count as unexpected.
@@ -979,12 +1030,12 @@ module flexen_nie_tb;
 
   // A free slot gets a generation 128 ahead of the drive's count, so that no command
   // allocated soon can match it.
-  function automatic logic [15:0] unexpected_cid(int d, bit count = 0);
+  function automatic logic [15:0] unexpected_cid(int stream, int d, bit count = 0);
     unexpected_kind++;
     if (unexpected_kind % 3 == 0) begin
       if (count)
         unexpected_high_bits++;
-      return {3'(range(1, 7)), 13'(rand32())};
+      return {3'(range(stream, 1, 7)), 13'(rand32(stream))};
     end
     if (unexpected_kind % 3 == 2)
       for (int s = 0; s < 32; s++)
@@ -1001,7 +1052,7 @@ module flexen_nie_tb;
       end
     if (count)
       unexpected_high_bits++;
-    return {3'b101, 13'(rand32())};
+    return {3'b101, 13'(rand32(stream))};
   endfunction
 
   function automatic int ready_now(int d);
@@ -1013,7 +1064,7 @@ module flexen_nie_tb;
     return count;
   endfunction
 
-  always @(posedge clk) begin : drive_models
+  task automatic drive_models_edge();
     int      d;
     int      avail;
     int      slots;
@@ -1033,7 +1084,7 @@ module flexen_nie_tb;
         // SQE fetch
         avail = dm_tail_abs[d] - dm_fetch_abs[d];
         if (avail > 0 && read_queue.size() < 4 && fetch_enabled) begin
-          slots = range(1, fetch_burst_max);
+          slots = range(STREAM_DRIVE, 1, fetch_burst_max);
           if (slots > avail)
             slots = avail;
           if (slots > 32 - dm_fetch_abs[d] % 32)
@@ -1072,8 +1123,8 @@ module flexen_nie_tb;
           end
         end else if (ready + extra > 0) begin
           count = 1;
-          if (chance(cqe_group_percent))
-            count = range(2, 4);
+          if (chance(STREAM_DRIVE, cqe_group_percent))
+            count = range(STREAM_DRIVE, 2, 4);
           if (count > ready + extra)
             count = ready + extra;
           if (dm_post_budget[d] > 0 && count > dm_post_budget[d])
@@ -1087,7 +1138,7 @@ module flexen_nie_tb;
       end
       drive_rr = (drive_rr + 1) % DRIVES;
     end
-  end
+  endtask
 
   // DOORBELL SLAVE
   typedef struct {
@@ -1171,7 +1222,7 @@ module flexen_nie_tb;
     end
   endfunction
 
-  always @(posedge clk) begin : doorbell_slave
+  task automatic doorbell_slave_edge();
     db_addr_t aw;
     if (!rst_n) begin
       db_aw.delete();
@@ -1211,7 +1262,7 @@ module flexen_nie_tb;
         db_w.push_back('{data: m_axi_wdata, strb: m_axi_wstrb});
       while (db_aw.size() > 0 && db_w.size() > 0) begin
         doorbell_seen(db_aw.pop_front(), db_w.pop_front());
-        db_b_due.push_back(cycle + range(0, db_bresp_delay_max));
+        db_b_due.push_back(cycle + range(STREAM_DOORBELL, 0, db_bresp_delay_max));
         if (db_error_budget > 0) begin
           db_error_budget--;
           expect_db_errors++;
@@ -1225,11 +1276,24 @@ module flexen_nie_tb;
         m_axi_bresp <= db_b_resp[0];
       end else if (!(m_axi_bvalid && !m_axi_bready)) begin
         m_axi_bvalid <= 1'b0;
-        m_axi_bresp <= 2'(rand32());
+        m_axi_bresp <= 2'(rand32(STREAM_DOORBELL));
       end
-      m_axi_awready <= !chance(db_awready_stall_percent);
-      m_axi_wready <= !chance(db_wready_stall_percent);
+      m_axi_awready <= !chance(STREAM_DOORBELL, db_awready_stall_percent);
+      m_axi_wready <= !chance(STREAM_DOORBELL, db_wready_stall_percent);
     end
+  endtask
+
+  // AGENTS
+  // One process runs the agents in a fixed order on each edge, so that what
+  // one leaves in the shared queues reaches the next alike in every build.
+  always @(posedge clk) begin : agents
+    raid_cmd_edge();
+    raid_sg_edge();
+    raid_cpl_edge();
+    axi_read_channels_edge();
+    axi_write_channels_edge();
+    drive_models_edge();
+    doorbell_slave_edge();
   end
 
   // HANDSHAKE RULES
@@ -1278,8 +1342,11 @@ module flexen_nie_tb;
 
   // CORE RESET GUARD
   // Ports stay closed from the second edge of rst_n low until 256 edges after it rises.
+  // At power-up rst_n has no falling edge, so the synchronizer only clears at the
+  // first edge and the units at the second. The guard then starts at the third.
   int     reset_low_edges = 0;
   int     since_release = 1000;
+  bit     reset_reached = 0;
   longint ready_cycle [string];
 
   always @(posedge clk) begin : reset_guard
@@ -1287,12 +1354,14 @@ module flexen_nie_tb;
     if (!rst_n) begin
       reset_low_edges <= reset_low_edges + 1;
       since_release <= 0;
+      if (reset_low_edges >= 2)
+        reset_reached <= 1;
     end else begin
       reset_low_edges <= 0;
       if (since_release < 1000)
         since_release <= since_release + 1;
     end
-    closed = (!rst_n && reset_low_edges >= 1) || (rst_n && since_release < 256);
+    closed = (!rst_n && reset_low_edges >= (reset_reached ? 1 : 2)) || (rst_n && since_release < 256);
     if (closed) begin
       if (rc_cmd_ready || rc_sg_ready || s_axi_awready || s_axi_wready || s_axi_arready)
         fail($sformatf("a ready is high during the core reset or clear (cmd %0b sg %0b aw %0b w %0b ar %0b)",
@@ -1339,8 +1408,8 @@ module flexen_nie_tb;
     error = apb_pslverr;
     apb_psel <= 1'b0;
     apb_penable <= 1'b0;
-    apb_paddr <= 12'(rand32());
-    apb_pwdata <= rand32();
+    apb_paddr <= 12'(rand32(STREAM_MAIN));
+    apb_pwdata <= rand32(STREAM_MAIN);
   endtask
 
   task automatic apb_write(input logic [11:0] addr, input logic [31:0] data, input bit expect_error = 0);
@@ -1368,8 +1437,15 @@ module flexen_nie_tb;
   endtask
 
   // SEQUENCES
+  // The main thread acts on falling edges and the forked feeders a quarter
+  // period after rising ones, so that neither meets the agents or the other.
   task automatic wait_cycles(int count);
-    repeat (count) @(posedge clk);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic feeder_step();
+    @(posedge clk);
+    #(period_ns / 4.0);
   endtask
 
   function automatic void clear_bench_state();
@@ -1391,6 +1467,8 @@ module flexen_nie_tb;
       expect_sqe[d].delete();
       accepted_count[d] = 0;
       transferred_count[d] = 0;
+      gen_skipped[d] = 0;
+      gen_unknown[d] = 0;
       drive_flush_pending[d] = 0;
       flush_last_slot[d] = -1;
       engine_enabled[d] = 0;
@@ -1510,10 +1588,16 @@ module flexen_nie_tb;
       if (c.drive == d && c.status == ST_SUCCESS && !c.posted) begin
         c.flushed = 1;
         drive_flush_pending[d]++;
+        if (!c.fetched)
+          gen_unknown[d]++;
         expect_rejects++;
         if (c.list_index >= 0)
           list_holder[c.list_index] = -1;
       end
+
+      // A CQE that the scanner has not yet consumed is cleared by the flush.
+      if (c.drive == d && c.status == ST_SUCCESS && c.posted)
+        c.flush_or_drive = 1;
     end
     expect_sqe[d].delete();
     dm_ready[d].delete();
@@ -1538,6 +1622,9 @@ module flexen_nie_tb;
     end while (data[1]);
     if (data !== 32'h8000_0000)
       fail($sformatf("drive %0d: STATE %h after the flush, expected 80000000", d, data));
+    foreach (by_tag[tag])
+      if (by_tag[tag].drive == d && by_tag[tag].flushed)
+        fail($sformatf("drive %0d: FLUSHING fell before the flush completion of tag %04h", d, tag));
     for (int s = 0; s < 32; s++)
       cq_shadow[d][s] = '0;
   endtask
@@ -1557,7 +1644,7 @@ module flexen_nie_tb;
     waited = 0;
     quiet = 0;
     while (quiet < 40) begin
-      @(posedge clk);
+      @(negedge clk);
       if (cmd_queue.size() == 0 && sg_queue.size() == 0 && by_tag.size() == 0
           && pending_reads == 0 && pending_writes == 0 && db_outstanding == 0)
         quiet++;
@@ -1612,21 +1699,21 @@ module flexen_nie_tb;
   endtask
 
   // COMMAND BUILDERS
-  function automatic logic [63:0] random_page();
-    return {1'b0, 31'(rand32()), rand32()[31:12], 12'h000};
+  function automatic logic [63:0] random_page(int stream);
+    return {1'b0, 31'(rand32(stream)), rand32(stream)[31:12], 12'h000};
   endfunction
 
-  function automatic logic [7:0] opcode_for(logic [1:0] direction);
+  function automatic logic [7:0] opcode_for(int stream, logic [1:0] direction);
     case (direction)
-      2'b00: return chance(50) ? 8'h00 : 8'h84;
-      2'b01: return chance(70) ? 8'h01 : 8'h05;
-      2'b10: return chance(70) ? 8'h02 : 8'h86;
+      2'b00: return chance(stream, 50) ? 8'h00 : 8'h84;
+      2'b01: return chance(stream, 70) ? 8'h01 : 8'h05;
+      2'b10: return chance(stream, 70) ? 8'h02 : 8'h86;
       default: return 8'h03;
     endcase
   endfunction
 
   // A command that passes every check and touches exactly pages pages.
-  function automatic nie_command build_command(int d, int pages, int entries, logic [1:0] direction,
+  function automatic nie_command build_command(int stream, int d, int pages, int entries, logic [1:0] direction,
                                                int ns, int offset = -1);
     nie_command c;
     bit         sector_4k;
@@ -1641,13 +1728,13 @@ module flexen_nie_tb;
     c = new();
     c.tag = take_tag();
     c.drive = d;
-    c.opcode = opcode_for(direction);
+    c.opcode = opcode_for(stream, direction);
     c.reserved = 0;
     c.nsid = drive_config[d].nsid[ns];
-    c.slba = {rand32()[15:0], rand32()};
+    c.slba = {rand32(stream)[15:0], rand32(stream)};
     sector_4k = drive_config[d].sector_4k[ns];
     if (direction == 2'b00) begin
-      c.nlb = 16'(rand32());
+      c.nlb = 16'(rand32(stream));
       return c;
     end
     if (entries > pages)
@@ -1656,7 +1743,7 @@ module flexen_nie_tb;
       entries = 1;
 
     if (offset < 0)
-      offset = chance(40) ? 4 * range(1, 1023) : 0;
+      offset = chance(stream, 40) ? 4 * range(stream, 1, 1023) : 0;
     if (sector_4k) begin
       if (pages == 1)
         offset = 0;
@@ -1668,14 +1755,14 @@ module flexen_nie_tb;
       high = longint'(pages) * 4096 - offset;
       low = ((low + 511) / 512) * 512;
       high = (high / 512) * 512;
-      total = low + 512 * longint'(range(0, int'((high - low) / 512)));
+      total = low + 512 * longint'(range(stream, 0, int'((high - low) / 512)));
     end
     c.nlb = 16'(total / (sector_4k ? 4096 : 512) - 1);
 
     remaining = pages;
     for (int i = 0; i < entries; i++) begin
       int run;
-      run = (i == entries - 1) ? remaining : range(1, remaining - (entries - 1 - i));
+      run = (i == entries - 1) ? remaining : range(stream, 1, remaining - (entries - 1 - i));
       run_pages.push_back(run);
       remaining -= run;
     end
@@ -1683,7 +1770,7 @@ module flexen_nie_tb;
     for (int i = 0; i < entries; i++) begin
       logic [63:0] addr;
       longint      len;
-      addr = random_page() + ((i == 0) ? 64'(offset) : 64'h0);
+      addr = random_page(stream) + ((i == 0) ? 64'(offset) : 64'h0);
       if (i < entries - 1)
         len = longint'(run_pages[i]) * 4096 - ((i == 0) ? offset : 0);
       else
@@ -1691,38 +1778,38 @@ module flexen_nie_tb;
       bytes_before += len;
       c.sg_addr.push_back(addr);
       c.sg_len.push_back(32'(len));
-      c.sg_ignored.push_back(31'(rand32()));
+      c.sg_ignored.push_back(31'(rand32(stream)));
     end
     return c;
   endfunction
 
   // A 4 KiB-sector command whose entries are page aligned and each span the given pages.
-  function automatic nie_command build_paged_command(int d, int ns, int entry_pages [$]);
+  function automatic nie_command build_paged_command(int stream, int d, int ns, int entry_pages [$]);
     nie_command c;
     longint     total;
     c = new();
     c.tag = take_tag();
     c.drive = d;
-    c.opcode = opcode_for(2'b10);
+    c.opcode = opcode_for(stream, 2'b10);
     c.reserved = 0;
     c.nsid = drive_config[d].nsid[ns];
-    c.slba = {rand32()[15:0], rand32()};
+    c.slba = {rand32(stream)[15:0], rand32(stream)};
     total = 0;
     foreach (entry_pages[i]) begin
-      c.sg_addr.push_back(random_page());
+      c.sg_addr.push_back(random_page(stream));
       c.sg_len.push_back(32'(entry_pages[i] * 4096));
-      c.sg_ignored.push_back(31'(rand32()));
+      c.sg_ignored.push_back(31'(rand32(stream)));
       total += longint'(entry_pages[i]) * 4096;
     end
     c.nlb = 16'(total / 4096 - 1);
     return c;
   endfunction
 
-  function automatic nie_command random_command(int d, int max_pages = 16, int max_entries = 4);
+  function automatic nie_command random_command(int stream, int d, int max_pages = 16, int max_entries = 4);
     int pages;
-    pages = range(1, max_pages);
-    return build_command(d, pages, range(1, max_entries), chance(5) ? 2'b00 : (chance(50) ? 2'b01 : 2'b10),
-                         range(1, 2));
+    pages = range(stream, 1, max_pages);
+    return build_command(stream, d, pages, range(stream, 1, max_entries), chance(stream, 5) ? 2'b00 : (chance(stream, 50) ? 2'b01 : 2'b10),
+                         range(stream, 1, 2));
   endfunction
 
   // Prints cycles per event over the middle half of a list of event cycles.
@@ -1741,7 +1828,7 @@ module flexen_nie_tb;
     int waited;
     waited = 0;
     while (!r.done) begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
       if (waited > 20000)
         abort_run($sformatf("read at %h never completed", r.addr));
@@ -1752,7 +1839,7 @@ module flexen_nie_tb;
     int waited;
     waited = 0;
     while (!w.done) begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
       if (waited > 20000)
         abort_run($sformatf("write at %h never completed", w.addr));
@@ -1811,9 +1898,9 @@ module flexen_nie_tb;
   endtask
 
   // A beat of two CQEs with the expected phase and IDs that no command holds.
-  function automatic logic [255:0] stray_cqes(int d);
-    return {make_cqe(d, unexpected_cid(d), 15'h0000, rand32()),
-            make_cqe(d, unexpected_cid(d), 15'h0000, rand32())};
+  function automatic logic [255:0] stray_cqes(int stream, int d);
+    return {make_cqe(stream, d, unexpected_cid(stream, d), 15'h0000, rand32(stream)),
+            make_cqe(stream, d, unexpected_cid(stream, d), 15'h0000, rand32(stream))};
   endfunction
 
   // Waits until every command of a drive has been fetched and its list read.
@@ -1821,7 +1908,7 @@ module flexen_nie_tb;
     int waited;
     waited = 0;
     while (dm_ready[d].size() < count) begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
       if (waited > limit)
         abort_run($sformatf("drive %0d: %0d of %0d commands fetched", d, dm_ready[d].size(), count));
@@ -1832,7 +1919,7 @@ module flexen_nie_tb;
     int waited;
     waited = 0;
     while (by_tag.exists(tag)) begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
       if (waited > limit)
         abort_run($sformatf("tag %04h never completed", tag));
@@ -1843,10 +1930,10 @@ module flexen_nie_tb;
                              "second_start", "first_end", "middle_end", "total_up", "total_down", "pages"};
 
   // Turns a valid command into one that fails a given check.
-  function automatic nie_command broken_command(int d, string fault);
+  function automatic nie_command broken_command(int stream, int d, string fault);
     nie_command c;
     int         last;
-    c = build_command(d, (fault == "pages") ? 66 : range(3, 8), 3, 2'b01, 0, 0);
+    c = build_command(stream, d, (fault == "pages") ? 66 : range(stream, 3, 8), 3, 2'b01, 0, 0);
     last = c.sg_addr.size() - 1;
     case (fault)
       "direction":    c.opcode = 8'h03;
@@ -1880,7 +1967,7 @@ module flexen_nie_tb;
     sg_gap_percent = 0;
     total = 1600;
     for (int i = 0; i < total; i++)
-      send_command(random_command(i % 16));
+      send_command(random_command(STREAM_MAIN, i % 16));
     cmd_cycles.delete();
     cpl_cycles.delete();
     wait_idle();
@@ -1903,17 +1990,17 @@ module flexen_nie_tb;
         int entry_pages [$];
         int entries;
         int pages;
-        entries = range(2, 4);
+        entries = range(STREAM_MAIN, 2, 4);
         pages = 0;
         for (int e = 0; e < entries; e++) begin
-          entry_pages.push_back(2 * range(1, 8));
+          entry_pages.push_back(2 * range(STREAM_MAIN, 1, 8));
           pages += entry_pages[e];
         end
         if (pages <= 64)
-          send_command(build_paged_command(i % 16, 1, entry_pages));
+          send_command(build_paged_command(STREAM_MAIN, i % 16, 1, entry_pages));
       end
       while (sg_queue.size() > 0)
-        @(posedge clk);
+        @(negedge clk);
       fetch_enabled = 1;
       wait_idle();
     end
@@ -1934,6 +2021,7 @@ module flexen_nie_tb;
 
   task automatic run_errors();
     nie_command c;
+    nie_command behind;
     logic [31:0] data;
     string      faults [$];
     int         start_head;
@@ -1941,13 +2029,13 @@ module flexen_nie_tb;
     bring_up(16);
 
     // Drive-side errors on an idle drive, before its first CQE
-    probe_write(17'h1C000, 0, 3'd5, 2'b00, stray_cqes(14));
-    probe_write(17'h1C000, 0, 3'd4, 2'b01, stray_cqes(14));
-    probe_write(17'h1C000, 16, 3'd5, 2'b01, stray_cqes(14));
-    probe_write(17'h1C000, 0, 3'd5, 2'b10, stray_cqes(14));
-    probe_write(17'h1BFE0, 1, 3'd5, 2'b01, stray_cqes(14));
-    probe_write(17'h1C000, 0, 3'd5, 2'b01, stray_cqes(14), 32'h00FF_FF00);
-    probe_write(17'h1C000, 0, 3'd5, 2'b01, stray_cqes(14), 32'h0001_8000);
+    probe_write(17'h1C000, 0, 3'd5, 2'b00, stray_cqes(STREAM_MAIN, 14));
+    probe_write(17'h1C000, 0, 3'd4, 2'b01, stray_cqes(STREAM_MAIN, 14));
+    probe_write(17'h1C000, 16, 3'd5, 2'b01, stray_cqes(STREAM_MAIN, 14));
+    probe_write(17'h1C000, 0, 3'd5, 2'b10, stray_cqes(STREAM_MAIN, 14));
+    probe_write(17'h1BFE0, 1, 3'd5, 2'b01, stray_cqes(STREAM_MAIN, 14));
+    probe_write(17'h1C000, 0, 3'd5, 2'b01, stray_cqes(STREAM_MAIN, 14), 32'h00FF_FF00);
+    probe_write(17'h1C000, 0, 3'd5, 2'b01, stray_cqes(STREAM_MAIN, 14), 32'h0001_8000);
     check_cq_contents(14, 0, 4);
     probe_write(17'h1A000, 0);
     probe_write(17'h1A800, 0);
@@ -1970,43 +2058,43 @@ module flexen_nie_tb;
     probe_read(17'h1E000, 1);
     probe_read(17'h1EC00, 15);
     probe_read(17'h1F000, 0);
-    probe_write(17'h1F000, 0, 3'd5, 2'b01, stray_cqes(15));
+    probe_write(17'h1F000, 0, 3'd5, 2'b01, stray_cqes(STREAM_MAIN, 15));
     for (int i = 0; i < 3; i++) begin
-      send_command(build_command(15, 2, 1, 2'b10, 1));
-      send_command(build_command(15, 1, 1, 2'b00, 0));
+      send_command(build_command(STREAM_MAIN, 15, 2, 1, 2'b10, 1));
+      send_command(build_command(STREAM_MAIN, 15, 1, 1, 2'b00, 0));
     end
 
     // Each command check, in its order
     faults = fault_names;
     foreach (faults[i])
       for (int d = 0; d < 4; d++) begin
-        send_command(broken_command(d, faults[i]));
-        send_command(build_command(d, range(1, 4), range(1, 3), 2'b10, range(0, 2)));
+        send_command(broken_command(STREAM_MAIN, d, faults[i]));
+        send_command(build_command(STREAM_MAIN, d, range(STREAM_MAIN, 1, 4), range(STREAM_MAIN, 1, 3), 2'b10, range(STREAM_MAIN, 0, 2)));
       end
-    c = build_command(2, 2, 2, 2'b01, 0);
+    c = build_command(STREAM_MAIN, 2, 2, 2, 2'b01, 0);
     c.opcode = 8'h07;
     c.reserved = 4'h1;
     send_command(c);
-    c = build_command(3, 1, 1, 2'b00, 0);
+    c = build_command(STREAM_MAIN, 3, 1, 1, 2'b00, 0);
     c.nsid = 32'hFFFF_FFFF;
     send_command(c);
 
     // Single-sector and whole-page commands in both sector sizes, and the 65-page limit
     for (int d = 0; d < 4; d++) begin
-      send_command(build_command(d, 1, 1, 2'b01, 0, 0));
-      c = build_command(d, 1, 1, 2'b10, 0, 0);
+      send_command(build_command(STREAM_MAIN, d, 1, 1, 2'b01, 0, 0));
+      c = build_command(STREAM_MAIN, d, 1, 1, 2'b10, 0, 0);
       c.nlb = 0;
       c.sg_len[0] = 32'd512;
       send_command(c);
-      c = build_command(d, 1, 1, 2'b10, 1, 0);
+      c = build_command(STREAM_MAIN, d, 1, 1, 2'b10, 1, 0);
       send_command(c);
-      c = build_command(d, 1, 1, 2'b10, 1, 0);
+      c = build_command(STREAM_MAIN, d, 1, 1, 2'b10, 1, 0);
       c.sg_len[0] = 32'd512;
       send_command(c);
-      send_command(build_command(d, 65, 4, 2'b10, 0, 0));
-      send_command(build_command(d, 65, 2, 2'b01, 1, 12));
-      send_command(build_command(d, 65, 1, 2'b10, 0, 2048));
-      c = build_command(d, 1, 1, 2'b01, 0, 0);
+      send_command(build_command(STREAM_MAIN, d, 65, 4, 2'b10, 0, 0));
+      send_command(build_command(STREAM_MAIN, d, 65, 2, 2'b01, 1, 12));
+      send_command(build_command(STREAM_MAIN, d, 65, 1, 2'b10, 0, 2048));
+      c = build_command(STREAM_MAIN, d, 1, 1, 2'b01, 0, 0);
       c.nlb = 16'hFFFF;
       c.sg_len[0] = 32'h8000_0000;
       send_command(c);
@@ -2015,11 +2103,11 @@ module flexen_nie_tb;
 
     // Rejected multi-page commands free their lists
     for (int i = 0; i < 33; i++)
-      send_command(broken_command(i % 12, (i % 2) ? "total_up" : "total_down"));
-    send_command(build_command(5, 3, 1, 2'b10, 0));
+      send_command(broken_command(STREAM_MAIN, i % 12, (i % 2) ? "total_up" : "total_down"));
+    send_command(build_command(STREAM_MAIN, 5, 3, 1, 2'b10, 0));
     for (int i = 0; i < 33; i++)
-      send_command(broken_command(6, "total_up"));
-    send_command(build_command(6, 3, 2, 2'b01, 1));
+      send_command(broken_command(STREAM_MAIN, 6, "total_up"));
+    send_command(build_command(STREAM_MAIN, 6, 3, 2, 2'b01, 1));
     wait_idle();
 
     // SQ full: the drive reports a stale head, so the engine must stop at 31 entries
@@ -2028,12 +2116,12 @@ module flexen_nie_tb;
     dm_freeze_head[3] = 1;
     dm_post_budget[3] = 0;
     for (int i = 0; i < 31; i++)
-      send_command(build_command(3, range(1, 2), 1, 2'b10, 0));
+      send_command(build_command(STREAM_MAIN, 3, range(STREAM_MAIN, 1, 2), 1, 2'b10, 0));
     wait_fetched(3, 31);
     dm_post_budget[3] = 30;
     for (int i = 0; i < 20; i++)
-      send_command(build_command(3, 1, 1, 2'b01, 0));
-    c = build_command(4, 1, 1, 2'b10, 0);
+      send_command(build_command(STREAM_MAIN, 3, 1, 1, 2'b01, 0));
+    c = build_command(STREAM_MAIN, 4, 1, 1, 2'b10, 0);
     send_command(c);
     wait_cycles(3000);
     apb_read(drive_reg(3, DRV_STATE), data);
@@ -2052,7 +2140,7 @@ module flexen_nie_tb;
     // All command IDs but one busy while the SQ is empty
     dm_post_budget[5] = 0;
     for (int i = 0; i < 31; i++)
-      send_command(build_command(5, 1, 1, 2'b01, 0));
+      send_command(build_command(STREAM_MAIN, 5, 1, 1, 2'b01, 0));
     wait_fetched(5, 31);
     dm_unexpected_pending[5] = 1;
     dm_post_budget[5] = 1;
@@ -2065,10 +2153,10 @@ module flexen_nie_tb;
     dm_post_budget[7] = 0;
     dm_post_budget[8] = 0;
     for (int i = 0; i < 4; i++)
-      send_command(build_command(7, 2, 2, 2'b10, 0));
+      send_command(build_command(STREAM_MAIN, 7, 2, 2, 2'b10, 0));
     for (int i = 0; i < 16; i++) begin
-      send_command(build_command(7, 3, 1, 2'b10, 0));
-      send_command(build_command(8, 3, 2, 2'b01, 1));
+      send_command(build_command(STREAM_MAIN, 7, 3, 1, 2'b10, 0));
+      send_command(build_command(STREAM_MAIN, 8, 3, 2, 2'b01, 1));
     end
     wait_fetched(7, 20);
     wait_fetched(8, 16);
@@ -2081,13 +2169,25 @@ module flexen_nie_tb;
       if (held != LISTS)
         fail($sformatf("only %0d lists held where all 32 should be", held));
     end
-    c = build_command(9, 3, 1, 2'b10, 0);
+    c = build_command(STREAM_MAIN, 9, 3, 1, 2'b10, 0);
     send_command(c);
+    behind = build_command(STREAM_MAIN, 10, 3, 1, 2'b10, 0);
+    send_command(behind);
     wait_cycles(3000);
-    if (c.fetched)
+    if (c.fetched || behind.fetched)
       fail("a 3-page command went ahead with all 32 lists held");
+
+    // The flush of a drive waits for its command held for a list
+    expect_flush(9);
+    apb_write(drive_reg(9, DRV_CTRL), ctrl_shadow[9]);
+    disable_cycle[9] = cycle;
+    apb_read(drive_reg(9, DRV_STATE), data);
+    if (data[1:0] != 2'b10)
+      fail($sformatf("drive 9 STATE %h with a command held for a list, expected FLUSHING", data));
     dm_post_budget[7] = -1;
-    wait_completed(c.tag);
+    wait_flushed(9);
+    enable_drive(9);
+    wait_completed(behind.tag);
     dm_post_budget[8] = -1;
     wait_idle();
 
@@ -2099,14 +2199,14 @@ module flexen_nie_tb;
     dm_partial_next[0] = 1;
     dm_partial_next[9] = 1;
     for (int i = 0; i < 120; i++)
-      send_command(random_command(i % 12, 6, 3));
+      send_command(random_command(STREAM_MAIN, i % 12, 6, 3));
     wait_idle();
     db_error_budget = 2;
     db_error_resp = RESP_DECERR;
     dm_unexpected_pending[1] = 2;
     dm_unexpected_pending[2] = 2;
     for (int i = 0; i < 60; i++)
-      send_command(random_command(i % 12, 6, 3));
+      send_command(random_command(STREAM_MAIN, i % 12, 6, 3));
     wait_idle();
     check_counters();
     $display("unexpected CQEs: %0d free IDs, %0d stale generations, %0d with bits 15:13 set",
@@ -2120,7 +2220,7 @@ module flexen_nie_tb;
     cqe_group_percent = 50;
     cqe_delay_max = 40;
     for (int i = 0; i < 1100; i++)
-      send_command(random_command(i % 4, 3, 2));
+      send_command(random_command(STREAM_MAIN, i % 4, 3, 2));
     wait_idle();
     for (int d = 0; d < 4; d++) begin
       logic [31:0] data;
@@ -2147,17 +2247,17 @@ module flexen_nie_tb;
     axi_gap_percent = 30;
     cqe_delay_max = 60;
     for (int i = 0; i < 500; i++) begin
-      if (chance(10))
-        send_command(broken_command(range(0, 15), fault_names[range(0, fault_names.size() - 1)]));
+      if (chance(STREAM_MAIN, 10))
+        send_command(broken_command(STREAM_MAIN, range(STREAM_MAIN, 0, 15), fault_names[range(STREAM_MAIN, 0, fault_names.size() - 1)]));
       else
-        send_command(random_command(range(0, 15)));
+        send_command(random_command(STREAM_MAIN, range(STREAM_MAIN, 0, 15)));
     end
     wait_idle();
 
     // Completions held until the CQs fill, then released
     cpl_stall_percent = 100;
     for (int i = 0; i < 4 * 31; i++)
-      send_command(random_command(i % 4, 4, 2));
+      send_command(random_command(STREAM_MAIN, i % 4, 4, 2));
     wait_cycles(4000);
     cpl_stall_percent = 40;
     wait_idle();
@@ -2165,7 +2265,7 @@ module flexen_nie_tb;
     // Slow doorbell responses, so that four writes are outstanding
     db_bresp_delay_max = 150;
     for (int i = 0; i < 200; i++)
-      send_command(random_command(range(0, 15), 4, 2));
+      send_command(random_command(STREAM_MAIN, range(STREAM_MAIN, 0, 15), 4, 2));
     wait_idle();
     db_bresp_delay_max = 12;
     if (db_outstanding_max != 4)
@@ -2174,7 +2274,7 @@ module flexen_nie_tb;
     // Doorbells held so that unrung tails and heads pile up
     db_awready_stall_percent = 100;
     for (int i = 0; i < 200; i++)
-      send_command(random_command(range(4, 11), 4, 2));
+      send_command(random_command(STREAM_MAIN, range(STREAM_MAIN, 4, 11), 4, 2));
     wait_cycles(3000);
     db_awready_stall_percent = 40;
     wait_idle();
@@ -2241,7 +2341,7 @@ module flexen_nie_tb;
       fail("APB read during the core reset ended without PSLVERR");
 
     // Every port has a transfer waiting for the first ready cycle
-    send_command(build_command(0, 2, 2, 2'b10, 0));
+    send_command(build_command(STREAM_MAIN, 0, 2, 2, 2'b10, 0));
     read_queue.delete();
     probe_read(17'h00000, 1, 3'd5, 2'b01, 0);
     w = new();
@@ -2281,13 +2381,13 @@ module flexen_nie_tb;
     // In a 16-beat read
     rready_stall_percent = 30;
     for (int i = 0; i < 200; i++)
-      send_command(random_command(i % 8, 4, 2));
+      send_command(random_command(STREAM_MAIN, i % 8, 4, 2));
     for (int i = 0; i < 8; i++)
       probe_read(17'(32'h2000 * i + 32'h0C00), 15, 3'd5, 2'b01, 0);
     waited = 0;
     while (!(read_flight.size() > 0 && read_flight[0].len == 15 && read_flight[0].beat >= 3
              && read_flight[0].beat <= 12) && waited < 50000) begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
     end
     if (waited >= 50000)
@@ -2298,9 +2398,9 @@ module flexen_nie_tb;
     // In a multi-beat CQE write
     dm_post_budget[0] = 0;
     for (int i = 0; i < 4; i++)
-      send_command(build_command(0, 1, 1, 2'b10, 0));
+      send_command(build_command(STREAM_MAIN, 0, 1, 1, 2'b10, 0));
     for (int i = 0; i < 100; i++)
-      send_command(random_command(1 + i % 7, 4, 2));
+      send_command(random_command(STREAM_MAIN, 1 + i % 7, 4, 2));
     wait_fetched(0, 4);
     axi_gap_percent = 80;
     dm_post_budget[0] = -1;
@@ -2308,7 +2408,7 @@ module flexen_nie_tb;
     waited = 0;
     while (!(w_queue.size() > 0 && w_queue[0].kind == KIND_CQE && w_queue[0].len > 0
              && w_queue[0].beats_sent >= 1 && s_axi_wvalid) && waited < 50000) begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
     end
     if (waited >= 50000)
@@ -2320,11 +2420,11 @@ module flexen_nie_tb;
     cqe_group_percent = 30;
     sg_gap_percent = 50;
     for (int i = 0; i < 200; i++)
-      send_command(random_command(i % 8, 16, 4));
+      send_command(random_command(STREAM_MAIN, i % 8, 16, 4));
     waited = 0;
     while (!(rc_sg_valid && !rc_sg_ready && sg_queue.size() > 0 && !sg_queue[0].first)
            && waited < 50000) begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
     end
     if (waited >= 50000)
@@ -2335,14 +2435,14 @@ module flexen_nie_tb;
     // At random points of traffic
     for (int round = 0; round < 4; round++) begin
       for (int i = 0; i < 100; i++)
-        send_command(random_command(i % 8, 16, 4));
-      wait_cycles(range(50, 1500));
+        send_command(random_command(STREAM_MAIN, i % 8, 16, 4));
+      wait_cycles(range(STREAM_MAIN, 50, 1500));
       core_reset_in_traffic("at a random point");
     end
 
     // The re-enabled drives work, and each command pairs with its own list
     for (int i = 0; i < 200; i++)
-      send_command(random_command(i % 8, 16, 4));
+      send_command(random_command(STREAM_MAIN, i % 8, 16, 4));
     wait_idle();
     check_counters();
   endtask
@@ -2357,7 +2457,7 @@ module flexen_nie_tb;
     dm_force_group[d] = count;
     waited = 0;
     while (dm_force_group[d] != 0) begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
       if (waited > 20000)
         abort_run($sformatf("drive %0d never posted a group of %0d", d, count));
@@ -2374,10 +2474,10 @@ module flexen_nie_tb;
   task automatic feed_traffic(int drives);
     int d;
     while (feeding) begin
-      d = range(0, drives - 1);
+      d = range(STREAM_FEED, 0, drives - 1);
       if (cmd_queue.size() < 6 && d != feed_skip)
-        send_command(random_command(d, 6, 3));
-      @(posedge clk);
+        send_command(random_command(STREAM_FEED, d, 6, 3));
+      feeder_step();
     end
   endtask
 
@@ -2393,7 +2493,7 @@ module flexen_nie_tb;
 
     addr = drive_reg(d, DRV_NSID0 + 12);
     old_value = drive_config[d].nsid[3];
-    new_value = rand32();
+    new_value = rand32(STREAM_MAIN);
     fork
       apb_access(1, addr, new_value, rdata, error, aborted);
       begin
@@ -2403,8 +2503,8 @@ module flexen_nie_tb;
         apb_abort = 1;
         apb_psel = 1'b0;
         apb_penable = 1'b0;
-        apb_paddr = 12'(rand32());
-        apb_pwdata = rand32();
+        apb_paddr = 12'(rand32(STREAM_MAIN));
+        apb_pwdata = rand32(STREAM_MAIN);
       end
     join
     if (!aborted)
@@ -2479,7 +2579,7 @@ module flexen_nie_tb;
     // Fetch and post through every drive's pages, then read its CQ back
     for (int d = 0; d < DRIVES; d++)
       for (int i = 0; i < 3; i++)
-        send_command(build_command(d, range(3, 9), range(1, 3), 2'b10, range(0, 2)));
+        send_command(build_command(STREAM_MAIN, d, range(STREAM_MAIN, 3, 9), range(STREAM_MAIN, 1, 3), 2'b10, range(STREAM_MAIN, 0, 2)));
     wait_idle();
     for (int d = 0; d < DRIVES; d++)
       check_cq_contents(d, 0, 4);
@@ -2488,7 +2588,7 @@ module flexen_nie_tb;
     for (int d = 0; d < 4; d++) begin
       dm_post_budget[d] = 0;
       for (int i = 0; i < 6; i++)
-        send_command(build_command(d, 1, 1, 2'b01, 0));
+        send_command(build_command(STREAM_MAIN, d, 1, 1, 2'b01, 0));
     end
     for (int d = 0; d < 4; d++) begin
       wait_fetched(d, 6);
@@ -2509,8 +2609,8 @@ module flexen_nie_tb;
       int d;
       d = gap % 16;
       dm_post_budget[d] = 0;
-      send_command(build_command(d, 1, 1, 2'b10, 0));
-      send_command(build_command(d, 1, 1, 2'b10, 0));
+      send_command(build_command(STREAM_MAIN, d, 1, 1, 2'b10, 0));
+      send_command(build_command(STREAM_MAIN, d, 1, 1, 2'b10, 0));
       wait_fetched(d, 2);
       dm_post_budget[d] = 1;
       wait_cycles(gap % 12);
@@ -2521,7 +2621,7 @@ module flexen_nie_tb;
     // Back-to-back 16-beat reads with ready stalls while the engine writes SQEs and lists
     rready_stall_percent = 25;
     for (int i = 0; i < 200; i++)
-      send_command(random_command(i % 16, 16, 4));
+      send_command(random_command(STREAM_MAIN, i % 16, 16, 4));
     for (int i = 0; i < 60; i++)
       probe_read(17'(32'h2000 * (i % 16) + 32'h0C00), 15, 3'd5, 2'b01, 0);
     wait_idle();
@@ -2532,7 +2632,7 @@ module flexen_nie_tb;
     // CQE writes and scanner reads win the CQ pair from back-to-back 16-beat CQ reads
     dm_post_budget[1] = 0;
     for (int i = 0; i < 8; i++)
-      send_command(build_command(1, 1, 1, 2'b10, 0));
+      send_command(build_command(STREAM_MAIN, 1, 1, 1, 2'b10, 0));
     wait_fetched(1, 8);
     streaming = 1;
     fork
@@ -2544,7 +2644,7 @@ module flexen_nie_tb;
       int waited;
       waited = 0;
       while (outstanding[1] > 0 && waited < 2000) begin
-        @(posedge clk);
+        @(negedge clk);
         waited++;
       end
       if (outstanding[1] > 0)
@@ -2561,7 +2661,7 @@ module flexen_nie_tb;
     configure_drive(5, 4'd9, 64'h0000_0A00_0000_0004, 4'b0011, 4'b0000);
     enable_drive(5);
     for (int i = 0; i < 40; i++)
-      send_command(random_command(5, 4, 2));
+      send_command(random_command(STREAM_MAIN, 5, 4, 2));
     wait_idle();
 
     // Namespace fields and the stride changed while the drive is enabled
@@ -2573,9 +2673,9 @@ module flexen_nie_tb;
     drive_config[6].dstrd = 4'd2;
     apb_write(drive_reg(6, DRV_CTRL), ctrl_shadow[6]);
     for (int i = 0; i < 10; i++) begin
-      send_command(build_command(6, range(1, 5), 2, 2'b01, 3));
-      send_command(build_command(6, range(1, 5), 2, 2'b10, 0));
-      send_command(build_command(6, range(1, 5), 2, 2'b10, 1));
+      send_command(build_command(STREAM_MAIN, 6, range(STREAM_MAIN, 1, 5), 2, 2'b01, 3));
+      send_command(build_command(STREAM_MAIN, 6, range(STREAM_MAIN, 1, 5), 2, 2'b10, 0));
+      send_command(build_command(STREAM_MAIN, 6, range(STREAM_MAIN, 1, 5), 2, 2'b10, 1));
     end
     wait_idle();
 
@@ -2587,14 +2687,14 @@ module flexen_nie_tb;
     dm_post_budget[2] = 0;
     dm_post_budget[3] = 0;
     for (int i = 0; i < 16; i++) begin
-      send_command(build_command(2, 3, 2, 2'b10, 0));
-      send_command(build_command(3, 4, 1, 2'b01, 1));
+      send_command(build_command(STREAM_MAIN, 2, 3, 2, 2'b10, 0));
+      send_command(build_command(STREAM_MAIN, 3, 4, 1, 2'b01, 1));
     end
     wait_fetched(2, 16);
     wait_fetched(3, 16);
     if (list_holder[0] == -1 || list_holder[1] == -1)
       fail("lists 0 and 1 were not in use with the whole pool held");
-    c = build_command(4, 3, 1, 2'b10, 0);
+    c = build_command(STREAM_MAIN, 4, 3, 1, 2'b10, 0);
     send_command(c);
     wait_cycles(1000);
 
@@ -2609,8 +2709,8 @@ module flexen_nie_tb;
       fail($sformatf("drive 2 STATE %h with its flush held, expected FLUSHING and not ENABLED", data));
     apb_write(drive_reg(2, DRV_CTRL), ctrl_shadow[2] | 32'h1, 1);
     apb_check(drive_reg(2, DRV_CTRL), ctrl_shadow[2], 32'h0000_FFF1);
-    send_command(build_command(2, 3, 2, 2'b10, 0));
-    send_command(build_command(2, 1, 1, 2'b00, 0));
+    send_command(build_command(STREAM_MAIN, 2, 3, 2, 2'b10, 0));
+    send_command(build_command(STREAM_MAIN, 2, 1, 1, 2'b00, 0));
     wait_cycles(200);
     cpl_stall_percent = 0;
     wait_flushed(2);
@@ -2624,11 +2724,11 @@ module flexen_nie_tb;
     enable_drive(2);
     check_cq_contents(2, 0, 32);
     for (int i = 0; i < 50; i++)
-      send_command(random_command(2, 8, 3));
+      send_command(random_command(STREAM_MAIN, 2, 8, 3));
     wait_idle();
     enable_drive(0);
     for (int i = 0; i < 20; i++)
-      send_command(random_command(0, 8, 3));
+      send_command(random_command(STREAM_MAIN, 0, 8, 3));
     wait_idle();
 
     // Flushes of one drive while the others keep working
@@ -2643,12 +2743,12 @@ module flexen_nie_tb;
       d = (round * 5) % 16;
       feed_skip = d;
       wait_cycles(300);
-      count = range(1, 12);
-      dm_post_budget[d] = range(0, 3);
+      count = range(STREAM_MAIN, 1, 12);
+      dm_post_budget[d] = range(STREAM_MAIN, 0, 3);
       for (int i = 0; i < count; i++)
-        send_command(random_command(d, 8, 3));
+        send_command(random_command(STREAM_MAIN, d, 8, 3));
       while (queued_for(d))
-        @(posedge clk);
+        @(negedge clk);
       wait_cycles(400);
       disable_drive(d);
       enable_drive(d);
@@ -2658,30 +2758,30 @@ module flexen_nie_tb;
 
     // Random reads over the whole window and writes outside the CQs, in traffic
     for (int i = 0; i < 200; i++)
-      send_command(random_command(i % 16, 8, 3));
+      send_command(random_command(STREAM_MAIN, i % 16, 8, 3));
     for (int i = 0; i < 300; i++) begin
       axi_read  r;
       axi_write w;
       r = new();
-      r.addr = 17'(rand32());
-      r.len = 8'(chance(80) ? range(0, 15) : range(16, 255));
-      r.size = chance(90) ? 3'd5 : 3'(range(0, 7));
-      r.burst = chance(90) ? 2'b01 : 2'(range(0, 3));
+      r.addr = 17'(rand32(STREAM_MAIN));
+      r.len = 8'(chance(STREAM_MAIN, 80) ? range(STREAM_MAIN, 0, 15) : range(STREAM_MAIN, 16, 255));
+      r.size = chance(STREAM_MAIN, 90) ? 3'd5 : 3'(range(STREAM_MAIN, 0, 7));
+      r.burst = chance(STREAM_MAIN, 90) ? 2'b01 : 2'(range(STREAM_MAIN, 0, 3));
       queue_read(r);
       if (i % 3 == 0) begin
         w = new();
-        w.addr = {4'(range(0, 15)), chance(50) ? 13'(range(0, 32'h0FFF)) : 13'(range(32'h1200, 32'h1FFF))};
-        w.len = 8'(chance(90) ? range(0, 15) : range(16, 255));
-        w.size = chance(90) ? 3'd5 : 3'(range(0, 7));
-        w.burst = chance(90) ? 2'b01 : 2'(range(0, 3));
+        w.addr = {4'(range(STREAM_MAIN, 0, 15)), chance(STREAM_MAIN, 50) ? 13'(range(STREAM_MAIN, 0, 32'h0FFF)) : 13'(range(STREAM_MAIN, 32'h1200, 32'h1FFF))};
+        w.len = 8'(chance(STREAM_MAIN, 90) ? range(STREAM_MAIN, 0, 15) : range(STREAM_MAIN, 16, 255));
+        w.size = chance(STREAM_MAIN, 90) ? 3'd5 : 3'(range(STREAM_MAIN, 0, 7));
+        w.burst = chance(STREAM_MAIN, 90) ? 2'b01 : 2'(range(STREAM_MAIN, 0, 3));
         for (int b = 0; b < 16; b++) begin
-          w.data[b] = {8{rand32()}};
-          w.strb[b] = chance(80) ? 32'hFFFF_FFFF : rand32();
+          w.data[b] = {8{rand32(STREAM_MAIN)}};
+          w.strb[b] = chance(STREAM_MAIN, 80) ? 32'hFFFF_FFFF : rand32(STREAM_MAIN);
         end
         queue_write(w);
       end
       while (read_queue.size() > 8)
-        @(posedge clk);
+        @(negedge clk);
     end
     wait_idle();
     check_counters();
@@ -2694,7 +2794,7 @@ module flexen_nie_tb;
     while (streaming) begin
       if (read_queue.size() < 3)
         probe_read(17'(32'h2000 * d + 32'h1000), 15, 3'd5, 2'b01, 0);
-      @(posedge clk);
+      feeder_step();
     end
   endtask
 
@@ -2710,12 +2810,12 @@ module flexen_nie_tb;
     sent = 0;
     while (sent < 66000) begin
       if (cmd_queue.size() < 16) begin
-        c = build_command(sent % 4, 1, 1, 2'b00, 0);
+        c = build_command(STREAM_MAIN, sent % 4, 1, 1, 2'b00, 0);
         c.nsid = 32'hFFFF_0000;
         send_command(c);
         sent++;
       end else begin
-        @(posedge clk);
+        @(negedge clk);
       end
     end
     wait_idle(1000000);
@@ -2789,7 +2889,7 @@ module flexen_nie_tb;
       for (int i = 0; i < count; i++) begin
         c.sg_addr.push_back(values[index]);
         c.sg_len.push_back(32'(values[index + 1]));
-        c.sg_ignored.push_back(31'(rand32()));
+        c.sg_ignored.push_back(31'(rand32(STREAM_MAIN)));
         index += 2;
       end
       ok = values[index] != 0;
@@ -2843,9 +2943,7 @@ module flexen_nie_tb;
     if (!$value$plusargs("seed=%d", seed_value))
       seed_value = 1;
     seed = 32'(seed_value);
-    rng_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
-    if (rng_state == 0)
-      rng_state = 32'h1;
+    seed_streams(seed);
     clear_bench_state();
     start_run();
     case (test_name)

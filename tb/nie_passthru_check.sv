@@ -1,7 +1,6 @@
 // Random pass-through traffic and its two-cycle latency check.
 module nie_passthru_check (
   input  logic         clk,
-  input  logic [31:0]  seed,
   output logic [287:0] pt_in_data,
   input  logic [287:0] pt_out_data,
   output logic [7:0]   pt_cr_in,
@@ -22,8 +21,12 @@ module nie_passthru_check (
     return value;
   endfunction
 
+  // The seed is read here rather than taken from the top, whose initial block may run after this one.
   initial begin
-    state = seed ^ 32'h5A5A_1234;
+    int seed;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    state = 32'(seed) ^ 32'h5A5A_1234;
     if (state == 0)
       state = 32'h1;
     filled = 0;

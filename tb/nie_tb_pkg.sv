@@ -79,6 +79,7 @@ package nie_tb_pkg;
     bit           fetched;
     bit           posted;
     bit           flushed;
+    bit           flush_or_drive; // posted before the disable, so either completion may come
     logic [14:0]  cqe_status;
     logic [31:0]  cqe_dw0;
 
