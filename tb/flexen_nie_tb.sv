@@ -198,6 +198,15 @@ module flexen_nie_tb;
     return int'(rand32(stream) % 100) < percent;
   endfunction
 
+  // Draws are made one statement at a time, since the order in which the
+  // operands of a concatenation or the arguments of a call are evaluated is free.
+  function automatic logic [127:0] filler128(int stream);
+    logic [127:0] value;
+    for (int i = 0; i < 4; i++)
+      value[32 * i +: 32] = rand32(stream);
+    return value;
+  endfunction
+
   function automatic void seed_streams(logic [31:0] value);
     for (int s = 0; s < STREAMS; s++) begin
       rng_state[s] = 32'h9E37_79B9 ^ ((value + 32'h6D2B_79F5 * 32'(s)) * 32'h0101_0101);
@@ -396,7 +405,7 @@ module flexen_nie_tb;
           rc_cmd_data <= cmd_queue[0].cmd_word();
         end else begin
           rc_cmd_valid <= 1'b0;
-          rc_cmd_data <= {rand32(STREAM_CMD), rand32(STREAM_CMD), rand32(STREAM_CMD), rand32(STREAM_CMD)};
+          rc_cmd_data <= filler128(STREAM_CMD);
         end
       end
     end
@@ -436,7 +445,7 @@ module flexen_nie_tb;
           rc_sg_data <= sg_queue[0].data;
         end else begin
           rc_sg_valid <= 1'b0;
-          rc_sg_data <= {rand32(STREAM_SG), rand32(STREAM_SG), rand32(STREAM_SG), rand32(STREAM_SG)};
+          rc_sg_data <= filler128(STREAM_SG);
         end
       end
     end
@@ -960,6 +969,7 @@ module flexen_nie_tb;
     logic [127:0] cqe;
     logic [14:0]  status;
     logic [31:0]  dw0;
+    logic [15:0]  stray_cid;
 
     w = new();
     w.drive = d;
@@ -974,7 +984,10 @@ module flexen_nie_tb;
     for (int k = 0; k < count; k++) begin
       entry = dm_cq_tail_abs[d] % 32;
       if (dm_unexpected_pending[d] > 0 && k == 0) begin
-        cqe = make_cqe(STREAM_DRIVE, d, unexpected_cid(STREAM_DRIVE, d, 1), 15'(rand32(STREAM_DRIVE)), rand32(STREAM_DRIVE));
+        stray_cid = unexpected_cid(STREAM_DRIVE, d, 1);
+        status = 15'(rand32(STREAM_DRIVE));
+        dw0 = rand32(STREAM_DRIVE);
+        cqe = make_cqe(STREAM_DRIVE, d, stray_cid, status, dw0);
         dm_unexpected_pending[d]--;
         expect_unexpected++;
       end else begin
@@ -1006,7 +1019,9 @@ module flexen_nie_tb;
     // A partly strobed odd half must be dropped, so it carries a CQE that would be noticed.
     if (count == 1 && entry % 2 == 0 && dm_partial_next[d]) begin
       dm_partial_next[d] = 0;
-      w.data[0][255:128] = make_cqe(STREAM_DRIVE, d, unexpected_cid(STREAM_DRIVE, d), 15'h0000, rand32(STREAM_DRIVE));
+      stray_cid = unexpected_cid(STREAM_DRIVE, d);
+      dw0 = rand32(STREAM_DRIVE);
+      w.data[0][255:128] = make_cqe(STREAM_DRIVE, d, stray_cid, 15'h0000, dw0);
       w.strb[0][31:16] = 16'h7FFE;
     end
     queue_write(w);
@@ -1031,11 +1046,13 @@ module flexen_nie_tb;
   // A free slot gets a generation 128 ahead of the drive's count, so that no command
   // allocated soon can match it.
   function automatic logic [15:0] unexpected_cid(int stream, int d, bit count = 0);
+    logic [2:0] high;
     unexpected_kind++;
     if (unexpected_kind % 3 == 0) begin
       if (count)
         unexpected_high_bits++;
-      return {3'(range(stream, 1, 7)), 13'(rand32(stream))};
+      high = 3'(range(stream, 1, 7));
+      return {high, 13'(rand32(stream))};
     end
     if (unexpected_kind % 3 == 2)
       for (int s = 0; s < 32; s++)
@@ -1700,7 +1717,9 @@ module flexen_nie_tb;
 
   // COMMAND BUILDERS
   function automatic logic [63:0] random_page(int stream);
-    return {1'b0, 31'(rand32(stream)), rand32(stream)[31:12], 12'h000};
+    logic [30:0] upper;
+    upper = 31'(rand32(stream));
+    return {1'b0, upper, rand32(stream)[31:12], 12'h000};
   endfunction
 
   function automatic logic [7:0] opcode_for(int stream, logic [1:0] direction);
@@ -1731,7 +1750,8 @@ module flexen_nie_tb;
     c.opcode = opcode_for(stream, direction);
     c.reserved = 0;
     c.nsid = drive_config[d].nsid[ns];
-    c.slba = {rand32(stream)[15:0], rand32(stream)};
+    c.slba[47:32] = rand32(stream)[15:0];
+    c.slba[31:0] = rand32(stream);
     sector_4k = drive_config[d].sector_4k[ns];
     if (direction == 2'b00) begin
       c.nlb = 16'(rand32(stream));
@@ -1793,7 +1813,8 @@ module flexen_nie_tb;
     c.opcode = opcode_for(stream, 2'b10);
     c.reserved = 0;
     c.nsid = drive_config[d].nsid[ns];
-    c.slba = {rand32(stream)[15:0], rand32(stream)};
+    c.slba[47:32] = rand32(stream)[15:0];
+    c.slba[31:0] = rand32(stream);
     total = 0;
     foreach (entry_pages[i]) begin
       c.sg_addr.push_back(random_page(stream));
@@ -1806,10 +1827,13 @@ module flexen_nie_tb;
   endfunction
 
   function automatic nie_command random_command(int stream, int d, int max_pages = 16, int max_entries = 4);
-    int pages;
+    int         pages;
+    int         entries;
+    logic [1:0] direction;
     pages = range(stream, 1, max_pages);
-    return build_command(stream, d, pages, range(stream, 1, max_entries), chance(stream, 5) ? 2'b00 : (chance(stream, 50) ? 2'b01 : 2'b10),
-                         range(stream, 1, 2));
+    entries = range(stream, 1, max_entries);
+    direction = chance(stream, 5) ? 2'b00 : (chance(stream, 50) ? 2'b01 : 2'b10);
+    return build_command(stream, d, pages, entries, direction, range(stream, 1, 2));
   endfunction
 
   // Prints cycles per event over the middle half of a list of event cycles.
@@ -1899,8 +1923,12 @@ module flexen_nie_tb;
 
   // A beat of two CQEs with the expected phase and IDs that no command holds.
   function automatic logic [255:0] stray_cqes(int stream, int d);
-    return {make_cqe(stream, d, unexpected_cid(stream, d), 15'h0000, rand32(stream)),
-            make_cqe(stream, d, unexpected_cid(stream, d), 15'h0000, rand32(stream))};
+    logic [127:0] low;
+    logic [15:0]  cid;
+    cid = unexpected_cid(stream, d);
+    low = make_cqe(stream, d, cid, 15'h0000, rand32(stream));
+    cid = unexpected_cid(stream, d);
+    return {make_cqe(stream, d, cid, 15'h0000, rand32(stream)), low};
   endfunction
 
   // Waits until every command of a drive has been fetched and its list read.
@@ -2025,6 +2053,8 @@ module flexen_nie_tb;
     logic [31:0] data;
     string      faults [$];
     int         start_head;
+    int         pages;
+    int         entries;
 
     bring_up(16);
 
@@ -2069,7 +2099,9 @@ module flexen_nie_tb;
     foreach (faults[i])
       for (int d = 0; d < 4; d++) begin
         send_command(broken_command(STREAM_MAIN, d, faults[i]));
-        send_command(build_command(STREAM_MAIN, d, range(STREAM_MAIN, 1, 4), range(STREAM_MAIN, 1, 3), 2'b10, range(STREAM_MAIN, 0, 2)));
+        pages = range(STREAM_MAIN, 1, 4);
+        entries = range(STREAM_MAIN, 1, 3);
+        send_command(build_command(STREAM_MAIN, d, pages, entries, 2'b10, range(STREAM_MAIN, 0, 2)));
       end
     c = build_command(STREAM_MAIN, 2, 2, 2, 2'b01, 0);
     c.opcode = 8'h07;
@@ -2248,7 +2280,11 @@ module flexen_nie_tb;
     cqe_delay_max = 60;
     for (int i = 0; i < 500; i++) begin
       if (chance(STREAM_MAIN, 10))
-        send_command(broken_command(STREAM_MAIN, range(STREAM_MAIN, 0, 15), fault_names[range(STREAM_MAIN, 0, fault_names.size() - 1)]));
+      begin
+        int d;
+        d = range(STREAM_MAIN, 0, 15);
+        send_command(broken_command(STREAM_MAIN, d, fault_names[range(STREAM_MAIN, 0, fault_names.size() - 1)]));
+      end
       else
         send_command(random_command(STREAM_MAIN, range(STREAM_MAIN, 0, 15)));
     end
@@ -2579,7 +2615,13 @@ module flexen_nie_tb;
     // Fetch and post through every drive's pages, then read its CQ back
     for (int d = 0; d < DRIVES; d++)
       for (int i = 0; i < 3; i++)
-        send_command(build_command(STREAM_MAIN, d, range(STREAM_MAIN, 3, 9), range(STREAM_MAIN, 1, 3), 2'b10, range(STREAM_MAIN, 0, 2)));
+        begin
+          int pages;
+          int entries;
+          pages = range(STREAM_MAIN, 3, 9);
+          entries = range(STREAM_MAIN, 1, 3);
+          send_command(build_command(STREAM_MAIN, d, pages, entries, 2'b10, range(STREAM_MAIN, 0, 2)));
+        end
     wait_idle();
     for (int d = 0; d < DRIVES; d++)
       check_cq_contents(d, 0, 4);
@@ -2762,6 +2804,7 @@ module flexen_nie_tb;
     for (int i = 0; i < 300; i++) begin
       axi_read  r;
       axi_write w;
+      logic [31:0] fill;
       r = new();
       r.addr = 17'(rand32(STREAM_MAIN));
       r.len = 8'(chance(STREAM_MAIN, 80) ? range(STREAM_MAIN, 0, 15) : range(STREAM_MAIN, 16, 255));
@@ -2770,12 +2813,14 @@ module flexen_nie_tb;
       queue_read(r);
       if (i % 3 == 0) begin
         w = new();
-        w.addr = {4'(range(STREAM_MAIN, 0, 15)), chance(STREAM_MAIN, 50) ? 13'(range(STREAM_MAIN, 0, 32'h0FFF)) : 13'(range(STREAM_MAIN, 32'h1200, 32'h1FFF))};
+        w.addr[16:13] = 4'(range(STREAM_MAIN, 0, 15));
+        w.addr[12:0] = chance(STREAM_MAIN, 50) ? 13'(range(STREAM_MAIN, 0, 32'h0FFF)) : 13'(range(STREAM_MAIN, 32'h1200, 32'h1FFF));
         w.len = 8'(chance(STREAM_MAIN, 90) ? range(STREAM_MAIN, 0, 15) : range(STREAM_MAIN, 16, 255));
         w.size = chance(STREAM_MAIN, 90) ? 3'd5 : 3'(range(STREAM_MAIN, 0, 7));
         w.burst = chance(STREAM_MAIN, 90) ? 2'b01 : 2'(range(STREAM_MAIN, 0, 3));
         for (int b = 0; b < 16; b++) begin
-          w.data[b] = {8{rand32(STREAM_MAIN)}};
+          fill = rand32(STREAM_MAIN);
+          w.data[b] = {8{fill}};
           w.strb[b] = chance(STREAM_MAIN, 80) ? 32'hFFFF_FFFF : rand32(STREAM_MAIN);
         end
         queue_write(w);
