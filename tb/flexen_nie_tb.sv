@@ -2216,7 +2216,13 @@ module flexen_nie_tb;
     apb_read(drive_reg(9, DRV_STATE), data);
     if (data[1:0] != 2'b10)
       fail($sformatf("drive 9 STATE %h with a command held for a list, expected FLUSHING", data));
+    cpl_stall_percent = 100;
     dm_post_budget[7] = -1;
+    wait_cycles(1000);
+    apb_read(drive_reg(9, DRV_STATE), data);
+    if (data[1:0] != 2'b10)
+      fail($sformatf("drive 9 STATE %h with the completion of its held command not yet taken, expected FLUSHING", data));
+    cpl_stall_percent = 0;
     wait_flushed(9);
     enable_drive(9);
     wait_completed(behind.tag);
