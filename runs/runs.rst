@@ -26,4 +26,5 @@ e8         global route        +47.3  0         +27.9        1,636      .      .
 route1     final, GDS          +43.8  0         +12.0        1,517      0      .               clock_windows.rst
 route2     sign-off            +33.9  0         +7.4         1,613      113    8,647           signoff_first.rst
 route3     final, GDS          +33.6  0         +6.6         345        0      8,512           clock_windows.rst
+clean      sign-off            +18.4  0         +6.4         345        0      8,511           signoff_clean.rst
 =========  ==================  =====  ========  ===========  =========  =====  ==============  ====================
