@@ -522,6 +522,13 @@ may meet late CQE writes, which then get SLVERR. The flush:
 - sets the SQ tail, SQ head and CQ head to 0 and the expected phase to 1, and
   drops unrung doorbells.
 
+A flush waits for a command of its drive that waits in the intake for a list,
+SQ room or a command ID. It therefore relies on other drives freeing lists,
+and on the RAID core's limit of 31 commands a drive. A flush can wait for
+ever when the list its command needs is held only by drives that have
+stopped and whose own flushes are queued behind it, so firmware flushes
+stopped drives one at a time, each after the one before has ended.
+
 A write to CTRL while FLUSHING is 1 gets PSLVERR and has no effect. The other
 fields of CTRL can be changed while the drive is enabled.
 

@@ -529,8 +529,10 @@ Decisions
   earlier. A free sent at the lookup lets the intake allocate the ID and then
   lose its entry to the late release.
 - A write to ENABLE takes effect at the clock edge. A command checked in that
-  cycle sees the old value and is past its checks from the next cycle, which
-  is the first cycle in which the flush samples ``intake_busy``.
+  cycle sees the old value and is past its checks from the next cycle. The
+  intake's busy mask shows it one cycle later still, and the flush first
+  samples the mask in the third cycle after the write, so the command is
+  always covered.
 - The flush starts only from an idle scanner. While it waits for the intake,
   the scanner goes on consuming CQEs committed before the disable. CQEs left
   in the CQ are cleared, and their commands complete with status 0x0008.
