@@ -525,9 +525,10 @@ may meet late CQE writes, which then get SLVERR. The flush:
 A flush waits for a command of its drive that waits in the intake for a list,
 SQ room or a command ID. It therefore relies on other drives freeing lists,
 and on the RAID core's limit of 31 commands a drive. A flush can wait for
-ever when the list its command needs is held only by drives that have
-stopped and whose own flushes are queued behind it, so firmware flushes
-stopped drives one at a time, each after the one before has ended.
+ever when every list is held by other drives that have stopped, because
+flushes run one at a time and theirs would queue behind it. This case is
+open in the design. The fix is for the builder to give up a list wait when
+the command's drive is disabled.
 
 A write to CTRL while FLUSHING is 1 gets PSLVERR and has no effect. The other
 fields of CTRL can be changed while the drive is enabled.
