@@ -10,6 +10,16 @@ foreach port {scan_en test_mode} {
     -buffer_name ${port}_port_buffer -net_name ${port}_buffered
 }
 
+# The port buffers are kept from the later repairs, one of which took the buffer of an APB data input out to save
+# a stage.
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL"} continue
+  foreach term [$net getITerms] {
+    if {[string match BUF* [[[$term getInst] getMaster] getName]]} { [$term getInst] setDoNotTouch 1 }
+  }
+}
+
 # ELECTRICAL REPAIR
 # Nets of ports under case analysis keep all their loads unless asked. Scan enable reaches every flop and clock
 # gate, so its net would keep 300 ps of slew at the far ones.
