@@ -7,7 +7,8 @@ interface note (FLEXEN-NIE interface). It was written from that note alone,
 without reading the RTL, and uses no parameter override, no hierarchical
 reference into ``dut``, no DPI and no file writes. It runs in Verilator
 (``--binary --timing``) and in the team's simulator. Each run is chosen with
-``+test=NAME`` and is deterministic for a given ``+seed``. A passing run ends
+``+test=NAME`` and is deterministic for a given ``+seed``, with the same
+stimulus in both simulators and on the RTL and the netlists. A passing run ends
 with ``BENCH PASS``. A failed check prints ``$error``. Verilator stops at the
 first one, and the simulator goes on and ends the run with ``BENCH FAIL``
 and the count of failed checks. A run that cannot go on (a hang, a missing
@@ -54,6 +55,17 @@ The agents are:
 - The APB master runs on ``pclk``, which starts 3.3 ns after ``clk`` so
   that their edges never meet.
 
+Stimulus does not depend on the order in which a simulator wakes the
+processes of one edge. Each process draws from its own random stream, seeded
+from ``+seed`` and a constant of its own, and every draw is a statement of its
+own, since the order of the operands of a concatenation or the arguments of a
+call is free. The agents of the ``rc_*`` channels, the AXI master, the drive
+models and the doorbell slave run in a fixed order from one clocked process.
+The main thread acts on falling edges of ``clk``, and the forked traffic
+feeders a quarter period after rising ones. The pass-through checker reads
+``+seed`` itself. The traces of ``workload``, ``errors`` and ``review`` are
+line for line the same in Verilator and in the simulator.
+
 ``clk`` takes its period from ``+period_ns`` (1 ns by default) and ``pclk``
 is 10 ns. A watchdog ends every run at 400,000 cycles, and ``counters`` at
 1,500,000.
@@ -71,6 +83,12 @@ Checks
        the right engine flag, status and dword 0. Engine completions of a
        drive keep command order, flush completions keep slot order, and a
        drive's completions keep its posting order.
+   * - Flush
+     - A command completed before the disable gets nothing more. A command
+       not yet posted gets 0x0008 from the engine. A command whose CQE was
+       posted but is still outstanding at the disable gets either the drive's
+       completion or 0x0008, once. FLUSHING does not read 0 before every
+       0x0008 of the flush has been transferred.
    * - Reference model
      - Check order and statuses, PRP1, PRP2, list address and list entries,
        from the note's Command checks and Submission queue entries sections
@@ -99,7 +117,10 @@ Checks
        doorbell AW and W channels
    * - Core reset
      - Every ready and valid listed in the note is low from the second edge
-       of ``rst_n`` low until 256 edges after it rises
+       of ``rst_n`` low until 256 edges after it rises. At power-up, where
+       ``rst_n`` is low from the start and has no falling edge, the check
+       starts at the third edge, because the synchronizer clears at the first
+       edge and the units at the second.
    * - Pass-through
      - ``pt_out_data`` and ``pt_cr_out`` equal the inputs of two cycles
        before, on every cycle of every run, through both resets
@@ -141,7 +162,10 @@ Runs
        31 busy command IDs with an empty SQ. Four two-page commands of two
        entries held outstanding, which must leave all 32 lists to the
        three-page commands that follow, and the list pool held by those 32
-       commands. Window errors, bad bursts and partial strobes. Doorbell
+       commands. A drive disabled while its three-page command waits for a
+       list, with completions held as the list frees, which must keep
+       FLUSHING set until the command's 0x0008 is transferred, and a command
+       to another drive behind it that goes ahead. Window errors, bad bursts and partial strobes. Doorbell
        SLVERR and DECERR. Unexpected CQEs of all three kinds.
      - R4, m1, m3, Command checks, Drive window, Bursts, CQE writes,
        Doorbells, Completion scanning
@@ -188,6 +212,7 @@ Runs
        drive's 3-page command, and commands sent to the drive during the
        flush. The drive re-enabled from CQ entry 0 with phase 1. Then 32
        flushes of one drive at a time while the other drives keep working,
+       where a posted CQE may be consumed or cleared by the flush,
        and 300 reads at random addresses, sizes and lengths with 100 writes
        outside the CQs, while commands flow.
      - R1, R2, R3, m2, S1, S2, S3, S5, S6, Drive window, Bursts
@@ -209,12 +234,13 @@ bench matters.
 Results
 -------
 
-The table gives the results of the runs on the RTL of commit d9b8cb2, in
-Verilator with ``+period_ns=1`` and the default seed unless the run names
-one. The simulator gives the same results, with 6.85 cycles in
-``workload``, because its processes draw from the bench's random stream in
-another order. The eleven runs send about 102,000 commands and take
-about 7 seconds in Verilator, of which ``counters`` takes 2.3. The sign-off's bench check passes on this commit.
+The table gives the results of the runs of the bench of commit fa36893 on
+the RTL of commit fa84021, in Verilator with ``+period_ns=1`` and the
+default seed unless the run names one. The simulator gives the same results
+and the same figures, since both now draw the same stimulus. The eleven runs
+send about 102,000 commands and take 10.6 seconds in the sign-off's bench
+check, of which ``counters`` takes 5.0, on a loaded machine. That check
+passes on commit fa36893.
 
 .. list-table::
    :header-rows: 1
@@ -224,7 +250,7 @@ about 7 seconds in Verilator, of which ``counters`` takes 2.3. The sign-off's be
      - Figures
    * - ``workload``
      - Pass
-     - ``cycles_per_submission`` 6.86, ``cycles_per_completion`` 6.85
+     - ``cycles_per_submission`` 6.83, ``cycles_per_completion`` 6.82
    * - ``prp_rate``
      - Pass
      - ``prp_entries_per_cycle`` 2.00, ``prp_lanes`` 2
@@ -277,6 +303,16 @@ Faults found and since fixed
   Since commit 0cffc6f FLUSHING stays set until the tail is cleared, and
   the run passes with seeds 1 to 22. The run stays in with seed 2, where it
   showed in both simulators.
+- ``errors``: a flush did not wait for a command of its drive that had
+  passed its checks and waited for a free list. With all 32 lists held, a
+  three-page command to drive 9 was transferred at cycle 16315 and drive 9
+  was disabled at cycle 19378. A STATE read that ended at cycle 20438 gave
+  0x80000000, so FLUSHING had fallen, and the command was completed with
+  status 0x0008 at cycle 20460, after lists were freed. The case is now in
+  ``errors``, with completions held while the list frees, and failed on the
+  RTL before commit fa84021 at cycle 20558 with FLUSHING low. Since commit
+  fa84021 the flush waits for every command of its drive past its checks in
+  the intake, and the run passes.
 
 The ``prp_rate`` run builds its lists while drives do not fetch, because
 drive reads win over the builder's writes at the PRP pairs and would slow
@@ -362,10 +398,10 @@ Mutants and coverage
 --------------------
 
 The sign-off's mutant check was run with the default draw on the bench of
-commit 6d1cfbb and on commit 620623f. Its coverage check passed on both.
-On commit 620623f the sign-off's bench check passes, the eleven runs take
-9.8 seconds in Verilator (7.6 before), and ``errors`` and ``review`` also
-pass in the simulator.
+commits 6d1cfbb, 620623f and fa36893, the last on the RTL of commit
+fa84021. Its coverage check passed on all three, on fa36893 with 99.6% of
+lines and 99.1% of branches. On commit fa36893 every run also passes in the
+simulator.
 
 .. list-table::
    :header-rows: 1
@@ -379,12 +415,17 @@ pass in the simulator.
    * - Commit 620623f
      - 26 caught, 1 proved equivalent
      - 18 caught, 1 proved equivalent
+   * - Commit fa36893
+     - 26 caught, 1 proved equivalent
+     - 18 caught, 1 proved equivalent
 
-The new stimulus catches the mutant that moves the list take from the third
+The separate random streams and the fixed order of the agents changed all
+stimulus, and the same six mutants survive. The stimulus of commit 620623f
+caught the mutant that moves the list take from the third
 page to the first (``exp_page > 7'd2`` read as ``> 0`` in the PRP builder).
 A two-page command of two entries then holds a list until its completion,
 so the 32 three-page commands of ``errors`` find only 28 lists, and the run
-ends when drive 7 has 18 of its 20 commands fetched.
+ended when drive 7 had 18 of its 20 commands fetched.
 
 The other survivors stay, for these reasons.
 
@@ -413,34 +454,42 @@ The other survivors stay, for these reasons.
    * - Memory pair, starvation count cleared by a read instead of by its
        absence (control logic)
      - The slave leaves a cycle without a read at the pair after every burst
-       and every few short reads, and the waiting write takes it. In the new
-       ``review`` case eight CQEs complete in 164 cycles under back-to-back
-       16-beat reads, and in 269 with the mutant.
+       and every few short reads, and the waiting write takes it. In the
+       ``review`` case eight CQEs complete in 182 cycles under back-to-back
+       16-beat reads. On the bench of commit 620623f they took 164 cycles,
+       and 269 with the mutant.
    * - PRP builder, ``!err_shape`` inverted in the list take (control logic)
      - A good list is then taken when its first row is queued instead of at
        its third page, a cycle or two later and within the row queue. A list
        that fails its shape check may take a list and drop it at its verdict.
        Neither shows at the ports.
 
-The coverage check lists seven points that no run reaches. The defaults of
+The coverage check lists six points that no run reaches. The defaults of
 the full case statements in the APB bridge and in the register block have
 no input that leads to them. The DRAIN state of the APB bridge is never
-seen waiting for its acknowledge, a drive completion in the scanner is never
-transferred while no flush completion is pending, and no flush waits for a
-command of its drive in the intake.
+seen waiting for its acknowledge, the register block never leaves SETTLE
+with a request waiting, the default arm of the drive register write never
+sees a word index below 4, which the named arms take, and a drive completion
+in the scanner is never transferred while no flush completion is pending.
+The flush that waits for a command of its drive in the intake, the seventh
+point before, is now reached by the flush case of ``errors``.
 
-Open finding
-^^^^^^^^^^^^
+Gate-level runs
+---------------
 
-A flush does not wait for a command of its drive that has passed its checks
-and waits for a free list. In ``errors``, with all 32 lists held, a
-three-page command to drive 9 was transferred at cycle 16315, and drive 9
-was disabled at cycle 19378. A STATE read that ended at cycle 20438 gave
-0x80000000, so FLUSHING had fallen, and the command was completed with
-status 0x0008 at cycle 20460, after lists were freed. The note asks the
-flush to wait for such a command and to complete every outstanding command
-before FLUSHING falls. The case is not in the runs, because it fails on this
-RTL.
+The sign-off's gate-level check runs every run on the synthesized and on the
+final netlist, from three random starts and from all ones. Its first run on
+the bench of commit fa36893 took netlists made before commit fa84021. All
+runs but ``errors`` passed on both from every start, among them ``review``
+with its flush rounds and ``core_reset`` with the guard that starts at the
+third edge. ``errors`` failed on both at cycle 20558 with FLUSHING low,
+which is the cycle at which it fails on the RTL before commit fa84021, so
+the stimulus of the RTL and of the netlists is the same.
+
+A second run of the check alone, on the same bench and on netlists rebuilt
+with the change of commit fa84021, passes all 22 items. Every run passes on
+the synthesized and on the final netlist from the three random starts and
+from all ones, ``errors`` among them.
 
 Limits
 ------
@@ -457,7 +506,13 @@ Limits
   is not caught, because the bench cannot see the moment of the free.
 - The generation rule is read in the first SQEs of a run as the count of
   accepted or of transferred commands, from 0 or from 1, and then held.
-  The design counts accepted commands from 0.
+  The design counts accepted commands from 0. A command flushed before its
+  SQE was fetched may or may not have had its SQE written, and only a
+  written one steps the generation, so the first SQE of the drive after
+  such a flush settles how many of them did.
+- The bench cannot tell whether a posted CQE was consumed before a flush,
+  so for such a command either completion passes. ``review`` does not count
+  how often each one comes.
 - Round-robin order of the doorbell unit and the scanner is not checked.
 - A register write that meets a command's check is not tested, since the
   note leaves the order free.
