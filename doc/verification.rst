@@ -17,7 +17,8 @@ file, the watchdog) ends with ``BENCH FAIL`` and its reason.
 Structure
 ---------
 
-The bench is one top module with its agents as clocked processes, and three
+The bench is one top module, whose agents are tasks that one clocked process
+runs in a fixed order, and three
 small files beside it.
 
 .. list-table::
@@ -324,8 +325,8 @@ Checks seen failing
 Each main check was made to fail once. A wrapper around the top, kept only
 in the build folder, corrupted one port at a time on a selected event, and
 the named run ended with ``BENCH FAIL`` and the message shown. The PRP
-entry timing and the STATE check after a flush failed on the design itself,
-as described under Results.
+entry timing, the STATE check after a flush and the flush check of a command
+held for a list failed on the design itself, as described under Results.
 
 .. list-table::
    :header-rows: 1
