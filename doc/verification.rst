@@ -17,9 +17,8 @@ file, the watchdog) ends with ``BENCH FAIL`` and its reason.
 Structure
 ---------
 
-The bench is one top module, whose agents are tasks that one clocked process
-runs in a fixed order, and three
-small files beside it.
+The bench is one top module, whose agents are tasks that one clocked
+process runs in a fixed order, and three small files beside it.
 
 .. list-table::
    :header-rows: 1
