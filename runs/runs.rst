@@ -27,4 +27,6 @@ route1     final, GDS          +43.8  0         +12.0        1,517      0      .
 route2     sign-off            +33.9  0         +7.4         1,613      113    8,647           signoff_first.rst
 route3     final, GDS          +33.6  0         +6.6         345        0      8,512           clock_windows.rst
 clean      sign-off            +18.4  0         +6.4         345        0      8,511           signoff_clean.rst
+latest1    sign-off timing     +28.3  0         +4.1         730        0      .               latest_rtl.rst
+latest2    sign-off timing     +15.6  0         +4.5         587        0      .               latest_rtl.rst
 =========  ==================  =====  ========  ===========  =========  =====  ==============  ====================
