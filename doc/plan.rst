@@ -233,6 +233,80 @@ rows of the CQ pair and ``u_cid_table`` writes zero to its 256 rows in both
 banks, one row a cycle. ``init_done`` rises when both are done, and the slave,
 the intake and the builder hold their ready signals low until then.
 
+Floorplan
+---------
+
+Utilization is standard-cell area plus macro area over core area, counted on
+the scan netlist before placement, without taps or fill. This is also the
+sign-off's figure. The floorplan stage sizes the core from the measured
+areas at 52%, with the height rounded to whole steps of eight rows so that
+the macros stay flush with the north edge after they snap to the tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Scan cells and macros
+     - 7,047.5 and 20,412.8 um2
+   * - Core
+     - 334.91 x 157.68 um, aspect 2.12
+   * - Die
+     - 339.23 x 162.00 um
+   * - Utilization at the floorplan
+     - 52.0%, macros 38.7% of the core
+   * - Macro row
+     - 289.08 um, a strip of 22.9 um at each end
+   * - Logic band below the row
+     - 73.7 um
+
+The requirements' remark that the macros fill about three fifths of the
+outline cannot hold at 52% on this reading, and on the other reading the 14
+tall macros would not fit in one row, so we keep this one.
+
+- The 14 large macros stand in one row along the north edge as seven facing
+  pairs, west to east PRP 0, PRP 1, CQ, SQ 0 to SQ 3. The west macro of a
+  pair is mirrored so that both pin edges face a 7 um channel, and pairs are
+  1 um apart, blocked to cells. The two CID macros face each other over a
+  7 um channel at the west of the band.
+- Channel rows are removed over the read and write pins, because the pins
+  need every track there. The rows at the top of each channel, beside the
+  address and clock pins, stay under a soft blockage for the clock buffers
+  and the hold buffers of those pins.
+- The pass-through pins sit in the upper 42 um of the row on the west and
+  east edges, clear of the read wires that leave the channels over the lower
+  37 um of the macros on M6. Stage A of the forward path and stage B of the
+  credit path are fenced into the west strip, the other two stages into the
+  east strip.
+- The RAID core channels are at the band's height on the west edge, the
+  slave on the south edge at the centre and the master east of it, APB and
+  ``pclk`` at the north-west strip, the test pins at the north-east strip,
+  and ``clk``, ``rst_n`` and ``scan_en`` at the mouth of the centre channel.
+- Every switching port has a buffer, which later repairs keep.
+
+Power grid
+^^^^^^^^^^
+
+M1 and M2 carry the rails. M9 straps run north to south at a pitch of
+8.288 um, a fifth of a pair, so every channel holds one strap of each net,
+and they are the block's supply pins. Over the logic band, M8 straps 0.288 um
+wide lie on a rail of their own net every 40 rows. The rails reach M9 through
+stacks of four cuts, which leave most vertical tracks to signals. Over the
+macros, M5 straps join the macros' M4 pins, and six rows of stacks join them
+to M8 and M9. Signals stay on M1 to M7.
+
+Clock tree
+^^^^^^^^^^
+
+The root is at the north centre. The SRAM clock pins are taken off the
+tree before it is built and hung back on the register tree afterwards: each
+pair gets a tap buffer on a tree net nearby and a buffer beside its pins, so
+the macros are not balanced as a separate tree. The registers that feed the
+macros get buffers of their own, sized into their late window, and the ECO
+stage on the routed database resizes clock buffers by the measured gap
+between estimated and extracted arrival (8 to 17 ps). Hold is repaired at SS
+and FF.
+
 Clocks and resets
 -----------------
 
