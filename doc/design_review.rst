@@ -1,10 +1,9 @@
 Design review
 =============
 
-The plan was reviewed twice before the RTL was written, by engineers who had
-no part in it and worked only from the requirements and the plan. Each row
-gives the failing case they showed, its severity, the fix now in the
-specification, and the run that covers it. Bench runs are named as in the
+The plan went through two reviews before the RTL was written, each working
+only from the requirements and the plan. Each row gives the failing case, its
+severity, the fix now in the specification, and the run that covers it. Bench runs are named as in the
 verification plan (FLEXEN-NIE verification, "Runs"). No requirement was eased.
 
 First review
