@@ -14,7 +14,7 @@ bench-signoff:
 	signoff run signoff/flexen_nie.toml --only lock,design,bench --out build/signoff/bench
 
 mutants-signoff:
-	signoff run signoff/flexen_nie.toml --only lock,design,bench,mutants --out build/signoff/mutants
+	signoff run signoff/flexen_nie.toml --only lock,design,bench,coverage,mutants --out build/signoff/mutants
 
 # CONTINUOUS INTEGRATION
 ci:
