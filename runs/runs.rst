@@ -29,4 +29,5 @@ route3     final, GDS          +33.6  0         +6.6         345        0      8
 clean      sign-off            +18.4  0         +6.4         345        0      8,511           signoff_clean.rst
 latest1    sign-off timing     +28.3  0         +4.1         730        0      .               latest_rtl.rst
 latest2    sign-off timing     +15.6  0         +4.5         587        0      .               latest_rtl.rst
+final      sign-off            +15.6  0         +4.5         587        0      8,723           signoff_final.rst
 =========  ==================  =====  ========  ===========  =========  =====  ==============  ====================
