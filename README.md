@@ -46,6 +46,31 @@ macros' typical-only views are estimates.
 | DRC, LVS, routing | clean | 0 markers, pass, 0 violations | yes |
 | Cells (planned about 48,000) | ceiling 96,000 | 42,808 synthesized, 61,191 placed | yes |
 
+Size and placed timing
+----------------------
+
+`PRP_LANES` is 2. A trial synthesis that keeps the units as modules
+(`make size-trial`, RTL d9b8cb2) counts cells without scan, taps, the tree
+or repair. The plan gives the other lane counts.
+
+| Unit | Cells |
+|---|---|
+| Registers | 12,054 |
+| Intake | 8,819 |
+| PRP builder | 5,579 |
+| AXI slave | 3,727 |
+| Scanner | 2,803 |
+| Bank controllers and read mux | 2,243 |
+| Doorbell unit | 1,998 |
+| Pass-through | 888 |
+| Merge, CID table, APB bridge, wrappers and glue | 4,423 |
+| Total | 42,534 |
+
+After detailed placement, with scan flops, clock gates, 5% OCV and 30 ps of
+setup uncertainty at SS, the worst setup slack is +49.0 ps in `func` and
++7.32 ns in `shift`, with no failing endpoint in either (`make report-place`
+on the layout of run `final`).
+
 Status
 ------
 
