@@ -59,7 +59,7 @@ define content_stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan pdn taps scan place cts global-route route eco final gds views signoff signoff-partial report-place report-cts report-route ci-flow check-floorplan-test eqcheck early clean FORCE
+.PHONY: all synth floorplan pdn taps scan place cts global-route route eco final gds views signoff signoff-partial report-place report-cts report-route ci-flow check-floorplan-test equivalence early clean FORCE
 all: place
 
 # SYNTHESIS
@@ -180,8 +180,8 @@ check-floorplan-test: $(BUILD)/6_scan_stitch.odb
 	grep -F 'FAIL u_mem_banks.u_pair_cq.u_sram_east.u_macro is FN, not R0' $(BUILD)/floorplan_east_mirrored.txt
 
 # EQUIVALENCE
-eqcheck: $(BUILD)/6_scan_stitch.odb
-	SYNTH_STAGES=$(BUILD)/synth/stages $(call run_equivalence,$(BUILD)/eqcheck,$(BUILD)/6_scan_stitch.v)
+equivalence: $(BUILD)/6_scan_stitch.odb
+	SYNTH_STAGES=$(BUILD)/synth/stages $(call run_equivalence,$(BUILD)/equivalence,$(BUILD)/6_scan_stitch.v)
 
 # EARLY SIGN-OFF
 early: $(BUILD)/6_scan_stitch.odb

@@ -46,6 +46,9 @@ for m in pins:
 if between.strip():
     raise SystemExit("order: text between pins that this script does not place")
 out = text[:start] + ordered + text[end:]
+
+# The writer's own comment lines name the tool and its build, which change with the tool and not the block.
+out = "".join(line for line in out.splitlines(keepends=True) if not line.startswith("#"))
 header = "# Written by make views from the routed database, pins in floorplan order.\n"
 open(args.out, "w").write(header + out)
 print(f"order: {len(signal)} signal pins and {len(supply)} supply pins")

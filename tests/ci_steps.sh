@@ -27,7 +27,7 @@ run_step unit make unit
 run_step model make model-test model-vectors
 run_step bench make ${CI_BENCH_TARGET:-mutants-signoff}
 run_step flow make ci-flow
-run_step eqcheck make eqcheck
+run_step equivalence make equivalence
 run_step early make early
 
 echo "ci: $passed passed, $failed failed"
