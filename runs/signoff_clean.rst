@@ -22,8 +22,8 @@ gatesim        synth/test=review fails from every start: tag 03dd drive 10:  Ope
                got engine status 0008, expected drive status 0000            bench run that the final netlist and the
                                                                              RTL pass.
 mutants        all: 83.333 % (at least 85), 25 of 30 caught                  Open, a matter of the bench.
-lock           there is no ../shared/lock, so nothing was compared           Not applicable in a clone outside the
-                                                                             project's folder. It passed in the working
+lock           the locked limits were not beside the clone, so nothing was   Not applicable in a clone outside the
+               compared                                                      project's folder. It passed in the working
                                                                              tree.
 =============  ============================================================  ==========================================
 
