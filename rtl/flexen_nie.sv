@@ -127,6 +127,7 @@ module flexen_nie #(
   logic        build_discard;
   logic [15:0] build_nlb;
   logic        build_sector_4k;
+  logic [3:0]  build_drive;
   logic        verdict_valid;
   logic        verdict_ready;
   logic        verdict_release;
@@ -318,6 +319,7 @@ module flexen_nie #(
     .build_discard     (build_discard),
     .build_nlb         (build_nlb),
     .build_sector_4k   (build_sector_4k),
+    .build_drive       (build_drive),
     .verdict_valid     (verdict_valid),
     .verdict_ready     (verdict_ready),
     .verdict_release   (verdict_release),
@@ -366,6 +368,8 @@ module flexen_nie #(
     .build_discard     (build_discard),
     .build_nlb         (build_nlb),
     .build_sector_4k   (build_sector_4k),
+    .build_drive       (build_drive),
+    .drive_enable      (drive_enable),
     .rc_sg_valid       (rc_sg_valid),
     .rc_sg_ready       (rc_sg_ready),
     .rc_sg_data        (rc_sg_data),

@@ -22,6 +22,7 @@ module nie_intake (
   output logic                    build_discard,
   output logic [15:0]             build_nlb,
   output logic                    build_sector_4k,
+  output logic [3:0]              build_drive,
   input  logic                    verdict_valid,
   output logic                    verdict_ready,
   output logic                    verdict_release,
@@ -300,6 +301,7 @@ module nie_intake (
   assign build_discard = res_reject;
   assign build_nlb = res_nlb;
   assign build_sector_4k = res_sector_4k;
+  assign build_drive = res_drive;
   assign build_fire = build_valid && build_ready;
   assign res_take = res_has_list ? build_fire : (res_go && (vq_count != 2'd2));
 

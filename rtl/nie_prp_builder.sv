@@ -13,6 +13,10 @@ module nie_prp_builder #(
   input  logic          build_discard,
   input  logic [15:0]   build_nlb,
   input  logic          build_sector_4k,
+  input  logic [3:0]    build_drive,
+
+  // DRIVE STATE
+  input  logic [15:0]   drive_enable,
 
   // SCATTER ENTRIES
   input  logic          rc_sg_valid,
@@ -45,6 +49,7 @@ module nie_prp_builder #(
   localparam int LANES = PRP_LANES;
   localparam logic [14:0] STATUS_SHAPE = 15'h4013;
   localparam logic [14:0] STATUS_SIZE = 15'h4002;
+  localparam logic [14:0] STATUS_SQ_DELETION = 15'h0008;
   localparam logic [7:0] MAX_PAGES = 8'd65;
 
   // COMMAND STATE
@@ -54,6 +59,7 @@ module nie_prp_builder #(
   logic        cmd_first;
   logic        cmdq_discard [2];
   logic [28:0] cmdq_expected [2];
+  logic [3:0]  cmdq_drive [2];
   logic [1:0]  cmdq_count;
   logic        cmdq_wr_ptr;
   logic        cmdq_rd_ptr;
@@ -81,6 +87,31 @@ module nie_prp_builder #(
     if (build_fire) begin
       cmdq_discard[cmdq_wr_ptr] <= build_discard;
       cmdq_expected[cmdq_wr_ptr] <= ({12'd0, build_nlb} + 29'd1) << (build_sector_4k ? 12 : 9);
+      cmdq_drive[cmdq_wr_ptr] <= build_drive;
+    end
+  end
+
+  // DRIVE DISABLE
+  // A slot's flag follows the ENABLE bit of its command's drive two cycles
+  // late. It is cleared in the cycle a command loads, as the mux still shows
+  // the slot's previous drive, so a give-up can come a cycle late but never
+  // for an enabled drive.
+  logic [15:0] enable_seen;
+  logic        cmdq_off [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable_seen <= '0;
+      cmdq_off[0] <= 1'b0;
+      cmdq_off[1] <= 1'b0;
+    end else begin
+      enable_seen <= drive_enable;
+      for (int s = 0; s < 2; s++) begin
+        if (build_fire && (cmdq_wr_ptr == 1'(s)))
+          cmdq_off[s] <= 1'b0;
+        else
+          cmdq_off[s] <= !enable_seen[cmdq_drive[s]];
+      end
     end
   end
 
@@ -524,10 +555,14 @@ module nie_prp_builder #(
   logic        fin_list_held;
   logic [4:0]  fin_list_index;
   logic        pop_list_held;
+  logic        cur_abandon;    // current list given up, its rows are dropped
+  logic        fin_abandon;    // finishing list given up
+  logic        pop_abandon;
+  logic        row_drop;
 
   assign row_space = (rows_count != 2'd2);
   assign rows_push = (exp_emit && row_full) || flush_now || fin_flush_push;
-  assign rows_pop = prp_wr_valid && prp_wr_ready;
+  assign rows_pop = (prp_wr_valid && prp_wr_ready) || row_drop;
   assign push_index = fin_flush_push ? fin_flush_index : cur_entry[5:2];
 
   always_ff @(posedge clk) begin
@@ -553,8 +588,11 @@ module nie_prp_builder #(
     end
   end
 
-  // Rows of the finishing list leave first, and take its list.
+  // Rows of the finishing list leave first, and take its list. Rows of a
+  // list given up leave one a cycle without a write.
   assign pop_list_held = (fin_rows != 2'd0) ? fin_list_held : list_held;
+  assign pop_abandon = (fin_rows != 2'd0) ? fin_abandon : cur_abandon;
+  assign row_drop = (rows_count != 2'd0) && pop_abandon;
   assign prp_wr_valid = (rows_count != 2'd0) && pop_list_held;
   assign prp_wr_pair = (fin_rows != 2'd0) ? fin_list_index[4] : list_index[4];
   assign prp_wr_row = {(fin_rows != 2'd0) ? fin_list_index[3:0] : list_index[3:0], rows_index[rows_rd_ptr]};
@@ -635,6 +673,11 @@ module nie_prp_builder #(
   logic        cur_take;
   logic        list_drop;
   logic        release_fire;
+  logic        cur_give_up;
+  logic        fin_give_up;
+  logic        fin_wait;
+  logic [3:0]  fin_drive;
+  logic        fin_off;
 
   // Consecutive lists go to different pairs where they can, so that drive
   // reads of the list just rung do not hold off the rows of the next one.
@@ -677,11 +720,12 @@ module nie_prp_builder #(
   // no take follows another directly. A take in the cycle of the list end
   // goes to the finishing list, which keeps the end out of the free map.
   assign pool_ready = pool_any && !pool_taken;
-  assign fin_take = fin_valid && !fin_list_held && (fin_rows != 2'd0) && pool_ready;
+  assign fin_wait = fin_valid && !fin_list_held && (fin_rows != 2'd0);
+  assign fin_take = fin_wait && !fin_off && pool_ready;
   assign cur_want = !list_held
                  && ((rows_count > fin_rows)
                   || ((exp_page > 7'd2) && !err_shape && !err_pages && !cmdq_discard[cmdq_rd_ptr]));
-  assign cur_take = cur_want && pool_ready && !fin_take;
+  assign cur_take = cur_want && !cmdq_off[cmdq_rd_ptr] && pool_ready && !fin_take;
   assign list_drop = verdict_load && !fin_ok && fin_list_held;
   assign release_fire = verdict_valid && verdict_ready && verdict_release && verdict_list_used;
 
@@ -712,6 +756,43 @@ module nie_prp_builder #(
     end
   end
 
+  // GIVE-UP
+  // A list that wants a pool list while its drive is disabled takes none.
+  // Its rows are dropped and its verdict is a rejection, which the intake
+  // completes with 0x0008 as for any command of a disabled drive. Without
+  // this, a flush could wait for ever behind a list that only stopped drives
+  // can free.
+  assign cur_give_up = cur_want && cmdq_off[cmdq_rd_ptr];
+  assign fin_give_up = fin_wait && fin_off;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cur_abandon <= 1'b0;
+      fin_abandon <= 1'b0;
+      fin_off <= 1'b0;
+    end else begin
+      if (list_end)
+        cur_abandon <= 1'b0;
+      else if (cur_give_up)
+        cur_abandon <= 1'b1;
+      if (list_end)
+        fin_abandon <= cur_abandon;
+      else if (verdict_load)
+        fin_abandon <= 1'b0;
+      else if (fin_give_up)
+        fin_abandon <= 1'b1;
+      if (list_end)
+        fin_off <= cmdq_off[cmdq_rd_ptr];
+      else
+        fin_off <= !enable_seen[fin_drive];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (list_end)
+      fin_drive <= cmdq_drive[cmdq_rd_ptr];
+  end
+
   always_ff @(posedge clk) begin
     if (cur_take)
       list_index <= pool_pick;
@@ -737,8 +818,8 @@ module nie_prp_builder #(
 
   always_ff @(posedge clk) begin
     if (verdict_load) begin
-      verdict_ok <= fin_ok;
-      verdict_status <= fin_status;
+      verdict_ok <= fin_ok && !fin_abandon;
+      verdict_status <= fin_abandon ? STATUS_SQ_DELETION : fin_status;
       verdict_prp1 <= fin_prp1;
       if (fin_two_pages)
         verdict_prp2 <= {fin_second, 12'd0};

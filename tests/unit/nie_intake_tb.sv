@@ -18,6 +18,7 @@ module nie_intake_tb;
   logic                    build_discard;
   logic [15:0]             build_nlb;
   logic                    build_sector_4k;
+  logic [3:0]              build_drive;
   logic                    verdict_valid = 1'b0;
   logic                    verdict_ready;
   logic                    verdict_release;
@@ -192,10 +193,11 @@ module nie_intake_tb;
         c = to_build.pop_front();
         if (c.racy) begin
           // a disable may or may not have been seen by the checks
-        end else if (build_discard !== c.check_reject || build_nlb !== c.nlb
+        end else if (build_discard !== c.check_reject || build_nlb !== c.nlb || build_drive !== c.drive
             || (!c.check_reject && build_sector_4k !== c.sector_4k)) begin
-          $error("build for tag %h: discard %0b nlb %h 4k %0b, expected %0b %h %0b",
-                 c.tag, build_discard, build_nlb, build_sector_4k, c.check_reject, c.nlb, c.sector_4k);
+          $error("build for tag %h: discard %0b nlb %h 4k %0b drive %0d, expected %0b %h %0b %0d",
+                 c.tag, build_discard, build_nlb, build_sector_4k, build_drive, c.check_reject, c.nlb,
+                 c.sector_4k, c.drive);
           errors++;
         end
         at_verdict.push_back(c);

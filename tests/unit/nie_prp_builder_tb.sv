@@ -13,6 +13,8 @@ module nie_prp_builder_tb;
   logic          build_discard = 1'b0;
   logic [15:0]   build_nlb = '0;
   logic          build_sector_4k = 1'b0;
+  logic [3:0]    build_drive = '0;
+  logic [15:0]   drive_enable = '1;
   logic          rc_sg_valid = 1'b0;
   logic          rc_sg_ready;
   logic [127:0]  rc_sg_data = '0;
@@ -45,9 +47,12 @@ module nie_prp_builder_tb;
   int          sg_gap_pct = 20;
   int          verdict_stall_pct = 30;
   bit          hold_lists = 1'b0;
+  int          rows_written = 0;
+  logic [3:0]  next_drive = '0;
 
   always @(posedge clk) begin
     if (prp_wr_valid && prp_wr_ready) begin
+      rows_written++;
       if (list_out[{prp_wr_pair, prp_wr_row[7:4]}]) begin
         $error("row write into list %0d that a command still owns", {prp_wr_pair, prp_wr_row[7:4]});
         errors++;
@@ -203,6 +208,7 @@ module nie_prp_builder_tb;
     build_discard <= discard;
     build_nlb <= nlb;
     build_sector_4k <= sector_4k;
+    build_drive <= next_drive;
     @(posedge clk);
     while (!build_ready)
       @(posedge clk);
@@ -543,6 +549,61 @@ module nie_prp_builder_tb;
     sg_gap_pct = 20;
   endtask
 
+  // Holds lists with 3-page commands until all 32 are out.
+  task automatic fill_pool();
+    hold_lists = 1'b1;
+    while (held.size() < 32) begin
+      expect_t e;
+      logic [51:0] pages [$];
+      entry_t list [$];
+      entry_t en;
+      en.addr = {$urandom(), 32'h0000_0000};
+      en.len = 32'h3000;
+      list = {en};
+      reference(list, 1'b0, 16'd2, 1'b1, e, pages);
+      send_list(list, 1'b0, 16'd2, 1'b1, e, pages);
+      wait_idle();
+    end
+  endtask
+
+  // Sends one list of page-aligned entries, expected to be built or, if its
+  // drive is to be disabled while it waits, given up.
+  task automatic send_pages(input logic [3:0] drive, input int pages_each, input int count,
+                            input bit give_up);
+    entry_t list [$];
+    entry_t en;
+    expect_t e;
+    logic [51:0] pages [$];
+    en.addr = {$urandom(), 20'($urandom_range(1023, 0)), 12'h000};
+    list = {};
+    for (int i = 0; i < count; i++) begin
+      en.len = 32'(pages_each * 4096);
+      list.push_back(en);
+      en.addr += 64'(en.len);
+    end
+    reference(list, 1'b0, 16'(pages_each * count - 1), 1'b1, e, pages);
+    if (give_up) begin
+      e.ok = 1'b0;
+      e.status = 15'h0008;
+    end
+    next_drive = drive;
+    send_list(list, 1'b0, 16'(pages_each * count - 1), 1'b1, e, pages);
+    next_drive = '0;
+  endtask
+
+  task automatic expect_quiet(input string what, input int rows_before, input int verdicts_before);
+    repeat (200) @(posedge clk);
+    if (rows_written != rows_before || verdicts_seen != verdicts_before || verdict_valid) begin
+      $error("%s: %0d rows and %0d verdicts with no free list", what,
+             rows_written - rows_before, verdicts_seen - verdicts_before);
+      errors++;
+    end
+    if (dut.list_free_map != 32'd0) begin
+      $error("%s: free map %h with every list held", what, dut.list_free_map);
+      errors++;
+    end
+  endtask
+
   // SEQUENCE
   initial begin
     int kind;
@@ -662,6 +723,74 @@ module nie_prp_builder_tb;
     hold_lists = 1'b0;
     wait fork;
     wait_idle();
+
+    // Pool empty. A finishing list of drive 3 and a current list of drive 5
+    // wait. Drive 3 is disabled and gives up. Drive 5 waits until a list is
+    // freed and then completes.
+    fill_pool();
+    begin
+      int rows_before;
+      int verdicts_before;
+      rows_before = rows_written;
+      verdicts_before = verdicts_seen;
+      fork
+        begin
+          send_pages(4'd3, 5, 1, 1'b1);
+          send_pages(4'd5, 8, 3, 1'b0);
+        end
+      join_none
+      expect_quiet("before the disable", rows_before, verdicts_before);
+      drive_enable[3] = 1'b0;
+      repeat (20) @(posedge clk);
+      if (verdicts_seen != verdicts_before + 1) begin
+        $error("disabled drive: %0d verdicts after the give-up, expected 1", verdicts_seen - verdicts_before);
+        errors++;
+      end
+      expect_quiet("enabled drive behind the give-up", rows_before, verdicts_before + 1);
+      if (expects.size() != 1) begin
+        $error("enabled drive: %0d commands outstanding, expected its own", expects.size());
+        errors++;
+      end
+      hold_lists = 1'b0;
+      wait fork;
+      wait_idle();
+      drive_enable[3] = 1'b1;
+    end
+
+    // Pool empty. A list of drive 6 waits with entries still to come, is
+    // given up in the middle and drains the rest of its entries.
+    fill_pool();
+    begin
+      int rows_before;
+      int verdicts_before;
+      rows_before = rows_written;
+      verdicts_before = verdicts_seen;
+      fork
+        send_pages(4'd6, 6, 8, 1'b1);
+      join_none
+      expect_quiet("long list before the disable", rows_before, verdicts_before);
+      drive_enable[6] = 1'b0;
+      wait fork;
+      wait_idle();
+      if (verdicts_seen != verdicts_before + 1 || rows_written != rows_before) begin
+        $error("long list given up: %0d verdicts and %0d rows", verdicts_seen - verdicts_before,
+               rows_written - rows_before);
+        errors++;
+      end
+      expect_quiet("after the long give-up", rows_before, verdicts_before + 1);
+      drive_enable[6] = 1'b1;
+      hold_lists = 1'b0;
+      while (held.size() != 0)
+        @(posedge clk);
+      repeat (4) @(posedge clk);
+      if (dut.list_free_map != '1) begin
+        $error("free map %h after every list was returned", dut.list_free_map);
+        errors++;
+      end
+      for (int n = 0; n < 10; n++)
+        send_command(4, 1'b0);
+      wait_idle();
+    end
 
     // reject storm: 40 rejected multi-page lists, then a good one
     for (int n = 0; n < 40; n++)
