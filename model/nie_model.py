@@ -276,6 +276,7 @@ class Engine:
         self.db_errors = 0
         self.rejects = 0
         self.waiting = None
+        self.wait_reason = None
 
     # REGISTERS
 
@@ -298,7 +299,12 @@ class Engine:
             raise RuntimeError("CTRL write while flushing gets PSLVERR")
         state.enabled = False
         state.flushing = True
-        return self._try_flush(drive)
+        completions = []
+        if self.waiting is not None and self.waiting[0].drive == drive and self.wait_reason == "no_list":
+            command, _ = self.waiting
+            self.waiting = None
+            completions.append(self._reject(command, STATUS_SQ_DELETION))
+        return completions + self._try_flush(drive)
 
     # INTAKE
 
@@ -335,15 +341,15 @@ class Engine:
         drive = self.drives[command.drive]
         slots = self.slots[command.drive]
         if drive.sq_full():
-            return Waiting("sq_full")
+            return self._wait("sq_full")
         free = [index for index, slot in enumerate(slots) if not slot.busy]
         if not free:
-            return Waiting("no_cid")
+            return self._wait("no_cid")
         list_index = None
         if verdict.needs_list:
             spare = [index for index, busy in enumerate(self.list_busy) if not busy]
             if not spare:
-                return Waiting("no_list")
+                return self._wait("no_list")
             list_index = spare[0]
 
         self.waiting = None
@@ -367,6 +373,10 @@ class Engine:
         accepted = Accepted(slot_index, cid, sqe, drive.sq_tail, list_index)
         self._try_flush(command.drive)
         return accepted
+
+    def _wait(self, reason):
+        self.wait_reason = reason
+        return Waiting(reason)
 
     def _reject(self, command, status):
         self.rejects = min(self.rejects + 1, COUNTER_MAX)

@@ -508,6 +508,57 @@ def test_flush_waits_for_command_past_checks():
     assert engine.drives[3].sq_tail == 0
 
 
+def fill_lists(engine, drives=(4, 6)):
+    for drive in drives:
+        engine.configure(drive, [(0x10, False)])
+        engine.enable(drive)
+    accepted = []
+    for tag in range(32):
+        drive = drives[tag % len(drives)]
+        accepted.append(engine.offer(command(drive=drive, nlb=23, tag=0x100 + tag),
+                                     scatter((0x10000, 0x3000))))
+    assert all(engine.list_busy)
+    return accepted
+
+
+def test_flush_gives_up_list_wait():
+    engine = engine_with_drive()
+    fill_lists(engine)
+    tag = 0x40
+    assert engine.offer(command(nlb=23, tag=tag), scatter((0x10000, 0x3000))) == Waiting("no_list")
+    completions = engine.disable(3)
+    assert completions == [Completion(tag, STATUS_SQ_DELETION, True)]
+    assert engine.waiting is None
+    assert not engine.drives[3].flushing
+    assert all(engine.list_busy)
+    assert engine.rejects == 1
+
+
+def test_list_wait_of_enabled_drive_survives_other_flush():
+    engine = engine_with_drive()
+    accepted = fill_lists(engine)
+    engine.configure(5, [(0x10, False)])
+    engine.enable(5)
+    assert engine.offer(command(drive=5, nlb=23, tag=0x50),
+                        scatter((0x20000, 0x3000))) == Waiting("no_list")
+    assert engine.disable(3) == []
+    assert engine.waiting is not None
+    engine.post_cqe(4, 0, make_cqe(accepted[0].cid, 1, 0, 1))
+    engine.scan(4)
+    result = engine.resume()
+    assert isinstance(result, Accepted)
+    assert result.list_index == accepted[0].list_index
+
+
+def test_flush_still_waits_for_sq_room():
+    engine = engine_with_drive()
+    for tag in range(31):
+        engine.offer(command(opcode=FLUSH, tag=tag))
+    assert engine.offer(command(opcode=FLUSH, tag=31)) == Waiting("sq_full")
+    assert engine.disable(3) == []
+    assert engine.drives[3].flushing
+
+
 def test_commands_after_flush_are_rejected_until_enabled():
     engine = engine_with_drive()
     engine.disable(3)
