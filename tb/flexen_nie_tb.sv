@@ -2209,21 +2209,15 @@ module flexen_nie_tb;
     if (c.fetched || behind.fetched)
       fail("a 3-page command went ahead with all 32 lists held");
 
-    // The flush of a drive waits for its command held for a list
-    expect_flush(9);
-    apb_write(drive_reg(9, DRV_CTRL), ctrl_shadow[9]);
-    disable_cycle[9] = cycle;
-    apb_read(drive_reg(9, DRV_STATE), data);
-    if (data[1:0] != 2'b10)
-      fail($sformatf("drive 9 STATE %h with a command held for a list, expected FLUSHING", data));
-    cpl_stall_percent = 100;
-    dm_post_budget[7] = -1;
+    // The flush of a drive gives up its command held for a list and ends while
+    // every list is still held
+    disable_drive(9);
+    if (by_tag.exists(c.tag))
+      fail($sformatf("drive 9: tag %04h held for a list outlived the flush", c.tag));
     wait_cycles(1000);
-    apb_read(drive_reg(9, DRV_STATE), data);
-    if (data[1:0] != 2'b10)
-      fail($sformatf("drive 9 STATE %h with the completion of its held command not yet taken, expected FLUSHING", data));
-    cpl_stall_percent = 0;
-    wait_flushed(9);
+    if (behind.fetched)
+      fail("drive 10 went ahead while drives 7 and 8 still held every list");
+    dm_post_budget[7] = -1;
     enable_drive(9);
     wait_completed(behind.tag);
     dm_post_budget[8] = -1;
@@ -2607,8 +2601,28 @@ module flexen_nie_tb;
     check_counters();
   endtask
 
+  // Stops two drives and lets their three-page commands hold the whole list pool.
+  task automatic fill_list_pool(int first, int second);
+    int held;
+    dm_post_budget[first] = 0;
+    dm_post_budget[second] = 0;
+    for (int i = 0; i < 16; i++) begin
+      send_command(build_command(STREAM_MAIN, first, 3, 1, 2'b10, 0));
+      send_command(build_command(STREAM_MAIN, second, 3, 2, 2'b01, 1));
+    end
+    wait_fetched(first, 16);
+    wait_fetched(second, 16);
+    held = 0;
+    for (int l = 0; l < LISTS; l++)
+      if (list_holder[l] != -1)
+        held++;
+    if (held != LISTS)
+      fail($sformatf("drives %0d and %0d hold %0d lists, expected all 32", first, second, held));
+  endtask
+
   task automatic run_review();
     nie_command c;
+    nie_command behind;
     logic [31:0] data;
 
     bring_up(16);
@@ -2777,6 +2791,32 @@ module flexen_nie_tb;
     enable_drive(0);
     for (int i = 0; i < 20; i++)
       send_command(random_command(STREAM_MAIN, 0, 8, 3));
+    wait_idle();
+
+    // Flush of a drive whose command waits for a list that only stopped drives hold
+    fill_list_pool(11, 12);
+    c = build_command(STREAM_MAIN, 13, 6, 2, 2'b10, 0);
+    send_command(c);
+    behind = build_command(STREAM_MAIN, 14, 3, 1, 2'b01, 0);
+    send_command(behind);
+    wait_cycles(1000);
+    if (c.fetched || behind.fetched)
+      fail("a multi-page command went ahead with all 32 lists held by stopped drives");
+    disable_drive(13);
+    if (by_tag.exists(c.tag))
+      fail($sformatf("drive 13: tag %04h waiting for a list outlived the flush", c.tag));
+    wait_cycles(1000);
+    if (behind.fetched)
+      fail("drive 14 went ahead while stopped drives still held every list");
+    disable_drive(11);
+    disable_drive(12);
+    wait_completed(behind.tag);
+    enable_drive(11);
+    enable_drive(12);
+    enable_drive(13);
+    fill_list_pool(11, 13);
+    dm_post_budget[11] = -1;
+    dm_post_budget[13] = -1;
     wait_idle();
 
     // Flushes of one drive while the others keep working
