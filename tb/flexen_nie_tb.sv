@@ -2201,6 +2201,11 @@ module flexen_nie_tb;
       if (held != LISTS)
         fail($sformatf("only %0d lists held where all 32 should be", held));
     end
+    // Two rejections held at rc_cpl fill the completion path ahead of them
+    cpl_stall_percent = 100;
+    wait_cycles(10);
+    send_command(broken_command(STREAM_MAIN, 11, "namespace"));
+    send_command(broken_command(STREAM_MAIN, 11, "namespace"));
     c = build_command(STREAM_MAIN, 9, 3, 1, 2'b10, 0);
     send_command(c);
     behind = build_command(STREAM_MAIN, 10, 3, 1, 2'b10, 0);
@@ -2209,9 +2214,18 @@ module flexen_nie_tb;
     if (c.fetched || behind.fetched)
       fail("a 3-page command went ahead with all 32 lists held");
 
-    // The flush of a drive gives up its command held for a list and ends while
-    // every list is still held
-    disable_drive(9);
+    // The flush of a drive gives up its command held for a list, keeps FLUSHING
+    // set until that command's 0x0008 is transferred, and ends while every
+    // list is still held
+    expect_flush(9);
+    apb_write(drive_reg(9, DRV_CTRL), ctrl_shadow[9]);
+    disable_cycle[9] = cycle;
+    wait_cycles(1000);
+    apb_read(drive_reg(9, DRV_STATE), data);
+    if (data[1:0] != 2'b10)
+      fail($sformatf("drive 9 STATE %h with the completion of its held command not yet taken, expected FLUSHING", data));
+    cpl_stall_percent = 0;
+    wait_flushed(9);
     if (by_tag.exists(c.tag))
       fail($sformatf("drive 9: tag %04h held for a list outlived the flush", c.tag));
     wait_cycles(1000);
