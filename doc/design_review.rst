@@ -144,7 +144,8 @@ Second review
        commands, their CIDs and lists freed, its CQ cleared, its pointers
        and phase reset.
      - Bench run ``review`` (flush with 16 outstanding commands, then
-       re-enable)
+       re-enable, and a flush whose command waits for a list that stopped
+       drives hold)
    * - S4
      - A core reset in mid-list pairs later commands with the previous
        command's leftover entries.

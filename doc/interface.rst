@@ -522,13 +522,12 @@ may meet late CQE writes, which then get SLVERR. The flush:
 - sets the SQ tail, SQ head and CQ head to 0 and the expected phase to 1, and
   drops unrung doorbells.
 
-A flush waits for a command of its drive that waits in the intake for a list,
-SQ room or a command ID. It therefore relies on other drives freeing lists,
-and on the RAID core's limit of 31 commands a drive. A flush can wait for
-ever when every list is held by other drives that have stopped, because
-flushes run one at a time and theirs would queue behind it. This case is
-open in the design. The fix is for the builder to give up a list wait when
-the command's drive is disabled.
+A flush waits for a command of its drive that waits in the intake for SQ room
+or a command ID, and so relies on the RAID core's limit of 31 commands a
+drive. A command that waits for a list when its drive is disabled gives up
+the wait. It takes no list, its list is not written, and it gets an engine
+completion with status 0x0008 and no SQE. The flush then goes on even when
+every list is held by other drives that have stopped.
 
 A write to CTRL while FLUSHING is 1 gets PSLVERR and has no effect. The other
 fields of CTRL can be changed while the drive is enabled.

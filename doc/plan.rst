@@ -24,7 +24,8 @@ Units
    * - ``u_prp_builder``
      - ``nie_prp_builder``
      - Takes scatter lists, checks them, fills PRP1 and PRP2 and writes PRP
-       lists with ``PRP_LANES`` lanes
+       lists with ``PRP_LANES`` lanes. Gives up a list wait of a disabled
+       drive
    * - ``u_cid_table``
      - ``nie_cid_table``
      - Two 256x34 macros (``u_bank0``, ``u_bank1``), bank drive[3], row
@@ -208,6 +209,15 @@ Signals added in the RTL
      - Read in the cycle of a verdict transfer. When high and the verdict
        used a list, the builder frees that list (a command rejected after a
        good verdict)
+   * - ``build_drive[3:0]``
+     - ``u_intake`` to ``u_prp_builder``
+     - The command's drive, valid with ``build_valid`` and kept in the
+       builder's command queue
+   * - ``drive_enable[15:0]``
+     - ``u_regs`` to ``u_prp_builder``
+     - Registered once in the builder. A list of a drive whose bit is low
+       that wants a pool list takes none, drops its rows unwritten and ends
+       with a verdict that is not ok, status 0x0008 and no list
    * - ``cid_init_done``
      - ``u_cid_table`` to ``u_mem_banks``
      - The CID table's clear is done. The banks' ``init_done`` is the
@@ -436,8 +446,9 @@ Reference model
 order, the PRP verdict, PRP1, PRP2 and list contents, SQE assembly, command ID
 allocation, CQE scanning, doorbell writes, the drive window and drive flush.
 It is untimed, so a flush completes as soon as no command of the drive waits
-in the intake. ``model/test_nie_model.py`` holds 74 test cases typed from the
-interface note.
+in the intake, and a command that waits for a list is rejected with 0x0008
+when its drive is disabled. ``model/test_nie_model.py`` holds 77 test cases
+typed from the interface note.
 
 ``tests/cases/prp_vectors.txt`` comes from ``model/gen_prp_vectors.py`` and
 holds 197 scatter lists with their verdicts. It covers every page count from
@@ -626,11 +637,15 @@ checks and still waits when ENABLE is cleared:
 
 - With one list and two commands, the first command holds the list and the
   drive stops. The second passes its checks, waits for a list, and the flush
-  waits for it. At full size the drive's other commands hold at most 30 of the
-  32 lists, so the command waits for a list that another drive holds. The
-  flush of one drive therefore depends on other drives freeing lists. A drive
-  that hangs while enabled can hold up another drive's flush, as it already
-  holds up every command behind it.
+  waits for it. At full size the command waits for a list that another drive
+  holds, and the flush could wait for ever once stopped drives hold every
+  list. The PRP builder now gives up a list wait when the command's drive is
+  disabled, which closes this finding in the RTL. The ``review`` run of the
+  bench lets two stopped drives hold all 32 lists while a third drive's
+  command waits, and its flush must end. A drive that hangs while enabled
+  can still hold up another drive's flush, as it holds up every command
+  behind it. The Rumur models do not hold the give-up and were not run
+  again for it.
 - With an SQ of two entries and two commands outstanding, the second command
   waits for SQ space that the stopped drive never frees. At full size this
   needs more than 31 commands outstanding to one drive, so the flush relies on
@@ -682,10 +697,11 @@ completes.
        FLUSHING falls, and after ENABLE is set again a command to d
        completes
    * - Flush behind a list wait
-     - Let commands to other drives hold all 32 lists, send a list command to
-       drive d, clear ENABLE of d, then complete one command of another drive
-     - The command to d is queued, the flush completes it with 0x0008, and
-       FLUSHING falls only after that
+     - Let commands to stopped drives hold all 32 lists, send a list command
+       to drive d, clear ENABLE of d, with and without completions held at
+       ``rc_cpl``
+     - The command to d gets 0x0008 with no SQE, FLUSHING falls only after
+       that completion is transferred, and the lists stay held
    * - CQE between head read and compare
      - After a drive's CQE write, write the next CQE of the same drive 0 to
        10 cycles later, as single CQEs and as two CQEs in one beat

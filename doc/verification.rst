@@ -163,10 +163,12 @@ Runs
        entries held outstanding, which must leave all 32 lists to the
        three-page commands that follow, and the list pool held by those 32
        commands. A drive disabled while its three-page command waits for a
-       list, with completions held as the list frees, which must keep
-       FLUSHING set until the command's 0x0008 is transferred, and a command
-       to another drive behind it that goes ahead. Window errors, bad bursts and partial strobes. Doorbell
-       SLVERR and DECERR. Unexpected CQEs of all three kinds.
+       list, with two rejections held at ``rc_cpl`` ahead of it, which must
+       keep FLUSHING set until the command's 0x0008 is transferred and end
+       the flush while the lists stay held, and a command to another drive
+       behind it that goes ahead once they are freed. Window errors, bad
+       bursts and partial strobes. Doorbell SLVERR and DECERR. Unexpected
+       CQEs of all three kinds.
      - R4, m1, m3, Command checks, Drive window, Bursts, CQE writes,
        Doorbells, Completion scanning
    * - ``wrap``
@@ -210,7 +212,11 @@ Runs
        with 16 three-page commands outstanding, held by ``rc_cpl_ready`` so
        that a CTRL write meets FLUSHING, which frees lists for another
        drive's 3-page command, and commands sent to the drive during the
-       flush. The drive re-enabled from CQ entry 0 with phase 1. Then 32
+       flush. The drive re-enabled from CQ entry 0 with phase 1. Two stopped
+       drives holding all 32 lists while a six-page command of a third waits
+       for one, whose flush must end with its 0x0008 while a fourth drive's
+       command still waits, and the whole pool held again once the stopped
+       drives are flushed. Then 32
        flushes of one drive at a time while the other drives keep working,
        where a posted CQE may be consumed or cleared by the flush,
        and 300 reads at random addresses, sizes and lengths with 100 writes
@@ -313,6 +319,13 @@ Faults found and since fixed
   RTL before commit fa84021 at cycle 20558 with FLUSHING low. Since commit
   fa84021 the flush waits for every command of its drive past its checks in
   the intake, and the run passes.
+- ``review``: a flush waited for ever for its drive's command that waited for
+  a list held by stopped drives, found by the models. The PRP builder now
+  gives up that wait when the drive is disabled. On a copy of the builder
+  without the give-up, kept outside the repository, ``review`` ends with
+  ``BENCH FAIL drive 13 never finished its flush`` at cycle 37438 and
+  ``errors`` with ``BENCH FAIL drive 9 never finished its flush`` at cycle
+  34568. Both runs pass with the give-up.
 
 The ``prp_rate`` run builds its lists while drives do not fetch, because
 drive reads win over the builder's writes at the PRP pairs and would slow
