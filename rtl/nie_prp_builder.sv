@@ -92,10 +92,12 @@ module nie_prp_builder #(
   end
 
   // DRIVE DISABLE
-  // A slot's flag follows the ENABLE bit of its command's drive two cycles
-  // late. It is cleared in the cycle a command loads, as the mux still shows
-  // the slot's previous drive, so a give-up can come a cycle late but never
-  // for an enabled drive.
+  // A slot's flag sets two cycles after the ENABLE bit of its command's drive
+  // falls, and stays set until the slot loads again, so a list once given up
+  // never takes a list even if its drive is enabled again early. It is
+  // cleared in the cycle a command loads, as the mux still shows the slot's
+  // previous drive, so a give-up can come a cycle late but never for an
+  // enabled drive.
   logic [15:0] enable_seen;
   logic        cmdq_off [2];
 
@@ -110,7 +112,7 @@ module nie_prp_builder #(
         if (build_fire && (cmdq_wr_ptr == 1'(s)))
           cmdq_off[s] <= 1'b0;
         else
-          cmdq_off[s] <= !enable_seen[cmdq_drive[s]];
+          cmdq_off[s] <= cmdq_off[s] || !enable_seen[cmdq_drive[s]];
       end
     end
   end
@@ -784,7 +786,7 @@ module nie_prp_builder #(
       if (list_end)
         fin_off <= cmdq_off[cmdq_rd_ptr];
       else
-        fin_off <= !enable_seen[fin_drive];
+        fin_off <= fin_off || !enable_seen[fin_drive];
     end
   end
 

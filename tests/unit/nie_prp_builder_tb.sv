@@ -48,6 +48,7 @@ module nie_prp_builder_tb;
   int          verdict_stall_pct = 30;
   bit          hold_lists = 1'b0;
   int          rows_written = 0;
+  int          release_count = 0;  // lists returned while the rest are held
   logic [3:0]  next_drive = '0;
 
   always @(posedge clk) begin
@@ -392,8 +393,10 @@ module nie_prp_builder_tb;
   // LIST RETURN
   always @(posedge clk) begin
     list_free_valid <= 1'b0;
-    if (!hold_lists && held.size() != 0 && $urandom_range(3) == 0) begin
+    if ((!hold_lists || release_count != 0) && held.size() != 0 && $urandom_range(3) == 0) begin
       int pick;
+      if (hold_lists)
+        release_count--;
       pick = $urandom_range(held.size() - 1);
       list_free_valid <= 1'b1;
       list_free_index <= held[pick];
@@ -770,6 +773,9 @@ module nie_prp_builder_tb;
       join_none
       expect_quiet("long list before the disable", rows_before, verdicts_before);
       drive_enable[6] = 1'b0;
+      repeat (20) @(posedge clk);
+      drive_enable[6] = 1'b1;
+      release_count = 1;
       wait fork;
       wait_idle();
       if (verdicts_seen != verdicts_before + 1 || rows_written != rows_before) begin
@@ -777,8 +783,6 @@ module nie_prp_builder_tb;
                rows_written - rows_before);
         errors++;
       end
-      expect_quiet("after the long give-up", rows_before, verdicts_before + 1);
-      drive_enable[6] = 1'b1;
       hold_lists = 1'b0;
       while (held.size() != 0)
         @(posedge clk);
