@@ -217,7 +217,8 @@ Signals added in the RTL
      - ``u_regs`` to ``u_prp_builder``
      - Registered once in the builder. A list of a drive whose bit is low
        that wants a pool list takes none, drops its rows unwritten and ends
-       with a verdict that is not ok, status 0x0008 and no list
+       with a verdict that is not ok, status 0x0008 and no list. Once seen
+       low, the bit is held for that command until it leaves the builder
    * - ``cid_init_done``
      - ``u_cid_table`` to ``u_mem_banks``
      - The CID table's clear is done. The banks' ``init_done`` is the

@@ -213,7 +213,7 @@ Runs
        that a CTRL write meets FLUSHING, which frees lists for another
        drive's 3-page command, and commands sent to the drive during the
        flush. The drive re-enabled from CQ entry 0 with phase 1. Two stopped
-       drives holding all 32 lists while a six-page command of a third waits
+       drives holding all 32 lists while a 40-page command of a third waits
        for one, whose flush must end with its 0x0008 while a fourth drive's
        command still waits, and the whole pool held again once the stopped
        drives are flushed. Then 32
@@ -321,11 +321,14 @@ Faults found and since fixed
   the intake, and the run passes.
 - ``review``: a flush waited for ever for its drive's command that waited for
   a list held by stopped drives, found by the models. The PRP builder now
-  gives up that wait when the drive is disabled. On a copy of the builder
-  without the give-up, kept outside the repository, ``review`` ends with
+  gives up that wait when the drive is disabled. In the simulator, on a copy
+  of the builder without the give-up, kept outside the repository, ``review``
+  ends with
   ``BENCH FAIL drive 13 never finished its flush`` at cycle 37438 and
   ``errors`` with ``BENCH FAIL drive 9 never finished its flush`` at cycle
-  34568. Both runs pass with the give-up.
+  34568. ``review`` gives up a list still being expanded and ``errors`` one
+  whose rows are all queued, and each run fails when only its own give-up is
+  taken out. Both runs pass with the give-up from commit c4ed982.
 
 The ``prp_rate`` run builds its lists while drives do not fetch, because
 drive reads win over the builder's writes at the PRP pairs and would slow

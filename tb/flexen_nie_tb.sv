@@ -2809,7 +2809,7 @@ module flexen_nie_tb;
 
     // Flush of a drive whose command waits for a list that only stopped drives hold
     fill_list_pool(11, 12);
-    c = build_command(STREAM_MAIN, 13, 6, 2, 2'b10, 0);
+    c = build_command(STREAM_MAIN, 13, 40, 4, 2'b10, 0);
     send_command(c);
     behind = build_command(STREAM_MAIN, 14, 3, 1, 2'b01, 0);
     send_command(behind);
