@@ -760,8 +760,9 @@ module nie_prp_builder_tb;
       drive_enable[3] = 1'b1;
     end
 
-    // Pool empty. A list of drive 6 waits with entries still to come, is
-    // given up in the middle and drains the rest of its entries.
+    // Pool empty. A list of drive 6 waits with entries still to come and is
+    // given up. It stays given up when the drive is enabled again and a list
+    // frees, and drains the rest of its entries.
     fill_pool();
     begin
       int rows_before;
