@@ -701,8 +701,8 @@ completes.
      - Let commands to stopped drives hold all 32 lists, send a list command
        to drive d, clear ENABLE of d, with and without completions held at
        ``rc_cpl``
-     - The command to d gets 0x0008 with no SQE, FLUSHING falls only after
-       that completion is transferred, and the lists stay held
+     - The command to d gets 0x0008 with no SQE, FLUSHING stays set while
+       that completion waits in the intake, and the lists stay held
    * - CQE between head read and compare
      - After a drive's CQE write, write the next CQE of the same drive 0 to
        10 cycles later, as single CQEs and as two CQEs in one beat

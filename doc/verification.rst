@@ -164,7 +164,7 @@ Runs
        three-page commands that follow, and the list pool held by those 32
        commands. A drive disabled while its three-page command waits for a
        list, with two rejections held at ``rc_cpl`` ahead of it, which must
-       keep FLUSHING set until the command's 0x0008 is transferred and end
+       keep FLUSHING set while the command's 0x0008 waits behind them and end
        the flush while the lists stay held, and a command to another drive
        behind it that goes ahead once they are freed. Window errors, bad
        bursts and partial strobes. Doorbell SLVERR and DECERR. Unexpected
@@ -328,7 +328,10 @@ Faults found and since fixed
   ``errors`` with ``BENCH FAIL drive 9 never finished its flush`` at cycle
   34568. ``review`` gives up a list still being expanded and ``errors`` one
   whose rows are all queued, and each run fails when only its own give-up is
-  taken out. Both runs pass with the give-up from commit c4ed982.
+  taken out. Both runs pass with the give-up from commit c4ed982. The
+  completion merge takes up to two completions while ``rc_cpl_ready`` is
+  low, so FLUSHING can fall while the 0x0008 of a given-up command still
+  waits there. ``errors`` therefore holds two other rejections ahead of it.
 
 The ``prp_rate`` run builds its lists while drives do not fetch, because
 drive reads win over the builder's writes at the PRP pairs and would slow
@@ -417,7 +420,11 @@ The sign-off's mutant check was run with the default draw on the bench of
 commits 6d1cfbb, 620623f and fa36893, the last on the RTL of commit
 fa84021. Its coverage check passed on all three, on fa36893 with 99.6% of
 lines and 99.1% of branches. On commit fa36893 every run also passes in the
-simulator.
+simulator. The bench, coverage and mutant checks were run again on commit
+ce2513f, which adds the list give-up to the PRP builder and its cases to
+``errors`` and ``review``. All three passed there, with 1,416 of 1,422 lines
+and 696 of 702 branches covered, every line and branch of the give-up among
+them.
 
 .. list-table::
    :header-rows: 1
@@ -434,9 +441,12 @@ simulator.
    * - Commit fa36893
      - 26 caught, 1 proved equivalent
      - 18 caught, 1 proved equivalent
+   * - Commit ce2513f
+     - 26 caught, 1 proved equivalent
+     - 18 caught, 1 proved equivalent
 
 The separate random streams and the fixed order of the agents changed all
-stimulus, and the same six mutants survive. The stimulus of commit 620623f
+stimulus, and the same six mutants survive, also on commit ce2513f. The stimulus of commit 620623f
 caught the mutant that moves the list take from the third
 page to the first (``exp_page > 7'd2`` read as ``> 0`` in the PRP builder).
 A two-page command of two entries then holds a list until its completion,
