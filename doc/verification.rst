@@ -4,7 +4,9 @@ FLEXEN-NIE verification
 The top-level testbench (``tb/flexen_nie_tb.sv``, module ``flexen_nie_tb``)
 drives every port of ``flexen_nie`` and checks what comes out against the
 interface note (FLEXEN-NIE interface). It was written from that note alone,
-without reading the RTL, and uses no parameter override, no hierarchical
+without reading the RTL, except for the give-up cases of the review and errors
+runs, which were added with the builder's change and written knowing it. It
+uses no parameter override, no hierarchical
 reference into ``dut``, no DPI and no file writes. It runs in Verilator
 (``--binary --timing``) and in the team's simulator. Each run is chosen with
 ``+test=NAME`` and is deterministic for a given ``+seed``, with the same
