@@ -118,6 +118,54 @@ proc best_clock_driver {inst members window cells slew_limit} {
   return [lindex $best 2]
 }
 
+# The pins of the first list that are not in the second.
+proc pins_without {pins others} {
+  set names [dict create]
+  foreach pin $others { dict set names [get_full_name $pin] 1 }
+  set kept {}
+  foreach pin $pins {
+    if {![dict exists $names [get_full_name $pin]]} { lappend kept $pin }
+  }
+  return $kept
+}
+
+# The pins of every leaf net whose earliest pin among the given ones comes before the floor.
+proc pins_before {pins floor} {
+  set by_net [dict create]
+  foreach pin $pins { dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin }
+  set early {}
+  dict for {net members} $by_net {
+    if {[lindex [arrival_range $members] 0] < $floor} { lappend early {*}$members }
+  }
+  return $early
+}
+
+# Takes out each delay buffer in front of a buffer whose given pins come later than the limit, and returns the
+# buffers that lost theirs. A tree buffer sized slower on the routes can push such pins past their window.
+proc remove_late_delays {pins limit} {
+  set block [ord::get_db_block]
+  set by_net [dict create]
+  foreach pin $pins { dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin }
+  set freed {}
+  dict for {net members} $by_net {
+    if {[lindex [arrival_range $members] 2] <= $limit} continue
+    set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    set input_net [[$inst findITerm A] getNet]
+    set delay [[$input_net getFirstOutput] getInst]
+    if {![string match clock_delay* [$delay getName]] || [llength [$input_net getITerms]] != 2} continue
+    set upper_net [[$delay findITerm A] getNet]
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect $upper_net
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $input_net
+    lappend freed $inst
+  }
+  estimate_parasitics -placement
+  return $freed
+}
+
 proc size_clock_drivers {pins window cells slew_limit {level 0}} {
   set block [ord::get_db_block]
   set by_net [dict create]
@@ -138,9 +186,27 @@ proc size_clock_drivers {pins window cells slew_limit {level 0}} {
     set early [best_clock_driver $inst $members $window $cells $slew_limit]
     if {$early > 1.0} {
       lassign [$inst getLocation] x y
-      lappend ::resized_clock_drivers [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$inst getName]/A] \
+      set delay [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$inst getName]/A] \
         -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clock_delay -net_name clock_delay]
+      set delay [$block findInst [$delay getName]]
       best_clock_driver $inst $members $window $cells $slew_limit
+      estimate_parasitics -placement
+      lassign [arrival_range $members] low mean high
+      set outside [expr {max(0.0, [lindex $window 0] - $low) + max(0.0, $high - [lindex $window 1])}]
+
+      # A delay buffer that puts any pin past the window's end is taken back, because a late register costs the
+      # port and skew limits, and an early one only hold repair.
+      if {$outside < $early && $high <= [lindex $window 1] + 2.0} {
+        lappend ::resized_clock_drivers $delay
+      } else {
+        set input_net [[$delay findITerm A] getNet]
+        set delay_net [[$delay findITerm Y] getNet]
+        [$inst findITerm A] disconnect
+        [$inst findITerm A] connect $input_net
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $delay_net
+        best_clock_driver $inst $members $window $cells $slew_limit
+      }
     }
   }
   estimate_parasitics -placement

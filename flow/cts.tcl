@@ -74,14 +74,23 @@ set leaf_cells {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f
 # PASS-THROUGH AND PORT WINDOWS
 # The two strips lie at opposite ends of the die, and their leaves come out up to 40 ps apart. Each leaf buffer of
 # the pass-through stages is sized into 281 to 310 ps on the routes, inside their window of 280 to 314 ps. The
-# leaves of the other port registers are sized into 284 to 300 ps, so that their mean sits high enough for the port
-# registers that feed the macros, which come one stage later.
+# leaves of the other port registers are sized into 276 to 292 ps. Port budgets count from the mean arrival over
+# all registers, about 275 ps, and the slave's write data registers, port registers that feed the CQ pair, come a
+# buffer later from these leaves and must stay within 50 ps of that mean.
 size_clock_drivers [dict get $groups passthru] {296 325} $leaf_cells 50
 lassign [arrival_range [dict get $groups passthru]] low mean high
 puts [format "CTS pass-through leaves sized, %.1f to %.1f ps" $low $high]
-size_clock_drivers [dict get $groups port] {292 308} $leaf_cells 50
+size_clock_drivers [dict get $groups port] {284 300} $leaf_cells 50
 lassign [arrival_range [dict get $groups port]] low mean high
 puts [format "CTS port register leaves sized, %.1f to %.1f ps, mean %.1f" $low $high $mean]
+
+# EARLIEST REGISTERS
+# Leaves near the root put their registers 80 ps ahead of the late window of the registers feeding the macros.
+# Those under 260 ps on the routes are slowed into 260 to 276 ps, which holds the skew over all sinks under 80 ps.
+set early [pins_before [dict get $groups other] 268]
+size_clock_drivers $early {268 284} $leaf_cells 50
+lassign [arrival_range $early] low mean high
+puts [format "CTS %d early registers slowed, %.1f to %.1f ps" [llength $early] $low $high]
 
 # SRAM CLOCK PINS BACK ON THE TREE
 # The two clock pins of a facing pair lie a channel apart at its north end, 84 um above the band. Each pair gets a
@@ -224,9 +233,11 @@ dict for {net pins} $by_net {
   incr index
 }
 
-# Each buffer is sized into 311 to 324 ps on the routes, inside the window of 310 to 333 ps and within 30 ps of
-# the port registers' mean for those that are port registers too.
-size_clock_drivers [dict get $groups feeding] {321 334} $feeding_cells 50
+# Each buffer is sized into 310 to 320 ps on the routes, the early part of the window of 310 to 333 ps, and
+# those of the slave's registers, which are port registers too, into 308 to 314 ps.
+set feeding_only [pins_without [dict get $groups feeding] [dict get $groups port]]
+size_clock_drivers $feeding_only {318 328} $feeding_cells 50
+size_clock_drivers [pins_without [dict get $groups feeding] $feeding_only] {316 322} $feeding_cells 50
 lassign [arrival_range [dict get $groups feeding]] low mean high
 puts [format "CTS %d buffers for registers feeding the macros, %.1f to %.1f ps" $index $low $high]
 

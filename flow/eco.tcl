@@ -25,11 +25,15 @@ foreach pass {1 2} {
   set ::resized_clock_drivers {}
   global_route -start_incremental
   size_clock_drivers [dict get $groups passthru] {282 311} $leaf_cells 50
-  size_clock_drivers [dict get $groups port] {284 300} $leaf_cells 50
+  size_clock_drivers [pins_without [dict get $groups port] [dict get $groups feeding]] {276 292} $leaf_cells 50
+  size_clock_drivers [pins_before [dict get $groups other] 260] {260 276} $leaf_cells 50
 
-  # The registers feeding the macros are held to the lower part of their window, because some are port registers
-  # too, and sign-off holds port registers within 50 ps of their mean.
-  size_clock_drivers [dict get $groups feeding] {311 318} $slow_cells 50
+  # The registers feeding the macros that are port registers too, the slave's, are held to the start of their
+  # window, because sign-off holds port registers within 50 ps of the mean over all registers, about 272 ps.
+  set feeding_only [pins_without [dict get $groups feeding] [dict get $groups port]]
+  lappend ::resized_clock_drivers {*}[remove_late_delays [dict get $groups feeding] 320]
+  size_clock_drivers $feeding_only {311 318} $slow_cells 50
+  size_clock_drivers [pins_without [dict get $groups feeding] $feeding_only] {308 314} $slow_cells 50
 
   # A macro pair that stays late behind the strongest sizes takes its tap from the net one stage further up the
   # tree, and its buffers are sized again. The top buffer comes first, because its fallback adds a stage.
