@@ -259,15 +259,15 @@ the macros stay flush with the north edge after they snap to the tracks.
    * - Item
      - Value
    * - Scan cells and macros
-     - 7,047.5 and 20,412.8 um2
+     - 7,091.3 and 20,412.8 um2
    * - Core
-     - 334.91 x 157.68 um, aspect 2.12
+     - 335.45 x 157.68 um, aspect 2.13
    * - Die
-     - 339.23 x 162.00 um
+     - 339.77 x 162.00 um
    * - Utilization at the floorplan
-     - 52.0%, macros 38.7% of the core
+     - 52.0%, macros 38.6% of the core
    * - Macro row
-     - 289.08 um, a strip of 22.9 um at each end
+     - 289.08 um, a strip of 23.2 um at each end
    * - Logic band below the row
      - 73.7 um
 
@@ -313,10 +313,13 @@ The root is at the north centre. The SRAM clock pins are taken off the
 tree before it is built and hung back on the register tree afterwards: each
 pair gets a tap buffer on a tree net nearby and a buffer beside its pins, so
 the macros are not balanced as a separate tree. The registers that feed the
-macros get buffers of their own, sized into their late window, and the ECO
-stage on the routed database resizes clock buffers by the measured gap
-between estimated and extracted arrival (8 to 17 ps). Hold is repaired at SS
-and FF.
+macros get buffers of their own, sized into the early part of their late
+window, and those that are port registers too, the slave's, into 308 to
+314 ps. Leaves that come before 260 ps are slowed into 260 to 276 ps, so that
+the skew over all sinks stays under 80 ps. A delay buffer that would put a
+register past its window is taken back. The ECO stage on the routed database
+resizes clock buffers by the measured gap between estimated and extracted
+arrival (8 to 17 ps). Hold is repaired at SS and FF.
 
 Clocks and resets
 -----------------
@@ -397,8 +400,14 @@ stay at or below 350 / 1.05 = 333 ps, and the pass-through stages between
      - within 30 ps of their mean
      - Port budgets count from the mean
    * - All other flops
-     - at most 333 ps
-     - Insertion limit
+     - 260 to 333 ps
+     - Insertion limit, and skew against the registers that feed the SRAMs
+
+The port registers that feed the CQ pair, the slave's write data, cannot be
+both in the late window and within 30 ps of the port registers' mean. The
+sign-off's limit is 50 ps from the mean over all registers, about 272 ps, so
+the tree puts them at the start of the late window, 308 to 314 ps, and the
+plan's 30 ps is not met.
 
 Hold into the SRAMs has about 25 ps of skew at SS and about 14 ps at FF on
 its side. That leaves a thin margin (FF clock-to-Q of about 50 ps against
@@ -804,3 +813,42 @@ then add about 6,000 cells, so with two lanes the placed design holds about
 48,600 cells, near the planned 48,000. One lane would save less than the
 spread between synthesis runs and halve the PRP rate, and three or four
 would move further from the plan. ``PRP_LANES`` therefore stays at 2.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c4ed982. From there on, a change to ``rtl/``
+needs a reason from a run, and coverage of 90% of lines and branches is held
+in CI (``make ci``, the sign-off's coverage check).
+
+The last changes before the freeze, each called for by a run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - fa84021
+     - A drive flush waits for every command of the drive past its checks in
+       the intake
+     - A command waiting for SQ room, a command ID or the builder's verdict
+       could complete after FLUSHING fell. The intake bench flushes a drive
+       at each of those stages and fails with the earlier signal
+   * - b004f62, c4ed982
+     - The PRP builder gives up a list wait once the command's drive is
+       disabled, and keeps a list given up even if the drive is enabled
+       again early
+     - The models found a flush that waits for ever when every PRP list is
+       held by other stopped drives. The review run now shows the flush
+       ending
+
+The split of the read return register, proposed to relieve the congestion at
+the centre of the macro row, is not made. The routed design has no routing
+violation without it, and global routing of run ``freeze`` ended with 262
+tracks of overflow.
+
+The scan netlist of the frozen RTL has 7,091.3 um2 of standard cells and
+20,412.8 um2 of macros (floorplan stage of run ``freeze``). At 52% they need
+a core of 52,893 um2, which the floorplan builds as 335.45 x 157.68 um, the
+die 339.77 x 162.00 um with its margins.
