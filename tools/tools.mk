@@ -9,6 +9,10 @@ SYNTH_OUT=$(1) $(SYNTH_TOOL) --run-record $(1)/record.json tools/synth.tcl > $(1
 endef
 
 # LAYOUT STAGE
+# The layout scripts source the router's own commands from the hooks.
+ROUTER_HOOK_FILES := $(wildcard tools/hooks/*.tcl)
+export ROUTER_HOOKS := $(CURDIR)/tools/hooks
+
 # $(call run_stage,SCRIPT,LOG)
 define run_stage
 $(PNR_TOOL) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
