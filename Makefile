@@ -75,7 +75,7 @@ synth: $(BUILD)/synth/synth.v
 # LAYOUT STAGES
 # $(call layout_stage,NAME,INPUT,SCRIPT[,SDC,AFTER_TREE,MORE_SCRIPTS])
 define layout_stage
-$(STAMPS)/$(1): $(2) flow/$(3) flow/load.tcl $(6) $(or $(4),$(FUNC_SDC)) tools/tools.mk FORCE
+$(STAMPS)/$(1): $(2) flow/$(3) flow/load.tcl $(6) $(or $(4),$(FUNC_SDC)) tools/tools.mk $(ROUTER_HOOK_FILES) FORCE
 	$$(content_stamp)
 
 $(BUILD)/$(1).odb: $(STAMPS)/$(1)

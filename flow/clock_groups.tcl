@@ -15,7 +15,7 @@ proc nominal_arrival {pin} {
 proc measure_arrival_offsets {pins} {
   set ::arrival_offset [dict create]
 set ::resized_clock_drivers {}
-  extract_parasitics -for_timing
+  source $::env(ROUTER_HOOKS)/extract.tcl
   set extracted [dict create]
   foreach pin $pins { dict set extracted [get_full_name $pin] [expr {[get_property $pin arrival_max_rise] / 1.05}] }
   estimate_parasitics -placement

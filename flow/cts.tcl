@@ -61,7 +61,7 @@ read_sdc $::env(FLOW_SDC)
 
 # The pass-through window leaves the tree about 30 ps of spread, so the tree is evened out once more without regard
 # to timing.
-repair_clock_tree -max_skew 20 -no_timing -rounds 4
+source $::env(ROUTER_HOOKS)/tree_even.tcl
 estimate_parasitics -placement
 set groups [clock_sink_groups]
 foreach name {feeding passthru port other} {

@@ -4,7 +4,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # TIMING ON THE ROUTES
-extract_parasitics -for_timing
+source $::env(ROUTER_HOOKS)/extract.tcl
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -89,7 +89,7 @@ set ::arrival_offset [dict create]
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
 global_route -start_incremental
-extract_parasitics -for_timing
+source $::env(ROUTER_HOOKS)/extract.tcl
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -123,12 +123,11 @@ puts "ECO [dict size $changed] cells changed on the test trees, [dict size $touc
 
 # REPAIR ROUNDS
 # Each round repairs on extracted wires, routes the changed nets again and extracts afresh, and a round that
-# loses is taken back. Hold keeps 5 ps in hand, because the fast corner is not loaded in this session.
-repair_routed_timing -rounds 3 -hold_margin 5 -extract_args {-for_timing}
-check_wiring
+# loses is taken back.
+source $::env(ROUTER_HOOKS)/routed_repair.tcl
 
 # REPORTS
-extract_parasitics -for_timing
+source $::env(ROUTER_HOOKS)/extract.tcl
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min

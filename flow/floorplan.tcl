@@ -57,7 +57,7 @@ set sites [expr {int(round($core_width / $site_width))}]
 set core_space 2.16
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $core_space
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
-align_tracks
+source $::env(ROUTER_HOOKS)/tracks.tcl
 
 set core [$block getCoreArea]
 set core_llx [expr {[$core xMin] / double($dbu)}]

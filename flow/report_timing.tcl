@@ -3,7 +3,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
 if {[info exists ::env(ROUTED)] && $::env(ROUTED) eq "1"} {
   set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  extract_parasitics -for_timing
+  source $::env(ROUTER_HOOKS)/extract.tcl
 } else {
   estimate_parasitics -placement
 }

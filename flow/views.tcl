@@ -14,7 +14,7 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -for_timing
+source $::env(ROUTER_HOOKS)/extract.tcl
 
 # TIMING VIEW
 write_timing_model -library_name $::env(TOP)_$::env(VIEW_CORNER) $::env(VIEW_OUTPUT)_$::env(VIEW_CORNER).lib

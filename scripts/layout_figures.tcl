@@ -15,7 +15,8 @@ foreach net [$block getNets] {
   if {$routed} break
 }
 if {$routed} {
-  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  source $::env(ROUTER_HOOKS)/extract.tcl
   set parasitics "extracted from the routed wires"
 } else {
   set_routing_layers -signal M2-M7 -clock M4-M7
