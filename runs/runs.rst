@@ -30,4 +30,9 @@ clean      sign-off            +18.4  0         +6.4         345        0      8
 latest1    sign-off timing     +28.3  0         +4.1         730        0      .               latest_rtl.rst
 latest2    sign-off timing     +15.6  0         +4.5         587        0      .               latest_rtl.rst
 final      sign-off            +15.6  0         +4.5         587        0      8,723           signoff_final.rst
+tree1      final, GDS          +21.4  0         +8.5         .          .      .               signoff_freeze.rst
+tree2      final, GDS          +14.6  0         +8.6         775        0      .               signoff_freeze.rst
+freeze1    final, GDS          +36.9  0         +5.3         .          .      .               signoff_freeze.rst
+freeze     sign-off            +54.5  0         +0.7         262        0      8,698           signoff_freeze.rst
+final2     sign-off            +50.3  0         +7.0         262        0      8,789           signoff_freeze.rst
 =========  ==================  =====  ========  ===========  =========  =====  ==============  ====================

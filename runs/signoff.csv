@@ -3,17 +3,17 @@ flexen_nie,bench_cycles_per_completion,6.82
 flexen_nie,bench_cycles_per_submission,6.83
 flexen_nie,bench_prp_entries_per_cycle,2
 flexen_nie,bench_prp_lanes,2
-flexen_nie,cell_area_um2,8697.92
+flexen_nie,cell_area_um2,8788.71
 flexen_nie,core_area_um2,52893.4
 flexen_nie,die_area_um2,55042.4
 flexen_nie,excepted_endpoints,170
 flexen_nie,exceptions,11
-flexen_nie,hold_slack_ns,0.000674
+flexen_nie,hold_slack_ns,0.006963
 flexen_nie,max_delays_ns,1
 flexen_nie,period_ns,1
-flexen_nie,power_mw,114.941
+flexen_nie,power_mw,114.98
 flexen_nie,prp_entries_per_lane_cycle,1
-flexen_nie,setup_slack_ns,0.054499
+flexen_nie,setup_slack_ns,0.050321
 flexen_nie,synth_cells,42859
 flexen_nie,timed_endpoints,48552
-flexen_nie,wire_length_um,1.05771e+06
+flexen_nie,wire_length_um,1.05854e+06
