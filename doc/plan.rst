@@ -403,11 +403,13 @@ stay at or below 350 / 1.05 = 333 ps, and the pass-through stages between
      - 260 to 333 ps
      - Insertion limit, and skew against the registers that feed the SRAMs
 
-The port registers that feed the CQ pair, the slave's write data, cannot be
-both in the late window and within 30 ps of the port registers' mean. The
-sign-off's limit is 50 ps from the mean over all registers, about 272 ps, so
-the tree puts them at the start of the late window, 308 to 314 ps, and the
-plan's 30 ps is not met.
+The port registers that feed the CQ pair, the slave's write data, must be
+both in the late window and near the port registers' mean. The tree puts
+them at the start of the late window, 308 to 314 ps. On the routes of run
+``final2`` the flow's 1,999 port registers then lie within 29.0 ps of their
+own mean, nominal. The sign-off counts 2,629 port registers from the mean
+over all registers, 276.6 ps at SS, and reads 40.5 ps against its limit of
+50 ps, so the plan's 30 ps holds only on the first reading.
 
 Hold into the SRAMs has about 25 ps of skew at SS and about 14 ps at FF on
 its side. That leaves a thin margin (FF clock-to-Q of about 50 ps against

@@ -8,43 +8,46 @@ doorbells over a 64-bit AXI4 master, and returns their completions out of
 order. The drives fetch entries and lists and post completions through a
 256-bit AXI4 slave, and a 288-bit bus with its credit return passes through
 the block in exactly two cycles each way. The block is hardened flat in
-ASAP7 at 1.0 GHz, with 16 SRAM macros and about 59,000 placed cells.
+ASAP7 at 1.0 GHz, with 16 SRAM macros and about 62,000 placed cells.
 
 ![Routed layout, M4 to M7](doc/images/layout.png)
 
 The routed block with M4 (blue), M5 (red), M6 (green) and M7 (yellow). The
 fourteen 256x128 macros stand in a row along the north edge, the pass-through
 crosses over them on M6, and the read return runs down the pair channels on
-M7. Drawn by `make picture` from the final GDS of run `final` (below).
+M7. Drawn by `make picture` from the final GDS of run `final2` (below).
 
 Targets and results
 -------------------
 
-Figures come from the whole sign-off run `final` on commit 7198ef7 (RTL
-fa84021), recorded in [runs/signoff_final.rst](runs/signoff_final.rst), and
-from `make checks` on the same database. Figures that rest on the SRAM
-macros' typical-only views are estimates.
+Figures come from the whole sign-off of run `final2`, the layout of RTL
+c4ed982 built by the flow at commit 622b07e, recorded in
+[runs/signoff_freeze.rst](runs/signoff_freeze.rst), and from `make checks` on
+the same database. Figures that rest on the SRAM macros' typical-only views
+are estimates.
 
 | Target | Limit | Measured | Met |
 |---|---|---|---|
-| Setup, func, SS with 5% OCV and 30 ps uncertainty | 0 ps | +15.6 ps | yes |
-| Setup, shift, SS | 0 ps | +7.30 ns | yes |
-| Hold, SS / TT / FF, 10 ps uncertainty | 0 ps | +24.1 / +15.8 / +4.5 ps | yes |
+| Setup, func, SS with 5% OCV and 30 ps uncertainty | 0 ps | +50.3 ps | yes |
+| Setup, shift, SS | 0 ps | +7.38 ns | yes |
+| Hold, SS / TT / FF, 10 ps uncertainty | 0 ps | +30.4 / +20.9 / +7.0 ps | yes |
 | Port budgets (pass-through, RAID core, AXI, APB) | 500, 400, 450 ps, 4 ns | held by the sign-off's sdc check | yes |
-| Port registers' spread about their mean (sign-off) | 50 ps | 54.8 ps | **no** |
-| Insertion delay to every flop and SRAM clock pin, late-derated | 350 ps | 348.6 ps | yes |
-| Skew over the same pins, late-derated | 80 ps | 91.5 ps | **no** |
-| Pass-through stage arrival | 250 to 330 ps | 256.7 to 315.2 ps | yes |
-| Hold buffers, share of cell area | under 10% | 6.91% | yes |
-| SLVT, share of cells | at most 32% | 6.60% | yes |
-| Static IR drop per rail (estimate) | 3% | 2.66% | yes |
-| Scan chains | 24, at most 500 flops | 24, 87 to 469 flops, shift simulated | yes |
-| Utilization at the floorplan | 52% | 52.0% (55.4% placed) | yes |
+| Port registers' spread about the mean arrival (sign-off) | 50 ps | 40.5 ps | yes |
+| Port registers within 30 ps of their mean (plan) | 30 ps | 29.0 ps for the flow's 1,999 port registers about their own mean (nominal, routes); 40.5 ps for sign-off's 2,629 about the mean over all registers (SS) | on the flow's reading only |
+| Insertion delay to every flop and SRAM clock pin, late-derated | 350 ps | 337.9 ps | yes |
+| Skew over the same pins, late-derated | 80 ps | 65.3 ps | yes |
+| Pass-through stage arrival | 250 to 330 ps | 255.4 to 316.2 ps | yes |
+| Hold buffers, share of cell area | under 10% | 7.69% | yes |
+| SLVT, share of cells | at most 32% | 5.20% | yes |
+| Static IR drop per rail (estimate) | 3% | 1.20% VDD, 1.00% VSS | yes |
+| Scan chains | 24, at most 500 flops | 24, 87 to 471 flops, shift simulated | yes |
+| Utilization at the floorplan | 52% | 52.0% (55.5% placed) | yes |
 | Cycles per submission | at most 8 | 6.83 | yes |
 | Cycles per completion | at most 8 | 6.82 | yes |
 | PRP entries per lane and cycle (2 lanes) | at least 0.95 | 1.00 | yes |
 | DRC, LVS, routing | clean | 0 markers, pass, 0 violations | yes |
-| Cells (planned about 48,000) | ceiling 96,000 | 42,808 synthesized, 61,191 placed | yes |
+| Line and branch coverage | 90% | 99.6% and 99.1% | yes |
+| Cells (planned about 48,000) | ceiling 96,000 | 42,859 synthesized, 62,029 placed | yes |
 
 Size and placed timing
 ----------------------
@@ -67,49 +70,55 @@ or repair. The plan gives the other lane counts.
 | Total | 42,534 |
 
 After detailed placement, with scan flops, clock gates, 5% OCV and 30 ps of
-setup uncertainty at SS, the worst setup slack is +49.0 ps in `func` and
-+7.32 ns in `shift`, with no failing endpoint in either (`make report-place`
-on the layout of run `final`).
+setup uncertainty at SS, the worst setup slack is +18.1 ps in `func` and
++7.36 ns in `shift`, with no failing endpoint in either (`make report-place`
+on the layout of run `final2`).
 
 Status
 ------
 
-The design is **not signed off**. Its last whole run ends SIGNOFF FAIL on
-one item, and the project's own checks fail on one target, both from one
-cause in the clock tree. Both are listed in `signoff/pending`.
+The design is **signed off**: the whole sign-off of run `final2` ends
+SIGNOFF PASS, `make checks` passes on the same database, and
+`signoff/pending` is empty. The RTL is frozen at c4ed982 (doc/plan.rst,
+"RTL freeze"), with 7,091.3 um2 of standard cells in the scan netlist, from
+which the core of 52,893 um2 follows at 52%.
 
 Closed:
 
 - Specification, interface, design review and integration notes, the Python
   reference model and two Rumur models (`make model`).
 - RTL of every unit at full size, with `PRP_LANES` = 2 chosen by a trial
-  synthesis of one to four lanes (cells by unit in the plan).
+  synthesis of one to four lanes (cells by unit in the plan). A drive flush
+  no longer waits for ever on a PRP list held by other stopped drives: the
+  builder gives up the list wait of a disabled drive.
 - The self-checking bench: eleven runs, every review finding covered, line
   and branch coverage over 99%, 26 of 30 and 18 of 20 mutants caught, and
   gate-level runs on the synthesized and final netlists.
 - Layout to GDS with scan, clock tree, routing, an ECO stage and fill, and
-  hand-off views (`make views`). Every timing, electrical, layout, DRC, LVS,
-  power and logic check of the sign-off passes.
+  hand-off views (`make views`). Every check of the sign-off passes,
+  and so do the project's own checks.
 
-Open:
+Open and weak:
 
-- Port register spread of 54.8 ps against 50, and clock skew of 91.5 ps
-  against 80. The slave's CQ write data registers are port registers that
-  also feed the CQ pair, and the tree clocks them in the late window of the
-  registers that feed the macros. The next run clocks them with the port
-  registers and gives every sink a floor.
-- A drive flush can wait for ever when every PRP list is held by other
-  drives that have stopped (interface note, "Enabling and disabling a
-  drive"). The builder should give up a list wait once the command's drive
-  is disabled.
-- The RTL is not frozen, because of the item above and a proposed split of
-  the read return register that would relieve the remaining congestion at
-  the centre of the macro row (587 tracks of global-route overflow, routed
-  clean).
-- The plan's 30 ps window for port registers is not met (the sign-off's
-  limit is 50 ps). Hold at FF has 4.5 ps of margin.
-- Not judged by any check: DRC on the 462 windows the deck did not draw,
-  the macros' inside (no layout in the kit), and the Liberty views.
+- The plan's 30 ps window for port registers is met only narrowly and only
+  on the flow's reading (29.0 ps about the port group's own mean). The
+  slave's CQ write data registers are port registers that feed the CQ pair,
+  and sit at the start of the late window of registers feeding the macros.
+  Sign-off reads them 40.5 ps from the mean over all registers, against its
+  limit of 50 ps.
+- Hold at FF has 7.0 ps of margin, on the pass-through inputs, whose budget
+  counts from the mean clock arrival.
+- The split of the read return register that was proposed against the
+  congestion at the centre of the macro row is not made, since routing
+  closes clean without it (262 tracks of global-route overflow).
+- The pipeline Rumur model runs at SQ depth 3 and CQ depth 4, and was not
+  run again after the builder's give-up. A flush still relies on the RAID
+  core's limit of 31 commands a drive for waits on SQ room and command IDs.
+- Six mutants survive, listed in doc/verification.rst with the reason that
+  no run fails on each.
+- Not judged by any check: DRC on the 462 windows the deck did not draw in
+  run `final2`, the macros' inside (no layout in the kit), and the Liberty
+  views.
 
 Flat timing across a hierarchy does not apply, since the block is one flat
 level.
