@@ -519,6 +519,10 @@ with the change of commit fa84021, passes all 22 items. Every run passes on
 the synthesized and on the final netlist from the three random starts and
 from all ones, ``errors`` among them.
 
+The whole sign-off of run ``final2``, on the frozen RTL of commit c4ed982 and
+the bench of commit ce2513f, passed the gate-level check with all 22 items,
+and its bench, coverage and mutant checks with the figures above.
+
 Limits
 ------
 
