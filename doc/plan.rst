@@ -409,7 +409,9 @@ them at the start of the late window, 308 to 314 ps. On the routes of run
 ``final2`` the flow's 1,999 port registers then lie within 29.0 ps of their
 own mean, nominal. The sign-off counts 2,629 port registers from the mean
 over all registers, 276.6 ps at SS, and reads 40.5 ps against its limit of
-50 ps, so the plan's 30 ps holds only on the first reading.
+50 ps, so the plan's 30 ps holds only on the first reading. Of the slave's
+registers, 37 come at 304.7 to 310 ps, under the late window, and hold into
+the CQ pins is repaired with buffers.
 
 Hold into the SRAMs has about 25 ps of skew at SS and about 14 ps at FF on
 its side. That leaves a thin margin (FF clock-to-Q of about 50 ps against

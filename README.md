@@ -23,8 +23,9 @@ Targets and results
 Figures come from the whole sign-off of run `final2`, the layout of RTL
 c4ed982 built by the flow at commit 622b07e, recorded in
 [runs/signoff_freeze.rst](runs/signoff_freeze.rst), and from `make checks` on
-the same database. Figures that rest on the SRAM macros' typical-only views
-are estimates.
+the same database. Nominal arrivals come from the ECO stage's own report in
+that run. Figures that rest on the SRAM macros' typical-only views are
+estimates.
 
 | Target | Limit | Measured | Met |
 |---|---|---|---|
@@ -34,6 +35,8 @@ are estimates.
 | Port budgets (pass-through, RAID core, AXI, APB) | 500, 400, 450 ps, 4 ns | held by the sign-off's sdc check | yes |
 | Port registers' spread about the mean arrival (sign-off) | 50 ps | 40.5 ps | yes |
 | Port registers within 30 ps of their mean (plan) | 30 ps | 29.0 ps for the flow's 1,999 port registers about their own mean (nominal, routes); 40.5 ps for sign-off's 2,629 about the mean over all registers (SS) | on the flow's reading only |
+| SRAM clock pins, nominal (plan) | 275 to 290 ps | 276.8 to 286.1 ps (estimate) | yes |
+| Registers feeding the SRAMs, nominal (plan) | 310 to 333 ps | 304.7 to 321.8 ps, 37 of the slave's write data registers under 310 | **no** |
 | Insertion delay to every flop and SRAM clock pin, late-derated | 350 ps | 337.9 ps | yes |
 | Skew over the same pins, late-derated | 80 ps | 65.3 ps | yes |
 | Pass-through stage arrival | 250 to 330 ps | 255.4 to 316.2 ps | yes |
@@ -106,6 +109,11 @@ Open and weak:
   and sit at the start of the late window of registers feeding the macros.
   Sign-off reads them 40.5 ps from the mean over all registers, against its
   limit of 50 ps.
+- 37 of the slave's write data registers, which feed the CQ pair, are
+  clocked at 304.7 to 310 ps nominal, under the plan's window of 310 to
+  333 ps for registers feeding the SRAMs, so that they stay near the port
+  registers' mean. Hold into the CQ pins is repaired with buffers instead,
+  and sign-off's hold passes.
 - Hold at FF has 7.0 ps of margin, on the pass-through inputs, whose budget
   counts from the mean clock arrival.
 - The split of the read return register that was proposed against the
