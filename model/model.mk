@@ -9,6 +9,7 @@ model: model-tools
 	$(MODEL_RUN) model/queue_protocol.m queue_protocol_wide SQ_SIZE=4 CQ_SIZE=4
 	$(MODEL_RUN) model/pipeline.m pipeline
 	$(MODEL_RUN) model/pipeline.m pipeline_shared_pool CQ_SIZE=2 SHARED_POOL=1
+	$(MODEL_RUN) model/pipeline.m pipeline_one_list LIST_COUNT=1
 
 model-tools:
 	command -v rumur > /dev/null || (apt-get update && apt-get install -y rumur)

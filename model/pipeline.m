@@ -87,6 +87,7 @@ var
   intake_tag: Tag;
   intake_has_list: boolean;
   intake_list: ListId;
+  intake_given_up: boolean;    -- list wait given up, rows dropped
   intake_cid: Cid;
   free_cid: array[Cid] of boolean;
   list_busy: array[ListId] of boolean;
@@ -168,6 +169,7 @@ begin
   undefine intake_tag;
   undefine intake_has_list;
   undefine intake_list;
+  undefine intake_given_up;
   undefine intake_cid;
 end;
 
@@ -383,7 +385,9 @@ ruleset cq_scanner_first: boolean; cid_scanner_first: boolean; sq_ready: boolean
     & (elsewhere -> SHARED_POOL = 1 & (list_elsewhere[LIST_COUNT - 1]
                      | (!list_busy[LIST_COUNT - 1] & intake_stage = INTAKE_EMPTY & !offer)))
     & (sq_ready -> (action != DRIVE_FETCH & (intake_stage = INTAKE_SQE_LOW | intake_stage = INTAKE_SQE_HIGH)))
-    & (verdict != 0 -> (intake_stage = INTAKE_BUILD & (!intake_has_list | !isundefined(intake_list))))
+    & (verdict != 0 -> (intake_stage = INTAKE_BUILD
+        & (!intake_has_list | !isundefined(intake_list) | intake_given_up)))
+    & (verdict = 1 -> !intake_given_up)
     & (toggle -> !flushing)
     & (cq_scanner_first -> (drive_write.valid & (scan_stage = SCAN_READ | scan_stage = SCAN_FLUSH_CLEAR)))
     & (cid_scanner_first -> (intake_stage = INTAKE_ALLOC
@@ -630,6 +634,7 @@ ruleset cq_scanner_first: boolean; cid_scanner_first: boolean; sq_ready: boolean
         else
           intake_tag := offer_tag;
           intake_has_list := offer_list;
+          intake_given_up := false;
           if offer_list then
             intake_stage := INTAKE_BUILD;
           else
@@ -639,19 +644,25 @@ ruleset cq_scanner_first: boolean; cid_scanner_first: boolean; sq_ready: boolean
       end;
 
     case INTAKE_BUILD:
-      if intake_has_list & isundefined(intake_list) then
-        for l := LIST_COUNT - 1 to 0 by -1 do
-          if !list_busy[l] then
-            intake_list := l;
+      -- The builder takes no list for a disabled drive, or a flush could wait
+      -- for ever behind a list that only stopped drives hold
+      if intake_has_list & isundefined(intake_list) & !intake_given_up then
+        if !now_enable then
+          intake_given_up := true;
+        else
+          for l := LIST_COUNT - 1 to 0 by -1 do
+            if !list_busy[l] then
+              intake_list := l;
+            end;
           end;
-        end;
-        if !isundefined(intake_list) then
-          list_busy[intake_list] := true;
+          if !isundefined(intake_list) then
+            list_busy[intake_list] := true;
+          end;
         end;
       elsif verdict = 1 then
         intake_stage := INTAKE_ALLOC;
       elsif verdict = 2 then
-        if intake_has_list then
+        if intake_has_list & !isundefined(intake_list) then
           list_busy[intake_list] := false;
         end;
         complete(intake_tag);
@@ -793,6 +804,10 @@ invariant "a list is held only by a command in flight"
        | (intake_stage != INTAKE_EMPTY & !isundefined(intake_list) & intake_list = l)
        | (exists c: Cid do cid_table[c].busy & cid_table[c].has_list & cid_table[c].list = l end))
   end);
+
+invariant "a command that gave up its list wait takes no list and no command ID"
+  (intake_stage != INTAKE_EMPTY & intake_given_up ->
+    (intake_stage = INTAKE_BUILD & intake_has_list & isundefined(intake_list) & !enable));
 
 -- A CQE committed at the head is read again without waiting for another write
 invariant "no new CQE is left at the head unread"

@@ -5,7 +5,7 @@ set -euo pipefail
 model=$1
 name=$2
 shift 2
-out=build/model
+out=${MODEL_OUT:-build/model}
 limit=300
 mkdir -p "$out"
 
