@@ -512,11 +512,18 @@ The stalls are the ones the plan states: the CQ pair and the command ID table
 each grant one access a cycle, drive reads beat the intake's SQ writes, and
 any valid/ready handshake may wait.
 
+The pipeline model also holds the PRP builder's give-up. A command that wants
+a list when its drive is disabled takes none, its verdict is a rejection, and
+the intake completes it with 0x0008 before it is given a command ID. The
+queue protocol model has no disable, so the give-up does not arise there.
+
 Both models check:
 
 - ownership: an SQE is never written over an entry the drive has not fetched,
   a command ID is never held twice at the drive, the free bitmap always agrees
-  with the command ID table, and a list is held only by a command in flight,
+  with the command ID table, a list is held only by a command in flight, and
+  in the pipeline model a command that gave up its list wait holds no list and
+  no command ID,
 - data: a fetched SQE and each list row it names are the ones written for
   that command, and the tail is posted only after both SQE rows and the whole
   list are written,
@@ -576,25 +583,37 @@ a beat can carry two CQEs.
      - 2
      - 2
      - 2
-     - 3,627,734
-     - 80 to 135 s
+     - 3,687,362
+     - 114 s
    * - ``pipeline_shared_pool``
      - 3
      - 2
      - 2
      - 2
      - 2
-     - 799,424
-     - 20 to 35 s
+     - 815,591
+     - 28 s
+   * - ``pipeline_one_list``
+     - 3
+     - 4
+     - 2
+     - 1
+     - 2
+     - 2,122,757
+     - 51 s
 
 The queue protocol model runs at an SQ and CQ of two entries, which hold one
 each, with three commands and one list, so the intake waits for SQ space,
 command IDs and the list. At that size a beat never carries two CQEs, so the
 wide run repeats it with four entries. In ``pipeline_shared_pool`` another
 drive takes and returns the last list while the intake is empty, which makes
-the intake wait for a list, also during a flush. Times are from two threads on
-a shared machine. Every run must end within five minutes, or ``make model``
-fails.
+the intake wait for a list, also during a flush. ``pipeline_one_list`` gives
+up the relation above on purpose. With one list, a second command waits for
+the list that the first holds, which is the size at which the flush once
+waited for ever. The figures are from one ``make model`` run of the pipeline
+model with the give-up, on two threads of a shared machine, and earlier runs
+of ``pipeline`` took 80 to 135 s. Every run must end within five minutes, or
+``make model`` fails.
 
 What the models leave out
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -617,6 +636,15 @@ What the models leave out
   each on its own.
 - Waits for SQ space and command IDs in the pipeline model, which the sizes
   above make unreachable, as they are at full size.
+- The builder's two list stages. In the RTL the next list and the finishing
+  list can both wait for the pool and give up on their own, while the model
+  holds one command in the intake.
+- The cycle that the builder takes to see a disable, in which a command can
+  still take a list. The model gives up the wait from the first cycle after
+  the disable. A list taken in that cycle leaves the same state as one taken
+  in the cycle of the disable, which the model covers.
+- Progress is checked as a possibility. From every state every command can
+  still complete, but a builder that never gave its verdict would pass too.
 
 Decisions
 ^^^^^^^^^
@@ -654,12 +682,13 @@ checks and still waits when ENABLE is cleared:
   waits for it. At full size the command waits for a list that another drive
   holds, and the flush could wait for ever once stopped drives hold every
   list. The PRP builder now gives up a list wait when the command's drive is
-  disabled, which closes this finding in the RTL. The ``review`` run of the
-  bench lets two stopped drives hold all 32 lists while a third drive's
-  command waits, and its flush must end. A drive that hangs while enabled
-  can still hold up another drive's flush, as it holds up every command
-  behind it. The Rumur models do not hold the give-up and were not run
-  again for it.
+  disabled, which closes this finding. The pipeline model holds the give-up,
+  and ``pipeline_one_list`` passes at this size with 2,122,757 states in 51 s.
+  The same run on a copy without the give-up finds the flush waiting for ever
+  again. The ``review`` run of the bench lets two stopped drives hold all 32
+  lists while a third drive's command waits, and its flush must end. A drive
+  that hangs while enabled can still hold up another drive's flush, as it
+  holds up every command behind it.
 - With an SQ of two entries and two commands outstanding, the second command
   waits for SQ space that the stopped drive never frees. At full size this
   needs more than 31 commands outstanding to one drive, so the flush relies on
@@ -689,6 +718,10 @@ With the faults below seeded into a copy, the models fail as they should:
      - A tail doorbell rings no new entry
    * - List not freed at completion
      - Commands can no longer complete
+   * - List wait not given up for a disabled drive, at one list
+     - A flush waits for ever behind the list wait
+   * - Verdict accepted for a command that gave up its list wait
+     - A command that gave up its list wait goes on to take a command ID
 
 Bench cases
 ^^^^^^^^^^^
