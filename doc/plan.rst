@@ -645,6 +645,11 @@ What the models leave out
   in the cycle of the disable, which the model covers.
 - Progress is checked as a possibility. From every state every command can
   still complete, but a builder that never gave its verdict would pass too.
+- The time of the verdict after a disable. The RTL intake checks ENABLE
+  again when a command leaves its verdict queue, while in the model a
+  command that holds a list after a disable may get either verdict in any
+  later cycle. The model therefore allows more than the RTL does, and could
+  hide a progress failure that only the RTL's timing has.
 
 Decisions
 ^^^^^^^^^
