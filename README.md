@@ -119,8 +119,10 @@ Open and weak:
 - The split of the read return register that was proposed against the
   congestion at the centre of the macro row is not made, since routing
   closes clean without it (262 tracks of global-route overflow).
-- The pipeline Rumur model runs at SQ depth 3 and CQ depth 4, and was not
-  run again after the builder's give-up. A flush still relies on the RAID
+- The pipeline Rumur model runs at SQ depth 3 and CQ depth 4. It carries
+  the builder's give-up, and its run with one list passes where the flush
+  used to wait for ever. It checks progress only as a possibility, and the
+  plan lists what else it leaves out. A flush still relies on the RAID
   core's limit of 31 commands a drive for waits on SQ room and command IDs.
 - Six mutants survive, listed in doc/verification.rst with the reason that
   no run fails on each.
