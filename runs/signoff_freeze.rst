@@ -112,7 +112,11 @@ Coverage, lines and branches           99.6% and 99.1%
 Mutants caught, all and control        26 of 30 and 18 of 20
 =====================================  ============================
 
-What was not checked: the deck ran on 116 of the die's 578 windows in this
-run; the macros have no layout in the kit, so LVS traces metal to their pins
+The drc check alone ran twice more on the same GDS, with ``--seed 2`` and
+``--seed 3``, and passed both times on 116 windows each, with 0 violations.
+How far the three draws overlap was not worked out.
+
+What was not checked: the deck ran on 116 of the die's 578 windows in each
+run, so most of the die was drawn in none or only some of them; the macros have no layout in the kit, so LVS traces metal to their pins
 only; the macros' timing and power come from a typical-only view, so
 SRAM-based figures are estimates.
