@@ -127,8 +127,8 @@ Open and weak:
 - Six mutants survive, listed in doc/verification.rst with the reason that
   no run fails on each.
 - Not judged by any check: DRC on the windows the deck did not draw. It ran
-  on 116 of 578 windows in run `final2` and on 116 more draws each with two
-  other seeds, all clean, the macros' inside (no layout in the kit), and the Liberty
+  on 116 of 578 windows in run `final2`, and on 116 windows in each of two
+  further draws with other seeds, all clean, the macros' inside (no layout in the kit), and the Liberty
   views.
 
 Flat timing across a hierarchy does not apply, since the block is one flat
