@@ -126,10 +126,11 @@ Open and weak:
   core's limit of 31 commands a drive for waits on SQ room and command IDs.
 - Six mutants survive, listed in doc/verification.rst with the reason that
   no run fails on each.
-- Not judged by any check: DRC on the windows the deck did not draw. It ran
-  on 116 of 578 windows in run `final2`, and on 116 windows in each of two
-  further draws with other seeds, all clean, the macros' inside (no layout in the kit), and the Liberty
-  views.
+- DRC judges a draw of windows, not the whole die. It ran on 116 of 578
+  windows in run `final2`, and on 116 windows in each of two further draws
+  with other seeds, all clean.
+- Not judged by any check: the macros' inside (no layout in the kit) and
+  the Liberty views.
 
 Flat timing across a hierarchy does not apply, since the block is one flat
 level.
