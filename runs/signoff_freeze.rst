@@ -112,6 +112,12 @@ Coverage, lines and branches           99.6% and 99.1%
 Mutants caught, all and control        26 of 30 and 18 of 20
 =====================================  ============================
 
+A fresh clone of commit 452130f, which holds the same RTL and flow, ran
+``make gds`` with 8 threads in an empty build folder in about 10 minutes. Its
+synthesized netlist, final netlist and final DEF are byte for byte those of
+run ``final2`` (DEF SHA-256 f039f170...22f4f), so the signed-off layout
+rebuilds from the committed files.
+
 The drc check alone ran twice more on the same GDS, with ``--seed 2`` and
 ``--seed 3``, and passed both times on 116 windows each, with 0 violations.
 How far the three draws overlap was not worked out.
