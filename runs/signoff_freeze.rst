@@ -89,6 +89,31 @@ whole sign-off ran on it with ``--record``, and ``make checks`` after it.
   checks on final: PASS
   skew on clk 65.3 ps over 10835 pins, 272.5 at u_cpl_scanner.queue_status[52]$_DFFE_PP_/CLK to 337.9 at u_intake.wr_prp1[10]$_DFFE_PP_/CLK (limit 80)
 
+An excerpt of the run's report.json, with the figures that closed the two
+misses:
+
+.. code-block:: json
+
+  {
+   "version": "1.6d",
+   "name": "flexen_nie",
+   "verdict": "PASS",
+   "figures": {
+    "setup_slack_ns": 0.050321,
+    "hold_slack_ns": 0.006963,
+    "port_skew_ns": 0.04053319585913667,
+    "clock_skew_ns": 0.06312300000000004,
+    "clock_latency_ns": 0.2766478041408633,
+    "drc_violations": 0,
+    "router_violations": 0,
+    "placed_cells": 62029
+   },
+   "checks": {"clocks": {"items": [
+    {"name": "port_skew/func/SS/clk", "status": "pass",
+     "text": "0.040533 ns (at most 0.05), u_axi_slave.drv_wr_data[186]$_DFFE_PP_/CLK at 0.3172, mean 0.2766; 0 of 2629 port registers over"}
+   ]}}
+  }
+
 =====================================  ============================
 Figure                                 Value
 =====================================  ============================
