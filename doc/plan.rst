@@ -881,9 +881,10 @@ The last changes before the freeze, each called for by a run:
      - The PRP builder gives up a list wait once the command's drive is
        disabled, and keeps a list given up even if the drive is enabled
        again early
-     - The models found a flush that waits for ever when every PRP list is
-       held by other stopped drives. The review run now shows the flush
-       ending
+     - The models found a flush that waits for ever on a list wait, which at
+       full size needs every PRP list held by other stopped drives. The
+       review run and the pipeline model's run with one list now show the
+       flush ending
 
 The split of the read return register, proposed to relieve the congestion at
 the centre of the macro row, is not made. The routed design has no routing

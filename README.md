@@ -82,10 +82,11 @@ Status
 
 The design is **signed off**: the whole sign-off of run `final2` ends
 SIGNOFF PASS, `make checks` passes on the same database, and
-`signoff/pending` is empty. A fresh clone of commit 452130f rebuilt the same
-final DEF and netlist, byte for byte, with `make gds`. The RTL is frozen at c4ed982 (doc/plan.rst,
-"RTL freeze"), with 7,091.3 um2 of standard cells in the scan netlist, from
-which the core of 52,893 um2 follows at 52%.
+`signoff/pending` is empty. A fresh clone of commit 452130f rebuilt the
+same final DEF and netlist, byte for byte, with `make gds`. The RTL is
+frozen at c4ed982 (doc/plan.rst, "RTL freeze"), with 7,091.3 um2 of
+standard cells in the scan netlist, from which the core of 52,893 um2
+follows at 52%.
 
 Closed:
 
