@@ -18,6 +18,11 @@ define run_stage
 $(PNR_TOOL) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 endef
 
+# $(call try_stage,SCRIPT,LOG): a stage whose failure the caller judges
+define try_stage
+$(PNR_TOOL) -exit $(1) > $(2) 2>&1
+endef
+
 # EQUIVALENCE
 # $(call run_equivalence,WORK_DIR,NETLIST)
 define run_equivalence
