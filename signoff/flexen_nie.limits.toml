@@ -82,3 +82,12 @@ max = 8.0
 figure = "prp_entries_per_lane_cycle"
 value = "bench_prp_entries_per_cycle / bench_prp_lanes"
 min = 0.95
+
+# OUTLINE
+# Fixed at RTL freeze: 52% starting utilization of the frozen scan netlist
+# (7,091.3 um2 of cells, 20,412.8 um2 of macros), core 335.45 x 157.68 um,
+# die 339.77 x 162.00 um.
+[[goal]]
+figure = "die_area_um2"
+min = 55000.0
+max = 55100.0
