@@ -32,5 +32,10 @@ size-trial:
 	python3 scripts/size_by_unit.py $(foreach l,$(SIZE_LANES),build/size/lanes$(l)/cell_usage.rpt)
 
 # LAYOUT PICTURE
+# Another run is drawn by pointing PICTURE_DEF at its final DEF.
+PICTURE_DEF ?= $(BUILD)/final.def
+PICTURE_PNG ?= doc/images/layout.png
+
 picture:
-	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) scripts/layout_picture.py build/flexen_nie/final.gds doc/images/layout.png
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(PICTURE_DEF) --png $(PICTURE_PNG) \
+	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
