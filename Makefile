@@ -8,6 +8,8 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 include tools/tools.mk
 -include model/model.mk
 -include scripts/checks.mk
+-include scripts/handoff.mk
+-include scripts/boundary.mk
 include tests/tests.mk
 
 # DESIGN
@@ -37,19 +39,28 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* DHL* DLL*
 
 # SETTINGS BY STAGE
 SYNTH_EFFORT := medium
+
+# The outline was fixed at the RTL freeze: 6,212 sites by 584 rows (doc/plan.rst, "Floorplan").
+CORE_WIDTH_UM := 335.448
+CORE_HEIGHT_UM := 157.68
+CORE_MARGIN_UM := 2.16
+MAX_START_UTIL := 0.55
+
 PLACE_DENSITY := 0.40
 RESET_SYNC_STAGE := hold_stage
 EQUIV_BUDGET_S := 1200
 
 export TOP THREADS PLATFORM_DIR SLOW_LIB_FILES FAST_LIB_FILES MACRO_LIB_FILES TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE_CELLS
 export RTL_FILES SYNTH_EFFORT PLACE_DENSITY RESET_SYNC_STAGE EQUIV_BUDGET_S
+export CORE_WIDTH_UM CORE_HEIGHT_UM CORE_MARGIN_UM MAX_START_UTIL
 export FLOW_DIR := $(CURDIR)/flow
 export FLOW_SDC := $(CURDIR)/$(FUNC_SDC)
 export SYNTH_SDC := $(FUNC_SDC)
 
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
-SETTINGS = $(TOP) $(VT_FLAVORS) $(DONT_USE_CELLS) $(SYNTH_EFFORT) $(PLACE_DENSITY) $(RESET_SYNC_STAGE) $(PLATFORM_DIR)
+SETTINGS = $(TOP) $(VT_FLAVORS) $(DONT_USE_CELLS) $(SYNTH_EFFORT) $(PLACE_DENSITY) $(RESET_SYNC_STAGE) $(PLATFORM_DIR) \
+  $(CORE_WIDTH_UM) $(CORE_HEIGHT_UM) $(CORE_MARGIN_UM) $(MAX_START_UTIL)
 
 # A stamp holds the hash of its inputs' content and settings, and is rewritten only when that hash changes, so
 # that a stage reruns on new content and never on a new date alone.
@@ -59,7 +70,7 @@ define content_stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan pdn taps scan place cts global-route route eco final gds views signoff signoff-partial report-place report-cts report-route ci-flow check-floorplan-test equivalence early clean FORCE
+.PHONY: all synth floorplan pdn taps scan place cts global-route route eco final gds views signoff signoff-partial report-place report-cts report-route ci-flow check-floorplan-test check-outline-test equivalence early clean FORCE
 all: place
 
 # SYNTHESIS
@@ -163,7 +174,7 @@ signoff-partial: $(BUILD)/final.gds
 # CI FLOW
 # The constraint checks read the log of a session that loads the stitched design, because the timer reports a
 # name that matches nothing and an unconstrained endpoint only as warnings.
-ci-flow: $(BUILD)/6_scan_stitch.odb check-floorplan-test
+ci-flow: $(BUILD)/6_scan_stitch.odb check-floorplan-test check-outline-test
 	STAGE_INPUT=$(BUILD)/6_scan_stitch.odb $(call run_stage,flow/check_placed.tcl,$(LOGS)/check_placed.log)
 	@if grep -E '^\[WARNING STA-[0-9]+\].*(not found|does nothing)|^Warning: There (is|are) ' $(LOGS)/check_placed.log; then \
 	  echo "ci-flow: constraint faults above"; exit 1; fi
@@ -178,6 +189,14 @@ check-floorplan-test: $(BUILD)/6_scan_stitch.odb
 	  --lef $(CELL_LEFS) $(MACRO_LEFS) --flow flow > $(BUILD)/floorplan_east_mirrored.txt; then \
 	  echo "check-floorplan-test: the check passed a mirrored east macro"; exit 1; fi
 	grep -F 'FAIL u_mem_banks.u_pair_cq.u_sram_east.u_macro is FN, not R0' $(BUILD)/floorplan_east_mirrored.txt
+
+# The floorplan must stop on a netlist that no longer fits the fixed core, here with the limit set under 52%.
+check-outline-test: $(BUILD)/synth/synth.v
+	@mkdir -p $(BUILD)/outline_test
+	@if SYNTH_NETLIST=$(BUILD)/synth/synth.v STAGE_INPUT=$(BUILD)/synth/synth.v STAGE_OUTPUT=$(BUILD)/outline_test/1_floorplan \
+	  MAX_START_UTIL=0.50 $(call try_stage,flow/floorplan.tcl,$(BUILD)/outline_test/floorplan.log); then \
+	  echo "check-outline-test: the floorplan took a netlist over its utilization limit"; exit 1; fi
+	grep -F 'fill 52.0% of the fixed core, over the limit of 50.0%' $(BUILD)/outline_test/floorplan.log
 
 # EQUIVALENCE
 equivalence: $(BUILD)/6_scan_stitch.odb

@@ -249,9 +249,18 @@ Floorplan
 
 Utilization is standard-cell area plus macro area over core area, counted on
 the scan netlist before placement, without taps or fill. This is also the
-sign-off's figure. The floorplan stage sizes the core from the measured
-areas at 52%, with the height rounded to whole steps of eight rows so that
-the macros stay flush with the north edge after they snap to the tracks.
+sign-off's figure. The core was sized once, at the RTL freeze, from the
+measured areas at 52%, with the height rounded to whole steps of eight rows
+so that the macros stay flush with the north edge after they snap to the
+tracks. Since then the outline is fixed in the floorplan's settings as 6,212
+sites by 584 rows, and no longer follows the netlist.
+
+The floorplan stage stops with an error when the scan netlist's cells and
+macros would fill more than 55% of that core. The routed design of the
+frozen RTL carries 24% more standard-cell area than its scan netlist (taps,
+tree, hold and repair buffers) and sits at 55.2% when routed. A start of 55%
+would put it near 59%, past any utilization at which this floorplan has been
+routed, so a netlist that large needs a new outline rather than a tighter one.
 
 .. list-table::
    :header-rows: 1
@@ -894,4 +903,7 @@ tracks of overflow.
 The scan netlist of the frozen RTL has 7,091.3 um2 of standard cells and
 20,412.8 um2 of macros (floorplan stage of run ``freeze``). At 52% they need
 a core of 52,893 um2, which the floorplan builds as 335.45 x 157.68 um, the
-die 339.77 x 162.00 um with its margins.
+die 339.77 x 162.00 um (55,042 um2) with its margins of 2.16 um. These
+figures are now the floorplan's settings (``CORE_WIDTH_UM``,
+``CORE_HEIGHT_UM`` and ``CORE_MARGIN_UM`` in the Makefile), so a change of
+synthesis settings or an ECO no longer moves the outline.

@@ -42,19 +42,31 @@ set row_length [expr {14 * $large_width + 7 * $channel_width + 6 * $pair_gap}]
 set strip_min 14.0
 
 # OUTLINE
+# The core was fixed at the RTL freeze, so a netlist that no longer fits it stops here.
 set site_width 0.054
 set row_height 0.27
-set target_util 0.52
-set target_aspect 2.1
-set core_area [expr {($cell_area + $macro_area) / $target_util}]
+set core_width $::env(CORE_WIDTH_UM)
+set core_height $::env(CORE_HEIGHT_UM)
+set sites [expr {int(round($core_width / $site_width))}]
+set rows [expr {int(round($core_height / $row_height))}]
+if {abs($sites * $site_width - $core_width) > 1e-6 || abs($rows * $row_height - $core_height) > 1e-6} {
+  error "the core of $core_width x $core_height um is not a whole number of sites and rows"
+}
 
 # Rows come in multiples of eight, so that the macro row's south edge falls on the M4 track pitch and the macros
 # stay flush with the north edge after place_macro snaps them to the tracks.
-set rows [expr {8 * round(sqrt($core_area / $target_aspect) / $row_height / 8)}]
-set core_height [expr {$rows * $row_height}]
-set core_width [expr {max($core_area / $core_height, $row_length + 2 * $strip_min)}]
-set sites [expr {int(round($core_width / $site_width))}]
-set core_space 2.16
+if {$rows % 8} {
+  error "the core has $rows rows, not a multiple of eight"
+}
+if {$core_width < $row_length + 2 * $strip_min} {
+  error [format "the macro row needs a core of %.2f um, wider than %.2f um" [expr {$row_length + 2 * $strip_min}] $core_width]
+}
+set start_util [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$start_util > $::env(MAX_START_UTIL)} {
+  error [format "cells of %.1f um2 and macros of %.1f um2 fill %.1f%% of the fixed core, over the limit of %.1f%%" \
+    $cell_area $macro_area [expr {100 * $start_util}] [expr {100 * $::env(MAX_START_UTIL)}]]
+}
+set core_space $::env(CORE_MARGIN_UM)
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $core_space
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 source $::env(ROUTER_HOOKS)/tracks.tcl

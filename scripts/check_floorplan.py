@@ -13,6 +13,7 @@ ROW_NORTH_SLACK = 0.01
 # TARGETS
 UTILIZATION = (51.0, 53.0)
 ASPECT = (2.0, 2.2)
+CORE = (335.448, 157.68)
 CHANNEL = (6.0, 8.0)
 STRIP_MIN = 14.0
 CHAIN_COUNT = 24
@@ -113,7 +114,7 @@ def read_def(path):
 
 
 def flow_settings(flow_dir):
-    settings = {"signal_layers": [], "supply_layers": [], "macro_layers": [], "util": None, "channel": None}
+    settings = {"signal_layers": [], "supply_layers": [], "macro_layers": [], "channel": None}
     for script in sorted(Path(flow_dir).glob("*.tcl")):
         for line in script.read_text().splitlines():
             match = re.search(r"set_routing_layers\s+-signal\s+(M\d+)-(M\d+)", line)
@@ -123,9 +124,6 @@ def flow_settings(flow_dir):
             if match and "-followpins" not in line:
                 key = "macro_layers" if match.group(1) == "macros" else "supply_layers"
                 settings[key].append(match.group(2))
-            match = re.match(r"set target_util ([\d.]+)", line)
-            if match:
-                settings["util"] = float(match.group(1)) * 100
             match = re.match(r"set channel_width ([\d.]+)", line)
             if match:
                 settings["channel"] = float(match.group(1))
@@ -179,7 +177,8 @@ def main():
     print(f"cells {cell_area:.1f} um2, macros {macro_area:.1f} um2, utilization {utilization:.2f}%")
     report.check(UTILIZATION[0] <= utilization <= UTILIZATION[1],
                  f"utilization {utilization:.2f}% outside {UTILIZATION}")
-    report.check(settings["util"] == 52.0, f"floorplan script targets {settings['util']}% utilization, not 52%")
+    report.check(abs(core_width - CORE[0]) < 0.01 and abs(core_height - CORE[1]) < 0.01,
+                 f"core {core_width:.3f} x {core_height:.3f} um, not the fixed {CORE[0]} x {CORE[1]} um")
     report.check(ASPECT[0] <= aspect <= ASPECT[1], f"aspect {aspect:.3f} outside {ASPECT}")
 
     # MACRO ROW
