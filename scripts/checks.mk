@@ -85,18 +85,21 @@ check-reset-x: check-inputs $(CELL_MODELS)
 	@grep -q '^RESET X PASS' $(CHECK_OUT)/reset_x.log
 
 # LAYOUT TARGETS
+# The clock figures are taken once in each mode, each in a session of its own.
 layout-figures: check-inputs
-	@rm -f $(CHECK_OUT)/sinks.tsv $(CHECK_OUT)/cells.tsv $(CHECK_OUT)/layout.tsv
+	@rm -f $(CHECK_OUT)/sinks.tsv $(CHECK_OUT)/cells.tsv $(CHECK_OUT)/layout.tsv $(CHECK_OUT)/shift/sinks.tsv
 	THREADS=$(CHECK_THREADS) STAGE_INPUT=$(CHECK_DB) FLOW_SDC=$(CURDIR)/$(FUNC_SDC) CLOCK_TREE_BUILT=1 \
 	  FIGURES_DIR=$(CHECK_OUT) timeout $(LAYOUT_TIMEOUT_S) $(call run_stage,scripts/layout_figures.tcl,$(CHECK_OUT)/layout_figures.log)
+	THREADS=$(CHECK_THREADS) STAGE_INPUT=$(CHECK_DB) FLOW_SDC=$(CURDIR)/$(SHIFT_SDC) CLOCK_TREE_BUILT=1 \
+	  FIGURES_DIR=$(CHECK_OUT)/shift timeout $(LAYOUT_TIMEOUT_S) $(call run_stage,scripts/layout_figures.tcl,$(CHECK_OUT)/layout_figures_shift.log)
 
 check-layout-targets: layout-figures
-	python3 scripts/layout_targets.py --figures $(CHECK_OUT) --doc $(CHECK_OUT)/clock_arrival.rst
+	python3 scripts/layout_targets.py --figures $(CHECK_OUT) --shift-figures $(CHECK_OUT)/shift --doc $(CHECK_OUT)/clock_arrival.rst
 
 # The table is written whether or not the targets are met.
 clock-arrival-doc: layout-figures
 	@rm -f $(CHECK_OUT)/clock_arrival.rst
-	-python3 scripts/layout_targets.py --figures $(CHECK_OUT) --doc $(CHECK_OUT)/clock_arrival.rst
+	-python3 scripts/layout_targets.py --figures $(CHECK_OUT) --shift-figures $(CHECK_OUT)/shift --doc $(CHECK_OUT)/clock_arrival.rst
 	@test -f $(CHECK_OUT)/clock_arrival.rst || { echo "clock-arrival-doc: no table written"; exit 1; }
 	cp $(CHECK_OUT)/clock_arrival.rst doc/clock_arrival.rst
 
@@ -146,14 +149,22 @@ checks-selftest: check-inputs $(CELL_MODELS)
 	$(call expect_failure,layout targets without figures,\
 	  python3 scripts/layout_targets.py --figures $(SELFTEST)/empty,\
 	  $(SELFTEST)/layout_empty.log,FAIL cannot read)
-	@test -f $(CHECK_OUT)/sinks.tsv || $(MAKE) --no-print-directory layout-figures CHECK_STAGE=$(CHECK_STAGE)
+	@test -f $(CHECK_OUT)/shift/sinks.tsv || $(MAKE) --no-print-directory layout-figures CHECK_STAGE=$(CHECK_STAGE)
 	@mkdir -p $(SELFTEST)/missed
 	for table in sinks cells layout; do \
 	  sed -f tests/cases/layout_targets_missed.sed $(CHECK_OUT)/$$table.tsv > $(SELFTEST)/missed/$$table.tsv; done
 	$(call expect_failure,layout targets on late and slow figures,\
 	  python3 scripts/layout_targets.py --figures $(SELFTEST)/missed,\
-	  $(SELFTEST)/layout_missed.log,FAIL insertion delay 371.0 ps)
-	@for line in 'FAIL skew on clk' 'arrive after 330 ps' 'FAIL hold buffers take' 'FAIL SLVT cells are'; do \
+	  $(SELFTEST)/layout_missed.log,FAIL func: insertion delay 371.0 ps)
+	$(call expect_failure,layout targets on shift figures late and missing a sink,\
+	  python3 scripts/layout_targets.py --figures $(CHECK_OUT) --shift-figures $(SELFTEST)/missed,\
+	  $(SELFTEST)/layout_shift_missed.log,FAIL shift: insertion delay 371.0 ps)
+	@mkdir -p $(SELFTEST)/shift_short
+	head -n -1 $(CHECK_OUT)/shift/sinks.tsv > $(SELFTEST)/shift_short/sinks.tsv
+	$(call expect_failure,layout targets on shift figures without one sink,\
+	  python3 scripts/layout_targets.py --figures $(CHECK_OUT) --shift-figures $(SELFTEST)/shift_short,\
+	  $(SELFTEST)/layout_shift_short.log,sinks of func have no arrival in shift)
+	@for line in 'FAIL func: skew on clk' 'arrive after 330 ps' 'FAIL hold buffers take' 'FAIL SLVT cells are'; do \
 	  grep -F -q -- "$$line" $(SELFTEST)/layout_missed.log || { echo "checks-selftest: no '$$line'"; exit 1; }; \
 	  echo "checks-selftest: layout targets on late and slow figures fail as they must: $$line"; done
 	@echo "checks-selftest: PASS"

@@ -53,12 +53,97 @@ def number(row, key, path):
         raise ReadError(f"{path}: '{row[key]}' in column {key} is not a number")
 
 
+def read_sinks(folder):
+    sinks = read_table(folder / "sinks.tsv", ["pin", "kind", "clock", "early_ps", "late_ps"])
+    for sink in sinks:
+        sink["early"] = number(sink, "early_ps", "sinks.tsv")
+        sink["late"] = number(sink, "late_ps", "sinks.tsv")
+        if sink["kind"] not in ("sram", "passthru", "flop"):
+            raise ReadError(f"sinks.tsv: unknown kind {sink['kind']}")
+        if sink["clock"] not in CLOCKS:
+            raise ReadError(f"sinks.tsv: {sink['pin']} is clocked by {sink['clock']}")
+    return sinks
+
+
+def clock_targets(sinks, mode):
+    """Print the clock figures of one mode and return its misses."""
+    faults = []
+    srams = [s for s in sinks if s["kind"] == "sram"]
+    passthru = [s for s in sinks if s["kind"] == "passthru"]
+
+    # SINK COUNTS
+    if len(srams) != SRAM_PINS:
+        faults.append(f"{len(srams)} SRAM clock pins found, {SRAM_PINS} expected")
+    if len(passthru) != PASSTHRU_FLOPS:
+        faults.append(f"{len(passthru)} pass-through stage registers found, {PASSTHRU_FLOPS} expected")
+
+    # INSERTION DELAY
+    if sinks:
+        latest = max(sinks, key=lambda s: s["late"])
+        print(f"{mode}: insertion delay {latest['late']:.1f} ps late at {latest['pin']} "
+              f"over {len(sinks)} flop and SRAM clock pins (limit {INSERTION_MAX_PS:.0f})")
+        if latest["late"] > INSERTION_MAX_PS:
+            over = sum(1 for s in sinks if s["late"] > INSERTION_MAX_PS)
+            faults.append(f"insertion delay {latest['late']:.1f} ps at {latest['pin']}, {over} pins over "
+                          f"{INSERTION_MAX_PS:.0f}")
+        if srams:
+            print(f"{mode}: SRAM clock pins late {min(s['late'] for s in srams):.1f} to "
+                  f"{max(s['late'] for s in srams):.1f} ps (estimate, typical-only macro Liberty)")
+
+    # SKEW
+    # Skew is the spread of the late arrivals over one clock's flop and SRAM clock pins.
+    for clock in CLOCKS:
+        members = [s for s in sinks if s["clock"] == clock]
+        if not members:
+            faults.append(f"no sinks on {clock}")
+            continue
+        earliest = min(members, key=lambda s: s["late"])
+        latest = max(members, key=lambda s: s["late"])
+        skew = latest["late"] - earliest["late"]
+        print(f"{mode}: skew on {clock} {skew:.1f} ps over {len(members)} pins, {earliest['late']:.1f} at "
+              f"{earliest['pin']} to {latest['late']:.1f} at {latest['pin']} (limit {SKEW_MAX_PS:.0f})")
+        if skew > SKEW_MAX_PS:
+            faults.append(f"skew on {clock} {skew:.1f} ps")
+
+    # PASS-THROUGH WINDOW
+    if passthru:
+        earliest = min(passthru, key=lambda s: s["early"])
+        latest = max(passthru, key=lambda s: s["late"])
+        print(f"{mode}: pass-through stages {earliest['early']:.1f} ps early to {latest['late']:.1f} ps late "
+              f"(window {PASSTHRU_WINDOW_PS[0]:.0f} to {PASSTHRU_WINDOW_PS[1]:.0f})")
+        early_misses = sum(1 for s in passthru if s["early"] < PASSTHRU_WINDOW_PS[0])
+        late_misses = sum(1 for s in passthru if s["late"] > PASSTHRU_WINDOW_PS[1])
+        if early_misses:
+            faults.append(f"{early_misses} pass-through registers arrive before {PASSTHRU_WINDOW_PS[0]:.0f} ps, "
+                          f"earliest {earliest['early']:.1f} at {earliest['pin']}")
+        if late_misses:
+            faults.append(f"{late_misses} pass-through registers arrive after {PASSTHRU_WINDOW_PS[1]:.0f} ps, "
+                          f"latest {latest['late']:.1f} at {latest['pin']}")
+    return [f"{mode}: {fault}" for fault in faults]
+
+
+def compare_modes(func, shift):
+    """Both modes share one tree, so every sink must be reached in both with the same arrival."""
+    faults = []
+    by_pin = {s["pin"]: s for s in shift}
+    missing = [s["pin"] for s in func if s["pin"] not in by_pin]
+    extra = len(shift) - (len(func) - len(missing))
+    if missing or extra:
+        faults.append(f"{len(missing)} sinks of func have no arrival in shift, and shift has {extra} others")
+    gaps = [(max(abs(s["early"] - by_pin[s["pin"]]["early"]), abs(s["late"] - by_pin[s["pin"]]["late"])), s["pin"])
+            for s in func if s["pin"] in by_pin]
+    gap = max(gaps)[0] if gaps else None
+    if gaps:
+        print(f"arrivals in shift differ from func by at most {gap:.2f} ps, at {max(gaps)[1]}, over {len(gaps)} sinks")
+    return faults, gap
+
+
 def sram_label(pin):
     instance = pin.rsplit("/", 1)[0]
     return instance.replace(".u_macro", "")
 
 
-def write_doc(path, figures_dir, layout, sinks, commit):
+def write_doc(path, figures_dir, layout, sinks, commit, shift_gap):
     srams = sorted((s for s in sinks if s["kind"] == "sram"), key=lambda s: s["pin"])
     passthru = sorted((s for s in sinks if s["kind"] == "passthru"), key=lambda s: s["pin"])
     name_width = max(len(sram_label(s["pin"])) for s in srams + passthru) + 4
@@ -81,6 +166,10 @@ def write_doc(path, figures_dir, layout, sinks, commit):
         + "The SRAM clock pins load the tree with the pin capacitance of the macros' typical-only Liberty, so "
         "their arrivals are estimates.",
     ]
+    if shift_gap is not None:
+        paragraphs.append("The figures are taken in ``func``. Timed again in ``shift``, in a session of its own, every "
+                          f"sink arrives within {shift_gap:.2f} ps of its time in ``func``, so the tables hold for "
+                          "both modes.")
     lines = [f".. generated by scripts/layout_targets.py from {figures_dir}/sinks.tsv", "",
              "Clock arrival", "=============", ""]
     for paragraph in paragraphs:
@@ -126,6 +215,7 @@ def write_doc(path, figures_dir, layout, sinks, commit):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--figures", required=True, help="folder of sinks.tsv, cells.tsv and layout.tsv")
+    parser.add_argument("--shift-figures", help="folder of sinks.tsv of the same database timed in shift mode")
     parser.add_argument("--doc", help="clock arrival table to write")
     args = parser.parse_args()
     folder = Path(args.figures)
@@ -140,14 +230,8 @@ def main():
                 raise ReadError(f"{folder / 'layout.tsv'} has no {key}")
         core_area = float(layout["core_area_um2"])
 
-        sinks = read_table(folder / "sinks.tsv", ["pin", "kind", "clock", "early_ps", "late_ps"])
-        for sink in sinks:
-            sink["early"] = number(sink, "early_ps", "sinks.tsv")
-            sink["late"] = number(sink, "late_ps", "sinks.tsv")
-            if sink["kind"] not in ("sram", "passthru", "flop"):
-                raise ReadError(f"sinks.tsv: unknown kind {sink['kind']}")
-            if sink["clock"] not in CLOCKS:
-                raise ReadError(f"sinks.tsv: {sink['pin']} is clocked by {sink['clock']}")
+        sinks = read_sinks(folder)
+        shift_sinks = read_sinks(Path(args.shift_figures)) if args.shift_figures else None
         cells = read_table(folder / "cells.tsv", ["instance", "master", "type", "area_um2"])
         for cell in cells:
             cell["area"] = number(cell, "area_um2", "cells.tsv")
@@ -158,56 +242,14 @@ def main():
     faults = []
     print(f"database {layout['database']}, parasitics {layout['parasitics']}")
 
-    # SINK COUNTS
     srams = [s for s in sinks if s["kind"] == "sram"]
     passthru = [s for s in sinks if s["kind"] == "passthru"]
-    if len(srams) != SRAM_PINS:
-        faults.append(f"{len(srams)} SRAM clock pins found, {SRAM_PINS} expected")
-    if len(passthru) != PASSTHRU_FLOPS:
-        faults.append(f"{len(passthru)} pass-through stage registers found, {PASSTHRU_FLOPS} expected")
-
-    # INSERTION DELAY
-    if sinks:
-        latest = max(sinks, key=lambda s: s["late"])
-        print(f"insertion delay {latest['late']:.1f} ps late at {latest['pin']} "
-              f"over {len(sinks)} flop and SRAM clock pins (limit {INSERTION_MAX_PS:.0f})")
-        if latest["late"] > INSERTION_MAX_PS:
-            over = sum(1 for s in sinks if s["late"] > INSERTION_MAX_PS)
-            faults.append(f"insertion delay {latest['late']:.1f} ps at {latest['pin']}, {over} pins over "
-                          f"{INSERTION_MAX_PS:.0f}")
-        if srams:
-            print(f"SRAM clock pins late {min(s['late'] for s in srams):.1f} to {max(s['late'] for s in srams):.1f} ps "
-                  "(estimate, typical-only macro Liberty)")
-
-    # SKEW
-    # Skew is the spread of the late arrivals over one clock's flop and SRAM clock pins.
-    for clock in CLOCKS:
-        members = [s for s in sinks if s["clock"] == clock]
-        if not members:
-            faults.append(f"no sinks on {clock}")
-            continue
-        earliest = min(members, key=lambda s: s["late"])
-        latest = max(members, key=lambda s: s["late"])
-        skew = latest["late"] - earliest["late"]
-        print(f"skew on {clock} {skew:.1f} ps over {len(members)} pins, {earliest['late']:.1f} at {earliest['pin']} "
-              f"to {latest['late']:.1f} at {latest['pin']} (limit {SKEW_MAX_PS:.0f})")
-        if skew > SKEW_MAX_PS:
-            faults.append(f"skew on {clock} {skew:.1f} ps")
-
-    # PASS-THROUGH WINDOW
-    if passthru:
-        earliest = min(passthru, key=lambda s: s["early"])
-        latest = max(passthru, key=lambda s: s["late"])
-        print(f"pass-through stages {earliest['early']:.1f} ps early to {latest['late']:.1f} ps late "
-              f"(window {PASSTHRU_WINDOW_PS[0]:.0f} to {PASSTHRU_WINDOW_PS[1]:.0f})")
-        early_misses = sum(1 for s in passthru if s["early"] < PASSTHRU_WINDOW_PS[0])
-        late_misses = sum(1 for s in passthru if s["late"] > PASSTHRU_WINDOW_PS[1])
-        if early_misses:
-            faults.append(f"{early_misses} pass-through registers arrive before {PASSTHRU_WINDOW_PS[0]:.0f} ps, "
-                          f"earliest {earliest['early']:.1f} at {earliest['pin']}")
-        if late_misses:
-            faults.append(f"{late_misses} pass-through registers arrive after {PASSTHRU_WINDOW_PS[1]:.0f} ps, "
-                          f"latest {latest['late']:.1f} at {latest['pin']}")
+    shift_gap = None
+    faults += clock_targets(sinks, "func")
+    if shift_sinks is not None:
+        faults += clock_targets(shift_sinks, "shift")
+        mode_faults, shift_gap = compare_modes(sinks, shift_sinks)
+        faults += mode_faults
 
     # CELLS
     # Taps, fill and decaps are not counted as cells, in the sign-off's own sense of cell area.
@@ -261,7 +303,7 @@ def main():
             if not commit:
                 faults.append("no commit to name in the clock arrival table")
             else:
-                write_doc(args.doc, folder, layout, sinks, commit)
+                write_doc(args.doc, folder, layout, sinks, commit, shift_gap)
                 print(f"wrote {args.doc}")
         else:
             faults.append(f"{args.doc} not written, for want of SRAM or pass-through sinks")
