@@ -408,19 +408,45 @@ stay at or below 350 / 1.05 = 333 ps, and the pass-through stages between
    * - Port registers
      - within 30 ps of their mean
      - Port budgets count from the mean
+   * - Port registers that feed the CQ pair
+     - 250 to 320 ps
+     - Hold into the CQ pins at FF, and the sign-off's port spread
    * - All other flops
      - 260 to 333 ps
      - Insertion limit, and skew against the registers that feed the SRAMs
 
-The port registers that feed the CQ pair, the slave's write data, must be
-both in the late window and near the port registers' mean. The tree puts
-them at the start of the late window, 308 to 314 ps. On the routes of run
-``final2`` the flow's 1,999 port registers then lie within 29.0 ps of their
-own mean, nominal. The sign-off counts 2,629 port registers from the mean
-over all registers, 276.6 ps at SS, and reads 40.5 ps against its limit of
-50 ps, so the plan's 30 ps holds only on the first reading. Of the slave's
-registers, 37 come at 304.7 to 310 ps, under the late window, and hold into
-the CQ pins is repaired with buffers.
+The slave's 256 write data registers (``u_axi_slave.drv_wr_data``) are port
+registers that also feed the CQ pair, so neither the window of the bank
+registers nor the plain port window fits them. Their window follows from
+three checks, taken on the routed database of run ``final2`` with the
+sign-off's extraction, one corner a session.
+
+- Hold into the CQ pins. Each bit passes the pair's write mux (an inverter
+  and an AND gate) before the macro pin, so the path has logic of its own
+  and needs no hold buffer. The worst of these paths has 33.9 ps of hold
+  slack at FF (``drv_wr_data[120]`` at 305.3 ps nominal) and 146.8 ps at SS.
+  On this branch an arrival at SS is 1.65 to 1.68 times the one at FF, so a
+  register could come up to 33.9 x 1.68 / 0.95 = 60 ps earlier, nominal,
+  before hold at FF fails. That puts the lower bound at 245 ps, rounded up
+  to 250 ps.
+- Setup into the CQ pins. The worst path has 528 ps of slack at SS, so it
+  sets no bound inside the insertion limit.
+- Port spread. The sign-off holds port registers within 50 ps of the mean
+  over all registers, 276.6 ps at SS, which allows 226.6 to 326.6 ps. We
+  keep 6 ps of that for the mean's move between runs, so the upper bound is
+  320 ps.
+
+The tree puts these registers at the start of the late window, 308 to
+314 ps on the routes. In run ``final2`` they lie at 297.1 to 310.1 ps nominal
+on the flow's extraction (``make checks``, which holds them to this window in
+both modes) and at 303.9 to 316.8 ps on the sign-off's, inside 250 to
+320 ps. The window of the bank registers, 310 to 333 ps, does not apply to
+them.
+
+On the routes of run ``final2`` the flow's 1,999 port registers lie within
+29.0 ps of their own mean, nominal. The sign-off counts 2,629 port registers
+from the mean over all registers and reads 40.5 ps against its limit of
+50 ps, so the plan's 30 ps holds only on the first reading.
 
 Hold into the SRAMs has about 25 ps of skew at SS and about 14 ps at FF on
 its side. That leaves a thin margin (FF clock-to-Q of about 50 ps against

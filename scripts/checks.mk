@@ -1,5 +1,5 @@
 .PHONY: checks checks-selftest check-inputs check-scan-chains check-scan-shift check-reset-x \
-  check-layout-targets layout-figures clock-arrival-doc
+  check-layout-targets layout-figures clock-arrival-doc cq-window
 
 comma := ,
 
@@ -164,7 +164,23 @@ checks-selftest: check-inputs $(CELL_MODELS)
 	$(call expect_failure,layout targets on shift figures without one sink,\
 	  python3 scripts/layout_targets.py --figures $(CHECK_OUT) --shift-figures $(SELFTEST)/shift_short,\
 	  $(SELFTEST)/layout_shift_short.log,sinks of func have no arrival in shift)
-	@for line in 'FAIL func: skew on clk' 'arrive after 330 ps' 'FAIL hold buffers take' 'FAIL SLVT cells are'; do \
+	@for line in 'FAIL func: skew on clk' 'arrive after 330 ps' 'slave write data registers outside' 'FAIL hold buffers take' 'FAIL SLVT cells are'; do \
 	  grep -F -q -- "$$line" $(SELFTEST)/layout_missed.log || { echo "checks-selftest: no '$$line'"; exit 1; }; \
 	  echo "checks-selftest: layout targets on late and slow figures fail as they must: $$line"; done
 	@echo "checks-selftest: PASS"
+
+# WINDOW OF THE SLAVE'S WRITE DATA REGISTERS
+# The figures behind the plan's window for the port registers that feed the CQ pair, from the sign-off's netlist
+# and parasitics, one corner a session.
+WINDOW_SIGNOFF ?= build/signoff/$(TOP)
+WINDOW_OUT := $(CHECKS)/cq_window
+
+cq-window:
+	@mkdir -p $(WINDOW_OUT)
+	CORNER_LIB_FILES="$(SLOW_LIB_FILES) $(MACRO_LIB_FILES)" NETLIST=$(CHECK_NETLIST) SPEF=$(WINDOW_SIGNOFF)/parasitics/SS.spef \
+	  FUNC_SDC=$(FUNC_SDC) WINDOW_OUTPUT=$(WINDOW_OUT)/slow.tsv sta -no_init -threads $(CHECK_THREADS) -exit \
+	  scripts/cq_port_window.tcl > $(WINDOW_OUT)/slow.log 2>&1 || { tail -5 $(WINDOW_OUT)/slow.log; exit 1; }
+	CORNER_LIB_FILES="$(FAST_LIB_FILES) $(MACRO_LIB_FILES)" NETLIST=$(CHECK_NETLIST) SPEF=$(WINDOW_SIGNOFF)/parasitics/FF.spef \
+	  FUNC_SDC=$(FUNC_SDC) WINDOW_OUTPUT=$(WINDOW_OUT)/fast.tsv sta -no_init -threads $(CHECK_THREADS) -exit \
+	  scripts/cq_port_window.tcl > $(WINDOW_OUT)/fast.log 2>&1 || { tail -5 $(WINDOW_OUT)/fast.log; exit 1; }
+	python3 scripts/cq_port_window.py --slow $(WINDOW_OUT)/slow.tsv --fast $(WINDOW_OUT)/fast.tsv

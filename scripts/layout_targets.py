@@ -9,6 +9,8 @@ from pathlib import Path
 INSERTION_MAX_PS = 350.0
 SKEW_MAX_PS = 80.0
 PASSTHRU_WINDOW_PS = (250.0, 330.0)
+CQ_PORT_REGISTERS = "u_axi_slave.drv_wr_data["
+CQ_PORT_WINDOW_PS = (250.0, 320.0)
 HOLD_AREA_MAX_PCT = 10.0
 SLVT_MAX_PCT = 32.0
 SRAM_PINS = 16
@@ -119,6 +121,21 @@ def clock_targets(sinks, mode):
         if late_misses:
             faults.append(f"{late_misses} pass-through registers arrive after {PASSTHRU_WINDOW_PS[1]:.0f} ps, "
                           f"latest {latest['late']:.1f} at {latest['pin']}")
+    # PORT REGISTERS FEEDING THE CQ PAIR
+    # The plan's window is nominal, so each arrival is taken back over its derate.
+    feeding = [(0.5 * (s["early"] / 0.95 + s["late"] / 1.05), s["pin"]) for s in sinks
+               if s["pin"].startswith(CQ_PORT_REGISTERS)]
+    if not feeding:
+        faults.append(f"no {CQ_PORT_REGISTERS}*] registers among the sinks")
+    else:
+        low, high = min(feeding), max(feeding)
+        print(f"{mode}: slave write data registers {low[0]:.1f} to {high[0]:.1f} ps nominal over {len(feeding)} "
+              f"(window {CQ_PORT_WINDOW_PS[0]:.0f} to {CQ_PORT_WINDOW_PS[1]:.0f})")
+        outside = [f for f in feeding if not CQ_PORT_WINDOW_PS[0] <= f[0] <= CQ_PORT_WINDOW_PS[1]]
+        if outside:
+            faults.append(f"{len(outside)} slave write data registers outside {CQ_PORT_WINDOW_PS[0]:.0f} to "
+                          f"{CQ_PORT_WINDOW_PS[1]:.0f} ps nominal, from {low[0]:.1f} at {low[1]} to {high[0]:.1f} "
+                          f"at {high[1]}")
     return [f"{mode}: {fault}" for fault in faults]
 
 
