@@ -139,6 +139,14 @@ dict for {name pins} $groups {
   puts [format "CTS %-9s %5d pins, nominal %6.1f to %6.1f ps, mean %6.1f on the routes" $name [llength $pins] $low $high $mean]
 }
 
+# The registers feeding the macros have two windows, one for the slave's port registers among them.
+set feeding_bank [pins_without [dict get $groups feeding] [dict get $groups port]]
+set feeding_port [pins_without [dict get $groups feeding] $feeding_bank]
+foreach {name pins} [list "feeding, bank" $feeding_bank "feeding, port" $feeding_port] {
+  lassign [arrival_range $pins] low mean high
+  puts [format "CTS %-14s %5d pins, nominal %6.1f to %6.1f ps, mean %6.1f on the routes" $name [llength $pins] $low $high $mean]
+}
+
 # CHECKPOINT
 write_db $::env(STAGE_OUTPUT).odb
 write_def $::env(STAGE_OUTPUT).def
