@@ -23,6 +23,11 @@ define try_stage
 $(PNR_TOOL) -exit $(1) > $(2) 2>&1
 endef
 
+# $(call replace_lib_header,LIB,TEXT): the router writes its own name and version into a Liberty view's first line
+define replace_lib_header
+sed -i '1s|^/\* generated-by: .* \*/$$|/* $(2) */|' $(1)
+endef
+
 # EQUIVALENCE
 # $(call run_equivalence,WORK_DIR,NETLIST)
 define run_equivalence
