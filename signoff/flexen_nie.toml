@@ -38,8 +38,24 @@ committed = "views/flexen_nie.lef"
 built = "build/flexen_nie/views/flexen_nie.lef"
 
 [[rebuilt]]
-committed = "views/flexen_nie.sdc"
-built = "build/flexen_nie/views/flexen_nie.sdc"
+committed = "views/flexen_nie_func.sdc"
+built = "build/flexen_nie/views/flexen_nie_func.sdc"
+
+[[rebuilt]]
+committed = "views/flexen_nie_shift.sdc"
+built = "build/flexen_nie/views/flexen_nie_shift.sdc"
+
+[[rebuilt]]
+committed = "views/flexen_nie_slow.lib"
+built = "build/flexen_nie/views/flexen_nie_slow.lib"
+
+[[rebuilt]]
+committed = "views/flexen_nie_typical.lib"
+built = "build/flexen_nie/views/flexen_nie_typical.lib"
+
+[[rebuilt]]
+committed = "views/flexen_nie_fast.lib"
+built = "build/flexen_nie/views/flexen_nie_fast.lib"
 
 # MACROS
 [[macro]]
