@@ -3,10 +3,11 @@ FLEXEN-NIE plan
 
 FLEXEN-NIE is the NVMe initiator engine of the RAID-on-chip controller. One
 engine serves the chip's 16 NVMe drive ports. It is hardened flat in ASAP7 at
-1.0 GHz, with 16 SRAM macros and about 48,000 standard cells. The ports,
-formats, registers and ordering rules are in the interface note
-(FLEXEN-NIE interface). This note gives the units, the memories, the clocks,
-the floorplan and the budgets behind them.
+1.0 GHz, with 16 SRAM macros and 62,029 placed standard cells against the
+estimate of 48,000 (taps and fill left out). The ports, formats, registers
+and ordering rules are in the interface note (FLEXEN-NIE interface). This
+note gives the units, the memories, the clocks, the floorplan and the budgets
+behind them.
 
 Units
 -----
@@ -885,11 +886,23 @@ tree or repair, at RTL commit d9b8cb2.
      - 43,942
 
 A lane costs about 450 cells, far less than the 1,500 we estimated, and the
-registers take 12,000 cells against 9,000. Scan, the clock tree and repair
-then add about 6,000 cells, so with two lanes the placed design holds about
-48,600 cells, near the planned 48,000. One lane would save less than the
-spread between synthesis runs and halve the PRP rate, and three or four
-would move further from the plan. ``PRP_LANES`` therefore stays at 2.
+registers take 12,000 cells against 9,000. We expected scan, the clock tree
+and repair to add about 6,000 cells. The layout of run ``final2`` added
+19,170 to the 42,859 of synthesis (``make cell-classes``, closure record):
+8,108 hold buffers, 6,607 cells of setup repair, 1,742 port buffers, 1,487
+clock tree buffers, 1,373 cells of slew and capacitance repair and 360 tie
+cells, while scan adds none, since each flop is swapped for its scan twin in
+place. The planned 48,000 standard cells compare with the 62,029 placed
+without taps and fill, 29% over the estimate and under the ceiling of
+96,000.
+
+The choice of lanes holds on those figures. A lane adds under 1% of the
+placed count, and the cells that layout adds follow the ports, the flops and
+the timing repair, so every lane count would land 29 to 32% over 48,000. One
+lane would save less than the spread between synthesis runs and halve the
+PRP rate, and three or four would move further from the plan.
+``PRP_LANES`` therefore stays at 2. Only two lanes were laid out, so the
+layout's additions at other lane counts are an assumption.
 
 RTL freeze
 ----------

@@ -1,5 +1,5 @@
 .PHONY: checks checks-selftest check-inputs check-scan-chains check-scan-shift check-reset-x \
-  check-layout-targets layout-figures clock-arrival-doc cq-window
+  check-layout-targets layout-figures clock-arrival-doc cq-window path-classes cell-classes
 
 comma := ,
 
@@ -167,6 +167,10 @@ checks-selftest: check-inputs $(CELL_MODELS)
 	@for line in 'FAIL func: skew on clk' 'arrive after 330 ps' 'slave write data registers outside' 'FAIL hold buffers take' 'FAIL SLVT cells are'; do \
 	  grep -F -q -- "$$line" $(SELFTEST)/layout_missed.log || { echo "checks-selftest: no '$$line'"; exit 1; }; \
 	  echo "checks-selftest: layout targets on late and slow figures fail as they must: $$line"; done
+	sed -f tests/cases/cell_class_unknown.sed $(CHECK_NETLIST) > $(SELFTEST)/cell_class_unknown.v
+	$(call expect_failure,cell classes with a renamed hold buffer,\
+	  python3 scripts/cell_classes.py --lef $(CELL_LEFS) $(MACRO_LEFS) --netlist $(SELFTEST)/cell_class_unknown.v,\
+	  $(SELFTEST)/cell_class_unknown.log,fit no class)
 	@echo "checks-selftest: PASS"
 
 # WINDOW OF THE SLAVE'S WRITE DATA REGISTERS
@@ -184,3 +188,26 @@ cq-window:
 	  FUNC_SDC=$(FUNC_SDC) WINDOW_OUTPUT=$(WINDOW_OUT)/fast.tsv sta -no_init -threads $(CHECK_THREADS) -exit \
 	  scripts/cq_port_window.tcl > $(WINDOW_OUT)/fast.log 2>&1 || { tail -5 $(WINDOW_OUT)/fast.log; exit 1; }
 	python3 scripts/cq_port_window.py --slow $(WINDOW_OUT)/slow.tsv --fast $(WINDOW_OUT)/fast.tsv
+
+# PATHS AND CELLS BY CLASS
+# The tables of the closure record, from the sign-off's netlist, parasitics and facts, one mode and corner a session.
+CLASS_SIGNOFF ?= build/signoff/$(TOP)
+CLASS_OUT := $(CHECKS)/classes
+CLASS_SESSIONS := func_SS func_FF shift_SS shift_FF
+class_libs = $(if $(filter %_FF,$(1)),$(FAST_LIB_FILES),$(SLOW_LIB_FILES)) $(MACRO_LIB_FILES)
+
+$(CLASS_OUT)/%/max.rpt: scripts/path_classes.tcl
+	@mkdir -p $(@D)
+	PATH_LIB_FILES="$(call class_libs,$*)" PATH_NETLIST=$(CHECK_NETLIST) \
+	  PATH_SPEF=$(CLASS_SIGNOFF)/parasitics/$(lastword $(subst _, ,$*)).spef PATH_SDC=constraints/$(firstword $(subst _, ,$*)).sdc \
+	  PATH_OUT=$(@D) sta -no_splash -threads $(CHECK_THREADS) -exit scripts/path_classes.tcl > $(@D)/session.log 2>&1 \
+	  || { tail -5 $(@D)/session.log; exit 1; }
+
+path-classes: $(foreach session,$(CLASS_SESSIONS),$(CLASS_OUT)/$(session)/max.rpt)
+	python3 scripts/path_classes.py $(foreach session,$(CLASS_SESSIONS),\
+	  --session $(subst _,/,$(session)) $(CLASS_OUT)/$(session) \
+	  --facts $(subst _,/,$(session)) $(CLASS_SIGNOFF)/timing/$(subst _,/,$(session))/sta.tsv) --netlist $(CHECK_NETLIST)
+
+cell-classes:
+	python3 scripts/cell_classes.py --lef $(CELL_LEFS) $(MACRO_LEFS) --def $(BUILD)/$(CHECK_STAGE).def \
+	  --netlist $(CHECK_NETLIST) --netlist $(BUILD)/synth/synth.v

@@ -1,0 +1,2 @@
+s/^ BUFx2_ASAP7_75t_R hold16642 (/ BUFx2_ASAP7_75t_R clone16642 (/
+s/^ BUFx2_ASAP7_75t_R hold16643 (/ NAND2xp5_ASAP7_75t_R hold16643 (/

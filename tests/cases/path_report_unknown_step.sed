@@ -1,0 +1,1 @@
+0,/library setup time/ s/library setup time/library setup margin/
