@@ -191,6 +191,13 @@ A command that passes all checks waits in order until its drive has SQ space
 PRP builder has a free list if it needs one. Commands to other drives wait
 behind it.
 
+A command waits for nothing else. While every command in the intake is one
+without data for an enabled drive that has SQ space and a free command ID for
+it, and no drive reads an SQ, no CQE is being consumed and no flush is
+running, ``rc_cmd_ready`` is low for at most 3 cycles after each transfer,
+whichever command IDs are free. Commands offered back to back are then taken
+at most 4 cycles apart.
+
 Submission queue entries
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -225,6 +232,19 @@ second page's address (4 KiB aligned), and for more it is the address of a
 PRP list that holds the addresses of pages 2 to n in order. The list's
 address is the window base plus 0x2000 x (l / 2) + 0xC00 + 0x200 x (l mod 2)
 for list l, 0 to 31. Any free list can serve any drive.
+
+Lists are taken from the two PRP pairs in turn, so that drive reads of the
+list just rung do not hold off the rows of the next. Lists 0 to 15 are on one
+pair and lists 16 to 31 on the other. Each list taken is the lowest list that
+was free a cycle earlier on the other pair from the list taken before it, or
+on either pair when that pair had none. A command takes its list in the cycle
+after its third page is built, or as soon after as a list is free, unless its
+list has failed the shape or page check by then. A list taken by a command
+that fails later is freed at its verdict. The builder builds up to
+``PRP_LANES`` pages of one entry a cycle, and checks an entry that is already
+waiting in the cycle in which it builds the last pages of the entry before. A
+list whose third page is built with the last pages of an entry, and which
+fails in the next entry, therefore takes no list.
 
 The slot is the lowest free command ID slot of the drive. The generation is a
 counter of each drive that steps by one at every command whose SQE is
@@ -324,6 +344,10 @@ drain and while an internal write waits.
 Drive reads win over the engine's own accesses at a macro pair. An engine
 write that has waited 4 cycles takes the next cycle that no accepted read
 needs, and ``arready`` is held low until it has.
+
+``arready`` falls for no other reason. From 264 cycles after ``rst_n`` rises,
+it is high in every cycle in which no accepted read has a beat left to
+transfer, a beat counting as transferred from the cycle after its R transfer.
 
 Reads that meet the engine's writes
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -5,16 +5,17 @@ The top-level testbench (``tb/flexen_nie_tb.sv``, module ``flexen_nie_tb``)
 drives every port of ``flexen_nie`` and checks what comes out against the
 interface note (FLEXEN-NIE interface). It was written from that note alone,
 without reading the RTL, except for the give-up cases of the review and errors
-runs, which were added with the builder's change and written knowing it. It
-uses no parameter override, no hierarchical
-reference into ``dut``, no DPI and no file writes. It runs in Verilator
-(``--binary --timing``) and in the team's simulator. Each run is chosen with
-``+test=NAME`` and is deterministic for a given ``+seed``, with the same
-stimulus in both simulators and on the RTL and the netlists. A passing run ends
-with ``BENCH PASS``. A failed check prints ``$error``. Verilator stops at the
-first one, and the simulator goes on and ends the run with ``BENCH FAIL``
-and the count of failed checks. A run that cannot go on (a hang, a missing
-file, the watchdog) ends with ``BENCH FAIL`` and its reason.
+runs, which were added with the builder's change and written knowing it, and
+the three bounds that answer surviving mutants, which were derived from the
+RTL and then stated in the note. It uses no parameter override, no
+hierarchical reference into ``dut``, no DPI and no file writes. It runs in
+Verilator (``--binary --timing``) and in the team's simulator. Each run is
+chosen with ``+test=NAME`` and is deterministic for a given ``+seed``, with
+the same stimulus in both simulators and on the RTL and the netlists. A
+passing run ends with ``BENCH PASS``. A failed check prints ``$error``.
+Verilator stops at the first one, and the simulator goes on and ends the run
+with ``BENCH FAIL`` and the count of failed checks. A run that cannot go on (a
+hang, a missing file, the watchdog) ends with ``BENCH FAIL`` and its reason.
 
 Structure
 ---------
@@ -104,6 +105,11 @@ Checks
    * - Read latency
      - On every drive read of every run, the first beat comes at most 4
        ``rready``-high cycles after the AR transfer
+   * - ARREADY at rest
+     - From 264 cycles after ``rst_n`` rises, ``arready`` is high in every
+       cycle that starts with every accepted read beat transferred, on every
+       cycle of every run. A run prints how many such cycles it checked and
+       fails if there were none.
    * - AXI slave
      - IDs, order, ``rlast``, every beat's response from the window map and
        the burst rules, zero data on error beats, the worst response of each
@@ -132,6 +138,13 @@ Checks
    * - Rates
      - At most 8 cycles per accepted command and per completion in the
        workload, and the PRP builder's entry timing in ``prp_rate``
+   * - Intake rate
+     - In ``errors``, eight commands without data, offered back to back to a
+       drive whose command IDs 8 to 30 are busy, are taken at most 4 cycles
+       apart
+   * - List pairs
+     - In ``errors``, the good lists on either side of each of three lists
+       that fail their shape check take alternate PRP pairs
 
 Runs
 ----
@@ -155,24 +168,28 @@ Runs
        prints ``prp_entries_per_cycle`` and ``prp_lanes``.
      - Rates
    * - ``errors``
-     - Every command check against its status and order (direction 11b,
-       bits 31:28, disabled drive, unknown and inactive NSID, each list shape
+     - Every command check against its status and order (direction 11b, bits
+       31:28, disabled drive, unknown and inactive NSID, each list shape
        fault, total off by one block up and down, 66 pages), each followed by
        a good command. Single-sector and one-page commands in both sector
        sizes, 65 pages. 33 rejected multi-page commands then a good 3-page
-       one, and 33 rejects on one drive. SQ full behind a stale SQ head.
-       31 busy command IDs with an empty SQ. Four two-page commands of two
-       entries held outstanding, which must leave all 32 lists to the
+       one, and 33 rejects on one drive. Four good 8-page commands with a
+       command between each two whose list fails its shape check in the entry
+       after the step that builds its third page. SQ full behind a stale SQ
+       head. 31 busy command IDs with an empty SQ. Command IDs 8 to 30 of one
+       drive held busy and the others freed, then eight commands without data
+       offered back to back while fetches are held. Four two-page commands of
+       two entries held outstanding, which must leave all 32 lists to the
        three-page commands that follow, and the list pool held by those 32
        commands. A drive disabled while its three-page command waits for a
        list, with two rejections held at ``rc_cpl`` ahead of it, which must
        keep FLUSHING set while the command's 0x0008 waits behind them and end
        the flush while the lists stay held, and a command to another drive
        behind it that goes ahead once they are freed. Window errors, bad
-       bursts and partial strobes. Doorbell SLVERR and DECERR. Unexpected
-       CQEs of all three kinds.
+       bursts and partial strobes. Doorbell SLVERR and DECERR. Unexpected CQEs
+       of all three kinds.
      - R4, m1, m3, Command checks, Drive window, Bursts, CQE writes,
-       Doorbells, Completion scanning
+       Doorbells, Completion scanning, Intake rate, List pairs
    * - ``wrap``
      - 1,100 commands on 4 drives with grouped CQEs: more than 30 rounds of
        each SQ and CQ, and the generation past 255. STATE is checked at the
@@ -242,13 +259,14 @@ bench matters.
 Results
 -------
 
-The table gives the results of the runs of the bench of commit fa36893 on
-the RTL of commit fa84021, in Verilator with ``+period_ns=1`` and the
-default seed unless the run names one. The simulator gives the same results
-and the same figures, since both now draw the same stimulus. The eleven runs
-send about 102,000 commands and take 10.6 seconds in the sign-off's bench
-check, of which ``counters`` takes 5.0, on a loaded machine. That check
-passes on commit fa36893.
+The table gives the results of the runs of the bench with the three bounds
+on the frozen RTL of commit c4ed982, in Verilator with ``+period_ns=1`` and
+the default seed unless the run names one. The simulator gives the same
+results and the same figures, with the project's SRAM and clock gate models
+and a timescale of 1 ns/1 ps, since both draw the same stimulus. The eleven
+runs send about 102,000 commands and take 8.5 seconds in the sign-off's
+bench check, of which ``counters`` takes 3.6, on a loaded machine. That check
+passes.
 
 .. list-table::
    :header-rows: 1
@@ -264,7 +282,8 @@ passes on commit fa36893.
      - ``prp_entries_per_cycle`` 2.00, ``prp_lanes`` 2
    * - ``errors``
      - Pass
-     -
+     - Intake case taken 2, 2, 3, 4, 4, 4 and 4 cycles apart. Lists 0, 16, 1
+       and 17 around the shape faults
    * - ``wrap``
      - Pass
      -
@@ -415,6 +434,35 @@ held for a list failed on the design itself, as described under Results.
      - ``workload``
      - Scoreboard end of run (command never completed)
 
+The three bounds were made to fail on copies of the RTL, each with one of
+the mutants that survived before. The mutants are kept as sed scripts in
+``tests/cases`` (``intake_free_count_bit3``, ``mem_pair_starved_by_read`` and
+``prp_take_shape_inverted``), and ``make bench-bound-test`` applies each to a
+copy in the build folder, runs ``errors`` in the simulator and expects the
+message below. Verilator fails at the same cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Run
+     - Check that failed
+   * - Intake, bit 3 of the free ID count stuck at 0 at the step that adds
+       ID 28
+     - ``errors``
+     - Intake rate at cycle 16635: ``drive 6: command 5 of 8 taken 7 cycles
+       after the one before``, where the gaps were 2, 2, 3, 7, 4, 4 and 4
+   * - Memory pair, starvation count cleared by a read
+     - ``errors``
+     - ARREADY at rest at cycle 9922: ``arready low with no read beat
+       outstanding``. ``workload``, ``backpressure``, ``core_reset`` and both
+       ``review`` runs fail the same way.
+   * - PRP builder, ``!err_shape`` inverted in the list take
+     - ``errors``
+     - List pairs at cycle 11860: ``tag 00cf took list 1, on the same PRP
+       pair as list 0 of tag 00cd before it``, with lists 0, 1, 2 and 3 in
+       place of 0, 16, 1 and 17
+
 Mutants and coverage
 --------------------
 
@@ -426,7 +474,11 @@ simulator. The bench, coverage and mutant checks were run again on commit
 ce2513f, which adds the list give-up to the PRP builder and its cases to
 ``errors`` and ``review``. All three passed there, with 1,416 of 1,422 lines
 and 696 of 702 branches covered, every line and branch of the give-up among
-them.
+them. The lock, design, bench, coverage and mutant checks were run once more
+on the bench with the three bounds below and the same RTL, with
+``--only lock,design,bench,coverage,mutants`` and ``-j 4``, and all passed.
+The draw is the same 52 mutants, since only the bench changed, and the
+coverage is the same.
 
 .. list-table::
    :header-rows: 1
@@ -446,6 +498,9 @@ them.
    * - Commit ce2513f
      - 26 caught, 1 proved equivalent
      - 18 caught, 1 proved equivalent
+   * - With the three bounds
+     - 27 caught, 1 proved equivalent
+     - 20 caught, 1 proved equivalent
 
 The separate random streams and the fixed order of the agents changed all
 stimulus, and the same six mutants survive, also on commit ce2513f. The stimulus of commit 620623f
@@ -455,19 +510,48 @@ A two-page command of two entries then holds a list until its completion,
 so the 32 three-page commands of ``errors`` find only 28 lists, and the run
 ended when drive 7 had 18 of its 20 commands fetched.
 
-The other survivors stay, for these reasons.
+Three survivors were faults of performance, not equivalent mutants. Each is
+now caught by a bound that the interface note states and the bench checks.
+
+- Intake, bit 3 of the free ID count stuck at 0 inside the sum. The count
+  comes out 8 short when at least 8 free IDs sit below the mutated step, and
+  a command is then held while the commands ahead of it in the verify queue
+  take their IDs. The note now says that commands without data are taken at
+  most 4 cycles apart, whichever IDs are free. The bound is exact. When no
+  SQ read, CQE or flush competes, the resource stage and the verify and
+  write stages each pass one command every 4 cycles, whatever its data, so
+  the design keeps the bound with no margin to lose and one cycle more is a
+  fault. The ``errors`` case frees IDs 0 to 7 and 31, which puts 8 free IDs
+  below every step from ID 8 up, the only steps where bit 3 can be set.
+- Memory pair, starvation count cleared by a read instead of by its
+  absence. Besides losing the starvation rule, the mutant counts the cycles
+  in which the CQ pair serves the engine with no drive read, so ``arready``
+  falls with no read outstanding. The note now says that ``arready`` is high
+  in every such cycle, and the bench checks it on every cycle of every run.
+  A bound on the wait of a CQE write would not separate the two. The return
+  buffer alone ends every unbroken run of drive reads at a pair within 20
+  cycles, because an AR is taken in such a run only in its first 5 cycles
+  and a burst has at most 16 beats. The mutant's worst wait is therefore
+  bounded much as the design's is, and the ``review`` case (eight CQEs in
+  182 cycles, and on the bench of commit 620623f 164 cycles against 269
+  with the mutant) shows only a mean.
+- PRP builder, ``!err_shape`` inverted in the list take. A good list is then
+  taken when its first row is queued instead of after its third page, and a
+  list that fails its shape check as its third page is built takes a list
+  and frees it at its verdict. Neither breaks a port rule, but the extra
+  take moves the next list to the other PRP pair. The note now gives the
+  order in which lists are taken, from alternate pairs, and when a command
+  takes one. In ``errors`` a list of each of three shapes that fail in the
+  entry after the step that builds their third page sits between two good
+  lists, which must take alternate pairs.
+
+Three survivors stay, for these reasons.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why no run fails
-   * - Intake, bit 3 of the free ID count stuck at 0 inside the sum
-     - The count comes out 8 short only when at least 8 free IDs sit below
-       the mutated step, and it holds a command back only when the true
-       count is at most 8 above the commands still in the verify queue.
-       Since ID 31 is always free, the hold ends once those commands take
-       their IDs. It costs a few cycles, and no port rule sees it.
    * - PRP builder, reset of ``pace_pending`` lost
      - The register loads the scatter transfer every cycle, and
        ``rc_sg_ready`` is low through the reset, so it is 0 before the reset
@@ -479,18 +563,6 @@ The other survivors stay, for these reasons.
    * - Doorbell unit, dirty bits of a disabled drive kept
      - The pick already skips disabled drives, and the end of the flush
        clears the bits before the drive can be enabled again.
-   * - Memory pair, starvation count cleared by a read instead of by its
-       absence (control logic)
-     - The slave leaves a cycle without a read at the pair after every burst
-       and every few short reads, and the waiting write takes it. In the
-       ``review`` case eight CQEs complete in 182 cycles under back-to-back
-       16-beat reads. On the bench of commit 620623f they took 164 cycles,
-       and 269 with the mutant.
-   * - PRP builder, ``!err_shape`` inverted in the list take (control logic)
-     - A good list is then taken when its first row is queued instead of at
-       its third page, a cycle or two later and within the row queue. A list
-       that fails its shape check may take a list and drop it at its verdict.
-       Neither shows at the ports.
 
 The coverage check lists six points that no run reaches. The defaults of
 the full case statements in the APB bridge and in the register block have
@@ -521,7 +593,8 @@ from all ones, ``errors`` among them.
 
 The whole sign-off of run ``final2``, on the frozen RTL of commit c4ed982 and
 the bench of commit ce2513f, passed the gate-level check with all 22 items,
-and its bench, coverage and mutant checks with the figures above.
+and its bench, coverage and mutant checks with the figures above. The
+gate-level check has not been run on the bench with the three bounds.
 
 Limits
 ------
@@ -546,6 +619,12 @@ Limits
   so for such a command either completion passes. ``review`` does not count
   how often each one comes.
 - Round-robin order of the doorbell unit and the scanner is not checked.
+- The intake rate and the list pairs are checked only in their cases in
+  ``errors``, where the bench holds the conditions that the note gives.
+  Elsewhere the bench does not know the drive reads, CQEs and free lists
+  closely enough to the cycle.
+- The wait of a CQE write behind drive reads has no bound in the note and
+  none in the bench.
 - A register write that meets a command's check is not tested, since the
   note leaves the order free.
 - The six-cycle minimum of an APB access is not checked.

@@ -247,6 +247,9 @@ module flexen_nie_tb;
                                      : generation_modes[1] ? "accepted commands from 1"
                                      : generation_modes[2] ? "transferred commands from 0"
                                      : "transferred commands from 1");
+    $display("arready checked on %0d cycles with no read outstanding", idle_ar_cycles);
+    if (idle_ar_cycles == 0)
+      fail("arready never checked with no read outstanding");
     if (pt_mismatches != 0)
       error_count++;
     if (pt_checked < 1000)
@@ -552,6 +555,7 @@ module flexen_nie_tb;
   int         dm_force_group [DRIVES]; // post exactly this many in one write
   bit         dm_partial_next [DRIVES];
   bit         dm_freeze_head [DRIVES]; // report a stale SQ head
+  int         dm_post_below [DRIVES];  // post only commands in lower slots, -1 for any
   int         dm_tail_abs [DRIVES];
   int         dm_fetch_abs [DRIVES];
   int         dm_head_abs [DRIVES];
@@ -578,6 +582,7 @@ module flexen_nie_tb;
     dm_force_group[d] = 0;
     dm_partial_next[d] = 0;
     dm_freeze_head[d] = 0;
+    dm_post_below[d] = -1;
     dm_tail_abs[d] = 0;
     dm_fetch_abs[d] = 0;
     dm_head_abs[d] = 0;
@@ -1027,10 +1032,15 @@ module flexen_nie_tb;
     queue_write(w);
   endfunction
 
+  function automatic bit may_post(int d, int index);
+    return dm_ready_cycle[d][index] <= cycle
+        && (dm_post_below[d] < 0 || dm_ready[d][index].slot < dm_post_below[d]);
+  endfunction
+
   function automatic int pick_ready(int d);
     int choices [$];
     for (int i = 0; i < dm_ready_cycle[d].size(); i++)
-      if (dm_ready_cycle[d][i] <= cycle)
+      if (may_post(d, i))
         choices.push_back(i);
     if (choices.size() == 0)
       return 0;
@@ -1076,7 +1086,7 @@ module flexen_nie_tb;
     int count;
     count = 0;
     for (int i = 0; i < dm_ready_cycle[d].size(); i++)
-      if (dm_ready_cycle[d][i] <= cycle)
+      if (may_post(d, i))
         count++;
     return count;
   endfunction
@@ -1386,6 +1396,27 @@ module flexen_nie_tb;
       if (rc_cpl_valid || s_axi_bvalid || s_axi_rvalid || m_axi_awvalid || m_axi_wvalid)
         fail($sformatf("a valid is high during the core reset or clear (cpl %0b b %0b r %0b maw %0b mw %0b)",
                        rc_cpl_valid, s_axi_bvalid, s_axi_rvalid, m_axi_awvalid, m_axi_wvalid));
+    end
+  end
+
+  // ARREADY WITH NO READ OUTSTANDING
+  // Once the ports are ready, a cycle that starts with every accepted read
+  // beat transferred must have ARREADY high.
+  longint read_beats_open = 0;
+  longint idle_ar_cycles = 0;
+
+  always @(posedge clk) begin : idle_arready_check
+    longint opened;
+    if (!rst_n) begin
+      read_beats_open <= 0;
+    end else begin
+      if (since_release >= 264 && read_beats_open == 0) begin
+        idle_ar_cycles++;
+        if (!s_axi_arready)
+          fail("arready low with no read beat outstanding");
+      end
+      opened = (s_axi_arvalid && s_axi_arready) ? longint'(s_axi_arlen) + 1 : 0;
+      read_beats_open <= read_beats_open + opened - longint'(s_axi_rvalid && s_axi_rready);
     end
   end
 
@@ -2142,6 +2173,40 @@ module flexen_nie_tb;
     send_command(build_command(STREAM_MAIN, 6, 3, 2, 2'b01, 1));
     wait_idle();
 
+    // Lists whose third page comes in the last step of an entry and whose next
+    // entry fails the shape check take no list, so the good lists around them
+    // keep to alternate PRP pairs
+    begin
+      nie_command good [$];
+      int         entry_pages [$];
+      int         bad_entry;
+      entry_pages = '{8};
+      good.push_back(build_paged_command(STREAM_MAIN, 4, 1, entry_pages));
+      send_command(good[0]);
+      for (int v = 0; v < 3; v++) begin
+        case (v)
+          0: begin entry_pages = '{3, 2, 1}; bad_entry = 1; end
+          1: begin entry_pages = '{4, 2, 1}; bad_entry = 1; end
+          default: begin entry_pages = '{1, 2, 2, 1}; bad_entry = 2; end
+        endcase
+        c = build_paged_command(STREAM_MAIN, 4, 1, entry_pages);
+        c.sg_addr[bad_entry] += 64'h200;
+        send_command(c);
+        entry_pages = '{8};
+        good.push_back(build_paged_command(STREAM_MAIN, 4, 1, entry_pages));
+        send_command(good[good.size() - 1]);
+      end
+      wait_idle();
+      $display("lists of the good commands around shape faults: %0d %0d %0d %0d", good[0].list_index,
+               good[1].list_index, good[2].list_index, good[3].list_index);
+      for (int i = 1; i < good.size(); i++)
+        if (good[i].list_index < 0 || good[i - 1].list_index < 0)
+          fail($sformatf("tag %04h or tag %04h was served without a list", good[i - 1].tag, good[i].tag));
+        else if (good[i].list_index / 16 == good[i - 1].list_index / 16)
+          fail($sformatf("tag %04h took list %0d, on the same PRP pair as list %0d of tag %04h before it",
+                         good[i].tag, good[i].list_index, good[i - 1].list_index, good[i - 1].tag));
+    end
+
     // SQ full: the drive reports a stale head, so the engine must stop at 31 entries
     apb_read(drive_reg(3, DRV_STATE), data);
     start_head = int'(data[20:16]);
@@ -2179,6 +2244,57 @@ module flexen_nie_tb;
     wait_cycles(500);
     dm_post_budget[5] = -1;
     wait_idle();
+
+    // Command IDs 0 to 7 and 31 free, the rest busy, and the SQ empty: commands
+    // without data offered back to back must still go one every 4 cycles
+    begin
+      nie_command burst [$];
+      int         waited;
+      dm_post_budget[6] = 0;
+      for (int i = 0; i < 31; i++)
+        send_command(build_command(STREAM_MAIN, 6, 1, 1, 2'b00, 0));
+      wait_fetched(6, 31);
+      dm_post_below[6] = 8;
+      dm_post_budget[6] = 8;
+      waited = 0;
+      while (outstanding[6] > 23) begin
+        @(negedge clk);
+        waited++;
+        if (waited > 20000)
+          abort_run($sformatf("drive 6: %0d commands outstanding, expected 23", outstanding[6]));
+      end
+      wait_cycles(100);
+
+      // Fetches are held so that no SQ read meets the SQE writes
+      fetch_enabled = 0;
+      for (int i = 0; i < 8; i++) begin
+        burst.push_back(build_command(STREAM_MAIN, 6, 1, 1, 2'b00, 0));
+        send_command(burst[i]);
+      end
+      waited = 0;
+      while (cmd_queue.size() > 0 && waited < 1000) begin
+        @(negedge clk);
+        waited++;
+      end
+      wait_cycles(10);
+      if (cmd_queue.size() > 0) begin
+        fail($sformatf("drive 6: %0d of 8 commands not taken with IDs and SQ room free", cmd_queue.size()));
+      end else begin
+        string gaps;
+        gaps = "";
+        for (int i = 1; i < burst.size(); i++) begin
+          gaps = {gaps, $sformatf(" %0d", burst[i].issue_cycle - burst[i - 1].issue_cycle)};
+          if (burst[i].issue_cycle - burst[i - 1].issue_cycle > 4)
+            fail($sformatf("drive 6: command %0d of %0d taken %0d cycles after the one before, with IDs and SQ room free",
+                           i + 1, burst.size(), burst[i].issue_cycle - burst[i - 1].issue_cycle));
+        end
+        $display("drive 6 with IDs 8 to 30 busy took commands%s cycles apart", gaps);
+      end
+      fetch_enabled = 1;
+      dm_post_below[6] = -1;
+      dm_post_budget[6] = -1;
+      wait_idle();
+    end
 
     // List pool exhausted by valid commands, then released. Two-page commands of two
     // entries go first and must leave the whole pool to the three-page ones.

@@ -26,6 +26,7 @@ run_step() {
 run_step unit make unit
 run_step model make model-test model-vectors
 run_step bench make ${CI_BENCH_TARGET:-mutants-signoff}
+run_step bench-bounds make bench-bound-test
 run_step flow make ci-flow
 run_step equivalence make equivalence
 run_step early make early

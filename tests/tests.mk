@@ -1,5 +1,5 @@
 # UNIT BENCHES
-.PHONY: unit model-test bench-signoff mutants-signoff ci size-trial picture
+.PHONY: unit model-test bench-signoff mutants-signoff bench-bound-test ci size-trial picture
 
 unit:
 	tests/unit/run.sh
@@ -15,6 +15,32 @@ bench-signoff:
 
 mutants-signoff:
 	signoff run signoff/flexen_nie.toml --only lock,design,bench,coverage,mutants --out build/signoff/mutants
+
+# BENCH BOUND SELF-TEST
+# Each bound that the bench checks must fail its run on a copy of the RTL with one
+# mutant applied from tests/cases. The copy has a timescale file first, as the
+# bench has none of its own.
+BOUND_TEST_DIR = $(BUILD)/bound_test
+BENCH_FILES := tb/nie_tb_pkg.sv tb/nie_axi_txn.sv tb/nie_passthru_check.sv tb/flexen_nie_tb.sv
+BENCH_MODELS := tests/models/ICGx1_ASAP7_75t_R.sv tests/models/fakeram_256x128.sv tests/models/fakeram7_256x34.sv
+
+# $(call bench_bound_case,CASE,RTL_FILE,RUN,MESSAGE)
+define bench_bound_case
+rm -rf $(BOUND_TEST_DIR)/$(1) && mkdir -p $(BOUND_TEST_DIR)/$(1)
+cp rtl/*.sv $(BOUND_TEST_DIR)/$(1)/
+sed -i -f tests/cases/$(1).sed $(BOUND_TEST_DIR)/$(1)/$(2)
+@if cmp -s rtl/$(2) $(BOUND_TEST_DIR)/$(1)/$(2); then echo "bench-bound-test: $(1).sed changed nothing"; exit 1; fi
+printf '`timescale 1ns/1ps\n' > $(BOUND_TEST_DIR)/$(1)/timescale.sv
+@if $(UNIT_SIM) $(BOUND_TEST_DIR)/$(1)/timescale.sv $(BENCH_MODELS) \
+  $(patsubst rtl/%,$(BOUND_TEST_DIR)/$(1)/%,$(shell cat rtl/files.f)) $(BENCH_FILES) --top flexen_nie_tb +test=$(3) \
+  > $(BOUND_TEST_DIR)/$(1)/run.log 2>&1; then echo "bench-bound-test: the $(3) run passed with $(1)"; exit 1; fi
+grep -m 1 -F '$(4)' $(BOUND_TEST_DIR)/$(1)/run.log
+endef
+
+bench-bound-test:
+	$(call bench_bound_case,intake_free_count_bit3,nie_intake.sv,errors,with IDs and SQ room free)
+	$(call bench_bound_case,mem_pair_starved_by_read,nie_mem_pair.sv,errors,arready low with no read beat outstanding)
+	$(call bench_bound_case,prp_take_shape_inverted,nie_prp_builder.sv,errors,on the same PRP pair as list)
 
 # CONTINUOUS INTEGRATION
 ci:
