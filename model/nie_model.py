@@ -271,6 +271,8 @@ class Engine:
         self.slots = [[Slot() for _ in range(CID_SLOTS)] for _ in range(DRIVES)]
         self.generation = [0] * DRIVES
         self.list_busy = [False] * LISTS
+        # Lists are taken from the two PRP pairs in turn, and the first comes from lists 0 to 15.
+        self.last_pair = 1
         self.lists = [[0] * LIST_ENTRIES for _ in range(LISTS)]
         self.unexpected = 0
         self.db_errors = 0
@@ -350,12 +352,14 @@ class Engine:
             spare = [index for index, busy in enumerate(self.list_busy) if not busy]
             if not spare:
                 return self._wait("no_list")
-            list_index = spare[0]
+            other_pair = [index for index in spare if index // (LISTS // 2) != self.last_pair]
+            list_index = (other_pair or spare)[0]
 
         self.waiting = None
         prp2 = verdict.prp2
         if list_index is not None:
             self.list_busy[list_index] = True
+            self.last_pair = list_index // (LISTS // 2)
             for index, page in enumerate(verdict.list_entries):
                 self.lists[list_index][index] = page
             prp2 = list_address(self.window_base, list_index)

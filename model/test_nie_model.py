@@ -218,12 +218,15 @@ def test_first_list_from_empty_pool_is_zero():
     assert data[0:16] == (0x11000).to_bytes(8, "little") + (0x12000).to_bytes(8, "little")
 
 
-def test_second_list_is_next_lowest():
+def test_lists_alternate_between_pairs():
     engine = engine_with_drive()
     engine.offer(command(nlb=23, tag=1), scatter((0x10000, 0x3000)))
-    result = engine.offer(command(nlb=23, tag=2), scatter((0x20000, 0x3000)))
-    assert result.list_index == 1
-    assert result.sqe[32:40] == (BASE + 0x0E00).to_bytes(8, "little")
+    second = engine.offer(command(nlb=23, tag=2), scatter((0x20000, 0x3000)))
+    third = engine.offer(command(nlb=23, tag=3), scatter((0x30000, 0x3000)))
+    assert second.list_index == 16
+    assert second.sqe[32:40] == (BASE + 0x10C00).to_bytes(8, "little")
+    assert third.list_index == 1
+    assert third.sqe[32:40] == (BASE + 0x0E00).to_bytes(8, "little")
 
 
 # SQE ASSEMBLY
