@@ -187,8 +187,12 @@ views-commit: views
 # SIGN-OFF
 # One whole run of the sign-off command on the final layout, then the project's own checks, and the hand-off SDC
 # against the run's port slacks.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
+
 signoff: $(BUILD)/final.gds views
-	signoff run signoff/$(TOP).toml
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
 	$(MAKE) check-handoff-sdc
 
