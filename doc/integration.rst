@@ -42,9 +42,8 @@ Clocks and resets
 Timing at the boundary
 ----------------------
 
-Input and output budgets count from the mean clock arrival at the port
-registers. The pass-through stages are clocked between 250 and 330 ps after
-the clock pin (late-derated at SS), which is the window the neighbours
+Input and output budgets count from the mean clock arrival at the port registers. The pass-through stages are
+clocked between 250 and 330 ps after the clock pin (late-derated at SS), which is the window the neighbours
 budget against.
 
 .. list-table::
@@ -68,6 +67,136 @@ budget against.
 
 Inputs are taken as driven by ``BUFx4_ASAP7_75t_R`` and outputs as loaded
 with 4 fF. Minimum delays are zero.
+
+Measured figures
+^^^^^^^^^^^^^^^^
+
+``make boundary-doc`` measures what a neighbour sees at each bus by flat timing of the routed block, and writes it
+to FLEXEN-NIE boundary timing. Every figure counts from the rising edge at the block's clock pin, ``clk`` or, for
+APB, ``pclk``. It is the worst over the bus's bits and both transitions, at SS and at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Meaning
+   * - Setup
+     - How long before the clock edge at the clock pin an input must be stable at its pin. It is the data's late
+       delay from the pin to the register plus the register's setup time, less the clock's early delay from the
+       clock pin to the register. A negative setup lets the data arrive after the edge.
+   * - Hold
+     - How long after the clock edge an input must stay stable at its pin. It is the clock's late delay plus the
+       hold time, less the data's early delay.
+   * - Latest and earliest clock to output
+     - The time from the clock edge at the clock pin to the output's crossing at its pin.
+   * - Registers
+     - The clock's arrival, early to late, at the registers that capture or drive the bus.
+
+The figures are taken under the functional constraints, with the sign-off's parasitics and its derates (5% early
+and late on cells and nets, 10% on the SRAMs), and without the clock uncertainty, which the top adds once for its
+own clock. Each input and each clock pin is driven by a ramp with the slew that ``BUFx4_ASAP7_75t_R`` gives it in
+the constraints, so a figure holds at the pin and leaves out the driver's own delay. Outputs carry 4 fF.
+
+Setup and hold follow the block's insertion delay, which the register windows show. The budgets above assume
+that the neighbour's registers see the clock at the block's mean arrival, so the top's tree must reach the block's
+clock pin earlier than those registers by about that arrival. On run ``final2`` the four pass-through stages lie
+inside the 250 to 330 ps window at SS.
+
+The resets, the test pins and the scan ports are not in the table. ``rst_n`` and ``presetn`` are asynchronous and
+bounded to 1 ns inside, and the scan ports are used only in shift mode at 10 ns, which this measurement does not
+cover.
+
+Pass-through latency
+^^^^^^^^^^^^^^^^^^^^
+
+Each direction has two register stages with no reset and no enable. The neighbours count the latency from the
+edge that samples the input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Edge n
+     - Edge n+1
+     - Edge n+2
+   * - Forward, host to switch
+     - ``u_passthru.fwd_stage_a`` (west strip) takes ``pt_in_data``
+     - ``u_passthru.fwd_stage_b`` (east strip) takes stage A and drives ``pt_out_data``
+     - The switch takes ``pt_out_data``
+   * - Credit return, switch to host
+     - ``u_passthru.credit_stage_a`` (east strip) takes ``pt_cr_in``
+     - ``u_passthru.credit_stage_b`` (west strip) takes stage A and drives ``pt_cr_out``
+     - The host takes ``pt_cr_out``
+
+Liberty views and flat timing
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The Liberty views are meant to give the same figures as flat timing when the top times the block as one cell.
+Their setup and hold tables already hold the block's derates, but their clock-to-output tables hold none. A top
+that applies the usual 5% derate to cell and net delays, as the check below does, derates those arcs and leaves
+the checks alone, and then times the block as flat timing does. A top must not derate the view's checks as well.
+
+``make check-views`` times each view in a one-cell top under the functional
+constraints and the same slews, and compares every bit of every bus in
+FLEXEN-NIE boundary timing with flat timing, within 2 ps or 1%, whichever is
+larger. On the views of release 1.0 it passes for all 360 figures (60 buses,
+two figures each, three views). The largest difference is +0.99 ps, on the
+setup of ``s_axi_arburst[1]`` in the slow view.
+
+The first views written by ``make views`` failed 285 of the 360 figures, by
+up to 40 ps on the latest clock to output of ``pt_out_data[211]`` at SS. Two
+causes were found in trial sessions on the same database:
+
+- The views were written on the router's own extraction, which gives most
+  nets, clock nets among them, 4 to 24% more capacitance than the sign-off's
+  extraction. That moved the bus figures by 5 ps at the median at SS and by
+  24 ps at most.
+- The router times two inputs of a gate that carry one signal as switching
+  together, and the sign-off's timer takes them one at a time. Through cells
+  such as ``AO332x1`` with two inputs on one net, the views then gave earlier
+  early times and later late times than flat timing, on paths of the slave
+  and the doorbell unit, by up to 18 ps.
+
+The views are now written on the hand-off SPEF, which OpenROAD extracts as
+the sign-off does, with such inputs timed one by one. If the router is right
+about inputs that switch together, the sign-off's timer is optimistic on
+early paths through such gates by up to 18 ps, inside the block as well as at
+the boundary. No check here settles which timer is right.
+
+Pins
+----
+
+The routed pins stand as the floorplan places them. West and east pins are on M4 and M6, north and south pins on
+M5 and M7, and the supply straps on M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Buses, in the order of the LEF
+   * - West
+     - ``rc_sg_data``, ``rc_cmd_data``, ``rc_cpl_data``, ``rc_cpl_valid``, ``rc_cpl_ready``, ``rc_cmd_valid``,
+       ``rc_sg_ready``, ``rc_sg_valid``, ``rc_cmd_ready`` at the band's height, then ``pt_cr_out`` and
+       ``pt_in_data`` in the upper 42 um
+   * - North
+     - ``apb_penable``, ``apb_paddr``, ``presetn``, ``pclk``, ``apb_pwrite``, ``apb_pwdata``, ``apb_pslverr``,
+       ``apb_psel``, ``apb_pready``, ``apb_prdata`` in the west strip, ``scan_en``, ``clk`` and ``rst_n`` at the
+       centre channel, ``scan_out``, ``test_mode`` and ``scan_in`` in the east strip
+   * - East
+     - ``pt_out_data``, ``pt_cr_in`` in the upper 42 um
+   * - South
+     - ``m_axi_*`` east of the centre, then the ``s_axi_*`` buses towards the west
+
+The LEF lists the pins edge by edge, clockwise from the west. It walks the west edge from south to north, the
+north edge from west to east, the east edge from north to south and the south edge from east to west. On each edge the buses
+follow in the order their first pin is met on that walk, and a bus's bits in the order they stand. The supply
+pins come last. Note that the pin placer does not keep a bus's bits in index order, and that buses on one edge
+interleave. The top must take each bit's place from the LEF. ``pt_out_data[i]`` stands within 0.2 um of the
+height of ``pt_in_data[i]``, and ``pt_cr_in[i]`` of ``pt_cr_out[i]``, so the pass-through runs straight across
+the block.
+
+``make check-pins`` holds the committed LEF to this order and to the routed DEF, pin by pin in side, layer and
+place. On run ``final2`` it passes for all 1,851 pins.
 
 Power
 -----
@@ -96,6 +225,148 @@ Firmware
 Hand-off views
 --------------
 
-``make views`` builds the GDS, a LEF whose pins follow the floorplan's order
-by interface and edge, Liberty for each corner, the final netlist, SPEF and
-the SDC, all from the routed database.
+Release 1.0 hands over the views below, all built from the routed database
+of run ``release``, which equals that of run ``final2`` byte for byte (same
+final DEF and netlist). ``make views`` builds every one of them into the build
+folder, and ``make views-commit`` copies the committed ones into ``views/``.
+Every sign-off builds them again and compares them with the committed copies
+(Liberty figures within 1% or 0.5 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Make target
+     - Corner or mode
+     - Committed
+   * - GDS (``final.gds``)
+     - ``make gds``
+     - all
+     - no
+   * - Final netlist (``views/flexen_nie.v`` in the build folder)
+     - ``make views``
+     - all
+     - no
+   * - SPEF (``views/flexen_nie.spef`` in the build folder)
+     - ``make views``
+     - one RC set for every corner, as the kit has
+     - no
+   * - LEF, ``views/flexen_nie.lef``
+     - ``make views``
+     - all
+     - yes
+   * - Liberty, ``views/flexen_nie_slow.lib``
+     - ``make views``
+     - SS, 0.63 V, 100 C, ``func``
+     - yes
+   * - Liberty, ``views/flexen_nie_typical.lib``
+     - ``make views``
+     - TT, ``func``
+     - yes
+   * - Liberty, ``views/flexen_nie_fast.lib``
+     - ``make views``
+     - FF, ``func``
+     - yes
+   * - SDC, ``views/flexen_nie_func.sdc``
+     - ``make views``
+     - ``func``, SS, TT and FF
+     - yes
+   * - SDC, ``views/flexen_nie_shift.sdc``
+     - ``make views``
+     - ``shift``, SS, TT and FF
+     - yes
+   * - Boundary timing, FLEXEN-NIE boundary timing
+     - ``make boundary-doc``
+     - ``func``, SS and FF
+     - yes
+
+The SPEF is extracted by OpenROAD with the kit's pattern rules, as the
+sign-off extracts, and every Liberty view and the SDC's figures are timed on
+it. Each Liberty view is written in a session of its own, from the functional
+constraints without their driving cells. The SRAMs have only a typical view,
+so arcs through them are estimates.
+
+Hand-off constraints
+^^^^^^^^^^^^^^^^^^^^
+
+Each hand-off SDC sources nothing. It holds the clocks, uncertainty, derates,
+case analysis, drive and load of its mode, every exception with its reason,
+and the port budgets as figures against the clock. The clocks are propagated.
+Set ``flexen_nie_corner`` to ``SS``, ``TT`` or ``FF`` before the file is
+read. ``SS`` is the default, and any other value stops with an error.
+
+The budgets count from the mean clock arrival at the registers. Setup is
+timed from the late arrival at the register nearest that mean and hold from
+its early arrival, on inputs and outputs alike, because the timer takes a
+reference register's arrival in that way. An input delay is therefore the
+budget plus the arrival, and an output delay is the budget less it. The
+arrivals below were measured on the hand-off SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Mean (ps)
+     - Early (ps)
+     - Late (ps)
+   * - SS
+     - ``clk``
+     - 276.634
+     - 255.538
+     - 297.737
+   * - SS
+     - ``pclk``
+     - 171.499
+     - 159.036
+     - 183.977
+   * - TT
+     - ``clk``
+     - 207.952
+     - 191.839
+     - 224.074
+   * - TT
+     - ``pclk``
+     - 128.888
+     - 119.815
+     - 137.988
+   * - FF
+     - ``clk``
+     - 169.312
+     - 157.062
+     - 181.564
+   * - FF
+     - ``pclk``
+     - 105.155
+     - 98.042
+     - 112.281
+
+To time shift mode in OpenSTA, remove the ``when`` condition of the clock
+gate's CLK to GCLK arc from a run-time copy of the kit's sequential Liberty.
+With the test enable held at 1 the timer otherwise passes no rising edge
+through the gate, and the gated registers go untimed.
+
+Port slacks against sign-off
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make check-handoff-sdc`` times each hand-off SDC in sta from the hand-off
+netlist, the hand-off SPEF and the kit's Liberty, in both modes at SS and FF,
+and compares the worst slack of each port group, setup and hold, with the
+sign-off's. A second run uses the sign-off's SPEF with the arrivals that it
+gives at the sign-off's own reference registers, so that the SDC is the only
+difference. On the views of release 1.0, with the facts of run ``final2``:
+
+.. code-block:: text
+
+   func   SS     hand-off  largest difference   -0.054 ps (APB out setup), limit 0.25 ps
+   func   SS     sign-off  largest difference    0.001 ps (pass-through in hold), limit 0.01 ps
+   func   FF     hand-off  largest difference   -0.073 ps (scan in setup), limit 0.25 ps
+   func   FF     sign-off  largest difference    0.001 ps (AXI slave in setup), limit 0.01 ps
+   shift  SS     hand-off  largest difference    0.054 ps (scan in setup), limit 0.25 ps
+   shift  SS     sign-off  largest difference    0.001 ps (pass-through in hold), limit 0.01 ps
+   shift  FF     hand-off  largest difference    0.073 ps (scan out setup), limit 0.25 ps
+   shift  FF     sign-off  largest difference    0.001 ps (scan in setup), limit 0.01 ps
+   check-handoff-sdc: PASS
+
+The check fails on an SDC whose pass-through input budget is 10 ps short
+(``make check-handoff-sdc-test``). The typical corner is not compared.
