@@ -7,12 +7,11 @@ foreach lib $::env(VIEW_LIB_FILES) { read_liberty $lib }
 foreach lib $::env(MACRO_LIB_FILES) { read_liberty $lib }
 
 # DESIGN
-# The wires are extracted before the constraints are read, so that the register nearest the mean is chosen on the
-# arrivals that the timing uses.
+# The parasitics are read before the constraints, so that the register nearest the mean is chosen on the arrivals
+# that the timing uses. They are the hand-off SPEF, so that the SDC's figures are those that an integrator reads.
 read_db $::env(STAGE_INPUT)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-source $::env(ROUTER_HOOKS)/extract.tcl
+read_spef $::env(VIEW_SPEF)
+source $::env(ROUTER_HOOKS)/view_model.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 

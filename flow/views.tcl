@@ -10,18 +10,16 @@ foreach lib $::env(MACRO_LIB_FILES) { read_liberty $lib }
 
 # DESIGN
 read_db $::env(STAGE_INPUT)
+read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-source $::env(ROUTER_HOOKS)/extract.tcl
+source $::env(ROUTER_HOOKS)/view_model.tcl
 
 # TIMING VIEW
 write_timing_model -library_name $::env(TOP)_$::env(VIEW_CORNER) $::env(VIEW_OUTPUT)_$::env(VIEW_CORNER).lib
 
 # VIEWS OF THE SLOW SESSION
 if {$::env(VIEW_CORNER) eq "slow"} {
-  write_spef $::env(VIEW_OUTPUT).spef
   write_verilog $::env(VIEW_OUTPUT).v
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_OUTPUT).unordered.lef
 }

@@ -19,10 +19,10 @@ GROUPS = [
 # then differ by no more than the rounding of the figures and of the slacks, both to 0.001 ps.
 SDC_TOLERANCE_PS = 0.01
 
-# With the hand-off SPEF, the router's extraction stands in for the sign-off's, so each slack moves by the share of
-# its path that the two extract differently. The sign-off's own record allows a slack 2% of the period between
-# runs, and the same share is allowed here.
-EXTRACTION_SHARE = 0.02
+# The hand-off SPEF is extracted as the sign-off extracts, and its figures are measured by the router, which
+# reads the arrivals on it to within the figure tolerance below. The reference register may differ, so each
+# slack may move by that tolerance at both ends of its path and by the rounding of the figures.
+HANDOFF_TOLERANCE_PS = 0.25
 
 # The router and sta calculate delays on the same parasitics a little differently, by 0.06 ps at most here.
 FIGURE_TOLERANCE_PS = 0.1
@@ -194,7 +194,7 @@ def compare(args):
         reference_rows, period = signoff_rows(facts)
         reference = by_group(reference_rows, facts)
         measured = by_group(handoff_rows(path), path)
-        limit = SDC_TOLERANCE_PS if parasitics == "sign-off" else EXTRACTION_SHARE * period
+        limit = SDC_TOLERANCE_PS if parasitics == "sign-off" else HANDOFF_TOLERANCE_PS
         worst = (0.0, "")
         for key in sorted(set(reference) | set(measured)):
             compared += 1

@@ -5,27 +5,27 @@
 # arrival, both in ps. Set flexen_nie_corner to SS, TT or FF before this file is read (SS by default).
 #
 #   corner  clock  mean      early     late      register nearest the mean
-#   SS      clk    270.505   249.057   291.938   u_regs.gen_drive[11].dstrd_bits[2]$_SDFFE_PP0P_/CLK
-#   SS      pclk   167.083   154.980   179.186   u_apb_bridge.reg_wdata[4]$_DFFE_PP_/CLK
-#   TT      clk    202.017   186.725   217.303   u_regs.gen_drive[2].nsid_words[17]$_SDFFE_PP0P_/CLK
-#   TT      pclk   125.013   116.371   133.603   u_apb_bridge.apb_pready$_SDFF_PP0_/CLK
-#   FF      clk    163.694   152.279   175.111   u_prp_builder.fin_second_page[2]$_DFFE_PP_/CLK
-#   FF      pclk   101.542   94.452    108.649   u_apb_bridge.apb_prdata[19]$_SDFFE_PP0P_/CLK
+#   SS      clk    276.634   255.538   297.737   u_prp_builder.prp1[43]$_DFFE_PP_/CLK
+#   SS      pclk   171.499   159.036   183.977   u_apb_bridge.reg_wdata[1]$_DFFE_PP_/CLK
+#   TT      clk    207.952   191.839   224.074   u_intake.wr_accept$_SDFFE_PP0P_/CLK
+#   TT      pclk   128.888   119.815   137.988   u_apb_bridge.apb_prdata[20]$_SDFFE_PP0P_/CLK
+#   FF      clk    169.312   157.062   181.564   u_regs.gen_drive[5].nsid_words[53]$_SDFFE_PP0P_/CLK
+#   FF      pclk   105.155   98.042    112.281   u_apb_bridge.u_ack_sync.meta_stage$_DFF_P_/CLK
 if {![info exists flexen_nie_corner]} {
   set flexen_nie_corner SS
 }
 switch -- $flexen_nie_corner {
   SS {
-    array set clock_early {clk 249.057 pclk 154.980}
-    array set clock_late {clk 291.938 pclk 179.186}
+    array set clock_early {clk 255.538 pclk 159.036}
+    array set clock_late {clk 297.737 pclk 183.977}
   }
   TT {
-    array set clock_early {clk 186.725 pclk 116.371}
-    array set clock_late {clk 217.303 pclk 133.603}
+    array set clock_early {clk 191.839 pclk 119.815}
+    array set clock_late {clk 224.074 pclk 137.988}
   }
   FF {
-    array set clock_early {clk 152.279 pclk 94.452}
-    array set clock_late {clk 175.111 pclk 108.649}
+    array set clock_early {clk 157.062 pclk 98.042}
+    array set clock_late {clk 181.564 pclk 112.281}
   }
   default {
     error "flexen_nie_corner is $flexen_nie_corner, but the arrivals are measured at SS, TT and FF only"
