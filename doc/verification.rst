@@ -593,8 +593,11 @@ from all ones, ``errors`` among them.
 
 The whole sign-off of run ``final2``, on the frozen RTL of commit c4ed982 and
 the bench of commit ce2513f, passed the gate-level check with all 22 items,
-and its bench, coverage and mutant checks with the figures above. The
-gate-level check has not been run on the bench with the three bounds.
+and its bench, coverage and mutant checks with the figures above. The whole
+sign-off of run ``release``, on the same RTL and the bench with the three
+bounds (commit b1efc83), passed the gate-level check with all 22 items, and
+its bench, coverage and mutant checks with 27 of 30 and 20 of 20 mutants
+caught.
 
 Limits
 ------

@@ -35,4 +35,10 @@ tree2      final, GDS          +14.6  0         +8.6         775        0      .
 freeze1    final, GDS          +36.9  0         +5.3         .          .      .               signoff_freeze.rst
 freeze     sign-off            +54.5  0         +0.7         262        0      8,698           signoff_freeze.rst
 final2     sign-off            +50.3  0         +7.0         262        0      8,789           signoff_freeze.rst
+release    sign-off, release   +50.3  0         +7.0         262        0      8,789           release.rst
 =========  ==================  =====  ========  ===========  =========  =====  ==============  ====================
+
+Run ``release`` rebuilt the database of run ``final2`` byte for byte from a
+clean checkout, on the outline that is now fixed in the floorplan's settings.
+The record "Closure by path class, and cells by class" takes that database
+apart by path class and by cell class.

@@ -8,131 +8,174 @@ doorbells over a 64-bit AXI4 master, and returns their completions out of
 order. The drives fetch entries and lists and post completions through a
 256-bit AXI4 slave, and a 288-bit bus with its credit return passes through
 the block in exactly two cycles each way. The block is hardened flat in
-ASAP7 at 1.0 GHz, with 16 SRAM macros and about 62,000 placed cells.
+ASAP7 at 1.0 GHz, with 16 SRAM macros and 62,029 placed standard cells on a
+die of 339.77 x 162.00 um.
 
-![Routed layout, M4 to M7](doc/images/layout.png)
+**Release 1.0** was built and signed off from commit b1efc83. The tag `v1.0`
+marks the commit that adds its records, which changes only documents. Its
+hand-off views are listed in the hand-off table of
+[doc/integration.rst](doc/integration.rst) ("Hand-off views").
 
-The routed block with M4 (blue), M5 (red), M6 (green) and M7 (yellow). The
-fourteen 256x128 macros stand in a row along the north edge, the pass-through
-crosses over them on M6, and the read return runs down the pair channels on
-M7. Drawn by `make picture` from the final GDS of run `final2` (below).
+![Floorplan as built, run release](doc/images/layout.png)
+
+The floorplan as built. The seven 256x128 macro pairs stand along the north
+edge with their west (W) and east (E) halves on either side of a channel, the
+CID pair sits in the logic band, and the placed cells are shaded grey-blue by
+their share of each 3.24 um square. Pins are marked along the die edge in one
+colour per interface, and the top signal routing is drawn faintly, M6 in
+green and M7 in orange. Drawn by `make picture` from the final DEF of run
+`final2`, which the release run rebuilt byte for byte.
 
 Targets and results
 -------------------
 
-Figures come from the whole sign-off of run `final2`, the layout of RTL
-c4ed982 built by the flow at commit 622b07e, recorded in
-[runs/signoff_freeze.rst](runs/signoff_freeze.rst), and from `make checks` on
-the same database. Nominal arrivals come from the ECO stage's own report in
-that run. Figures that rest on the SRAM macros' typical-only views are
-estimates.
+Figures come from run `release`: a clean checkout of commit b1efc83 with an
+empty build folder, `make signoff` (layout from synthesis to GDS, the whole
+sign-off with `--record`, then the project's own checks), and then
+`signoff run --release`, recorded in [runs/release.rst](runs/release.rst).
+The RTL is c4ed982. The run rebuilt the final DEF and netlist of run `final2`
+byte for byte. Nominal arrivals come from the ECO stage's own report, on the
+router's extraction. Figures that rest on the SRAM macros' typical-only views
+are estimates. Where a target holds in `func` and `shift` alike, both modes
+were measured.
 
 | Target | Limit | Measured | Met |
 |---|---|---|---|
 | Setup, func, SS with 5% OCV and 30 ps uncertainty | 0 ps | +50.3 ps | yes |
 | Setup, shift, SS | 0 ps | +7.38 ns | yes |
-| Hold, SS / TT / FF, 10 ps uncertainty | 0 ps | +30.4 / +20.9 / +7.0 ps | yes |
+| Hold, SS / TT / FF, 10 ps uncertainty, both modes | 0 ps | +30.4 / +20.9 / +7.0 ps | yes |
 | Port budgets (pass-through, RAID core, AXI, APB) | 500, 400, 450 ps, 4 ns | held by the sign-off's sdc check | yes |
-| Port registers' spread about the mean arrival (sign-off) | 50 ps | 40.5 ps | yes |
+| Port registers' spread about the mean arrival (sign-off), both modes | 50 ps | 40.5 ps | yes |
 | Port registers within 30 ps of their mean (plan) | 30 ps | 29.0 ps for the flow's 1,999 port registers about their own mean (nominal, routes); 40.5 ps for sign-off's 2,629 about the mean over all registers (SS) | on the flow's reading only |
-| SRAM clock pins, nominal (plan) | 275 to 290 ps | 276.8 to 286.1 ps (estimate) | yes |
-| Registers feeding the SRAMs, nominal (plan) | 310 to 333 ps | 304.7 to 321.8 ps, 37 of the slave's write data registers under 310 | **no** |
-| Insertion delay to every flop and SRAM clock pin, late-derated | 350 ps | 337.9 ps | yes |
-| Skew over the same pins, late-derated | 80 ps | 65.3 ps | yes |
-| Pass-through stage arrival | 250 to 330 ps | 255.4 to 316.2 ps | yes |
+| SRAM clock pins, nominal (plan) | 275 to 290 ps | 276.8 to 286.1 ps on the router's extraction; 288.2 to 297.5 ps on the sign-off's (estimates) | on the router's reading only |
+| Bank registers feeding the SRAMs, nominal (plan) | 310 to 333 ps | 310.3 to 321.8 ps, 772 registers | yes |
+| Port registers feeding the CQ pair, nominal (plan) | 250 to 320 ps | 304.7 to 317.0 ps, 279 registers; the 256 write data registers 297.1 to 310.1 ps in `make checks`, both modes | yes |
+| Insertion delay to every flop and SRAM clock pin, late-derated, func and shift | 350 ps | 337.9 ps in both | yes |
+| Skew over the same pins, late-derated, func and shift | 80 ps | 65.3 ps in both | yes |
+| Pass-through stage arrival, func and shift | 250 to 330 ps | 255.4 to 316.2 ps in both | yes |
 | Hold buffers, share of cell area | under 10% | 7.69% | yes |
 | SLVT, share of cells | at most 32% | 5.20% | yes |
 | Static IR drop per rail (estimate) | 3% | 1.20% VDD, 1.00% VSS | yes |
 | Scan chains | 24, at most 500 flops | 24, 87 to 471 flops, shift simulated | yes |
-| Utilization at the floorplan | 52% | 52.0% (55.5% placed) | yes |
+| Utilization at the floorplan | 52% | 52.0% at the floorplan, 55.5% routed (sign-off) | yes |
+| Die area, fixed at the RTL freeze (goal) | 55,000 to 55,100 um2 | 55,042 um2 | yes |
 | Cycles per submission | at most 8 | 6.83 | yes |
 | Cycles per completion | at most 8 | 6.82 | yes |
 | PRP entries per lane and cycle (2 lanes) | at least 0.95 | 1.00 | yes |
 | DRC, LVS, routing | clean | 0 markers, pass, 0 violations | yes |
 | Line and branch coverage | 90% | 99.6% and 99.1% | yes |
-| Cells (planned about 48,000) | ceiling 96,000 | 42,859 synthesized, 62,029 placed | yes |
+| Mutants caught, all modules / control logic | 85% / 70% | 27 of 30 / 20 of 20 | yes |
+| Standard cells (planned about 48,000) | ceiling 96,000 | 42,859 synthesized, 62,029 placed without taps and fill | yes |
+| Liberty views against flat timing, every bus, SS / TT / FF | 2 ps or 1% | within 0.99 ps, all 360 figures | yes |
+| Hand-off SDC against the sign-off's port slacks, both modes, SS and FF | 0.25 ps | within 0.073 ps | yes |
 
-Size and placed timing
-----------------------
+Insertion delay, skew and the pass-through window are measured by
+`make checks` in each mode in a session of its own, and all 10,924 clock pins
+arrive at the same time in both. The window of the port registers that feed
+the CQ pair is derived in doc/plan.rst ("Clock windows") from hold and setup
+into the CQ pins and the sign-off's port spread.
 
-`PRP_LANES` is 2. A trial synthesis that keeps the units as modules
-(`make size-trial`, RTL d9b8cb2) counts cells without scan, taps, the tree
-or repair. The plan gives the other lane counts.
+Cells and paths by class
+------------------------
 
-| Unit | Cells |
-|---|---|
-| Registers | 12,054 |
-| Intake | 8,819 |
-| PRP builder | 5,579 |
-| AXI slave | 3,727 |
-| Scanner | 2,803 |
-| Bank controllers and read mux | 2,243 |
-| Doorbell unit | 1,998 |
-| Pass-through | 888 |
-| Merge, CID table, APB bridge, wrappers and glue | 4,423 |
-| Total | 42,534 |
+`PRP_LANES` is 2. The placed design holds 62,029 standard cells without
+taps and fill (8,788.7 um2), against 42,859 from synthesis (`make
+cell-classes` on run `final2`'s database, recorded in
+[runs/closure.rst](runs/closure.rst)). The planned 48,000 compare with the
+62,029, which are 29% over the estimate.
 
-After detailed placement, with scan flops, clock gates, 5% OCV and 30 ps of
-setup uncertainty at SS, the worst setup slack is +18.1 ps in `func` and
-+7.36 ns in `shift`, with no failing endpoint in either (`make report-place`
-on the layout of run `final2`).
+| Class | Cells | um2 |
+|---|---|---|
+| Logic from synthesis | 31,424 | 3,097.6 |
+| Scan flops (the mux is in the cell) and reset synchronizer flops | 10,908 | 3,976.2 |
+| Clock gates | 16 | 5.5 |
+| Clock tree buffers | 1,487 | 199.3 |
+| Hold buffers | 8,108 | 675.5 |
+| Setup repair | 6,607 | 528.5 |
+| Slew and capacitance repair | 1,373 | 137.8 |
+| Port buffers | 1,742 | 152.4 |
+| Tie cells | 364 | 15.9 |
+| Total | 62,029 | 8,788.7 |
+| Taps, not counted above | 4,568 | 133.2 |
+
+The closure record gives the worst paths of each class in both modes, what
+limits each and the hold buffers that each needed. The worst setup path
+(+50.3 ps) is the RAID core's scatter input into the PRP builder's pacing
+carry, and the worst hold (+7.0 ps at FF) is on the pass-through inputs.
 
 Status
 ------
 
-The design is **signed off**: the whole sign-off of run `final2` ends
-SIGNOFF PASS, `make checks` passes on the same database, and
-`signoff/pending` is empty. A fresh clone of commit 452130f rebuilt the
-same final DEF and netlist, byte for byte, with `make gds`. The RTL is
-frozen at c4ed982 (doc/plan.rst, "RTL freeze"), with 7,091.3 um2 of
-standard cells in the scan netlist, from which the core of 52,893 um2
-follows at 52%.
+Release 1.0 is **signed off**: run `release` ends SIGNOFF PASS in the whole
+sign-off and in `signoff run --release`, goals included, `make checks`,
+`make check-handoff-sdc`, `make check-views` and `make check-pins` pass on
+the same database, and `signoff/pending` is empty. CI (`make ci`) passed on
+commit b1efc83 from a clean clone with an empty HOME. The RTL is frozen at
+c4ed982 (doc/plan.rst, "RTL freeze"), and the outline is fixed in the
+floorplan's settings at the core of 335.45 x 157.68 um that 52% of the
+frozen scan netlist gave.
 
 Closed:
 
 - Specification, interface, design review and integration notes, the Python
   reference model and two Rumur models (`make model`).
 - RTL of every unit at full size, with `PRP_LANES` = 2 chosen by a trial
-  synthesis of one to four lanes (cells by unit in the plan). A drive flush
-  no longer waits for ever on a PRP list held by other stopped drives: the
-  builder gives up the list wait of a disabled drive.
+  synthesis of one to four lanes.
 - The self-checking bench: eleven runs, every review finding covered, line
-  and branch coverage over 99%, 26 of 30 and 18 of 20 mutants caught, and
-  gate-level runs on the synthesized and final netlists.
-- Layout to GDS with scan, clock tree, routing, an ECO stage and fill, and
-  hand-off views (`make views`). Every check of the sign-off passes,
-  and so do the project's own checks.
+  and branch coverage over 99%, 27 of 30 and 20 of 20 mutants caught, bounds
+  on intake rate, `arready` and the order of list takes that catch the three
+  performance mutants (`make bench-bound-test`), and gate-level runs on the
+  synthesized and final netlists.
+- Layout to GDS with scan, clock tree, routing, an ECO stage and fill, on the
+  fixed outline. Every check of the sign-off passes, and so do the project's
+  own checks, in both modes.
+- Hand-off: GDS, LEF in the stated pin order (checked against the routed
+  DEF), Liberty at SS, TT and FF (checked against flat timing), stand-alone
+  SDCs for `func` and `shift` (checked against the sign-off's port slacks),
+  netlist and SPEF, and measured boundary timing for every interface
+  ([doc/boundary_timing.rst](doc/boundary_timing.rst)).
 
 Open and weak:
 
 - The plan's 30 ps window for port registers is met only narrowly and only
-  on the flow's reading (29.0 ps about the port group's own mean). The
-  slave's CQ write data registers are port registers that feed the CQ pair,
-  and sit at the start of the late window of registers feeding the macros.
-  Sign-off reads them 40.5 ps from the mean over all registers, against its
-  limit of 50 ps.
-- 37 of the slave's write data registers, which feed the CQ pair, are
-  clocked at 304.7 to 310 ps nominal, under the plan's window of 310 to
-  333 ps for registers feeding the SRAMs, so that they stay near the port
-  registers' mean. Hold into the CQ pins is repaired with buffers instead,
-  and sign-off's hold passes.
+  on the flow's reading (29.0 ps about the port group's own mean). Sign-off
+  reads 40.5 ps from the mean over all registers, against its limit of
+  50 ps.
+- The SRAM clock pins lie in the plan's window of 275 to 290 ps only on the
+  router's extraction. On the sign-off's extraction they read 288.2 to
+  297.5 ps nominal (estimates). The window is the plan's own, and the
+  sign-off's clock checks pass.
 - Hold at FF has 7.0 ps of margin, on the pass-through inputs, whose budget
-  counts from the mean clock arrival.
+  counts from the mean clock arrival while stage A is clocked above it. In
+  the router's own view the routed repair ended these paths at -0.1 to
+  +0.9 ps instead of its 10 ps margin, and why is not established
+  (runs/closure.rst).
+- The router times inputs of one gate that share a net as switching
+  together, and the sign-off's timer does not. If the router is right, the
+  sign-off is optimistic by up to 18 ps on early paths through such gates.
+  The hand-off views follow the sign-off's timer.
+- Hold buffers sit ahead of some port buffers and enable muxes, where every
+  load pays them (62 ps on `rc_sg_data[0]`, 157 ps on `s_axi_wvalid` at SS).
+  Setup still has +50 ps, so they were left.
 - The split of the read return register that was proposed against the
   congestion at the centre of the macro row is not made, since routing
   closes clean without it (262 tracks of global-route overflow).
-- The pipeline Rumur model runs at SQ depth 3 and CQ depth 4. It carries
-  the builder's give-up, and its run with one list passes where the flush
-  used to wait for ever. It checks progress only as a possibility, and the
-  plan lists what else it leaves out. A flush still relies on the RAID
-  core's limit of 31 commands a drive for waits on SQ room and command IDs.
-- Six mutants survive, listed in doc/verification.rst with the reason that
-  no run fails on each.
-- DRC judges a draw of windows, not the whole die. It ran on 116 of 578
-  windows in run `final2`, and on 116 windows in each of two further draws
-  with other seeds, all clean.
-- Not judged by any check: the macros' inside (no layout in the kit) and
-  the Liberty views.
+- The pipeline Rumur model runs at SQ depth 3 and CQ depth 4. It checks
+  progress only as a possibility, and the plan lists what else it leaves
+  out. A flush still relies on the RAID core's limit of 31 commands a drive
+  for waits on SQ room and command IDs.
+- Three mutants survive, listed in doc/verification.rst with the reason that
+  no run fails on each. No bound is stated on how long a CQE write may wait
+  behind drive reads, and the intake rate and list order are checked only in
+  directed cases.
+- DRC judges a draw of windows, not the whole die (116 of 578 windows a run).
+- Not judged by any check: the macros' inside (no layout in the kit). The
+  boundary timing leaves out the resets, the test pins and shift mode, and
+  the hand-off SDC check leaves out the typical corner.
+- OpenSTA reading the kit's Liberty as it stands drops the registers behind
+  the clock gates in shift mode, because of a `when` condition on the gate's
+  clock arc. The project's own scripts read a copy without it, and the
+  integration note says so.
 
 Flat timing across a hierarchy does not apply, since the block is one flat
 level.
@@ -145,15 +188,20 @@ The test command, which CI runs on every landing, is:
     make ci
 
 It runs the unit benches, the reference model's tests, the sign-off's
-design, bench and mutant checks, the flow through global placement with its
-checks, equivalence of the placed netlist to the RTL, the early sign-off on
-the placed design, and the floorplan check. Other targets:
+design, bench and mutant checks, the bench's bound checks on mutated RTL, the
+flow through global placement with its checks and the outline test,
+equivalence of the placed netlist to the RTL, and the early sign-off on the
+placed design. Other targets:
 
 | Target | Does |
 |---|---|
-| `make signoff` | Rebuilds every stage from synthesis to GDS, runs the whole sign-off and the project's own checks |
-| `make checks` | The project's own checks: scan shift through every chain, reset with no unknown control output, clock targets, hold-buffer and SLVT shares |
-| `make views` | Hand-off views from the routed database: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC |
+| `make signoff` | Rebuilds every stage from synthesis to GDS and the views, runs the whole sign-off (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv), then `checks`, `check-handoff-sdc`, `check-views` and `check-pins` |
+| `make checks` | Scan shift through every chain, reset with no unknown control output, clock targets in both modes, the CQ port window, hold-buffer and SLVT shares (`checks-selftest` shows each failing) |
+| `make views` | Hand-off views from the routed database into the build folder: GDS, LEF, Liberty for each corner, netlist, SPEF, an SDC for each mode |
+| `make views-commit` | Copies the committed views into `views/` |
+| `make check-handoff-sdc` | Each hand-off SDC in sta against the sign-off's port slacks |
+| `make boundary-doc`, `make check-views`, `make check-pins` | Boundary timing of every bus, the Liberty views against flat timing, the LEF's pins against the routed DEF and the pin order |
+| `make path-classes`, `make cell-classes`, `make cq-window` | The tables of the closure record and the figures behind the CQ port window |
 | `make model` | The Rumur models of the queue protocol and the pipelines (outside CI) |
 | `make size-trial` | Cells by unit at one to four PRP lanes |
 | `make picture` | The layout picture above |
@@ -175,5 +223,8 @@ Documents
 | [doc/design_review.rst](doc/design_review.rst) | The review findings, their fixes and the runs that cover them |
 | [doc/verification.rst](doc/verification.rst) | The test plan, results, faults found and checks seen failing |
 | [doc/clock_arrival.rst](doc/clock_arrival.rst) | Clock arrival at every SRAM clock pin and pass-through stage |
-| [doc/integration.rst](doc/integration.rst) | What the chip must provide, boundary timing, power, firmware |
+| [doc/integration.rst](doc/integration.rst) | What the chip must provide, pins, boundary timing, hand-off views, power, firmware |
+| [doc/boundary_timing.rst](doc/boundary_timing.rst) | Measured setup, hold and clock to output of every bus at SS and FF (generated) |
 | [runs/runs.rst](runs/runs.rst) | The table of layout runs and the records of those that decided something |
+| [runs/closure.rst](runs/closure.rst) | Worst paths and hold buffers by class, and cells by class, of the signed-off layout |
+| [runs/release.rst](runs/release.rst) | The release run of 1.0 |
