@@ -1,17 +1,6 @@
-# LIBRARIES OF ONE CORNER
-set_thread_count $::env(THREADS)
-read_lef $::env(TECH_LEF)
-foreach lef $::env(CELL_LEFS) { read_lef $lef }
-foreach lef $::env(MACRO_LEFS) { read_lef $lef }
-foreach lib $::env(VIEW_LIB_FILES) { read_liberty $lib }
-foreach lib $::env(MACRO_LIB_FILES) { read_liberty $lib }
-
-# DESIGN
 # The parasitics are read before the constraints, so that the register nearest the mean is chosen on the arrivals
 # that the timing uses. They are the hand-off SPEF, so that the SDC's figures are those that an integrator reads.
-read_db $::env(STAGE_INPUT)
-read_spef $::env(VIEW_SPEF)
-source $::env(ROUTER_HOOKS)/view_model.tcl
+source $::env(FLOW_DIR)/view_session.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
