@@ -2,6 +2,7 @@ import argparse
 import re
 import sys
 
+import boundary_figures
 from check_pins import def_pins, place
 
 # INTERFACES
@@ -39,26 +40,9 @@ def pairs(values):
 # FIGURES
 def read_figures(path):
     try:
-        lines = open(path).read().splitlines()
-    except OSError as error:
-        stop(f"cannot read {path}: {error.strerror}")
-    buses, figures, registers = {}, {}, {}
-    if not lines or lines[-1] != "end":
-        stop(f"{path}: no end line, so the session stopped early")
-    for number, line in enumerate(lines[:-1], 1):
-        fields = line.split("\t")
-        if re.fullmatch(r"corner\t(SS|TT|FF)", line) or re.fullmatch(r"bit\t\w+\t\S+\t-?[\d.]+", line):
-            continue
-        if re.fullmatch(r"bus\t\w+\t(input|output)\t\w+\t\d+\t\d+", line):
-            buses[fields[1]] = {"direction": fields[2], "clock": fields[3], "bits": int(fields[4]),
-                                "tied": int(fields[5])}
-        elif re.fullmatch(r"(setup|hold|late|early)\t\w+\t(none|-?[\d.]+)\t\S+\t\S+\t\d+", line):
-            figures[(fields[1], fields[0])] = (None if fields[2] == "none" else float(fields[2]), int(fields[5]))
-        elif re.fullmatch(r"registers\t\S+\t(none|-?[\d.]+)\t(none|-?[\d.]+)\t\d+", line):
-            registers[fields[1]] = (None if fields[2] == "none" else float(fields[2]),
-                                    None if fields[3] == "none" else float(fields[3]), int(fields[4]))
-        else:
-            stop(f"{path}:{number}: unparsed line: {line[:80]}")
+        corner, buses, figures, bits, registers = boundary_figures.read_figures(path)
+    except boundary_figures.FiguresError as error:
+        stop(str(error))
     return buses, figures, registers
 
 
@@ -102,7 +86,7 @@ def window(entry):
 
 
 def pins_of(bus, pins, die):
-    names = [name for name in pins if re.sub(r"\[\d+\]$", "", name) == bus]
+    names = [name for name in pins if boundary_figures.bus_of(name) == bus]
     if not names:
         stop(f"no pin of {bus} in the DEF")
     edges = {place(pins[name], die[2], die[3])[0] for name in names}

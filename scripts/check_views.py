@@ -2,6 +2,8 @@ import argparse
 import re
 import sys
 
+import boundary_figures
+
 # TOLERANCE
 TOLERANCE_PS = 2.0
 TOLERANCE_FRACTION = 0.01
@@ -87,54 +89,11 @@ def write_top(view, out, name):
 
 
 # FIGURES
-FIGURE_LINE = re.compile(r"(setup|hold|late|early)\t(\w+)\t(none|-?\d+\.\d+)\t(\S+)\t(\S+)\t(\d+)")
-BIT_LINE = re.compile(r"bit\t(setup|hold|late|early)\t(\S+)\t(-?\d+\.\d+)")
-
-
-def bus_of(port):
-    return re.sub(r"\[\d+\]$", "", port)
-
-
 def read_figures(path):
     try:
-        lines = open(path).read().splitlines()
-    except OSError as error:
-        fail(f"cannot read {path}: {error.strerror}")
-    figures = {}
-    bits = {}
-    buses = {}
-    corner = None
-    ended = False
-    for number, line in enumerate(lines, 1):
-        if ended:
-            fail(f"{path}:{number}: text after the end line")
-        fields = line.split("\t")
-        figure = FIGURE_LINE.fullmatch(line)
-        bit = BIT_LINE.fullmatch(line)
-        if figure:
-            kind, bus, value, port, other, covered = figure.groups()
-            figures[(bus, kind)] = (None if value == "none" else float(value), int(covered), port, other)
-        elif bit:
-            kind, port, value = bit.groups()
-            bits.setdefault((bus_of(port), kind), {})[port] = float(value)
-        elif re.fullmatch(r"corner\t(SS|TT|FF)", line):
-            corner = fields[1]
-        elif re.fullmatch(r"bus\t\w+\t(input|output)\t\w+\t\d+\t\d+", line):
-            buses[fields[1]] = {"direction": fields[2], "clock": fields[3], "bits": int(fields[4]),
-                                "tied": int(fields[5])}
-        elif re.fullmatch(r"registers\t\S+\t(none|-?\d+\.\d+)\t(none|-?\d+\.\d+)\t\d+", line):
-            pass
-        elif line == "end":
-            ended = True
-        else:
-            fail(f"{path}:{number}: unparsed line: {line[:80]}")
-    if not ended:
-        fail(f"{path}: no end line, so the session stopped early")
-    if corner is None or not buses:
-        fail(f"{path}: no corner or no buses")
-    for (bus, kind), (value, covered, port, other) in figures.items():
-        if value is not None and len(bits.get((bus, kind), {})) != covered:
-            fail(f"{path}: {bus} has {covered} bits with a {kind} figure but {len(bits.get((bus, kind), {}))} bit lines")
+        corner, buses, figures, bits, registers = boundary_figures.read_figures(path)
+    except boundary_figures.FiguresError as error:
+        fail(str(error))
     return corner, buses, figures, bits
 
 
