@@ -546,20 +546,47 @@ may meet late CQE writes, which then get SLVERR. The flush:
 - sets the SQ tail, SQ head and CQ head to 0 and the expected phase to 1, and
   drops unrung doorbells.
 
-A flush waits for a command of its drive that waits in the intake for SQ room
-or a command ID, and so relies on the RAID core's limit of 31 commands a
-drive. A command that waits for a list when its drive is disabled gives up
-the wait. It takes no list, its list is not written, and it gets an engine
-completion with status 0x0008 and no SQE. The flush then goes on even when
-every list is held by other drives that have stopped.
+A command of the drive that has passed its checks and waits in the intake for
+SQ space, a command ID or a list when the drive is disabled gives up the wait.
+It takes no SQ entry, no command ID and no list, its scatter list is still
+taken from ``rc_sg`` up to and including ``last``, and it gets an engine
+completion with status 0x0008 and no SQE. The status is 0x0008 even when its
+list would have failed a list check. The flush therefore ends when the
+stopped drive holds every SQ entry or every command ID, which a RAID core over
+its limit can bring about, and when stopped drives hold every list. Commands
+to other drives that waited behind the command then go on.
+
+ENABLE is checked a second time, a cycle late, just before a command takes
+its command ID. A command of the drive that was checked before the disable
+and reaches this point after it is rejected in the same way, whether or not
+it had to wait. So when SQ space or a command ID comes free in the cycle in
+which ENABLE is cleared, the command still gets 0x0008 and no SQE. A command
+whose second check still sees the drive enabled takes its command ID, has its
+SQE written, and is completed by the flush.
+
+The flush starts its own completions only after the engine completions of
+these commands have been taken, so they reach ``rc_cpl`` ahead of every
+completion of the flush, in their commands' order.
 
 A write to CTRL while FLUSHING is 1 gets PSLVERR and has no effect. The other
 fields of CTRL can be changed while the drive is enabled.
 
-A register write and a command meet at the NSID table or ENABLE: a command
-takes the table and ENABLE as they are in the cycle of its check, so a write
-that completes before the command's check is seen by it, and one after is
-not. Which of the two comes first when they are close is free.
+A register write and a command meet at the NSID table or ENABLE. A command
+takes the NSID table and ENABLE as they are in the cycle of its check and
+keeps that result while it waits, so a write that completes before the
+command's check is seen by it, and one after is not. Which of the two comes
+first when they are close is free. The one exception is the second ENABLE
+check above. A write to the NSID table while a command waits, including the
+ACTIVE and SECTOR_4K bits of the CTRL write that clears ENABLE, changes
+nothing for the command. A command that gives up its wait gets 0x0008 even if
+its NSID was removed, and a command that goes on keeps the sector size it was
+checked with.
+
+Release 1.0 gave up only a list wait. A wait for SQ space or a command ID went
+on after the disable, so the flush relied on the RAID core's limit of 31
+commands a drive. A RAID core over its limit while a drive was stopped could
+stop the engine, as the flush waited for the command and every later command
+waited behind it.
 
 Resets
 ------

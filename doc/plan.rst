@@ -495,10 +495,10 @@ Reference model
 ``model/nie_model.py`` follows the interface note: command checks in their
 order, the PRP verdict, PRP1, PRP2 and list contents, SQE assembly, command ID
 allocation, CQE scanning, doorbell writes, the drive window and drive flush.
-It is untimed, so a flush completes as soon as no command of the drive waits
-in the intake, and a command that waits for a list is rejected with 0x0008
-when its drive is disabled. ``model/test_nie_model.py`` holds 77 test cases
-typed from the interface note.
+It is untimed, so a flush completes at the disable. A command of the drive
+that waits in the intake for SQ space, a command ID or a list is rejected with
+0x0008 first. ``model/test_nie_model.py`` holds 79 test cases typed from the
+interface note.
 
 ``tests/cases/prp_vectors.txt`` comes from ``model/gen_prp_vectors.py`` and
 holds 197 scatter lists with their verdicts. It covers every page count from
@@ -550,8 +550,12 @@ any valid/ready handshake may wait.
 
 The pipeline model also holds the PRP builder's give-up. A command that wants
 a list when its drive is disabled takes none, its verdict is a rejection, and
-the intake completes it with 0x0008 before it is given a command ID. The
-queue protocol model has no disable, so the give-up does not arise there.
+the intake completes it with 0x0008 before it is given a command ID. It holds
+the intake's give-up of ECO 1 as well. A command that waits for SQ space or a
+command ID when its drive is disabled or being flushed is completed with
+0x0008 and frees the list it holds. The constants ``LIST_GIVE_UP`` and
+``ROOM_GIVE_UP`` switch the two give-ups off. The queue protocol model has no
+disable, so neither give-up arises there.
 
 Both models check:
 
@@ -583,8 +587,16 @@ outstanding to a drive, and there are 32 command IDs and 32 lists. So a
 command past its checks always finds SQ space and a free command ID, as long
 as the drive reports its true SQ head in every CQE, and it
 can wait only for a list that another drive holds. We kept these relations in
-the pipeline model and took the smallest sizes at which they hold and at which
-a beat can carry two CQEs.
+``pipeline`` and ``pipeline_shared_pool`` and took the smallest sizes at which
+they hold and at which a beat can carry two CQEs.
+
+A RAID core over its limit breaks them. With 31 commands written and none
+reported fetched, a 32nd waits for SQ space. A wait for a command ID alone
+takes a RAID core two commands over its limit. The drive fetches all 31 and
+posts a CQE for one of them that reports the SQ head past all 31, which frees
+one ID and leaves the SQ empty as the engine sees it. Two more commands take
+the last two free IDs, and a 33rd then finds SQ space but no ID while the
+drive holds 32 commands.
 
 .. list-table::
    :header-rows: 1
@@ -612,7 +624,7 @@ a beat can carry two CQEs.
      - 1
      - 3
      - 472,970
-     - 9 s
+     - 6 s
    * - ``pipeline``
      - 3
      - 4
@@ -620,7 +632,7 @@ a beat can carry two CQEs.
      - 2
      - 2
      - 3,687,362
-     - 114 s
+     - 98 s
    * - ``pipeline_shared_pool``
      - 3
      - 2
@@ -628,7 +640,7 @@ a beat can carry two CQEs.
      - 2
      - 2
      - 815,591
-     - 28 s
+     - 26 s
    * - ``pipeline_one_list``
      - 3
      - 4
@@ -636,19 +648,71 @@ a beat can carry two CQEs.
      - 1
      - 2
      - 2,122,757
-     - 51 s
+     - 54 s
+   * - ``pipeline_one_list_no_give_up``
+     - 3
+     - 4
+     - 2
+     - 1
+     - 2
+     - 2,082,437
+     - 56 s
+   * - ``pipeline_short_sq``
+     - 2
+     - 4
+     - 2
+     - 2
+     - 2
+     - 81,694
+     - 1 s
+   * - ``pipeline_short_sq_no_give_up``
+     - 2
+     - 4
+     - 2
+     - 2
+     - 2
+     - 81,694
+     - 2 s
+   * - ``pipeline_one_id``
+     - 3
+     - 4
+     - 1
+     - 2
+     - 2
+     - 230,085
+     - 5 s
+   * - ``pipeline_one_id_no_give_up``
+     - 3
+     - 4
+     - 1
+     - 2
+     - 2
+     - 230,085
+     - 7 s
 
 The queue protocol model runs at an SQ and CQ of two entries, which hold one
 each, with three commands and one list, so the intake waits for SQ space,
 command IDs and the list. At that size a beat never carries two CQEs, so the
 wide run repeats it with four entries. In ``pipeline_shared_pool`` another
 drive takes and returns the last list while the intake is empty, which makes
-the intake wait for a list, also during a flush. ``pipeline_one_list`` gives
-up the relation above on purpose. With one list, a second command waits for
-the list that the first holds, which is the size at which the flush once
-waited for ever. The figures are from one ``make model`` run of the pipeline
-model with the give-up, on two threads of a shared machine, and earlier runs
-of ``pipeline`` took 80 to 135 s. Every run must end within five minutes, or
+the intake wait for a list, also during a flush.
+
+``pipeline_one_list``, ``pipeline_short_sq`` and ``pipeline_one_id`` each
+break one relation on purpose, at a size at which the flush waits for ever
+without its give-up. The second command waits for the list that the first
+holds, for SQ space, or for the one command ID while the SQ has room. Each run
+has a ``no_give_up`` copy with its give-up switched off. A copy passes only when
+the checker reports the liveness property "all commands complete" violated,
+so ``make model`` fails if the hang is no longer found. Its states are those
+explored before the report.
+
+The figures are from one ``make model`` run of the models with both give-ups,
+on two threads of a shared machine that was running other jobs. Earlier runs
+of ``pipeline`` took 80 to 135 s. ``pipeline``, ``pipeline_shared_pool`` and
+``pipeline_one_list`` explore the same number of states as before ECO 1, as
+their sizes never reach a wait for SQ space or an ID. A copy of the model that
+fails an assertion on entering that give-up passed at these three sizes and
+failed at the two smaller ones. Every run must end within five minutes, or
 ``make model`` fails.
 
 What the models leave out
@@ -670,8 +734,21 @@ What the models leave out
   not held. The queue protocol model checks both.
 - Two CQEs in one beat together with the shared list pool. The two runs cover
   each on its own.
-- Waits for SQ space and command IDs in the pipeline model, which the sizes
-  above make unreachable, as they are at full size.
+- Waits for SQ space and command IDs in ``pipeline``,
+  ``pipeline_shared_pool`` and ``pipeline_one_list``, whose sizes make them
+  unreachable, as full size does for a RAID core within its limit.
+  ``pipeline_short_sq`` and ``pipeline_one_id`` reach each wait, but with one
+  drive and without the shared list pool.
+- The order of the SQ space wait and the list. The RTL intake waits for SQ
+  space and an ID before the builder takes the command, and the model waits
+  after the command has its list. A command that gives up in the model may
+  therefore hold a list, which it frees. In the RTL it holds none, and the
+  builder's list give-up keeps it from taking one.
+- The cycles of the SQ space and ID give-up. The RTL lets the command go on
+  in the cycle after ENABLE falls and rejects it at the second ENABLE check,
+  five cycles after the fall at the earliest, and a command with data passes
+  through the builder first. The model completes it in the first cycle that
+  sees the disable.
 - The builder's two list stages. In the RTL the next list and the finishing
   list can both wait for the pool and give up on their own, while the model
   holds one command in the intake.
@@ -684,8 +761,10 @@ What the models leave out
 - The time of the verdict after a disable. The RTL intake checks ENABLE
   again when a command leaves its verdict queue, while in the model a
   command that holds a list after a disable may get either verdict in any
-  later cycle. The model therefore allows more than the RTL does, and could
-  hide a progress failure that only the RTL's timing has.
+  later cycle, and a command that finds SQ space and an ID after a disable
+  takes them, where the RTL rejects it at that check. The model therefore
+  allows more than the RTL does, and could hide a progress failure that only
+  the RTL's timing has.
 
 Decisions
 ^^^^^^^^^
@@ -714,9 +793,10 @@ Decisions
 Findings
 ^^^^^^^^
 
-The models pass at the sizes above. At smaller sizes they found two ways for
-a flush to wait forever. Both need a command of the drive that has passed its
-checks and still waits when ENABLE is cleared:
+With both give-ups in, the models pass at every size above. Without them, the
+smaller sizes showed two ways for a flush to wait forever. Both need a command
+of the drive that has passed its checks and still waits when ENABLE is
+cleared:
 
 - With one list and two commands, the first command holds the list and the
   drive stops. The second passes its checks, waits for a list, and the flush
@@ -724,18 +804,27 @@ checks and still waits when ENABLE is cleared:
   holds, and the flush could wait for ever once stopped drives hold every
   list. The PRP builder now gives up a list wait when the command's drive is
   disabled, which closes this finding. The pipeline model holds the give-up,
-  and ``pipeline_one_list`` passes at this size with 2,122,757 states in 51 s.
-  The same run on a copy without the give-up finds the flush waiting for ever
-  again. The ``review`` run of the bench lets two stopped drives hold all 32
+  and ``pipeline_one_list`` passes at this size, while
+  ``pipeline_one_list_no_give_up`` finds the flush waiting for ever again.
+  The ``review`` run of the bench lets two stopped drives hold all 32
   lists while a third drive's command waits, and its flush must end. A drive
   that hangs while enabled can still hold up another drive's flush, as it
   holds up every command behind it.
 - With an SQ of two entries and two commands outstanding, the second command
   waits for SQ space that the stopped drive never frees. At full size this
-  needs more than 31 commands outstanding to one drive, so the flush relies on
-  the RAID core's limit.
+  needs more than 31 commands outstanding to one drive, so the flush of
+  release 1.0 relies on the RAID core's limit. A wait for a command ID,
+  reached with one ID, is the same fault. ECO 1 closes this finding in
+  release 1.1. The intake gives up a wait for SQ space or a command ID when
+  the command's drive is disabled or being flushed, and the command is
+  rejected with 0x0008 at the second ENABLE check. ``pipeline_short_sq`` and
+  ``pipeline_one_id`` pass with the give-up, and their ``no_give_up`` copies
+  find the flush waiting for ever again.
 
-With the faults below seeded into a copy, the models fail as they should:
+With the faults below seeded into a copy of the release 1.0 models, the
+models fail as they should. The last three are the give-ups switched off in
+the ``no_give_up`` runs, which every ``make model`` repeats on the current
+model. The others have not been seeded again since ECO 1.
 
 .. list-table::
    :header-rows: 1
@@ -759,10 +848,15 @@ With the faults below seeded into a copy, the models fail as they should:
      - A tail doorbell rings no new entry
    * - List not freed at completion
      - Commands can no longer complete
-   * - List wait not given up for a disabled drive, at one list
-     - A flush waits for ever behind the list wait
    * - Verdict accepted for a command that gave up its list wait
      - A command that gave up its list wait goes on to take a command ID
+   * - List wait not given up for a disabled drive, at one list
+     - A flush waits for ever behind the list wait
+   * - SQ space wait not given up for a disabled drive, at an SQ of two
+       entries
+     - A flush waits for ever behind the SQ space wait
+   * - Command ID wait not given up for a disabled drive, at one ID
+     - A flush waits for ever behind the ID wait
 
 Bench cases
 ^^^^^^^^^^^

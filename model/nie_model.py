@@ -220,7 +220,6 @@ class Slot:
 class Drive:
     def __init__(self):
         self.enabled = False
-        self.flushing = False
         self.dstrd = 0
         self.doorbell_base = 0
         self.namespaces = [Namespace() for _ in range(4)]
@@ -278,7 +277,6 @@ class Engine:
         self.db_errors = 0
         self.rejects = 0
         self.waiting = None
-        self.wait_reason = None
 
     # REGISTERS
 
@@ -290,23 +288,20 @@ class Engine:
             state.namespaces[index] = Namespace(nsid, True, sector_4k)
 
     def enable(self, drive):
-        state = self.drives[drive]
-        if state.flushing:
-            raise RuntimeError("CTRL write while flushing gets PSLVERR")
-        state.enabled = True
+        self.drives[drive].enabled = True
 
     def disable(self, drive):
-        state = self.drives[drive]
-        if state.flushing:
-            raise RuntimeError("CTRL write while flushing gets PSLVERR")
-        state.enabled = False
-        state.flushing = True
+        """Clear ENABLE and flush; returns the engine completions in their order on rc_cpl."""
+        self.drives[drive].enabled = False
         completions = []
-        if self.waiting is not None and self.waiting[0].drive == drive and self.wait_reason == "no_list":
+
+        # A command of the drive that waits for SQ room, a command ID or a list gives up the wait
+        if self.waiting is not None and self.waiting[0].drive == drive:
             command, _ = self.waiting
             self.waiting = None
             completions.append(self._reject(command, STATUS_SQ_DELETION))
-        return completions + self._try_flush(drive)
+
+        return completions + self._flush(drive)
 
     # INTAKE
 
@@ -322,7 +317,7 @@ class Engine:
         drive = self.drives[command.drive]
         if command.direction == 3 or command.reserved:
             return self._reject(command, STATUS_INVALID_FIELD)
-        if not drive.enabled or drive.flushing:
+        if not drive.enabled:
             return self._reject(command, STATUS_SQ_DELETION)
         namespace = drive.match(command.nsid)
         if namespace is None:
@@ -343,15 +338,15 @@ class Engine:
         drive = self.drives[command.drive]
         slots = self.slots[command.drive]
         if drive.sq_full():
-            return self._wait("sq_full")
+            return Waiting("sq_full")
         free = [index for index, slot in enumerate(slots) if not slot.busy]
         if not free:
-            return self._wait("no_cid")
+            return Waiting("no_cid")
         list_index = None
         if verdict.needs_list:
             spare = [index for index, busy in enumerate(self.list_busy) if not busy]
             if not spare:
-                return self._wait("no_list")
+                return Waiting("no_list")
             other_pair = [index for index in spare if index // (LISTS // 2) != self.last_pair]
             list_index = (other_pair or spare)[0]
 
@@ -374,13 +369,7 @@ class Engine:
         drive.sq[drive.sq_tail] = sqe
         drive.sq_tail = (drive.sq_tail + 1) % SQ_ENTRIES
         drive.unrung_tail = drive.sq_tail
-        accepted = Accepted(slot_index, cid, sqe, drive.sq_tail, list_index)
-        self._try_flush(command.drive)
-        return accepted
-
-    def _wait(self, reason):
-        self.wait_reason = reason
-        return Waiting(reason)
+        return Accepted(slot_index, cid, sqe, drive.sq_tail, list_index)
 
     def _reject(self, command, status):
         self.rejects = min(self.rejects + 1, COUNTER_MAX)
@@ -475,7 +464,6 @@ class Engine:
             if state.cq_head == 0:
                 state.phase ^= 1
             state.unrung_head = state.cq_head
-        self._try_flush(drive)
         return completions
 
     def scan_pending(self):
@@ -494,12 +482,8 @@ class Engine:
 
     # DRIVE FLUSH
 
-    def _try_flush(self, drive):
+    def _flush(self, drive):
         state = self.drives[drive]
-        if not state.flushing:
-            return []
-        if self.waiting is not None and self.waiting[0].drive == drive:
-            return []
         completions = []
         for slot_index, slot in enumerate(self.slots[drive]):
             if slot.busy:
@@ -507,7 +491,6 @@ class Engine:
                 self.rejects = min(self.rejects + 1, COUNTER_MAX)
                 self._release(drive, slot_index)
         state.clear_queues()
-        state.flushing = False
         return completions
 
     # DOORBELLS

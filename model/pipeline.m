@@ -7,6 +7,8 @@ const
   LIST_COUNT: 2;
   TAG_COUNT: 2;
   SHARED_POOL: 0;
+  LIST_GIVE_UP: 1;
+  ROOM_GIVE_UP: 1;
   CQ_ROWS: (CQ_SIZE + 1) / 2;
 
 type
@@ -647,7 +649,7 @@ ruleset cq_scanner_first: boolean; cid_scanner_first: boolean; sq_ready: boolean
       -- The builder takes no list for a disabled drive, or a flush could wait
       -- for ever behind a list that only stopped drives hold
       if intake_has_list & isundefined(intake_list) & !intake_given_up then
-        if !now_enable then
+        if LIST_GIVE_UP = 1 & !now_enable then
           intake_given_up := true;
         else
           for l := LIST_COUNT - 1 to 0 by -1 do
@@ -670,7 +672,15 @@ ruleset cq_scanner_first: boolean; cid_scanner_first: boolean; sq_ready: boolean
       end;
 
     case INTAKE_ALLOC:
-      if alloc_grant then
+      -- A wait for SQ space or an ID is given up for a disabled drive, as the
+      -- stopped drive will free neither and the flush waits for the intake
+      if ROOM_GIVE_UP = 1 & !alloc_wants & (!now_enable | now_flushing) then
+        if intake_has_list then
+          list_busy[intake_list] := false;
+        end;
+        complete(intake_tag);
+        clear_intake();
+      elsif alloc_grant then
         chosen := CID_COUNT - 1;
         for c := CID_COUNT - 1 to 0 by -1 do
           if now_free[c] then

@@ -319,6 +319,17 @@ def test_no_cid_waits():
     assert engine.offer(command(opcode=FLUSH, tag=32)) == Waiting("no_cid")
 
 
+def test_waiting_command_keeps_its_nsid_check():
+    engine = engine_with_drive()
+    for tag in range(31):
+        engine.offer(command(opcode=FLUSH, tag=tag))
+    assert engine.offer(command(opcode=FLUSH, nsid=0x20, tag=31)) == Waiting("sq_full")
+    engine.configure(3, [(0x10, False), (0x30, False)])
+    engine.post_cqe(3, 0, make_cqe(cid_value(0, 0), 1, 0, 1))
+    engine.scan(3)
+    assert isinstance(engine.resume(), Accepted)
+
+
 def test_rejected_command_takes_no_list():
     engine = engine_with_drive()
     for tag in range(33):
@@ -492,23 +503,53 @@ def test_flush_completes_outstanding_in_slot_order():
                for completion in completions)
     state = engine.drives[3]
     assert (state.sq_tail, state.sq_head, state.cq_head, state.phase) == (0, 0, 0, 1)
-    assert not state.flushing
     assert not any(engine.list_busy)
     assert all(cqe == bytes(16) for cqe in state.cq)
 
 
-def test_flush_waits_for_command_past_checks():
+def test_flush_gives_up_sq_room_wait():
     engine = engine_with_drive()
     for tag in range(31):
         engine.offer(command(opcode=FLUSH, tag=tag))
-    assert isinstance(engine.offer(command(opcode=FLUSH, tag=31)), Waiting)
+    assert engine.offer(command(nlb=23, tag=31), scatter((0x10000, 0x3000))) == Waiting("sq_full")
+    completions = engine.disable(3)
+    assert completions[0] == Completion(31, STATUS_SQ_DELETION, True)
+    assert [completion.tag for completion in completions[1:]] == list(range(31))
+    assert engine.waiting is None
+    assert not any(engine.list_busy)
+    assert engine.generation[3] == 31
+    assert engine.rejects == 32
+
+
+def test_flush_gives_up_cid_wait():
+    engine = engine_with_drive()
+    for tag in range(31):
+        engine.offer(command(opcode=FLUSH, tag=tag))
+    engine.post_cqe(3, 0, make_cqe(cid_value(0, 0), 31, 0, 1))
+    engine.scan(3)
+    for tag in (31, 32):
+        assert isinstance(engine.offer(command(opcode=FLUSH, tag=tag)), Accepted)
+    assert engine.offer(command(opcode=FLUSH, tag=33)) == Waiting("no_cid")
+    assert not engine.drives[3].sq_full()
+    completions = engine.disable(3)
+    assert completions[0] == Completion(33, STATUS_SQ_DELETION, True)
+    assert [completion.tag for completion in completions[1:]] == [31, *range(1, 31), 32]
+    assert engine.waiting is None
+    assert engine.generation[3] == 33
+
+
+def test_room_wait_of_enabled_drive_survives_other_flush():
+    engine = engine_with_drive()
+    engine.configure(5, [(0x10, False)])
+    engine.enable(5)
+    for tag in range(31):
+        engine.offer(command(drive=5, opcode=FLUSH, tag=tag))
+    assert engine.offer(command(drive=5, opcode=FLUSH, tag=31)) == Waiting("sq_full")
     assert engine.disable(3) == []
-    assert engine.drives[3].flushing
     assert engine.waiting is not None
-    engine.drives[3].sq_head = 1
-    engine.resume()
-    assert not engine.drives[3].flushing
-    assert engine.drives[3].sq_tail == 0
+    engine.post_cqe(5, 0, make_cqe(cid_value(0, 0), 1, 0, 1))
+    engine.scan(5)
+    assert isinstance(engine.resume(), Accepted)
 
 
 def fill_lists(engine, drives=(4, 6)):
@@ -532,7 +573,6 @@ def test_flush_gives_up_list_wait():
     completions = engine.disable(3)
     assert completions == [Completion(tag, STATUS_SQ_DELETION, True)]
     assert engine.waiting is None
-    assert not engine.drives[3].flushing
     assert all(engine.list_busy)
     assert engine.rejects == 1
 
@@ -551,15 +591,6 @@ def test_list_wait_of_enabled_drive_survives_other_flush():
     result = engine.resume()
     assert isinstance(result, Accepted)
     assert result.list_index == accepted[0].list_index
-
-
-def test_flush_still_waits_for_sq_room():
-    engine = engine_with_drive()
-    for tag in range(31):
-        engine.offer(command(opcode=FLUSH, tag=tag))
-    assert engine.offer(command(opcode=FLUSH, tag=31)) == Waiting("sq_full")
-    assert engine.disable(3) == []
-    assert engine.drives[3].flushing
 
 
 def test_commands_after_flush_are_rejected_until_enabled():
