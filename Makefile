@@ -1,5 +1,12 @@
 TOP := flexen_nie
 BUILD ?= build/$(TOP)
+RELEASE_BUILD := build/$(TOP)
+
+# The sign-off configuration and the committed hand-off views of the layout in BUILD. An ECO's sign-off sets all
+# three for its own build folder, and RELEASE_LAYOUT to 0, so that no release stage is made there.
+SIGNOFF_NAME ?= $(TOP)
+VIEW_NAME ?= $(TOP)
+RELEASE_LAYOUT ?= 1
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -70,16 +77,19 @@ define content_stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan pdn taps scan place cts global-route route eco final gds views views-commit signoff signoff-partial report-place report-cts report-route ci-flow check-floorplan-test check-outline-test equivalence early clean FORCE
+.PHONY: all synth floorplan pdn taps scan place cts global-route route eco final gds views views-commit signoff signoff-layout signoff-partial report-place report-cts report-route ci-flow check-floorplan-test check-outline-test equivalence early clean FORCE
 all: place
 
 # SYNTHESIS
+ifeq ($(RELEASE_LAYOUT),1)
 $(STAMPS)/synth: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
 	$(content_stamp)
 
 $(BUILD)/synth/synth.v: $(STAMPS)/synth
 	@mkdir -p $(BUILD)/synth
 	$(call run_synthesis,$(BUILD)/synth)
+
+endif
 
 synth: $(BUILD)/synth/synth.v
 
@@ -95,6 +105,7 @@ $(BUILD)/$(1).odb: $(STAMPS)/$(1)
 	  CLOCK_TREE_BUILT=$(5) $$(call run_stage,flow/$(3),$(LOGS)/$(1).log)
 endef
 
+ifeq ($(RELEASE_LAYOUT),1)
 $(eval $(call layout_stage,1_floorplan,$(BUILD)/synth/synth.v,floorplan.tcl))
 $(eval $(call layout_stage,2_pdn,$(BUILD)/1_floorplan.odb,pdn.tcl))
 $(eval $(call layout_stage,3_taps,$(BUILD)/2_pdn.odb,taps.tcl))
@@ -108,6 +119,7 @@ $(eval $(call layout_stage,10_global_route,$(BUILD)/9_shift_hold.odb,global_rout
 $(eval $(call layout_stage,11_detail_route,$(BUILD)/10_global_route.odb,detail_route.tcl,$(FUNC_SDC),1))
 $(eval $(call layout_stage,12_eco,$(BUILD)/11_detail_route.odb,eco.tcl,$(FUNC_SDC),1,flow/clock_groups.tcl))
 $(eval $(call layout_stage,final,$(BUILD)/12_eco.odb,fill.tcl,$(FUNC_SDC),1))
+endif
 
 # GDS
 # The macros have no layout in the kit, so their cells stay empty in the stream.
@@ -188,19 +200,23 @@ $(VIEWS)/$(TOP).lef: $(VIEWS)/$(TOP)_slow.lib flow/order_lef_pins.py
 
 views: $(BUILD)/final.gds $(VIEWS)/$(TOP).lef $(VIEW_LIBS) $(HANDOFF_SDCS)
 
-# The committed copies, which every sign-off compares with the ones it has just built.
+# The committed copies, which every sign-off compares with the ones it has just built, under the name of the
+# layout's release.
 views-commit: views
-	cp $(VIEWS)/$(TOP).lef $(VIEW_LIBS) $(HANDOFF_SDCS) views/
+	cp $(VIEWS)/$(TOP).lef views/$(VIEW_NAME).lef
+	$(foreach file,$(VIEW_LIBS) $(HANDOFF_SDCS),cp $(file) views/$(VIEW_NAME)$(patsubst $(VIEWS)/$(TOP)%,%,$(file)) &&) true
 
 # SIGN-OFF
-# One whole run of the sign-off command on the final layout, then the project's own checks, the hand-off SDC against
-# the run's port slacks, the Liberty views against flat timing, and the LEF's pins against the routed DEF.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
+# Release 1.0 and then each ECO on it. For each layout, one whole run of the sign-off command, then the project's
+# own checks, the hand-off SDC against the run's port slacks, the Liberty views against flat timing, and the LEF's
+# pins against the routed DEF. SIGNOFF_FLAGS=--record renews runs/signoff.csv from the runs.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
-signoff: $(BUILD)/final.gds views
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+signoff: signoff-layout signoff-eco1
+
+signoff-layout: $(BUILD)/final.gds views
+	signoff run signoff/$(SIGNOFF_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
 	$(MAKE) check-handoff-sdc
 	$(MAKE) check-views
@@ -208,7 +224,7 @@ signoff: $(BUILD)/final.gds views
 
 # Between layouts, the timing and clock groups alone.
 signoff-partial: $(BUILD)/final.gds
-	signoff run signoff/$(TOP).toml --only slack,electrical,clocks --out build/signoff_partial
+	signoff run signoff/$(SIGNOFF_NAME).toml --only slack,electrical,clocks --out build/signoff_partial/$(SIGNOFF_NAME)
 
 # CI FLOW
 # The constraint checks read the log of a session that loads the stitched design, because the timer reports a
@@ -265,3 +281,8 @@ report-cts: $(BUILD)/9_shift_hold.odb
 
 report-route: $(BUILD)/final.odb
 	$(call report_modes,final,1,1)
+
+# ECOS
+# Included last, because their rules name the release's settings above.
+include eco/eco.mk
+include scripts/eco_equiv.mk

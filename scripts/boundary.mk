@@ -7,7 +7,7 @@
 BOUNDARY_RUN ?= final2
 BOUNDARY_DEF ?= $(BUILD)/final.def
 BOUNDARY_VIEWS ?= $(BUILD)/views
-SIGNOFF_DIR ?= build/signoff/$(TOP)
+SIGNOFF_DIR ?= build/signoff/$(SIGNOFF_NAME)
 BOUNDARY_SDC := constraints/func.sdc
 BOUNDARY := $(BUILD)/boundary
 BOUNDARY_THREADS := 4
@@ -97,12 +97,12 @@ check-views-selftest: $(BOUNDARY)/view_slow.tsv
 
 # PINS
 check-pins:
-	python3 scripts/check_pins.py --def $(BOUNDARY_DEF) --lef views/$(TOP).lef
+	python3 scripts/check_pins.py --def $(BOUNDARY_DEF) --lef views/$(VIEW_NAME).lef
 
 # The check must fail on a LEF in which two bits of pt_in_data trade names.
 check-pins-selftest:
 	@mkdir -p $(BOUNDARY)
-	sed -f tests/cases/lef_pins_swapped.sed views/$(TOP).lef > $(BOUNDARY)/pins_swapped.lef
+	sed -f tests/cases/lef_pins_swapped.sed views/$(VIEW_NAME).lef > $(BOUNDARY)/pins_swapped.lef
 	@if python3 scripts/check_pins.py --def $(BOUNDARY_DEF) --lef $(BOUNDARY)/pins_swapped.lef \
 	  > $(BOUNDARY)/pins_swapped.log; then echo "check-pins-selftest: the check passed swapped pins"; exit 1; fi
 	grep -F 'FAIL pt_in_data[0]' $(BOUNDARY)/pins_swapped.log

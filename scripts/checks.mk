@@ -3,7 +3,7 @@
 
 comma := ,
 
-CHECKS := build/checks
+CHECKS ?= build/checks
 CHECK_THREADS := 4
 SIM_TIMEOUT_S := 1200
 LAYOUT_TIMEOUT_S := 1200
@@ -176,7 +176,7 @@ checks-selftest: check-inputs $(CELL_MODELS)
 # WINDOW OF THE SLAVE'S WRITE DATA REGISTERS
 # The figures behind the plan's window for the port registers that feed the CQ pair, from the sign-off's netlist
 # and parasitics, one corner a session.
-WINDOW_SIGNOFF ?= build/signoff/$(TOP)
+WINDOW_SIGNOFF ?= build/signoff/$(SIGNOFF_NAME)
 WINDOW_OUT := $(CHECKS)/cq_window
 
 cq-window:
@@ -191,7 +191,7 @@ cq-window:
 
 # PATHS AND CELLS BY CLASS
 # The tables of the closure record, from the sign-off's netlist, parasitics and facts, one mode and corner a session.
-CLASS_SIGNOFF ?= build/signoff/$(TOP)
+CLASS_SIGNOFF ?= build/signoff/$(SIGNOFF_NAME)
 CLASS_OUT := $(CHECKS)/classes
 CLASS_SESSIONS := func_SS func_FF shift_SS shift_FF
 class_libs = $(if $(filter %_FF,$(1)),$(FAST_LIB_FILES),$(SLOW_LIB_FILES)) $(MACRO_LIB_FILES)

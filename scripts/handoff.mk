@@ -10,7 +10,7 @@ HANDOFF_SDC_DIR := views
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS FF
 HANDOFF_JOBS := 4
-SIGNOFF_RUN := build/signoff/$(TOP)
+SIGNOFF_RUN := build/signoff/$(SIGNOFF_NAME)
 
 HANDOFF_NETLIST := $(BUILD)/views/$(TOP).v
 HANDOFF_SPEF := $(BUILD)/views/$(TOP).spef
@@ -42,13 +42,13 @@ endef
 
 # $(call handoff_run,MODE,CORNER)
 define handoff_run
-$(HANDOFF_CHECK)/handoff_$(1)_$(2).tsv: $(HANDOFF_SDC_DIR)/$(TOP)_$(1).sdc $(HANDOFF_NETLIST) $(HANDOFF_SPEF) \
+$(HANDOFF_CHECK)/handoff_$(1)_$(2).tsv: $(HANDOFF_SDC_DIR)/$(VIEW_NAME)_$(1).sdc $(HANDOFF_NETLIST) $(HANDOFF_SPEF) \
   scripts/handoff_timing.tcl scripts/handoff_check.py $(HANDOFF_LIB_DIR)/copied
 	python3 scripts/handoff_check.py registers --sdc $$< --corner $(2) --out $$@.registers
 	$$(call handoff_sta,$(2),$$<,$(HANDOFF_SPEF),$$@.registers,1,$$@)
 	python3 scripts/handoff_check.py figures --sdc $$< --corner $(2) --arrivals $$@.arrivals
 
-$(HANDOFF_CHECK)/signoff_$(1)_$(2).tsv: $(HANDOFF_SDC_DIR)/$(TOP)_$(1).sdc $(HANDOFF_NETLIST) $(HANDOFF_SPEF) \
+$(HANDOFF_CHECK)/signoff_$(1)_$(2).tsv: $(HANDOFF_SDC_DIR)/$(VIEW_NAME)_$(1).sdc $(HANDOFF_NETLIST) $(HANDOFF_SPEF) \
   $(SIGNOFF_RUN)/parasitics/$(2).spef $(SIGNOFF_RUN)/timing/$(1)/$(2)/sta.tsv scripts/handoff_timing.tcl \
   scripts/handoff_check.py $(HANDOFF_LIB_DIR)/copied
 	python3 scripts/handoff_check.py signoff-registers --facts $(SIGNOFF_RUN)/timing/$(1)/$(2)/sta.tsv --out $$@.registers
@@ -77,8 +77,8 @@ HANDOFF_TEST := $(HANDOFF_CHECK)/budget_changed
 
 check-handoff-sdc-test:
 	@mkdir -p $(HANDOFF_TEST)/views
-	sed -f tests/cases/handoff_sdc_budget.sed views/$(TOP)_func.sdc > $(HANDOFF_TEST)/views/$(TOP)_func.sdc
-	@! cmp -s views/$(TOP)_func.sdc $(HANDOFF_TEST)/views/$(TOP)_func.sdc \
+	sed -f tests/cases/handoff_sdc_budget.sed views/$(VIEW_NAME)_func.sdc > $(HANDOFF_TEST)/views/$(VIEW_NAME)_func.sdc
+	@! cmp -s views/$(VIEW_NAME)_func.sdc $(HANDOFF_TEST)/views/$(VIEW_NAME)_func.sdc \
 	  || { echo "check-handoff-sdc-test: the edit changed nothing"; exit 1; }
 	@if $(MAKE) --no-print-directory check-handoff-sdc HANDOFF_CHECK=$(HANDOFF_TEST) HANDOFF_SDC_DIR=$(HANDOFF_TEST)/views \
 	  HANDOFF_MODES=func HANDOFF_CORNERS=SS SIGNOFF_RUN=$(SIGNOFF_RUN) > $(HANDOFF_TEST)/check.log 2>&1; then \
