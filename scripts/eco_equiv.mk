@@ -1,0 +1,59 @@
+.PHONY: eco1-changed-registers eco1-equivalence eco1-equivalence-test
+
+# NETLISTS
+# Release 1.0 is read from its own build folder, whatever BUILD is set to.
+ECO1_RELEASE_SYNTH ?= build/$(TOP)/synth/synth.v
+ECO1_RELEASE_FINAL ?= build/$(TOP)/final.v
+ECO1_PATCHED_SYNTH ?= build/$(TOP)_eco1/synth/synth.v
+ECO1_FINAL ?= build/$(TOP)_eco1/final.v
+ECO1_CONE ?= eco/eco1_cone.txt
+ECO1_CHANGED_REGISTERS ?= build/$(TOP)_eco1/changed_registers.txt
+ECO1_COMPARE ?= build/$(TOP)_eco1/compare
+
+# FUNCTIONAL MODE
+# scan_en and test_mode are held low, as the func mode's case analysis holds them. The scan outputs are
+# dropped, and the scan inputs stay free but reach no register while scan_en is low.
+NETLIST_EQUIV_CLOCKS := clk pclk
+NETLIST_EQUIV_HOLD := scan_en=0 test_mode=0
+NETLIST_EQUIV_THREADS := 4
+
+# $(call compare_netlists,GOLDEN,CANDIDATE,WORK_DIR,OPTIONS)
+define compare_netlists
+EQUIV_CLOCKS="$(NETLIST_EQUIV_CLOCKS)" EQUIV_HOLD="$(NETLIST_EQUIV_HOLD)" EQUIV_THREADS=$(NETLIST_EQUIV_THREADS) \
+  python3 scripts/eco_equiv.py --golden $(1) --candidate $(2) --work $(3) \
+  --checker tools/netlist_equivalence.sh --drop-port scan_out $(4)
+endef
+
+# CHANGED REGISTERS
+# Release 1.0 synthesis against the patched RTL's synthesis. The list names every register whose next-state
+# function moved, and the second comparison proves that nothing else did.
+eco1-changed-registers:
+	@mkdir -p $(ECO1_COMPARE)
+	$(call compare_netlists,$(ECO1_RELEASE_SYNTH),$(ECO1_PATCHED_SYNTH),$(ECO1_COMPARE)/synth,\
+	  --registers-out $(ECO1_CHANGED_REGISTERS)) > $(ECO1_COMPARE)/synth.log 2>&1 || \
+	  { cat $(ECO1_COMPARE)/synth.log; exit 1; }
+	@cat $(ECO1_COMPARE)/synth.log
+
+# FINAL NETLISTS
+# The differing points must be exactly those in the cone list.
+eco1-equivalence:
+	@mkdir -p $(ECO1_COMPARE)
+	$(call compare_netlists,$(ECO1_RELEASE_FINAL),$(ECO1_FINAL),$(ECO1_COMPARE)/final,\
+	  --exceptions $(ECO1_CONE) --registers-out $(ECO1_COMPARE)/final_registers.txt) \
+	  > $(ECO1_COMPARE)/final.log 2>&1 || { cat $(ECO1_COMPARE)/final.log; exit 1; }
+	@cat $(ECO1_COMPARE)/final.log
+
+# SELF-TEST
+# One more gate is changed in the ECO netlist, away from the intake, and the comparison must name its register.
+ECO1_EXTRA_GATE_POINT := u_prp_builder.fin_status[8]
+
+eco1-equivalence-test:
+	@rm -rf $(ECO1_COMPARE)/extra_gate && mkdir -p $(ECO1_COMPARE)/extra_gate
+	sed -f tests/cases/eco1_extra_gate.sed $(ECO1_FINAL) > $(ECO1_COMPARE)/extra_gate/final.v
+	@if cmp -s $(ECO1_FINAL) $(ECO1_COMPARE)/extra_gate/final.v; then \
+	  echo "eco1-equivalence-test: eco1_extra_gate.sed changed nothing"; exit 1; fi
+	@if $(call compare_netlists,$(ECO1_RELEASE_FINAL),$(ECO1_COMPARE)/extra_gate/final.v,$(ECO1_COMPARE)/extra_gate,\
+	  --exceptions $(ECO1_CONE)) > $(ECO1_COMPARE)/extra_gate.log 2>&1; then \
+	  cat $(ECO1_COMPARE)/extra_gate.log; echo "eco1-equivalence-test: the comparison passed with the extra gate"; exit 1; fi
+	@grep '^FAIL' $(ECO1_COMPARE)/extra_gate.log
+	grep -q -F 'FAIL differs, not listed: $(ECO1_EXTRA_GATE_POINT)' $(ECO1_COMPARE)/extra_gate.log
