@@ -8,7 +8,8 @@ ECO1_PATCHES := eco/eco1_intake.patch $(wildcard eco/eco1_bench.patch)
 ECO1_STAMPS := $(ECO1_BUILD)/stamps
 ECO1_HOOK_FILES := $(wildcard tools/hooks/eco/*.tcl)
 
-.PHONY: eco1-src eco1-synth eco1-cone eco1-place eco1-route eco1-final eco1-gds eco1-views eco1-views-commit signoff-eco1
+.PHONY: eco1-src eco1-synth eco1-cone eco1-place eco1-route eco1-final eco1-gds eco1-views eco1-views-commit signoff-eco1 \
+  eco1-mutants eco1-registers-check
 
 $(ECO1_STAMPS)/src: rtl/files.f $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(ECO1_PATCHES) FORCE
 	$(content_stamp)
@@ -110,3 +111,16 @@ eco1-views-commit: $(ECO1_BUILD)/final.odb
 
 signoff-eco1: $(ECO1_BUILD)/final.odb $(ECO1_SRC)/applied
 	$(ECO1_MAKE) signoff-layout
+
+# CONTINUOUS INTEGRATION
+# The ECO's design and bench checks, coverage and mutants run on the patched copy, and the patched synthesis must
+# differ from the release's at the cone's registers alone.
+eco1-mutants: $(ECO1_SRC)/applied
+	signoff run signoff/$(ECO1).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(ECO1)_mutants
+
+eco1-registers-check: $(ECO1_REGISTERS)
+	grep -v '^#' $(ECO1_REGISTERS) | sort > $(ECO1_BUILD)/changed_registers.sorted
+	grep -v '^#' $(ECO1_CONE) | sort > $(ECO1_BUILD)/cone_registers.sorted
+	@diff $(ECO1_BUILD)/changed_registers.sorted $(ECO1_BUILD)/cone_registers.sorted \
+	  || { echo "eco1-registers-check: the patched synthesis changes other registers than eco/eco1_cone.txt lists"; exit 1; }
+	@echo "eco1-registers-check: PASS"

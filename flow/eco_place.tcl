@@ -13,7 +13,10 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
   dict set start_places [$inst getName] [$inst getLocation]
 }
-foreach net [$block getNets] { dict set start_nets [$net getName] 1 }
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set start_nets [$net getName] 1
+}
 source $::env(ROUTER_HOOKS)/eco/follow.tcl
 
 # EDITS
@@ -51,7 +54,8 @@ source $::env(ROUTER_HOOKS)/eco/follow.tcl
 # REPAIR
 # Only the new cells and nets may change. The start database's own cells and nets are held, so that the repair
 # neither moves nor resizes a release cell, and adds no buffer on a release net, even where the router's reading
-# of a release path differs from the sign-off's. The holds stay in the database for the later ECO stages.
+# of a release path differs from the sign-off's. The holds stay in the database for the later ECO stages. The
+# supply nets stay free, so that the cells added later are joined to them.
 # The new nets have global routes only, so the repair times on global-route estimates. Extraction would read
 # them as wires of no length.
 foreach inst [$block getInsts] {

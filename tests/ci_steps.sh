@@ -30,6 +30,9 @@ run_step bench-bounds make bench-bound-test
 run_step flow make ci-flow
 run_step equivalence make equivalence
 run_step early make early
+run_step eco1-bench make eco1-mutants
+run_step eco1-bench-cases make eco1-bench-test
+run_step eco1-registers make eco1-registers-check
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
