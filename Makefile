@@ -286,3 +286,4 @@ report-route: $(BUILD)/final.odb
 # Included last, because their rules name the release's settings above.
 include eco/eco.mk
 include scripts/eco_equiv.mk
+include scripts/eco_picture.mk

@@ -280,6 +280,19 @@ Every sign-off builds them again and compares them with the committed copies
      - ``func``, SS and FF
      - yes
 
+Release 1.1 hands over the same set, built from the routed database of ECO 1
+(``make eco1-views``) and committed under the name ``flexen_nie_eco1``
+(``views/flexen_nie_eco1.lef``, ``views/flexen_nie_eco1_slow.lib`` and so
+on, by ``make eco1-views-commit``). Its GDS, netlist and SPEF stay in
+``build/flexen_nie_eco1``. The ECO kept every pin and port, so its LEF equals
+release 1.0's byte for byte. Its Liberty views and SDCs differ from release
+1.0's only in their figures, because the re-routed nets change the coupling
+of their neighbours. The mean clock arrivals in the SDCs moved by under
+0.03 ps. Another register now lies nearest the mean at each corner, and its
+early and late arrivals differ from the old one's by under 1 ps. The ECO's sign-off
+compares these views with its own rebuilt ones, and ``make check-views`` on
+the ECO's folder holds them to its flat timing.
+
 The SPEF is extracted by OpenROAD with the kit's pattern rules, as the
 sign-off extracts, and every Liberty view and the SDC's figures are timed on
 it. Each Liberty view is written in a session of its own, from the functional

@@ -21,7 +21,8 @@ Units
    * - ``u_intake``
      - ``nie_intake``
      - Takes commands, checks them, allocates command IDs, assembles SQEs and
-       posts SQ tails
+       posts SQ tails. From release 1.1, gives up a wait for SQ room or a
+       command ID of a disabled drive
    * - ``u_prp_builder``
      - ``nie_prp_builder``
      - Takes scatter lists, checks them, fills PRP1 and PRP2 and writes PRP
@@ -1040,3 +1041,19 @@ die 339.77 x 162.00 um (55,042 um2) with its margins of 2.16 um. These
 figures are now the floorplan's settings (``CORE_WIDTH_UM``,
 ``CORE_HEIGHT_UM`` and ``CORE_MARGIN_UM`` in the Makefile), so a change of
 synthesis settings or an ECO no longer moves the outline.
+
+ECO 1
+^^^^^
+
+Release 1.0 is signed off on the frozen RTL. Its first change, the give-up of
+a wait for SQ room or a command ID when the drive is disabled, is made as an
+ECO on release 1.0's routed database. ``rtl/`` and ``tb/`` stay as released,
+so that ``make`` still rebuilds release 1.0 byte for byte, and the change is
+the patch ``eco/eco1_intake.patch``, with the bench's new cases in
+``eco/eco1_bench.patch``. make applies both to a copy in the ECO's build
+folder. The patch changes the next state of one register,
+``u_intake.res_room``. A waiting command of a disabled or flushing drive then
+goes on as if there were room, and the verify stage's second ENABLE check
+rejects it with 0x0008 before it takes a command ID or an SQ entry. The
+builder's list give-up already keeps it from taking a list. How the ECO was
+made, and what it changed in the layout, is recorded in runs/eco1.rst.

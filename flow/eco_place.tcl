@@ -20,9 +20,14 @@ foreach net [$block getNets] {
 source $::env(ROUTER_HOOKS)/eco/follow.tcl
 
 # EDITS
+set orphans [dict create]
 foreach name $eco_removed {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} { error "ECO: no cell $name to remove" }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set orphans [$net getName] $net }
+  }
   $inst setDoNotTouch 0
   odb::dbInst_destroy $inst
   dict unset start_places $name
@@ -49,6 +54,17 @@ foreach entry $eco_register_inputs {
   $term connect [$block findNet $net_name]
 }
 global_connect
+
+# Nets of the removed cells that are left with no pin at all go too.
+set dropped 0
+dict for {name net} $orphans {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    dict unset start_nets $name
+    incr dropped
+  }
+}
+puts "ECO $dropped nets without pins removed"
 source $::env(ROUTER_HOOKS)/eco/follow.tcl
 
 # REPAIR

@@ -1,14 +1,14 @@
 .PHONY: eco1-changed-registers eco1-equivalence eco1-equivalence-test
 
 # NETLISTS
-# Release 1.0 is read from its own build folder, whatever BUILD is set to.
+# Release 1.0 is read from its own build folder, whatever BUILD is set to, and ECO 1 from its own.
 ECO1_RELEASE_SYNTH ?= build/$(TOP)/synth/synth.v
 ECO1_RELEASE_FINAL ?= build/$(TOP)/final.v
-ECO1_PATCHED_SYNTH ?= build/$(TOP)_eco1/synth/synth.v
-ECO1_FINAL ?= build/$(TOP)_eco1/final.v
+ECO1_PATCHED_SYNTH ?= $(ECO1_BUILD)/synth/synth.v
+ECO1_FINAL ?= $(ECO1_BUILD)/final.v
 ECO1_CONE ?= eco/eco1_cone.txt
-ECO1_CHANGED_REGISTERS ?= build/$(TOP)_eco1/changed_registers.txt
-ECO1_COMPARE ?= build/$(TOP)_eco1/compare
+ECO1_CHANGED_REGISTERS ?= $(ECO1_REGISTERS)
+ECO1_COMPARE ?= $(ECO1_BUILD)/compare
 
 # FUNCTIONAL MODE
 # scan_en and test_mode are held low, as the func mode's case analysis holds them. The scan outputs are
