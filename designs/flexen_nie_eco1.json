@@ -69,7 +69,8 @@
       "+test=review",
       "+test=review +seed=2",
       "+test=prp_vectors",
-      "+test=counters"
+      "+test=counters",
+      "+test=give_up"
     ],
     "timescale": "1ns/1ps"
   },

@@ -885,6 +885,14 @@ completes.
        ``rc_cpl``
      - The command to d gets 0x0008 with no SQE, FLUSHING stays set while
        that completion waits in the intake, and the lists stay held
+   * - Flush behind an SQ or command ID wait (release 1.1)
+     - Stop drive d with 31 commands outstanding, let the RAID core send a
+       32nd command to d, or a 33rd once a CQE has freed one ID, with a
+       command of another drive behind it, and clear ENABLE of d, also in
+       the cycle that room or an ID comes free
+     - The waiting command gets 0x0008 with no SQE, no command ID and no
+       list, ahead of the flush's completions, FLUSHING falls, and the other
+       drive's command completes normally
    * - CQE between head read and compare
      - After a drive's CQE write, write the next CQE of the same drive 0 to
        10 cycles later, as single CQEs and as two CQEs in one beat

@@ -599,13 +599,246 @@ bounds (commit b1efc83), passed the gate-level check with all 22 items, and
 its bench, coverage and mutant checks with 27 of 30 and 20 of 20 mutants
 caught.
 
+ECO 1
+-----
+
+Release 1.1 is release 1.0 with ECO 1. In release 1.0 a command that had
+passed its checks and waited for SQ space or a command ID went on waiting
+after its drive was disabled, and the flush waited for it. A RAID core over
+its limit of 31 commands a drive could therefore stop the engine while a
+drive was stopped. With ECO 1 the command gives up its wait at the disable and gets
+0x0008 (FLEXEN-NIE interface, Enabling and disabling a drive). The bench
+change is ``eco/eco1_bench.patch``. ``make eco1-src`` applies it and the RTL
+change to a copy of ``rtl/`` and ``tb/`` in ``build/flexen_nie_eco1/src``,
+which the ECO's sign-off configuration reads, so ``rtl/`` and ``tb/`` stay
+as released. The eleven runs of release 1.0 print the same lines with the
+patched bench, in the simulator on the release 1.0 RTL.
+
+New runs
+^^^^^^^^
+
+The RAID core agent keeps to 31 commands a drive everywhere else. These runs
+raise its limit for drive 1 to 32 or 33 on purpose and restore it after the
+disable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does
+   * - ``room_flush``
+     - Drive 1 stops with 31 commands without data fetched and no CQE posted.
+       A 32nd command, of three pages, waits for SQ space, and a three-page
+       command of drive 2 waits behind it. ENABLE of drive 1 is then cleared.
+   * - ``cid_flush``
+     - Drive 1 stops with 31 commands and posts one CQE that reports the SQ
+       head past all 31, which frees one command ID. Two more commands then
+       hold all 32 IDs with two SQ entries used, and a 33rd three-page command
+       waits for an ID alone, with drive 2's command behind it. ENABLE is then
+       cleared.
+   * - ``room_edge``
+     - 17 rounds. Drive 1's 32nd command, without data, waits for SQ space.
+       Drive 1's last CQE, which reports every entry fetched, is held in the
+       scanner behind six CQEs of drive 0, whose completions wait behind two
+       rejections held at ``rc_cpl``. ``rc_cpl_ready`` rises 16 to 32 cycles
+       after the ``pclk`` edge at which the CTRL write that disables drive 1
+       starts, one offset a round, so that the room comes free before, in and
+       after the cycle of the disable.
+   * - ``cid_edge``
+     - 13 rounds, at offsets 0 to 12. An unexpected CQE first moves drive 1's
+       SQ head on by one without freeing an ID, and a 32nd command takes the
+       last ID and the last SQ entry. The 33rd waits for an ID and for space.
+       The held CQE frees an ID but reports the same head, so the SQ stays
+       full.
+   * - ``give_up``
+     - The four runs above in turn, with a core reset between them. This is
+       the run in the ECO's sign-off list, which takes at most twelve runs.
+
+The runs check the following at the ports:
+
+- Every completion on ``rc_cpl`` goes through the scoreboard. The waiting
+  command must get an engine completion with 0x0008, the drive's other
+  commands 0x0008 in slot order, and the command of drive 2 its drive's
+  completion with the posted status and dword 0.
+- The 0x0008 of a command that gave up must come ahead of every completion
+  of the flush.
+- FLUSHING must read 0 within 200 STATE polls of the disable, about 14,000
+  cycles, and STATE must then read 0x80000000. Otherwise the run ends with
+  ``BENCH FAIL drive 1 never finished its flush``.
+- Before the disable, drive 2's command must not have been fetched, and STATE
+  must show the SQ tail and head that make the command wait.
+- The SQ slot at the tail is read before the disable and again once the
+  drive is enabled after its flush, and must not have changed. No tail
+  doorbell of drive 1 may be seen from the start of the wait.
+- The generation in the SQE of the drive's next command must equal the
+  number of SQEs written for the drive, so that the command that gave up
+  took no command ID.
+- In ``room_flush`` and ``cid_flush`` drive 2's list must be on the other PRP
+  pair from the last list taken before the waiting command (list 16 after
+  list 0). A list taken by the waiting command would put it on the same pair.
+- In ``room_edge`` a command that finds room before its second ENABLE check
+  is written and then completed by the flush. Either outcome passes, but a
+  written command must hold its own SQE in the slot, with the next
+  generation and at most one tail doorbell. The run prints the offsets of
+  each outcome and fails unless both occur.
+
+Results
+^^^^^^^
+
+``make eco1-bench-test`` (``tests/eco1.mk``) runs the patched bench in the
+simulator on the release 1.0 RTL and on the RTL with ECO 1. A run that fails
+on release 1.0 must end with the message in the table, and every run must
+pass with ECO 1. In Verilator, ``give_up`` passes with ECO 1 in the
+sign-off's bench check below, with the same offsets in ``room_edge``. The
+release 1.0 RTL was not run in Verilator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 1.0 RTL
+     - ECO 1 RTL
+   * - ``room_flush``
+     - ``BENCH FAIL drive 1 never finished its flush`` at cycle 19318
+     - Pass in 5,835 cycles
+   * - ``cid_flush``
+     - The same at cycle 19418
+     - Pass in 5,935 cycles
+   * - ``room_edge``
+     - Pass. Written at offsets 16 to 19, given up from 20 to 32
+     - Pass, with the same offsets, in 24,095 cycles
+   * - ``cid_edge``
+     - The same failure at cycle 17888, in the first round
+     - Pass in 20,815 cycles
+   * - ``give_up``
+     - The same failure at cycle 19318, in its ``room_flush`` part
+     - Pass in 56,635 cycles
+
+``room_edge`` passes on release 1.0, so it does not tell the two designs
+apart. The CQE that frees the room was committed before the disable, and the
+scanner goes on consuming such CQEs while the flush waits for the intake. So
+in release 1.0 the room always comes, the command goes on to the verify
+stage, and its second ENABLE check rejects it with 0x0008 and no SQE. The run
+shows what happens at the edge in both designs. ``cid_edge`` does tell them
+apart, because there the SQ stays full.
+
+We placed the offsets with a copy of the bench that also prints events inside
+the intake and the scanner, kept outside the repository. On both RTLs and
+with seeds 1 to 5 it showed:
+
+- In ``room_edge`` the SQ head of drive 1 changes 9 cycles before ENABLE
+  falls at offset 16, in the same cycle at offset 25 and 7 cycles after it at
+  offset 32. The command is written where the room comes 6 or more cycles
+  before the disable (offsets 16 to 19). At offset 25 release 1.0 rejects it
+  at the verify stage 6 cycles after the disable, and ECO 1 5 cycles after.
+- In ``cid_edge`` the command ID comes free 6 cycles before ENABLE falls at
+  offset 0, in the same cycle at offset 6 and 6 cycles after at offset 12,
+  while the SQ head stays where it was. ECO 1 rejects the command 5 cycles
+  after the disable at every offset, and release 1.0 never does.
+
+Checks seen failing
+^^^^^^^^^^^^^^^^^^^
+
+Each new check was made to fail on a copy of the ECO 1 RTL with one fault,
+kept outside the repository, in the simulator. The flush check fails on the
+release 1.0 RTL itself, as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Runs that fail
+     - Check that failed
+   * - PRP builder takes a list for a command of a disabled drive (the
+       disable dropped from both list takes)
+     - ``room_flush``, ``cid_flush``
+     - ``tag 0022 took list 0, on the same PRP pair as list 0 of tag 0001,
+       so the given-up command took a list``
+   * - Intake without its second ENABLE check
+     - ``cid_edge``, ``room_edge``
+     - ``drive 1: tag 0029 took a command ID, although it could go on only
+       after the disable``, and in ``room_edge`` ``the offsets did not reach
+       both sides of the disable``
+   * - Intake writes the SQE rows of every command past its checks
+     - All four
+     - ``drive 1: SQ slot 31 was written, although tag 0021 took no command
+       ID``
+   * - Intake posts the tail of a command it rejects at verify, and the
+       doorbell unit rings disabled drives
+     - All four
+     - ``drive 1: 1 tail doorbells after tag 0021 began to wait``
+   * - Flush does not wait for the intake
+     - ``room_flush``, ``cid_flush``
+     - ``drive 1: tag 0021 gave up its wait, but a completion of the flush
+       came ahead of it``
+   * - Room check lets the SQ hold 32 entries
+     - ``room_flush``, ``room_edge``
+     - ``tag 0022 of drive 2 went ahead of a command waiting in the intake``
+       and the STATE check before the disable
+
+The fault in the second ENABLE check passes ``room_flush`` and ``cid_flush``,
+because their three-page command is also rejected by the PRP builder's
+give-up. Only the runs whose command has no data show it.
+
+Sign-off
+^^^^^^^^
+
+We ran the ECO configuration's bench check and its mutant run on the bench
+with ``give_up`` and the RTL with ECO 1, with ``-j 4``. The bench check
+(``--only lock,design,bench``, out folder ``build/signoff/eco1_bench_B``) took
+177 s of wall time, most of it the Verilator build, and ``give_up`` took
+0.7 s of it. The mutant run (``--only lock,design,bench,coverage,mutants``,
+out folder ``build/signoff/eco1_mutants_B``) took 662 s. Both passed, with
+the figures of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.0, run ``release``
+     - ECO configuration's mutant run
+   * - Bench
+     - 11 runs pass
+     - 12 runs pass, the most the sign-off takes
+   * - Lines covered
+     - 1,416 of 1,422
+     - 1,416 of 1,422
+   * - Branches covered
+     - 696 of 702
+     - 696 of 702
+   * - Mutants, all modules (bar 26 of 30)
+     - 27 caught, 1 proved equivalent
+     - 27 caught, 1 proved equivalent
+   * - Mutants, control logic (bar 14 of 20)
+     - 20 caught, 1 proved equivalent
+     - 20 caught, 1 proved equivalent
+
+The three survivors are the ones listed under Mutants and coverage (the reset
+of ``pace_pending``, the reset value of ``hold_count`` and the dirty bits of a
+disabled drive), and the six points that no run reaches are the same six.
+
+Open points
+^^^^^^^^^^^
+
+- The edge offsets come from the RTL's latencies, found with the probe. The
+  bench sees only whether the command was written, not the cycle in which
+  room or an ID came free. A change of latency in the scanner, the completion
+  merge or the APB bridge could move the cycle of the disable out of a sweep
+  with no failure in ``cid_edge``, and in ``room_edge`` only once one outcome
+  disappears.
+- Both edge runs hold ``rc_cpl`` to place the event. A disable with
+  ``rc_cpl`` free is covered only by ``room_flush`` and ``cid_flush``.
+- The wait for an ID alone is reached only with the RAID core two commands
+  over its limit.
+
 Limits
 ------
 
 - A drive cannot have 32 busy command IDs while the RAID core keeps to 31
   outstanding commands, because an ID is freed before its completion is
-  transferred. The ``errors`` run reaches 31 busy IDs with an empty SQ,
-  and the wait for a free ID is not reached.
+  transferred. The ``errors`` run reaches 31 busy IDs with an empty SQ.
+  The wait for a free ID is reached only in the ECO's ``cid_flush`` and
+  ``cid_edge``, whose RAID core goes over its limit on purpose.
 - The scanner's read and a CQ write to the same entry are made to meet by
   sweeping the gap between two writes. The bench cannot see whether a given
   write fell inside the window, so this case rests on the sweep.
