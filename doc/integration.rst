@@ -381,5 +381,15 @@ difference. On the views of release 1.0, with the facts of run ``final2``:
    shift  FF     sign-off  largest difference    0.001 ps (scan in setup), limit 0.01 ps
    check-handoff-sdc: PASS
 
+The SDC's reference register and the sign-off's are each the register
+nearest the mean clock arrival, but they are chosen on arrivals that differ
+by hundredths of a ps, and registers that close to the mean differ by up to
+1.5 ps in their early and late arrivals. On the layout of release 1.1 the two
+differ at SS, and the hand-off slacks of every group moved by 0.82 ps against
+the sign-off's. The first run therefore measures both registers on the
+hand-off SPEF and moves each port's slack by their difference, with the
+clock that the port's budget counts from, before the limit is applied. The
+resets count from the clock's edge and are not moved.
+
 The check fails on an SDC whose pass-through input budget is 10 ps short
 (``make check-handoff-sdc-test``). The typical corner is not compared.

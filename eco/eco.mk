@@ -6,6 +6,7 @@ ECO1_BUILD := build/$(ECO1)
 ECO1_SRC := $(ECO1_BUILD)/src
 ECO1_PATCHES := eco/eco1_intake.patch $(wildcard eco/eco1_bench.patch)
 ECO1_STAMPS := $(ECO1_BUILD)/stamps
+ECO_LAYOUT ?= 1
 ECO1_HOOK_FILES := $(wildcard tools/hooks/eco/*.tcl)
 
 .PHONY: eco1-src eco1-synth eco1-cone eco1-place eco1-route eco1-final eco1-gds eco1-views eco1-views-commit signoff-eco1 \
@@ -41,6 +42,8 @@ eco1-synth: $(ECO1_BUILD)/synth/synth.v
 # added to that database.
 ECO1_START := $(RELEASE_BUILD)/final
 ECO1_REGISTERS ?= $(ECO1_BUILD)/changed_registers.txt
+
+ifeq ($(ECO_LAYOUT),1)
 
 $(ECO1_STAMPS)/cone: $(ECO1_BUILD)/synth/synth.v $(ECO1_START).odb $(ECO1_REGISTERS) flow/eco_cone.py scripts/netlist.py FORCE
 	$(content_stamp)
@@ -94,11 +97,14 @@ $(ECO1_BUILD)/final.odb: $(ECO1_STAMPS)/final $(ECO1_BUILD)/eco1_route.odb
 
 eco1-final: $(ECO1_BUILD)/final.odb
 
+endif
+
 # HAND-OFF AND SIGN-OFF
 # The release's rules for the GDS, the views, the sign-off and the own checks are made again on the ECO's build
-# folder, in a make of their own that takes the ECO's final database as it stands.
+# folder, in a make of their own that takes the ECO's final database as it stands. That make and every make below
+# it have no layout rules, neither the release's nor the ECO's.
 ECO1_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO1_BUILD) SIGNOFF_NAME=$(ECO1) VIEW_NAME=$(ECO1) RELEASE_LAYOUT=0 \
-  CHECKS=build/checks_$(ECO1) -o $(ECO1_BUILD)/final.odb
+  ECO_LAYOUT=0 CHECKS=build/checks_$(ECO1)
 
 eco1-gds: $(ECO1_BUILD)/final.odb
 	$(ECO1_MAKE) gds

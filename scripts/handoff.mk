@@ -4,7 +4,8 @@
 # Each mode is timed in sta from the hand-off netlist and the kit's Liberty, once with the hand-off SPEF and SDC as
 # an integrator would take them, and once with the sign-off's SPEF, where the SDC's figures are replaced by the
 # arrivals that this SPEF gives at the sign-off's own reference registers, so that the SDC is the only difference.
-# The worst port slack of each group must then equal the sign-off's, within the limits in scripts/handoff_check.py.
+# The worst port slack of each group must then equal the sign-off's, within the limits in scripts/handoff_check.py,
+# in the first run after the offset between the SDC's reference register and the sign-off's on the hand-off SPEF.
 HANDOFF_CHECK := $(BUILD)/handoff_check
 HANDOFF_SDC_DIR := views
 HANDOFF_MODES := func shift
@@ -43,8 +44,9 @@ endef
 # $(call handoff_run,MODE,CORNER)
 define handoff_run
 $(HANDOFF_CHECK)/handoff_$(1)_$(2).tsv: $(HANDOFF_SDC_DIR)/$(VIEW_NAME)_$(1).sdc $(HANDOFF_NETLIST) $(HANDOFF_SPEF) \
-  scripts/handoff_timing.tcl scripts/handoff_check.py $(HANDOFF_LIB_DIR)/copied
-	python3 scripts/handoff_check.py registers --sdc $$< --corner $(2) --out $$@.registers
+  $(SIGNOFF_RUN)/timing/$(1)/$(2)/sta.tsv scripts/handoff_timing.tcl scripts/handoff_check.py $(HANDOFF_LIB_DIR)/copied
+	python3 scripts/handoff_check.py registers --sdc $$< --corner $(2) --facts $(SIGNOFF_RUN)/timing/$(1)/$(2)/sta.tsv \
+	  --out $$@.registers
 	$$(call handoff_sta,$(2),$$<,$(HANDOFF_SPEF),$$@.registers,1,$$@)
 	python3 scripts/handoff_check.py figures --sdc $$< --corner $(2) --arrivals $$@.arrivals
 

@@ -20,8 +20,12 @@ GROUPS = [
 SDC_TOLERANCE_PS = 0.01
 
 # The hand-off SPEF is extracted as the sign-off extracts, and its figures are measured by the router, which
-# reads the arrivals on it to within the figure tolerance below. The reference register may differ, so each
-# slack may move by that tolerance at both ends of its path and by the rounding of the figures.
+# reads the arrivals on it to within the figure tolerance below, so each slack may move by that tolerance at both
+# ends of its path and by the rounding of the figures.
+# The SDC's reference register and the sign-off's are each the register nearest the mean, and may differ. Registers
+# within 0.05 ps of the mean differ by up to 1.5 ps in their early and late arrivals (run eco1, SS and FF), so
+# each hand-off slack is first moved by the two registers' difference on the hand-off SPEF, and the limit
+# applies to what is left.
 HANDOFF_TOLERANCE_PS = 0.25
 
 # The router and sta calculate delays on the same parasitics a little differently, by 0.06 ps at most here.
@@ -68,7 +72,7 @@ def read_arrivals(path):
     for line in read_lines(path):
         fields = line.split("\t")
         try:
-            arrivals[fields[0]] = (fields[1], float(fields[2]), float(fields[3]))
+            arrivals[(fields[0], fields[1])] = (float(fields[2]), float(fields[3]))
         except (IndexError, ValueError):
             fail(f"{path}: cannot read '{line}'")
     if not arrivals:
@@ -76,21 +80,30 @@ def read_arrivals(path):
     return arrivals
 
 
-def registers(args):
-    figures = sdc_figures(args.sdc, args.corner)
-    Path(args.out).write_text("".join(f"{clock}\t{figures[clock][2]}\n" for clock in sorted(figures)))
-
-
-def signoff_registers(args):
+def reference_registers(path):
     found = {}
-    for line in read_lines(args.facts):
+    for line in read_lines(path):
         fields = line.split("\t")
         if fields[0] == "reference":
             if len(fields) != 4:
-                fail(f"{args.facts}: cannot read '{line}'")
+                fail(f"{path}: cannot read '{line}'")
             found[fields[1]] = fields[2]
     if not found:
-        fail(f"{args.facts} names no reference register")
+        fail(f"{path} names no reference register")
+    return found
+
+
+def registers(args):
+    figures = sdc_figures(args.sdc, args.corner)
+    rows = [f"{clock}\t{figures[clock][2]}\n" for clock in sorted(figures)]
+    if args.facts:
+        found = reference_registers(args.facts)
+        rows += [f"{clock}\t{found[clock]}\n" for clock in sorted(found) if found[clock] != figures.get(clock, ("", "", ""))[2]]
+    Path(args.out).write_text("".join(rows))
+
+
+def signoff_registers(args):
+    found = reference_registers(args.facts)
     Path(args.out).write_text("".join(f"{clock}\t{found[clock]}\n" for clock in sorted(found)))
 
 
@@ -99,9 +112,10 @@ def figures(args):
     measured = read_arrivals(args.arrivals)
     worst = 0.0
     for clock, (early, late, register) in sorted(expected.items()):
-        if clock not in measured or measured[clock][0] != register:
+        if (clock, register) not in measured:
             fail(f"{args.arrivals} has no arrival of {clock} at {register}")
-        for side, figure, value in (("early", early, measured[clock][1]), ("late", late, measured[clock][2])):
+        arrival = measured[(clock, register)]
+        for side, figure, value in (("early", early, arrival[0]), ("late", late, arrival[1])):
             worst = max(worst, abs(value - figure))
             if abs(value - figure) > FIGURE_TOLERANCE_PS:
                 fail(f"FAIL {args.corner} {clock} {side} arrival at {register} is {value:.3f} ps, "
@@ -111,10 +125,10 @@ def figures(args):
 
 def substitute(args):
     text = "\n".join(read_lines(args.sdc)) + "\n"
-    measured = read_arrivals(args.arrivals)
+    measured = {clock: arrival for (clock, register), arrival in read_arrivals(args.arrivals).items()}
     clocks = sorted(measured)
-    early = " ".join(f"{clock} {measured[clock][1]:.3f}" for clock in clocks)
-    late = " ".join(f"{clock} {measured[clock][2]:.3f}" for clock in clocks)
+    early = " ".join(f"{clock} {measured[clock][0]:.3f}" for clock in clocks)
+    late = " ".join(f"{clock} {measured[clock][1]:.3f}" for clock in clocks)
     pattern = re.compile(r"^(  " + args.corner + r" \{\n    array set clock_early \{)[^}]*(\}\n    array set clock_late \{)[^}]*\}",
                          re.M)
     text, count = pattern.subn(lambda match: match.group(1) + early + match.group(2) + late + "}", text)
@@ -131,7 +145,7 @@ def group_of(name):
     return None
 
 
-def by_group(rows, where):
+def by_group(rows, where, offset=None):
     found = {}
     for side, end, start, slack in rows:
         if "/" not in end:
@@ -144,6 +158,8 @@ def by_group(rows, where):
         if group is None:
             fail(f"{where}: port {port} is in no group")
         key = (f"{group} {direction}", "setup" if side == "max" else "hold")
+        if offset is not None:
+            slack -= offset(port, direction, key[1])
         worst, count = found.get(key, (float("inf"), 0))
         found[key] = (min(worst, slack), count + 1)
     if not found:
@@ -181,9 +197,54 @@ def handoff_rows(path):
     return rows
 
 
+# OFFSET OF THE REFERENCE REGISTERS
+# A later reference arrival moves the port delays later: input setup and output hold lose what it gains, and
+# input hold and output setup gain it.
+def reference_offsets(path, facts):
+    arrivals = read_arrivals(str(path) + ".arrivals")
+    sdc_registers = {}
+    for line in read_lines(str(path) + ".registers"):
+        clock, register = line.split("\t")
+        sdc_registers.setdefault(clock, register)
+    signoff = reference_registers(facts)
+    offsets = {}
+    for clock, register in sdc_registers.items():
+        if clock not in signoff:
+            fail(f"{facts} names no reference register of {clock}")
+        for name in (register, signoff[clock]):
+            if (clock, name) not in arrivals:
+                fail(f"{path}.arrivals has no arrival of {clock} at {name}")
+        ours = arrivals[(clock, register)]
+        theirs = arrivals[(clock, signoff[clock])]
+        offsets[clock] = (ours[0] - theirs[0], ours[1] - theirs[1])
+    return offsets
+
+
+# The resets count from the clock's edge, the APB ports and the last scan chain from the pclk register.
+def port_clock(port):
+    if re.match(r"(rst_n|presetn)$", port):
+        return None
+    if re.match(r"apb_|scan_(in|out)\[23\]$", port):
+        return "pclk"
+    return "clk"
+
+
+def port_offset(offsets):
+    def offset(port, direction, check):
+        clock = port_clock(port)
+        if clock is None:
+            return 0.0
+        if clock not in offsets:
+            fail(f"no reference offset of {clock}")
+        early, late = offsets[clock]
+        return {("in", "setup"): -late, ("in", "hold"): early, ("out", "setup"): late, ("out", "hold"): -early}[
+            (direction, check)]
+    return offset
+
+
 def compare(args):
     lines = [f"{'mode':<6} {'corner':<6} {'SPEF':<9} {'ports':<16} {'check':<6} {'sign-off':>10} {'hand-off':>10} "
-             f"{'difference':>10} {'limit':>7}  (ps)"]
+             f"{'reference':>10} {'difference':>10} {'limit':>7}  (ps)"]
     failures = []
     summary = []
     compared = 0
@@ -193,8 +254,11 @@ def compare(args):
         facts = Path(args.facts) / mode / corner / "sta.tsv"
         reference_rows, period = signoff_rows(facts)
         reference = by_group(reference_rows, facts)
-        measured = by_group(handoff_rows(path), path)
         limit = SDC_TOLERANCE_PS if parasitics == "sign-off" else HANDOFF_TOLERANCE_PS
+        rows = handoff_rows(path)
+        offset = port_offset(reference_offsets(path, facts)) if parasitics == "hand-off" else None
+        raw = by_group(rows, path)
+        measured = by_group(rows, path, offset)
         worst = (0.0, "")
         for key in sorted(set(reference) | set(measured)):
             compared += 1
@@ -203,7 +267,8 @@ def compare(args):
                 failures.append(f"FAIL {label} has paths in only one of the runs")
                 continue
             difference = measured[key][0] - reference[key][0]
-            lines.append(f"{label} {reference[key][0]:>10.3f} {measured[key][0]:>10.3f} {difference:>10.3f} {limit:>7.2f}")
+            lines.append(f"{label} {reference[key][0]:>10.3f} {raw[key][0]:>10.3f} {raw[key][0] - measured[key][0]:>10.3f} "
+                         f"{difference:>10.3f} {limit:>7.2f}")
             if abs(difference) > limit:
                 failures.append(f"FAIL {label} differs by {difference:.3f} ps, over {limit:.2f}")
             if abs(difference) >= abs(worst[0]):
@@ -224,6 +289,7 @@ commands = parser.add_subparsers(dest="command", required=True)
 command = commands.add_parser("registers", help="the registers that the SDC's figures were measured at")
 command.add_argument("--sdc", required=True)
 command.add_argument("--corner", required=True)
+command.add_argument("--facts", help="the sign-off's facts, whose reference registers are measured too")
 command.add_argument("--out", required=True)
 command.set_defaults(handler=registers)
 command = commands.add_parser("signoff-registers", help="the sign-off's reference registers")
