@@ -5,27 +5,27 @@
 # arrival, both in ps. Set flexen_nie_corner to SS, TT or FF before this file is read (SS by default).
 #
 #   corner  clock  mean      early     late      register nearest the mean
-#   SS      clk    276.661   256.354   296.974   u_regs.gen_drive[4].nsid_words[66]$_SDFFE_PP0P_/CLK
+#   SS      clk    276.662   255.359   297.950   u_regs.gen_drive[15].nsid_words[72]$_SDFFE_PP0P_/CLK
 #   SS      pclk   171.499   159.036   183.977   u_apb_bridge.reg_wdata[1]$_DFFE_PP_/CLK
-#   TT      clk    207.972   192.166   223.778   u_axi_slave.return_data[0][94]$_DFFE_PP_/CLK
+#   TT      clk    207.973   191.852   224.093   u_regs.window_base[39]$_SDFFE_PP0P_/CLK
 #   TT      pclk   128.888   119.815   137.988   u_apb_bridge.apb_prdata[20]$_SDFFE_PP0P_/CLK
-#   FF      clk    169.329   157.507   181.150   u_intake.cid_free_map[417]$_SDFFE_PP1P_/CLK
+#   FF      clk    169.330   157.611   181.048   u_doorbell.stage_value[4]$_DFFE_PP_/CLK
 #   FF      pclk   105.155   98.042    112.281   u_apb_bridge.u_ack_sync.meta_stage$_DFF_P_/CLK
 if {![info exists flexen_nie_corner]} {
   set flexen_nie_corner SS
 }
 switch -- $flexen_nie_corner {
   SS {
-    array set clock_early {clk 256.354 pclk 159.036}
-    array set clock_late {clk 296.974 pclk 183.977}
+    array set clock_early {clk 255.359 pclk 159.036}
+    array set clock_late {clk 297.950 pclk 183.977}
   }
   TT {
-    array set clock_early {clk 192.166 pclk 119.815}
-    array set clock_late {clk 223.778 pclk 137.988}
+    array set clock_early {clk 191.852 pclk 119.815}
+    array set clock_late {clk 224.093 pclk 137.988}
   }
   FF {
-    array set clock_early {clk 157.507 pclk 98.042}
-    array set clock_late {clk 181.150 pclk 112.281}
+    array set clock_early {clk 157.611 pclk 98.042}
+    array set clock_late {clk 181.048 pclk 112.281}
   }
   default {
     error "flexen_nie_corner is $flexen_nie_corner, but the arrivals are measured at SS, TT and FF only"
