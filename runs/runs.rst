@@ -36,9 +36,18 @@ freeze1    final, GDS          +36.9  0         +5.3         .          .      .
 freeze     sign-off            +54.5  0         +0.7         262        0      8,698           signoff_freeze.rst
 final2     sign-off            +50.3  0         +7.0         262        0      8,789           signoff_freeze.rst
 release    sign-off, release   +50.3  0         +7.0         262        0      8,789           release.rst
+eco1       sign-off            +50.3  0         +7.4         0          0      8,794           eco1.rst
+release11  sign-off, release   +50.1  0         +7.4         0          0      8,794           release11.rst
 =========  ==================  =====  ========  ===========  =========  =====  ==============  ====================
 
 Run ``release`` rebuilt the database of run ``final2`` byte for byte from a
 clean checkout, on the outline that is now fixed in the floorplan's settings.
 The record "Closure by path class, and cells by class" takes that database
 apart by path class and by cell class.
+
+Runs ``eco1`` and ``release11`` are ECO 1 on the database of run ``release``.
+Their overflow is that of the incremental global route of the changed nets
+alone. The sign-off of run ``eco1`` failed only the record check, for want of
+a row of the ECO's configuration. Run ``release11`` rebuilt release 1.0 and
+the ECO from a clean checkout and signed off both.
+

@@ -17,3 +17,21 @@ flexen_nie,setup_slack_ns,0.050321
 flexen_nie,synth_cells,42859
 flexen_nie,timed_endpoints,48552
 flexen_nie,wire_length_um,1.05854e+06
+flexen_nie_eco1,bench_cycles_per_completion,6.82
+flexen_nie_eco1,bench_cycles_per_submission,6.83
+flexen_nie_eco1,bench_prp_entries_per_cycle,2
+flexen_nie_eco1,bench_prp_lanes,2
+flexen_nie_eco1,cell_area_um2,8793.49
+flexen_nie_eco1,core_area_um2,52893.4
+flexen_nie_eco1,die_area_um2,55042.4
+flexen_nie_eco1,excepted_endpoints,170
+flexen_nie_eco1,exceptions,11
+flexen_nie_eco1,hold_slack_ns,0.007425
+flexen_nie_eco1,max_delays_ns,1
+flexen_nie_eco1,period_ns,1
+flexen_nie_eco1,power_mw,114.981
+flexen_nie_eco1,prp_entries_per_lane_cycle,1
+flexen_nie_eco1,setup_slack_ns,0.050098
+flexen_nie_eco1,synth_cells,42922
+flexen_nie_eco1,timed_endpoints,48552
+flexen_nie_eco1,wire_length_um,1.05918e+06
