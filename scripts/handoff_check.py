@@ -220,18 +220,30 @@ def reference_offsets(path, facts):
     return offsets
 
 
-# The resets count from the clock's edge, the APB ports and the last scan chain from the pclk register.
-def port_clock(port):
-    if re.match(r"(rst_n|presetn)$", port):
-        return None
-    if re.match(r"apb_|scan_(in|out)\[23\]$", port):
-        return "pclk"
-    return "clk"
+# The clock that each port's budget counts from, with the reference register, as the sign-off's facts give it.
+# A port whose delay names no reference register, such as a reset, counts from the clock's edge and is not moved.
+def port_clocks(facts):
+    clocks = {}
+    for line in read_lines(facts):
+        fields = line.split("\t")
+        if fields[0] != "sdc" or fields[1] not in ("set_input_delay", "set_output_delay"):
+            continue
+        clock = [field[len("clocks:"):] for field in fields if field.startswith("clocks:")]
+        ports = [field[len("ports:"):] for field in fields if field.startswith("ports:")]
+        if len(clock) != 1 or not ports:
+            fail(f"{facts}: cannot read '{line}'")
+        for port in ports:
+            clocks[port] = clock[0] if "-reference_pin" in fields else None
+    if not clocks:
+        fail(f"{facts} gives no port delay")
+    return clocks
 
 
-def port_offset(offsets):
+def port_offset(offsets, clocks):
     def offset(port, direction, check):
-        clock = port_clock(port)
+        if port not in clocks:
+            fail(f"the sign-off's facts give no delay of port {port}")
+        clock = clocks[port]
         if clock is None:
             return 0.0
         if clock not in offsets:
@@ -256,7 +268,7 @@ def compare(args):
         reference = by_group(reference_rows, facts)
         limit = SDC_TOLERANCE_PS if parasitics == "sign-off" else HANDOFF_TOLERANCE_PS
         rows = handoff_rows(path)
-        offset = port_offset(reference_offsets(path, facts)) if parasitics == "hand-off" else None
+        offset = port_offset(reference_offsets(path, facts), port_clocks(facts)) if parasitics == "hand-off" else None
         raw = by_group(rows, path)
         measured = by_group(rows, path, offset)
         worst = (0.0, "")
