@@ -9,10 +9,7 @@ ECO1_TEST_DIR = $(ECO1_BUILD)/bench_test
 ECO1_BENCH_FILES = $(patsubst tb/%,$(ECO1_SRC)/tb/%,$(BENCH_FILES))
 
 # $(call eco1_bench_run,RUN,RTL_DIR,LOG)
-define eco1_bench_run
-$(UNIT_SIM) $(ECO1_TEST_DIR)/timescale.sv $(BENCH_MODELS) $(patsubst rtl/%,$(2)/%,$(shell cat rtl/files.f)) \
-  $(ECO1_BENCH_FILES) --top flexen_nie_tb +test=$(1) > $(3) 2>&1
-endef
+eco1_bench_run = $(call bench_run,$(ECO1_TEST_DIR),$(2),$(ECO1_BENCH_FILES),$(1),$(3))
 
 # $(call eco1_fails_on_release,RUN,MESSAGE)
 define eco1_fails_on_release

@@ -24,6 +24,13 @@ BOUND_TEST_DIR = $(BUILD)/bound_test
 BENCH_FILES := tb/nie_tb_pkg.sv tb/nie_axi_txn.sv tb/nie_passthru_check.sv tb/flexen_nie_tb.sv
 BENCH_MODELS := tests/models/ICGx1_ASAP7_75t_R.sv tests/models/fakeram_256x128.sv tests/models/fakeram7_256x34.sv
 
+# $(call bench_run,DIR,RTL_DIR,BENCH_FILES,RUN,LOG): the top-level bench in the simulator, on the RTL in RTL_DIR,
+# behind the timescale file in DIR
+define bench_run
+$(UNIT_SIM) $(1)/timescale.sv $(BENCH_MODELS) $(patsubst rtl/%,$(2)/%,$(shell cat rtl/files.f)) $(3) \
+  --top flexen_nie_tb +test=$(4) > $(5) 2>&1
+endef
+
 # $(call bench_bound_case,CASE,RTL_FILE,RUN,MESSAGE)
 define bench_bound_case
 rm -rf $(BOUND_TEST_DIR)/$(1) && mkdir -p $(BOUND_TEST_DIR)/$(1)
@@ -31,9 +38,8 @@ cp rtl/*.sv $(BOUND_TEST_DIR)/$(1)/
 sed -i -f tests/cases/$(1).sed $(BOUND_TEST_DIR)/$(1)/$(2)
 @if cmp -s rtl/$(2) $(BOUND_TEST_DIR)/$(1)/$(2); then echo "bench-bound-test: $(1).sed changed nothing"; exit 1; fi
 printf '`timescale 1ns/1ps\n' > $(BOUND_TEST_DIR)/$(1)/timescale.sv
-@if $(UNIT_SIM) $(BOUND_TEST_DIR)/$(1)/timescale.sv $(BENCH_MODELS) \
-  $(patsubst rtl/%,$(BOUND_TEST_DIR)/$(1)/%,$(shell cat rtl/files.f)) $(BENCH_FILES) --top flexen_nie_tb +test=$(3) \
-  > $(BOUND_TEST_DIR)/$(1)/run.log 2>&1; then echo "bench-bound-test: the $(3) run passed with $(1)"; exit 1; fi
+@if $(call bench_run,$(BOUND_TEST_DIR)/$(1),$(BOUND_TEST_DIR)/$(1),$(BENCH_FILES),$(3),$(BOUND_TEST_DIR)/$(1)/run.log); then \
+  echo "bench-bound-test: the $(3) run passed with $(1)"; exit 1; fi
 grep -m 1 -F '$(4)' $(BOUND_TEST_DIR)/$(1)/run.log
 endef
 
