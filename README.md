@@ -142,9 +142,12 @@ sign-off of both configurations, release 1.0's and ECO 1's, goals included,
 and in `signoff run signoff/flexen_nie_eco1.toml --release`. `make checks`,
 `make check-handoff-sdc`, `make check-views` and `make check-pins` pass on
 both databases, and `signoff/pending` is empty. The same run rebuilt release
-1.0 byte for byte and signed it off again. CI (`make ci`) passed on commit
-9069fec from a clean clone with an empty HOME, in 16.5 minutes, and the
-commits after it change only committed views and documents. The RTL is frozen at
+1.0 byte for byte and signed it off again. CI (`make ci`) passed from a
+clean clone with an empty HOME on commit 9069fec, in 16.5 minutes, and on
+ea36c25, in 12.8 minutes. The commits after 3bcf4c7 change documents and two
+of the project's own check scripts, the hand-off SDC comparison and the
+bench's make macros, whose results on the layouts of run `release11` are
+unchanged. The RTL is frozen at
 c4ed982 (doc/plan.rst, "RTL freeze"), and later changes are ECOs on the
 routed database, made by patches in `eco/`. The outline is fixed in the
 floorplan's settings at the core of 335.45 x 157.68 um that 52% of the
