@@ -213,7 +213,7 @@ views-commit: views
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-layout signoff-eco1
+signoff: signoff-layout signoff-eco1 signoff-r12
 
 signoff-layout: $(BUILD)/final.gds views
 	signoff run signoff/$(SIGNOFF_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -288,3 +288,4 @@ include eco/eco.mk
 include scripts/eco_equiv.mk
 include scripts/eco_picture.mk
 include tests/eco1.mk
+include flow/r12/r12.mk
