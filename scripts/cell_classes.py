@@ -22,9 +22,10 @@ RULES = [
     ("clock tree buffer", r"clkbuf_\w+|clock_delay\d+|feeding_clock_buffer_\d+|sram_clock_(top|tap)_\d+",
      BUFFER_MASTER),
     ("hold buffer", r"hold\d+", BUFFER_MASTER),
+    ("spare", r"spare_c\d+_r\d+_[a-z0-9]+(_\d+)?", r"(?!FILLER|TAPCELL)[A-Z][A-Za-z0-9]*x\w+_ASAP7_75t_(R|L|SL)"),
     ("setup repair", r"rebuffer\d+", r"(BUF|INV|CKINVDC)x\w+_ASAP7_75t_(R|L|SL)"),
     ("setup repair, remapped logic", r"remap\d+", LOGIC_MASTER),
-    ("slew and capacitance repair", r"load_slew\d+|wire\d+", BUFFER_MASTER),
+    ("slew and capacitance repair", r"load_slew\d+|wire\d+|max_cap\d+", BUFFER_MASTER),
     ("port buffer", r"input\d+|output\d+|(scan_en|test_mode)_port_buffer\d*", BUFFER_MASTER),
     ("synthesis logic", r"_\d+_", LOGIC_MASTER),
 ]
@@ -42,7 +43,8 @@ GROUPS = [
     ("Port buffers", ["port buffer"]),
     ("Tie cells", ["tie"]),
 ]
-LEFT_OUT = [("Taps, left out", "tap"), ("Fill, left out", "fill"), ("SRAM macros", "macro")]
+LEFT_OUT = [("Spare cells, left out", "spare"), ("Taps, left out", "tap"), ("Fill, left out", "fill"),
+            ("SRAM macros", "macro")]
 
 
 class ReadError(Exception):
@@ -176,6 +178,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files, for the areas")
     parser.add_argument("--def", dest="defs", action="append", default=[], help="a placed DEF")
     parser.add_argument("--netlist", action="append", default=[], help="a flat Verilog netlist")
+    parser.add_argument("--max-hold-buffers", type=int, help="fail where a table holds more hold buffers")
+    parser.add_argument("--max-cells", type=int, help="fail where a table holds more standard cells without taps, fill and spares")
     args = parser.parse_args()
     if not args.defs and not args.netlist:
         parser.error("give at least one --def or --netlist")
@@ -191,6 +195,23 @@ def main():
         print(f"cell_classes: FAIL {error}")
         sys.exit(1)
     report(tables)
+
+    # CEILINGS
+    placed = [label for _, labels in GROUPS for label in labels]
+    faults = []
+    for name, counts in tables.items():
+        hold = total(counts, ["hold buffer"])[0]
+        cells = total(counts, placed)[0]
+        if args.max_hold_buffers is not None:
+            verdict = "FAIL" if hold > args.max_hold_buffers else "pass"
+            print(f"{verdict} {name}: {hold:,} hold buffers (at most {args.max_hold_buffers:,})")
+            faults += [name] if verdict == "FAIL" else []
+        if args.max_cells is not None:
+            verdict = "FAIL" if cells > args.max_cells else "pass"
+            print(f"{verdict} {name}: {cells:,} standard cells without taps, fill and spares (at most {args.max_cells:,})")
+            faults += [name] if verdict == "FAIL" else []
+    if faults:
+        sys.exit(1)
 
 
 main()

@@ -1,4 +1,4 @@
-.PHONY: checks checks-selftest check-inputs check-scan-chains check-scan-shift check-reset-x \
+.PHONY: checks checks-selftest check-hold-placement check-cell-ceilings hold-placement-test check-r12-windows r12-windows-test check-inputs check-scan-chains check-scan-shift check-reset-x \
   check-layout-targets layout-figures clock-arrival-doc cq-window path-classes cell-classes
 
 comma := ,
@@ -17,6 +17,19 @@ CHECK_NETLIST := $(BUILD)/$(CHECK_STAGE).v
 CHECK_OUT := $(CHECKS)/$(CHECK_STAGE)
 
 CHECK_TARGETS := check-scan-chains check-scan-shift check-reset-x check-layout-targets
+LAYOUT_TARGET_FLAGS :=
+
+# RELEASE 1.2
+# Its ceilings on hold buffers and cells, the places of its hold buffers and its restated clock windows apply to
+# release 1.2's layout alone, because releases 1.0 and 1.1 were signed off without them.
+ifeq ($(RELEASE_LAYOUT),r12)
+CHECK_TARGETS += check-hold-placement check-cell-ceilings check-r12-windows
+LAYOUT_TARGET_FLAGS := --passthru-window $(R12_PASSTHRU_WINDOW) --cq-port-window $(R12_CQ_PORT_WINDOW)
+endif
+R12_PASSTHRU_WINDOW := 250 310
+R12_CQ_PORT_WINDOW := 250 305
+R12_MAX_HOLD_BUFFERS := 4000
+R12_MAX_CELLS := 58000
 
 checks: check-inputs
 	@echo "checks on $(CHECK_STAGE)"
@@ -94,7 +107,52 @@ layout-figures: check-inputs
 	  FIGURES_DIR=$(CHECK_OUT)/shift timeout $(LAYOUT_TIMEOUT_S) $(call run_stage,scripts/layout_figures.tcl,$(CHECK_OUT)/layout_figures_shift.log)
 
 check-layout-targets: layout-figures
-	python3 scripts/layout_targets.py --figures $(CHECK_OUT) --shift-figures $(CHECK_OUT)/shift --doc $(CHECK_OUT)/clock_arrival.rst
+	python3 scripts/layout_targets.py --figures $(CHECK_OUT) --shift-figures $(CHECK_OUT)/shift --doc $(CHECK_OUT)/clock_arrival.rst \
+	  $(LAYOUT_TARGET_FLAGS)
+
+# HOLD BUFFER PLACES AND CELL CEILINGS
+check-hold-placement: check-inputs
+	python3 scripts/hold_placement.py --netlist $(CHECK_NETLIST) --report $(CHECK_OUT)/hold_placement.txt
+
+check-cell-ceilings: check-inputs
+	python3 scripts/cell_classes.py --lef $(CELL_LEFS) $(MACRO_LEFS) --def $(BUILD)/$(CHECK_STAGE).def \
+	  --max-hold-buffers $(R12_MAX_HOLD_BUFFERS) --max-cells $(R12_MAX_CELLS) > $(CHECK_OUT)/cell_ceilings.txt || \
+	  { tail -4 $(CHECK_OUT)/cell_ceilings.txt; exit 1; }
+	@tail -2 $(CHECK_OUT)/cell_ceilings.txt
+
+# RELEASE 1.2 CLOCK WINDOWS
+# On the sign-off's extraction at SS, so they are checked after a whole sign-off run of the layout.
+# $(call r12_windows,NETLIST,SIGNOFF_RUN,OUT)
+define r12_windows
+CORNER_LIB_FILES="$(SLOW_LIB_FILES) $(MACRO_LIB_FILES)" NETLIST=$(1) SPEF=$(2)/parasitics/SS.spef FUNC_SDC=$(FUNC_SDC) \
+  WINDOW_OUTPUT=$(3).tsv sta -no_init -threads $(CHECK_THREADS) -exit scripts/r12_windows.tcl > $(3).log 2>&1 \
+  || { tail -5 $(3).log; exit 1; }
+endef
+
+check-r12-windows: check-inputs
+	$(call r12_windows,$(CHECK_NETLIST),build/signoff/$(SIGNOFF_NAME),$(CHECK_OUT)/windows_SS)
+	python3 scripts/r12_windows.py --arrivals $(CHECK_OUT)/windows_SS.tsv
+
+# The window check must fail on release 1.1, whose slave write data registers come after the restated window.
+r12-windows-test:
+	@mkdir -p $(CHECKS)/selftest
+	$(call r12_windows,build/$(TOP)_eco1/final.v,build/signoff/$(TOP)_eco1,$(CHECKS)/selftest/windows_eco1)
+	@if python3 scripts/r12_windows.py --arrivals $(CHECKS)/selftest/windows_eco1.tsv > $(CHECKS)/selftest/windows_eco1.txt; then \
+	  echo "r12-windows-test: the check passed release 1.1's windows"; exit 1; fi
+	grep -F 'cq_port pins outside 250 to 306 ps' $(CHECKS)/selftest/windows_eco1.txt
+
+# The placement check must fail on a pin's hold buffer and on one behind a shared select, and pass the same cells
+# with their buffers on the branches that need them. It runs in CI.
+hold-placement-test:
+	@mkdir -p $(CHECKS)/selftest
+	@if python3 scripts/hold_placement.py --netlist tests/cases/hold_placement_bad.v \
+	  --report $(CHECKS)/selftest/hold_placement_bad.txt > $(CHECKS)/selftest/hold_placement_bad.log; then \
+	  echo "hold-placement-test: the check passed misplaced hold buffers"; exit 1; fi
+	grep -F 'FAIL hold1 between input din and its port buffer input1' $(CHECKS)/selftest/hold_placement_bad.txt
+	grep -F 'FAIL hold2 hold3 after mux0/Y (AO22x1_ASAP7_75t_R), crossed by select net n_sel_a (root sel' \
+	  $(CHECKS)/selftest/hold_placement_bad.txt
+	python3 scripts/hold_placement.py --netlist tests/cases/hold_placement_good.v \
+	  --report $(CHECKS)/selftest/hold_placement_good.txt
 
 # The table is written whether or not the targets are met.
 clock-arrival-doc: layout-figures
@@ -168,6 +226,10 @@ checks-selftest: check-inputs $(CELL_MODELS)
 	  grep -F -q -- "$$line" $(SELFTEST)/layout_missed.log || { echo "checks-selftest: no '$$line'"; exit 1; }; \
 	  echo "checks-selftest: layout targets on late and slow figures fail as they must: $$line"; done
 	sed -f tests/cases/cell_class_unknown.sed $(CHECK_NETLIST) > $(SELFTEST)/cell_class_unknown.v
+	$(call expect_failure,cell ceilings on a layout with 8,108 hold buffers,\
+	  python3 scripts/cell_classes.py --lef $(CELL_LEFS) $(MACRO_LEFS) --def $(RELEASE_BUILD)/final.def \
+	  --max-hold-buffers $(R12_MAX_HOLD_BUFFERS) --max-cells $(R12_MAX_CELLS),\
+	  $(SELFTEST)/cell_ceilings.log,FAIL $(RELEASE_BUILD)/final.def: 8$(comma)108 hold buffers (at most 4$(comma)000))
 	$(call expect_failure,cell classes with a renamed hold buffer,\
 	  python3 scripts/cell_classes.py --lef $(CELL_LEFS) $(MACRO_LEFS) --netlist $(SELFTEST)/cell_class_unknown.v,\
 	  $(SELFTEST)/cell_class_unknown.log,fit no class)

@@ -33,6 +33,7 @@ run_step early make early
 run_step eco1-bench make eco1-mutants
 run_step eco1-bench-cases make eco1-bench-test
 run_step eco1-registers make eco1-registers-check
+run_step hold-placement make hold-placement-test
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
