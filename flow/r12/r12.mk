@@ -7,36 +7,39 @@ R12_MAKE = $(MAKE) --no-print-directory BUILD=$(R12_BUILD) SIGNOFF_NAME=$(R12) V
   ECO_LAYOUT=0 CHECKS=build/checks_$(R12)
 
 .PHONY: r12-place r12-cts r12-global-route r12-final r12-gds r12-views r12-views-commit signoff-r12 r12-correlation \
-  r12-power-groups r12-spares-list
+  r12-power-groups r12-spares-list r12-chain-table r12-early
 
 ifeq ($(RELEASE_LAYOUT),r12)
+# The pins are release 1.0's, placed at its floorplan, which ECO 1 kept. CI can make them without a routed layout.
+export PIN_SOURCE_DEF := $(CURDIR)/$(RELEASE_BUILD)/1_floorplan.def
 R12_HOOKS := flow/r12/references.tcl flow/r12/hold_rules.tcl $(wildcard tools/hooks/r12/*.tcl)
 $(eval $(call layout_stage,1_floorplan,$(ECO1_BUILD)/synth/synth.v,floorplan.tcl))
-$(eval $(call layout_stage,2_pdn,$(BUILD)/1_floorplan.odb,pdn.tcl))
-$(eval $(call layout_stage,3_taps,$(BUILD)/2_pdn.odb,taps.tcl))
-$(eval $(call layout_stage,4_scan_swap,$(BUILD)/3_taps.odb,scan_swap.tcl))
-$(eval $(call layout_stage,5_global_place,$(BUILD)/4_scan_swap.odb,r12/global_place.tcl))
-$(eval $(call layout_stage,6_spares,$(BUILD)/5_global_place.odb,r12/spares.tcl))
-$(eval $(call layout_stage,7_scan_stitch,$(BUILD)/6_spares.odb,scan_stitch.tcl))
-$(eval $(call layout_stage,8_detail_place,$(BUILD)/7_scan_stitch.odb,detail_place.tcl))
-$(eval $(call layout_stage,9_cts,$(BUILD)/8_detail_place.odb,r12/cts.tcl,,,flow/clock_groups.tcl flow/r12/scan_restitch.tcl $(R12_HOOKS)))
-$(eval $(call layout_stage,10_shift_hold,$(BUILD)/9_cts.odb,r12/shift_hold.tcl,$(SHIFT_SDC),1,$(R12_HOOKS)))
-$(eval $(call layout_stage,11_global_route,$(BUILD)/10_shift_hold.odb,r12/global_route.tcl,$(FUNC_SDC),1,$(R12_HOOKS)))
-$(eval $(call layout_stage,12_detail_route,$(BUILD)/11_global_route.odb,detail_route.tcl,$(FUNC_SDC),1))
-$(eval $(call layout_stage,13_eco,$(BUILD)/12_detail_route.odb,r12/eco.tcl,$(FUNC_SDC),1,flow/clock_groups.tcl $(R12_HOOKS)))
-$(eval $(call layout_stage,final,$(BUILD)/13_eco.odb,fill.tcl,$(FUNC_SDC),1))
+$(eval $(call layout_stage,2_pins,$(BUILD)/1_floorplan.odb,r12/pins.tcl,,,$(RELEASE_BUILD)/1_floorplan.def))
+$(eval $(call layout_stage,3_pdn,$(BUILD)/2_pins.odb,pdn.tcl))
+$(eval $(call layout_stage,4_taps,$(BUILD)/3_pdn.odb,taps.tcl))
+$(eval $(call layout_stage,5_scan_swap,$(BUILD)/4_taps.odb,scan_swap.tcl))
+$(eval $(call layout_stage,6_global_place,$(BUILD)/5_scan_swap.odb,r12/global_place.tcl))
+$(eval $(call layout_stage,7_spares,$(BUILD)/6_global_place.odb,r12/spares.tcl))
+$(eval $(call layout_stage,8_scan_stitch,$(BUILD)/7_spares.odb,scan_stitch.tcl))
+$(eval $(call layout_stage,9_detail_place,$(BUILD)/8_scan_stitch.odb,detail_place.tcl))
+$(eval $(call layout_stage,10_cts,$(BUILD)/9_detail_place.odb,r12/cts.tcl,,,flow/clock_groups.tcl flow/r12/scan_restitch.tcl $(R12_HOOKS)))
+$(eval $(call layout_stage,11_shift_hold,$(BUILD)/10_cts.odb,r12/shift_hold.tcl,$(SHIFT_SDC),1,$(R12_HOOKS)))
+$(eval $(call layout_stage,12_global_route,$(BUILD)/11_shift_hold.odb,r12/global_route.tcl,$(FUNC_SDC),1,$(R12_HOOKS)))
+$(eval $(call layout_stage,13_detail_route,$(BUILD)/12_global_route.odb,detail_route.tcl,$(FUNC_SDC),1))
+$(eval $(call layout_stage,14_eco,$(BUILD)/13_detail_route.odb,r12/eco.tcl,$(FUNC_SDC),1,flow/clock_groups.tcl $(R12_HOOKS)))
+$(eval $(call layout_stage,final,$(BUILD)/14_eco.odb,fill.tcl,$(FUNC_SDC),1))
 endif
 
-r12-place: $(ECO1_BUILD)/synth/synth.v
-	$(R12_MAKE) $(R12_BUILD)/8_detail_place.odb
+r12-place: $(ECO1_BUILD)/synth/synth.v $(RELEASE_BUILD)/1_floorplan.odb
+	$(R12_MAKE) $(R12_BUILD)/9_detail_place.odb
 
-r12-cts: $(ECO1_BUILD)/synth/synth.v
-	$(R12_MAKE) $(R12_BUILD)/10_shift_hold.odb
+r12-cts: $(ECO1_BUILD)/synth/synth.v $(RELEASE_BUILD)/1_floorplan.odb
+	$(R12_MAKE) $(R12_BUILD)/11_shift_hold.odb
 
-r12-global-route: $(ECO1_BUILD)/synth/synth.v
-	$(R12_MAKE) $(R12_BUILD)/11_global_route.odb
+r12-global-route: $(ECO1_BUILD)/synth/synth.v $(RELEASE_BUILD)/1_floorplan.odb
+	$(R12_MAKE) $(R12_BUILD)/12_global_route.odb
 
-r12-final: $(ECO1_BUILD)/synth/synth.v
+r12-final: $(ECO1_BUILD)/synth/synth.v $(RELEASE_BUILD)/1_floorplan.odb
 	$(R12_MAKE) $(R12_BUILD)/final.odb
 
 r12-gds: r12-final
@@ -78,3 +81,14 @@ r12-power-groups:
 # The spare cells by name, master and place, committed as doc/spares.tsv.
 r12-spares-list: r12-final
 	python3 scripts/spares_list.py --def $(R12_BUILD)/final.def --out doc/spares.tsv --inset $(CORE_MARGIN_UM)
+
+# The hand-off notes' scan chain table, from the chains that make checks traced in release 1.2's final netlist.
+r12-chain-table:
+	python3 scripts/chain_table.py --table build/checks_$(R12)/final/chains.tsv --title "FLEXEN-NIE scan chains" \
+	  --source "release 1.2's final netlist" --out doc/scan_chains.rst
+
+# CONTINUOUS INTEGRATION
+# Release 1.2's flow through global placement, spares and the scan stitch, and its early sign-off.
+r12-early: $(ECO1_BUILD)/synth/synth.v $(RELEASE_BUILD)/1_floorplan.odb
+	$(R12_MAKE) $(R12_BUILD)/8_scan_stitch.odb
+	signoff run signoff/$(R12).toml -j 4 --early $(R12_BUILD)/8_scan_stitch.def --out $(R12_BUILD)/early
