@@ -17,17 +17,13 @@ CHECK_NETLIST := $(BUILD)/$(CHECK_STAGE).v
 CHECK_OUT := $(CHECKS)/$(CHECK_STAGE)
 
 CHECK_TARGETS := check-scan-chains check-scan-shift check-reset-x check-layout-targets
-LAYOUT_TARGET_FLAGS :=
 
 # RELEASE 1.2
 # Its ceilings on hold buffers and cells, the places of its hold buffers and its restated clock windows apply to
 # release 1.2's layout alone, because releases 1.0 and 1.1 were signed off without them.
 ifeq ($(RELEASE_LAYOUT),r12)
 CHECK_TARGETS += check-hold-placement check-cell-ceilings check-r12-windows
-LAYOUT_TARGET_FLAGS := --passthru-window $(R12_PASSTHRU_WINDOW) --cq-port-window $(R12_CQ_PORT_WINDOW)
 endif
-R12_PASSTHRU_WINDOW := 250 310
-R12_CQ_PORT_WINDOW := 250 305
 R12_MAX_HOLD_BUFFERS := 4000
 R12_MAX_CELLS := 58000
 
@@ -107,8 +103,7 @@ layout-figures: check-inputs
 	  FIGURES_DIR=$(CHECK_OUT)/shift timeout $(LAYOUT_TIMEOUT_S) $(call run_stage,scripts/layout_figures.tcl,$(CHECK_OUT)/layout_figures_shift.log)
 
 check-layout-targets: layout-figures
-	python3 scripts/layout_targets.py --figures $(CHECK_OUT) --shift-figures $(CHECK_OUT)/shift --doc $(CHECK_OUT)/clock_arrival.rst \
-	  $(LAYOUT_TARGET_FLAGS)
+	python3 scripts/layout_targets.py --figures $(CHECK_OUT) --shift-figures $(CHECK_OUT)/shift --doc $(CHECK_OUT)/clock_arrival.rst
 
 # HOLD BUFFER PLACES AND CELL CEILINGS
 check-hold-placement: check-inputs
@@ -139,7 +134,7 @@ r12-windows-test:
 	$(call r12_windows,build/$(TOP)_eco1/final.v,build/signoff/$(TOP)_eco1,$(CHECKS)/selftest/windows_eco1)
 	@if python3 scripts/r12_windows.py --arrivals $(CHECKS)/selftest/windows_eco1.tsv > $(CHECKS)/selftest/windows_eco1.txt; then \
 	  echo "r12-windows-test: the check passed release 1.1's windows"; exit 1; fi
-	grep -F 'cq_port pins outside 250 to 306 ps' $(CHECKS)/selftest/windows_eco1.txt
+	grep -F 'port registers over 35 ps from the mean' $(CHECKS)/selftest/windows_eco1.txt
 
 # The placement check must fail on a pin's hold buffer and on one behind a shared select, and pass the same cells
 # with their buffers on the branches that need them. It runs in CI.

@@ -234,16 +234,7 @@ def main():
     parser.add_argument("--figures", required=True, help="folder of sinks.tsv, cells.tsv and layout.tsv")
     parser.add_argument("--shift-figures", help="folder of sinks.tsv of the same database timed in shift mode")
     parser.add_argument("--doc", help="clock arrival table to write")
-    parser.add_argument("--passthru-window", nargs=2, type=float, metavar=("EARLY", "LATE"),
-                        help="the pass-through stages' window in ps, where a layout's plan restates it")
-    parser.add_argument("--cq-port-window", nargs=2, type=float, metavar=("LOW", "HIGH"),
-                        help="the nominal window of the slave's write data registers in ps, where restated")
     args = parser.parse_args()
-    global PASSTHRU_WINDOW_PS, CQ_PORT_WINDOW_PS
-    if args.passthru_window:
-        PASSTHRU_WINDOW_PS = tuple(args.passthru_window)
-    if args.cq_port_window:
-        CQ_PORT_WINDOW_PS = tuple(args.cq_port_window)
     folder = Path(args.figures)
 
     try:

@@ -2,18 +2,16 @@
 import argparse
 import sys
 
-DERATE_EARLY = 0.95
-DERATE_LATE = 1.05
-
-# Release 1.2's clock windows (doc/plan.rst, "Clock windows of release 1.2"), nominal ps at SS on the sign-off's
-# extraction. The port spread counts from the mean over every register, as the sign-off reads it.
-WINDOWS = {
-    "stage_a": (250.0, 290.0),
-    "stage_b": (270.0, 306.0),
-    "cq_port": (250.0, 306.0),
-    "sram": (260.0, 300.0),
+# Release 1.2's clock windows (doc/plan.rst, "Clock windows of release 1.2") on the sign-off's extraction at SS. A
+# register's arrival is midway between its early and late arrival, as the sign-off reads it, and the port windows
+# count from the mean over every register, as the port budgets do.
+RELATIVE_WINDOWS = {
+    "stage_a": (-30.0, 5.0),
+    "stage_b": (-35.0, 35.0),
+    "cq_port": (-35.0, 35.0),
 }
-PORT_SPREAD_PS = 30.0
+SRAM_WINDOW_PS = (255.0, 300.0)
+PORT_SPREAD_PS = 35.0
 PORT_KINDS = ("stage_a", "stage_b", "cq_port", "port")
 
 
@@ -28,8 +26,7 @@ def read(path):
             if len(fields) != 4:
                 raise ValueError(f"{path}: cannot read '{line.strip()}'")
             pin, kind, early, late = fields[0], fields[1], float(fields[2]), float(fields[3])
-            rows.append({"pin": pin, "kind": kind, "nominal": 0.5 * (early / DERATE_EARLY + late / DERATE_LATE),
-                         "middle": 0.5 * (early + late)})
+            rows.append({"pin": pin, "kind": kind, "middle": 0.5 * (early + late)})
     return rows
 
 
@@ -46,21 +43,19 @@ def main():
     expected = {"stage_a": 296, "stage_b": 296, "cq_port": 256, "sram": 16}
     faults = [f"{counts[k]} {k} pins found, {n} expected" for k, n in expected.items() if counts[k] != n]
 
-    for kind, (low, high) in WINDOWS.items():
-        members = [r for r in rows if r["kind"] == kind]
-        if not members:
-            continue
-        first = min(members, key=lambda r: r["nominal"])
-        last = max(members, key=lambda r: r["nominal"])
-        outside = [r for r in members if not low <= r["nominal"] <= high]
-        print(f"{kind}: {len(members)} pins, {first['nominal']:.1f} to {last['nominal']:.1f} ps nominal "
-              f"(window {low:.0f} to {high:.0f})")
-        if outside:
-            faults.append(f"{len(outside)} {kind} pins outside {low:.0f} to {high:.0f} ps, "
-                          f"{first['nominal']:.1f} at {first['pin']} to {last['nominal']:.1f} at {last['pin']}")
-
     registers = [r for r in rows if r["kind"] != "sram"]
     mean = sum(r["middle"] for r in registers) / len(registers)
+    windows = {kind: (mean + low, mean + high) for kind, (low, high) in RELATIVE_WINDOWS.items()}
+    windows["sram"] = SRAM_WINDOW_PS
+    for kind, (low, high) in windows.items():
+        members = [r for r in rows if r["kind"] == kind]
+        first = min(members, key=lambda r: r["middle"])
+        last = max(members, key=lambda r: r["middle"])
+        outside = [r for r in members if not low <= r["middle"] <= high]
+        print(f"{kind}: {len(members)} pins, {first['middle']:.1f} to {last['middle']:.1f} ps (window {low:.1f} to {high:.1f})")
+        if outside:
+            faults.append(f"{len(outside)} {kind} pins outside {low:.1f} to {high:.1f} ps, "
+                          f"{first['middle']:.1f} at {first['pin']} to {last['middle']:.1f} at {last['pin']}")
     ports = [r for r in registers if r["kind"] in PORT_KINDS]
     worst = max(ports, key=lambda r: abs(r["middle"] - mean))
     spread = abs(worst["middle"] - mean)

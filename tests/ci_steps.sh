@@ -34,6 +34,7 @@ run_step eco1-bench make eco1-mutants
 run_step eco1-bench-cases make eco1-bench-test
 run_step eco1-registers make eco1-registers-check
 run_step hold-placement make hold-placement-test
+run_step r12-early make r12-early
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
