@@ -165,3 +165,89 @@ Second review
      - Serious
      - Every doorbell is its own 32-bit write.
      - Doorbell format check in every run
+
+Review of the release 1.2 plan
+------------------------------
+
+The recovery plan for release 1.2 (a new layout of release 1.1's function)
+was read once against the closure record, the plan's clock windows and the
+checks of releases 1.0 and 1.1. Each row gives the finding, the fix taken
+and the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Id
+     - Failing case
+     - Fix
+     - Cover
+   * - P1
+     - New checks would fail the released builds. ``make signoff`` runs
+       ``make checks`` on release 1.0's and ECO 1's databases, and a rule
+       against hold buffers between a pin and its port buffer, or a ceiling
+       of 4,000 hold buffers, fails both (two buffers on ``rc_sg_data[0]``,
+       8,108 in all).
+     - The new rules and ceilings run on release 1.2's build alone. The
+       checks of 1.0 and 1.1 are as they were.
+     - ``scripts/checks.mk`` adds ``check-hold-placement``,
+       ``check-cell-ceilings`` and ``check-r12-windows`` only for
+       ``RELEASE_LAYOUT=r12``. Run ``release12`` passes ``make checks`` on
+       all three databases (runs/release12.rst).
+   * - P2
+     - A rule that looks only between a pin and its port buffer passes
+       ``s_axi_wvalid``, whose hold buffers sit between the enable mux and
+       the 256 write data registers, where the select passes through them
+       (157 ps at SS).
+     - The hold repair keeps off the outputs of gates behind a select
+       shared by eight or more gates, so the delay goes on the
+       ``s_axi_wdata`` branch before the mux. The check fails on a hold
+       buffer behind such a select as well as on one on a port net.
+     - ``check-hold-placement`` (``scripts/hold_placement.py``). It fails
+       on release 1.1 with 176 chains on port nets and 655 behind 21 shared
+       selects, 243 of them behind ``s_axi_wvalid``, and on
+       ``tests/cases/hold_placement_bad.v`` in CI
+       (``make hold-placement-test``).
+   * - P3
+     - Timing the flow on the sign-off's extraction would not remove the
+       input hold gap. The flow's two-corner session takes one hold
+       reference register for both corners, 13.7 ps before the sign-off's
+       at FF, so every input reads up to 13.7 ps short and gets a buffer.
+       The port window gap (29.0 against 40.5 ps) compares different
+       registers about different means.
+     - The flow counts setup budgets from the register nearest the mean at
+       SS and hold budgets from the one nearest the mean at FF, as the
+       sign-off chooses each corner's (``flow/r12/references.tcl``). The
+       port window is measured over the sign-off's registers and mean.
+     - The flow-to-sign-off table in runs/r12.rst, and
+       ``check-r12-windows``, which reads the sign-off's SPEF and takes the
+       mean over every register.
+   * - P4
+     - The plan's windows do not agree with one another on the sign-off's
+       reading. 30 ps about a mean of 276.6 ps bounds port registers at
+       306.6 ps, while the plan lets the pass-through stages reach 314 ps
+       and the registers that feed the CQ pair 320 ps. In release 1.1
+       stage B reads 323.1 ps late-derated.
+     - The windows are restated together for release 1.2 before the tree
+       is built, with stage A in the lower part of 250 to 330 ps
+       (doc/plan.rst, "Clock windows of release 1.2").
+     - ``check-r12-windows`` in ``make checks`` for release 1.2, on the
+       sign-off's extraction. It fails on release 1.1
+       (``make r12-windows-test``).
+   * - P5
+     - Spare flops off the chains fail the scan check, and clockless ones
+       escape the clock figures. The chain check fails on any flop without
+       scan outside the reset synchronizers.
+     - Spare flops take their clock from the nearest leaf, because they
+       stand on the clock net when the tree is built, and sit on the chains
+       with D tied low.
+     - ``check-scan-chains`` and ``check-scan-shift`` on release 1.2 trace
+       and shift all 24 chains with the spare flops in them, and the
+       sign-off's clock checks count them.
+
+The targets of the plan were also set again from the class counts. An area
+of 8,400 um2 and 57,000 placed cells were not reachable (halving the hold
+buffers saves about 342 um2 and 4,108 cells, and spares add 60 to 90 um2),
+and a power cut of 1 mW had no power by group behind it. The plan asks for
+8,550 um2, 58,000 cells, at most 4,000 hold buffers and power no higher than
+release 1.1's, with a table by group.

@@ -198,6 +198,61 @@ the block.
 ``make check-pins`` holds the committed LEF to this order and to the routed DEF, pin by pin in side, layer and
 place. On run ``final2`` it passes for all 1,851 pins.
 
+Spare cells
+-----------
+
+Release 1.2 carries spare cells for metal-only changes. They stand in 36
+clusters on an even grid of 12 columns by 3 rows over the logic band below
+the macro row, and every point of the band lies within 18.5 um of a spare
+cell (``make r12-spares-list``, on run ``release12``'s layout). Each cluster holds 17 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``INVx2``, ``BUFx2``
+     - 2 each
+     - inversion, a repeater or a hold delay
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - any small function
+   * - ``AND2x2``, ``OR2x2``, ``AOI22x1``, ``OAI21x1``
+     - 1 each
+     - gating and merging terms
+   * - ``AO22x1``
+     - 2
+     - a two-input mux, with a spare inverter on its select
+   * - ``SDFHx1``
+     - 2
+     - a new register
+   * - ``TIELOx1``
+     - 1
+     - holds every input of the cluster low
+
+The 612 cells and their places are listed in ``doc/spares.tsv``, which
+``make r12-spares-list`` generates from the final DEF. The gates' inputs are
+tied low, their outputs are open, and the flow keeps them from every repair.
+The spare flops are on the clock net when the tree is built, so each takes
+its clock from the nearest leaf, and they sit on the scan chains with D tied
+low and their scan enable on ``scan_en``. Insertion delay, skew, power and
+the chain checks count them.
+
+A metal-only change uses them as follows.
+
+- Pick the cells of the nearest cluster. The cluster's name, such as
+  ``spare_c05_r1``, gives its column and row.
+- In the routed database, disconnect the spare's inputs from the cluster's
+  tie net and connect them to the nets of the fix, and connect its output.
+  A spare flop keeps its clock and its place on the chain. Its D is taken
+  from the tie net, and a load of its ``QN`` is added beside the next
+  flop's scan input.
+- Route only the changed nets in the router's incremental session, as the
+  ECO stage of release 1.1 does, and add no cell.
+- Sign off with a ``[frozen]`` table that keeps placement and the clock tree,
+  so that the change is seen to touch metal and vias only.
+
 Power
 -----
 
@@ -292,6 +347,13 @@ of their neighbours. The mean clock arrivals in the SDCs moved by under
 early and late arrivals differ from the old one's by under 1 ps. The ECO's sign-off
 compares these views with its own rebuilt ones, and ``make check-views`` on
 the ECO's folder holds them to its flat timing.
+
+Release 1.2 hands over the same set again under the name ``flexen_nie_r12``
+(``make r12-views``, ``make r12-views-commit``), built from its own routed
+database in ``build/flexen_nie_r12``. Its pins are those of releases 1.0 and
+1.1, placed from release 1.0's floorplan, so its LEF differs from theirs only
+where the routed layout does not show through the abstract. Its Liberty views
+and SDCs are its own, because the layout under the pins is new.
 
 The SPEF is extracted by OpenROAD with the kit's pattern rules, as the
 sign-off extracts, and every Liberty view and the SDC's figures are timed on
