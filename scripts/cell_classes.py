@@ -28,11 +28,13 @@ RULES = [
     ("slew and capacitance repair", r"load_slew\d+|wire\d+|max_cap\d+", BUFFER_MASTER),
     ("port buffer", r"input\d+|output\d+|(scan_en|test_mode)_port_buffer\d*", BUFFER_MASTER),
     ("synthesis logic", r"_\d+_", LOGIC_MASTER),
+    ("ECO logic", r"eco\d+_\d+", LOGIC_MASTER),
 ]
 RULES = [(name, re.compile(pattern), re.compile(master)) for name, pattern, master in RULES]
 
 GROUPS = [
     ("Logic from synthesis", ["synthesis logic"]),
+    ("Logic of an ECO", ["ECO logic"]),
     ("Scan flops (mux inside the cell)", ["scan flop", "flop before scan"]),
     ("Reset synchronizer flops, off scan", ["reset synchronizer flop"]),
     ("Clock gates", ["clock gate"]),

@@ -7,7 +7,7 @@ R12_MAKE = $(MAKE) --no-print-directory BUILD=$(R12_BUILD) SIGNOFF_NAME=$(R12) V
   ECO_LAYOUT=0 CHECKS=build/checks_$(R12)
 
 .PHONY: r12-place r12-cts r12-global-route r12-final r12-gds r12-views r12-views-commit signoff-r12 r12-correlation \
-  r12-power-groups r12-spares-list r12-chain-table r12-early
+  r12-power-groups r12-spares-list r12-chain-table r12-early r12-picture
 
 ifeq ($(RELEASE_LAYOUT),r12)
 # The pins are release 1.0's, placed at its floorplan, which ECO 1 kept. CI can make them without a routed layout.
@@ -92,3 +92,7 @@ r12-chain-table:
 r12-early: $(ECO1_BUILD)/synth/synth.v $(RELEASE_BUILD)/1_floorplan.odb
 	$(R12_MAKE) $(R12_BUILD)/8_scan_stitch.odb
 	signoff run signoff/$(R12).toml -j 4 --early $(R12_BUILD)/8_scan_stitch.def --out $(R12_BUILD)/early
+
+# The layout picture of release 1.2.
+r12-picture: r12-final
+	$(MAKE) --no-print-directory picture PICTURE_DEF=$(R12_BUILD)/final.def PICTURE_PNG=doc/images/r12.png
