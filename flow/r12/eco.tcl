@@ -28,13 +28,14 @@ foreach pass {1 2} {
   set ::resized_clock_drivers {}
   global_route -start_incremental
   set stage_a [get_pins -quiet {u_passthru.fwd_stage_a*/CLK u_passthru.credit_stage_a*/CLK}]
-  size_clock_drivers $stage_a {258 275} $leaf_cells 50
+  size_clock_drivers $stage_a {278 290} $leaf_cells 50
   size_clock_drivers [pins_without [dict get $groups passthru] $stage_a] {282 300} $leaf_cells 50
   size_clock_drivers [pins_without [dict get $groups port] [dict get $groups feeding]] {276 292} $leaf_cells 50
   size_clock_drivers [pins_before [dict get $groups other] 260] {260 276} $leaf_cells 50
-  lappend ::resized_clock_drivers {*}[remove_late_delays $stage_a 278]
+  lappend ::resized_clock_drivers {*}[remove_late_delays $stage_a 292]
   set ::resized_clock_drivers [lmap inst $::resized_clock_drivers { if {[catch {$inst getName}]} continue; set inst }]
-  size_clock_drivers $stage_a {258 275} $leaf_cells 50
+  size_clock_drivers [pins_without [dict get $groups passthru] $stage_a] {282 300} $leaf_cells 50
+  size_clock_drivers $stage_a {278 290} $leaf_cells 50
 
   # The registers feeding the macros that are port registers too, the slave's, are held to the start of their
   # window, because sign-off holds port registers within 50 ps of the mean over all registers, about 272 ps.

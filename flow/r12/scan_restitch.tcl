@@ -142,21 +142,48 @@ foreach root {clk pclk} {
 
 # STITCH
 # The pclk domain keeps the top chain, as the constraints time its ports against pclk.
+proc restitch_arrival {inst} { nominal_arrival [get_pins [$inst getName]/CLK] }
+estimate_parasitics -placement
+set restitch_means {}
+foreach root {clk pclk} {
+  set sum 0.0
+  foreach inst [dict get $flops $root] { set sum [expr {$sum + [restitch_arrival $inst]}] }
+  dict set restitch_means $root [expr {$sum / [llength [dict get $flops $root]]}]
+}
 set chain_index 0
 set lengths {}
 set same_leaf 0
 foreach {root count} {clk 23 pclk 1} {
   set ordered [dict get $order $root]
+  set restitch_mean [dict get $restitch_means $root]
   set length [expr {int(ceil([llength $ordered] / double($count)))}]
   if {$length > $max_length} { error "$root chains would hold $length flops" }
   for {set k 0} {$k < $count} {incr k} {
     set chain [lrange $ordered [expr {$k * $length}] [expr {($k + 1) * $length - 1}]]
     if {![llength $chain]} { error "chain $chain_index of $root is empty" }
-    for {set position [expr {[llength $chain] - 1}]} {$position >= 0} {incr position -1} {
-      if {![dict exists $first_stages [[lindex $chain $position] getName]]} break
+    # The first and last flops of a chain are port registers of scan_in and scan_out, so of the last and the
+    # first 24 each chain takes the one clocked nearest the mean arrival, and no synchronizer stage as its last.
+    # Where the last 24 are all such stages, the last flop that is none ends the chain.
+    set last ""
+    set best 1e9
+    for {set position [expr {[llength $chain] - 1}]} {$position >= max(0, [llength $chain] - 24)} {incr position -1} {
+      set inst [lindex $chain $position]
+      if {[dict exists $first_stages [$inst getName]]} continue
+      set offset [expr {abs([restitch_arrival $inst] - $restitch_mean)}]
+      if {$offset < $best} { set best $offset; set last $position }
     }
-    if {$position < 0} { error "chain $chain_index holds only synchronizer stages" }
-    set chain [list {*}[lreplace $chain $position $position] [lindex $chain $position]]
+    for {set position [expr {[llength $chain] - 1}]} {$last eq "" && $position >= 0} {incr position -1} {
+      if {![dict exists $first_stages [[lindex $chain $position] getName]]} { set last $position }
+    }
+    if {$last eq ""} { error "chain $chain_index holds only synchronizer stages" }
+    set chain [list {*}[lreplace $chain $last $last] [lindex $chain $last]]
+    set first 0
+    set best 1e9
+    for {set position 0} {$position < min(24, [llength $chain] - 1)} {incr position} {
+      set offset [expr {abs([restitch_arrival [lindex $chain $position]] - $restitch_mean)}]
+      if {$offset < $best} { set best $offset; set first $position }
+    }
+    set chain [list [lindex $chain $first] {*}[lreplace $chain $first $first]]
     set previous [lindex $heads $chain_index]
     set previous_leaf ""
     foreach inst $chain {
