@@ -462,10 +462,12 @@ The windows above were set one by one, and on the sign-off's reading they do
 not agree. The sign-off counts port registers from the mean over every
 register, about 277 ps at SS, so 30 ps about it ends at about 307 ps, while
 the table lets the pass-through stages reach 314 ps and the registers that
-feed the CQ pair 320 ps. Release 1.2 restates them together, before its tree
-is built, on the sign-off's own reading: at SS on its extraction, each
-register's arrival midway between early and late, and the port windows
-counted from the mean over every register.
+feed the CQ pair 320 ps. Release 1.2 restates them together on the sign-off's
+own reading: at SS on its extraction, each register's arrival midway between
+early and late, and the port windows counted from the mean over every
+register. Port registers are those that an input port reaches or that reach
+an output port, the scan ports included, so the first and last flop of every
+scan chain is one.
 
 .. list-table::
    :header-rows: 1
@@ -481,9 +483,12 @@ counted from the mean over every register.
        release 1.1 reads 40.5 ps on this reading, so 35 ps is restated,
        15 ps inside the sign-off's 50 ps
    * - Pass-through stage A (``fwd_stage_a``, ``credit_stage_a``)
-     - 30 ps before to 5 ps after the mean
-     - The lower part of the stages' window, so that the inputs, whose hold
-       counts from the mean, need fewer hold buffers
+     - 30 ps before to 20 ps after the mean
+     - As low as the window of 250 to 330 ps allows, so that the inputs,
+       whose hold counts from the mean, need fewer hold buffers. An
+       early-derated arrival reads about 9% below the nominal one on these
+       leaves, so 250 ps early is about 276 ps nominal, a few ps after the
+       mean
    * - Pass-through stage B (``fwd_stage_b``, ``credit_stage_b``)
      - within 35 ps of the mean
      - The outputs' setup, inside the port spread
@@ -496,18 +501,20 @@ counted from the mean over every register.
      - The CQ pair about 15 ps ahead of the others, so that its write data
        registers can come earlier with it
 
-With a mean of about 277 ps these are 247 to 282 ps for stage A and up to
-312 ps for stage B and the write data registers, all inside the
-pass-through window of 250 to 330 ps and the insertion limit. The other
+With a mean of about 270 ps these are up to 290 ps for stage A and up to
+305 ps for stage B and the write data registers, inside the insertion limit.
+The pass-through window of 250 to 330 ps, early and late derated, still
+holds and is checked as before. The other
 windows above stay as they are, but for the bank registers that feed the
 SRAMs. Those follow their SRAM pins down with the CQ pair, and their hold
 into the SRAM pins is what the sign-off times. The flow sizes the tree's
 leaves into these windows on its own estimate and extraction, and
 ``make checks`` holds release 1.2's layout to the table on the sign-off's
-SPEF (``check-r12-windows``). Releases 1.0 and 1.1 keep the windows above,
-and release 1.1 misses the restated ones: its write data registers reach
-317.2 ps, 40.5 ps after the mean, and stage A lies at 283.1 to 301.8 ps,
-6 to 25 ps after it.
+SPEF (``check-r12-windows``). The flow chooses the first and last flop of
+each chain among the 24 at either end, the one clocked nearest the mean.
+Releases 1.0 and 1.1 keep the windows above, and release 1.1 misses the
+restated ones: its write data registers reach 317.2 ps, 40.5 ps after the
+mean, and stage A lies at 283.1 to 301.8 ps, up to 25 ps after it.
 
 Timing budgets
 --------------

@@ -6,7 +6,7 @@ import sys
 # register's arrival is midway between its early and late arrival, as the sign-off reads it, and the port windows
 # count from the mean over every register, as the port budgets do.
 RELATIVE_WINDOWS = {
-    "stage_a": (-30.0, 5.0),
+    "stage_a": (-30.0, 20.0),
     "stage_b": (-35.0, 35.0),
     "cq_port": (-35.0, 35.0),
 }

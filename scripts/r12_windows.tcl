@@ -8,14 +8,15 @@ read_sdc $::env(FUNC_SDC)
 
 # CLOCK ARRIVALS
 # Every rising-edge register and SRAM clock pin of clk, with its early and late arrival and its kind. Port
-# registers are those that an input port reaches or that reach an output port, test and reset ports aside.
+# registers are those that an input port reaches or that reach an output port, the scan ports included as the
+# sign-off counts them, and the clock, reset and test mode ports aside.
 proc report_text {command} {
   sta::redirect_string_begin
   eval $command
   return [sta::redirect_string_end]
 }
 
-set skipped {clk pclk rst_n presetn test_mode scan_en scan_in* scan_out*}
+set skipped {clk pclk rst_n presetn test_mode scan_en}
 set inputs [get_ports -filter "direction == input" *]
 set outputs [get_ports -filter "direction == output" *]
 set port_cells {}
