@@ -5,27 +5,27 @@
 # arrival, both in ps. Set flexen_nie_corner to SS, TT or FF before this file is read (SS by default).
 #
 #   corner  clock  mean      early     late      register nearest the mean
-#   SS      clk    269.316   248.322   290.362   u_prp_builder.fin_prp1[36]$_DFFE_PP_/CLK
-#   SS      pclk   188.392   175.791   201.067   u_apb_bridge.apb_prdata[15]$_SDFFE_PP0P_/CLK
-#   TT      clk    201.645   186.835   216.451   u_intake.cid_free_map[511]$_SDFFE_PP1P_/CLK
-#   TT      pclk   142.123   132.324   151.907   u_apb_bridge.reg_wdata[7]$_DFFE_PP_/CLK
-#   FF      clk    163.788   151.169   176.408   u_axi_slave.return_data[0][20]$_DFFE_PP_/CLK
-#   FF      pclk   116.653   108.814   124.479   u_apb_bridge.u_reset_state_sync.data_out$_DFF_P_/CLK
+#   SS      clk    273.195   253.016   293.364   u_regs.reg_rdata[28]$_DFFE_PP_/CLK
+#   SS      pclk   187.847   174.797   200.916   u_apb_bridge.hold_count[0]$_SDFFE_PP0P_/CLK
+#   TT      clk    204.931   189.536   220.330   u_doorbell.cq_value[56]$_DFFE_PP_/CLK
+#   TT      pclk   142.083   132.382   151.740   u_apb_bridge.reg_write$_DFFE_PP_/CLK
+#   FF      clk    166.696   154.426   178.967   u_regs.gen_drive[15].db_bits[35]$_SDFFE_PP0P_/CLK
+#   FF      pclk   116.787   109.209   124.363   u_apb_bridge.apb_prdata[2]$_SDFFE_PP0P_/CLK
 if {![info exists flexen_nie_corner]} {
   set flexen_nie_corner SS
 }
 switch -- $flexen_nie_corner {
   SS {
-    array set clock_early {clk 248.322 pclk 175.791}
-    array set clock_late {clk 290.362 pclk 201.067}
+    array set clock_early {clk 253.016 pclk 174.797}
+    array set clock_late {clk 293.364 pclk 200.916}
   }
   TT {
-    array set clock_early {clk 186.835 pclk 132.324}
-    array set clock_late {clk 216.451 pclk 151.907}
+    array set clock_early {clk 189.536 pclk 132.382}
+    array set clock_late {clk 220.330 pclk 151.740}
   }
   FF {
-    array set clock_early {clk 151.169 pclk 108.814}
-    array set clock_late {clk 176.408 pclk 124.479}
+    array set clock_early {clk 154.426 pclk 109.209}
+    array set clock_late {clk 178.967 pclk 124.363}
   }
   default {
     error "flexen_nie_corner is $flexen_nie_corner, but the arrivals are measured at SS, TT and FF only"
