@@ -51,7 +51,8 @@ r12-views: r12-final
 r12-views-commit: r12-final
 	$(R12_MAKE) views-commit
 
-signoff-r12: r12-final $(ECO1_SRC)/applied
+# The frozen check compares with ECO 1's final DEF, so under make -j that database must be built first.
+signoff-r12: r12-final $(ECO1_SRC)/applied $(ECO1_BUILD)/final.odb
 	$(R12_MAKE) signoff-layout
 
 # RECORDS
