@@ -75,14 +75,18 @@ set leaf_cells {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f
 
 # PASS-THROUGH AND PORT WINDOWS
 # Stage A takes the pass-through inputs, whose hold counts from the register nearest the mean arrival, so its leaves
-# are sized as low as the window's early end allows, 278 to 290 ps on the routes, since an early-derated arrival
+# are sized as low as the window's early end allows, 275 to 284 ps on the routes, since an early-derated arrival
 # there reads about 9% below the nominal one and must stay at 250 ps or more. Stage B drives the outputs and is
-# sized into 282 to 300 ps, within the port window about the mean. The estimate reads about 15 ps later than the
-# routes here.
+# sized into 277 to 294 ps, within the port window about the mean. The estimate reads about 15 ps later than the
+# routes here. The sign-off's extraction reads these leaves later again: with the windows at 292 to 303 ps and
+# 297 to 315 ps on the estimate, it put stage A at 282.6 to 294.7 ps and stage B at 282.6 to 309.2 ps, past the
+# restated windows, which end 20 and 35 ps after the mean of 273.1 ps. Stage A's window is therefore lowered by 2 ps
+# at its start and 4 ps at its end, so that its early-derated arrival stays above 250 ps, and stage B's by 5 and
+# 6 ps.
 set stage_a [get_pins -quiet {u_passthru.fwd_stage_a*/CLK u_passthru.credit_stage_a*/CLK}]
 set stage_b [pins_without [dict get $groups passthru] $stage_a]
-size_clock_drivers $stage_a {292 303} $leaf_cells 50
-size_clock_drivers $stage_b {297 315} $leaf_cells 50
+size_clock_drivers $stage_a {290 299} $leaf_cells 50
+size_clock_drivers $stage_b {292 309} $leaf_cells 50
 foreach {name pins} [list "stage A" $stage_a "stage B" $stage_b] {
   lassign [arrival_range $pins] low mean high
   puts [format "CTS pass-through %s leaves sized, %d pins, %.1f to %.1f ps" $name [llength $pins] $low $high]
@@ -102,9 +106,9 @@ puts [format "CTS %d early registers slowed, %.1f to %.1f ps" [llength $early] $
 # The leaves at the south end of the west strip also clock registers of the band, and the passes above can put a
 # delay buffer or two in front of them. Those are taken out again where stage A comes late, and its leaves sized
 # once more.
-foreach pass {1 2} { remove_late_delays $stage_a 305 }
-size_clock_drivers $stage_a {292 303} $leaf_cells 50
-size_clock_drivers $stage_b {297 315} $leaf_cells 50
+foreach pass {1 2} { remove_late_delays $stage_a 301 }
+size_clock_drivers $stage_a {290 299} $leaf_cells 50
+size_clock_drivers $stage_b {292 309} $leaf_cells 50
 lassign [arrival_range $stage_a] low mean high
 puts [format "CTS pass-through stage A leaves sized again, %.1f to %.1f ps" $low $high]
 
