@@ -5,27 +5,27 @@
 # arrival, both in ps. Set flexen_nie_corner to SS, TT or FF before this file is read (SS by default).
 #
 #   corner  clock  mean      early     late      register nearest the mean
-#   SS      clk    273.195   253.016   293.364   u_regs.reg_rdata[28]$_DFFE_PP_/CLK
-#   SS      pclk   187.847   174.797   200.916   u_apb_bridge.hold_count[0]$_SDFFE_PP0P_/CLK
-#   TT      clk    204.931   189.536   220.330   u_doorbell.cq_value[56]$_DFFE_PP_/CLK
-#   TT      pclk   142.083   132.382   151.740   u_apb_bridge.reg_write$_DFFE_PP_/CLK
-#   FF      clk    166.696   154.426   178.967   u_regs.gen_drive[15].db_bits[35]$_SDFFE_PP0P_/CLK
-#   FF      pclk   116.787   109.209   124.363   u_apb_bridge.apb_prdata[2]$_SDFFE_PP0P_/CLK
+#   SS      clk    271.981   251.900   291.901   u_cpl_scanner.queue_dw0[113]$_DFFE_PP_/CLK
+#   SS      pclk   189.064   176.319   202.122   u_apb_bridge.apb_prdata[10]$_SDFFE_PP0P_/CLK
+#   TT      clk    203.902   189.379   218.424   u_mem_banks.u_pair_cq.starved$_SDFF_PP0_/CLK
+#   TT      pclk   142.971   133.677   152.328   u_apb_bridge.apb_prdata[13]$_SDFFE_PP0P_/CLK
+#   FF      clk    165.792   153.900   177.685   u_regs.gen_drive[4].nsid_words[47]$_SDFFE_PP0P_/CLK
+#   FF      pclk   117.518   109.667   125.358   u_apb_bridge.reg_wdata[28]$_DFFE_PP_/CLK
 if {![info exists flexen_nie_corner]} {
   set flexen_nie_corner SS
 }
 switch -- $flexen_nie_corner {
   SS {
-    array set clock_early {clk 253.016 pclk 174.797}
-    array set clock_late {clk 293.364 pclk 200.916}
+    array set clock_early {clk 251.900 pclk 176.319}
+    array set clock_late {clk 291.901 pclk 202.122}
   }
   TT {
-    array set clock_early {clk 189.536 pclk 132.382}
-    array set clock_late {clk 220.330 pclk 151.740}
+    array set clock_early {clk 189.379 pclk 133.677}
+    array set clock_late {clk 218.424 pclk 152.328}
   }
   FF {
-    array set clock_early {clk 154.426 pclk 109.209}
-    array set clock_late {clk 178.967 pclk 124.363}
+    array set clock_early {clk 153.900 pclk 109.667}
+    array set clock_late {clk 177.685 pclk 125.358}
   }
   default {
     error "flexen_nie_corner is $flexen_nie_corner, but the arrivals are measured at SS, TT and FF only"
