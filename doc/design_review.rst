@@ -233,7 +233,10 @@ and the check or run that covers it.
        (doc/plan.rst, "Clock windows of release 1.2").
      - ``check-r12-windows`` in ``make checks`` for release 1.2, on the
        sign-off's extraction. It fails on release 1.1
-       (``make r12-windows-test``).
+       (``make r12-windows-test``). It also failed on the first release
+       run's layout (run ``release12a``, up to 1.6 ps past the stage
+       windows), and the tree's leaf windows were lowered for run
+       ``r12-7`` (runs/r12.rst).
    * - P5
      - Spare flops off the chains fail the scan check, and clockless ones
        escape the clock figures. The chain check fails on any flop without

@@ -351,9 +351,9 @@ the ECO's folder holds them to its flat timing.
 Release 1.2 hands over the same set again under the name ``flexen_nie_r12``
 (``make r12-views``, ``make r12-views-commit``), built from its own routed
 database in ``build/flexen_nie_r12``. Its pins are those of releases 1.0 and
-1.1, placed from release 1.0's floorplan, so its LEF differs from theirs only
-where the routed layout does not show through the abstract. Its Liberty views
-and SDCs are its own, because the layout under the pins is new.
+1.1, placed from release 1.0's floorplan, and its LEF equals release 1.1's
+byte for byte. Its Liberty views and SDCs are its own, because the layout
+under the pins is new.
 
 The SPEF is extracted by OpenROAD with the kit's pattern rules, as the
 sign-off extracts, and every Liberty view and the SDC's figures are timed on
