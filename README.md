@@ -244,12 +244,14 @@ Open and weak:
 - Releases 1.0 and 1.1 keep their hold buffers ahead of port buffers and
   enable muxes (62 ps on `rc_sg_data[0]`, 157 ps on `s_axi_wvalid` at SS),
   their port spread of 40.5 ps (sign-off's reading, limit 50 ps), and the
-  SRAM clock pins at 288.2 to 297.5 ps on the sign-off's extraction against
-  the plan's 275 to 290 ps. Release 1.2 removes these; the older releases
+  SRAM clock pins outside the plan's 275 to 290 ps on the sign-off's
+  extraction (288.2 to 297.5 ps nominal in release 1.0's closure record,
+  runs/closure.rst; 282.5 to 293.0 ps midway between early and late at SS
+  on release 1.1, as `check-r12-windows` reads them). Release 1.2 removes these; the older releases
   stay as signed off.
 - The split of the read return register that was proposed against the
   congestion at the centre of the macro row is not made, since routing
-  closes clean without it (1,165 tracks of global-route overflow in
+  closes clean without it (1,410 tracks of global-route overflow in
   release 1.2, 262 in release 1.0).
 - The pipeline Rumur model runs at SQ depth 3 and CQ depth 4, and at an SQ
   of two entries and one command ID for the give-up. It checks progress only
