@@ -406,8 +406,12 @@ Registers
 
 Registers are 32 bits at word addresses; ``apb_paddr[1:0]`` is ignored. An
 address not in the tables reads zero and gets PSLVERR, and a write to it has
-no effect. RO fields ignore writes. Every access takes at least six ``pclk``
-cycles, because it crosses into ``clk`` and back.
+no effect. RO fields ignore writes. A write to a register without an RW bit
+(ID, STATUS, UNEXPECTED, DB_ERRORS, REJECTS and the STATE of every drive)
+also gets PSLVERR and has no effect. Every other access to a register gets
+OKAY, except a CTRL write during a flush and an access during a core reset
+(both below). Every access takes at least six ``pclk`` cycles, because it
+crosses into ``clk`` and back.
 
 .. list-table::
    :header-rows: 1
@@ -420,7 +424,7 @@ cycles, because it crosses into ``clk`` and back.
    * - 0x000
      - ID
      - 31:0 RO
-     - 0x4E490001
+     - 0x4E490002
      - Block identifier
    * - 0x004
      - STATUS
@@ -528,6 +532,10 @@ Drive d has eight registers at 0x100 + 0x20 x d.
      - 31:0 RW
      - 0
      - NSID entries
+
+The PSLVERR on a write to a register without an RW bit and the ID value
+0x4E490002 hold from release 1.3 (ECO 2). Releases 1.0 to 1.2 answer such a
+write with OKAY, also with no effect, and their ID reads 0x4E490001.
 
 Enabling and disabling a drive
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

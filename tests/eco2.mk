@@ -1,0 +1,108 @@
+# ECO 2 BENCH CASES
+# The register cases added with ECO 2 go through the patched bench on release 1.2's RTL, which is release 1.0's with
+# ECO 1, and on the RTL with ECO 2. The refused writes and the ID must fail on release 1.2 with their messages and
+# pass with ECO 2. The ignored and the accepted writes pass on both, because they judge no response that ECO 2 changes.
+.PHONY: eco2-bench-test eco2-mutants eco2-gate-cases eco2-gate-cases-test
+
+ECO2_TEST_DIR = $(ECO2_BUILD)/bench_test
+ECO2_BENCH_FILES = $(patsubst tb/%,$(ECO2_SRC)/tb/%,$(BENCH_FILES))
+
+# Five global registers and the STATE register of each of the 16 drives have no writable bit, and release 1.2 must
+# answer a write to every one of them with OKAY.
+ECO2_READ_ONLY := 21
+ECO2_REFUSAL_MESSAGE := PSLVERR 0, expected 1
+ECO2_ID_MESSAGE := register 000 reads 4e490001, expected 4e490002
+
+# $(call eco2_bench_run,RUN,RTL_DIR,LOG)
+eco2_bench_run = $(call bench_run,$(ECO2_TEST_DIR),$(2),$(ECO2_BENCH_FILES),$(1),$(3))
+
+# $(call eco2_fails,TARGET,RUN,LOG,MESSAGE,COMMAND)
+define eco2_fails
+@if $(5); then echo "$(1): $(2) passed on release 1.2"; exit 1; fi
+grep -m 1 -F '$(4)' $(3)
+endef
+
+# $(call eco2_all_okay,TARGET,LOG)
+define eco2_all_okay
+@count=$$(grep -c -F '$(ECO2_REFUSAL_MESSAGE)' $(2)); echo "$$count writes without PSLVERR"; \
+  test "$$count" -eq $(ECO2_READ_ONLY) || { echo "$(1): expected $(ECO2_READ_ONLY) writes without PSLVERR"; exit 1; }
+endef
+
+# $(call eco2_passes,TARGET,RUN,LOG,NAME,COMMAND)
+define eco2_passes
+@if ! $(5); then grep -m 3 -e 'ERROR' -e 'BENCH FAIL' $(3); echo "$(1): $(2) failed on $(4)"; exit 1; fi
+grep -m 1 -x 'BENCH PASS' $(3)
+endef
+
+eco2-bench-test: eco1-src eco2-src
+	rm -rf $(ECO2_TEST_DIR) && mkdir -p $(ECO2_TEST_DIR)
+	printf '`timescale 1ns/1ps\n' > $(ECO2_TEST_DIR)/timescale.sv
+	$(call eco2_fails,$@,refused_writes,$(ECO2_TEST_DIR)/refused_writes_r12.log,$(ECO2_REFUSAL_MESSAGE),\
+	  $(call eco2_bench_run,refused_writes,$(ECO1_SRC)/rtl,$(ECO2_TEST_DIR)/refused_writes_r12.log))
+	$(call eco2_all_okay,$@,$(ECO2_TEST_DIR)/refused_writes_r12.log)
+	$(call eco2_fails,$@,block_id,$(ECO2_TEST_DIR)/block_id_r12.log,$(ECO2_ID_MESSAGE),\
+	  $(call eco2_bench_run,block_id,$(ECO1_SRC)/rtl,$(ECO2_TEST_DIR)/block_id_r12.log))
+	$(call eco2_passes,$@,ignored_writes,$(ECO2_TEST_DIR)/ignored_writes_r12.log,release 1.2,\
+	  $(call eco2_bench_run,ignored_writes,$(ECO1_SRC)/rtl,$(ECO2_TEST_DIR)/ignored_writes_r12.log))
+	$(call eco2_passes,$@,accepted_writes,$(ECO2_TEST_DIR)/accepted_writes_r12.log,release 1.2,\
+	  $(call eco2_bench_run,accepted_writes,$(ECO1_SRC)/rtl,$(ECO2_TEST_DIR)/accepted_writes_r12.log))
+	$(call eco2_passes,$@,refused_writes,$(ECO2_TEST_DIR)/refused_writes_eco2.log,ECO 2,\
+	  $(call eco2_bench_run,refused_writes,$(ECO2_SRC)/rtl,$(ECO2_TEST_DIR)/refused_writes_eco2.log))
+	$(call eco2_passes,$@,block_id,$(ECO2_TEST_DIR)/block_id_eco2.log,ECO 2,\
+	  $(call eco2_bench_run,block_id,$(ECO2_SRC)/rtl,$(ECO2_TEST_DIR)/block_id_eco2.log))
+	$(call eco2_passes,$@,ignored_writes,$(ECO2_TEST_DIR)/ignored_writes_eco2.log,ECO 2,\
+	  $(call eco2_bench_run,ignored_writes,$(ECO2_SRC)/rtl,$(ECO2_TEST_DIR)/ignored_writes_eco2.log))
+	$(call eco2_passes,$@,accepted_writes,$(ECO2_TEST_DIR)/accepted_writes_eco2.log,ECO 2,\
+	  $(call eco2_bench_run,accepted_writes,$(ECO2_SRC)/rtl,$(ECO2_TEST_DIR)/accepted_writes_eco2.log))
+
+# MUTANTS
+# The sign-off's design and bench checks, coverage and mutants on the ECO 2 copy. The runs are release 1.2's twelve,
+# and the register cases run inside the apb_reset run.
+ECO2_SIGNOFF_CORES ?= 4
+
+eco2-mutants: eco2-src
+	signoff run signoff/$(ECO2).toml -j $(ECO2_SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/$(ECO2)_mutants
+
+# GATE-LEVEL CASES
+# The same cases on a netlist with the kit's cell models, from X and without timing. The bench ties the scan ports
+# off as the functional mode does. The cell model list is made by the checks' own rule, in the ECO's folder.
+ECO2_GATE_NETLIST ?= $(ECO2_BUILD)/final.v
+ECO2_GATE_DIR = $(ECO2_BUILD)/gate_cases
+ECO2_CELL_MODELS = $(ECO2_GATE_DIR)/cells/models.f
+ECO2_R12_NETLIST = $(ECO1_BUILD)/synth/synth.v
+
+# $(call eco2_gate_run,RUN,NETLIST,LOG)
+define eco2_gate_run
+timeout $(SIM_TIMEOUT_S) tools/netlist_sim.sh -f $(ECO2_CELL_MODELS) $(ECO2_GATE_DIR)/timescale.sv $(2) \
+  $(ECO2_BENCH_FILES) --top flexen_nie_tb +test=$(1) > $(3) 2>&1
+endef
+
+eco2-gate-cases: eco2-src
+	@test -f $(ECO2_GATE_NETLIST) || { echo "eco2-gate-cases: $(ECO2_GATE_NETLIST) is missing"; exit 1; }
+	$(MAKE) --no-print-directory CHECKS=$(ECO2_GATE_DIR) $(ECO2_CELL_MODELS)
+	rm -rf $(ECO2_GATE_DIR)/eco2 && mkdir -p $(ECO2_GATE_DIR)/eco2
+	printf '`timescale 1ns/1ps\n' > $(ECO2_GATE_DIR)/timescale.sv
+	$(call eco2_passes,$@,refused_writes,$(ECO2_GATE_DIR)/eco2/refused_writes.log,$(ECO2_GATE_NETLIST),\
+	  $(call eco2_gate_run,refused_writes,$(ECO2_GATE_NETLIST),$(ECO2_GATE_DIR)/eco2/refused_writes.log))
+	$(call eco2_passes,$@,block_id,$(ECO2_GATE_DIR)/eco2/block_id.log,$(ECO2_GATE_NETLIST),\
+	  $(call eco2_gate_run,block_id,$(ECO2_GATE_NETLIST),$(ECO2_GATE_DIR)/eco2/block_id.log))
+	$(call eco2_passes,$@,ignored_writes,$(ECO2_GATE_DIR)/eco2/ignored_writes.log,$(ECO2_GATE_NETLIST),\
+	  $(call eco2_gate_run,ignored_writes,$(ECO2_GATE_NETLIST),$(ECO2_GATE_DIR)/eco2/ignored_writes.log))
+	$(call eco2_passes,$@,accepted_writes,$(ECO2_GATE_DIR)/eco2/accepted_writes.log,$(ECO2_GATE_NETLIST),\
+	  $(call eco2_gate_run,accepted_writes,$(ECO2_GATE_NETLIST),$(ECO2_GATE_DIR)/eco2/accepted_writes.log))
+
+# The cases must pass on ECO 2's synthesized netlist, and the refused writes and the ID must fail on release 1.2's,
+# which is ECO 1's synthesis.
+eco2-gate-cases-test: $(ECO2_BUILD)/synth/synth.v $(ECO2_R12_NETLIST)
+	$(MAKE) --no-print-directory eco2-gate-cases ECO2_GATE_NETLIST=$(ECO2_BUILD)/synth/synth.v
+	rm -rf $(ECO2_GATE_DIR)/r12 && mkdir -p $(ECO2_GATE_DIR)/r12
+	$(call eco2_fails,$@,refused_writes,$(ECO2_GATE_DIR)/r12/refused_writes.log,$(ECO2_REFUSAL_MESSAGE),\
+	  $(call eco2_gate_run,refused_writes,$(ECO2_R12_NETLIST),$(ECO2_GATE_DIR)/r12/refused_writes.log))
+	$(call eco2_all_okay,$@,$(ECO2_GATE_DIR)/r12/refused_writes.log)
+	$(call eco2_fails,$@,block_id,$(ECO2_GATE_DIR)/r12/block_id.log,$(ECO2_ID_MESSAGE),\
+	  $(call eco2_gate_run,block_id,$(ECO2_R12_NETLIST),$(ECO2_GATE_DIR)/r12/block_id.log))
+	$(call eco2_passes,$@,ignored_writes,$(ECO2_GATE_DIR)/r12/ignored_writes.log,release 1.2,\
+	  $(call eco2_gate_run,ignored_writes,$(ECO2_R12_NETLIST),$(ECO2_GATE_DIR)/r12/ignored_writes.log))
+	$(call eco2_passes,$@,accepted_writes,$(ECO2_GATE_DIR)/r12/accepted_writes.log,release 1.2,\
+	  $(call eco2_gate_run,accepted_writes,$(ECO2_R12_NETLIST),$(ECO2_GATE_DIR)/r12/accepted_writes.log))
