@@ -213,7 +213,7 @@ views-commit: views
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-layout signoff-eco1 signoff-r12
+signoff: signoff-layout signoff-eco1 signoff-r12 signoff-eco2
 
 signoff-layout: $(BUILD)/final.gds views
 	signoff run signoff/$(SIGNOFF_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -285,7 +285,9 @@ report-route: $(BUILD)/final.odb
 # ECOS
 # Included last, because their rules name the release's settings above.
 include eco/eco.mk
+include eco/eco2.mk
 include scripts/eco_equiv.mk
 include scripts/eco_picture.mk
 include tests/eco1.mk
+include tests/eco2.mk
 include flow/r12/r12.mk

@@ -57,3 +57,44 @@ eco1-equivalence-test:
 	  cat $(ECO1_COMPARE)/extra_gate.log; echo "eco1-equivalence-test: the comparison passed with the extra gate"; exit 1; fi
 	@grep '^FAIL' $(ECO1_COMPARE)/extra_gate.log
 	grep -q -F 'FAIL differs, not listed: $(ECO1_EXTRA_GATE_POINT)' $(ECO1_COMPARE)/extra_gate.log
+
+# ECO 2
+# Release 1.2's synthesis is ECO 1's. Its changed registers are found as ECO 1's are, and the final netlist is
+# compared with release 1.2's.
+ECO2_RELEASE_SYNTH ?= $(ECO1_BUILD)/synth/synth.v
+ECO2_RELEASE_FINAL ?= build/$(TOP)_r12/final.v
+ECO2_PATCHED_SYNTH ?= $(ECO2_BUILD)/synth/synth.v
+ECO2_FINAL ?= $(ECO2_BUILD)/final.v
+ECO2_CONE ?= eco/eco2_cone.txt
+ECO2_COMPARE ?= $(ECO2_BUILD)/compare
+
+.PHONY: eco2-changed-registers eco2-equivalence eco2-equivalence-test
+
+eco2-changed-registers:
+	@mkdir -p $(ECO2_COMPARE)
+	$(call compare_netlists,$(ECO2_RELEASE_SYNTH),$(ECO2_PATCHED_SYNTH),$(ECO2_COMPARE)/synth,\
+	  --registers-out $(ECO2_REGISTERS)) > $(ECO2_COMPARE)/synth.log 2>&1 || \
+	  { cat $(ECO2_COMPARE)/synth.log; exit 1; }
+	@cat $(ECO2_COMPARE)/synth.log
+
+# The final netlists of releases 1.2 and 1.3 differ at the cone's registers alone.
+eco2-equivalence:
+	@mkdir -p $(ECO2_COMPARE)
+	$(call compare_netlists,$(ECO2_RELEASE_FINAL),$(ECO2_FINAL),$(ECO2_COMPARE)/final,\
+	  --exceptions $(ECO2_CONE) --registers-out $(ECO2_COMPARE)/final_registers.txt) \
+	  > $(ECO2_COMPARE)/final.log 2>&1 || { cat $(ECO2_COMPARE)/final.log; exit 1; }
+	@cat $(ECO2_COMPARE)/final.log
+
+# A wrong cut: one changed register keeps its old data net, and the comparison must name it.
+ECO2_WRONG_CUT_POINT := u_regs.reg_rdata[1]
+
+eco2-equivalence-test:
+	@rm -rf $(ECO2_COMPARE)/wrong_cut && mkdir -p $(ECO2_COMPARE)/wrong_cut
+	sed -f tests/cases/eco2_wrong_cut.sed $(ECO2_FINAL) > $(ECO2_COMPARE)/wrong_cut/final.v
+	@if cmp -s $(ECO2_FINAL) $(ECO2_COMPARE)/wrong_cut/final.v; then \
+	  echo "eco2-equivalence-test: eco2_wrong_cut.sed changed nothing"; exit 1; fi
+	@if $(call compare_netlists,$(ECO2_RELEASE_FINAL),$(ECO2_COMPARE)/wrong_cut/final.v,$(ECO2_COMPARE)/wrong_cut,\
+	  --exceptions $(ECO2_CONE)) > $(ECO2_COMPARE)/wrong_cut.log 2>&1; then \
+	  cat $(ECO2_COMPARE)/wrong_cut.log; echo "eco2-equivalence-test: the comparison passed the wrong cut"; exit 1; fi
+	@grep '^FAIL' $(ECO2_COMPARE)/wrong_cut.log
+	grep -q -F 'FAIL listed, does not differ: $(ECO2_WRONG_CUT_POINT)' $(ECO2_COMPARE)/wrong_cut.log

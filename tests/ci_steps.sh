@@ -35,6 +35,8 @@ run_step eco1-bench-cases make eco1-bench-test
 run_step eco1-registers make eco1-registers-check
 run_step hold-placement make hold-placement-test
 run_step r12-early make r12-early
+run_step eco2-bench-cases make eco2-bench-test
+run_step eco2-registers make eco2-registers-check
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
