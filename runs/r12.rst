@@ -370,7 +370,8 @@ Worst slack in ``func`` mode, in ps:
 The script's own comparison with the sign-off's facts fails at FF: its
 sessions read 0.72 ps away from the sign-off at worst (0.39 ps on release
 1.1), over its tolerance of 0.5 ps. The table stands as the script printed
-it, and that difference is listed as open.
+it. The cause and the corrected figures are in "Open causes read after the
+release".
 
 What the classes show against the targets derived above:
 
@@ -389,8 +390,9 @@ What the classes show against the targets derived above:
 - The worst setup path moved from a RAID core port in release 1.1 to
   ``u_prp_builder.byte_high[1]`` into ``byte_overflow`` (24 cells,
   901 ps of data), at 39.7 ps. Run ``r12-6`` had 74.6 ps, and only the
-  tree stage's pass-through windows changed between the two; why this path
-  lost 35 ps was not read. The goal of 25 ps holds.
+  tree stage's pass-through windows changed between the two. Why this path
+  lost 35 ps is read in "Open causes read after the release". The goal of
+  25 ps holds.
 - The register block and the AXI master ports lost most of their hold
   buffers, and the RAID core ports about an eighth.
 
@@ -593,10 +595,11 @@ router, so its repair leaves them that much less margin than it means to.
 Setup reads worse in the router at SS by 8 ps on average over registers and
 by 19 to 37 ps on output ports, so the flow repairs setup with margin the
 sign-off does not need; the output ports account for most of the spread,
-and their cause is not established. The reference column of the script's
-own table names the register that the hand-off SDC takes in the router's
-session, not the one that the flow's stages took, so it does not show
-which reference the flow used. The whole table is written to
+and their cause is read in "Open causes read after the release". The
+reference column of the script's own table names the register that the
+hand-off SDC takes in the router's session, not the one that the flow's
+stages took, so it does not show which reference the flow used. The whole
+table is written to
 ``build/records_flexen_nie_r12/correlation/correlation.rst``.
 
 The router times the inputs of one gate that share a net as switching
@@ -615,6 +618,382 @@ east halves on either side of a channel, and the CID pair sits in the logic
 band. Placed cells are shaded by their share of each 3.24 um square, pins
 are marked along the die edge in one colour per interface, and M6 and M7
 signal routing is drawn faintly.
+
+Open causes read after the release
+----------------------------------
+
+The causes below were read from the databases, logs and sign-off folders of
+runs ``release12a`` (layout ``r12-6``) and ``release12`` (layout ``r12-7``),
+in OpenROAD and OpenSTA sessions on the final databases with the sign-off's
+own SPEF, and in a router session set up as ``make r12-correlation`` sets up
+its own. No layout was built again, and the flow and sign-off configuration
+of release 1.2 are unchanged. Where a fix belongs in the flow, it is written
+down for the next layout.
+
+Setup on ``byte_overflow``
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The path from ``u_prp_builder.byte_high[1]`` to ``byte_overflow`` is the
+same 24-cell carry chain in both layouts, and a session on each run's
+sign-off extraction gives back the sign-off's worst setup slack of each
+(+74.6 and +39.7 ps). In ``r12-6`` this path was not the worst one. Func
+mode at SS, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - ``r12-6``
+     - ``r12-7``
+     - Change
+   * - Launch clock at ``byte_high[1]/CLK``, late
+     - 277.7
+     - 284.5
+     - +6.8
+   * - Data path, CLK to D
+     - 841.1
+     - 901.0
+     - +59.9
+   * - Capture clock at ``byte_overflow/CLK``, early
+     - 244.9
+     - 243.0
+     - -1.9
+   * - Clock reconvergence pessimism removed
+     - 29.5
+     - 29.4
+     - 0.0
+   * - Library setup time
+     - 28.7 (D rising)
+     - 17.3 (D falling)
+     - -11.4
+   * - Slack
+     - +96.8
+     - +39.7
+     - -57.2
+
+Most of the loss is in cell thresholds. In ``r12-7`` the setup repair of the
+global route stage swapped six cells at the head of the chain to slower
+thresholds, ``_060736_`` OR2x2 SL to L, ``_060737_`` INVx1 SL to R,
+``_060738_`` AO21x1 L to R, ``_062188_`` OR2x2 L to R, ``_062191_`` INVx1 SL
+to L and ``_062214_`` INVx1 SL to L, which adds 45.1 ps. Near the end it
+made ``_062222_`` faster and ``_062223_`` smaller, which with the changed
+edge at D gives back 6.0 ps. That repair sizes every cell together for slack
+and area, on paths that met as well. It resized 1,261 cells in ``r12-7``
+(481 to another threshold) and left this path at +14.5 ps on its own
+estimate, where in ``r12-6`` it resized 930 and stopped at +50.0 ps on a
+pass-through output. Its starting point differed because the tree had
+changed: it began from 20 failing endpoints at -197.8 ps, against 16 at
+-68.8 ps.
+
+Another 19.0 ps are the fourteen full adders and majority gates of the chain
+and one inverter, each 0.5 to 2.7 ps slower at the same master. The tree
+stage of ``r12-6`` had moved them by up to 1.5 um, and the tree stage of
+``r12-7`` left them where detailed placement put them, so their loads are up
+to 0.3 fF higher. The wires of the path add 1.1 ps and the launching
+register 0.7 ps. The launch clock gained 6.8 ps, mostly at
+``clkbuf_leaf_28_clk``, which the ECO stage of ``r12-7`` resized from BUFx4f
+to BUFx4 (+9.2 ps). From the sign-off's own report of run ``release12``:
+
+.. code-block:: text
+
+                    0.0416    0.0011    0.2845 ^ u_prp_builder.byte_high[1]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_R)
+     4    2.3860    0.0209    0.0360    0.4263 ^ _060736_/Y (OR2x2_ASAP7_75t_L)
+     2    1.5261    0.0239    0.0408    0.4830 v _060738_/Y (AO21x1_ASAP7_75t_R)
+     1    2.0375    0.0213    0.0447    0.5277 v _062188_/Y (OR2x2_ASAP7_75t_R)
+                                        1.1855   data arrival time
+                                        0.0397   slack (MET)
+
+The windows of commit 7b53bff did not slow this path themselves. They
+changed the tree, and the repairs after it took other routes through the
+design. For the next layout, the global route stage's setup repair should
+keep a margin (``repair_timing -setup_margin``, not tried here) or change
+only the cells of failing paths, so that it does not give back slack that
+the sign-off keeps.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+Both maps are those of run ``release12``'s sign-off, release 1.1's and
+release 1.2's, with the sign-off's instance power. They rest on the SRAM
+macros' stated power, so every figure here is an estimate. The 2.31% of
+release 1.2 is on VSS. Run ``release12a`` left no map of ``r12-6`` (its IR
+folder holds the generated script only), so ``r12-6`` is not compared,
+though its stage A registers stand where ``r12-7``'s do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading
+     - Release 1.1
+     - Release 1.2
+   * - Worst VDD drop
+     - 8.37 mV (1.20%) at 296.9, 158.5 um
+     - 10.06 mV (1.44%) at 2.2, 158.5 um
+   * - Worst VSS rise
+     - 7.03 mV (1.00%) at 2.6, 71.3 um
+     - 16.16 mV (2.31%) at 2.5, 158.8 um
+   * - Next worst 20 um square on VSS
+     - 6.99 mV
+     - 8.16 mV
+   * - Stage A registers, hold buffers and power within x < 10 um, y 150 to 160 um
+     - 19, 53, 87 uW
+     - 70, 262, 398 uW
+   * - The same within x < 25 um, y 150 to 160 um
+     - 49, 164, 343 uW
+     - 202, 823, 1,339 uW
+
+The worst point is the north-west corner of the core, on the VSS rail at the
+core's top edge, beside the cell ``hold57285`` and the register
+``u_passthru.fwd_stage_a[200]``. Elsewhere the map rose less. The next worst
+VSS square reads 8.16 mV, and VDD's worst away from this corner is 9.99 mV
+in the north-east, against 8.37 mV. The supply nets of the two final DEFs
+are equal, so the rise comes from the current drawn there. Release 1.2's
+global placement put 202 of the 288 stage A registers of the west strip into
+its top 10 um, near the top of their pins' span (118 to 158 um), where
+release 1.1 spread them from 70 to 160 um. Their hold buffers came with
+them, and the corner now draws 4.6 times as much as before. Within 10 um of
+the corner the registers draw 172 uW, the hold buffers 148 uW, slew repair
+buffers 73 uW and six clock buffers 30 uW. No spare cell stands there. Why the placer
+packed stage A at the top of its strip was not traced. The next layout could
+spread it, for example with a lower density limit in the strip.
+
+Output ports in the router's timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We took ``s_axi_rdata[149]``, the output port with the largest difference at
+SS (-36.9 ps), in both readings. The router's session gives back the
+correlation table's figure (79.3 ps), and the OpenROAD session on the
+sign-off's SPEF gives back the sign-off's (116.2 ps). Func mode at SS, in
+ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Sign-off
+     - Router
+     - Router less sign-off
+   * - Launch clock at ``u_axi_slave.return_rd_ptr[1]/CLK``
+     - 300.3
+     - 298.2
+     - -2.1
+   * - Data path to the port, through ``output45103`` (BUFx3, SLVT)
+     - 395.4
+     - 401.2
+     - +5.8
+   * - Load on the port net
+     - 4.29 fF
+     - 4.32 fF
+     -
+   * - Reference register
+     - ``u_cpl_scanner.queue_dw0[113]``
+     - ``u_axi_slave.return_data[1][254]``
+     -
+   * - Its arrival midway between early and late
+     - 271.9
+     - 268.4
+     - -3.5
+   * - Its arrival in the required time
+     - 291.9 (late)
+     - 247.6 (early)
+     - -44.3
+   * - Clock reconvergence pessimism removed
+     - 0
+     - 11.1
+     - +11.1
+   * - Uncertainty and output budget
+     - -30.0 and -450.0
+     - -30.0 and -450.0
+     - 0
+   * - Slack
+     - +116.2
+     - +79.3
+     - -36.9
+
+The cause is the reference. For the setup check of an output budget, the
+sign-off takes the late arrival at its reference register and removes no
+pessimism, and the router takes the early arrival and credits the pessimism
+of the trunk that the reference shares with the launch (up to
+``clkbuf_1_0__f_clk``). That costs 29.7 ps here, the early to late spread at
+the reference register (40.8 ps under the 5% derates) less the 11.1 ps of
+credit. The rest comes from the router's own extraction, which reads the
+reference register 3.5 ps earlier and the data path 5.8 ps slower
+(``_045041_`` drives 8.83 fF against 8.44 fF, for example). The load, the
+driver and the budget are the same in both, and timing the inputs of a gate
+together changes nothing on this path. The output ports at FF (-6 to -27 ps)
+and the input ports were not compared term by term. At FF the latencies are
+about 165 ps, so the same cause would give a smaller spread there. The flow
+therefore repairs output-port setup with about 30 ps at SS that the sign-off
+does not ask for.
+
+Path classes against the sign-off at FF
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 0.72 ps came from the reference register. Of the 3,817 endpoints that
+differed at FF, all but five lay on paths that start or end at a port, and
+those differed by 0.70 to 0.72 ps. The sign-off's helper in the constraints
+leaves the SRAM clock pins out of the mean clock arrival only where it finds
+the macros as blocks in an OpenROAD database. The script's sessions ran in
+plain OpenSTA, so they averaged over 10,907 clock pins against the
+sign-off's 10,891 registers. At FF the mean moved from 165.778 to 165.787
+ps, and the nearest register became ``u_cpl_scanner.flushing[6]``, whose
+early arrival is 0.716 ps later than that of the sign-off's
+``u_axi_slave.return_data[3][165]``. At SS the choice did not change. The
+closure record found the same effect on release 1.0, at 0.44 ps ("Closure by
+path class, and cells by class", section "Sessions against the sign-off").
+
+The session now runs in OpenROAD with the LEFs read (``scripts/checks.mk``),
+stops if the macros are not blocks, and writes the reference registers it
+used, and ``scripts/path_classes.py`` fails when they are not the
+sign-off's. ``make path-classes`` on run ``release12``'s databases and
+sign-off:
+
+.. code-block:: text
+
+  == func/FF reference register of clk: u_axi_slave.return_data[3][165]$_DFFE_PP_/CLK
+  == func/FF against .../timing/func/FF/sta.tsv: 48693 endpoints compared, largest difference 0.00 ps, 0 endpoints in only one of them
+  == shift/FF against .../timing/shift/FF/sta.tsv: 48690 endpoints compared, largest difference 0.00 ps, 0 endpoints in only one of them
+
+All four sessions of both releases read 0.00 ps against the sign-off (0.01
+ps in release 1.1's shift session at SS). The table in "Results" stands as
+the old script printed it. Against the sign-off's reading, its hold at FF is
+0.7 ps high in four classes of release 1.2 and 0.4 ps high in the same four
+of release 1.1, and release 1.1's setup at SS differs by up to 0.2 ps. The
+other classes, release 1.2's worst figures and the hold buffers by class did
+not change. Release 1.1's worst figures now read +50.1 ps of setup and +7.4
+ps of hold at FF, as its sign-off does, against the 50.2 and 7.8 ps printed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Hold at FF, 1.1, printed / now
+     - Hold at FF, 1.2, printed / now
+     - Setup at SS, 1.1, printed / now
+   * - Scan chains and test ports
+     - 12.5 / 12.5
+     - 8.3 / 8.3
+     - 78.2 / 78.4
+   * - Pass-through
+     - 7.8 / 7.4
+     - 10.2 / 9.5
+     - 73.4 / 73.6
+   * - RAID core ports
+     - 17.4 / 17.0
+     - 23.1 / 22.4
+     - 50.2 / 50.1
+   * - AXI slave ports
+     - 16.7 / 16.3
+     - 17.8 / 17.1
+     - 54.4 / 54.3
+   * - AXI master ports
+     - 27.5 / 27.1
+     - 23.4 / 22.7
+     - 112.5 / 112.3
+
+``tests/cases/path_reference_moved.sed`` sets the core clock's reference in
+a copy of ``constraints/func.sdc`` to ``u_cpl_scanner.flushing[6]``. A
+session at FF on that copy fails as it must:
+
+.. code-block:: text
+
+  path_classes: FAIL func/FF differs from the sign-off's facts by 0.72 ps, 0 missing; func/FF counts the port budgets from another register: clk u_cpl_scanner.flushing[6]$_SDFFE_PP0P_/CLK (sign-off u_axi_slave.return_data[3][165]$_DFFE_PP_/CLK)
+
+``tests/cases/path_report_unknown_step.sed`` still fails with "cannot read".
+Neither case runs in a make target.
+
+Gates with one net on two inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's final netlist holds 8,625 gates with one net on two or more
+inputs, 3,799 of them with two such nets. Nearly all are complex gates from
+synthesis (OA332x1, AO32x1, AO332x1, OA331x1 and their kin). 8,265 are
+timed, and the other 360 are spare cells with their inputs tied. We read the
+worst hold slack at FF through the shared inputs of each, func mode, on run
+``release12``'s FF SPEF, once in the sign-off's timer (inputs one by one)
+and once in the router's, with inputs together and then apart in the same
+session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading
+     - Worst
+     - 1% of gates under
+     - Median
+     - Gates under 25 ps
+     - Gates under 0 ps
+   * - Sign-off, inputs one by one
+     - 26.2
+     - 35.6
+     - 82.4
+     - 0
+     - 0
+   * - Router, inputs together
+     - 17.7
+     - 26.8
+     - 68.0
+     - 61
+     - 0
+
+Taking the inputs together costs 0.1 to 30.9 ps on a gate (median 8.2 ps).
+No path through these gates fails hold on either reading, so which timer is
+right decides no hold fix in release 1.2. The ten worst on the stricter
+reading are OA332x1 gates on paths from the PRP builder's ``row_buf`` to its
+``rows_data`` registers. The five worst:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Path (sign-off's worst through it)
+     - Sign-off
+     - Router, together
+   * - ``_075451_``
+     - ``row_buf[2][39]`` to ``rows_data[0][91]``
+     - 26.3
+     - 17.7
+   * - ``_075537_``
+     - ``row_buf[1][28]`` to ``rows_data[0][132]``
+     - 27.9
+     - 19.4
+   * - ``_067082_``
+     - ``row_buf[0][33]`` to ``rows_data[1][189]``
+     - 28.1
+     - 19.5
+   * - ``_075575_``
+     - ``row_buf[1][47]`` to ``rows_data[0][151]``
+     - 29.1
+     - 20.0
+   * - ``_075431_``
+     - ``row_buf[2][29]`` to ``rows_data[0][81]``
+     - 29.3
+     - 20.0
+
+With the inputs apart, the router agrees with the sign-off at the median
+(-0.1 ps), but it reads some gates 19 ps worse and others 25 ps better. That
+spread was not traced. The list of every gate with both slacks was not
+committed.
+
+Pass-through windows as variables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/r12/cts.tcl`` writes each pass-through leaf window twice, at the
+first sizing and after the late delays are removed, and its threshold for
+removing them (301 ps) is stage A's window end plus 2 ps, worked out by hand
+(305 against 303 before commit 7b53bff). The file stays as released. In the
+next layout's tree stage each number should be set once and the threshold
+derived:
+
+.. code-block:: tcl
+
+  set stage_a_window {290 299}
+  set stage_b_window {292 309}
+  set late_delay_limit [expr {[lindex $stage_a_window 1] + 2}]
+
+  size_clock_drivers $stage_a $stage_a_window $leaf_cells 50
+  size_clock_drivers $stage_b $stage_b_window $leaf_cells 50
+  foreach pass {1 2} { remove_late_delays $stage_a $late_delay_limit }
 
 What was not checked
 --------------------

@@ -255,9 +255,9 @@ class_libs = $(if $(filter %_FF,$(1)),$(FAST_LIB_FILES),$(SLOW_LIB_FILES)) $(MAC
 
 $(CLASS_OUT)/%/max.rpt: scripts/path_classes.tcl
 	@mkdir -p $(@D)
-	PATH_LIB_FILES="$(call class_libs,$*)" PATH_NETLIST=$(CHECK_NETLIST) \
+	PATH_LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" PATH_LIB_FILES="$(call class_libs,$*)" PATH_NETLIST=$(CHECK_NETLIST) \
 	  PATH_SPEF=$(CLASS_SIGNOFF)/parasitics/$(lastword $(subst _, ,$*)).spef PATH_SDC=constraints/$(firstword $(subst _, ,$*)).sdc \
-	  PATH_OUT=$(@D) sta -no_splash -threads $(CHECK_THREADS) -exit scripts/path_classes.tcl > $(@D)/session.log 2>&1 \
+	  PATH_OUT=$(@D) openroad -no_splash -no_init -threads $(CHECK_THREADS) -exit scripts/path_classes.tcl > $(@D)/session.log 2>&1 \
 	  || { tail -5 $(@D)/session.log; exit 1; }
 
 path-classes: $(foreach session,$(CLASS_SESSIONS),$(CLASS_OUT)/$(session)/max.rpt)

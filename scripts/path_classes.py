@@ -250,9 +250,27 @@ def print_macro_paths(name, paths, count):
     print()
 
 
-def compare_facts(name, paths, facts_path):
-    """The worst slack at each endpoint must agree with the sign-off's facts of the same mode and corner."""
+def read_references(path):
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise ReadError(f"cannot read {path}: {error.strerror}")
+    references = {}
+    for line in lines:
+        fields = line.split("\t")
+        if len(fields) != 2:
+            raise ReadError(f"{path}: cannot read '{line}'")
+        references[fields[0]] = fields[1]
+    if not references:
+        raise ReadError(f"{path} names no reference register")
+    return references
+
+
+def compare_facts(name, paths, facts_path, references):
+    """The worst slack at each endpoint must agree with the sign-off's facts of the same mode and corner, and the
+    port budgets must count from the sign-off's reference registers."""
     facts = {}
+    theirs = {}
     try:
         lines = Path(facts_path).read_text().splitlines()
     except OSError as error:
@@ -262,8 +280,16 @@ def compare_facts(name, paths, facts_path):
         if fields[0] == "slack" and len(fields) >= 6:
             key = (fields[1], fields[5])
             facts[key] = min(facts.get(key, 1e12), 1000.0 * float(fields[4]))
+        if fields[0] == "reference" and len(fields) >= 3:
+            theirs[fields[1]] = fields[2]
     if not facts:
         raise ReadError(f"{facts_path} holds no slack facts")
+    if set(theirs) != set(references):
+        raise ReadError(f"{name}: reference registers for {sorted(references)}, the sign-off's for {sorted(theirs)}")
+    moved = [f"{clock} {references[clock]} (sign-off {theirs[clock]})" for clock in sorted(theirs)
+             if references[clock] != theirs[clock]]
+    for clock in sorted(theirs):
+        print(f"== {name} reference register of {clock}: {references[clock]}")
 
     # Both sides list an endpoint once for each path group, so the worst of each is compared.
     ours = {}
@@ -276,7 +302,7 @@ def compare_facts(name, paths, facts_path):
     print(f"== {name} against {facts_path}: {compared} endpoints compared, largest difference {worst:.2f} ps, "
           f"{missing} endpoints in only one of them")
     print()
-    return worst, missing
+    return worst, missing, moved
 
 
 # HOLD BUFFERS
@@ -350,9 +376,12 @@ def main():
         for name, facts in args.facts:
             if name not in known:
                 raise ReadError(f"facts given for {name}, which is no session")
-            worst, missing = compare_facts(name, known[name], facts)
+            references = read_references(Path(dict(args.session)[name]) / "references.tsv")
+            worst, missing, moved = compare_facts(name, known[name], facts, references)
             if worst > args.tolerance or missing:
                 failures.append(f"{name} differs from the sign-off's facts by {worst:.2f} ps, {missing} missing")
+            if moved:
+                failures.append(f"{name} counts the port budgets from another register: " + "; ".join(moved))
         if args.netlist:
             names = hold_buffers(args.netlist)
             print_hold_buffers(attribute_hold_buffers(sessions), names)
