@@ -192,8 +192,10 @@ and the check or run that covers it.
        checks of 1.0 and 1.1 are as they were.
      - ``scripts/checks.mk`` adds ``check-hold-placement``,
        ``check-cell-ceilings`` and ``check-r12-windows`` only for
-       ``RELEASE_LAYOUT=r12``. Run ``release12`` passes ``make checks`` on
-       all three databases (runs/release12.rst).
+       ``RELEASE_LAYOUT=r12`` (since release 1.3, under ``R12_CHECKS``,
+       which release 1.2's make takes from ``RELEASE_LAYOUT`` and ECO 2's
+       sets). Run ``release12`` passes ``make checks`` on all three
+       databases (runs/release12.rst).
    * - P2
      - A rule that looks only between a pin and its port buffer passes
        ``s_axi_wvalid``, whose hold buffers sit between the enable mux and
@@ -254,3 +256,78 @@ buffers saves about 342 um2 and 4,108 cells, and spares add 60 to 90 um2),
 and a power cut of 1 mW had no power by group behind it. The plan asks for
 8,550 um2, 58,000 cells, at most 4,000 hold buffers and power no higher than
 release 1.1's, with a table by group.
+
+Review of the ECO 2 plan
+------------------------
+
+The plan for release 1.3 (ECO 2, a metal-only change with release 1.2's
+spare cells) was read once against the flow's make rules, the sign-off's
+checks and the locked bench. Each row gives the finding, the fix taken and
+the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Id
+     - Failing case
+     - Fix
+     - Cover
+   * - E1
+     - Reading release 1.2's open causes would change the database that
+       ECO 2 starts from. A mend in ``flow/r12`` changes release 1.2's
+       final DEF or its stage stamps, its views then differ in the same
+       ``make signoff``, and ECO 2's base layers would be judged against a
+       layout that was never signed off.
+     - The causes are recorded only (runs/r12.rst, "Open causes read after
+       the release"), and each flow fix is written down for the next
+       layout. ``flow/r12`` and ``signoff/flexen_nie_r12.toml`` are
+       unchanged. Check scripts may be mended, and ``make path-classes``
+       was.
+     - ``git diff 0824950 -- flow/r12 signoff/flexen_nie_r12.toml`` is
+       empty, and the release run of 1.3 rebuilds release 1.2 byte for
+       byte and passes its ``[[rebuilt]]`` views (runs/release13.rst).
+   * - E2
+     - The sign-off's DRC draw may never reach the changed wires. It judges
+       a draw of windows by name and seed, and a change of a few dozen nets
+       over a few spare clusters touches only a handful of them.
+     - Further runs of the sign-off's ``drc`` with other ``--seed`` values,
+       until the draws cover every rerouted net. A net that no draw reached
+       is listed as not checked.
+     - The seeds, windows and nets in runs/eco2.rst, "DRC draws".
+   * - E3
+     - The CI additions would not fit its time, and the final-netlist
+       comparison needs routed databases that CI never builds.
+     - CI adds only ECO 2's bench cases and the changed-registers check on
+       the synthesized netlists. Mutants, coverage, the final-netlist
+       comparison and the gate-level cases run in the full sign-off.
+     - ``tests/ci_steps.sh`` (``eco2-bench-cases``, ``eco2-registers``),
+       ``make signoff-eco2`` (``eco2-equivalence``,
+       ``eco2-equivalence-test``, ``eco2-gate-cases``), and the CI time
+       measured idle in the README.
+   * - E4
+     - Release 1.2's own checks would be skipped on release 1.3, or its
+       folder overwritten, because they ran only when the make named
+       release 1.2's layout.
+     - The three checks run under ``R12_CHECKS``, which release 1.2's make
+       takes from its ``RELEASE_LAYOUT`` and ECO 2's make sets, and which
+       brings no stage rule. ``make checks`` prints every check it runs and
+       its result.
+     - ``scripts/checks.mk``, and ``make checks`` on release 1.3 in run
+       ``release13``, which lists ``check-hold-placement``,
+       ``check-cell-ceilings`` and ``check-r12-windows``.
+   * - E5
+     - Some bench cases cannot fail on release 1.2's function. Writes to
+       writable registers already answer OKAY, and writes to read-only
+       registers already change nothing.
+     - Only the refused-write and ID cases must fail on release 1.2 and
+       pass with ECO 2. The accepted-write and unchanged-value cases pass on
+       both.
+     - ``make eco2-bench-test`` in CI, and ``make eco2-gate-cases-test`` on
+       the synthesized netlists.
+
+Before the goals were set, release 1.2's slack at ``u_regs.reg_err`` and
+``u_regs.reg_rdata[1:0]`` and the distance from their drivers to the nearest
+spares of each kind were read (runs/eco2.rst, "Starting point"), because the
+ID change puts spare gates ahead of ``reg_rdata[1:0]`` and no cell may be
+added or resized.

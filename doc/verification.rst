@@ -831,6 +831,101 @@ Open points
 - The wait for an ID alone is reached only with the RAID core two commands
   over its limit.
 
+ECO 2
+-----
+
+Release 1.3 is release 1.2 with ECO 2. A write to a register without a
+writable bit (ID, STATUS, UNEXPECTED, DB_ERRORS, REJECTS and every drive's
+STATE) ends with PSLVERR and changes nothing, and ID reads 0x4E490002
+(FLEXEN-NIE interface, Registers). The bench change is
+``eco/eco2_bench.patch``, applied after ECO 1's patches by ``make eco2-src``
+to a copy of ``rtl/`` and ``tb/`` in ``build/flexen_nie_eco2/src``, which
+the ECO's sign-off configuration reads.
+
+New cases
+^^^^^^^^^
+
+The sign-off takes at most twelve runs, and release 1.2 has twelve, so the
+new cases run inside ``apb_reset``, the run that already checks the register
+rules. Each can also be started alone by its name, which is how
+``make eco2-bench-test`` runs them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it does
+     - Release 1.2
+     - ECO 2
+   * - ``refused_writes``
+     - writes the complement of each of the 21 registers without a writable
+       bit and expects PSLVERR, then reads all 135 registers as before
+     - fails, 21 writes without PSLVERR
+     - passes
+   * - ``ignored_writes``
+     - the same writes without judging the answer, then the same reads
+     - passes
+     - passes
+   * - ``accepted_writes``
+     - writes back the value of each of the 114 writable registers and
+       expects OKAY
+     - passes
+     - passes
+   * - ``block_id``
+     - reads ID and expects 0x4E490002
+     - fails, reads 0x4E490001
+     - passes
+
+The three write cases skip the ID check at the start of a run, so that they
+can run on release 1.2's RTL; ``block_id`` and every listed run still check
+the ID.
+
+Changed expectations
+^^^^^^^^^^^^^^^^^^^^
+
+- ``tb/nie_tb_pkg.sv`` line 30: ``ID_VALUE`` is 0x4E490002. Every listed run
+  checks it at its start (``flexen_nie_tb.sv`` line 1625 of the release bench,
+  1631 after ECO 1's patch), ``apb_reset`` in its full register checks (line
+  1724) and in ``check_register_rules`` (lines 2701 and 2702), and
+  ``core_reset`` after a core reset (line 2526).
+- ``flexen_nie_tb.sv`` lines 2695 to 2700 (2701 to 2706 after ECO 1's patch):
+  the writes of ``check_register_rules`` to ID, STATUS, UNEXPECTED,
+  DB_ERRORS, REJECTS and drive 3's STATE expect PSLVERR. Only ``apb_reset``
+  calls it, and no other write of the bench goes to a register without a
+  writable bit.
+
+With release 1.3's bench, release 1.2's RTL fails ``apb_reset`` with 39
+errors (27 PSLVERR, 12 ID) and every other run on its ID check. The
+reference model (``model/nie_model.py``) models neither APB responses nor the
+ID, so it is the same for every release.
+
+Results
+^^^^^^^
+
+``make eco2-bench-test`` passes in the simulator: ``refused_writes`` and
+``block_id`` fail on release 1.2's RTL with the messages above, and all four
+cases pass with ECO 2. ``make eco2-gate-cases-test`` does the same on the
+synthesized netlists with the kit's cell models, from X and without
+timing, and ``make eco2-gate-cases`` runs the four cases on release 1.3's
+final netlist in its sign-off. The ECO configuration's mutant run
+(``make eco2-mutants``, ``-j 4``) passed: all twelve runs in 11.6 s of
+simulation, lines 99.58% and branches 99.15%, 27 of 30 mutants caught and
+20 of 20 in control. Its three survivors are ECO 1's (``nie_prp_builder.sv``
+line 186, ``nie_apb_bridge.sv`` line 74, ``nie_doorbell.sv`` line 88). The
+default draw put no mutant into the changed lines of ``nie_regs.sv``, so 13
+mutants of them were made by hand on a scratch copy (the refusal stuck at 0
+and at 1, each register-number compare, one bit of each constant, the
+refusal left out of the error, and two wrong ID values), and ``apb_reset``
+failed on all 13. These are not committed and no other seed was drawn.
+
+Open points
+^^^^^^^^^^^
+
+- The unit benches (``tests/unit/nie_regs_tb.sv`` and
+  ``tests/unit/flexen_nie_smoke_tb.sv``) run on ``rtl/`` and still expect
+  OKAY and 0x4E490001. They cover releases 1.0 to 1.2 and not ECO 2.
+- The gate-level cases start from X and have no delays.
+
 Limits
 ------
 
