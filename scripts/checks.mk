@@ -20,8 +20,10 @@ CHECK_TARGETS := check-scan-chains check-scan-shift check-reset-x check-layout-t
 
 # RELEASE 1.2
 # Its ceilings on hold buffers and cells, the places of its hold buffers and its restated clock windows apply to
-# release 1.2's layout alone, because releases 1.0 and 1.1 were signed off without them.
-ifeq ($(RELEASE_LAYOUT),r12)
+# release 1.2's layout and to the ECOs made on it, and not to releases 1.0 and 1.1, which were signed off without
+# them. Release 1.2's own make has them through its RELEASE_LAYOUT, and an ECO's make sets R12_CHECKS=1.
+R12_CHECKS ?= $(if $(filter r12,$(RELEASE_LAYOUT)),1,0)
+ifeq ($(R12_CHECKS),1)
 CHECK_TARGETS += check-hold-placement check-cell-ceilings check-r12-windows
 endif
 R12_MAX_HOLD_BUFFERS := 4000
@@ -29,8 +31,10 @@ R12_MAX_CELLS := 58000
 
 checks: check-inputs
 	@echo "checks on $(CHECK_STAGE)"
+	@echo "checks to run: $(CHECK_TARGETS)"
 	@failed=; for target in $(CHECK_TARGETS); do \
-	  $(MAKE) --no-print-directory $$target CHECK_STAGE=$(CHECK_STAGE) || failed="$$failed $$target"; done; \
+	  if $(MAKE) --no-print-directory $$target CHECK_STAGE=$(CHECK_STAGE); then echo "check $$target: PASS"; \
+	  else echo "check $$target: FAIL"; failed="$$failed $$target"; fi; done; \
 	if [ -n "$$failed" ]; then echo "checks on $(CHECK_STAGE): FAIL$$failed"; exit 1; fi; \
 	echo "checks on $(CHECK_STAGE): PASS"
 
