@@ -133,3 +133,33 @@ eco2-registers-check: $(ECO2_REGISTERS)
 	@diff $(ECO2_BUILD)/changed_registers.sorted $(ECO2_BUILD)/cone_registers.sorted \
 	  || { echo "eco2-registers-check: the patched synthesis changes other registers than $(ECO2_CONE) lists"; exit 1; }
 	@echo "eco2-registers-check: PASS"
+
+# RECORDS
+# The spare cell list with the use that ECO 2 makes of each, and the free cells left in each cluster.
+.PHONY: eco2-spares-list
+
+eco2-spares-list: eco2-final
+	python3 scripts/spares_list.py --def $(ECO2_START).def --out doc/spares.tsv --inset $(CORE_MARGIN_UM) \
+	  --used $(ECO2_BUILD)/spares.json
+
+# DRC DRAWS
+# The sign-off's drc judges a draw of windows. Further draws with other seeds, each in a folder of its own, until
+# the windows drawn reach every net that the change rerouted; the nets come from make eco2-layers.
+ECO2_DRC_SEEDS ?= 1 2 3
+ECO2_DRC_JOBS ?= 4
+
+.PHONY: eco2-drc-draws eco2-drc-windows
+
+eco2-drc-draws: eco2-gds
+	for seed in $(ECO2_DRC_SEEDS); do \
+	  signoff run signoff/$(ECO2).toml --only drc --seed $$seed -j $(ECO2_DRC_JOBS) \
+	    --out build/signoff/$(ECO2)_drc_$$seed > build/signoff/$(ECO2)_drc_$$seed.log 2>&1 \
+	    || { tail -5 build/signoff/$(ECO2)_drc_$$seed.log; exit 1; }; \
+	  tail -1 build/signoff/$(ECO2)_drc_$$seed.log; done
+
+eco2-drc-windows: eco2-layers
+	grep '^net ' $(ECO2_BUILD)/layers.txt > $(ECO2_BUILD)/rerouted_nets.txt
+	$(PYTHON_EXE) scripts/drc_windows.py --def $(ECO2_BUILD)/final.def --nets $(ECO2_BUILD)/rerouted_nets.txt \
+	  --draw default=build/signoff/$(ECO2) $(foreach seed,$(ECO2_DRC_SEEDS),$(seed)=build/signoff/$(ECO2)_drc_$(seed)) \
+	  > $(ECO2_BUILD)/drc_windows.txt || { tail -5 $(ECO2_BUILD)/drc_windows.txt; exit 1; }
+	@grep -v '^draw .* window' $(ECO2_BUILD)/drc_windows.txt

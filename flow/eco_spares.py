@@ -22,20 +22,91 @@ GATES = {
 }
 INVERTER = "inv"
 
+# The spares that can stand for each gate, with the pins its inputs take. An AO22 or AOI22 whose second pair
+# stays on the tie net is an AND2 or a NAND2.
+STANDS_FOR = {
+    "and2": [("and2", ["A", "B"]), ("mux", ["A1", "A2"])],
+    "nand2": [("nand2", ["A", "B"]), ("aoi22", ["A1", "A2"])],
+    "or2": [("or2", ["A", "B"])],
+    "nor2": [("nor2", ["A", "B"])],
+    "inv": [("inv", ["A"])],
+}
+
 
 # SIGNATURES
-# Three blocks of patterns: free values even, mostly low and mostly high. Decodes of a wide address field are
-# rare under even values alone, and the biased blocks reach them.
-class BiasedSignatures(Signatures):
+# Three blocks of patterns with free values even, mostly low and mostly high, and a fourth that counts through
+# every value of the swept registers while the rest stay random. Decodes of a wide address field are rare under
+# random values alone, and the sweep reaches each of them several times.
+BLOCK = 2 ** 15
+SWEEP_BITS = 2 ** 16
+
+
+def square_wave(bit, length):
+    """Bit j of the result is bit 'bit' of j, for j below length."""
+    half = 1 << bit
+    period = 2 * half
+    unit = ((1 << half) - 1) << half
+    return unit * (((1 << length) - 1) // ((1 << period) - 1))
+
+
+class SweptSignatures(Signatures):
+    def __init__(self, netlist, cells, seed, swept):
+        self.swept = swept  # free key to its bit in the sweep counter
+        super().__init__(netlist, cells, 3 * BLOCK + SWEEP_BITS, seed)
+
     def free_value(self, key):
-        block = self.patterns // 3
         draw = random.Random(f"{self.seed}:{key}")
-        even = draw.getrandbits(block)
-        low = draw.getrandbits(block) & draw.getrandbits(block) & draw.getrandbits(block)
-        high = draw.getrandbits(block) | draw.getrandbits(block) | draw.getrandbits(block)
-        value = even | (low << block) | (high << (2 * block))
+        even = draw.getrandbits(BLOCK)
+        low = draw.getrandbits(BLOCK) & draw.getrandbits(BLOCK) & draw.getrandbits(BLOCK)
+        high = draw.getrandbits(BLOCK) | draw.getrandbits(BLOCK) | draw.getrandbits(BLOCK)
+        sweep = square_wave(self.swept[key], SWEEP_BITS) if key in self.swept else draw.getrandbits(SWEEP_BITS)
+        value = even | (low << BLOCK) | (high << (2 * BLOCK)) | (sweep << (3 * BLOCK))
         self.free[key] = value
         return value
+
+
+def support(netlist, cells, nets):
+    """Registers, macros and inputs in the fan-in of the nets, by free key."""
+    found = set()
+    seen = set()
+    stack = [netlist.find(net) for net in nets]
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        driver = netlist.driver.get(net)
+        if driver is None:
+            if net in netlist.ports:
+                found.add(net)
+            continue
+        instance, pin = driver
+        master, pins = netlist.instances[instance]
+        if pin not in cells[master]["functions"]:
+            found.add(f"{instance}/{pin}")
+            continue
+        for other, sources in pins.items():
+            if other in cells[master]["outputs"]:
+                continue
+            stack += [netlist.find(source) for source in sources if "'" not in source]
+    return found
+
+
+def sweep_bits(netlist, cells, registers, limit):
+    """The registers shared by every changed register's fan-in, whole buses narrowest first, up to limit bits."""
+    supports = [support(netlist, cells, [netlist.pin_net(name, "D")]) for name in registers]
+    shared = set.intersection(*supports)
+    buses = {}
+    for key in shared:
+        stem = re.sub(r"\[\d+\]$", "", key.split("$")[0].split("/")[0])
+        buses.setdefault(stem, []).append(key)
+    swept = {}
+    for stem, keys in sorted(buses.items(), key=lambda item: (len(item[1]), item[0])):
+        if len(swept) + len(keys) > limit:
+            continue
+        for key in sorted(keys):
+            swept[key] = len(swept)
+    return swept
 
 
 def ones(value):
@@ -52,17 +123,18 @@ class Pool:
     level, the number of gates between it and the register, must arrive by the limit less that many gate delays,
     and one more for a complement."""
 
-    def __init__(self, nets, mask, budget, gate_delay):
+    def __init__(self, nets, mask, budget, gate_delay, wire_delay):
         self.mask = mask
         self.nets = nets  # list of (value, net, distance, arrival)
         self.budget = budget
         self.gate_delay = gate_delay
+        self.wire_delay = wire_delay
 
     def literals(self, level):
         for value, net, distance, arrival in self.nets:
             for positive, bits in ((True, value), (False, ~value & self.mask)):
                 gates = level + (0 if positive else 1)
-                if arrival + gates * self.gate_delay <= self.budget:
+                if arrival + gates * self.gate_delay + distance * self.wire_delay <= self.budget:
                     yield value, net, distance, positive, bits
 
     def exact(self, on, off, level):
@@ -100,18 +172,23 @@ class Pool:
 def gate_count(tree):
     if tree[0] == "net":
         return 0 if tree[2] else 1
-    return 1 + sum(gate_count(child) for child in tree[1])
+    return len(tree[1]) - 1 + sum(gate_count(child) for child in tree[1])
 
 
-def chain(kind, literals, rest):
-    tree = rest
-    for literal in reversed(literals):
-        tree = literal if tree is None else (kind, [literal, tree])
-    return tree
+def node(kind, literals, rest):
+    items = literals + ([rest] if rest is not None else [])
+    return items[0] if len(items) == 1 else (kind, items)
+
+
+def item_level(level, items):
+    """Gates from an input of an n-input node to the register, once the node is a balanced tree of two-input
+    gates at the given level."""
+    return level + max(1, (items - 1).bit_length())
 
 
 def solve(pool, on, off, depth, width, level, kinds=("and", "or"), most=3):
-    """The cheapest tree found for the target whose output lies level gates before the register."""
+    """The cheapest tree found for the target whose output lies level gates before the register. A node takes
+    up to most literals and one subtree, and every input of it is judged as if the node had the most inputs."""
     if on == 0:
         return ("const", 0)
     literal = pool.exact(on, off, level)
@@ -119,25 +196,26 @@ def solve(pool, on, off, depth, width, level, kinds=("and", "or"), most=3):
         return literal
     if depth == 0:
         return None
+    inputs_level = item_level(level, most + 1)
     best = None
     for kind in kinds:
         pick = pool.covering if kind == "and" else pool.avoiding
-        for entry in pick(on, off, level + 1)[:width]:
+        for entry in pick(on, off, inputs_level)[:width]:
             literals = [("net", entry[3], entry[4], entry[5])]
             left_on, left_off = (on, off & entry[5]) if kind == "and" else (on & ~entry[5], off)
             while True:
                 cleared = left_off == 0 if kind == "and" else left_on == 0
                 if cleared:
-                    tree = chain(kind, literals, None)
+                    tree = node(kind, literals, None)
                 else:
-                    rest = solve(pool, left_on, left_off, depth - 1, width, level + len(literals),
+                    rest = solve(pool, left_on, left_off, depth - 1, width, inputs_level,
                                  ("or",) if kind == "and" else ("and",), most)
-                    tree = None if rest is None else chain(kind, literals, rest)
+                    tree = None if rest is None else node(kind, literals, rest)
                 if tree is not None and (best is None or gate_count(tree) < gate_count(best)):
                     best = tree
                 if cleared or len(literals) >= most:
                     break
-                more = pick(left_on, left_off, level + len(literals) + 1)
+                more = pick(left_on, left_off, inputs_level)
                 if not more:
                     break
                 entry = more[0]
@@ -152,42 +230,41 @@ def solve(pool, on, off, depth, width, level, kinds=("and", "or"), most=3):
 def tree_value(tree, mask):
     if tree[0] == "net":
         return tree[3]
-    values = [tree_value(child, mask) for child in tree[1]]
-    if tree[0] == "and":
-        return values[0] & values[1]
-    return values[0] | values[1]
+    value = mask if tree[0] == "and" else 0
+    for child in tree[1]:
+        value = value & tree_value(child, mask) if tree[0] == "and" else value | tree_value(child, mask)
+    return value
 
 
 # MAPPING
-# Each node becomes one spare gate. Two children of opposite polarity need an inverter on the complemented one,
-# and a node whose output is needed in the other polarity takes the inverting gate of the dual function.
+# A node of n inputs becomes a balanced tree of two-input gates. Complemented inputs are paired first into the
+# dual inverting gate (a AND b = NOR(~a, ~b), a OR b = NAND(~a, ~b)), a lone one takes an inverter, and the
+# node's subtree, the last input, is joined last so that it stands nearest the output.
 class Mapper:
     def __init__(self):
-        self.gates = []  # dicts: kind, inputs (net names or gate indices), function
-
-    def literal(self, tree):
-        """A leaf as a signal: (source, positive), source a start net name."""
-        return ({"net": tree[1]}, tree[2])
+        self.gates = []  # dicts: kind, inputs (net names or gate indices)
 
     def signal(self, tree):
         if tree[0] == "net":
-            return self.literal(tree)
+            return ({"net": tree[1]}, tree[2])
         kind = tree[0]
-        left, right = (self.signal(child) for child in tree[1])
-        if left[1] != right[1]:
-            negative = right if not right[1] else left
-            inverted = self.add(INVERTER, [negative[0]])
-            if negative is right:
-                right = (inverted, True)
-            else:
-                left = (inverted, True)
-        if left[1]:
-            gate = GATES[(kind, True)][0]
-            return (self.add(gate, [left[0], right[0]]), True)
-        # Both complemented: a AND b = NOR(~a, ~b), a OR b = NAND(~a, ~b).
-        dual = "or" if kind == "and" else "and"
-        gate = GATES[(dual, False)][0]
-        return (self.add(gate, [left[0], right[0]]), True)
+        signals = [self.signal(child) for child in tree[1]]
+        last = signals.pop() if tree[1][-1][0] != "net" else None
+        complements = [source for source, positive in signals if not positive]
+        trues = [source for source, positive in signals if positive]
+        dual = GATES[("or" if kind == "and" else "and", False)][0]
+        while len(complements) >= 2:
+            trues.append(self.add(dual, [complements.pop(0), complements.pop(0)]))
+        if complements:
+            trues.append(self.add(INVERTER, [complements.pop()]))
+        if last is not None:
+            source, positive = last
+            trues.append(source if positive else self.add(INVERTER, [source]))
+        while len(trues) > 1:
+            first = trues.pop(0)
+            second = trues.pop(0)
+            trues.append(self.add(GATES[(kind, True)][0], [first, second]))
+        return (trues[0], True)
 
     def add(self, kind, inputs):
         self.gates.append({"kind": kind, "inputs": inputs})
@@ -246,13 +323,15 @@ def main():
     parser.add_argument("--synth", required=True, help="synthesized netlist of the patched RTL")
     parser.add_argument("--registers", required=True, help="changed registers, one RTL name a line")
     parser.add_argument("--lib", nargs="+", required=True)
-    parser.add_argument("--patterns", type=int, default=3 * 2 ** 15)
-    parser.add_argument("--radius", type=float, default=120.0, help="um from the register to a net's driver")
+    parser.add_argument("--sweep", type=int, default=13, help="bits of shared registers counted through")
+    parser.add_argument("--radius", type=float, default=130.0, help="um from the register to a net's driver")
     parser.add_argument("--depth", type=int, default=3)
     parser.add_argument("--width", type=int, default=3)
     parser.add_argument("--spare-pattern", default=r"(?P<cluster>spare_c\d+_r\d+)_(?P<kind>[a-z0-9]+)_\d+")
     parser.add_argument("--arrivals", required=True, help="latest arrivals at SS and the registers' required times")
-    parser.add_argument("--gate-delay", type=float, default=60.0, help="ps a spare gate and its wire are allowed")
+    parser.add_argument("--gate-delay", type=float, default=40.0, help="ps a spare gate is allowed")
+    parser.add_argument("--wire-delay", type=float, default=1.2,
+                        help="ps a micron allowed from a net's driver to the register")
     parser.add_argument("--margin", type=float, default=60.0, help="ps of setup kept at the register")
     parser.add_argument("--top-layer", type=int, default=5,
                         help="a net with wiring above this metal is never taken, so those masks stay")
@@ -283,8 +362,9 @@ def main():
             raise SystemExit(f"eco_spares: register {name} is not one instance in both netlists")
         pairs.append((name, start_name, synth_name))
 
-    start_values = BiasedSignatures(start, cells, args.patterns, 1)
-    synth_values = BiasedSignatures(synth, cells, args.patterns, 1)
+    swept = sweep_bits(synth, cells, [synth_name for _, _, synth_name in pairs], args.sweep)
+    start_values = SweptSignatures(start, cells, 1, swept)
+    synth_values = SweptSignatures(synth, cells, 1, swept)
     mask = start_values.mask
     locations = read_locations(args.start_def)
     spares = read_spares(start, locations, args.spare_pattern)
@@ -316,11 +396,15 @@ def main():
             return None
         return locations.get(driver[0])
 
-    report = {"registers": {}, "patterns": args.patterns, "radius_um": args.radius}
+    trees = []
+    report = {"registers": {}, "patterns": mask.bit_length(), "swept": sorted(swept, key=swept.get),
+              "radius_um": args.radius}
     gates_all = []
     register_inputs = {}
     used = set()
     touched = set()
+    # The register with the least time between its old data and its required time chooses its spares first.
+    pairs.sort(key=lambda pair: required.get(pair[0], 0.0) - arrivals.get(start.pin_net(pair[1], "D"), 0.0))
     for name, start_name, synth_name in pairs:
         anchor = locations[start_name]
         old_net = start.pin_net(start_name, "D")
@@ -355,7 +439,7 @@ def main():
             for net, distance, arrival in kept.values():
                 entries.add((value, net, distance, arrival))
         pool = Pool(sorted(entries, key=lambda entry: (entry[2], entry[1])), mask, required[name] - args.margin,
-                    args.gate_delay)
+                    args.gate_delay, args.wire_delay)
 
         # The old data net stays, and the new function is the old one with terms added or taken away.
         if new == old:
@@ -374,6 +458,7 @@ def main():
         tree = (join, [("net", old_net, True, old), tree])
         if tree_value(tree, mask) != new:
             raise SystemExit(f"eco_spares: the decomposition of {name} does not give its new function")
+        trees.append((name, start_name, synth_name, tree))
 
         mapper = Mapper()
         output, positive = mapper.signal(tree)
@@ -381,13 +466,8 @@ def main():
             output = mapper.add(INVERTER, [output])
 
         # SPARE CHOICE
-        # From the register back to the leaves, each gate takes the nearest free spare of its kind to the mean
-        # place of its inputs' drivers and its load.
-        def source_place(source, chosen):
-            if "net" in source:
-                return place_of(source["net"]) or anchor
-            return chosen[source["gate"]]["place"]
-
+        # From the register back to the leaves, each gate takes the nearest free spare that can stand for it to
+        # the mean place of its inputs' drivers and its load.
         chosen = {}
         loads = {len(mapper.gates) - 1: anchor}
         for index in range(len(mapper.gates) - 1, -1, -1):
@@ -395,13 +475,15 @@ def main():
             points = [loads.get(index, anchor)]
             points += [place_of(source["net"]) or anchor for source in gate["inputs"] if "net" in source]
             target = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
-            free = [(abs(spare["place"][0] - target[0]) + abs(spare["place"][1] - target[1]), spare_name)
-                    for spare_name, spare in spares.items() if spare["kind"] == gate["kind"] and spare_name not in used]
+            free = [(abs(spare["place"][0] - target[0]) + abs(spare["place"][1] - target[1]), spare_name, pins)
+                    for kind, pins in STANDS_FOR[gate["kind"]]
+                    for spare_name, spare in spares.items() if spare["kind"] == kind and spare_name not in used]
             if not free:
-                raise SystemExit(f"eco_spares: no free spare {gate['kind']} is left")
-            distance, spare_name = min(free)
+                raise SystemExit(f"eco_spares: no free spare for a {gate['kind']} is left")
+            distance, spare_name, pins = min(free)
             used.add(spare_name)
-            chosen[index] = {"spare": spare_name, "place": spares[spare_name]["place"], "target": target}
+            chosen[index] = {"spare": spare_name, "place": spares[spare_name]["place"], "target": target,
+                             "pins": pins}
             for source in gate["inputs"]:
                 if "gate" in source:
                     loads[source["gate"]] = spares[spare_name]["place"]
@@ -412,7 +494,7 @@ def main():
             gate["spare"] = spare_name
             gate["output"] = f"{args.prefix}{spare_name}_y"
             gate["pins"] = {}
-            for pin, source in zip(spares[spare_name]["inputs"], gate["inputs"]):
+            for pin, source in zip(chosen[index]["pins"], gate["inputs"]):
                 net = source["net"] if "net" in source else f"{args.prefix}{mapper.gates[source['gate']]['spare']}_y"
                 gate["pins"][pin] = net
             gate["place"] = chosen[index]["place"]
@@ -421,6 +503,24 @@ def main():
                 touched.add(net)
             touched.add(gate["output"])
             touched.add(spares[gate["spare"]]["tie"])
+        # Arrival at the register on the spares' places, as the literals were judged.
+        def distance_between(first, second):
+            return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+        gate_arrival = {}
+        for index, gate in enumerate(mapper.gates):
+            latest = 0.0
+            for source in gate["inputs"]:
+                if "net" in source:
+                    place = place_of(source["net"]) or anchor
+                    latest = max(latest, arrivals[source["net"]] + args.wire_delay * distance_between(place, gate["place"]))
+                else:
+                    other = mapper.gates[source["gate"]]
+                    latest = max(latest, gate_arrival[source["gate"]]
+                                 + args.wire_delay * distance_between(other["place"], gate["place"]))
+            gate_arrival[index] = latest + args.gate_delay
+        estimate = gate_arrival[output["gate"]] + args.wire_delay * distance_between(
+            mapper.gates[output["gate"]]["place"], anchor)
         top = mapper.gates[output["gate"]]["output"]
         register_inputs[start_name] = top
         touched.add(old_net)
@@ -437,6 +537,7 @@ def main():
             "patterns_changed": ones(old ^ new),
             "required_ps": required[name],
             "old_data_arrival_ps": arrivals.get(old_net),
+            "estimated_arrival_ps": round(estimate, 1),
             "gates": [{"spare": gate["spare"], "kind": gate["kind"], "master": spares[gate["spare"]]["master"],
                        "place": gate["place"], "inputs": {pin: net for pin, net in gate["pins"].items()},
                        "output": gate["output"],
@@ -447,6 +548,26 @@ def main():
             "data_net": top,
         }
         gates_all += mapper.gates
+
+    # CHECK
+    # Every tree again on patterns of another seed, which it was not chosen on.
+    start_check = SweptSignatures(start, cells, 2, swept)
+    synth_check = SweptSignatures(synth, cells, 2, swept)
+
+    def recheck(tree):
+        if tree[0] == "net":
+            value = start_check.net_value(tree[1])
+            return value if tree[2] else ~value & start_check.mask
+        values = [recheck(child) for child in tree[1]]
+        result = values[0]
+        for value in values[1:]:
+            result = result & value if tree[0] == "and" else result | value
+        return result
+
+    for name, start_name, synth_name, tree in trees:
+        if recheck(tree) != synth_check.net_value(synth.pin_net(synth_name, "D")):
+            raise SystemExit(f"eco_spares: the change of {name} fails on the patterns of the second seed")
+    print(f"ECO spares: every change holds on {start_check.mask.bit_length()} patterns of a second seed")
 
     # Tie nets keep their other spares, so they are rerouted too, but no start net loses a load.
     report["nets_touched"] = sorted(touched)
@@ -467,7 +588,8 @@ def main():
     print(f"ECO spares: {len(pairs)} registers, {len(gates_all)} spare gates, {len(touched)} nets with other pins")
     for name, entry in report["registers"].items():
         print(f"  {name}: {entry['join']} into {entry['old_data_net']}, "
-              + ", ".join(f"{g['spare']} ({g['kind']})" for g in entry["gates"]))
+              + ", ".join(f"{g['spare']} ({g['kind']})" for g in entry["gates"])
+              + f"; arrival {entry['estimated_arrival_ps']} ps estimated, {entry['required_ps']} ps required")
 
 
 if __name__ == "__main__":

@@ -21,8 +21,8 @@ reason = "ECO 2 rewires spare gates of release 1.2 in metal and vias at M5 and b
 
 # TARGETS
 # Derived from the change in runs/eco2.rst, "Targets", before its sign-off ran: no cell is added, removed, moved
-# or resized, and 32 nets have pins that change: 13 spare outputs, 9 nets that gain a spare input, 3 old data
-# nets that move from their register to a spare, and 7 tie nets that lose spare inputs.
+# or resized, and 35 nets have pins that change: 14 spare outputs, 12 nets that gain a spare input, 3 old data
+# nets that move from their register to a spare, and 6 tie nets that lose spare inputs.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -41,7 +41,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 32
+max = 35
 
 [[goal]]
 figure = "setup_slack_ns"

@@ -5,27 +5,27 @@
 # arrival, both in ps. Set flexen_nie_corner to SS, TT or FF before this file is read (SS by default).
 #
 #   corner  clock  mean      early     late      register nearest the mean
-#   SS      clk    271.986   251.900   291.901   u_cpl_scanner.queue_dw0[113]$_DFFE_PP_/CLK
-#   SS      pclk   189.132   176.432   202.246   u_apb_bridge.apb_prdata[10]$_SDFFE_PP0P_/CLK
-#   TT      clk    203.905   189.379   218.423   u_mem_banks.u_pair_cq.starved$_SDFF_PP0_/CLK
-#   TT      pclk   143.020   133.665   152.322   u_apb_bridge.apb_prdata[14]$_SDFFE_PP0P_/CLK
-#   FF      clk    165.794   153.822   177.765   u_cpl_scanner.flushing[6]$_SDFFE_PP0P_/CLK
-#   FF      pclk   117.557   109.696   125.394   u_apb_bridge.reg_wdata[14]$_DFFE_PP_/CLK
+#   SS      clk    272.005   251.918   291.921   u_cpl_scanner.queue_dw0[113]$_DFFE_PP_/CLK
+#   SS      pclk   189.176   176.490   202.310   u_apb_bridge.apb_prdata[10]$_SDFFE_PP0P_/CLK
+#   TT      clk    203.918   189.007   218.827   u_axi_slave.return_data[0][184]$_DFFE_PP_/CLK
+#   TT      pclk   143.053   133.716   152.380   u_apb_bridge.apb_prdata[14]$_SDFFE_PP0P_/CLK
+#   FF      clk    165.803   153.830   177.774   u_cpl_scanner.flushing[6]$_SDFFE_PP0P_/CLK
+#   FF      pclk   117.582   110.014   125.141   u_apb_bridge.apb_prdata[15]$_SDFFE_PP0P_/CLK
 if {![info exists flexen_nie_corner]} {
   set flexen_nie_corner SS
 }
 switch -- $flexen_nie_corner {
   SS {
-    array set clock_early {clk 251.900 pclk 176.432}
-    array set clock_late {clk 291.901 pclk 202.246}
+    array set clock_early {clk 251.918 pclk 176.490}
+    array set clock_late {clk 291.921 pclk 202.310}
   }
   TT {
-    array set clock_early {clk 189.379 pclk 133.665}
-    array set clock_late {clk 218.423 pclk 152.322}
+    array set clock_early {clk 189.007 pclk 133.716}
+    array set clock_late {clk 218.827 pclk 152.380}
   }
   FF {
-    array set clock_early {clk 153.822 pclk 109.696}
-    array set clock_late {clk 177.765 pclk 125.394}
+    array set clock_early {clk 153.830 pclk 110.014}
+    array set clock_late {clk 177.774 pclk 125.141}
   }
   default {
     error "flexen_nie_corner is $flexen_nie_corner, but the arrivals are measured at SS, TT and FF only"
