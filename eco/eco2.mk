@@ -163,3 +163,11 @@ eco2-drc-windows: eco2-layers
 	  --draw default=build/signoff/$(ECO2) $(foreach seed,$(ECO2_DRC_SEEDS),$(seed)=build/signoff/$(ECO2)_drc_$(seed)) \
 	  > $(ECO2_BUILD)/drc_windows.txt || { tail -5 $(ECO2_BUILD)/drc_windows.txt; exit 1; }
 	@grep -v '^draw .* window' $(ECO2_BUILD)/drc_windows.txt
+
+# The spares that the change wired and the nets it rerouted, over release 1.2's die.
+.PHONY: eco2-picture
+
+eco2-picture: eco2-final
+	$(PYTHON_EXE) scripts/eco_picture.py --release-def $(ECO2_START).def --eco-def $(ECO2_BUILD)/final.def \
+	  --cone $(ECO2_BUILD)/spares.json --png doc/images/eco2.png --title "ECO 2 on release 1.2" \
+	  --target "make eco2-picture" $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))

@@ -31,10 +31,16 @@ for path in [args.release_def, args.eco_def, args.cone] + args.lef:
 
 with open(args.cone) as handle:
     cone = json.load(handle)
-registers = sorted(cone.get("register_inputs", {}))
+# A metal-only change adds no cell: its cut names the spares that it wires and the registers it feeds.
+metal_only = "spares_used" in cone
+if metal_only:
+    registers = sorted(entry["instance"] for entry in cone.get("registers", {}).values())
+    cone_added = set(cone["spares_used"])
+else:
+    registers = sorted(cone.get("register_inputs", {}))
+    cone_added = set(cone.get("added", {}))
 if not registers:
     fail(f"{args.cone} names no rewired register")
-cone_added = set(cone.get("added", {}))
 
 # DEF TEXT
 # Each net's routing is kept as a digest of its sorted statements, so that the order the router wrote them in
@@ -118,6 +124,10 @@ release_cells = logic(release_masters)
 eco_cells = logic(eco_masters)
 added = eco_cells - release_cells
 removed = release_cells - eco_cells
+if metal_only:
+    if added or removed:
+        fail(f"a metal-only change added {len(added)} and removed {len(removed)} cells")
+    added = cone_added & eco_cells
 if not added and not removed:
     fail(f"no changed cell between {args.release_def} and {args.eco_def}")
 kept = release_cells & eco_cells
@@ -371,11 +381,13 @@ add_text(f"{args.eco_def} against {args.release_def}", die.left, die.top + round
          valign=db.VAlign.VAlignBottom)
 
 from_cone = len(added & cone_added)
-legend = [
+legend = [(f"spares wired {len(added)}", added_layer, MARKER)] if metal_only else [
     (f"added {len(added)}", added_layer, MARKER),
     (f"  {from_cone} of the cone", None, 0),
     (f"  {len(added) - from_cone} from repair", None, 0),
     (f"removed {len(removed)}", removed_layer, MARKER),
+]
+legend += [
     (f"register {len(registers)}", register_layer, REGISTER_MARKER),
     (f"nets re-routed {len(changed_nets)}", wire_layer, 0),
     (f"  {len(new_nets)} new", None, 0),
