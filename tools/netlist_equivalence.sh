@@ -37,7 +37,8 @@ if [ $status -gt 1 ]; then tail -5 run.log; exit 2; fi
 
 # POINTS
 # A point is named register NAME for a register's data pin and point NAME for any other, one a line.
-python3 - report.json $status > points.new <<'PY' || { echo "the report cannot be read"; exit 2; }
+set +e
+python3 - report.json $status > points.new <<'PY'
 import json, sys
 report = json.load(open(sys.argv[1]))
 status = int(sys.argv[2])
@@ -66,10 +67,11 @@ for assumption in report["assumes"]:
         problems.append(f"assumes {assumption}")
 comparison = report["comparison"]
 expect("compare_points_compared", comparison["compare_points_compared"], comparison["compare_points_comparable"])
-if status == 1:
-    expect("differences_truncated", comparison["differences_truncated"], False)
+# A difference found, with the search ended before every point was decided, is a partial answer: the points
+# found are written, and the caller cuts them and asks again.
+partial = status == 1 and (comparison["differences_truncated"] or report.get("diagnosis", {}).get("undecided") != 0)
+if status == 1 and not partial:
     expect("differences listed", len(comparison["differences"]), comparison["differences_found"])
-    expect("undecided points", report.get("diagnosis", {}).get("undecided"), 0)
 for difference in comparison.get("differences", []) if status == 1 else []:
     if difference["golden"] != difference["candidate"]:
         problems.append(f"unpaired difference {difference['golden']} / {difference['candidate']}")
@@ -81,6 +83,17 @@ if problems:
     for problem in problems:
         print(f"report: {problem}", file=sys.stderr)
     sys.exit(1)
+if partial:
+    print(f"partial answer: {len(comparison['differences'])} points differ, "
+          f"{report.get('diagnosis', {}).get('undecided')} undecided", file=sys.stderr)
+    sys.exit(3)
 PY
+read_status=$?
+set -e
+case $read_status in
+  0) ;;
+  3) status=3 ;;
+  *) echo "the report cannot be read"; exit 2 ;;
+esac
 mv points.new points.txt
 exit $status
