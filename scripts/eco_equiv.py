@@ -15,6 +15,7 @@ INSTANCE = re.compile(r"(\\\S+|[A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.
 DATA_PIN = re.compile(r"(\.D\s*\(\s*)((?:\\\S+\s|[^()\\])*?)(\s*\))", re.S)
 NET_NAME = r"(?<![\w$\\.])%s(?![\w$\[])"
 CUT_PREFIX = "eco_cut_"
+MAX_ROUNDS = 10
 
 
 class NetlistError(Exception):
@@ -201,8 +202,9 @@ def compare(checker, work, golden, candidate, drop_ports, cuts):
     seconds = time.monotonic() - start
     print(result.stdout.rstrip())
     points_file = work / "points.txt"
-    if result.returncode not in (0, 1) or not points_file.exists():
+    if result.returncode not in (0, 1, 3) or not points_file.exists():
         raise NetlistError(f"the equivalence checker gave no answer in {work} (exit {result.returncode})")
+    partial = result.returncode == 3
 
     points = set()
     for line in points_file.read_text().splitlines():
@@ -214,7 +216,7 @@ def compare(checker, work, golden, candidate, drop_ports, cuts):
         points.add(name)
     if (result.returncode == 0) != (not points):
         raise NetlistError(f"{points_file}: exit {result.returncode} with {len(points)} points")
-    return points, golden_registers, seconds
+    return points, golden_registers, seconds, partial
 
 
 def read_list(path):
@@ -254,8 +256,20 @@ def main():
 
         # WHOLE COMPARISON
         print(f"comparing {args.golden} (golden) with {args.candidate} (candidate)")
-        points, registers, seconds = compare(args.checker, work / "whole", args.golden, args.candidate,
-                                             drop_ports, set())
+        points, registers, seconds, partial = compare(args.checker, work / "whole", args.golden, args.candidate,
+                                                      drop_ports, set())
+        # A partial answer names some differing points and leaves others undecided. The points found are cut and
+        # the rest compared again, until a comparison decides every point that is left.
+        rounds = 0
+        while partial:
+            rounds += 1
+            if rounds > MAX_ROUNDS:
+                raise NetlistError(f"no whole answer after {MAX_ROUNDS} rounds")
+            print(f"whole comparison, round {rounds}: {len(points)} points differ so far, the rest undecided")
+            more, _, more_seconds, partial = compare(args.checker, work / f"whole_{rounds}", args.golden,
+                                                     args.candidate, drop_ports, points)
+            points |= more
+            seconds += more_seconds
         print(f"whole comparison: {len(points)} points differ ({seconds:.0f} s)")
         for point in sorted(points):
             kind = "register" if point in registers else "point"
@@ -264,12 +278,14 @@ def main():
         # REST WITH THE LISTED POINTS CUT
         listed = read_list(args.exceptions) if args.exceptions else set(points)
         if listed:
-            rest, _, seconds = compare(args.checker, work / "rest", args.golden, args.candidate,
-                                       drop_ports, listed)
+            rest, _, seconds, partial = compare(args.checker, work / "rest", args.golden, args.candidate,
+                                                drop_ports, listed)
+            if partial:
+                print("FAIL the comparison with the listed points cut left points undecided")
             print(f"comparison with {len(listed)} listed points cut: {len(rest)} points differ ({seconds:.0f} s)")
             for point in sorted(rest):
                 print(f"  differs outside the list: {point}")
-            passed = not rest
+            passed = not rest and not partial
 
         # JUDGEMENT
         # The differing points must equal the list: a listed point that no longer differs means that the
