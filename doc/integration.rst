@@ -253,6 +253,48 @@ A metal-only change uses them as follows.
 - Sign off with a ``[frozen]`` table that keeps placement and the clock tree,
   so that the change is seen to touch metal and vias only.
 
+Release 1.3 (ECO 2) is the first such change. It uses 14 of the 612 cells,
+all gates, in six clusters, and leaves every flop and every other cluster
+whole. ``doc/spares.tsv`` gives each cell's use in release 1.3, and
+``make eco2-spares-list`` writes it from release 1.2's final DEF and the
+change's cut (runs/eco2.rst). What the change took and what it left in the
+clusters it used:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Used by ECO 2
+     - Gates left
+   * - ``c02_r1``
+     - OR2
+     - every other gate
+   * - ``c03_r1``
+     - AND2, OR2, one AO22
+     - one AO22, AOI22, OAI21, NAND2 and NOR2 (two each), INV and BUF (two
+       each)
+   * - ``c05_r1``
+     - one AO22, one INV
+     - AND2, OR2, one AO22, AOI22, OAI21, one INV, NAND2, NOR2 and BUF (two
+       each)
+   * - ``c06_r1``
+     - both AO22, OR2, one INV
+     - AND2, AOI22, OAI21, one INV, NAND2, NOR2 and BUF (two each)
+   * - ``c07_r0``
+     - OR2
+     - every other gate
+   * - ``c07_r1``
+     - AND2, OR2, one AO22
+     - one AO22, AOI22, OAI21, NAND2 and NOR2 (two each), INV and BUF (two
+       each)
+
+An AO22 whose second pair stays on the tie net stands for an AND2, and an
+AOI22 for a NAND2, which is how the change found three AND gates in
+``c06_r1`` and ``c07_r1``. A later change near the register block should
+look first to the other gates of those clusters and to ``c06_r2`` and
+``c07_r2``, which the change left whole. The tie nets of the six clusters
+were rerouted with the change, and hold the unused inputs as before.
+
 Power
 -----
 

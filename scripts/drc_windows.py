@@ -83,6 +83,7 @@ def main():
         return 1
 
     reached = {name: [] for name in names}
+    drawn = set()
     for draw in args.draw:
         seed, folder = draw.split("=", 1)
         windows = sorted(Path(folder, "drc").glob("window*.gds"), key=lambda p: int(re.sub(r"\D", "", p.stem)))
@@ -92,6 +93,8 @@ def main():
         touched = 0
         for path in windows:
             box = window_box(path, die, *args.grid)
+            drawn.add((round((box.left - die.left) / (die.width() / args.grid[0])),
+                       round((box.bottom - die.bottom) / (die.height() / args.grid[1]))))
             hit = [name for name in names if any(box.overlaps(part) or box.contains(part.center())
                                                   for part in boxes[name])]
             if hit:
@@ -104,6 +107,24 @@ def main():
 
     for name in sorted(names):
         print(f"net {name}: " + (", ".join(reached[name]) if reached[name] else "not reached"))
+
+    # WINDOWS ON THE NETS
+    # The cells of the window grid that the change's wiring touches, and how many of them any draw checked.
+    columns, rows = args.grid
+    width, height = die.width() / columns, die.height() / rows
+    on_nets = set()
+    for parts in boxes.values():
+        for part in parts:
+            for column in range(max(0, int((part.left - die.left) / width)),
+                                min(columns, int((part.right - die.left) / width) + 1)):
+                for row in range(max(0, int((part.bottom - die.bottom) / height)),
+                                 min(rows, int((part.top - die.bottom) / height) + 1)):
+                    on_nets.add((column, row))
+    print(f"windows on the change's nets: {len(on_nets)}, drawn: {len(on_nets & drawn)}, "
+          f"not drawn: {len(on_nets - drawn)}")
+    for column, row in sorted(on_nets - drawn):
+        print(f"window not drawn: ({die.left + column * width:.1f}, {die.bottom + row * height:.1f}) to "
+              f"({die.left + (column + 1) * width:.1f}, {die.bottom + (row + 1) * height:.1f}) um")
     left = sorted(name for name in names if not reached[name])
     print(f"DRC WINDOWS: {len(names) - len(left)} of {len(names)} nets reached" +
           (f", not reached: {', '.join(left)}" if left else ""))
