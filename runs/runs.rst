@@ -47,6 +47,14 @@ r12-6       final, GDS          +50.1  0         +8.4         1,165      0      
 release12a  sign-off            +74.6  0         +7.9         1,165      0      8,440           release12.rst
 r12-7       final, GDS          +31.6  0         +8.7         1,410      0      8,424           r12.rst
 release12   sign-off, release   +39.7  0         +8.3         1,410      0      8,424           release12.rst
+eco2-1      masks failed        +24.5  0         +8.7         .          0      8,424           eco2.rst
+eco2-2      masks failed        +24.5  0         +8.7         .          0      8,424           eco2.rst
+eco2-3      masks failed        -148.2 .         +8.7         .          0      8,424           eco2.rst
+eco2-4      gate cases failed   +24.5  0         +8.7         .          0      8,424           eco2.rst
+eco2-5      wiring              -56.3  .         +8.7         .          0      8,424           eco2.rst
+eco2-6      wiring              -89.9  .         +8.7         .          0      8,424           eco2.rst
+eco2-7      final, GDS          +24.5  0         +8.7         .          0      8,424           eco2.rst
+release13   sign-off, release   +39.7  0         +8.3         .          0      8,424           release13.rst
 ==========  ==================  =====  ========  ===========  =========  =====  ==============  ====================
 
 Run ``release`` rebuilt the database of run ``final2`` byte for byte from a
@@ -59,6 +67,15 @@ Their overflow is that of the incremental global route of the changed nets
 alone. The sign-off of run ``eco1`` failed only the record check, for want of
 a row of the ECO's configuration. Run ``release11`` rebuilt release 1.0 and
 the ECO from a clean checkout and signed off both.
+
+Runs ``eco2-1`` to ``eco2-7`` are ECO 2 on the database of run ``release12``,
+a metal-only change with its spare cells, and their figures are the router's
+own after the wiring stage. Run ``release13`` rebuilt ``eco2-7`` from a clean
+checkout and signed it off, with releases 1.0 to 1.2 again. WNS is the design's worst path, which is not a
+new one where it reads +24.5 ps. The router's TNS of the failing runs was not
+kept. The change places no cell and runs no global route of
+its own beyond the incremental one of its nets, so area is release 1.2's and
+no overflow is given.
 
 Runs ``r12-1`` to ``r12-7`` are release 1.2's layouts of release 1.1's
 function. ``release12a`` rebuilt ``r12-6`` from a clean checkout and failed
