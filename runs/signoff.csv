@@ -35,6 +35,24 @@ flexen_nie_eco1,setup_slack_ns,0.050098
 flexen_nie_eco1,synth_cells,42922
 flexen_nie_eco1,timed_endpoints,48552
 flexen_nie_eco1,wire_length_um,1.05918e+06
+flexen_nie_eco2,bench_cycles_per_completion,6.82
+flexen_nie_eco2,bench_cycles_per_submission,6.83
+flexen_nie_eco2,bench_prp_entries_per_cycle,2
+flexen_nie_eco2,bench_prp_lanes,2
+flexen_nie_eco2,cell_area_um2,8423.58
+flexen_nie_eco2,core_area_um2,52893.4
+flexen_nie_eco2,die_area_um2,55042.4
+flexen_nie_eco2,excepted_endpoints,172
+flexen_nie_eco2,exceptions,11
+flexen_nie_eco2,hold_slack_ns,0.00831
+flexen_nie_eco2,max_delays_ns,1
+flexen_nie_eco2,period_ns,1
+flexen_nie_eco2,power_mw,114.493
+flexen_nie_eco2,prp_entries_per_lane_cycle,1
+flexen_nie_eco2,setup_slack_ns,0.039664
+flexen_nie_eco2,synth_cells,42874
+flexen_nie_eco2,timed_endpoints,48696
+flexen_nie_eco2,wire_length_um,1.00124e+06
 flexen_nie_r12,bench_cycles_per_completion,6.82
 flexen_nie_r12,bench_cycles_per_submission,6.83
 flexen_nie_r12,bench_prp_entries_per_cycle,2
