@@ -11,6 +11,18 @@ the block in exactly two cycles each way. The block is hardened flat in
 ASAP7 at 1.0 GHz, with 16 SRAM macros and 56,153 placed standard cells (and
 612 spare cells) on a die of 339.77 x 162.00 um.
 
+**Release 1.3** is release 1.2 with ECO 2, made as a metal-only change on
+release 1.2's routed database with its spare cells, and built and signed off
+from commit 2370349 ([runs/eco2.rst](runs/eco2.rst),
+[runs/release13.rst](runs/release13.rst)). A write to a register without a
+writable bit (ID, STATUS, UNEXPECTED, DB_ERRORS, REJECTS and every drive's
+STATE) now ends with PSLVERR, and ID reads 0x4E490002
+([doc/interface.rst](doc/interface.rst), "Registers"). Fourteen spare gates
+in six clusters carry the change on 35 rerouted nets. No cell was added,
+removed, moved or resized, fill stays, and the masks from V5 and M6 up are
+release 1.2's, so only M1 to M5 and V1 to V4 change. Its LEF equals release
+1.2's, and its views are committed as `views/flexen_nie_eco2*`.
+
 **Release 1.2** is release 1.1's function laid out anew on the same outline
 and pins, built and signed off from commit 0824950
 ([runs/r12.rst](runs/r12.rst), [runs/release12.rst](runs/release12.rst)).
@@ -36,6 +48,15 @@ released, and `make` still rebuilds releases 1.0 and 1.1 byte for byte.
 | 1.0 | b1efc83 | [runs/release.rst](runs/release.rst) |
 | 1.1 (1.0 with ECO 1) | 3bcf4c7 | [runs/release11.rst](runs/release11.rst) |
 | 1.2 (1.1's function laid out anew, with spares) | 0824950 | [runs/release12.rst](runs/release12.rst) |
+| 1.3 (1.2 with ECO 2, metal only) | 2370349 | [runs/release13.rst](runs/release13.rst) |
+
+![ECO 2 on release 1.2, run eco2-7](doc/images/eco2.png)
+
+ECO 2 on release 1.2: the 14 spare gates it wires (blue), the three
+registers it feeds (green) and its 35 rerouted nets, with zooms on the
+spares beside `reg_err` (A), those of cluster `c06_r1` between the two
+(B), and those beside `reg_rdata[1:0]` (C). Drawn by `make eco2-picture` from the final DEFs of run `eco2-7`, which
+run `release13` rebuilt.
 
 ![Release 1.2 as built, run release12](doc/images/r12.png)
 
@@ -50,51 +71,54 @@ run `r12-7`, which run `release12` rebuilt byte for byte.
 Targets and results
 -------------------
 
-Figures are those of release 1.2, from run `release12`: a clean checkout of
-commit 0824950 with an empty build folder, `make -j 2 signoff` (releases 1.0,
-1.1 and 1.2, each from its first stage to GDS and views, with the whole
-sign-off, `--record`, and the project's own checks), and then
-`signoff run signoff/flexen_nie_r12.toml --release`, recorded in
-[runs/release12.rst](runs/release12.rst). The RTL is c4ed982 with
-`eco/eco1_intake.patch`. Releases 1.0 and 1.1 passed again in the same run
-with their figures unchanged ([runs/release11.rst](runs/release11.rst)).
+Figures are those of release 1.3, from run `release13`: a clean checkout of
+commit 2370349 with an empty build folder, `make -j 2 signoff` (releases 1.0,
+1.1, 1.2 and 1.3, each built to GDS and views, with the whole sign-off,
+`--record`, and the project's own checks), and then
+`signoff run signoff/flexen_nie_eco2.toml --release`, recorded in
+[runs/release13.rst](runs/release13.rst). The release 1.2 column is run
+`release12`'s, which run `release13` rebuilt byte for byte. Releases 1.0,
+1.1 and 1.2 passed again in the same run with their figures unchanged.
 Figures that rest on the SRAM macros' typical-only views are estimates.
 Where a target holds in `func` and `shift` alike, both modes were measured.
 
-| Target | Limit | Release 1.1 | Release 1.2 | Met |
+| Target | Limit | Release 1.2 | Release 1.3 | Met |
 |---|---|---|---|---|
-| Setup, func, SS with 5% OCV and 30 ps uncertainty (goal of 1.2: 25 ps) | 0 ps | +50.1 ps | +39.7 ps | yes |
-| Setup, shift, SS | 0 ps | +7.38 ns | +7.39 ns | yes |
-| Hold, SS / TT / FF, 10 ps uncertainty, both modes | 0 ps | +30.1 / +20.2 / +7.4 ps | +26.1 / +15.8 / +8.3 ps | yes |
-| Port budgets (pass-through, RAID core, AXI, APB) | 500, 400, 450 ps, 4 ns | held | held by the sign-off's sdc check | yes |
-| Port registers' spread about the mean arrival (sign-off), both modes | 50 ps | 40.5 ps | 30.7 ps | yes |
-| Port registers within 35 ps of the mean over all registers (plan, restated for 1.2) | 35 ps | 40.5 ps | 30.7 ps | yes |
-| Pass-through stage A, from the mean (plan, restated for 1.2) | -30 to +20 ps | +6 to +25 ps | +9.2 to +17.7 ps | yes |
-| SRAM clock pins on the sign-off's extraction (plan, restated for 1.2) | 255 to 300 ps | 282.5 to 293.0 ps | 273.1 to 291.7 ps | yes |
-| Slave write data registers, from the mean (plan, restated for 1.2) | within 35 ps | up to 40.5 ps | +15.9 to +24.0 ps | yes |
-| Insertion delay to every flop and SRAM clock pin, late-derated, func and shift | 350 ps | 337.9 ps | 335.5 ps | yes |
-| Skew over the same pins, late-derated, func and shift | 80 ps | 65.3 ps | 63.4 ps | yes |
-| Pass-through stage arrival, func and shift | 250 to 330 ps | 255.4 to 316.2 ps | 252.9 to 306.4 ps | yes |
-| Hold buffers (1.2's own check) | 4,000 | 8,108 | 3,618 | yes |
-| Hold buffers between a pin and its port buffer, or behind a shared select (1.2's own check) | none | 176 and 655 chains | none | yes |
-| Hold buffers, share of cell area | under 10% | 7.68% | 3.67% | yes |
-| Standard cells without taps, fill and spares (1.2's own check; plan about 48,000, ceiling 96,000) | 58,000 | 62,063 | 56,153 | yes |
-| Cell area, spares included (goal of 1.2) | 8,550 um2 | 8,793.5 um2 | 8,423.6 um2 | yes |
-| Power (goal of 1.2, estimate) | 115.0 mW | 114.98 mW | 114.49 mW | yes |
-| SLVT, share of cells | at most 32% | 5.23% | 5.39% | yes |
-| Static IR drop per rail (estimate) | 3% | 1.20% | 2.31% | yes |
-| Scan chains | 24, at most 500 flops | 24, 87 to 471 flops | 24, 87 to 474 flops, shift simulated | yes |
-| Spare cells (plan about 1%, within about 20 um) | | none | 612 (1.1%), every point of the band within 18.5 um | yes |
-| Utilization at the floorplan | 52% | 52.0% | 52.0% at the floorplan, 54.8% routed | yes |
+| Setup, func, SS with 5% OCV and 30 ps uncertainty (goal of 1.2 and 1.3: 25 ps) | 0 ps | +39.7 ps | +39.7 ps | yes |
+| Setup, shift, SS | 0 ps | +7.39 ns | +7.39 ns | yes |
+| Hold, SS / TT / FF, 10 ps uncertainty, both modes | 0 ps | +26.1 / +15.8 / +8.3 ps | +26.1 / +15.8 / +8.3 ps | yes |
+| Port budgets (pass-through, RAID core, AXI, APB) | 500, 400, 450 ps, 4 ns | held by the sign-off's sdc check | held by the sign-off's sdc check | yes |
+| Port registers' spread about the mean arrival (sign-off), both modes | 50 ps | 30.7 ps | 30.7 ps | yes |
+| Port registers within 35 ps of the mean over all registers (plan, restated for 1.2) | 35 ps | 30.7 ps | 30.7 ps | yes |
+| Pass-through stage A, from the mean (plan, restated for 1.2) | -30 to +20 ps | +9.2 to +17.7 ps | +9.2 to +17.7 ps | yes |
+| SRAM clock pins on the sign-off's extraction (plan, restated for 1.2) | 255 to 300 ps | 273.1 to 291.7 ps | 273.2 to 291.7 ps | yes |
+| Slave write data registers, from the mean (plan, restated for 1.2) | within 35 ps | +15.9 to +24.0 ps | +15.9 to +24.0 ps | yes |
+| Insertion delay to every flop and SRAM clock pin, late-derated, func and shift | 350 ps | 335.5 ps | 335.5 ps | yes |
+| Skew over the same pins, late-derated, func and shift | 80 ps | 63.4 ps | 63.4 ps | yes |
+| Pass-through stage arrival, func and shift | 250 to 330 ps | 252.9 to 306.4 ps | 252.9 to 306.5 ps | yes |
+| Hold buffers (1.2's own check) | 4,000 | 3,618 | 3,618 | yes |
+| Hold buffers between a pin and its port buffer, or behind a shared select (1.2's own check) | none | none | none | yes |
+| Hold buffers, share of cell area | under 10% | 3.67% | 3.67% | yes |
+| Standard cells without taps, fill and spares (1.2's own check; plan about 48,000, ceiling 96,000) | 58,000 | 56,153 | 56,153 | yes |
+| Cell area, spares included (goal of 1.2 and 1.3) | 8,550 um2 | 8,423.6 um2 | 8,423.6 um2 | yes |
+| Power (goal of 1.2 and 1.3, estimate) | 115.0 mW | 114.49 mW | 114.49 mW | yes |
+| SLVT, share of cells | at most 32% | 5.39% | 5.39% | yes |
+| Static IR drop per rail (estimate) | 3% | 2.31% | 2.31% | yes |
+| Scan chains | 24, at most 500 flops | 24, 87 to 474 flops, shift simulated | 24, 87 to 474 flops, shift simulated | yes |
+| Spare cells (plan about 1%, within about 20 um) |  | 612 (1.1%), every point of the band within 18.5 um | 612, 14 wired by ECO 2 and 598 left | yes |
+| Utilization at the floorplan | 52% | 52.0% at the floorplan, 54.8% routed | 52.0% at the floorplan, 54.8% routed | yes |
 | Die area, fixed at the RTL freeze (goal) | 55,000 to 55,100 um2 | 55,042 um2 | 55,042 um2 | yes |
-| Outline, pins and pin order against release 1.1 (frozen) | no change | | no change | yes |
+| Outline, pins and pin order against the release before (frozen) | no change | no change | no change | yes |
+| Cells added, removed, moved, resized by ECO 2 (frozen, goals) | 0 | | 0, 0, 0, 0 | yes |
+| Nets rerouted by ECO 2 (goal derived from the cut) | 35 | | 35 | yes |
+| Base layers, clock tree and masks M6 to M9, V6 to V9 against release 1.2 (frozen) | no change | | no change (V5 too) | yes |
 | Cycles per submission / completion | at most 8 | 6.83 / 6.82 | 6.83 / 6.82 | yes |
 | PRP entries per lane and cycle (2 lanes) | at least 0.95 | 1.00 | 1.00 | yes |
 | DRC, LVS, routing | clean | clean | clean | yes |
 | Line and branch coverage | 90% | 99.6% and 99.1% | 99.6% and 99.1% | yes |
 | Mutants caught, all modules / control logic | 85% / 70% | 27 of 30 / 20 of 20 | 27 of 30 / 20 of 20 | yes |
-| Liberty views against flat timing, every bus, SS / TT / FF | 2 ps or 1% | within 0.99 ps | within 0.63 ps | yes |
-| Hand-off SDC against the sign-off's port slacks, both modes, SS and FF | 0.25 ps | within 0.053 ps | within 0.046 ps | yes |
+| Liberty views against flat timing, every bus, SS / TT / FF | 2 ps or 1% | within 0.63 ps | within 0.63 ps | yes |
+| Hand-off SDC against the sign-off's port slacks, both modes, SS and FF | 0.25 ps | within 0.046 ps | within 0.026 ps | yes |
 
 Insertion delay, skew, the pass-through window, hold buffers, cells and SLVT
 are measured by `make checks` on the router's extraction, in each mode in a
@@ -135,21 +159,22 @@ for release 1.0 in more depth.
 Status
 ------
 
-Release 1.2 is **signed off**: run `release12` ends SIGNOFF PASS in the whole
-sign-off of all three configurations, releases 1.0, 1.1 and 1.2, goals
-included, and in `signoff run signoff/flexen_nie_r12.toml --release`.
-`make checks`, `make check-handoff-sdc`, `make check-views` and
-`make check-pins` pass on all three databases, release 1.2's own checks
-included, and `signoff/pending` is empty. The same run rebuilt releases 1.0
-and 1.1 byte for byte and signed them off again. An earlier clean run of
-b973bec, `release12a`, failed release 1.2's own window check by up to
-1.6 ps and was redone after the tree stage's leaf windows were lowered
-(runs/release12.rst). CI (`.ci/run`, 12 steps) passes on clean clones of
-0824950 and of e4638bc with an empty HOME. The commits after 0824950
-change only documents and records. The RTL is frozen at c4ed982
-(doc/plan.rst, "RTL freeze"), and later changes are ECOs made by patches in
-`eco/`. The outline is fixed in the floorplan's settings at the core of
-335.45 x 157.68 um that 52% of the frozen scan netlist gave.
+Release 1.3 is **signed off**: run `release13` ends SIGNOFF PASS in the whole
+sign-off of all four configurations, releases 1.0, 1.1, 1.2 and 1.3, goals
+included, and in `signoff run signoff/flexen_nie_eco2.toml --release`
+([runs/release13.rst](runs/release13.rst)). `make checks`,
+`make check-handoff-sdc`, `make check-views` and `make check-pins` pass on
+all four databases, release 1.2's own checks included on releases 1.2 and
+1.3, and `signoff/pending` is empty. The same run rebuilt releases 1.0, 1.1
+and 1.2 byte for byte and signed them off again. CI (`.ci/run`, 14 steps)
+passes on a clean clone with an empty HOME, in 12 min 49 s on a machine
+that ran one single-threaded job beside it (195528a), and in 19 min 49 s on
+2370349 beside the release run. The commits after 2370349 change only
+documents and records.
+The RTL is frozen at c4ed982 (doc/plan.rst, "RTL freeze"), and later changes
+are ECOs made by patches in `eco/`. The outline is fixed in the floorplan's
+settings at the core of 335.45 x 157.68 um that 52% of the frozen scan
+netlist gave.
 
 Closed:
 
@@ -178,7 +203,18 @@ Closed:
   clock windows held on the sign-off's extraction (`check-r12-windows`),
   612 spare cells for metal-only changes, and one shared file for what the
   three sign-off configurations have in common.
-- Hand-off of all three releases: GDS, LEF in the stated pin order (checked
+- Release 1.3 (ECO 2): the patch and its bench cases, which fail on
+  release 1.2's function where they should (`make eco2-bench-test`, in
+  CI), a cut into release 1.2's routed netlist found by a script and proved
+  by the sign-off's `equiv` and by `make eco2-equivalence` (seen failing on a
+  wrong cut), 14 spare gates wired in metal alone with M6 to M9 and V5 to V9
+  kept (`make eco2-layers`), the gate-level cases on the final netlist, and
+  release 1.2's own checks on its database.
+- Release 1.2's open causes, read on its databases with its flow unchanged
+  (runs/r12.rst, "Open causes read after the release"), and
+  `make path-classes` mended to count the SRAM clock pins in the mean as the
+  sign-off does (0.00 ps from the sign-off on releases 1.1 and 1.2).
+- Hand-off of all four releases: GDS, LEF in the stated pin order (checked
   against the routed DEF), Liberty at SS, TT and FF (checked against flat
   timing), stand-alone SDCs for `func` and `shift` (checked against the
   sign-off's port slacks), netlist and SPEF, and measured boundary timing for
@@ -204,43 +240,79 @@ Open and weak:
   therefore missed them by up to 1.6 ps, and the leaf windows were then
   lowered by the amounts read; why stage B's leaves read differently is not
   established.
-- Power is 114.49 mW against the goal of 115.0 mW, 0.51 mW of margin, and
-  44.0 mW of it is the macros' stated power (estimate). Static IR drop rose
-  from 1.20% to 2.31% (estimate, under the 3% limit). Its worst point moved
-  to the north-west corner of the band, among the pass-through stage A
-  registers and their hold buffers beside the inputs; why the drop doubled
-  was not established.
+- Power is 114.49 mW in release 1.2 against the goal of 115.0 mW, 0.51 mW
+  of margin, and 44.0 mW of it is the macros' stated power (estimate).
+  Static IR drop rose from 1.20% to 2.31% (estimate, under the 3% limit).
+  The drop is on VSS at the north-west corner of the core, where release
+  1.2's global placement packed 202 of the 288 west-strip stage A registers
+  and 823 hold buffers into the top 10 um of the strip, so the corner draws
+  4.6 times what it did in release 1.1; why the placer packed them there was
+  not traced (runs/r12.rst, "Open causes read after the release").
 - Release 1.2's setup margin is +39.7 ps, on `u_prp_builder.byte_high[1]`
-  into `byte_overflow`. Run `r12-6` had +74.6 ps, and only the tree stage's
-  pass-through windows changed between the two; why that path lost 35 ps
-  was not read.
+  into `byte_overflow`, against +74.6 ps in run `r12-6`. The tree stage's
+  new windows changed the tree, and the global route stage's setup repair,
+  which sizes every cell together, then swapped six cells of that chain to
+  slower thresholds (+45.1 ps); its placement and a resized leaf buffer did
+  the rest. The fix (a setup margin for that repair, or sizing failing paths
+  only) is written down for the next layout, not made.
 - The pass-through inputs and the AXI slave ports kept their hold buffers
   (1,170 against 1,092, and 1,169 against 1,179), where the record derived
   about 300 and 330 fewer. Nearly all of release 1.2's saving is on scan
   paths (279 against 4,672). See runs/r12.rst, "Results".
 - The router reads the setup of output-port paths 19 to 41 ps below the
-  sign-off, and the cause is not established (runs/r12.rst, "Flow against
-  sign-off"). The flow therefore repairs those paths with margin that the
+  sign-off. The cause is the reference register: the sign-off times an
+  output budget's capture at the reference register's late arrival, and
+  the router at its early arrival less a credit of shared-trunk pessimism
+  (29.7 of 36.9 ps on `s_axi_rdata[149]` at SS; its own extraction adds the
+  rest). The flow therefore repairs those paths with margin that the
   sign-off does not need. It reads hold on the pass-through inputs 0.5 to
   6.2 ps better than the sign-off at FF, and on three SRAM write-data pins
   about 11 ps better, so its repair leaves those paths less margin than it
   means to.
 - The router times inputs of one gate that share a net as switching
-  together, and the sign-off's timer does not. If the router is right, the
-  sign-off is optimistic by up to 18 ps on early paths through such gates.
-  Which timer is right is not settled; the hand-off views follow the
-  sign-off's timer.
-- The spare cells were placed, clocked, chained and signed off, but no
-  metal-only change has used them yet.
+  together, and the sign-off's timer does not. On release 1.2's 8,265 timed
+  such gates the worst hold at FF is 26.2 ps on the sign-off's reading and
+  17.7 ps on the router's, so none fails on either. Which timer is right is
+  not settled; the hand-off views follow the sign-off's timer.
+- ECO 2's cut is the cheapest that its bounded search found (three levels,
+  three candidates a step), not a proven minimum, and it judges nets by
+  random and swept patterns, which only the proofs after it confirm. Its
+  delay model (40 ps a gate, 1.2 ps an um) is a screen: run `eco2-6` passed
+  it and missed by 89.9 ps, and only the router's timing of the wired
+  result and the sign-off judge the paths. `reg_err`'s change takes seven
+  spares across five clusters, with a detour to `c02_r1`, because each
+  cluster has one AND2 and one OR2.
+- ECO 2's DRC rests on the sign-off's draw and five further draws, whose
+  windows reached 34 of the 35 rerouted nets and 46 of the 49 windows that
+  the change's wiring touches. The tie net `spare_c07_r0_low` lies only in
+  a window that no draw reached, so the deck did not check it, nor the
+  parts of other nets in the two other undrawn windows (runs/eco2.rst,
+  "DRC draws").
+- ECO 2's `[frozen]` table names the masks the change had to keep, M6 to M9
+  and V6 to V9. V5 also came out unchanged (`make eco2-layers`, and a
+  frozen-only sign-off run with V5 named), but the signed-off configuration
+  does not name it.
+- `reg_err`'s change reads the load mux of `access_write`, which also
+  carries `u_apb_bridge.reg_write` from `pclk`. The decode term blocks it
+  logically and the bridge holds it through every access, and the sign-off
+  lists the path as a qualified crossing and times it under its 1 ns
+  maximum delay (556.9 ps of slack at SS), but the RTL has no such
+  structural path. The cut does not yet keep its nets to the registers
+  that the new function reads.
 - The bank registers that feed the SRAMs follow their SRAM pins down in
   release 1.2. The plan gives their window only against the SRAM pins, and
   no check holds them to a figure of their own.
-- The path class tables (`make path-classes`) time each class in a session
-  of their own. At FF they differ from the sign-off's figures by up to
-  0.72 ps on release 1.2, over the script's own tolerance of 0.5 ps, so
-  `make path-classes` fails there (0.39 ps on release 1.1 passes), and the
-  cause was not established. The correlation table's reference column names
-  the register that the hand-off SDC takes, not the one that the flow took.
+- The path class tables in runs/r12.rst stand as `make path-classes`
+  printed them before it was mended. The corrected figures (hold at FF
+  0.7 ps lower in four classes on release 1.2) are in that record. The
+  correlation table's reference column names the register that the hand-off
+  SDC takes, not the one that the flow took.
+- In `flow/r12/cts.tcl` each pass-through leaf window is written twice and
+  the threshold of `remove_late_delays` is derived from stage A's window by
+  hand. It is left as signed off, and the next layout's flow should set each
+  once.
+- The unit benches of the register block and the smoke bench run on `rtl/`
+  and expect release 1.2's answers, so they do not cover ECO 2.
 - Releases 1.0 and 1.1 keep their hold buffers ahead of port buffers and
   enable muxes (62 ps on `rc_sg_data[0]`, 157 ps on `s_axi_wvalid` at SS),
   their port spread of 40.5 ps (sign-off's reading, limit 50 ps), and the
@@ -283,11 +355,8 @@ Open and weak:
   the clock gates in shift mode, because of a `when` condition on the gate's
   clock arc. The project's own scripts read a copy without it, and the
   integration note says so.
-- CI is at or over its aim of 20 minutes. With release 1.2's flow through
-  the scan stitch and its early sign-off it took 24 minutes on b973bec,
-  42 minutes on 0824950 and 20 minutes on e4638bc, each at low priority
-  beside a release run; its time on an idle machine was not measured after
-  release 1.2's step was added.
+- CI took 12 min 49 s with ECO 2's steps on a machine that ran one
+  single-threaded job beside it, not on a wholly idle one.
 
 Flat timing across a hierarchy does not apply, since the block is one flat
 level.
@@ -306,12 +375,20 @@ equivalence of the placed netlist to the RTL, the early sign-off on the
 placed design, and for ECO 1 the sign-off's design, bench, coverage and
 mutant checks on the patched copy, its bench cases on release 1.0's RTL and
 its own, the check that the patch changes no register outside its cone, the
-hold-buffer placement check seen failing and passing on its cases, and
-release 1.2's flow through the scan stitch with its early sign-off. Other targets:
+hold-buffer placement check seen failing and passing on its cases,
+release 1.2's flow through the scan stitch with its early sign-off, and for
+ECO 2 its bench cases on release 1.2's RTL and its own and the check that
+its patch changes no register outside its cone. ECO 2's mutants, coverage,
+final-netlist comparison and gate-level cases need its layout or take long,
+so they run in `make signoff` (`signoff-eco2`) and in `make eco2-mutants`,
+not in CI. Other targets:
 
 | Target | Does |
 |---|---|
-| `make signoff` | Rebuilds release 1.0 from synthesis to GDS and the views, runs its whole sign-off (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv), then `checks`, `check-handoff-sdc`, `check-views` and `check-pins`, and then does the same for ECO 1 on release 1.0's database (`signoff-eco1`) and for release 1.2 (`signoff-r12`). `-j 2` runs release 1.2 beside the others |
+| `make signoff` | Rebuilds release 1.0 from synthesis to GDS and the views, runs its whole sign-off (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv), then `checks`, `check-handoff-sdc`, `check-views` and `check-pins`, and then does the same for ECO 1 on release 1.0's database (`signoff-eco1`), for release 1.2 (`signoff-r12`) and for ECO 2 on release 1.2's database (`signoff-eco2`, with `eco2-layers`, `eco2-equivalence`, its self-test and `eco2-gate-cases`). `-j 2` runs release 1.2 beside the others |
+| `make eco2-final`, `eco2-gds`, `eco2-views`, `eco2-views-commit` | ECO 2: the patched copy, its synthesis, the changed registers, the arrivals and the cut (`eco2-cut`), and the wiring of the spares on release 1.2's database, then its GDS and views (committed as `views/flexen_nie_eco2*`) |
+| `make eco2-layers`, `eco2-equivalence`, `eco2-equivalence-test`, `eco2-bench-test`, `eco2-gate-cases`, `eco2-gate-cases-test`, `eco2-mutants` | The masks the change touched, the release and ECO netlists compared point by point and that comparison seen failing on a wrong cut, the bench cases on both RTLs, the cases on a netlist and seen failing on release 1.2's, and the sign-off's function checks on the patched copy |
+| `make eco2-drc-draws`, `eco2-drc-windows`, `eco2-spares-list`, `eco2-picture` | Further DRC draws with other seeds and the rerouted nets their windows reached, the spare list with each cell's use, the picture of the change |
 | `make r12-final`, `r12-gds`, `r12-views`, `r12-views-commit` | Release 1.2 from ECO 1's synthesis to fill, then its GDS and views (committed as `views/flexen_nie_r12*`) |
 | `make r12-spares-list`, `r12-chain-table`, `r12-picture`, `r12-power-groups`, `r12-correlation` | The spare cell list, the scan chain table, the layout picture, power by cell group and the router's slacks beside the sign-off's, for release 1.2's record |
 | `make eco1-final`, `eco1-gds`, `eco1-views`, `eco1-views-commit` | ECO 1: the patched copy, its synthesis, the cone, the placement, routing and fill on release 1.0's database, then its GDS and views (committed as `views/flexen_nie_eco1*`) |
@@ -352,5 +429,7 @@ Documents
 | [runs/release11.rst](runs/release11.rst) | The release run of 1.1 |
 | [runs/r12.rst](runs/r12.rst) | Release 1.2: each change with its cause and counts, classes, power, flow against sign-off |
 | [runs/release12.rst](runs/release12.rst) | The release run of 1.2, with releases 1.0 and 1.1 again |
+| [runs/eco2.rst](runs/eco2.rst) | ECO 2: patch, starting point, cut, spares, trials, masks, DRC draws, timing before and after |
+| [runs/release13.rst](runs/release13.rst) | The release run of 1.3, with releases 1.0 to 1.2 again |
 | [doc/scan_chains.rst](doc/scan_chains.rst) | The scan chains of release 1.2 (generated) |
-| [doc/spares.tsv](doc/spares.tsv) | The spare cells of release 1.2 by name, master and place (generated) |
+| [doc/spares.tsv](doc/spares.tsv) | The spare cells of release 1.2 by name, master and place, and their use in release 1.3 (generated) |
