@@ -169,8 +169,10 @@ all four databases, release 1.2's own checks included on releases 1.2 and
 and 1.2 byte for byte and signed them off again. CI (`.ci/run`, 14 steps)
 passes on a clean clone with an empty HOME, in 12 min 49 s on a machine
 that ran one single-threaded job beside it (195528a), and in 19 min 49 s on
-2370349 beside the release run. The commits after 2370349 change only
-documents and records.
+2370349 beside the release run. The commits after 2370349 change documents
+and records, and the DRC window report (`scripts/drc_windows.py` and the
+default seeds of `make eco2-drc-draws`), which no build or sign-off step
+reads.
 The RTL is frozen at c4ed982 (doc/plan.rst, "RTL freeze"), and later changes
 are ECOs made by patches in `eco/`. The outline is fixed in the floorplan's
 settings at the core of 335.45 x 157.68 um that 52% of the frozen scan
