@@ -145,7 +145,7 @@ eco2-spares-list: eco2-final
 # DRC DRAWS
 # The sign-off's drc judges a draw of windows. Further draws with other seeds, each in a folder of its own, until
 # the windows drawn reach every net that the change rerouted; the nets come from make eco2-layers.
-ECO2_DRC_SEEDS ?= 1 2 3 4 5
+ECO2_DRC_SEEDS ?= 1 2 3 4 5 6 7
 ECO2_DRC_JOBS ?= 4
 
 .PHONY: eco2-drc-draws eco2-drc-windows

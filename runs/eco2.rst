@@ -476,8 +476,73 @@ What was not checked
 - The cut may read a net that carries a register which the new function
   does not read; ``reg_err``'s does (``u_apb_bridge.reg_write``, above). A
   rule that keeps nets to the new function's registers was not written.
-- DRC judges drawn windows only; the parts of the change outside every
-  drawn window are listed in "DRC draws".
+- DRC judges drawn windows only; two windows on the change's nets were
+  never drawn ("DRC draws").
+- The gate-level cases run from X without delays, and the unit benches of
+  the register block still expect release 1.2's answers.
+- The spare flops were not used, so the change says nothing of a new
+  register made from a spare.
+
+DRC draws
+---------
+
+The sign-off's ``drc`` checks 116 of the die's 578 windows in a draw, chosen
+by the design's name and a seed. Its draw in run ``release13`` (the
+default) was followed by draws with seeds 1 to 7 (``make eco2-drc-draws``,
+``signoff run signoff/flexen_nie_eco2.toml --only drc --seed N``, each in
+a folder of its own, on the working build's final GDS, which equals run
+``release13``'s), and ``make eco2-drc-windows`` lists the rerouted nets
+whose wiring each drawn window touches. Every draw passed with no marker
+outside the rules that stock blocks break.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Windows on the change's nets
+     - Nets newly reached
+   * - default
+     - 23
+     - 24
+   * - seed 1
+     - 19
+     - 4
+   * - seed 2
+     - 20
+     - 6
+   * - seeds 3 to 6
+     - 16, 19, 21, 20
+     - none
+   * - seed 7
+     - 25
+     - 1 (``spare_c07_r0_low``)
+
+.. code-block:: text
+
+   windows on the change's nets: 49, drawn: 47, not drawn: 2
+   window not drawn: (119.9, 38.1) to (129.9, 47.6) um
+   window not drawn: (149.9, 19.1) to (159.9, 28.6) um
+   DRC WINDOWS: 35 of 35 nets reached
+
+Every rerouted net lies in at least one drawn window, and 47 of the 49
+windows that the change's wiring touches were drawn. The parts of the
+change's nets in the two windows at (119.9, 38.1) and (149.9, 19.1) um,
+where ``reg_err``'s new nets run west, were not checked by the deck. The
+router's own check found no violation there and ``check_wiring`` no fault.
+
+What was not checked
+--------------------
+
+- The cut is the cheapest that the bounded search found, not a proven
+  minimum, and its net matching rests on simulation until the proofs after
+  the wiring. Its delay screen missed three times (runs ``eco2-3``, ``eco2-5``
+  and ``eco2-6``), so only the router's timing of the wired result and the
+  sign-off judge the new paths.
+- The cut may read a net that carries a register which the new function
+  does not read; ``reg_err``'s does (``u_apb_bridge.reg_write``, above). A
+  rule that keeps nets to the new function's registers was not written.
+- DRC judges drawn windows only; two windows on the change's nets were
+  never drawn ("DRC draws").
 - The gate-level cases run from X without delays, and the unit benches of
   the register block still expect release 1.2's answers.
 - The spare flops were not used, so the change says nothing of a new

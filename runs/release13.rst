@@ -129,8 +129,8 @@ What did not run
   (``--only frozen``, a scratch configuration, SIGNOFF PARTIAL), but the
   committed configuration does not name V5, so this release run does not
   hold it.
-- The further DRC draws of runs/eco2.rst ("DRC draws") ran in the working
-  build folder on the same final GDS, not in this run.
+- The further DRC draws of runs/eco2.rst ("DRC draws", seeds 1 to 7) ran in
+  the working build folder on the same final GDS, not in this run.
 
 Earlier try
 -----------

@@ -284,12 +284,10 @@ Open and weak:
   result and the sign-off judge the paths. `reg_err`'s change takes seven
   spares across five clusters, with a detour to `c02_r1`, because each
   cluster has one AND2 and one OR2.
-- ECO 2's DRC rests on the sign-off's draw and five further draws, whose
-  windows reached 34 of the 35 rerouted nets and 46 of the 49 windows that
-  the change's wiring touches. The tie net `spare_c07_r0_low` lies only in
-  a window that no draw reached, so the deck did not check it, nor the
-  parts of other nets in the two other undrawn windows (runs/eco2.rst,
-  "DRC draws").
+- ECO 2's DRC rests on the sign-off's draw and seven further draws, whose
+  windows reached all 35 rerouted nets and 47 of the 49 windows that the
+  change's wiring touches. The parts of its nets in the other two windows
+  were not checked by the deck (runs/eco2.rst, "DRC draws").
 - ECO 2's `[frozen]` table names the masks the change had to keep, M6 to M9
   and V6 to V9. V5 also came out unchanged (`make eco2-layers`, and a
   frozen-only sign-off run with V5 named), but the signed-off configuration
