@@ -168,8 +168,9 @@ all four databases, release 1.2's own checks included on releases 1.2 and
 1.3, and `signoff/pending` is empty. The same run rebuilt releases 1.0, 1.1
 and 1.2 byte for byte and signed them off again. CI (`.ci/run`, 14 steps)
 passes on a clean clone with an empty HOME, in 12 min 49 s on a machine
-that ran one single-threaded job beside it (195528a), and in 19 min 49 s on
-2370349 beside the release run. The commits after 2370349 change documents
+that ran one single-threaded job beside it (195528a), in 19 min 49 s on
+2370349 beside the release run, and in 13 min 13 s on 3736a0c beside three
+DRC jobs. The commits after 2370349 change documents
 and records, and the DRC window report (`scripts/drc_windows.py` and the
 default seeds of `make eco2-drc-draws`), which no build or sign-off step
 reads.
