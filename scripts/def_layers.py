@@ -49,11 +49,10 @@ def read_wiring(path):
                     shapes.add((f"M{cut.group(2)}", ("via top", place, vias[-1])))
             elif "RECT" in part:
                 shapes.add((layer, ("rect", part)))
-        target = special if section == "SPECIALNETS" else nets
         if section == "SPECIALNETS":
             special[name] |= shapes
         else:
-            target[name] = shapes
+            nets[name] = shapes
 
     with open(path) as handle:
         for line in handle:
