@@ -171,9 +171,10 @@ passes on a clean clone with an empty HOME, in 12 min 49 s on a machine
 that ran one single-threaded job beside it (195528a), in 19 min 49 s on
 2370349 beside the release run, and in 13 min 13 s on 3736a0c beside three
 DRC jobs. The commits after 2370349 change documents
-and records, and the DRC window report (`scripts/drc_windows.py` and the
+and records, the DRC window report (`scripts/drc_windows.py` and the
 default seeds of `make eco2-drc-draws`), which no build or sign-off step
-reads.
+reads, and a tidy of `scripts/def_layers.py` (`make eco2-layers`), whose
+report on release 1.3 is the same byte for byte.
 The RTL is frozen at c4ed982 (doc/plan.rst, "RTL freeze"), and later changes
 are ECOs made by patches in `eco/`. The outline is fixed in the floorplan's
 settings at the core of 335.45 x 157.68 um that 52% of the frozen scan
