@@ -99,7 +99,7 @@ eco2-final: r12-final
 ECO2_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO2_BUILD) SIGNOFF_NAME=$(ECO2) VIEW_NAME=$(ECO2) RELEASE_LAYOUT=0 \
   ECO_LAYOUT=0 ECO2_LAYOUT=0 R12_CHECKS=1 CHECKS=build/checks_$(ECO2)
 
-.PHONY: eco2-gds eco2-views eco2-views-commit signoff-eco2 eco2-layers
+.PHONY: eco2-gds eco2-views eco2-views-commit signoff-eco2 eco2-layers eco2-layers-test
 
 eco2-gds: eco2-final
 	$(ECO2_MAKE) gds
@@ -113,15 +113,29 @@ eco2-views-commit: eco2-final
 # The frozen check compares with release 1.2's final DEF, so that layout is finished first.
 signoff-eco2: eco2-final $(ECO2_SRC)/applied
 	$(ECO2_MAKE) signoff-layout
-	$(MAKE) --no-print-directory eco2-layers eco2-equivalence eco2-equivalence-test eco2-gate-cases
+	$(MAKE) --no-print-directory eco2-layers eco2-layers-test eco2-equivalence eco2-equivalence-test eco2-gate-cases
 
-# The masks that the change touched, net by net, against release 1.2's final DEF.
-ECO2_KEPT_MASKS := M6 M7 M8 M9 V6 V7 V8 V9
-
+# The masks that the change touched, net by net, against release 1.2's final DEF. The masks kept are those that
+# the sign-off configuration's [frozen] layers names, and every unchanged mask must be named there.
 eco2-layers: eco2-final
-	python3 scripts/def_layers.py --start $(ECO2_START).def --final $(ECO2_BUILD)/final.def --kept $(ECO2_KEPT_MASKS) \
-	  > $(ECO2_BUILD)/layers.txt || { grep -v '^net ' $(ECO2_BUILD)/layers.txt; exit 1; }
+	python3 scripts/def_layers.py --start $(ECO2_START).def --final $(ECO2_BUILD)/final.def --tech-lef $(TECH_LEF) \
+	  --config signoff/$(ECO2).toml > $(ECO2_BUILD)/layers.txt || { grep -v '^net ' $(ECO2_BUILD)/layers.txt; exit 1; }
 	@grep -v '^net ' $(ECO2_BUILD)/layers.txt
+
+# The mask check must fail, with the line that each case expects, on a configuration that leaves an unchanged mask
+# out and on one that names a changed mask as kept.
+ECO2_LAYER_CASES := tests/cases/eco2_layers_v5_left_out.sed tests/cases/eco2_layers_m5_kept.sed
+
+eco2-layers-test: eco2-final
+	@for case in $(ECO2_LAYER_CASES); do \
+	  sed -f $$case signoff/$(ECO2).toml > $(ECO2_BUILD)/layers_case.toml; \
+	  if cmp -s signoff/$(ECO2).toml $(ECO2_BUILD)/layers_case.toml; then echo "$$case: changes nothing"; exit 1; fi; \
+	  if python3 scripts/def_layers.py --start $(ECO2_START).def --final $(ECO2_BUILD)/final.def --tech-lef $(TECH_LEF) \
+	    --config $(ECO2_BUILD)/layers_case.toml > $(ECO2_BUILD)/layers_case.txt; then \
+	    echo "$$case: the mask check passed"; exit 1; fi; \
+	  expected="$$(sed -n 's/^# expect: //p' $$case)"; \
+	  grep -qF "$$expected" $(ECO2_BUILD)/layers_case.txt || { echo "$$case: failed without '$$expected'"; exit 1; }; \
+	  echo "$$case: failed as it must: $$expected"; done
 
 # CONTINUOUS INTEGRATION
 # The patched synthesis must differ from release 1.2's at the cone's registers alone.

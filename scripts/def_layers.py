@@ -1,8 +1,12 @@
 #!/usr/bin/env python3
-"""Compares the signal wiring of two DEFs layer by layer: which nets changed, and on which metal and via masks."""
+"""Compares the wiring of two DEFs layer by layer: which nets changed, and on which metal and via masks.
+
+The masks that a configuration's [frozen] layers list names must be unchanged, and every wiring mask of the
+technology LEF that is unchanged must be named there, so that the list holds every layer the change kept."""
 import argparse
 import re
 import sys
+import tomllib
 from collections import defaultdict
 
 POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
@@ -77,12 +81,43 @@ def read_wiring(path):
     return nets, special
 
 
+def read_masks(path):
+    """Routing and cut layers of a technology LEF, in their order."""
+    masks = []
+    layer = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "LAYER":
+                layer = words[1]
+            elif layer and len(words) >= 2 and words[0] == "TYPE":
+                if words[1] in ("ROUTING", "CUT"):
+                    masks.append(layer)
+                layer = None
+    if not masks:
+        raise SystemExit(f"def_layers: {path} has no routing or cut layer")
+    return masks
+
+
+def read_kept(path):
+    """The [frozen] layers list of a sign-off configuration."""
+    with open(path, "rb") as handle:
+        config = tomllib.load(handle)
+    try:
+        return list(config["frozen"]["layers"])
+    except KeyError:
+        raise SystemExit(f"def_layers: {path} has no [frozen] layers")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--start", required=True)
     parser.add_argument("--final", required=True)
-    parser.add_argument("--kept", nargs="*", default=[], help="masks that must not change, such as M6 V6")
+    parser.add_argument("--tech-lef", required=True, help="technology LEF, for the wiring masks")
+    parser.add_argument("--config", required=True, help="sign-off configuration whose [frozen] layers are checked")
     args = parser.parse_args()
+    masks = read_masks(args.tech_lef)
+    kept = read_kept(args.config)
 
     start_nets, start_special = read_wiring(args.start)
     final_nets, final_special = read_wiring(args.final)
@@ -106,12 +141,18 @@ def main():
         print(f"net {name}")
     for mask in sorted(by_mask, key=lambda m: (m[0], int(re.sub(r'\D', '', m) or 0))):
         print(f"mask {mask}: {len(by_mask[mask])} nets changed")
-    failed = [mask for mask in args.kept if mask in by_mask]
-    for mask in failed:
-        print(f"FAIL mask {mask} changed on " + ", ".join(sorted(by_mask[mask])[:10]))
-    if failed:
+    unknown = [mask for mask in list(by_mask) + kept if mask not in masks]
+    changed_kept = [mask for mask in kept if mask in by_mask]
+    unnamed = [mask for mask in masks if mask not in by_mask and mask not in kept]
+    for mask in sorted(set(unknown)):
+        print(f"FAIL mask {mask} is not a routing or cut layer of the technology LEF")
+    for mask in changed_kept:
+        print(f"FAIL mask {mask} is named as kept but changed on " + ", ".join(sorted(by_mask[mask])[:10]))
+    for mask in unnamed:
+        print(f"FAIL mask {mask} is unchanged but not named as kept")
+    if unknown or changed_kept or unnamed:
         sys.exit(1)
-    print("masks kept: " + (" ".join(args.kept) if args.kept else "none asked"))
+    print("masks unchanged, all named as kept: " + " ".join(mask for mask in masks if mask in kept))
 
 
 if __name__ == "__main__":

@@ -12,12 +12,14 @@ gds = "build/flexen_nie_eco2/final.gds"
 
 # ECO 2
 # A metal-only change on release 1.2's routed database, made with its spare cells: every cell keeps its master and
-# place, fill included, and the masks from M6 up are those of release 1.2.
+# place, fill included. The change's wiring lies on M1 to M5 and V1 to V4, so every other wiring mask is that of
+# release 1.2: V0 (inside the cells only), V5, M6 to V9, and the bump layer Pad (no wiring). make eco2-layers
+# requires this list to hold exactly the wiring masks of the technology LEF that came out unchanged.
 [frozen]
 start = "build/flexen_nie_r12/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M6", "M7", "M8", "M9", "V6", "V7", "V8", "V9"]
-reason = "ECO 2 rewires spare gates of release 1.2 in metal and vias at M5 and below, so its base layers and upper masks stay those of release 1.2"
+layers = ["V0", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "ECO 2 rewires spare gates of release 1.2 in metal and vias on M1 to M5 and V1 to V4, so its base layers and every other mask stay those of release 1.2"
 
 # TARGETS
 # Derived from the change in runs/eco2.rst, "Targets", before its sign-off ran: no cell is added, removed, moved
