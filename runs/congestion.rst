@@ -50,13 +50,13 @@ route. The overflow is the router's figure after its first route.
 Trial  Change                                                         Overflow  Setup (ps)
 =====  =============================================================  ========  ===========
 base   as committed                                                   4,615     -19.9
-e1     pass-through pins in the upper 42 um of the row               2,189     -46.2
-e3     e1, placement density 0.40                                    2,147     -93.0
-e4     e1, channels 9 um wide                                        3,485     +25.8
-e5     e1 and e3, channel rows removed                               1,671     +47.1
-e6     e5, placement density 0.50                                    3,001     +20.8
-e7     e5, routability target 0.85, cell inflation up to 4           1,527     +58.4
-e8     e5, placement density 0.30                                    1,636     +47.3
+e1     pass-through pins in the upper 42 um of the row                2,189     -46.2
+e3     e1, placement density 0.40                                     2,147     -93.0
+e4     e1, channels 9 um wide                                         3,485     +25.8
+e5     e1 and e3, channel rows removed                                1,671     +47.1
+e6     e5, placement density 0.50                                     3,001     +20.8
+e7     e5, routability target 0.85, cell inflation up to 4            1,527     +58.4
+e8     e5, placement density 0.30                                     1,636     +47.3
 =====  =============================================================  ========  ===========
 
 Wider channels made things worse, because the placer filled the extra room

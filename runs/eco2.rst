@@ -529,67 +529,3 @@ windows that the change's wiring touches were drawn. The parts of the
 change's nets in the two windows at (119.9, 38.1) and (149.9, 19.1) um,
 where ``reg_err``'s new nets run west, were not checked by the deck. The
 router's own check found no violation there and ``check_wiring`` no fault.
-
-What was not checked
---------------------
-
-- The cut is the cheapest that the bounded search found, not a proven
-  minimum, and its net matching rests on simulation until the proofs after
-  the wiring. Its delay screen missed three times (runs ``eco2-3``, ``eco2-5``
-  and ``eco2-6``), so only the router's timing of the wired result and the
-  sign-off judge the new paths.
-- The cut may read a net that carries a register which the new function
-  does not read; ``reg_err``'s does (``u_apb_bridge.reg_write``, above). A
-  rule that keeps nets to the new function's registers was not written.
-- DRC judges drawn windows only; two windows on the change's nets were
-  never drawn ("DRC draws").
-- The gate-level cases run from X without delays, and the unit benches of
-  the register block still expect release 1.2's answers.
-- The spare flops were not used, so the change says nothing of a new
-  register made from a spare.
-
-DRC draws
----------
-
-The sign-off's ``drc`` checks 116 of the die's 578 windows in a draw, chosen
-by the design's name and a seed. Its draw in run ``release13`` (the
-default) was followed by draws with seeds 1 to 5 (``make eco2-drc-draws``,
-``signoff run signoff/flexen_nie_eco2.toml --only drc --seed N``, each in
-a folder of its own), and ``make eco2-drc-windows`` lists the rerouted nets
-whose wiring each drawn window touches. Every draw passed with no marker
-outside the rules that stock blocks break.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Draw
-     - Windows on the change's nets
-     - Nets newly reached
-   * - default
-     - 23
-     - 24
-   * - seed 1
-     - 19
-     - 4
-   * - seed 2
-     - 20
-     - 6
-   * - seeds 3, 4, 5
-     - 16, 19, 21
-     - none
-
-.. code-block:: text
-
-   windows on the change's nets: 49, drawn: 46, not drawn: 3
-   window not drawn: (119.9, 38.1) to (129.9, 47.6) um
-   window not drawn: (149.9, 19.1) to (159.9, 28.6) um
-   window not drawn: (209.9, 9.5) to (219.8, 19.1) um
-   DRC WINDOWS: 34 of 35 nets reached, not reached: spare_c07_r0_low
-
-34 of the 35 rerouted nets lie in at least one drawn window, and 46 of the
-49 windows that the change's wiring touches were drawn. The tie net of
-cluster ``c07_r0`` (``spare_c07_r0_low``), which was rerouted when the
-cluster's OR2 left it, lies in the window at (209.9, 9.5) um alone, which
-no draw reached, so it is **not checked** by the deck. The parts of other
-nets in the two other undrawn windows are not checked either. The router's
-own check found no violation and ``check_wiring`` no fault on any of them.

@@ -11,51 +11,51 @@ the router's count, or the sign-off deck's where the run reached it. Area is the
 placed cell area without fill and taps. Records of the runs that decided something
 are beside this table.
 
-==========  ==================  =====  ========  ===========  =========  =====  ==============  ====================
-Run         Stage reached       WNS    TNS       Hold (ps)    Overflow   DRC    Area (um2)      Record
-                                (ps)   (ps)
-==========  ==================  =====  ========  ===========  =========  =====  ==============  ====================
-base        global route        -19.9  -19.9     +6.3         4,615      .      .               congestion.rst
-e1          global route        -46.2  -46.2     +10.8        2,189      .      .               congestion.rst
-e3          global route        -93.0  -301.9    +15.1        2,147      .      .               congestion.rst
-e4          global route        +25.8  0         +16.3        3,485      .      .               congestion.rst
-e5          global route        +47.1  0         +24.0        1,671      .      .               congestion.rst
-e6          global route        +20.8  0         +14.6        3,001      .      .               congestion.rst
-e7          global route        +58.4  0         +14.5        1,527      .      .               congestion.rst
-e8          global route        +47.3  0         +27.9        1,636      .      .               congestion.rst
-route1      final, GDS          +43.8  0         +12.0        1,517      0      .               clock_windows.rst
-route2      sign-off            +33.9  0         +7.4         1,613      113    8,647           signoff_first.rst
-route3      final, GDS          +33.6  0         +6.6         345        0      8,512           clock_windows.rst
-clean       sign-off            +18.4  0         +6.4         345        0      8,511           signoff_clean.rst
-latest1     sign-off timing     +28.3  0         +4.1         730        0      .               latest_rtl.rst
-latest2     sign-off timing     +15.6  0         +4.5         587        0      .               latest_rtl.rst
-final       sign-off            +15.6  0         +4.5         587        0      8,723           signoff_final.rst
-tree1       final, GDS          +21.4  0         +8.5         .          .      .               signoff_freeze.rst
-tree2       final, GDS          +14.6  0         +8.6         775        0      .               signoff_freeze.rst
-freeze1     final, GDS          +36.9  0         +5.3         .          .      .               signoff_freeze.rst
-freeze      sign-off            +54.5  0         +0.7         262        0      8,698           signoff_freeze.rst
-final2      sign-off            +50.3  0         +7.0         262        0      8,789           signoff_freeze.rst
-release     sign-off, release   +50.3  0         +7.0         262        0      8,789           release.rst
-eco1        sign-off            +50.3  0         +7.4         0          0      8,794           eco1.rst
-release11   sign-off, release   +50.1  0         +7.4         0          0      8,794           release11.rst
-r12-1       final, GDS          +40.0  0         +9.4         .          0      8,174           r12.rst
-r12-2       sign-off            +48.7  0         +7.5         .          0      8,240           r12.rst
-r12-3       final, GDS          +28.8  0         +4.2         1,305      0      8,448           r12.rst
-r12-4       sign-off            +69.1  0         +9.0         600        0      8,422           r12.rst
-r12-5       final, GDS          +43.8  0         +4.7         580        0      8,381           r12.rst
-r12-6       final, GDS          +50.1  0         +8.4         1,165      0      8,440           r12.rst
-release12a  sign-off            +74.6  0         +7.9         1,165      0      8,440           release12.rst
-r12-7       final, GDS          +31.6  0         +8.7         1,410      0      8,424           r12.rst
-release12   sign-off, release   +39.7  0         +8.3         1,410      0      8,424           release12.rst
-eco2-1      masks failed        +24.5  0         +8.7         .          0      8,424           eco2.rst
-eco2-2      masks failed        +24.5  0         +8.7         .          0      8,424           eco2.rst
-eco2-3      masks failed        -148.2 .         +8.7         .          0      8,424           eco2.rst
-eco2-4      gate cases failed   +24.5  0         +8.7         .          0      8,424           eco2.rst
-eco2-5      wiring              -56.3  .         +8.7         .          0      8,424           eco2.rst
-eco2-6      wiring              -89.9  .         +8.7         .          0      8,424           eco2.rst
-eco2-7      final, GDS          +24.5  0         +8.7         .          0      8,424           eco2.rst
-release13   sign-off, release   +39.7  0         +8.3         .          0      8,424           release13.rst
-==========  ==================  =====  ========  ===========  =========  =====  ==============  ====================
+==========  ==================  ======  ========  ===========  =========  =====  ==============  ====================
+Run         Stage reached       WNS     TNS       Hold (ps)    Overflow   DRC    Area (um2)      Record
+                                (ps)    (ps)
+==========  ==================  ======  ========  ===========  =========  =====  ==============  ====================
+base        global route        -19.9   -19.9     +6.3         4,615      .      .               congestion.rst
+e1          global route        -46.2   -46.2     +10.8        2,189      .      .               congestion.rst
+e3          global route        -93.0   -301.9    +15.1        2,147      .      .               congestion.rst
+e4          global route        +25.8   0         +16.3        3,485      .      .               congestion.rst
+e5          global route        +47.1   0         +24.0        1,671      .      .               congestion.rst
+e6          global route        +20.8   0         +14.6        3,001      .      .               congestion.rst
+e7          global route        +58.4   0         +14.5        1,527      .      .               congestion.rst
+e8          global route        +47.3   0         +27.9        1,636      .      .               congestion.rst
+route1      final, GDS          +43.8   0         +12.0        1,517      0      .               clock_windows.rst
+route2      sign-off            +33.9   0         +7.4         1,613      113    8,647           signoff_first.rst
+route3      final, GDS          +33.6   0         +6.6         345        0      8,512           clock_windows.rst
+clean       sign-off            +18.4   0         +6.4         345        0      8,511           signoff_clean.rst
+latest1     sign-off timing     +28.3   0         +4.1         730        0      .               latest_rtl.rst
+latest2     sign-off timing     +15.6   0         +4.5         587        0      .               latest_rtl.rst
+final       sign-off            +15.6   0         +4.5         587        0      8,723           signoff_final.rst
+tree1       final, GDS          +21.4   0         +8.5         .          .      .               signoff_freeze.rst
+tree2       final, GDS          +14.6   0         +8.6         775        0      .               signoff_freeze.rst
+freeze1     final, GDS          +36.9   0         +5.3         .          .      .               signoff_freeze.rst
+freeze      sign-off            +54.5   0         +0.7         262        0      8,698           signoff_freeze.rst
+final2      sign-off            +50.3   0         +7.0         262        0      8,789           signoff_freeze.rst
+release     sign-off, release   +50.3   0         +7.0         262        0      8,789           release.rst
+eco1        sign-off            +50.3   0         +7.4         0          0      8,794           eco1.rst
+release11   sign-off, release   +50.1   0         +7.4         0          0      8,794           release11.rst
+r12-1       final, GDS          +40.0   0         +9.4         .          0      8,174           r12.rst
+r12-2       sign-off            +48.7   0         +7.5         .          0      8,240           r12.rst
+r12-3       final, GDS          +28.8   0         +4.2         1,305      0      8,448           r12.rst
+r12-4       sign-off            +69.1   0         +9.0         600        0      8,422           r12.rst
+r12-5       final, GDS          +43.8   0         +4.7         580        0      8,381           r12.rst
+r12-6       final, GDS          +50.1   0         +8.4         1,165      0      8,440           r12.rst
+release12a  sign-off            +74.6   0         +7.9         1,165      0      8,440           release12.rst
+r12-7       final, GDS          +31.6   0         +8.7         1,410      0      8,424           r12.rst
+release12   sign-off, release   +39.7   0         +8.3         1,410      0      8,424           release12.rst
+eco2-1      masks failed        +24.5   0         +8.7         .          0      8,424           eco2.rst
+eco2-2      masks failed        +24.5   0         +8.7         .          0      8,424           eco2.rst
+eco2-3      masks failed        -148.2  .         +8.7         .          0      8,424           eco2.rst
+eco2-4      gate cases failed   +24.5   0         +8.7         .          0      8,424           eco2.rst
+eco2-5      wiring              -56.3   .         +8.7         .          0      8,424           eco2.rst
+eco2-6      wiring              -89.9   .         +8.7         .          0      8,424           eco2.rst
+eco2-7      final, GDS          +24.5   0         +8.7         .          0      8,424           eco2.rst
+release13   sign-off, release   +39.7   0         +8.3         .          0      8,424           release13.rst
+==========  ==================  ======  ========  ===========  =========  =====  ==============  ====================
 
 Run ``release`` rebuilt the database of run ``final2`` byte for byte from a
 clean checkout, on the outline that is now fixed in the floorplan's settings.

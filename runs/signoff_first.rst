@@ -12,7 +12,7 @@ Failing items
 =============  ============================================================  ====================================
 Check          Report line                                                   Cause and fix
 =============  ============================================================  ====================================
-drc            rule/M6.W.2: 113 of 'Max. vertical width of M6 : 640nm'      The macro grid's stacks from M5 to
+drc            rule/M6.W.2: 113 of 'Max. vertical width of M6 : 640nm'       The macro grid's stacks from M5 to
                at (49.67, 50.00), (40.07, 157.84) and 110 more               the 1.6 um M8 straps had M6 pads
                                                                              1.6 um tall. The stacks are now cut
                                                                              to six rows (0.44 um).
