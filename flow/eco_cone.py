@@ -248,12 +248,35 @@ def read_locations(def_path):
 
 
 # CONE
+# CHANGED REGISTERS
+def instance_of(netlist, name):
+    """The one instance of a register listed by its RTL name; synthesis appends the kind of flop after a '$'."""
+    matches = [instance for instance in netlist.instances if instance.split("$")[0] == name]
+    return matches[0] if len(matches) == 1 else None
+
+
+def read_registers(path, start, synth, program):
+    """The changed registers listed in path, one RTL name a line, each as (name, start instance, synthesized
+    instance)."""
+    names = [line.split("#")[0].strip() for line in Path(path).read_text().splitlines()]
+    names = [name for name in names if name]
+    if not names:
+        raise SystemExit(f"{program}: no changed register is listed")
+    registers = []
+    for name in names:
+        start_name, synth_name = instance_of(start, name), instance_of(synth, name)
+        if start_name is None or synth_name is None:
+            raise SystemExit(f"{program}: register {name} is not one instance in both netlists")
+        registers.append((name, start_name, synth_name))
+    return registers
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--start", required=True, help="netlist of the start database")
     parser.add_argument("--start-def", required=True, help="DEF of the start database, for the drivers' places")
     parser.add_argument("--synth", required=True, help="synthesized netlist of the patched RTL")
-    parser.add_argument("--registers", required=True, help="changed registers, one instance name a line")
+    parser.add_argument("--registers", required=True, help="changed registers, one RTL name a line")
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--patterns", type=int, default=4096)
     parser.add_argument("--min-ones", type=int, default=16,
@@ -269,26 +292,12 @@ def main():
         synth = Netlist(args.synth)
     except NetlistError as error:
         raise SystemExit(f"eco_cone: {error}")
-    registers = [line.split("#")[0].strip() for line in Path(args.registers).read_text().splitlines()]
-    registers = [name for name in registers if name]
-    if not registers:
-        raise SystemExit("eco_cone: no changed register is listed")
-    # A register is listed by its RTL name; synthesis appends the kind of flop after a '$'.
-    def instance_of(netlist, name):
-        matches = [instance for instance in netlist.instances if instance == name or instance.split("$")[0] == name]
-        if len(matches) != 1:
-            return None
-        return matches[0]
-
-    resolved = []
-    for name in registers:
-        start_name = instance_of(start, name)
-        synth_name = instance_of(synth, name)
-        if start_name is None or synth_name is None or start_name != synth_name:
+    registers = []
+    for name, start_name, synth_name in read_registers(args.registers, start, synth, "eco_cone"):
+        if start_name != synth_name:
             raise SystemExit(f"eco_cone: register {name} is not one instance of the same name in both netlists; "
                              "new or renamed registers are not handled")
-        resolved.append(start_name)
-    registers = resolved
+        registers.append(start_name)
 
     start_values = Signatures(start, cells, args.patterns, 1)
     synth_values = Signatures(synth, cells, args.patterns, 1)

@@ -10,15 +10,15 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
-from eco_cone import EcoError, Signatures, read_functions, read_locations  # noqa: E402
+from eco_cone import EcoError, Signatures, read_functions, read_locations, read_registers  # noqa: E402
 from netlist import Netlist, NetlistError  # noqa: E402
 
-# Spare kinds by the function they give, with their input pins. A gate's output is Y.
+# Gate kinds by the function they give and whether its output is true or inverted.
 GATES = {
-    ("and", True): ("and2", "A", "B"),
-    ("and", False): ("nand2", "A", "B"),
-    ("or", True): ("or2", "A", "B"),
-    ("or", False): ("nor2", "A", "B"),
+    ("and", True): "and2",
+    ("and", False): "nand2",
+    ("or", True): "or2",
+    ("or", False): "nor2",
 }
 INVERTER = "inv"
 
@@ -252,7 +252,7 @@ class Mapper:
         last = signals.pop() if tree[1][-1][0] != "net" else None
         complements = [source for source, positive in signals if not positive]
         trues = [source for source, positive in signals if positive]
-        dual = GATES[("or" if kind == "and" else "and", False)][0]
+        dual = GATES[("or" if kind == "and" else "and", False)]
         while len(complements) >= 2:
             trues.append(self.add(dual, [complements.pop(0), complements.pop(0)]))
         if complements:
@@ -263,7 +263,7 @@ class Mapper:
         while len(trues) > 1:
             first = trues.pop(0)
             second = trues.pop(0)
-            trues.append(self.add(GATES[(kind, True)][0], [first, second]))
+            trues.append(self.add(GATES[(kind, True)], [first, second]))
         return (trues[0], True)
 
     def add(self, kind, inputs):
@@ -307,12 +307,11 @@ def read_spares(netlist, locations, pattern):
             continue
         kind = match.group("kind")
         tie = match.group("cluster") + "_low"
-        inputs = {pin: nets for pin, nets in pins.items() if pin not in ("Y", "QN", "L", "CLK", "SE", "SI")}
+        inputs = [nets for pin, nets in pins.items() if pin not in ("Y", "QN", "L", "CLK", "SE", "SI")]
         output = pins.get("Y", [])
-        free = all(all(netlist.find(net) == tie for net in nets) for nets in inputs.values()) and not output
+        free = all(all(netlist.find(net) == tie for net in nets) for nets in inputs) and not output
         if free and name in locations:
-            spares[name] = {"kind": kind, "master": master, "place": locations[name], "tie": tie,
-                            "inputs": sorted(inputs)}
+            spares[name] = {"kind": kind, "master": master, "place": locations[name], "tie": tie}
     return spares
 
 
@@ -346,21 +345,7 @@ def main():
         synth = Netlist(args.synth)
     except NetlistError as error:
         raise SystemExit(f"eco_spares: {error}")
-    registers = [line.split("#")[0].strip() for line in Path(args.registers).read_text().splitlines()]
-    registers = [name for name in registers if name]
-    if not registers:
-        raise SystemExit("eco_spares: no changed register is listed")
-
-    def instance_of(netlist, name):
-        matches = [instance for instance in netlist.instances if instance.split("$")[0] == name]
-        return matches[0] if len(matches) == 1 else None
-
-    pairs = []
-    for name in registers:
-        start_name, synth_name = instance_of(start, name), instance_of(synth, name)
-        if start_name is None or synth_name is None:
-            raise SystemExit(f"eco_spares: register {name} is not one instance in both netlists")
-        pairs.append((name, start_name, synth_name))
+    pairs = read_registers(args.registers, start, synth, "eco_spares")
 
     swept = sweep_bits(synth, cells, [synth_name for _, _, synth_name in pairs], args.sweep)
     start_values = SweptSignatures(start, cells, 1, swept)

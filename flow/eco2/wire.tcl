@@ -56,7 +56,6 @@ foreach entry $eco_register_inputs {
 # pin keeps its wires, and the router adds the branch to the new pin. New wires stay on M2 to M5, so that M6 and
 # above keep their masks.
 set_routing_layers -signal M2-M5
-set rerouted 0
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL" && [dict exists $lost_pin $name]} {
@@ -65,9 +64,8 @@ dict for {name net} $touched {
   } else {
     puts "ECO net $name: wires kept"
   }
-  incr rerouted
 }
-puts "ECO $rerouted nets rerouted"
+puts "ECO [dict size $touched] nets rerouted"
 source $::env(ROUTER_HOOKS)/eco/spare_layers.tcl
 global_route -end_incremental
 
