@@ -284,7 +284,7 @@ routed, so a netlist that large needs a new outline rather than a tighter one.
 
 The requirements' remark that the macros fill about three fifths of the
 outline cannot hold at 52% on this reading, and on the other reading the 14
-tall macros would not fit in one row, so we keep this one.
+tall macros would not fit in one row, so the plan keeps this one.
 
 - The 14 large macros stand in one row along the north edge as seven facing
   pairs, west to east PRP 0, PRP 1, CQ, SQ 0 to SQ 3. The west macro of a
@@ -545,9 +545,9 @@ every output drives 4 fF.
 Models
 ------
 
-We wrote the engine's behaviour as a Python reference model before the RTL,
-and checked the queue protocol and the two pipelines that share its state in
-Rumur. ``make model`` runs the Rumur models outside CI. ``make model-test`` runs
+The engine's behaviour was written as a Python reference model before the RTL,
+and the queue protocol and the two pipelines that share its state were
+checked in Rumur. ``make model`` runs the Rumur models outside CI. ``make model-test`` runs
 the reference model's tests, and ``make model-vectors`` checks that the PRP
 vector file matches its generator.
 
@@ -571,7 +571,7 @@ reset. For any later list, a bench takes the list index from the PRP2 that the
 engine wrote, checks that it names a list that was free, and reads the
 expected entries at that list's address.
 
-We had to decide the following where the interface note leaves a choice:
+The following was decided where the interface note leaves a choice:
 
 - A command takes the drive's generation counter as it stands and the
   counter then steps, so the first command after a core reset has
@@ -648,8 +648,8 @@ At full size the SQ holds 31 entries, the RAID core keeps at most 31 commands
 outstanding to a drive, and there are 32 command IDs and 32 lists. So a
 command past its checks always finds SQ space and a free command ID, as long
 as the drive reports its true SQ head in every CQE, and it
-can wait only for a list that another drive holds. We kept these relations in
-``pipeline`` and ``pipeline_shared_pool`` and took the smallest sizes at which
+can wait only for a list that another drive holds. These relations are kept in
+``pipeline`` and ``pipeline_shared_pool``, at the smallest sizes at which
 they hold and at which a beat can carry two CQEs.
 
 A RAID core over its limit breaks them. With 31 commands written and none
@@ -1049,9 +1049,9 @@ tree or repair, at RTL commit d9b8cb2.
      - 43,109
      - 43,942
 
-A lane costs about 450 cells, far less than the 1,500 we estimated, and the
-registers take 12,000 cells against 9,000. We expected scan, the clock tree
-and repair to add about 6,000 cells. The layout of run ``final2`` added
+A lane costs about 450 cells, far less than the 1,500 estimated, and the
+registers take 12,000 cells against 9,000. Scan, the clock tree and repair
+were expected to add about 6,000 cells. The layout of run ``final2`` added
 19,170 to the 42,859 of synthesis (``make cell-classes``, closure record):
 8,108 hold buffers, 6,607 cells of setup repair, 1,742 port buffers, 1,487
 clock tree buffers, 1,373 cells of slew and capacitance repair and 360 tie

@@ -722,7 +722,7 @@ stage, and its second ENABLE check rejects it with 0x0008 and no SQE. The run
 shows what happens at the edge in both designs. ``cid_edge`` does tell them
 apart, because there the SQ stays full.
 
-We placed the offsets with a copy of the bench that also prints events inside
+The offsets were placed with a copy of the bench that also prints events inside
 the intake and the scanner, kept outside the repository. On both RTLs and
 with seeds 1 to 5 it showed:
 
@@ -783,7 +783,7 @@ give-up. Only the runs whose command has no data show it.
 Sign-off
 ^^^^^^^^
 
-We ran the ECO configuration's bench check and its mutant run on the bench
+The ECO configuration's bench check and its mutant run were run on the bench
 with ``give_up`` and the RTL with ECO 1, with ``-j 4``. The bench check
 (``--only lock,design,bench``, out folder ``build/signoff/eco1_bench_B``) took
 177 s of wall time, most of it the Verilator build, and ``give_up`` took

@@ -2,18 +2,18 @@ Closure by path class, and cells by class
 =========================================
 
 This record takes the signed-off layout of run ``final2`` apart by path class
-and by cell class. It changes nothing in the design or the flow. We read the
+and by cell class. It changes nothing in the design or the flow. It reads the
 final netlist, DEF and synthesis netlist of the run, the sign-off's SPEF of
 each corner, and the sign-off's own timing reports and per-endpoint facts of
-both modes. We timed the final netlist again in four OpenSTA sessions of our
-own (``func`` and ``shift``, each at SS and FF), one corner a session, with
+both modes. The final netlist was timed again in four OpenSTA sessions of
+the record's own (``func`` and ``shift``, each at SS and FF), one corner a session, with
 the sign-off's SPEF and the project's constraints, and kept the worst path to
 every endpoint. The typical corner was not timed again.
 
 Sessions against the sign-off
 -----------------------------
 
-Every endpoint's worst slack in our sessions was compared with the sign-off's
+Every endpoint's worst slack in these sessions was compared with the sign-off's
 facts of the same mode and corner.
 
 .. list-table::
@@ -44,7 +44,7 @@ Two things had to be understood before the sessions agreed.
 
 - The kit's clock gates condition their CLK to GCLK arcs on
   ``(ENA) + (!ENA * SE)``. OpenSTA reading the kit's Liberty as it stands
-  stops the clock at all 16 gates in shift mode. Our first shift session lost
+  stops the clock at all 16 gates in shift mode. The first shift session lost
   7,036 of the 24,273 endpoints without an error, those of the registers
   behind the gates (6,524 in ``u_regs``) and those fed only from them. The
   session script now reads a copy of each sequential library without that
@@ -52,13 +52,13 @@ Two things had to be understood before the sessions agreed.
   shift-mode session on the final database times all 24,273.
 - The port budgets count from the register nearest the mean clock arrival. In
   plain OpenSTA the sign-off's helper counts the 16 SRAM clock pins in that
-  mean, where the sign-off run leaves them out. At FF our reference register
+  mean, where the sign-off run leaves them out. At FF the sessions' reference register
   is ``u_intake.cid_free_map[263]`` at 157.5 ps, against the sign-off's
-  ``u_regs.gen_drive[11].nsid_words[93]`` at 157.0 ps, so our port paths read
+  ``u_regs.gen_drive[11].nsid_words[93]`` at 157.0 ps, so their port paths read
   up to 0.44 ps more hold slack. The other paths agree to 0.05 ps.
 
 Figures below are the sign-off's where it reports the same endpoint, and
-otherwise our sessions'.
+otherwise these sessions'.
 
 Path classes
 ------------
@@ -239,21 +239,21 @@ endpoints in ``u_regs`` also appear in the register block with their own
 paths. The crossings are held to one core period by their max-delay
 exception, and the figure is against that.
 
-What limits each class, and what we would try next:
+What limits each class, and what to try next:
 
 - RAID core ports. Ten logic levels of the PRP builder's pacing carry after
   the 400 ps budget. The path also carries 62 ps in two hold buffers that sit
   between the pin and its port buffer, so every load of ``rc_sg_data[0]`` pays
   them. They serve the ``in_addr`` registers, which keep about +40 ps of hold
   at FF with them, while ``pace_carry[0]`` is clocked early (262.9 ps
-  late-derated against the reference's 297.8 ps). We would move them behind
+  late-derated against the reference's 297.8 ps). The next step is to move them behind
   the port buffer onto the ``in_addr`` branch.
 - AXI slave ports. The burst address increment after ``s_axi_araddr``
   (13 cells). The ``s_axi_rready`` and ``s_axi_wvalid`` paths carry four or
   five hold buffers. On the write data registers four of them sit between
   the enable mux and the flop, where they serve the hold of ``s_axi_wdata``
   (+15.8 ps at FF), and ``s_axi_wvalid``, which reaches all 256 registers,
-  pays 157 ps for them at SS. We would put that delay on the ``s_axi_wdata``
+  pays 157 ps for them at SS. The next step is to put that delay on the ``s_axi_wdata``
   branch ahead of the mux. These registers are port registers clocked late
   for the CQ pair, which is what makes their hold long.
 - Other internal. Logic depth of the intake's SQ room check (16 cells,
@@ -276,7 +276,7 @@ What limits each class, and what we would try next:
   of the 826 ps data path. From the macros themselves the read return has
   +256.0 ps, with 239.8 ps of clock-to-output (218 ps and its 10% derate) and
   90 ps of wire from the ``rd_out`` pin down the channel. The select tree, not the macro or the
-  wire over the row, is the limit. We would have the repair build a tree, or
+  wire over the row, is the limit. The repair should build a tree, or
   clone ``read_select`` for each half of a pair, rather than a chain. The
   macro figures are estimates on the typical-only model.
 - AXI master ports, SRAM inputs, the command ID table read, the crossings
@@ -453,9 +453,9 @@ is not kept with the frozen layout. The setup of the same inputs is +192.1 ps
 at SS, so more hold buffers would cost nothing there.
 
 Stage A sits at 283.1 to 301.8 ps at SS (midway between early and late),
-against a mean of 276.6 ps over all registers. We would next size the stage A
-leaves into the lower part of the pass-through window, about 282 to 290 ps,
-which we estimate gives the latest inputs about 7 ps of hold at FF. The
+against a mean of 276.6 ps over all registers. The next step is to size the
+stage A leaves into the lower part of the pass-through window, about 282 to 290 ps,
+which by estimate gives the latest inputs about 7 ps of hold at FF. The
 crossing of the row from stage A to stage B has +169.7 ps of setup to pay for
 it.
 
@@ -616,7 +616,7 @@ Not checked
 -----------
 
 - The typical corner was not timed again.
-- Our FF sessions read the port paths up to 0.44 ps looser than the sign-off,
+- The record's FF sessions read the port paths up to 0.44 ps looser than the sign-off,
   for the reason given above.
 - Why the routed repair ended short of its 10 ps hold margin on the
   pass-through inputs, and whether a different lane count would add the same

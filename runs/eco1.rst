@@ -10,7 +10,7 @@ database of release 1.0 (run ``release``), which ``make`` still rebuilds byte
 for byte from ``rtl/`` and the release flow. Release 1.1 is release 1.0 with
 this ECO.
 
-We call the runs of this record ``eco1`` (the first whole sign-off of the ECO,
+The runs of this record are called ``eco1`` (the first whole sign-off of the ECO,
 in the working build folder) and ``release11`` (the ECO as it now stands,
 built and signed off from a clean checkout, runs/release11.rst). Figures
 below are from run ``release11`` unless a run is named. The working build

@@ -339,13 +339,25 @@ its sign-off ran:
 
 The ``[frozen]`` table starts from release 1.2's final DEF and keeps
 ``base_layers``, ``ports``, ``pins``, ``pin_order``, ``outline`` and
-``clock_tree``, with ``layers`` = M6, M7, M8, M9, V6, V7, V8, V9.
+``clock_tree``, with ``layers`` = V0, V5, M6, V6, M7, V7, M8, V8, M9, V9 and
+Pad: every wiring mask of the technology LEF that the change left as it
+was. The table first named only M6 to M9 and V6 to V9, the masks that the
+plan required kept, and was signed off so in run ``release13``; V5, V0
+(which lies inside the cells only) and Pad (which carries no wiring) came
+out unchanged as well but were not named. The list was completed before
+run ``release13b``, and ``make eco2-layers`` now requires it to name every
+unchanged mask.
 
 Masks
 -----
 
 ``make eco2-layers`` compares every net's wiring in release 1.3's final DEF
-with release 1.2's, layer by layer:
+with release 1.2's, layer by layer, special nets included. It fails when a
+mask that ``[frozen]`` ``layers`` names has changed, and when a routing or
+cut layer of the technology LEF is unchanged but not named there
+(``make eco2-layers-test`` sees both failures on configurations edited by
+``tests/cases/eco2_layers_v5_left_out.sed`` and
+``tests/cases/eco2_layers_m5_kept.sed``):
 
 .. code-block:: text
 
@@ -359,7 +371,7 @@ with release 1.2's, layer by layer:
    mask V2: 32 nets changed
    mask V3: 29 nets changed
    mask V4: 19 nets changed
-   masks kept: M6 M7 M8 M9 V6 V7 V8 V9
+   masks unchanged, all named as kept: V0 V5 M6 V6 M7 V7 M8 V8 M9 V9 Pad
 
 The masks that change are M1 to M5 and V1 to V4. M1 changes only where a
 via lands on a spare's pin. V5, M6, M7 and everything above are those of

@@ -760,7 +760,7 @@ spread it, for example with a lower density limit in the strip.
 Output ports in the router's timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We took ``s_axi_rdata[149]``, the output port with the largest difference at
+The path taken is that of ``s_axi_rdata[149]``, the output port with the largest difference at
 SS (-36.9 ps), in both readings. The router's session gives back the
 correlation table's figure (79.3 ps), and the OpenROAD session on the
 sign-off's SPEF gives back the sign-off's (116.2 ps). Func mode at SS, in
@@ -908,8 +908,8 @@ Gates with one net on two inputs
 Release 1.2's final netlist holds 8,625 gates with one net on two or more
 inputs, 3,799 of them with two such nets. Nearly all are complex gates from
 synthesis (OA332x1, AO32x1, AO332x1, OA331x1 and their kin). 8,265 are
-timed, and the other 360 are spare cells with their inputs tied. We read the
-worst hold slack at FF through the shared inputs of each, func mode, on run
+timed, and the other 360 are spare cells with their inputs tied. The record
+reads the worst hold slack at FF through the shared inputs of each, func mode, on run
 ``release12``'s FF SPEF, once in the sign-off's timer (inputs one by one)
 and once in the router's, with inputs together and then apart in the same
 session.

@@ -3,7 +3,7 @@ Release 1.0
 
 Release 1.0 of FLEXEN-NIE was built from a clean checkout of commit b1efc83
 with an empty build folder, on the RTL frozen at c4ed982 and the outline
-fixed at the freeze. We call this run ``release``. It is the run that the
+fixed at the freeze. This run is called ``release``. It is the run that the
 README's table of targets quotes.
 
 Steps

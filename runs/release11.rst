@@ -3,7 +3,7 @@ Release 1.1
 
 Release 1.1 of FLEXEN-NIE is release 1.0 with ECO 1 (runs/eco1.rst). It was
 built from a clean checkout of commit 3bcf4c7, beside the locked files,
-with an empty build folder. We call this run ``release11``. It
+with an empty build folder. This run is called ``release11``. It
 is the run that the README's table of targets quotes.
 
 Steps
