@@ -918,13 +918,29 @@ and at 1, each register-number compare, one bit of each constant, the
 refusal left out of the error, and two wrong ID values), and ``apb_reset``
 failed on all 13. These are not committed and no other seed was drawn.
 
+Unit benches
+^^^^^^^^^^^^
+
+The register block's unit bench (``tests/unit/nie_regs_tb.sv``) and the
+smoke bench (``tests/unit/flexen_nie_smoke_tb.sv``) take ``+eco2`` to expect
+release 1.3's rules; without it they expect those of releases 1.0 to 1.2,
+and ``make unit`` runs them so on ``rtl/``. With ``+eco2`` the register
+bench expects ID 0x4E490002 and an error on every write to ID, STATUS,
+UNEXPECTED, DB_ERRORS, REJECTS and a drive's STATE (the random drive writes
+included), and it writes STATUS and the three counters and reads them back
+unchanged. The smoke bench checks only the ID, as it writes no register
+without a writable bit. ``make eco2-unit-test`` (in CI) runs both with
+``+eco2`` on ECO 2's copy, where they pass, and the register bench on
+release 1.2's RTL, where it fails with
+``read 000: 4e490001 err 0, expected 4e490002 err 0`` and
+``write 004: err 0, expected 1``.
+
 Open points
 ^^^^^^^^^^^
 
-- The unit benches (``tests/unit/nie_regs_tb.sv`` and
-  ``tests/unit/flexen_nie_smoke_tb.sv``) run on ``rtl/`` and still expect
-  OKAY and 0x4E490001. They cover releases 1.0 to 1.2 and not ECO 2.
 - The gate-level cases start from X and have no delays.
+- The unit benches other than the register block's and the smoke bench run
+  on ``rtl/`` alone; ECO 2 changes no other unit.
 
 Limits
 ------

@@ -37,6 +37,7 @@ run_step hold-placement make hold-placement-test
 run_step r12-early make r12-early
 run_step eco2-bench-cases make eco2-bench-test
 run_step eco2-registers make eco2-registers-check
+run_step eco2-unit make eco2-unit-test
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

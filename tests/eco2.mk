@@ -55,6 +55,43 @@ eco2-bench-test: eco1-src eco2-src
 	$(call eco2_passes,$@,accepted_writes,$(ECO2_TEST_DIR)/accepted_writes_eco2.log,ECO 2,\
 	  $(call eco2_bench_run,accepted_writes,$(ECO2_SRC)/rtl,$(ECO2_TEST_DIR)/accepted_writes_eco2.log))
 
+# UNIT BENCHES
+# The register block's unit bench and the smoke bench take +eco2 to expect release 1.3's register rules. With it,
+# both run on the ECO 2 copy and must pass, and the register bench must fail on release 1.2's RTL with the ID and
+# the refusal messages. make unit runs them on rtl/ without it.
+.PHONY: eco2-unit-test
+
+ECO2_UNIT_DIR = $(ECO2_BUILD)/unit
+ECO2_UNIT_BENCHES := nie_regs flexen_nie_smoke
+ECO2_UNIT_ID_MESSAGE := read 000: 4e490001 err 0, expected 4e490002 err 0
+ECO2_UNIT_REFUSAL_MESSAGE := write 004: err 0, expected 1
+
+# $(call eco2_unit_lists,SRC,DIR): the unit benches' file lists, with the RTL read from the copy in SRC
+define eco2_unit_lists
+mkdir -p $(2)
+sed 's#^rtl/#$(1)/rtl/#' $(1)/rtl/files.f > $(2)/files.f
+sed 's#^rtl/#$(1)/rtl/#' tests/unit/nie_regs.f > $(2)/nie_regs.f
+sed 's#^-f rtl/files.f$$#-f $(2)/files.f#' tests/unit/flexen_nie_smoke.f > $(2)/flexen_nie_smoke.f
+! grep -q '^rtl/\|^-f rtl/' $(2)/nie_regs.f $(2)/flexen_nie_smoke.f $(2)/files.f
+endef
+
+# $(call eco2_unit_run,DIR,BENCH,LOG): passes when the simulator exits 0 and prints PASS and no FAIL
+eco2_unit_run = $(UNIT_SIM) -f $(1)/$(2).f --top $(2)_tb --seed 1 +eco2 > $(3) 2>&1 && grep -q PASS $(3) && ! grep -q FAIL $(3)
+
+eco2-unit-test: eco1-src eco2-src
+	rm -rf $(ECO2_UNIT_DIR)
+	$(call eco2_unit_lists,$(ECO2_SRC),$(ECO2_UNIT_DIR)/eco2)
+	$(call eco2_unit_lists,$(ECO1_SRC),$(ECO2_UNIT_DIR)/r12)
+	@for bench in $(ECO2_UNIT_BENCHES); do \
+	  if $(call eco2_unit_run,$(ECO2_UNIT_DIR)/eco2,$${bench},$(ECO2_UNIT_DIR)/$${bench}.eco2.log); then \
+	    echo "$$bench +eco2 on ECO 2: PASS"; \
+	  else grep -m 3 -e ERROR -e FAIL $(ECO2_UNIT_DIR)/$$bench.eco2.log; echo "$@: $$bench failed on ECO 2"; exit 1; fi; \
+	done
+	@if $(call eco2_unit_run,$(ECO2_UNIT_DIR)/r12,nie_regs,$(ECO2_UNIT_DIR)/nie_regs.r12.log); then \
+	  echo "$@: nie_regs +eco2 passed on release 1.2"; exit 1; fi
+	grep -m 1 -F '$(ECO2_UNIT_ID_MESSAGE)' $(ECO2_UNIT_DIR)/nie_regs.r12.log
+	grep -m 1 -F '$(ECO2_UNIT_REFUSAL_MESSAGE)' $(ECO2_UNIT_DIR)/nie_regs.r12.log
+
 # MUTANTS
 # The sign-off's design and bench checks, coverage and mutants on the ECO 2 copy. The runs are release 1.2's twelve,
 # and the register cases run inside the apb_reset run.

@@ -261,8 +261,9 @@ module flexen_nie_smoke_tb;
     end while (rdata[0] !== 1'b1 && waited < 100);
     if (rdata[0] !== 1'b1)
       fail("STATUS.READY never rose");
+    // +eco2 expects release 1.3's ID (ECO 2); without it, that of releases 1.0 to 1.2.
     apb_access(1'b0, 12'h000, 32'h0, rdata, err);
-    if (rdata !== 32'h4E49_0001 || err !== 1'b0)
+    if (rdata !== ($test$plusargs("eco2") ? 32'h4E49_0002 : 32'h4E49_0001) || err !== 1'b0)
       fail($sformatf("ID reads %h", rdata));
 
     // DRIVE 0 SET-UP

@@ -39,6 +39,12 @@ module nie_regs_tb;
   int                     flush_pulses [16];
   int                     errors = 0;
 
+  // RELEASE
+  // +eco2 expects the register rules of release 1.3 (ECO 2): ID reads 0x4E490002, and a write to a register
+  // without a writable bit ends with an error and changes nothing. Without it, the bench expects releases 1.0 to 1.2.
+  bit                     eco2;
+  logic [31:0]            id_value;
+
   nie_regs dut (.*);
 
   always #0.5 clk = ~clk;
@@ -100,6 +106,15 @@ module nie_regs_tb;
 
   function automatic logic [11:0] drive_addr(input int d, input int offset);
     return 12'(32'h100 + 32'h20 * d + offset);
+  endfunction
+
+  // ID, STATUS, UNEXPECTED, DB_ERRORS, REJECTS and every drive's STATE have no writable bit.
+  function automatic logic refused(input logic [11:0] addr);
+    logic read_only_global;
+    logic drive_state;
+    read_only_global = (addr <= 12'h018) && (addr != 12'h008) && (addr != 12'h00C);
+    drive_state = (addr >= 12'h100) && (addr < 12'h300) && (addr[4:0] == 5'h04);
+    return eco2 && (read_only_global || drive_state);
   endfunction
 
   // MODEL UPDATE AND OUTPUT CHECK
@@ -177,6 +192,8 @@ module nie_regs_tb;
     reg_req = 1'b0;
     reg_write = 1'b0;
     reg_addr = '0;
+    eco2 = $test$plusargs("eco2");
+    id_value = eco2 ? 32'h4E49_0002 : 32'h4E49_0001;
     reg_wdata = '0;
     init_done = 1'b0;
     flushing = '0;
@@ -194,14 +211,16 @@ module nie_regs_tb;
     check_outputs("after reset");
 
     // GLOBAL REGISTERS
-    check_read(12'h000, 32'h4E49_0001, 1'b0);
+    check_read(12'h000, id_value, 1'b0);
     check_read(12'h004, 32'h0, 1'b0);
     init_done = 1'b1;
     check_read(12'h004, 32'h1, 1'b0);
+    write_reg(12'h004, 32'h0, refused(12'h004));
+    check_read(12'h004, 32'h1, 1'b0);
     for (int a = 12'h010; a <= 12'h018; a += 4)
       check_read(12'(a), 32'h0, 1'b0);
-    write_reg(12'h000, 32'hFFFF_FFFF, 1'b0);
-    check_read(12'h000, 32'h4E49_0001, 1'b0);
+    write_reg(12'h000, 32'hFFFF_FFFF, refused(12'h000));
+    check_read(12'h000, id_value, 1'b0);
     for (int n = 0; n < 4; n++) begin
       wdata = $urandom();
       write_reg(12'h008, wdata, 1'b0);
@@ -219,7 +238,7 @@ module nie_regs_tb;
       addr = drive_addr($urandom_range(15), 4 * $urandom_range(7));
       wdata = $urandom();
       wdata[0] = 1'b0;
-      write_reg(addr, wdata, 1'b0);
+      write_reg(addr, wdata, refused(addr));
       model_write(addr, wdata);
       #1;
       check_outputs("random drive write");
@@ -232,7 +251,7 @@ module nie_regs_tb;
       cq_phase[d] = d[1];
       check_read(drive_addr(d, 4), {cq_phase[d], 2'b0, cq_head[d], 3'b0, sq_head[d], 3'b0, sq_tail[d],
                                     6'b0, flushing[d], model_ctrl[d][0]}, 1'b0);
-      write_reg(drive_addr(d, 4), 32'hFFFF_FFFF, 1'b0);
+      write_reg(drive_addr(d, 4), 32'hFFFF_FFFF, refused(drive_addr(d, 4)));
     end
     flushing = '0;
     #1;
@@ -296,6 +315,11 @@ module nie_regs_tb;
     reject_inc = 1'b1;
     repeat (65540) @(negedge clk);
     reject_inc = 1'b0;
+    check_read(12'h010, 32'd3, 1'b0);
+    check_read(12'h014, 32'd5, 1'b0);
+    check_read(12'h018, 32'hFFFF, 1'b0);
+    for (int a = 12'h010; a <= 12'h018; a += 4)
+      write_reg(12'(a), 32'h0, refused(12'(a)));
     check_read(12'h010, 32'd3, 1'b0);
     check_read(12'h014, 32'd5, 1'b0);
     check_read(12'h018, 32'hFFFF, 1'b0);
