@@ -490,8 +490,7 @@ What was not checked
   rule that keeps nets to the new function's registers was not written.
 - DRC judges drawn windows only; two windows on the change's nets were
   never drawn ("DRC draws").
-- The gate-level cases run from X without delays, and the unit benches of
-  the register block still expect release 1.2's answers.
+- The gate-level cases run from X without delays.
 - The spare flops were not used, so the change says nothing of a new
   register made from a spare.
 
@@ -528,6 +527,9 @@ outside the rules that stock blocks break.
    * - seed 7
      - 25
      - 1 (``spare_c07_r0_low``)
+   * - seeds 8 to 12
+     - 20, 12, 20, 18, 21
+     - none, and no window not drawn before
 
 .. code-block:: text
 
@@ -537,7 +539,13 @@ outside the rules that stock blocks break.
    DRC WINDOWS: 35 of 35 nets reached
 
 Every rerouted net lies in at least one drawn window, and 47 of the 49
-windows that the change's wiring touches were drawn. The parts of the
-change's nets in the two windows at (119.9, 38.1) and (149.9, 19.1) um,
-where ``reg_err``'s new nets run west, were not checked by the deck. The
-router's own check found no violation there and ``check_wiring`` no fault.
+windows that the change's wiring touches were drawn. Five more draws, with
+seeds 8 to 12 (``make eco2-drc-draws ECO2_DRC_SEEDS="8 9 10 11 12"``, on the
+same final GDS, after run ``release13``), passed and drew neither of the
+two others; ``make eco2-drc-windows ECO2_DRC_SEEDS="1 2 3 4 5 6 7 8 9 10 11
+12"`` gives the same three lines as above. The parts of the change's nets
+in the two windows at (119.9, 38.1) and (149.9, 19.1) um, where
+``reg_err``'s new nets run west, were therefore not checked by the deck.
+The router's own check found no violation there and ``check_wiring`` no
+fault. The make target's default seeds stay 1 to 7, the draws that reached
+a net.
