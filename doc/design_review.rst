@@ -313,8 +313,8 @@ the check or run that covers it.
        takes from its ``RELEASE_LAYOUT`` and ECO 2's make sets, and which
        brings no stage rule. ``make checks`` prints every check it runs and
        its result.
-     - ``scripts/checks.mk``, and ``make checks`` on release 1.3 in run
-       ``release13``, which lists ``check-hold-placement``,
+     - ``scripts/checks.mk``, and ``make checks`` on release 1.3 in runs
+       ``release13`` and ``release13b``, which list ``check-hold-placement``,
        ``check-cell-ceilings`` and ``check-r12-windows``.
    * - E5
      - Some bench cases cannot fail on release 1.2's function. Writes to

@@ -11,10 +11,11 @@ and only wires and vias change. Release 1.3 is release 1.2 with this ECO.
 ``make`` still rebuilds release 1.2 byte for byte, because nothing under
 ``flow/r12`` or in its sign-off configuration changed.
 
-Runs ``eco2-1`` to ``eco2-7`` were made in the working build folder, and run
-``release13`` (runs/release13.rst) built and signed off the change from a
-clean checkout. Figures below are from run ``release13`` unless a run is
-named.
+Runs ``eco2-1`` to ``eco2-7`` were made in the working build folder, and
+runs ``release13`` and ``release13b`` (runs/release13.rst) built and signed
+off the change from clean checkouts, with the same layout and figures; the
+second holds every kept mask in its ``[frozen]`` table. Figures below are
+from run ``release13b`` unless a run is named.
 
 Patch
 -----
@@ -210,7 +211,7 @@ router's own reading at SS after the wiring, on its extraction.
      - ``reg_rdata[1]`` +62.9 ps, ``reg_rdata[0]`` +72.4 ps, ``reg_err``
        +119.0 ps, masks M6 and up kept, comparison and gate-level cases
        passed
-     - none; run ``release13`` rebuilt it
+     - none; runs ``release13`` and ``release13b`` rebuilt it
 
 The cut of ``eco2-7``:
 
@@ -498,11 +499,13 @@ DRC draws
 ---------
 
 The sign-off's ``drc`` checks 116 of the die's 578 windows in a draw, chosen
-by the design's name and a seed. Its draw in run ``release13`` (the
-default) was followed by draws with seeds 1 to 7 (``make eco2-drc-draws``,
+by the design's name and a seed. Its draw in runs ``release13`` and
+``release13b`` (the default, the same in both) was followed by draws with
+seeds 1 to 7 (``make eco2-drc-draws``,
 ``signoff run signoff/flexen_nie_eco2.toml --only drc --seed N``, each in
-a folder of its own, on the working build's final GDS, which equals run
-``release13``'s), and ``make eco2-drc-windows`` lists the rerouted nets
+a folder of its own, on the working build's final GDS, whose content equals
+both runs' apart from the dates in its headers), and
+``make eco2-drc-windows`` lists the rerouted nets
 whose wiring each drawn window touches. Every draw passed with no marker
 outside the rules that stock blocks break.
 

@@ -55,6 +55,7 @@ eco2-5      wiring              -56.3   .         +8.7         .          0     
 eco2-6      wiring              -89.9   .         +8.7         .          0      8,424           eco2.rst
 eco2-7      final, GDS          +24.5   0         +8.7         .          0      8,424           eco2.rst
 release13   sign-off, release   +39.7   0         +8.3         .          0      8,424           release13.rst
+release13b  sign-off, release   +39.7   0         +8.3         .          0      8,424           release13.rst
 ==========  ==================  ======  ========  ===========  =========  =====  ==============  ====================
 
 Run ``release`` rebuilt the database of run ``final2`` byte for byte from a
@@ -70,8 +71,9 @@ the ECO from a clean checkout and signed off both.
 
 Runs ``eco2-1`` to ``eco2-7`` are ECO 2 on the database of run ``release12``,
 a metal-only change with its spare cells, and their figures are the router's
-own after the wiring stage. Run ``release13`` rebuilt ``eco2-7`` from a clean
-checkout and signed it off, with releases 1.0 to 1.2 again. WNS is the design's worst path, which is not a
+own after the wiring stage. Runs ``release13`` and ``release13b`` rebuilt
+``eco2-7`` from clean checkouts and signed it off, with releases 1.0 to 1.2
+again; ``release13b`` holds every kept mask in its ``[frozen]`` table. WNS is the design's worst path, which is not a
 new one where it reads +24.5 ps. The router's TNS of the failing runs was not
 kept. The change places no cell and runs no global route of
 its own beyond the incremental one of its nets, so area is release 1.2's and

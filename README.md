@@ -13,14 +13,15 @@ ASAP7 at 1.0 GHz, with 16 SRAM macros and 56,153 placed standard cells (and
 
 **Release 1.3** is release 1.2 with ECO 2, made as a metal-only change on
 release 1.2's routed database with its spare cells, and built and signed off
-from commit 2370349 ([runs/eco2.rst](runs/eco2.rst),
+from commit 834230c ([runs/eco2.rst](runs/eco2.rst),
 [runs/release13.rst](runs/release13.rst)). A write to a register without a
 writable bit (ID, STATUS, UNEXPECTED, DB_ERRORS, REJECTS and every drive's
 STATE) now ends with PSLVERR, and ID reads 0x4E490002
 ([doc/interface.rst](doc/interface.rst), "Registers"). Fourteen spare gates
 in six clusters carry the change on 35 rerouted nets. No cell was added,
-removed, moved or resized, fill stays, and the masks from V5 and M6 up are
-release 1.2's, so only M1 to M5 and V1 to V4 change. Its LEF equals release
+removed, moved or resized, fill stays, and only M1 to M5 and V1 to V4
+change: V0, V5, M6 to M9, V6 to V9 and Pad are release 1.2's, and the
+sign-off's `[frozen]` table names each of them. Its LEF equals release
 1.2's, and its views are committed as `views/flexen_nie_eco2*`.
 
 **Release 1.2** is release 1.1's function laid out anew on the same outline
@@ -48,15 +49,16 @@ released, and `make` still rebuilds releases 1.0 and 1.1 byte for byte.
 | 1.0 | b1efc83 | [runs/release.rst](runs/release.rst) |
 | 1.1 (1.0 with ECO 1) | 3bcf4c7 | [runs/release11.rst](runs/release11.rst) |
 | 1.2 (1.1's function laid out anew, with spares) | 0824950 | [runs/release12.rst](runs/release12.rst) |
-| 1.3 (1.2 with ECO 2, metal only) | 2370349 | [runs/release13.rst](runs/release13.rst) |
+| 1.3 (1.2 with ECO 2, metal only) | 834230c | [runs/release13.rst](runs/release13.rst) |
 
 ![ECO 2 on release 1.2, run eco2-7](doc/images/eco2.png)
 
 ECO 2 on release 1.2: the 14 spare gates it wires (blue), the three
 registers it feeds (green) and its 35 rerouted nets, with zooms on the
 spares beside `reg_err` (A), those of cluster `c06_r1` between the two
-(B), and those beside `reg_rdata[1:0]` (C). Drawn by `make eco2-picture` from the final DEFs of run `eco2-7`, which
-run `release13` rebuilt.
+(B), and those beside `reg_rdata[1:0]` (C). Drawn by `make eco2-picture` from
+the final DEFs of run `eco2-7`, which runs `release13` and `release13b`
+rebuilt byte for byte.
 
 ![Release 1.2 as built, run release12](doc/images/r12.png)
 
@@ -71,13 +73,13 @@ run `r12-7`, which run `release12` rebuilt byte for byte.
 Targets and results
 -------------------
 
-Figures are those of release 1.3, from run `release13`: a clean checkout of
-commit 2370349 with an empty build folder, `make -j 2 signoff` (releases 1.0,
+Figures are those of release 1.3, from run `release13b`: a clean checkout of
+commit 834230c with an empty build folder, `make -j 2 signoff` (releases 1.0,
 1.1, 1.2 and 1.3, each built to GDS and views, with the whole sign-off,
 `--record`, and the project's own checks), and then
 `signoff run signoff/flexen_nie_eco2.toml --release`, recorded in
 [runs/release13.rst](runs/release13.rst). The release 1.2 column is run
-`release12`'s, which run `release13` rebuilt byte for byte. Releases 1.0,
+`release12`'s, which run `release13b` rebuilt byte for byte. Releases 1.0,
 1.1 and 1.2 passed again in the same run with their figures unchanged.
 Figures that rest on the SRAM macros' typical-only views are estimates.
 Where a target holds in `func` and `shift` alike, both modes were measured.
@@ -111,7 +113,7 @@ Where a target holds in `func` and `shift` alike, both modes were measured.
 | Outline, pins and pin order against the release before (frozen) | no change | no change | no change | yes |
 | Cells added, removed, moved, resized by ECO 2 (frozen, goals) | 0 | | 0, 0, 0, 0 | yes |
 | Nets rerouted by ECO 2 (goal derived from the cut) | 35 | | 35 | yes |
-| Base layers, clock tree and masks M6 to M9, V6 to V9 against release 1.2 (frozen) | no change | | no change (V5 too) | yes |
+| Base layers, clock tree and every mask but M1 to M5 and V1 to V4 (V0, V5, M6 to M9, V6 to V9, Pad) against release 1.2 (frozen) | no change | | no change | yes |
 | Cycles per submission / completion | at most 8 | 6.83 / 6.82 | 6.83 / 6.82 | yes |
 | PRP entries per lane and cycle (2 lanes) | at least 0.95 | 1.00 | 1.00 | yes |
 | DRC, LVS, routing | clean | clean | clean | yes |
@@ -159,22 +161,21 @@ for release 1.0 in more depth.
 Status
 ------
 
-Release 1.3 is **signed off**: run `release13` ends SIGNOFF PASS in the whole
-sign-off of all four configurations, releases 1.0, 1.1, 1.2 and 1.3, goals
-included, and in `signoff run signoff/flexen_nie_eco2.toml --release`
+Release 1.3 is **signed off**: run `release13b` ends SIGNOFF PASS in the
+whole sign-off of all four configurations, releases 1.0, 1.1, 1.2 and 1.3,
+goals included, and in `signoff run signoff/flexen_nie_eco2.toml --release`
 ([runs/release13.rst](runs/release13.rst)). `make checks`,
 `make check-handoff-sdc`, `make check-views` and `make check-pins` pass on
 all four databases, release 1.2's own checks included on releases 1.2 and
 1.3, and `signoff/pending` is empty. The same run rebuilt releases 1.0, 1.1
-and 1.2 byte for byte and signed them off again. CI (`.ci/run`, 14 steps)
-passes on a clean clone with an empty HOME, in 12 min 49 s on a machine
-that ran one single-threaded job beside it (195528a), in 19 min 49 s on
-2370349 beside the release run, and in 13 min 13 s on 3736a0c beside three
-DRC jobs. The commits after 2370349 change documents
-and records, the DRC window report (`scripts/drc_windows.py` and the
-default seeds of `make eco2-drc-draws`), which no build or sign-off step
-reads, and a tidy of `scripts/def_layers.py` (`make eco2-layers`), whose
-report on release 1.3 is the same byte for byte.
+and 1.2 byte for byte and signed them off again, and rebuilt release 1.3
+byte for byte as run `release13` (commit 2370349) had built it; that run
+passed too, but its `[frozen]` table did not name V5, V0 and Pad, which
+the change also kept. CI (`.ci/run`, 15 steps) passes on a clean clone
+with an empty HOME, in 16 min 21 s on 3da993c on a machine that ran
+nothing else. The commits after 834230c change tests
+that no build or sign-off step reads (the unit benches' `+eco2`,
+`make eco2-unit-test` and its CI step), documents and records.
 The RTL is frozen at c4ed982 (doc/plan.rst, "RTL freeze"), and later changes
 are ECOs made by patches in `eco/`. The outline is fixed in the floorplan's
 settings at the core of 335.45 x 157.68 um that 52% of the frozen scan
@@ -211,9 +212,13 @@ Closed:
   release 1.2's function where they should (`make eco2-bench-test`, in
   CI), a cut into release 1.2's routed netlist found by a script and proved
   by the sign-off's `equiv` and by `make eco2-equivalence` (seen failing on a
-  wrong cut), 14 spare gates wired in metal alone with M6 to M9 and V5 to V9
-  kept (`make eco2-layers`), the gate-level cases on the final netlist, and
-  release 1.2's own checks on its database.
+  wrong cut), 14 spare gates wired in metal alone with every mask but M1 to
+  M5 and V1 to V4 kept and named in `[frozen]` (`make eco2-layers`, which
+  fails on a list that leaves an unchanged mask out or names a changed one,
+  `make eco2-layers-test`), the gate-level cases on the final netlist, the
+  register and smoke unit benches with release 1.3's expectations
+  (`make eco2-unit-test`, in CI), and release 1.2's own checks on its
+  database.
 - Release 1.2's open causes, read on its databases with its flow unchanged
   (runs/r12.rst, "Open causes read after the release"), and
   `make path-classes` mended to count the SRAM clock pins in the mean as the
@@ -286,14 +291,11 @@ Open and weak:
   result and the sign-off judge the paths. `reg_err`'s change takes seven
   spares across five clusters, with a detour to `c02_r1`, because each
   cluster has one AND2 and one OR2.
-- ECO 2's DRC rests on the sign-off's draw and seven further draws, whose
-  windows reached all 35 rerouted nets and 47 of the 49 windows that the
-  change's wiring touches. The parts of its nets in the other two windows
-  were not checked by the deck (runs/eco2.rst, "DRC draws").
-- ECO 2's `[frozen]` table names the masks the change had to keep, M6 to M9
-  and V6 to V9. V5 also came out unchanged (`make eco2-layers`, and a
-  frozen-only sign-off run with V5 named), but the signed-off configuration
-  does not name it.
+- ECO 2's DRC rests on the sign-off's draw and twelve further draws (seeds
+  1 to 12), whose windows reached all 35 rerouted nets and 47 of the 49
+  windows that the change's wiring touches. Seeds 8 to 12 drew neither of
+  the other two, and the parts of its nets there were not checked by the
+  deck (runs/eco2.rst, "DRC draws").
 - `reg_err`'s change reads the load mux of `access_write`, which also
   carries `u_apb_bridge.reg_write` from `pclk`. The decode term blocks it
   logically and the bridge holds it through every access, and the sign-off
@@ -313,8 +315,6 @@ Open and weak:
   the threshold of `remove_late_delays` is derived from stage A's window by
   hand. It is left as signed off, and the next layout's flow should set each
   once.
-- The unit benches of the register block and the smoke bench run on `rtl/`
-  and expect release 1.2's answers, so they do not cover ECO 2.
 - Releases 1.0 and 1.1 keep their hold buffers ahead of port buffers and
   enable muxes (62 ps on `rc_sg_data[0]`, 157 ps on `s_axi_wvalid` at SS),
   their port spread of 40.5 ps (sign-off's reading, limit 50 ps), and the
@@ -357,8 +357,6 @@ Open and weak:
   the clock gates in shift mode, because of a `when` condition on the gate's
   clock arc. The project's own scripts read a copy without it, and the
   integration note says so.
-- CI took 12 min 49 s with ECO 2's steps on a machine that ran one
-  single-threaded job beside it, not on a wholly idle one.
 
 Flat timing across a hierarchy does not apply, since the block is one flat
 level.
@@ -379,17 +377,18 @@ mutant checks on the patched copy, its bench cases on release 1.0's RTL and
 its own, the check that the patch changes no register outside its cone, the
 hold-buffer placement check seen failing and passing on its cases,
 release 1.2's flow through the scan stitch with its early sign-off, and for
-ECO 2 its bench cases on release 1.2's RTL and its own and the check that
-its patch changes no register outside its cone. ECO 2's mutants, coverage,
+ECO 2 its bench cases on release 1.2's RTL and its own, the check that
+its patch changes no register outside its cone, and the register and smoke
+unit benches on its RTL with release 1.3's expectations. ECO 2's mutants, coverage,
 final-netlist comparison and gate-level cases need its layout or take long,
 so they run in `make signoff` (`signoff-eco2`) and in `make eco2-mutants`,
 not in CI. Other targets:
 
 | Target | Does |
 |---|---|
-| `make signoff` | Rebuilds release 1.0 from synthesis to GDS and the views, runs its whole sign-off (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv), then `checks`, `check-handoff-sdc`, `check-views` and `check-pins`, and then does the same for ECO 1 on release 1.0's database (`signoff-eco1`), for release 1.2 (`signoff-r12`) and for ECO 2 on release 1.2's database (`signoff-eco2`, with `eco2-layers`, `eco2-equivalence`, its self-test and `eco2-gate-cases`). `-j 2` runs release 1.2 beside the others |
+| `make signoff` | Rebuilds release 1.0 from synthesis to GDS and the views, runs its whole sign-off (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv), then `checks`, `check-handoff-sdc`, `check-views` and `check-pins`, and then does the same for ECO 1 on release 1.0's database (`signoff-eco1`), for release 1.2 (`signoff-r12`) and for ECO 2 on release 1.2's database (`signoff-eco2`, with `eco2-layers` and `eco2-equivalence`, their self-tests, and `eco2-gate-cases`). `-j 2` runs release 1.2 beside the others |
 | `make eco2-final`, `eco2-gds`, `eco2-views`, `eco2-views-commit` | ECO 2: the patched copy, its synthesis, the changed registers, the arrivals and the cut (`eco2-cut`), and the wiring of the spares on release 1.2's database, then its GDS and views (committed as `views/flexen_nie_eco2*`) |
-| `make eco2-layers`, `eco2-equivalence`, `eco2-equivalence-test`, `eco2-bench-test`, `eco2-gate-cases`, `eco2-gate-cases-test`, `eco2-mutants` | The masks the change touched, the release and ECO netlists compared point by point and that comparison seen failing on a wrong cut, the bench cases on both RTLs, the cases on a netlist and seen failing on release 1.2's, and the sign-off's function checks on the patched copy |
+| `make eco2-layers`, `eco2-layers-test`, `eco2-equivalence`, `eco2-equivalence-test`, `eco2-bench-test`, `eco2-unit-test`, `eco2-gate-cases`, `eco2-gate-cases-test`, `eco2-mutants` | The masks the change touched against the `[frozen]` list and that check seen failing on two wrong lists, the release and ECO netlists compared point by point and that comparison seen failing on a wrong cut, the bench cases on both RTLs, the register and smoke unit benches with `+eco2`, the cases on a netlist and seen failing on release 1.2's, and the sign-off's function checks on the patched copy |
 | `make eco2-drc-draws`, `eco2-drc-windows`, `eco2-spares-list`, `eco2-picture` | Further DRC draws with other seeds and the rerouted nets their windows reached, the spare list with each cell's use, the picture of the change |
 | `make r12-final`, `r12-gds`, `r12-views`, `r12-views-commit` | Release 1.2 from ECO 1's synthesis to fill, then its GDS and views (committed as `views/flexen_nie_r12*`) |
 | `make r12-spares-list`, `r12-chain-table`, `r12-picture`, `r12-power-groups`, `r12-correlation` | The spare cell list, the scan chain table, the layout picture, power by cell group and the router's slacks beside the sign-off's, for release 1.2's record |
