@@ -117,9 +117,13 @@ signoff-eco2: eco2-final $(ECO2_SRC)/applied
 
 # The masks that the change touched, net by net, against release 1.2's final DEF. The masks kept are those that
 # the sign-off configuration's [frozen] layers names, and every unchanged mask must be named there.
+# $(call eco2_mask_check,CONFIGURATION,REPORT)
+eco2_mask_check = python3 scripts/def_layers.py --start $(ECO2_START).def --final $(ECO2_BUILD)/final.def \
+  --tech-lef $(TECH_LEF) --config $(1) > $(2)
+
 eco2-layers: eco2-final
-	python3 scripts/def_layers.py --start $(ECO2_START).def --final $(ECO2_BUILD)/final.def --tech-lef $(TECH_LEF) \
-	  --config signoff/$(ECO2).toml > $(ECO2_BUILD)/layers.txt || { grep -v '^net ' $(ECO2_BUILD)/layers.txt; exit 1; }
+	$(call eco2_mask_check,signoff/$(ECO2).toml,$(ECO2_BUILD)/layers.txt) \
+	  || { grep -v '^net ' $(ECO2_BUILD)/layers.txt; exit 1; }
 	@grep -v '^net ' $(ECO2_BUILD)/layers.txt
 
 # The mask check must fail, with the line that each case expects, on a configuration that leaves an unchanged mask
@@ -130,8 +134,7 @@ eco2-layers-test: eco2-final
 	@for case in $(ECO2_LAYER_CASES); do \
 	  sed -f $$case signoff/$(ECO2).toml > $(ECO2_BUILD)/layers_case.toml; \
 	  if cmp -s signoff/$(ECO2).toml $(ECO2_BUILD)/layers_case.toml; then echo "$$case: changes nothing"; exit 1; fi; \
-	  if python3 scripts/def_layers.py --start $(ECO2_START).def --final $(ECO2_BUILD)/final.def --tech-lef $(TECH_LEF) \
-	    --config $(ECO2_BUILD)/layers_case.toml > $(ECO2_BUILD)/layers_case.txt; then \
+	  if $(call eco2_mask_check,$(ECO2_BUILD)/layers_case.toml,$(ECO2_BUILD)/layers_case.txt); then \
 	    echo "$$case: the mask check passed"; exit 1; fi; \
 	  expected="$$(sed -n 's/^# expect: //p' $$case)"; \
 	  grep -qF "$$expected" $(ECO2_BUILD)/layers_case.txt || { echo "$$case: failed without '$$expected'"; exit 1; }; \
