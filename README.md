@@ -175,7 +175,9 @@ the change also kept. CI (`.ci/run`, 15 steps) passes on a clean clone
 with an empty HOME, in 16 min 21 s on 3da993c on a machine that ran
 nothing else. The commits after 834230c change tests
 that no build or sign-off step reads (the unit benches' `+eco2`,
-`make eco2-unit-test` and its CI step), documents and records.
+`make eco2-unit-test` and its CI step), one make variable that the
+mask check `make eco2-layers` and its self-test now share (the same report,
+run on the working build), documents and records.
 The RTL is frozen at c4ed982 (doc/plan.rst, "RTL freeze"), and later changes
 are ECOs made by patches in `eco/`. The outline is fixed in the floorplan's
 settings at the core of 335.45 x 157.68 um that 52% of the frozen scan
