@@ -181,6 +181,36 @@ eco2-drc-windows: eco2-layers
 	  > $(ECO2_BUILD)/drc_windows.txt || { tail -5 $(ECO2_BUILD)/drc_windows.txt; exit 1; }
 	@grep -v '^draw .* window' $(ECO2_BUILD)/drc_windows.txt
 
+# DRC ON THE WINDOWS THAT NO DRAW REACHED
+# The sign-off's draw and seeds 1 to 24 left two windows on the change's nets undrawn (runs/eco2.rst, "DRC draws").
+# The kit's own deck runs on each of them, cut with a halo from release 1.2's GDS and from ECO 2's, and a marker
+# inside ECO 2's window that release 1.2's lacks fails. This stands beside the sign-off's drc, not for it.
+ECO2_DRC_CLIPS ?= 12,4 15,2
+ECO2_DRC_DECK := $(PLATFORM_DIR)/drc/asap7.lydrc
+
+# $(call eco2_drc_clip_check,WINDOWS,WORK FOLDER,EXTRA ARGUMENTS)
+eco2_drc_clip_check = $(PYTHON_EXE) scripts/drc_clips.py --base $(ECO2_START).gds --eco $(ECO2_BUILD)/final.gds \
+  --def $(ECO2_BUILD)/final.def --deck $(ECO2_DRC_DECK) $(foreach window,$(1),--window $(window)) --work $(2) $(3)
+
+.PHONY: eco2-drc-clips eco2-drc-clips-test
+
+eco2-drc-clips: eco2-gds r12-gds
+	$(call eco2_drc_clip_check,$(ECO2_DRC_CLIPS),$(ECO2_BUILD)/drc_clips) > $(ECO2_BUILD)/drc_clips.txt \
+	  || { cat $(ECO2_BUILD)/drc_clips.txt; exit 1; }
+	@cat $(ECO2_BUILD)/drc_clips.txt
+
+# The clip check must fail, with the line that the case expects, when the case's shapes are added to ECO 2's cut.
+ECO2_DRC_CLIP_CASE := tests/cases/eco2_drc_clip_m2_sliver.txt
+
+eco2-drc-clips-test: eco2-gds r12-gds
+	@if $(call eco2_drc_clip_check,$(firstword $(ECO2_DRC_CLIPS)),$(ECO2_BUILD)/drc_clips_test,--add-shapes \
+	  $(ECO2_DRC_CLIP_CASE)) > $(ECO2_BUILD)/drc_clips_test.txt; then \
+	  echo "$(ECO2_DRC_CLIP_CASE): the clip check passed"; exit 1; fi; \
+	expected="$$(sed -n 's/^# expect: //p' $(ECO2_DRC_CLIP_CASE))"; \
+	grep -qF "$$expected" $(ECO2_BUILD)/drc_clips_test.txt \
+	  || { cat $(ECO2_BUILD)/drc_clips_test.txt; echo "$(ECO2_DRC_CLIP_CASE): failed without '$$expected'"; exit 1; }; \
+	echo "$(ECO2_DRC_CLIP_CASE): failed as it must: $$expected"
+
 # The spares that the change wired and the nets it rerouted, over release 1.2's die.
 .PHONY: eco2-picture
 
