@@ -294,7 +294,11 @@ the check or run that covers it.
      - Further runs of the sign-off's ``drc`` with other ``--seed`` values,
        until the draws cover every rerouted net. A net that no draw reached
        is listed as not checked.
-     - The seeds, windows and nets in runs/eco2.rst, "DRC draws".
+     - The seeds, windows and nets in runs/eco2.rst, "DRC draws". Two
+       windows on the change's nets were never drawn in 25 draws; the
+       kit's deck, run by ``make eco2-drc-clips`` on both cut from release
+       1.2 and ECO 2, finds no marker that release 1.2 lacks, and that is
+       listed as the project's check, not the sign-off's.
    * - E3
      - The CI additions would not fit its time, and the final-netlist
        comparison needs routed databases that CI never builds.

@@ -489,8 +489,10 @@ What was not checked
 - The cut may read a net that carries a register which the new function
   does not read; ``reg_err``'s does (``u_apb_bridge.reg_write``, above). A
   rule that keeps nets to the new function's registers was not written.
-- DRC judges drawn windows only; two windows on the change's nets were
-  never drawn ("DRC draws").
+- The sign-off's DRC judges drawn windows only; two windows on the change's
+  nets were never drawn in 25 draws. The kit's deck, run by the project on
+  both cut from release 1.2 and ECO 2, finds no marker that release 1.2
+  lacks ("DRC draws"), but that is not the sign-off's verdict.
 - The gate-level cases run from X without delays.
 - The spare flops were not used, so the change says nothing of a new
   register made from a spare.
@@ -546,9 +548,55 @@ windows that the change's wiring touches were drawn. Five more draws, with
 seeds 8 to 12 (``make eco2-drc-draws ECO2_DRC_SEEDS="8 9 10 11 12"``, on the
 same final GDS, after run ``release13``), passed and drew neither of the
 two others; ``make eco2-drc-windows ECO2_DRC_SEEDS="1 2 3 4 5 6 7 8 9 10 11
-12"`` gives the same three lines as above. The parts of the change's nets
-in the two windows at (119.9, 38.1) and (149.9, 19.1) um, where
-``reg_err``'s new nets run west, were therefore not checked by the deck.
-The router's own check found no violation there and ``check_wiring`` no
-fault. The make target's default seeds stay 1 to 7, the draws that reached
-a net.
+12"`` gives the same three lines as above. The make target's default seeds
+stay 1 to 7, the draws that reached a net.
+
+On a working build rebuilt from commit 512341a (final DEF and netlist
+939f1a7e... and 3207eee0..., as in run ``release13b``), the default draw
+was run again (``signoff run signoff/flexen_nie_eco2.toml --only drc``,
+PASS, 1,955 s, the same 23 windows on the change's nets), and seeds 13 to 24
+were started. Each of those twelve runs was stopped once its 116 windows had
+been cut, before its deck had judged them: ``scripts/drc_windows.py`` read
+the cut windows, and none of the twelve held either of the two windows. They
+therefore count as no draw and passed nothing. In 25 draws (the default and
+seeds 1 to 24) the two windows were never drawn, against the fifth of the die
+that each draw takes; no further seeds were tried.
+
+Windows that no draw reached
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco2-drc-clips`` runs the kit's own KLayout deck (the flow's
+``asap7.lydrc``, the deck that the sign-off's ``drc`` also reads) on the two
+windows, each cut with a 2 um halo from release 1.2's final GDS and from
+ECO 2's, and fails on a marker inside ECO 2's window that release 1.2's lacks
+at the same rule and place (``scripts/drc_clips.py``). Markers of the rules
+that stock blocks break lie in both and are counted, not judged. It also
+names the layers whose shapes differ inside each window. This is a project
+check that stands beside the sign-off's ``drc``, not a sign-off result. On
+the same working build, with the check as committed in 8b5d72a:
+
+.. code-block:: text
+
+   window_12_4: layers whose shapes differ inside the window: 30/0 35/0 40/0
+   window_12_4 (119.9, 38.1) to (129.9, 47.6) um: 0 new markers, 0 gone, 853 in both
+   window_15_2: layers whose shapes differ inside the window: none
+   window_15_2 (149.9, 19.1) to (159.9, 28.6) um: 0 new markers, 0 gone, 1054 in both
+   DRC CLIPS: PASS 2 of 2 windows with no marker that the release lacks
+
+In the window at (119.9, 38.1) um the change moved M3, V3 and M4 shapes
+(GDS layers 30, 35 and 40), and the deck finds the same 853 markers there
+as in release 1.2, all of rules that stock blocks break. In the window at
+(149.9, 19.1) um no shape differs from release 1.2: the rerouted nets that
+pass there kept their wires in it. ``make eco2-drc-clips-test`` adds a
+10 nm wide M2 sliver (``tests/cases/eco2_drc_clip_m2_sliver.txt``) to ECO 2's
+cut of the first window, and the check fails on it as it must (the first of
+its eight new markers, and its last line)::
+
+   new M2.W.1 at (124.000, 42.000) to (124.010, 42.066) um
+   DRC CLIPS: FAIL 0 of 1 windows with no marker that the release lacks
+
+The sign-off's deck has judged neither window: the clip check reads the
+kit's deck on a cut, with its own window edges, and judges only what the
+change added against release 1.2, which its own draws may not have reached
+either. The router's own check found no violation there and
+``check_wiring`` no fault.

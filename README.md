@@ -177,7 +177,10 @@ nothing else. The commits after 834230c change tests
 that no build or sign-off step reads (the unit benches' `+eco2`,
 `make eco2-unit-test` and its CI step), one make variable that the
 mask check `make eco2-layers` and its self-test now share (the same report,
-run on the working build), documents and records.
+run on the working build), the DRC clip check on the two windows that no
+draw reached (`make eco2-drc-clips`, its self-test and
+`scripts/drc_clips.py`, which no build or sign-off step reads), documents
+and records.
 The RTL is frozen at c4ed982 (doc/plan.rst, "RTL freeze"), and later changes
 are ECOs made by patches in `eco/`. The outline is fixed in the floorplan's
 settings at the core of 335.45 x 157.68 um that 52% of the frozen scan
@@ -295,9 +298,14 @@ Open and weak:
   cluster has one AND2 and one OR2.
 - ECO 2's DRC rests on the sign-off's draw and twelve further draws (seeds
   1 to 12), whose windows reached all 35 rerouted nets and 47 of the 49
-  windows that the change's wiring touches. Seeds 8 to 12 drew neither of
-  the other two, and the parts of its nets there were not checked by the
-  deck (runs/eco2.rst, "DRC draws").
+  windows that the change's wiring touches. No draw reached the other two:
+  seeds 8 to 12 drew neither, and neither did seeds 13 to 24, whose runs were
+  stopped once their windows were cut. The sign-off's deck has therefore not
+  judged them. `make eco2-drc-clips` runs the kit's deck on both, cut from
+  release 1.2's GDS and from ECO 2's, and finds no marker that release 1.2
+  lacks (one window has changed M3, V3 and M4 shapes, the other none);
+  `make eco2-drc-clips-test` shows it failing on an added M2 sliver. That is
+  the project's check, not the sign-off's (runs/eco2.rst, "DRC draws").
 - `reg_err`'s change reads the load mux of `access_write`, which also
   carries `u_apb_bridge.reg_write` from `pclk`. The decode term blocks it
   logically and the bridge holds it through every access, and the sign-off
@@ -392,6 +400,7 @@ not in CI. Other targets:
 | `make eco2-final`, `eco2-gds`, `eco2-views`, `eco2-views-commit` | ECO 2: the patched copy, its synthesis, the changed registers, the arrivals and the cut (`eco2-cut`), and the wiring of the spares on release 1.2's database, then its GDS and views (committed as `views/flexen_nie_eco2*`) |
 | `make eco2-layers`, `eco2-layers-test`, `eco2-equivalence`, `eco2-equivalence-test`, `eco2-bench-test`, `eco2-unit-test`, `eco2-gate-cases`, `eco2-gate-cases-test`, `eco2-mutants` | The masks the change touched against the `[frozen]` list and that check seen failing on two wrong lists, the release and ECO netlists compared point by point and that comparison seen failing on a wrong cut, the bench cases on both RTLs, the register and smoke unit benches with `+eco2`, the cases on a netlist and seen failing on release 1.2's, and the sign-off's function checks on the patched copy |
 | `make eco2-drc-draws`, `eco2-drc-windows`, `eco2-spares-list`, `eco2-picture` | Further DRC draws with other seeds and the rerouted nets their windows reached, the spare list with each cell's use, the picture of the change |
+| `make eco2-drc-clips`, `eco2-drc-clips-test` | The kit's DRC deck on the two windows on ECO 2's nets that no draw reached, cut from release 1.2's and ECO 2's GDS, failing on a marker that release 1.2 lacks, and that check seen failing on an added M2 sliver |
 | `make r12-final`, `r12-gds`, `r12-views`, `r12-views-commit` | Release 1.2 from ECO 1's synthesis to fill, then its GDS and views (committed as `views/flexen_nie_r12*`) |
 | `make r12-spares-list`, `r12-chain-table`, `r12-picture`, `r12-power-groups`, `r12-correlation` | The spare cell list, the scan chain table, the layout picture, power by cell group and the router's slacks beside the sign-off's, for release 1.2's record |
 | `make eco1-final`, `eco1-gds`, `eco1-views`, `eco1-views-commit` | ECO 1: the patched copy, its synthesis, the cone, the placement, routing and fill on release 1.0's database, then its GDS and views (committed as `views/flexen_nie_eco1*`) |
