@@ -172,8 +172,13 @@ and 1.2 byte for byte and signed them off again, and rebuilt release 1.3
 byte for byte as run `release13` (commit 2370349) had built it; that run
 passed too, but its `[frozen]` table did not name V5, V0 and Pad, which
 the change also kept. CI (`.ci/run`, 15 steps) passes on a clean clone
-with an empty HOME, in 16 min 21 s on 3da993c on a machine that ran
-nothing else. The commits after 834230c change tests
+with an empty HOME, in 13 min 10 s on 1d1d1fc on a machine that ran
+nothing else (the longest steps: ECO 1's function checks 202 s, release
+1.2's flow to the scan stitch with its early sign-off 190 s, release 1.0's
+function checks 176 s, its early sign-off 141 s). An earlier run of the
+same commit on the same machine took 26 min 29 s, each long step about
+twice as long; what slowed it was not found. No step had to move out of
+CI for its time. The commits after 834230c change tests
 that no build or sign-off step reads (the unit benches' `+eco2`,
 `make eco2-unit-test` and its CI step), one make variable that the
 mask check `make eco2-layers` and its self-test now share (the same report,
