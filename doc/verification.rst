@@ -916,7 +916,17 @@ default draw put no mutant into the changed lines of ``nie_regs.sv``, so 13
 mutants of them were made by hand on a scratch copy (the refusal stuck at 0
 and at 1, each register-number compare, one bit of each constant, the
 refusal left out of the error, and two wrong ID values), and ``apb_reset``
-failed on all 13. These are not committed and no other seed was drawn.
+failed on all 13. These were not kept. ``make eco2-mutant-cases`` now
+holds 14 such mutants of the changed lines as cases
+(``tests/cases/eco2_mutant_*.sed``: the refusal stuck at 0 and at 1 and
+taken on reads, each of its three compares inverted and its three register
+numbers off by one bit, the global decode in the drive term's place, the
+OR of the two terms made an AND, the refusal left out of the error, and
+the ID at 0x4E490001 and 0x4E490003). On e280389 with the working build,
+``apb_reset`` failed on all 14, each with a PSLVERR or ID error, and
+``make eco2-mutant-cases-test`` showed the check failing on a change to a
+comment, which no run can catch. Other seeds of the sign-off's draw were
+started and stopped before their mutants ran, so no other draw was read.
 
 Unit benches
 ^^^^^^^^^^^^

@@ -101,6 +101,47 @@ eco2-mutants: eco2-src
 	signoff run signoff/$(ECO2).toml -j $(ECO2_SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/$(ECO2)_mutants
 
+# MUTANT CASES
+# The sign-off's draw of mutants put none into the lines that ECO 2 changes, so each case in tests/cases/eco2_mutant_*.sed
+# mutates one of those lines of ECO 2's nie_regs.sv, and the bench's apb_reset run, one of the twelve, must fail on
+# it. The self-test gives the same rule a change to a comment, which must make it report that the run passed.
+.PHONY: eco2-mutant-cases eco2-mutant-cases-test
+
+ECO2_MUTANT_DIR = $(ECO2_BUILD)/mutant_cases
+ECO2_MUTANT_RUN := apb_reset
+ECO2_MUTANT_SELFTEST := eco2_mutant_comment_only
+ECO2_MUTANTS := $(filter-out $(ECO2_MUTANT_SELFTEST),$(basename $(notdir $(wildcard tests/cases/eco2_mutant_*.sed))))
+
+define eco2_newline
+
+
+endef
+
+# $(call eco2_mutant_case,CASE): fails unless the case changes nie_regs.sv and the run then fails; prints the first error
+define eco2_mutant_case
+rm -rf $(ECO2_MUTANT_DIR)/$(1) && mkdir -p $(ECO2_MUTANT_DIR)/$(1)
+cp $(ECO2_SRC)/rtl/*.sv $(ECO2_MUTANT_DIR)/$(1)/
+sed -i -f tests/cases/$(1).sed $(ECO2_MUTANT_DIR)/$(1)/nie_regs.sv
+@if cmp -s $(ECO2_SRC)/rtl/nie_regs.sv $(ECO2_MUTANT_DIR)/$(1)/nie_regs.sv; then \
+  echo "eco2-mutant-cases: $(1).sed changed nothing"; exit 1; fi
+printf '`timescale 1ns/1ps\n' > $(ECO2_MUTANT_DIR)/$(1)/timescale.sv
+@if $(call bench_run,$(ECO2_MUTANT_DIR)/$(1),$(ECO2_MUTANT_DIR)/$(1),$(ECO2_BENCH_FILES),$(ECO2_MUTANT_RUN),$(ECO2_MUTANT_DIR)/$(1)/run.log); then \
+  echo "eco2-mutant-cases: the $(ECO2_MUTANT_RUN) run passed with $(1)"; exit 1; fi
+@grep -q '^BENCH FAIL' $(ECO2_MUTANT_DIR)/$(1)/run.log || { \
+  tail -5 $(ECO2_MUTANT_DIR)/$(1)/run.log; echo "eco2-mutant-cases: $(1): the run ended without BENCH FAIL"; exit 1; }
+@echo "$(1): $$(grep -m 1 -i error $(ECO2_MUTANT_DIR)/$(1)/run.log)"
+endef
+
+eco2-mutant-cases: eco2-src
+	$(foreach case,$(ECO2_MUTANTS),$(call eco2_mutant_case,$(case))$(eco2_newline))
+	@echo "eco2-mutant-cases: PASS, $(words $(ECO2_MUTANTS)) mutants, each failed the $(ECO2_MUTANT_RUN) run"
+
+eco2-mutant-cases-test: eco2-src
+	@if $(MAKE) --no-print-directory eco2-mutant-cases ECO2_MUTANTS=$(ECO2_MUTANT_SELFTEST) \
+	  > $(ECO2_BUILD)/mutant_cases_test.log 2>&1; then \
+	  echo "eco2-mutant-cases-test: the check passed on $(ECO2_MUTANT_SELFTEST)"; exit 1; fi
+	grep -m 1 -F 'the $(ECO2_MUTANT_RUN) run passed with $(ECO2_MUTANT_SELFTEST)' $(ECO2_BUILD)/mutant_cases_test.log
+
 # GATE-LEVEL CASES
 # The same cases on a netlist with the kit's cell models, from X and without timing. The bench ties the scan ports
 # off as the functional mode does. The cell model list is made by the checks' own rule, in the ECO's folder.

@@ -405,6 +405,7 @@ not in CI. Other targets:
 | `make eco2-final`, `eco2-gds`, `eco2-views`, `eco2-views-commit` | ECO 2: the patched copy, its synthesis, the changed registers, the arrivals and the cut (`eco2-cut`), and the wiring of the spares on release 1.2's database, then its GDS and views (committed as `views/flexen_nie_eco2*`) |
 | `make eco2-layers`, `eco2-layers-test`, `eco2-equivalence`, `eco2-equivalence-test`, `eco2-bench-test`, `eco2-unit-test`, `eco2-gate-cases`, `eco2-gate-cases-test`, `eco2-mutants` | The masks the change touched against the `[frozen]` list and that check seen failing on two wrong lists, the release and ECO netlists compared point by point and that comparison seen failing on a wrong cut, the bench cases on both RTLs, the register and smoke unit benches with `+eco2`, the cases on a netlist and seen failing on release 1.2's, and the sign-off's function checks on the patched copy |
 | `make eco2-drc-draws`, `eco2-drc-windows`, `eco2-spares-list`, `eco2-picture` | Further DRC draws with other seeds and the rerouted nets their windows reached, the spare list with each cell's use, the picture of the change |
+| `make eco2-mutant-cases`, `eco2-mutant-cases-test` | 14 mutants of ECO 2's changed lines, each of which must fail the bench's `apb_reset` run, and that check seen failing on a change to a comment |
 | `make eco2-drc-clips`, `eco2-drc-clips-test` | The kit's DRC deck on the two windows on ECO 2's nets that no draw reached, cut from release 1.2's and ECO 2's GDS, failing on a marker that release 1.2 lacks, and that check seen failing on an added M2 sliver |
 | `make r12-final`, `r12-gds`, `r12-views`, `r12-views-commit` | Release 1.2 from ECO 1's synthesis to fill, then its GDS and views (committed as `views/flexen_nie_r12*`) |
 | `make r12-spares-list`, `r12-chain-table`, `r12-picture`, `r12-power-groups`, `r12-correlation` | The spare cell list, the scan chain table, the layout picture, power by cell group and the router's slacks beside the sign-off's, for release 1.2's record |
