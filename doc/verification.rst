@@ -922,7 +922,8 @@ holds 14 such mutants of the changed lines as cases
 taken on reads, each of its three compares inverted and its three register
 numbers off by one bit, the global decode in the drive term's place, the
 OR of the two terms made an AND, the refusal left out of the error, and
-the ID at 0x4E490001 and 0x4E490003). On e280389 with the working build,
+the ID at 0x4E490001 and 0x4E490003). With the target and cases as
+committed in 4c2cd1f, run in the working build before that commit,
 ``apb_reset`` failed on all 14, each with a PSLVERR or ID error, and
 ``make eco2-mutant-cases-test`` showed the check failing on a change to a
 comment, which no run can catch. Other seeds of the sign-off's draw were
