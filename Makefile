@@ -286,6 +286,7 @@ report-route: $(BUILD)/final.odb
 # Included last, because their rules name the release's settings above.
 include eco/eco.mk
 include eco/eco2.mk
+include eco/eco3.mk
 include scripts/eco_equiv.mk
 include scripts/eco_picture.mk
 include tests/eco1.mk
