@@ -291,4 +291,5 @@ include scripts/eco_equiv.mk
 include scripts/eco_picture.mk
 include tests/eco1.mk
 include tests/eco2.mk
+include tests/eco3.mk
 include flow/r12/r12.mk

@@ -1,0 +1,640 @@
+--- a/tb/flexen_nie_tb.sv
++++ b/tb/flexen_nie_tb.sv
+@@ -1427,7 +1427,8 @@
+   end
+ 
+   // APB MASTER
+-  bit apb_abort = 0;
++  bit      apb_abort = 0;
++  realtime apb_start_time = 0;
+ 
+   task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                             output logic [31:0] rdata, output bit error, output bit aborted);
+@@ -1442,6 +1443,7 @@
+     apb_paddr <= addr;
+     apb_pwdata <= wdata;
+     @(posedge pclk);
++    apb_start_time = $realtime;
+     if (apb_abort) begin
+       aborted = 1;
+       return;
+@@ -1490,6 +1492,37 @@
+       fail($sformatf("register %h reads %h, expected %h (mask %h)", addr, data, expected, mask));
+   endtask
+ 
++  // END OF A CORE RESET
++  // The APB side learns that a core reset has ended only through a synchronizer, so an access whose PSEL is
++  // first seen high at one of the first RESET_REFUSAL_PCLK edges of pclk after rst_n rises may still be refused.
++  // Edges are counted from 1 at the first edge after the release and from 0 back for the ones before it.
++  localparam real PCLK_NS = 10.0;
++  localparam int  RESET_REFUSAL_PCLK = 4;
++
++  realtime release_time = 0;
++  realtime pclk_edge_time = 0;
++
++  always @(posedge rst_n)
++    release_time = $realtime;
++
++  always @(posedge pclk)
++    pclk_edge_time = $realtime;
++
++  function automatic int pclk_edge_index(realtime when, realtime released);
++    return int'($ceil((when - released) / PCLK_NS));
++  endfunction
++
++  function automatic int access_start_edge();
++    return pclk_edge_index(apb_start_time, release_time);
++  endfunction
++
++  // A refusal is allowed only for an access that starts at or before the last edge of the window.
++  function automatic void check_refusal(string what);
++    if (access_start_edge() > RESET_REFUSAL_PCLK)
++      fail($sformatf("%s refused, although it started %0d pclk edges after rst_n rose, past the %0d of the reset window",
++                     what, access_start_edge(), RESET_REFUSAL_PCLK));
++  endfunction
++
+   // SEQUENCES
+   // The main thread acts on falling edges and the forked feeders a quarter
+   // period after rising ones, so that neither meets the agents or the other.
+@@ -1565,10 +1598,16 @@
+ 
+   task automatic wait_ready();
+     logic [31:0] data;
++    bit          error;
++    bit          aborted;
+     int          polls;
+     polls = 0;
+     do begin
+-      apb_read(REG_STATUS, data);
++      apb_access(0, REG_STATUS, '0, data, error, aborted);
++      if (error) begin
++        check_refusal("STATUS read after the core reset");
++        data = '0;
++      end
+       polls++;
+       if (polls > 100)
+         abort_run("STATUS.READY never rose");
+@@ -2337,17 +2376,19 @@
+     if (c.fetched || behind.fetched)
+       fail("a 3-page command went ahead with all 32 lists held");
+ 
+-    // The flush of a drive gives up its command held for a list, keeps FLUSHING
+-    // set until that command's 0x0008 is transferred, and ends while every
+-    // list is still held
++    // The flush of a drive gives up its command held for a list and ends
++    // while every list is still held. The command turns into a rejection at
++    // the disable and no longer holds the flush, so with no other command of
++    // the drive outstanding, FLUSHING falls before its 0x0008 is transferred.
+     expect_flush(9);
+     apb_write(drive_reg(9, DRV_CTRL), ctrl_shadow[9]);
+     disable_cycle[9] = cycle;
+     wait_cycles(1000);
+     apb_read(drive_reg(9, DRV_STATE), data);
+-    if (data[1:0] != 2'b10)
+-      fail($sformatf("drive 9 STATE %h with the completion of its held command not yet taken, expected FLUSHING", data));
++    if (data !== 32'h8000_0000)
++      fail($sformatf("drive 9 STATE %h with the completion of its held command not yet taken, expected 80000000", data));
+     cpl_stall_percent = 0;
++    wait_completed(c.tag);
+     wait_flushed(9);
+     if (by_tag.exists(c.tag))
+       fail($sformatf("drive 9: tag %04h held for a list outlived the flush", c.tag));
+@@ -3545,6 +3586,525 @@
+ 
+   int run_limit_cycles = 400000;
+ 
++  // FLUSH BEHIND A COMMAND OF ANOTHER DRIVE
++  // The first two drives hold all 32 lists with commands their drives have
++  // fetched but not completed. A three-page command of the third drive waits
++  // in the intake for a list, with a command of the first drive behind it.
++  localparam int FLUSH_FIRST = 2;
++  localparam int FLUSH_SECOND = 7;
++  localparam int FLUSH_OTHER = 11;
++  localparam int FLUSH_LIMIT_CYCLES = 5000;
++
++  int     flush_drives [3] = '{FLUSH_FIRST, FLUSH_SECOND, FLUSH_OTHER};
++  longint completion_cycle [int];
++
++  always @(posedge clk) begin : completion_times
++    if (rst_n && rc_cpl_valid && rc_cpl_ready)
++      completion_cycle[int'(rc_cpl_data[15:0])] = cycle;
++  end
++
++  // Polls STATE until FLUSHING falls and gives up limit cycles after the disable.
++  task automatic wait_flushing_falls(int d, int limit);
++    logic [31:0] data;
++    do begin
++      apb_read(drive_reg(d, DRV_STATE), data);
++      if (data[1] && cycle - disable_cycle[d] > limit)
++        abort_run($sformatf("FLUSHING of drive %0d still set %0d cycles after its disable (STATE %h)", d,
++                            cycle - disable_cycle[d], data));
++    end while (data[1]);
++  endtask
++
++  function automatic string completion_span(int tags [$]);
++    longint first;
++    longint last;
++    first = -1;
++    last = -1;
++    foreach (tags[i]) begin
++      if (!completion_cycle.exists(tags[i]))
++        return "not all completed";
++      if (first < 0 || completion_cycle[tags[i]] < first)
++        first = completion_cycle[tags[i]];
++      if (completion_cycle[tags[i]] > last)
++        last = completion_cycle[tags[i]];
++    end
++    return $sformatf("cycles %0d to %0d", first, last);
++  endfunction
++
++  task automatic flush_behind_other_drive(bit both);
++    nie_command   c;
++    nie_command   waiting;
++    nie_command   behind;
++    nie_command   next;
++    int           first_tags [$];
++    int           second_tags [$];
++    logic [511:0] slot_before;
++    logic [511:0] slot_after;
++    int           slot;
++    int           rings;
++    int           held;
++    int           expected;
++    int           generation;
++    int           waited;
++
++    foreach (flush_drives[i]) begin
++      configure_drive(flush_drives[i], 4'h0, default_db_base(flush_drives[i]), 4'b0001, 4'b0000);
++      enable_drive(flush_drives[i]);
++    end
++
++    // All lists held
++    dm_post_budget[FLUSH_FIRST] = 0;
++    dm_post_budget[FLUSH_SECOND] = 0;
++    for (int i = 0; i < 16; i++) begin
++      c = build_command(STREAM_MAIN, FLUSH_FIRST, 3, 3, 2'b10, 0, 0);
++      send_command(c);
++      first_tags.push_back(c.tag);
++      c = build_command(STREAM_MAIN, FLUSH_SECOND, 3, 3, 2'b10, 0, 0);
++      send_command(c);
++      second_tags.push_back(c.tag);
++    end
++    wait_fetched(FLUSH_FIRST, 16);
++    wait_fetched(FLUSH_SECOND, 16);
++    held = 0;
++    for (int l = 0; l < LISTS; l++)
++      if (list_holder[l] != -1)
++        held++;
++    if (held != LISTS)
++      fail($sformatf("drives %0d and %0d hold %0d lists, expected all 32", FLUSH_FIRST, FLUSH_SECOND, held));
++
++    // List wait, and a command without data behind it
++    slot = dm_tail_abs[FLUSH_FIRST] % 32;
++    read_sq_slot(FLUSH_FIRST, slot, slot_before);
++    rings = tail_rings[FLUSH_FIRST];
++    waiting = build_command(STREAM_MAIN, FLUSH_OTHER, 3, 3, 2'b10, 0, 0);
++    send_command(waiting);
++    behind = build_command(STREAM_MAIN, FLUSH_FIRST, 1, 1, 2'b00, 0);
++    send_command(behind);
++    waited = 0;
++    while (cmd_queue.size() > 0) begin
++      @(negedge clk);
++      waited++;
++      if (waited > 1000)
++        abort_run($sformatf("tag %04h of drive %0d not taken behind the list wait", behind.tag, FLUSH_FIRST));
++    end
++    wait_cycles(300);
++    if (waiting.fetched)
++      fail($sformatf("tag %04h of drive %0d went ahead with all 32 lists held", waiting.tag, FLUSH_OTHER));
++    expected = (behind.gen_accepted - gen_skipped[FLUSH_FIRST]) % 256;
++
++    // Drives stopped and disabled
++    expect_flush(FLUSH_FIRST);
++    apb_write(drive_reg(FLUSH_FIRST, DRV_CTRL), ctrl_shadow[FLUSH_FIRST]);
++    disable_cycle[FLUSH_FIRST] = cycle;
++    if (both) begin
++      expect_flush(FLUSH_SECOND);
++      apb_write(drive_reg(FLUSH_SECOND, DRV_CTRL), ctrl_shadow[FLUSH_SECOND]);
++      disable_cycle[FLUSH_SECOND] = cycle;
++    end
++    wait_flushing_falls(FLUSH_FIRST, FLUSH_LIMIT_CYCLES);
++    if (both)
++      wait_flushing_falls(FLUSH_SECOND, FLUSH_LIMIT_CYCLES);
++    $display("FLUSHING fell %0d cycles after the first disable", cycle - disable_cycle[FLUSH_FIRST]);
++    wait_completed(waiting.tag, FLUSH_LIMIT_CYCLES);
++    wait_completed(behind.tag, FLUSH_LIMIT_CYCLES);
++    wait_flushed(FLUSH_FIRST);
++    if (both)
++      wait_flushed(FLUSH_SECOND);
++    $display("drive %0d flush %s, drive %0d flush %s, tag %04h of drive %0d at cycle %0d, tag %04h of drive %0d at cycle %0d",
++             FLUSH_FIRST, completion_span(first_tags), FLUSH_SECOND, both ? completion_span(second_tags) : "none",
++             waiting.tag, FLUSH_OTHER, completion_cycle[waiting.tag], behind.tag, FLUSH_FIRST,
++             completion_cycle[behind.tag]);
++    if (waiting.list_index < 0)
++      fail($sformatf("tag %04h of drive %0d was served without a list", waiting.tag, FLUSH_OTHER));
++    if (!both) begin
++      if (outstanding[FLUSH_SECOND] != 16)
++        fail($sformatf("drive %0d has %0d commands outstanding after the flush of drive %0d, expected its 16",
++                       FLUSH_SECOND, outstanding[FLUSH_SECOND], FLUSH_FIRST));
++      apb_check(drive_reg(FLUSH_SECOND, DRV_STATE), 32'h1, 32'h3);
++    end
++
++    // No SQE or command ID for the command behind
++    if (tail_rings[FLUSH_FIRST] != rings)
++      fail($sformatf("drive %0d: %0d tail doorbells after tag %04h was taken", FLUSH_FIRST,
++                     tail_rings[FLUSH_FIRST] - rings, behind.tag));
++    enable_drive(FLUSH_FIRST);
++    read_sq_slot(FLUSH_FIRST, slot, slot_after);
++    if (slot_after !== slot_before)
++      fail($sformatf("drive %0d: SQ slot %0d was written after tag %04h was taken", FLUSH_FIRST, slot, behind.tag));
++    next = build_command(STREAM_MAIN, FLUSH_FIRST, 1, 1, 2'b00, 0);
++    send_command(next);
++    while (cmd_queue.size() > 0)
++      @(negedge clk);
++    wait_completed(next.tag);
++    generation = (next.cid >> 5) % 256;
++    if (generation != expected)
++      fail($sformatf("drive %0d: generation %0d after the flush, expected %0d, so tag %04h took a command ID",
++                     FLUSH_FIRST, generation, expected, behind.tag));
++
++    // Traffic on all three drives
++    if (both)
++      enable_drive(FLUSH_SECOND);
++    dm_post_budget[FLUSH_SECOND] = -1;
++    for (int i = 0; i < 60; i++)
++      send_command(random_command(STREAM_MAIN, flush_drives[i % 3], 6, 3));
++    wait_idle();
++    check_counters();
++  endtask
++
++  task automatic run_flush_two_drives();
++    flush_behind_other_drive(1);
++  endtask
++
++  task automatic run_flush_one_drive();
++    flush_behind_other_drive(0);
++  endtask
++
++  // HANDSHAKES AT THE FIRST EDGE OF A CORE RESET
++  // rst_n falls shortly after a clock edge while the bench offers a transfer
++  // on a port, and the bench keeps its side of the port up through the next
++  // edge, which must find the engine's side low. Bit i of a port vector is
++  // port i of handshake_names.
++  localparam real RESET_EDGE_DELAY_NS = 0.1;
++
++  string      handshake_names [10] = '{"rc_cmd_ready", "rc_sg_ready", "s_axi_awready", "s_axi_wready",
++                                        "s_axi_arready", "rc_cpl_valid", "s_axi_bvalid", "s_axi_rvalid",
++                                        "m_axi_awvalid", "m_axi_wvalid"};
++  bit         edge_watch = 0;
++  int         watched_low_edges = 0;
++  logic [9:0] outputs_before_reset = '0;
++  logic [9:0] offered_across_reset = '0;
++
++  function automatic logic [9:0] handshake_outputs();
++    return {m_axi_wvalid, m_axi_awvalid, s_axi_rvalid, s_axi_bvalid, rc_cpl_valid,
++            s_axi_arready, s_axi_wready, s_axi_awready, rc_sg_ready, rc_cmd_ready};
++  endfunction
++
++  function automatic logic [9:0] handshake_partners();
++    return {m_axi_wready, m_axi_awready, s_axi_rready, s_axi_bready, rc_cpl_ready,
++            s_axi_arvalid, s_axi_wvalid, s_axi_awvalid, rc_sg_valid, rc_cmd_valid};
++  endfunction
++
++  always @(posedge clk) begin : reset_edge_watch
++    logic [9:0] outputs;
++    outputs = handshake_outputs();
++    if (!edge_watch || rst_n) begin
++      watched_low_edges = 0;
++      outputs_before_reset = outputs;
++    end else begin
++      watched_low_edges++;
++      if (watched_low_edges == 1)
++        offered_across_reset |= outputs_before_reset & handshake_partners();
++      for (int i = 0; i < 10; i++)
++        if (outputs[i] !== 1'b0)
++          fail($sformatf("%s high at edge %0d of the core reset", handshake_names[i], watched_low_edges));
++    end
++  end
++
++  task automatic reset_after_edge(string what);
++    logic [9:0] offered;
++    $display("core reset %s at cycle %0d", what, cycle);
++    offered_across_reset = '0;
++    edge_watch = 1;
++    @(posedge clk);
++    #(RESET_EDGE_DELAY_NS);
++    rst_n = 1'b0;
++    @(posedge clk);
++    #(RESET_EDGE_DELAY_NS);
++    clear_bench_state();
++    offered = offered_across_reset;
++    for (int i = 0; i < 10; i++)
++      if (offered[i])
++        $display("  %s: transfer offered across the first edge", handshake_names[i]);
++    wait_cycles(20);
++    core_reset_release();
++    edge_watch = 0;
++    after_reset_setup(4);
++  endtask
++
++  task automatic run_reset_edge();
++    axi_write   w;
++    nie_command c;
++    logic [9:0] covered;
++    bring_up(4);
++
++    // Engine ready, every input offered at the edge
++    wait_idle();
++    @(negedge clk);
++    send_command(build_command(STREAM_MAIN, 0, 3, 2, 2'b10, 0));
++    probe_read(17'h00000, 1, 3'd5, 2'b01, 0);
++    w = new();
++    w.addr = 17'h03000;
++    w.strb[0] = '1;
++    queue_write(w);
++    reset_after_edge("with the inputs offered");
++    covered = offered_across_reset;
++
++    // Engine outputs held, and the bench's readies rise at the edge
++    cpl_stall_percent = 100;
++    rready_stall_percent = 100;
++    bready_stall_percent = 100;
++    db_awready_stall_percent = 100;
++    db_wready_stall_percent = 100;
++    c = build_command(STREAM_MAIN, 1, 1, 1, 2'b00, 0);
++    c.nsid = 32'hDEAD_0001;
++    send_command(c);
++    send_command(build_command(STREAM_MAIN, 2, 1, 1, 2'b00, 0));
++    probe_read(17'h00000, 1, 3'd5, 2'b01, 0);
++    w = new();
++    w.addr = 17'h03000;
++    w.strb[0] = '1;
++    queue_write(w);
++    wait_cycles(200);
++    @(negedge clk);
++    cpl_stall_percent = 0;
++    rready_stall_percent = 0;
++    bready_stall_percent = 0;
++    db_awready_stall_percent = 0;
++    db_wready_stall_percent = 0;
++    reset_after_edge("with the outputs held");
++    covered |= offered_across_reset;
++
++    // The engine waiting for a list entry and for write data, both offered at the edge
++    sg_gap_percent = 100;
++    send_command(build_command(STREAM_MAIN, 0, 3, 2, 2'b10, 0));
++    w = new();
++    w.addr = 17'h03000;
++    w.strb[0] = '1;
++    w.id = take_id(w.drive);
++    aw_queue.push_back(w);
++    pending_writes++;
++    wait_cycles(50);
++    @(negedge clk);
++    sg_gap_percent = 0;
++    w_queue.push_back(w);
++    reset_after_edge("with a list entry and write data offered");
++    covered |= offered_across_reset;
++
++    for (int i = 0; i < 10; i++)
++      if (!covered[i])
++        fail($sformatf("%s: no transfer offered across the first edge of a core reset", handshake_names[i]));
++    for (int i = 0; i < 100; i++)
++      send_command(random_command(STREAM_MAIN, i % 4, 6, 3));
++    wait_idle();
++    check_counters();
++  endtask
++
++  // APB ACCESSES AROUND A CORE RESET
++  // A write to WINDOW_HI meets a core reset of 2 to 20 cycles that falls 2 to
++  // 30 cycles after the write's PSEL is first seen high, and in a second
++  // sweep writes start at each pclk edge of a 200-cycle reset. A probe write
++  // starts at a chosen pclk edge after the reset's end to find how long
++  // accesses are still refused, and the first edge past RESET_REFUSAL_PCLK
++  // must be served. The core serves a write no earlier than 15 cycles after
++  // its PSEL is seen (a pclk cycle to the access phase, the request
++  // synchronizer and the decode), so a reset that falls within
++  // APB_WRITE_SERVED_CLK cycles always meets the write unserved.
++  localparam int APB_RESET_OFFSET_FIRST = 2;
++  localparam int APB_RESET_OFFSET_LAST = 30;
++  localparam int APB_RESET_LENGTH_FIRST = 2;
++  localparam int APB_RESET_LENGTH_LAST = 20;
++  localparam int APB_WRITE_SERVED_CLK = 14;
++  localparam int APB_RESET_LONG = 200;
++  localparam int APB_RESET_LONG_OFFSET = 25;
++  localparam int APB_RESET_LONG_EARLIEST = -20;
++
++  int    refused_latest = 0;
++  string refused_latest_case = "";
++  int    refused_by_length [int];
++  int    case_length = 0;
++  bit    case_edge_seen = 0;
++  bit    case_write_done = 0;
++  bit    strict_response = 0;
++
++  task automatic wait_setup_phase();
++    do
++      @(posedge pclk);
++    while (!(apb_psel && !apb_penable));
++  endtask
++
++  function automatic void note_refusal(string what);
++    int start;
++    start = access_start_edge();
++    if (start > refused_latest) begin
++      refused_latest = start;
++      refused_latest_case = what;
++    end
++    if (!refused_by_length.exists(case_length) || start > refused_by_length[case_length])
++      refused_by_length[case_length] = start;
++    check_refusal(what);
++  endfunction
++
++  // Reads WINDOW_HI until the read is served.
++  task automatic read_window_hi(string what, output logic [31:0] data);
++    bit error;
++    bit aborted;
++    int polls;
++    polls = 0;
++    do begin
++      apb_access(0, REG_WINDOW_HI, '0, data, error, aborted);
++      if (error)
++        note_refusal({"read of WINDOW_HI after ", what});
++      polls++;
++      if (polls > 20)
++        abort_run($sformatf("WINDOW_HI still refused after %s", what));
++    end while (error);
++  endtask
++
++  // One core reset of length cycles that falls offset cycles after the pclk
++  // edge at which a write to WINDOW_HI has PSEL first seen high, or after a
++  // pclk edge when there is no such write. The probe write starts at pclk
++  // edge probe of the reset's end if the first write has ended by then.
++  task automatic window_reset_case(int offset, int length, bit with_write, bit with_probe, int probe,
++                                   output bit probed, output bit probe_error, output int write_end);
++    logic [31:0] value;
++    logic [31:0] probe_value;
++    logic [31:0] rdata;
++    logic [31:0] data;
++    logic [31:0] expected;
++    bit          error;
++    bit          aborted;
++    realtime     opened;
++    realtime     fall;
++    realtime     first_after;
++    realtime     start_call;
++    realtime     write_end_time;
++    string       what;
++
++    what = $sformatf("a core reset of %0d cycles %0d cycles after %s", length, offset,
++                     with_write ? "the write's PSEL" : "a pclk edge");
++    value = 32'hC0DE_0000 | (32'(offset) << 8) | 32'(length);
++    probe_value = 32'hBEEF_0000 | 32'(probe + 100);
++    case_length = length;
++    apb_write(REG_WINDOW_HI, 32'h5A5A_0000 | 32'(offset * 32 + length));
++    probed = 0;
++    probe_error = 0;
++    error = 0;
++    case_edge_seen = 0;
++    case_write_done = !with_write;
++    write_end_time = $realtime;
++    fork
++      if (with_write) begin
++        apb_access(1, REG_WINDOW_HI, value, rdata, error, aborted);
++        write_end_time = $realtime;
++        case_write_done = 1;
++      end
++      begin
++        if (with_write)
++          wait_setup_phase();
++        else
++          @(posedge pclk);
++        opened = $realtime;
++        case_edge_seen = 1;
++        repeat (offset - 1)
++          @(negedge clk);
++        core_reset_assert();
++        repeat (length - 1)
++          @(negedge clk);
++        core_reset_release();
++      end
++      if (with_probe) begin
++        wait (case_edge_seen);
++        fall = ($floor(opened / period_ns) + offset) * period_ns;
++        first_after = opened + $ceil((fall + length * period_ns - opened) / PCLK_NS) * PCLK_NS;
++        start_call = first_after + (probe - 1) * PCLK_NS - 1.5 * PCLK_NS;
++        if ($realtime <= start_call) begin
++          #(start_call - $realtime);
++          if (case_write_done) begin
++            probed = 1;
++            apb_access(1, REG_WINDOW_HI, probe_value, rdata, probe_error, aborted);
++          end
++        end
++      end
++    join
++    write_end = pclk_edge_index(write_end_time, release_time);
++
++    if (with_write && !error && (strict_response || offset <= APB_WRITE_SERVED_CLK))
++      fail($sformatf("write of %h to WINDOW_HI ended OKAY across %s, expected PSLVERR", value, what));
++    if (probed) begin
++      if (access_start_edge() != probe)
++        fail($sformatf("probe write started at pclk edge %0d of the reset's end, planned at %0d",
++                       access_start_edge(), probe));
++      if (probe_error && probe >= 1)
++        note_refusal($sformatf("write at pclk edge %0d after %s", probe, what));
++      if (!probe_error && probe <= 0)
++        fail($sformatf("write of %h starting at pclk edge %0d of the reset's end ended OKAY across %s, expected PSLVERR",
++                       probe_value, probe, what));
++    end
++
++    read_window_hi(what, data);
++    expected = (probed && !probe_error) ? probe_value : 32'h0;
++    if (with_write && data == value)
++      fail($sformatf("write of %h to WINDOW_HI ended %s across %s, and WINDOW_HI reads it after the reset",
++                     value, error ? "with PSLVERR" : "OKAY", what));
++    else if (probed && probe_error && data == probe_value)
++      fail($sformatf("write of %h starting at pclk edge %0d ended with PSLVERR across %s, and WINDOW_HI reads it",
++                     probe_value, probe, what));
++    else if (data != expected)
++      fail($sformatf("WINDOW_HI reads %h after %s, expected %h", data, what, expected));
++  endtask
++
++  task automatic report_window();
++    foreach (refused_by_length[length])
++      $display("reset of %0d cycles: latest refused start at pclk edge %0d after rst_n rose", length,
++               refused_by_length[length]);
++    $display("reset window: latest refused start at pclk edge %0d after rst_n rose (%s), bound %0d",
++             refused_latest, (refused_latest_case == "") ? "no refusal after the release" : refused_latest_case,
++             RESET_REFUSAL_PCLK);
++  endtask
++
++  // Probes every pclk edge from first to one past the window.
++  task automatic probe_after_reset(int offset, int length, bit with_write, int first);
++    bit probed;
++    bit probe_error;
++    int write_end;
++    for (int probe = first; probe <= RESET_REFUSAL_PCLK + 1; probe++) begin
++      window_reset_case(offset, length, with_write, 1, probe, probed, probe_error, write_end);
++      if (probe > RESET_REFUSAL_PCLK) begin
++        if (!probed)
++          fail($sformatf("no probe write at pclk edge %0d after a %0d-cycle core reset", probe, length));
++        else if (probe_error)
++          fail($sformatf("write at pclk edge %0d after a core reset of %0d cycles %0d cycles after %s: PSLVERR, expected OKAY",
++                         probe, length, offset, with_write ? "a write's PSEL" : "a pclk edge"));
++      end
++    end
++  endtask
++
++  task automatic run_apb_reset_short();
++    bit probed;
++    bit probe_error;
++    int write_end;
++    run_limit_cycles = 20000000;
++    for (int offset = APB_RESET_OFFSET_FIRST; offset <= APB_RESET_OFFSET_LAST; offset++)
++      for (int length = APB_RESET_LENGTH_FIRST; length <= APB_RESET_LENGTH_LAST; length++) begin
++        window_reset_case(offset, length, 1, 0, 0, probed, probe_error, write_end);
++        if (strict_response)
++          continue;
++        probe_after_reset(offset, length, 1, (write_end < 0) ? 1 : write_end + 2);
++        probe_after_reset(offset, length, 0, 1);
++      end
++    report_window();
++  endtask
++
++  // Every write that waits across the reset, served or not, must end with PSLVERR.
++  task automatic run_apb_reset_response();
++    strict_response = 1;
++    run_apb_reset_short();
++  endtask
++
++  task automatic run_apb_reset_long();
++    bit probed;
++    bit probe_error;
++    int write_end;
++    for (int probe = APB_RESET_LONG_EARLIEST; probe <= RESET_REFUSAL_PCLK + 1; probe++) begin
++      window_reset_case(APB_RESET_LONG_OFFSET, APB_RESET_LONG, 0, 1, probe, probed, probe_error, write_end);
++      if (!probed)
++        fail($sformatf("no write at pclk edge %0d of the end of a %0d-cycle core reset", probe, APB_RESET_LONG));
++      else if (probe > RESET_REFUSAL_PCLK && probe_error)
++        fail($sformatf("write at pclk edge %0d after a %0d-cycle core reset: PSLVERR, expected OKAY", probe,
++                       APB_RESET_LONG));
++    end
++    report_window();
++  endtask
++
+   // WATCHDOG
+   initial begin
+     wait (cycle > 0);
+@@ -3590,6 +4150,12 @@
+       "ignored_writes":  run_ignored_writes();
+       "accepted_writes": run_accepted_writes();
+       "block_id":        run_block_id();
++      "flush_two_drives": run_flush_two_drives();
++      "flush_one_drive":  run_flush_one_drive();
++      "reset_edge":       run_reset_edge();
++      "apb_reset_short":  run_apb_reset_short();
++      "apb_reset_long":   run_apb_reset_long();
++      "apb_reset_response": run_apb_reset_response();
+       default:        abort_run($sformatf("unknown test %s", test_name));
+     endcase
+     wait_cycles(20);
