@@ -146,24 +146,27 @@
  );
  
    typedef enum logic [2:0] {
-@@ -52,6 +53,16 @@
+@@ -52,6 +53,19 @@
      .data_out (core_reset_seen)
    );
  
 +  // RESET STATE ACKNOWLEDGE
 +  // Raised once the reset state has been seen with req low, and dropped a
-+  // cycle after the state is seen withdrawn. While the reset state shows, no
++  // cycle after the state is seen withdrawn or by the APB reset. While the reset state shows, no
 +  // req is raised, and a raised req is ended with an error, so the register
 +  // block, which leaves its reset state only on this acknowledge, never
 +  // serves an access that this side has ended with an error.
 +  always_ff @(posedge pclk) begin
-+    reset_ack <= core_reset_seen && !reg_req;
++    if (!presetn)
++      reset_ack <= 1'b0;
++    else
++      reset_ack <= core_reset_seen && !reg_req;
 +  end
 +
    // QUALIFIED ACCESS REGISTERS
    // They load only while req and the synchronized ack are both low, so the
    // clk side never samples them while they move.
-@@ -88,20 +99,17 @@
+@@ -88,20 +102,17 @@
              state <= CAPTURED;
          end
  
@@ -364,7 +367,7 @@
    // ACCESS CAPTURE
    // The bridge holds these stable from before req rises until ack is seen,
    // so one load after the synchronized req is safe.
-@@ -157,22 +168,47 @@
+@@ -157,22 +168,49 @@
    end
  
    // HANDSHAKE
@@ -378,16 +381,18 @@
 +  // The block serves no request in SETTLE, so an access that the bridge ends
 +  // with an error has no effect here. The state is withdrawn (REOPEN) and
 +  // requests are served again only once the acknowledge has fallen, so the
-+  // next reset is always acknowledged afresh. A reset that meets REOPEN
-+  // cannot tell a fresh acknowledge from the old one, so it first withdraws
-+  // the state until the old acknowledge has fallen (RESYNC).
++  // next reset is always acknowledged afresh. A reset that meets an old
++  // acknowledge with the state withdrawn (REOPEN) cannot tell it from a fresh
++  // one, so it keeps the state withdrawn until that acknowledge has fallen
++  // (RESYNC). The choice reads no state encoding, so that it settles from
++  // power-up once the APB reset has cleared the acknowledge.
    always_ff @(posedge clk) begin
      if (!rst_n) begin
 -      state <= SETTLE;
        reg_ack <= 1'b0;
 -      core_in_reset <= 1'b1;
        drive_write <= '0;
-+      if ((state == REOPEN) || ((state == RESYNC) && reset_ack_seen)) begin
++      if (!core_in_reset && reset_ack_seen) begin
 +        state <= RESYNC;
 +        core_in_reset <= 1'b0;
 +      end else begin
@@ -419,7 +424,7 @@
              state <= IDLE;
          end
  
-@@ -200,6 +236,7 @@
+@@ -200,6 +238,7 @@
  
          default: begin
            state <= SETTLE;
