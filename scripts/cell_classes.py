@@ -21,7 +21,7 @@ RULES = [
     ("clock gate", r"u_\S+\.u_icg", r"ICGx\w+_ASAP7_75t_(R|L|SL)"),
     ("clock tree buffer", r"clkbuf_\w+|clock_delay\d+|feeding_clock_buffer_\d+|sram_clock_(top|tap)_\d+",
      BUFFER_MASTER),
-    ("hold buffer", r"hold\d+", BUFFER_MASTER),
+    ("hold buffer", r"hold\d+|shift_hold_\d+", BUFFER_MASTER),
     ("spare", r"spare_c\d+_r\d+_[a-z0-9]+(_\d+)?", r"(?!FILLER|TAPCELL)[A-Z][A-Za-z0-9]*x\w+_ASAP7_75t_(R|L|SL)"),
     ("setup repair", r"rebuffer\d+", r"(BUF|INV|CKINVDC)x\w+_ASAP7_75t_(R|L|SL)"),
     ("setup repair, remapped logic", r"remap\d+", LOGIC_MASTER),
