@@ -207,13 +207,15 @@ views-commit: views
 	$(foreach file,$(VIEW_LIBS) $(HANDOFF_SDCS),cp $(file) views/$(VIEW_NAME)$(patsubst $(VIEWS)/$(TOP)%,%,$(file)) &&) true
 
 # SIGN-OFF
-# Release 1.0 and then each ECO on it. For each layout, one whole run of the sign-off command, then the project's
-# own checks, the hand-off SDC against the run's port slacks, the Liberty views against flat timing, and the LEF's
-# pins against the routed DEF. SIGNOFF_FLAGS=--record renews runs/signoff.csv from the runs.
+# For a layout, one whole run of the sign-off command, then the project's own checks, the hand-off SDC against the
+# run's port slacks, the Liberty views against flat timing, and the LEF's pins against the routed DEF.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the runs. make signoff does this for release 1.4, the
+# current release. The targets of the earlier releases (signoff-layout for 1.0, signoff-eco1, signoff-r12 and
+# signoff-eco2) stay as they were at commit 834230c, which built and signed off all four.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-layout signoff-eco1 signoff-r12 signoff-eco2
+signoff: signoff-r14
 
 signoff-layout: $(BUILD)/final.gds views
 	signoff run signoff/$(SIGNOFF_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -293,3 +295,4 @@ include tests/eco1.mk
 include tests/eco2.mk
 include tests/eco3.mk
 include flow/r12/r12.mk
+include flow/r14/r14.mk

@@ -4,16 +4,17 @@
 R12 := $(TOP)_r12
 R12_BUILD := build/$(R12)
 R12_MAKE = $(MAKE) --no-print-directory BUILD=$(R12_BUILD) SIGNOFF_NAME=$(R12) VIEW_NAME=$(R12) RELEASE_LAYOUT=r12 \
-  ECO_LAYOUT=0 CHECKS=build/checks_$(R12)
+  ECO_LAYOUT=0 CHECKS=build/checks_$(R12) LAYOUT_NETLIST=$(ECO1_BUILD)/synth/synth.v
 
 .PHONY: r12-place r12-cts r12-global-route r12-final r12-gds r12-views r12-views-commit signoff-r12 r12-correlation \
   r12-power-groups r12-spares-list r12-chain-table r12-early r12-picture
 
-ifeq ($(RELEASE_LAYOUT),r12)
+# Release 1.4 runs the same stages on its own netlist (flow/r14/r14.mk).
+ifneq ($(filter r12 r14,$(RELEASE_LAYOUT)),)
 # The pins are release 1.0's, placed at its floorplan, which ECO 1 kept. CI can make them without a routed layout.
 export PIN_SOURCE_DEF := $(CURDIR)/$(RELEASE_BUILD)/1_floorplan.def
 R12_HOOKS := flow/r12/references.tcl flow/r12/hold_rules.tcl $(wildcard tools/hooks/r12/*.tcl)
-$(eval $(call layout_stage,1_floorplan,$(ECO1_BUILD)/synth/synth.v,floorplan.tcl))
+$(eval $(call layout_stage,1_floorplan,$(LAYOUT_NETLIST),floorplan.tcl))
 $(eval $(call layout_stage,2_pins,$(BUILD)/1_floorplan.odb,r12/pins.tcl,,,$(RELEASE_BUILD)/1_floorplan.def))
 $(eval $(call layout_stage,3_pdn,$(BUILD)/2_pins.odb,pdn.tcl))
 $(eval $(call layout_stage,4_taps,$(BUILD)/3_pdn.odb,taps.tcl))
@@ -27,7 +28,12 @@ $(eval $(call layout_stage,11_shift_hold,$(BUILD)/10_cts.odb,r12/shift_hold.tcl,
 $(eval $(call layout_stage,12_global_route,$(BUILD)/11_shift_hold.odb,r12/global_route.tcl,$(FUNC_SDC),1,$(R12_HOOKS)))
 $(eval $(call layout_stage,13_detail_route,$(BUILD)/12_global_route.odb,detail_route.tcl,$(FUNC_SDC),1))
 $(eval $(call layout_stage,14_eco,$(BUILD)/13_detail_route.odb,r12/eco.tcl,$(FUNC_SDC),1,flow/clock_groups.tcl $(R12_HOOKS)))
+ifeq ($(RELEASE_LAYOUT),r14)
+$(eval $(call layout_stage,15_shift_hold_eco,$(BUILD)/14_eco.odb,r14/shift_hold_eco.tcl,$(SHIFT_SDC),1,flow/r12/references.tcl))
+$(eval $(call layout_stage,final,$(BUILD)/15_shift_hold_eco.odb,fill.tcl,$(FUNC_SDC),1))
+else
 $(eval $(call layout_stage,final,$(BUILD)/14_eco.odb,fill.tcl,$(FUNC_SDC),1))
+endif
 endif
 
 r12-place: $(ECO1_BUILD)/synth/synth.v $(RELEASE_BUILD)/1_floorplan.odb

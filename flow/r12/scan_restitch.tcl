@@ -105,6 +105,19 @@ dict for {root members} $flops {
   }
 }
 
+# REGISTERS FEEDING THE MACROS
+# Where the layout asks for it (SCAN_ENDS_OFF_FEEDING), no chain begins or ends on a register that feeds a macro.
+# The ECO stage moves those into their late window after the chains are made, and a chain end is a port register
+# of scan_in or scan_out, which must stay near the mean arrival.
+set feeding_ends {}
+if {[info exists ::env(SCAN_ENDS_OFF_FEEDING)] && $::env(SCAN_ENDS_OFF_FEEDING) eq "1"} {
+  foreach pin [dict get $groups feeding] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst ne "NULL"} { dict set feeding_ends [$inst getName] 1 }
+  }
+  puts "SCAN [dict size $feeding_ends] registers feeding the macros kept from the chain ends"
+}
+
 # ORDER ALONG THE LEAVES
 # Leaves are taken in columns of 20 um by the place of their driver, south to north and back, the leaves of one
 # parent buffer together, and the flops of a leaf in columns of 5 um in the same way.
@@ -168,21 +181,27 @@ foreach {root count} {clk 23 pclk 1} {
     set best 1e9
     for {set position [expr {[llength $chain] - 1}]} {$position >= max(0, [llength $chain] - 24)} {incr position -1} {
       set inst [lindex $chain $position]
-      if {[dict exists $first_stages [$inst getName]]} continue
+      if {[dict exists $first_stages [$inst getName]] || [dict exists $feeding_ends [$inst getName]]} continue
       set offset [expr {abs([restitch_arrival $inst] - $restitch_mean)}]
       if {$offset < $best} { set best $offset; set last $position }
     }
     for {set position [expr {[llength $chain] - 1}]} {$last eq "" && $position >= 0} {incr position -1} {
-      if {![dict exists $first_stages [[lindex $chain $position] getName]]} { set last $position }
+      set name [[lindex $chain $position] getName]
+      if {![dict exists $first_stages $name] && ![dict exists $feeding_ends $name]} { set last $position }
     }
     if {$last eq ""} { error "chain $chain_index holds only synchronizer stages" }
     set chain [list {*}[lreplace $chain $last $last] [lindex $chain $last]]
-    set first 0
+    set first ""
     set best 1e9
     for {set position 0} {$position < min(24, [llength $chain] - 1)} {incr position} {
+      if {[dict exists $feeding_ends [[lindex $chain $position] getName]]} continue
       set offset [expr {abs([restitch_arrival [lindex $chain $position]] - $restitch_mean)}]
       if {$offset < $best} { set best $offset; set first $position }
     }
+    for {set position 0} {$first eq "" && $position < [llength $chain] - 1} {incr position} {
+      if {![dict exists $feeding_ends [[lindex $chain $position] getName]]} { set first $position }
+    }
+    if {$first eq ""} { error "chain $chain_index holds only registers feeding the macros" }
     set chain [list [lindex $chain $first] {*}[lreplace $chain $first $first]]
     set previous [lindex $heads $chain_index]
     set previous_leaf ""
