@@ -70,12 +70,7 @@
       "+test=review +seed=2",
       "+test=prp_vectors",
       "+test=counters",
-      "+test=give_up",
-      "+test=flush_two_drives",
-      "+test=flush_one_drive",
-      "+test=reset_edge",
-      "+test=apb_reset_short",
-      "+test=apb_reset_long"
+      "+test=give_up"
     ],
     "timescale": "1ns/1ps"
   },

@@ -32,9 +32,6 @@
 +  realtime release_time = 0;
 +  realtime pclk_edge_time = 0;
 +
-+  always @(posedge rst_n)
-+    release_time = $realtime;
-+
 +  always @(posedge pclk)
 +    pclk_edge_time = $realtime;
 +
@@ -46,17 +43,30 @@
 +    return pclk_edge_index(apb_start_time, release_time);
 +  endfunction
 +
-+  // A refusal is allowed only for an access that starts at or before the last edge of the window.
++  // A refusal is allowed only for an access that starts at or before the last edge of the window. A run that
++  // measures a case with a window of its own sets refusal_window to it.
++  int refusal_window = RESET_REFUSAL_PCLK;
++
 +  function automatic void check_refusal(string what);
-+    if (access_start_edge() > RESET_REFUSAL_PCLK)
++    if (access_start_edge() > refusal_window)
 +      fail($sformatf("%s refused, although it started %0d pclk edges after rst_n rose, past the %0d of the reset window",
-+                     what, access_start_edge(), RESET_REFUSAL_PCLK));
++                     what, access_start_edge(), refusal_window));
 +  endfunction
 +
    // SEQUENCES
    // The main thread acts on falling edges and the forked feeders a quarter
    // period after rising ones, so that neither meets the agents or the other.
-@@ -1565,10 +1598,16 @@
+@@ -1558,17 +1591,26 @@
+     clear_bench_state();
+   endtask
+ 
++  // The release time is taken here and not from an edge of rst_n, so that a check in the same time step as the
++  // release already counts from it, whichever process the simulator runs first.
+   task automatic core_reset_release();
+     @(negedge clk);
+     rst_n = 1'b1;
++    release_time = $realtime;
+   endtask
  
    task automatic wait_ready();
      logic [31:0] data;
@@ -74,7 +84,7 @@
        polls++;
        if (polls > 100)
          abort_run("STATUS.READY never rose");
-@@ -2337,17 +2376,19 @@
+@@ -2337,17 +2379,19 @@
      if (c.fetched || behind.fetched)
        fail("a 3-page command went ahead with all 32 lists held");
  
@@ -99,7 +109,7 @@
      wait_flushed(9);
      if (by_tag.exists(c.tag))
        fail($sformatf("drive 9: tag %04h held for a list outlived the flush", c.tag));
-@@ -3545,6 +3586,525 @@
+@@ -3545,6 +3589,818 @@
  
    int run_limit_cycles = 400000;
  
@@ -622,10 +632,348 @@
 +    report_window();
 +  endtask
 +
++  // TWO CORE RESETS IN QUICK SUCCESSION
++  // Two core resets of 2 to 5 cycles, the second falling 1 to 80 cycles after
++  // the first has ended, so that part of the sweep meets the register block
++  // while the first reset's state is still being withdrawn. A write of a
++  // fresh value to WINDOW_HI has its PSEL first seen before the first reset,
++  // during either reset, or between them: just after the first, 15 to 30
++  // cycles before the second (at most the gap), so that the core can serve it
++  // once it is open again, or just before the second. A probe write starts at
++  // a chosen pclk edge after the second reset's end.
++  // A second reset that meets the withdrawal waits for the first reset's
++  // acknowledge to fall before it shows the reset state and waits for a fresh
++  // one, so accesses after it are refused for longer than after a single
++  // reset. That window, counted from the second release, has its own bound,
++  // the latest refused start that this sweep finds on ECO 3's RTL.
++  localparam int TWICE_GAP_FIRST = 1;
++  localparam int TWICE_GAP_LAST = 80;
++  localparam int TWICE_LENGTH_FIRST = 2;
++  localparam int TWICE_LENGTH_LAST = 5;
++  localparam int TWICE_REFUSAL_PCLK = 7;
++
++  localparam int WRITE_NONE = 0;
++  localparam int WRITE_BEFORE_FIRST = 1;
++  localparam int WRITE_DURING_FIRST = 2;
++  localparam int WRITE_AFTER_FIRST = 3;
++  localparam int WRITE_AMID_GAP = 4;
++  localparam int WRITE_BEFORE_SECOND = 5;
++  localparam int WRITE_DURING_SECOND = 6;
++  localparam int WRITE_PLACES = 7;
++
++  string write_place_names [WRITE_PLACES] = '{"no write", "a write started before the first reset",
++                                              "a write started during the first reset",
++                                              "a write started just after the first reset",
++                                              "a write started up to 30 cycles before the second reset",
++                                              "a write started just before the second reset",
++                                              "a write started during the second reset"};
++
++  typedef struct {
++    int      gap;
++    int      place;
++    int      first_length;
++    int      second_length;
++    int      lead;
++    realtime write_edge;
++    realtime first_fall;
++    realtime first_rise;
++    realtime second_fall;
++    realtime second_rise;
++  } twice_plan_t;
++
++  int twice_cases = 0;
++  int twice_okay_before_second = 0;
++  int twice_okay_across_second = 0;
++  int twice_refused_writes = 0;
++  int twice_latest_write_end = -1000;
++
++  // The write's PSEL is first seen at pclk edge write_edge, and the resets are
++  // placed around it on falling edges of clk. Lengths and depths into a reset
++  // follow the gap, so that the sweep meets every pair of lengths.
++  function automatic twice_plan_t plan_twice(int gap, int place, realtime write_edge);
++    twice_plan_t plan;
++    int          span;
++    int          depth;
++    realtime     edge_cycle;
++
++    span = TWICE_LENGTH_LAST - TWICE_LENGTH_FIRST + 1;
++    plan.gap = gap;
++    plan.place = place;
++    plan.first_length = TWICE_LENGTH_FIRST + gap % span;
++    plan.second_length = TWICE_LENGTH_FIRST + (gap / span) % span;
++    plan.write_edge = write_edge;
++    depth = gap / (span * span);
++    plan.lead = 1;
++    edge_cycle = $floor(write_edge / period_ns) * period_ns;
++
++    case (place)
++      WRITE_DURING_FIRST:
++        plan.first_fall = edge_cycle - (depth % plan.first_length) * period_ns;
++      WRITE_AFTER_FIRST:
++        plan.first_fall = edge_cycle - plan.first_length * period_ns;
++      WRITE_AMID_GAP: begin
++        plan.lead = APB_WRITE_SERVED_CLK + 1 + gap % 16;
++        if (plan.lead > gap)
++          plan.lead = gap;
++        plan.first_fall = edge_cycle - (gap + plan.first_length - plan.lead) * period_ns;
++      end
++      WRITE_BEFORE_SECOND:
++        plan.first_fall = edge_cycle - (gap + plan.first_length - 1) * period_ns;
++      WRITE_DURING_SECOND:
++        plan.first_fall = edge_cycle - (depth % plan.second_length + gap + plan.first_length) * period_ns;
++      default:
++        plan.first_fall = edge_cycle + (APB_RESET_OFFSET_FIRST
++                                        + (gap * 7) % (APB_RESET_OFFSET_LAST - APB_RESET_OFFSET_FIRST + 1)) * period_ns;
++    endcase
++
++    plan.first_rise = plan.first_fall + plan.first_length * period_ns;
++    plan.second_fall = plan.first_rise + gap * period_ns;
++    plan.second_rise = plan.second_fall + plan.second_length * period_ns;
++    return plan;
++  endfunction
++
++  function automatic bit in_span(realtime when, realtime low, realtime high);
++    return (when >= low) && (when < high);
++  endfunction
++
++  function automatic bit same_time(realtime a, realtime b);
++    return (a - b < 0.01) && (b - a < 0.01);
++  endfunction
++
++  function automatic bit placed_as_planned(twice_plan_t plan, realtime write_start);
++    case (plan.place)
++      WRITE_BEFORE_FIRST:  return write_start < plan.first_fall;
++      WRITE_DURING_FIRST:  return in_span(write_start, plan.first_fall, plan.first_rise);
++      WRITE_AFTER_FIRST:   return in_span(write_start, plan.first_rise, plan.first_rise + period_ns);
++      WRITE_AMID_GAP:      return in_span(write_start, plan.second_fall - plan.lead * period_ns,
++                                          plan.second_fall - (plan.lead - 1) * period_ns);
++      WRITE_BEFORE_SECOND: return in_span(write_start, plan.second_fall - period_ns, plan.second_fall);
++      WRITE_DURING_SECOND: return in_span(write_start, plan.second_fall, plan.second_rise);
++      default:             return 1;
++    endcase
++  endfunction
++
++  task automatic wait_until(realtime when, string what);
++    if (when < $realtime)
++      abort_run($sformatf("%s planned at %0t, which has passed", what, when));
++    #(when - $realtime);
++  endtask
++
++  // One pair of core resets with a gap of gap cycles and a write placed by
++  // place. The probe write starts at pclk edge probe of the second reset's
++  // end if the first write has ended by then.
++  task automatic twice_reset_case(int gap, int place, bit with_probe, int probe,
++                                  output bit probed, output bit probe_error, output int write_end);
++    twice_plan_t plan;
++    logic [31:0] value;
++    logic [31:0] probe_value;
++    logic [31:0] rdata;
++    logic [31:0] data;
++    logic [31:0] expected;
++    bit          error;
++    bit          aborted;
++    bit          started_in_reset;
++    realtime     first_fall;
++    realtime     first_rise;
++    realtime     second_fall;
++    realtime     second_rise;
++    realtime     write_start;
++    realtime     write_end_time;
++    realtime     first_after;
++    realtime     probe_call;
++    int          first_edge;
++    string       what;
++
++    value = 32'hD000_0000 | (32'(place) << 20) | (32'(gap) << 8) | 32'(probe & 8'hFF);
++    probe_value = 32'hBEEF_0000 | 32'(probe + 100);
++    case_length = gap;
++    apb_write(REG_WINDOW_HI, 32'h5A5A_0000 | 32'(gap * 8 + place));
++
++    // Resets around the write
++    plan = plan_twice(gap, place, pclk_edge_time + 3 * PCLK_NS);
++    while (plan.first_fall < $realtime + 2 * period_ns)
++      plan = plan_twice(gap, place, plan.write_edge + PCLK_NS);
++    what = $sformatf("core resets of %0d and %0d cycles %0d cycles apart with %s", plan.first_length,
++                     plan.second_length, gap, write_place_names[place]);
++    first_after = plan.write_edge + $ceil((plan.second_rise - plan.write_edge) / PCLK_NS) * PCLK_NS;
++    probe_call = first_after + (probe - 1) * PCLK_NS - 1.5 * PCLK_NS;
++    twice_cases++;
++
++    probed = 0;
++    probe_error = 0;
++    error = 0;
++    case_write_done = (place == WRITE_NONE);
++    write_start = 0;
++    write_end_time = $realtime;
++    fork
++      if (place != WRITE_NONE) begin
++        wait_until(plan.write_edge - 1.5 * PCLK_NS, "write");
++        apb_access(1, REG_WINDOW_HI, value, rdata, error, aborted);
++        write_start = apb_start_time;
++        write_end_time = $realtime;
++        case_write_done = 1;
++      end
++      begin
++        wait_until(plan.first_fall - period_ns / 2.0, "first reset");
++        core_reset_assert();
++        first_fall = $realtime;
++        repeat (plan.first_length - 1)
++          @(negedge clk);
++        core_reset_release();
++        first_rise = $realtime;
++        repeat (gap - 1)
++          @(negedge clk);
++        core_reset_assert();
++        second_fall = $realtime;
++        repeat (plan.second_length - 1)
++          @(negedge clk);
++        core_reset_release();
++        second_rise = $realtime;
++      end
++      if (with_probe) begin
++        wait_until(probe_call, "probe write");
++        if (case_write_done) begin
++          probed = 1;
++          apb_access(1, REG_WINDOW_HI, probe_value, rdata, probe_error, aborted);
++        end
++      end
++    join
++    write_end = pclk_edge_index(write_end_time, second_rise);
++
++    // Schedule as planned
++    if (!same_time(first_fall, plan.first_fall) || !same_time(second_rise, plan.second_rise))
++      fail($sformatf("resets fell at %0t and ended at %0t, planned at %0t and %0t", first_fall, second_rise,
++                     plan.first_fall, plan.second_rise));
++    if (!placed_as_planned(plan, write_start))
++      fail($sformatf("write started at %0t, not as planned for %s (resets %0t to %0t and %0t to %0t)", write_start,
++                     what, first_fall, first_rise, second_fall, second_rise));
++
++    // Write response
++    started_in_reset = in_span(write_start, first_fall, first_rise) || in_span(write_start, second_fall, second_rise);
++    if (place != WRITE_NONE) begin
++      if (write_end > twice_latest_write_end)
++        twice_latest_write_end = write_end;
++      if (error)
++        twice_refused_writes++;
++      else if (write_end_time < second_fall)
++        twice_okay_before_second++;
++      else
++        twice_okay_across_second++;
++    end
++    if (place != WRITE_NONE && started_in_reset && !error)
++      fail($sformatf("write of %h to WINDOW_HI started while rst_n was low and ended OKAY, %s", value, what));
++    first_edge = pclk_edge_index(write_start, first_rise);
++    if (place != WRITE_NONE && error && write_start >= first_rise && write_end_time < second_fall
++        && first_edge > RESET_REFUSAL_PCLK)
++      fail($sformatf("write of %h refused before the second reset, although it started %0d pclk edges after the first ended, past the %0d of the reset window, %s",
++                     value, first_edge, RESET_REFUSAL_PCLK, what));
++
++    // Probe write
++    if (probed) begin
++      if (access_start_edge() != probe)
++        fail($sformatf("probe write started at pclk edge %0d of the second reset's end, planned at %0d",
++                       access_start_edge(), probe));
++      if (probe_error)
++        note_refusal($sformatf("write at pclk edge %0d after %s", probe, what));
++    end
++
++    // WINDOW_HI after the second reset
++    read_window_hi(what, data);
++    expected = (probed && !probe_error) ? probe_value : 32'h0;
++    if (place != WRITE_NONE && data == value)
++      fail($sformatf("write of %h to WINDOW_HI ended %s across %s, and WINDOW_HI reads it after the second reset",
++                     value, error ? "with PSLVERR" : "OKAY", what));
++    else if (probed && probe_error && data == probe_value)
++      fail($sformatf("write of %h starting at pclk edge %0d ended with PSLVERR after %s, and WINDOW_HI reads it",
++                     probe_value, probe, what));
++    else if (data != expected)
++      fail($sformatf("WINDOW_HI reads %h after %s, expected %h", data, what, expected));
++  endtask
++
++  task automatic run_apb_reset_twice();
++    bit probed;
++    bit probe_error;
++    int write_end;
++
++    run_limit_cycles = 20000000;
++    refusal_window = TWICE_REFUSAL_PCLK;
++    for (int gap = TWICE_GAP_FIRST; gap <= TWICE_GAP_LAST; gap++)
++      for (int place = WRITE_NONE; place < WRITE_PLACES; place++) begin
++        twice_reset_case(gap, place, 0, 0, probed, probe_error, write_end);
++        for (int probe = (write_end < 0) ? 1 : write_end + 2; probe <= TWICE_REFUSAL_PCLK + 1; probe++) begin
++          twice_reset_case(gap, place, 1, probe, probed, probe_error, write_end);
++          if (probe <= TWICE_REFUSAL_PCLK)
++            continue;
++          if (!probed)
++            fail($sformatf("no probe write at pclk edge %0d after core resets %0d cycles apart with %s", probe, gap,
++                           write_place_names[place]));
++          else if (probe_error)
++            fail($sformatf("write at pclk edge %0d after core resets %0d cycles apart with %s: PSLVERR, expected OKAY",
++                           probe, gap, write_place_names[place]));
++        end
++      end
++
++    // Report
++    foreach (refused_by_length[gap])
++      $display("gap of %0d cycles: latest refused start at pclk edge %0d after the second release", gap,
++               refused_by_length[gap]);
++    $display("double reset: %0d cases, writes ended OKAY before the second reset %0d, OKAY across it %0d, with PSLVERR %0d",
++             twice_cases, twice_okay_before_second, twice_okay_across_second, twice_refused_writes);
++    $display("double reset: latest write end at pclk edge %0d after the second release", twice_latest_write_end);
++    $display("double reset window: latest refused start at pclk edge %0d after the second release (%s), bound %0d",
++             refused_latest, (refused_latest_case == "") ? "no refusal after the release" : refused_latest_case,
++             TWICE_REFUSAL_PCLK);
++  endtask
++
    // WATCHDOG
    initial begin
      wait (cycle > 0);
-@@ -3590,6 +4150,12 @@
+@@ -3569,6 +4425,9 @@
+ 
+     // The write cases leave the ID to block_id, so that each can also run on
+     // the RTL of a release that reads an earlier ID.
++    // The sign-off takes at most twelve runs, so ECO 3's cases run again
++    // inside core_reset, apb_reset and give_up, each after a new reset. Each
++    // can still be started alone by its name.
+     start_run(!(test_name inside {"refused_writes", "ignored_writes", "accepted_writes"}));
+     case (test_name)
+       "workload":     run_workload();
+@@ -3576,8 +4435,20 @@
+       "errors":       run_errors();
+       "wrap":         run_wrap();
+       "backpressure": run_backpressure();
+-      "core_reset":   run_core_reset();
+-      "apb_reset":    run_apb_reset();
++      "core_reset": begin
++        run_core_reset();
++        start_run();
++        run_reset_edge();
++      end
++      "apb_reset": begin
++        run_apb_reset();
++        start_run();
++        run_apb_reset_short();
++        start_run();
++        run_apb_reset_long();
++        start_run();
++        run_apb_reset_twice();
++      end
+       "review":       run_review();
+       "prp_vectors":  run_prp_vectors();
+       "counters":     run_counters();
+@@ -3585,11 +4456,24 @@
+       "cid_flush":    run_cid_flush();
+       "room_edge":    run_room_edge();
+       "cid_edge":     run_cid_edge();
+-      "give_up":      run_give_up();
++      "give_up": begin
++        run_give_up();
++        start_run();
++        run_flush_two_drives();
++        start_run();
++        run_flush_one_drive();
++      end
+       "refused_writes":  run_refused_writes();
        "ignored_writes":  run_ignored_writes();
        "accepted_writes": run_accepted_writes();
        "block_id":        run_block_id();
@@ -635,6 +983,7 @@
 +      "apb_reset_short":  run_apb_reset_short();
 +      "apb_reset_long":   run_apb_reset_long();
 +      "apb_reset_response": run_apb_reset_response();
++      "apb_reset_twice":  run_apb_reset_twice();
        default:        abort_run($sformatf("unknown test %s", test_name));
      endcase
      wait_cycles(20);

@@ -13,6 +13,10 @@ ECO3_EDGE_MESSAGE := rc_cmd_ready high at edge 1 of the core reset
 ECO3_APB_SHORT_MESSAGE := with PSLVERR across a core reset of
 ECO3_APB_LONG_MESSAGE := ended OKAY across a core reset of 200 cycles
 
+# Release 1.3 has no path for a reset that meets the withdrawal of the last one's reset state, but the double reset
+# fails there anyway, as the short reset does, with a write that ends with PSLVERR and still takes effect.
+ECO3_APB_TWICE_MESSAGE := ended with PSLVERR across core resets of
+
 # A plus sign stands for a space, so that a run with a seed is one word.
 ECO3_KEPT_RUNS := workload prp_rate errors wrap backpressure+seed=2 core_reset apb_reset review review+seed=2 \
   prp_vectors counters give_up refused_writes block_id ignored_writes accepted_writes
@@ -43,7 +47,9 @@ eco3-bench-test: eco2-src eco3-src
 	$(call eco3_case,reset_edge,$(ECO3_EDGE_MESSAGE))
 	$(call eco3_case,apb_reset_short,$(ECO3_APB_SHORT_MESSAGE))
 	$(call eco3_case,apb_reset_long,$(ECO3_APB_LONG_MESSAGE))
-	grep -h -m 1 'reset window:' $(ECO3_TEST_DIR)/apb_reset_short_eco3.log $(ECO3_TEST_DIR)/apb_reset_long_eco3.log
+	$(call eco3_case,apb_reset_twice,$(ECO3_APB_TWICE_MESSAGE))
+	grep -h -m 1 'reset window:' $(ECO3_TEST_DIR)/apb_reset_short_eco3.log $(ECO3_TEST_DIR)/apb_reset_long_eco3.log \
+	  $(ECO3_TEST_DIR)/apb_reset_twice_eco3.log
 	@if $(call eco3_bench_run,$(ECO3_MISS_RUN),$(ECO3_SRC)/rtl,$(ECO3_TEST_DIR)/$(ECO3_MISS_RUN)_eco3.log); then \
 	  echo "eco3-bench-test: $(ECO3_MISS_RUN) passed on ECO 3, so it is no longer a miss"; exit 1; fi
 	@grep -q -F '$(ECO3_MISS_MESSAGE)' $(ECO3_TEST_DIR)/$(ECO3_MISS_RUN)_eco3.log || { \
