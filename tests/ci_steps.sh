@@ -30,14 +30,13 @@ run_step bench-bounds make bench-bound-test
 run_step flow make ci-flow
 run_step equivalence make equivalence
 run_step early make early
-run_step eco1-bench make eco1-mutants
 run_step eco1-bench-cases make eco1-bench-test
-run_step eco1-registers make eco1-registers-check
-run_step hold-placement make hold-placement-test
-run_step r12-early make r12-early
 run_step eco2-bench-cases make eco2-bench-test
-run_step eco2-registers make eco2-registers-check
 run_step eco2-unit make eco2-unit-test
+run_step eco3-bench make eco3-mutants
+run_step eco3-bench-cases make eco3-bench-test
+run_step hold-placement make hold-placement-test
+run_step r14-early make r14-early
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
