@@ -65,8 +65,9 @@ First review
      - An APB access in flight when ``rst_n`` falls never ends, because the
        ``pclk`` side cannot see the core reset.
      - Serious
-     - The core's reset state is synchronized into ``pclk``. An access that
-       waits or starts during it ends with PSLVERR and no effect.
+     - The core's reset state is synchronized into ``pclk`` and held until the
+       bridge acknowledges it. An access that waits or starts during it ends
+       with PSLVERR and no effect.
      - Bench run ``core_reset``
    * - R7
      - ``presetn`` falls while a request crosses, and the clk side captures a

@@ -253,6 +253,12 @@ A metal-only change uses them as follows.
 - Sign off with a ``[frozen]`` table that keeps placement and the clock tree,
   so that the change is seen to touch metal and vias only.
 
+Release 1.4 is laid out anew by release 1.2's flow and carries the same 612
+cells in the same 36 clusters, all unused. Legalization places some of them
+a row or a few sites from release 1.2's places, and every point of the band
+still lies within 18.5 um of one (``make r14-spares-list``, on run
+``release14``'s layout, writes their list into the build folder).
+
 Release 1.3 (ECO 2) is the first such change. It uses 14 of the 612 cells,
 all gates, in six clusters, and leaves every flop and every other cluster
 whole. ``doc/spares.tsv`` gives each cell's use in release 1.3, and
@@ -308,7 +314,9 @@ share.
 Firmware
 --------
 
-1. Wait for STATUS.READY after a core reset.
+1. Wait for STATUS.READY after a core reset. A read that starts within four
+   ``pclk`` cycles after ``rst_n`` rises can end with PSLVERR, and is then
+   read again.
 2. Write WINDOW_LO and WINDOW_HI with the window base, 128 KiB aligned.
 3. For each drive, write DB_LO and DB_HI with the address of its SQ tail
    doorbell for the engine's queue pair, CTRL.DSTRD with its doorbell stride,
@@ -318,6 +326,8 @@ Firmware
 5. To take a drive out of service, stop the drive first (delete its queues or
    reset it), then clear CTRL.ENABLE and wait for STATE.FLUSHING to read 0.
    The engine completes the drive's outstanding commands with status 0x0008.
+   Drives can be taken out one at a time or several at once, and each flush
+   ends whatever the other drives still hold.
 
 Hand-off views
 --------------
@@ -396,6 +406,12 @@ database in ``build/flexen_nie_r12``. Its pins are those of releases 1.0 and
 1.1, placed from release 1.0's floorplan, and its LEF equals release 1.1's
 byte for byte. Its Liberty views and SDCs are its own, because the layout
 under the pins is new.
+
+Release 1.4 hands over the same set under the name ``flexen_nie_r14``
+(``make r14-views``, ``make r14-views-commit``), built from its own routed
+database in ``build/flexen_nie_r14``. Its LEF equals release 1.3's byte for
+byte (``make r14-lef-check``), so it takes release 1.3's place in the chip,
+and its Liberty views and SDCs are its own.
 
 The SPEF is extracted by OpenROAD with the kit's pattern rules, as the
 sign-off extracts, and every Liberty view and the SDC's figures are timed on

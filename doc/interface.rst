@@ -269,9 +269,10 @@ Completions
 
 Completions return out of order. Engine completions of one drive keep their
 commands' order, with one exception: the completions of a flush come in slot
-order, and their order against the rejects of commands sent during the flush
-is free. A drive's completions keep the order in which the drive posted
-them.
+order, and their order against the engine completions of commands that gave
+up a wait at the disable, and of commands sent during the flush, is free
+("Enabling and disabling a drive"). A drive's completions keep the order in
+which the drive posted them.
 
 Drive window
 ------------
@@ -377,9 +378,12 @@ looks the ID up in the command ID table:
 
 - When bits 15:13 are zero, the slot is busy and the generation matches, the
   host tag, status and dword 0 go to ``rc_cpl``, and the ID and its list are
-  freed.
+  freed. They are free no later than the ``clk`` edge at which ``rc_cpl``
+  transfers the completion, and can be free before it.
 - Otherwise the CQE is counted as unexpected (register UNEXPECTED) and is not
-  returned.
+  returned. UNEXPECTED counts the entry when its lookup ends, which can be
+  after its CQ head is rung, while an earlier completion waits at
+  ``rc_cpl``.
 
 Either way the SQ head becomes the CQE's SQ head field (bits 4:0), the CQ head
 steps by one (the phase flips when it wraps from 31 to 0), and the new CQ
@@ -398,7 +402,9 @@ The engine keeps each drive's unrung SQ tail and unrung CQ head, and a newer
 value replaces an unrung older one, so values are never rung out of order.
 Drives are served in round-robin order. At most 4 writes are outstanding
 without a response. A response other than OKAY counts in register DB_ERRORS,
-and the write is not repeated. ``m_axi_bready`` is always high. A disabled
+and the write is not repeated. A refused doorbell is lost. Only a later
+doorbell of the same queue, or the drive's flush, recovers the commands it
+would have started. ``m_axi_bready`` is always high. A disabled
 drive gets no doorbells, and its unrung values are dropped.
 
 Registers
@@ -435,12 +441,13 @@ crosses into ``clk`` and back.
      - WINDOW_LO
      - 31:17 RW
      - 0
-     - Window base, bits 31:17. Bits 16:0 read zero
+     - Window base, bits 31:17. Bits 16:0 read zero. Written only while
+       every drive is disabled
    * - 0x00C
      - WINDOW_HI
      - 31:0 RW
      - 0
-     - Window base, bits 63:32
+     - Window base, bits 63:32. Written only while every drive is disabled
    * - 0x010
      - UNEXPECTED
      - 15:0 RO
@@ -547,22 +554,31 @@ a flush, during which FLUSHING reads 1. Firmware disables a drive only after
 the drive has stopped (its queues deleted or the drive reset), or the flush
 may meet late CQE writes, which then get SLVERR. The flush:
 
-- waits until no command for the drive is past its checks in the intake,
+- waits until no command for the drive that has taken its command ID is still
+  in the intake,
 - completes every outstanding command of the drive with an engine completion,
   status 0x0008, in slot order, and frees their command IDs and lists,
 - clears the drive's 32 CQ entries to zero,
 - sets the SQ tail, SQ head and CQ head to 0 and the expected phase to 1, and
   drops unrung doorbells.
 
-A command of the drive that has passed its checks and waits in the intake for
-SQ space, a command ID or a list when the drive is disabled gives up the wait.
-It takes no SQ entry, no command ID and no list, its scatter list is still
-taken from ``rc_sg`` up to and including ``last``, and it gets an engine
-completion with status 0x0008 and no SQE. The status is 0x0008 even when its
-list would have failed a list check. The flush therefore ends when the
-stopped drive holds every SQ entry or every command ID, which a RAID core over
-its limit can bring about, and when stopped drives hold every list. Commands
-to other drives that waited behind the command then go on.
+A command of the drive that has passed its checks and is still waiting in the
+intake when the drive is disabled gives up at once, whatever it waits for: SQ
+space, a command ID, a list, or a command of another drive ahead of it. It
+takes no SQ entry, no command ID and no list, its scatter list is still taken
+from ``rc_sg`` up to and including ``last``, and it gets an engine completion
+with status 0x0008 and no SQE. The status is 0x0008 even when its list would
+have failed a list check. A command that waits behind another keeps its place
+and gets its completion when it reaches the end of the intake. The flush
+therefore ends when the stopped drive holds every SQ entry or every command
+ID, which a RAID core over its limit can bring about, and when stopped drives
+hold every list. Commands to other drives that waited behind the command then
+go on.
+
+Flushes of several drives run one at a time, taken in turn from the drive
+after the last one picked. A picked drive whose intake still holds a command
+is passed over until its turn comes again, so one drive's flush never holds
+up another's.
 
 ENABLE is checked a second time, a cycle late, just before a command takes
 its command ID. A command of the drive that was checked before the disable
@@ -573,11 +589,15 @@ whose second check still sees the drive enabled takes its command ID, has its
 SQE written, and is completed by the flush.
 
 The flush starts its own completions only after the engine completions of
-these commands have been taken, so they reach ``rc_cpl`` ahead of every
-completion of the flush, in their commands' order.
+the commands that failed this second check have been taken, so those reach
+``rc_cpl`` ahead of every completion of the flush. The completions of
+commands that gave up a wait can reach ``rc_cpl`` before, among or after the
+flush's completions.
 
 A write to CTRL while FLUSHING is 1 gets PSLVERR and has no effect. The other
-fields of CTRL can be changed while the drive is enabled.
+fields of CTRL can be changed while the drive is enabled. A change of DSTRD,
+DB_LO or DB_HI applies to the doorbells picked after the write. The one
+doorbell already picked and waiting for the bus keeps the old address.
 
 A register write and a command meet at the NSID table or ENABLE. A command
 takes the NSID table and ENABLE as they are in the cycle of its check and
@@ -589,12 +609,6 @@ ACTIVE and SECTOR_4K bits of the CTRL write that clears ENABLE, changes
 nothing for the command. A command that gives up its wait gets 0x0008 even if
 its NSID was removed, and a command that goes on keeps the sector size it was
 checked with.
-
-Release 1.0 gave up only a list wait. A wait for SQ space or a command ID went
-on after the disable, so the flush relied on the RAID core's limit of 31
-commands a drive. A RAID core over its limit while a drive was stopped could
-stop the engine, as the flush waited for the command and every later command
-waited behind it.
 
 Resets
 ------
@@ -609,13 +623,25 @@ cleared both CQ macros and the command ID table (256 rows, one a cycle,
 so the ports are ready no later than 264 cycles after ``rst_n`` rises), ``rc_cmd_ready``, ``rc_sg_ready``,
 ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low and
 ``rc_cpl_valid``, ``s_axi_bvalid``, ``s_axi_rvalid``, ``m_axi_awvalid`` and
-``m_axi_wvalid`` are low. STATUS.READY then rises. Every drive comes out
+``m_axi_wvalid`` are low. These ten fall with ``rst_n`` itself, so no
+transfer takes place at any ``clk`` edge at which ``rst_n`` is low.
+STATUS.READY then rises. Every drive comes out
 disabled. Both AXI interfaces share ``rst_n`` with their interconnect, so the
 drive side is reset with the engine.
 
 An APB access that is waiting, or that starts, while the core is in reset
-ends with PSLVERR and has no effect. After the reset the first access is
-served normally.
+ends with PSLVERR and has no effect. The core's reset state reaches ``pclk``
+through a synchronizer, which gives two exceptions at the ends of a reset:
+
+- An access that the engine served just before ``rst_n`` fell can end with
+  OKAY, when its acknowledge reaches ``pclk`` ahead of the reset state. Its
+  write has then taken effect, and the reset clears it.
+- An access that starts (PSEL first seen high) at one of the first four
+  ``pclk`` edges after ``rst_n`` rises can still end with PSLVERR, and then
+  has no effect.
+
+The first access that starts later is served normally. No access ends with
+PSLVERR while its write takes effect.
 
 APB reset (``presetn`` alone)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -629,11 +655,16 @@ Rates
 -----
 
 With the RAID core always offering and drives that answer at once, the engine
-accepts one command every 8 cycles or faster in steady state, and returns one
-completion every 8 cycles or faster. The PRP builder takes a scatter entry
-that touches n pages and, when the next entry of the same list is offered,
-takes it ceil(n / PRP_LANES) cycles later, as long as no drive reads the PRP
-pairs and no list is waited for. Drive reads win over list writes at a pair,
+accepts one command every 8 cycles or faster in steady state, for commands
+whose list the builder takes in at most 8 cycles, and returns one completion
+every 8 cycles or faster. The PRP builder takes a scatter entry that touches
+n pages and, when the next entry of the same list is offered, takes it
+ceil(n / PRP_LANES) cycles later, as long as no drive reads the PRP pairs and
+no list is waited for. At ``PRP_LANES`` 4 one exception remains. At most two
+rows of four list entries wait until the list is held, so a list whose ninth
+page is built no later than the cycle after its third page stops for one
+cycle, and an entry that was then waiting in the full input queue is taken a
+cycle late. A list loses at most that one cycle. Drive reads win over list writes at a pair,
 so a list read while lists are built slows the builder. ``PRP_LANES`` is 2.
 
 The testbench prints these figures from its workload and PRP runs:

@@ -195,7 +195,8 @@ ordered after it.
      - ``reg_req`` (level, four-phase), ``reg_ack``, qualified data
        ``reg_write``, ``reg_addr[11:2]``, ``reg_wdata[31:0]``; back
        ``reg_rdata[31:0]``, ``reg_err``, held while ``reg_ack`` is high;
-       ``core_in_reset`` into the ``pclk`` synchronizer
+       ``core_in_reset`` into the ``pclk`` synchronizer, and back
+       ``reset_ack`` into a ``clk`` synchronizer
 
 Signals added in the RTL
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -342,15 +343,19 @@ other. The crossings are:
   two-flop synchronizer, with the address, direction and write data held in
   ``pclk`` registers that load only while req and ack are low, so they cross
   as qualified data,
-- the core's reset state into ``pclk``, through a two-flop synchronizer,
+- the core's reset state into ``pclk``, through a two-flop synchronizer, and
+  the bridge's acknowledge of it back into ``clk``, through another, so that
+  the reset state is itself a four-phase handshake,
 - the two reset synchronizers, one a domain.
 
 Every flop with a reset takes a synchronous one from its domain's
 synchronizer, because no ASAP7 scan flop has an asynchronous reset. The two
 flops of each reset synchronizer are the exception. They use the kit's flop
 with an asynchronous clear, so the synchronized reset asserts as soon as the
-raw reset falls and releases two edges after it rises, and no port stays
-ready in the first cycles of a reset. These flops are off the scan chains. In
+raw reset falls and releases two edges after it rises. The top level gates
+the ten ready and valid outputs of the RAID core and AXI ports with the core's
+synchronized reset, so no port stays ready at any edge of a reset. These flops
+are off the scan chains. In
 ``test_mode`` both synchronizers are bypassed, so scan controls the resets
 directly. The pass-through registers have no reset.
 

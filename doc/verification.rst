@@ -953,6 +953,129 @@ Open points
 - The unit benches other than the register block's and the smoke bench run
   on ``rtl/`` alone; ECO 2 changes no other unit.
 
+ECO 3
+-----
+
+Release 1.4 is release 1.3's function with ECO 3 (runs/r14.rst): a flush
+that no command of another drive holds up, the ten handshake outputs closed
+from the first edge of a core reset, and the core reset state as a handshake
+with the APB bridge. The bench change is ``eco/eco3_bench.patch``, applied
+after ECO 2's patches by ``make eco3-src`` in ``build/flexen_nie_eco3/src``,
+which release 1.4's sign-off configuration reads.
+
+New runs
+^^^^^^^^
+
+The sign-off takes at most twelve runs, so the new runs also run inside
+``core_reset``, ``apb_reset`` and ``give_up``, each after a new reset and
+after those runs' own cases. ``make eco3-bench-test`` starts each alone by
+its name, on release 1.3's RTL, where it must fail with the message below,
+and on ECO 3's, where it must pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does
+     - Release 1.3
+   * - ``flush_two_drives``
+     - drives 2 and 7 hold all 32 lists, a 3-page read to drive 11 waits for
+       a list and a command without data to drive 2 waits behind it. Both
+       drives are disabled. FLUSHING must fall within 5,000 cycles, the read
+       completes normally, the command behind it gets 0x0008 with no SQE,
+       tail doorbell or command ID, the 32 flushed commands get 0x0008 in
+       slot order, and 60 commands of traffic follow
+     - ``FLUSHING of drive 2 still set 5040 cycles after its disable``
+   * - ``flush_one_drive``
+     - the same with drive 2 alone disabled. Drive 7 keeps its 16 commands
+       outstanding and is then served
+     - the same message
+   * - ``reset_edge``
+     - three core resets, ``rst_n`` falling 100 ps after an edge, with
+       transfers offered on the ten ports and held across the next edge. All
+       ten must be low at that first edge and at every edge while ``rst_n``
+       is low, and each must have been high just before one of the resets
+     - ``rc_cmd_ready high at edge 1 of the core reset``
+   * - ``apb_reset_short``
+     - a write to WINDOW_HI meets a core reset of 2 to 20 cycles that falls
+       2 to 30 cycles after its PSEL (551 cases), with probe writes at each
+       ``pclk`` edge after the reset up to one past the window
+     - a write ends with PSLVERR and WINDOW_HI reads it after the reset
+   * - ``apb_reset_long``
+     - writes start at each ``pclk`` edge from 20 before the end of a
+       200-cycle reset to one past the window
+     - a write starting in the reset ends OKAY
+   * - ``apb_reset_twice``
+     - two core resets of 2 to 5 cycles, 1 to 80 cycles apart, with a write
+       placed before, in and between them (3,378 cases), and probes after
+       the second up to one past its window
+     - a write ends with PSLVERR and WINDOW_HI reads it after the second
+       reset
+
+The APB runs check that no write ends with PSLVERR while its value shows in
+WINDOW_HI afterwards, that WINDOW_HI reads its reset value after the reset
+unless a later write was served, that every access starting while ``rst_n``
+is low ends with PSLVERR, that a write not yet served when the reset falls
+(within 14 cycles of its PSEL in this bench's clock phases) ends with
+PSLVERR, and that an access is refused after a reset only within the window
+and served with its write taking effect after it. The window is a constant
+of the bench: 4 ``pclk`` edges after ``rst_n`` rises (``RESET_REFUSAL_PCLK``)
+and 7 after the second of two close resets (``TWICE_REFUSAL_PCLK``).
+Measured on ECO 3, the latest refused start was edge 4 for resets of 2 to 10
+cycles, 3 for 11 to 20 and 1 for 200, and edge 7 after two resets 19 cycles
+apart. In a scratch copy that counted the register block's state, 1,359 of
+the 3,378 double-reset cases reached the state for a reset that meets an
+old acknowledge (RESYNC). The bench cannot see that state, so a change of
+timing could move the sweep off it without a failure.
+
+``apb_reset_response`` expects PSLVERR for every write still waiting when
+``rst_n`` falls. It fails on ECO 3 as on release 1.3: a write that the
+register block served just before the reset ends OKAY when its acknowledge
+reaches ``pclk`` first (209 of the 551 cases), and its value is then
+cleared by the reset. It stays in ``make eco3-bench-test`` as a listed miss,
+which must fail with that message, and the interface note states the case.
+
+Changed expectations
+^^^^^^^^^^^^^^^^^^^^
+
+- ``wait_ready`` (every run, through ``start_run``) takes PSLVERR on a
+  STATUS read as not ready when the read starts within the window after the
+  release, and fails on it later.
+- ``errors``, drive 9's command held for a list: the command becomes a
+  rejection at the disable and no longer holds the flush, so STATE must read
+  0x80000000 1,000 cycles after the disable, before its 0x0008 is taken.
+  The run then waits for that completion.
+- ``core_reset_release`` records the release time, which the window checks
+  count from.
+
+Results
+^^^^^^^
+
+``make eco3-bench-test`` passes: every new run fails on release 1.3's RTL
+with its message and passes on ECO 3's, the listed miss fails as listed,
+and the twelve listed runs and the four register cases pass on ECO 3's RTL.
+It fails when a case passes on release 1.3 (seen with ``ECO3_R13_RTL`` set
+to ECO 3's RTL). On scratch copies, ``apb_reset_twice`` failed on an RTL
+whose reset in REOPEN goes straight to SETTLE (23 errors), where
+``apb_reset_short``, ``apb_reset_long``, ``apb_reset`` and ``core_reset``
+still passed, and its window checks failed with ``TWICE_REFUSAL_PCLK`` at 6.
+These were not kept. The sign-off's figures for release 1.4 are in
+runs/release14.rst.
+
+Open points
+^^^^^^^^^^^
+
+- The general reset guard of the bench still starts at the second edge of a
+  reset. Only ``reset_edge`` checks the first.
+- ``APB_WRITE_SERVED_CLK`` (14 cycles from PSEL to the write being served)
+  depends on this bench's clock phases.
+- A write that the register block served before a reset and that ends with
+  PSLVERR held its value for a few cycles before the reset cleared it. The
+  runs judge only what WINDOW_HI reads after the reset.
+- The unit benches run on ``rtl/`` and, with ``+eco2``, on ECO 2's copy.
+  None runs on ECO 3's copy, whose register block and bridge have a new
+  port.
+
 Limits
 ------
 
