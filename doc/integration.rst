@@ -407,7 +407,8 @@ database in ``build/flexen_nie_r12``. Its pins are those of releases 1.0 and
 byte for byte. Its Liberty views and SDCs are its own, because the layout
 under the pins is new.
 
-Release 1.4 hands over the same set under the name ``flexen_nie_r14``
+Release 1.4, not yet signed off (runs/release14.rst), has the same set
+under the name ``flexen_nie_r14``
 (``make r14-views``, ``make r14-views-commit``), built from its own routed
 database in ``build/flexen_nie_r14``. Its LEF equals release 1.3's byte for
 byte (``make r14-lef-check``), so it takes release 1.3's place in the chip,

@@ -1059,8 +1059,14 @@ to ECO 3's RTL). On scratch copies, ``apb_reset_twice`` failed on an RTL
 whose reset in REOPEN goes straight to SETTLE (23 errors), where
 ``apb_reset_short``, ``apb_reset_long``, ``apb_reset`` and ``core_reset``
 still passed, and its window checks failed with ``TWICE_REFUSAL_PCLK`` at 6.
-These were not kept. The sign-off's figures for release 1.4 are in
-runs/release14.rst.
+These were not kept. In run ``release14`` the sign-off's checks on the
+patched copy passed: coverage 99.5% of lines and 99.3% of branches, mutants
+90% and 95% in control. Two of the four survivors are in ECO 3's new logic:
+the turn's compare in the scanner's flush pick (``nie_cpl_scanner.sv`` line
+470) and the live mark of the verdict queue (``nie_intake.sv`` line 378).
+No run checks the order in which two flushing drives are taken, or a
+give-up of the second queue entry while the first leaves, and the better
+tests that would catch them were not written.
 
 Open points
 ^^^^^^^^^^^

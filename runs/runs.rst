@@ -56,6 +56,10 @@ eco2-6      wiring              -89.9   .         +8.7         .          0     
 eco2-7      final, GDS          +24.5   0         +8.7         .          0      8,424           eco2.rst
 release13   sign-off, release   +39.7   0         +8.3         .          0      8,424           release13.rst
 release13b  sign-off, release   +39.7   0         +8.3         .          0      8,424           release13.rst
+r14-1       sign-off timing     +28.3   0         -22.6        1,192      .      .               r14.rst
+r14-2       sign-off            +28.3   0         +8.6         1,192      0      8,510           r14.rst
+r14-3       sign-off timing     +53.5   0         +7.0         1,449      .      .               r14.rst
+release14   sign-off, checks    +53.5   0         +7.0         1,449      0      8,355           release14.rst
 ==========  ==================  ======  ========  ===========  =========  =====  ==============  ====================
 
 Run ``release`` rebuilt the database of run ``final2`` byte for byte from a
@@ -78,6 +82,12 @@ new one where it reads +24.5 ps. The router's TNS of the failing runs was not
 kept. The change places no cell and runs no global route of
 its own beyond the incremental one of its nets, so area is release 1.2's and
 no overflow is given.
+
+Runs ``r14-1`` to ``r14-3`` are release 1.4's layouts of ECO 3's function by
+release 1.2's flow (runs/r14.rst). ``r14-1`` and ``r14-3`` ran the sign-off's
+slack, electrical and clocks checks alone, and their hold is the sign-off's
+worst over both modes. ``release14`` rebuilt ``r14-3`` from a clean checkout
+and passed the sign-off command, but failed two of the project's checks.
 
 Runs ``r12-1`` to ``r12-7`` are release 1.2's layouts of release 1.1's
 function. ``release12a`` rebuilt ``r12-6`` from a clean checkout and failed

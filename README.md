@@ -11,6 +11,41 @@ the block in exactly two cycles each way. The block is hardened flat in
 ASAP7 at 1.0 GHz, with 16 SRAM macros and 56,153 placed standard cells (and
 612 spare cells) on a die of 339.77 x 162.00 um.
 
+**Release 1.4 is built but not signed off.** It is release 1.3's function
+with ECO 3, laid out anew by release 1.2's flow on the same outline and pins,
+and was built from a clean checkout of commit f3cbfec (run `release14`,
+[runs/r14.rst](runs/r14.rst), [runs/release14.rst](runs/release14.rst)). The
+sign-off command passes it (SIGNOFF PASS, 29 passed), but two of the
+project's own checks fail: 226 pass-through stage A registers arrive as
+early as 240.7 ps, early-derated, against the window of 250 to 330 ps that
+the requirements give, and 20 of the slave's write data registers arrive up
+to 311.4 ps, 1.1 ps past release 1.2's restated window (and 36.0 ps from the
+mean, against 35). Release 1.4 is therefore no release yet, and **release
+1.3 remains the signed-off release**. ECO 3 mends three faults of release
+1.3's function, as patches in `eco/` on top of ECO 1 and ECO 2:
+
+- A flush no longer waits for a command that waits behind another drive's
+  command. Such a command of a disabled drive gives up at once with 0x0008,
+  and flushes of several drives take turns, so a flush ends even while
+  stopped drives hold every PRP list.
+- The ten ready and valid outputs of the RAID core and AXI ports are low at
+  every `clk` edge at which `rst_n` is low, the first included.
+- The core reset state is a handshake with the APB bridge, so an APB access
+  that waits or starts during a core reset, however short, ends with PSLVERR
+  and no effect, and no access ends with PSLVERR while its write takes effect.
+  An access that starts within four `pclk` cycles after `rst_n` rises (seven
+  after two resets close together) can also be refused, and a write served
+  just before `rst_n` falls can still end OKAY
+  ([doc/interface.rst](doc/interface.rst), "Core reset").
+
+Release 1.4's LEF equals release 1.3's byte for byte, so it can take
+release 1.3's place in the chip, and its views are committed as
+`views/flexen_nie_r14*`. `make signoff` builds and signs off release 1.4
+alone, and stops at the two failing checks. The scripts and configurations of the earlier releases stay in the
+tree, outside the build and CI: releases 1.0 to 1.3, and the ECO layouts of
+releases 1.1 and 1.3, are built and signed off by `make -j 2 signoff` at
+commit 834230c, as run `release13b` did.
+
 **Release 1.3** is release 1.2 with ECO 2, made as a metal-only change on
 release 1.2's routed database with its spare cells, and built and signed off
 from commit 834230c ([runs/eco2.rst](runs/eco2.rst),
@@ -50,6 +85,14 @@ released, and `make` still rebuilds releases 1.0 and 1.1 byte for byte.
 | 1.1 (1.0 with ECO 1) | 3bcf4c7 | [runs/release11.rst](runs/release11.rst) |
 | 1.2 (1.1's function laid out anew, with spares) | 0824950 | [runs/release12.rst](runs/release12.rst) |
 | 1.3 (1.2 with ECO 2, metal only) | 834230c | [runs/release13.rst](runs/release13.rst) |
+| 1.4 (1.3's function with ECO 3, laid out anew) | built from f3cbfec, not signed off: two of the project's checks fail | [runs/release14.rst](runs/release14.rst) |
+
+![Release 1.4 as built, run release14](doc/images/r14.png)
+
+Release 1.4 as built, drawn as release 1.2's picture below by
+`make r14-picture` from the final DEF of run `r14-3`, which run
+`release14` rebuilt byte for byte (final DEF and netlist SHA-256
+a42816f1... and cd94f455...).
 
 ![ECO 2 on release 1.2, run eco2-7](doc/images/eco2.png)
 
@@ -122,6 +165,39 @@ Where a target holds in `func` and `shift` alike, both modes were measured.
 | Liberty views against flat timing, every bus, SS / TT / FF | 2 ps or 1% | within 0.63 ps | within 0.63 ps | yes |
 | Hand-off SDC against the sign-off's port slacks, both modes, SS and FF | 0.25 ps | within 0.046 ps | within 0.026 ps | yes |
 
+Release 1.4, run `release14` (a clean checkout of f3cbfec with an empty build
+folder, `make -j 2 signoff SIGNOFF_FLAGS=--record`, 44 minutes, stopped by
+`make checks`; `check-handoff-sdc`, `check-views`, `check-pins` and
+`r14-lef-check` were then run by hand on the same build; the release run
+`--release` was not run). Figures that rest on the macros' typical-only
+views are estimates.
+
+| Target | Limit | Release 1.4 | Met |
+|---|---|---|---|
+| Sign-off command, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 passed; lock not applicable (checkout outside the project's folder) | yes |
+| Setup, func, SS (goal 25 ps) / shift, SS | 0 ps | +53.5 ps / +7.36 ns | yes |
+| Hold, SS / TT / FF, both modes | 0 ps | +24.1 / +15.8 / +7.0 ps | yes |
+| Port registers' spread about the mean arrival (sign-off) | 50 ps | 36.0 ps | yes |
+| Pass-through stage arrival, early and late derated, func and shift (requirements) | 250 to 330 ps | 240.7 to 309.4 ps, 226 stage A registers below 250 ps | **no** |
+| Port registers within 35 ps of the mean over all registers (plan, restated for 1.2) | 35 ps | 36.0 ps, 20 slave write data registers over | **no** |
+| Slave write data registers, sign-off's extraction (plan, restated for 1.2) | 240.3 to 310.3 ps | 290.7 to 311.4 ps | **no** |
+| Pass-through stage A and B, SRAM clock pins, sign-off's extraction (restated for 1.2) | as checked | stage A 269.0 to 290.7, stage B 280.9 to 294.2, SRAM 274.3 to 295.7 ps | yes |
+| Insertion delay / skew, late-derated, func and shift | 350 / 80 ps | 336.7 / 65.1 ps | yes |
+| Hold buffers (1.2's own check), share of cell area | 4,000, under 10% | 3,182, 3.34% | yes |
+| Standard cells without taps, fill and spares (1.2's own check) | 58,000 | 56,102 | yes |
+| Cell area, spares included (goal) | 8,550 um2 | 8,355.5 um2 | yes |
+| Power (goal, estimate) | 115.0 mW | 113.67 mW | yes |
+| Static IR drop per rail (estimate) | 3% | 1.76% | yes |
+| SLVT, share of cells | at most 32% | 5.54% | yes |
+| Scan chains | 24, at most 500 flops | 24, 88 to 474 flops, shift simulated | yes |
+| Reset with no unknown control output, netlist from X | none | none | yes |
+| Outline, pins, pin order against release 1.0's floorplan (frozen) and LEF against release 1.3's | no change | no change, LEF equal byte for byte | yes |
+| Cycles per submission / completion; PRP entries per lane and cycle | at most 8; at least 0.95 | 6.83 / 6.82; 1.00 | yes |
+| DRC, LVS, routing | clean | clean | yes |
+| Line and branch coverage | 90% | 99.5% and 99.3% | yes |
+| Mutants caught, all modules / control logic | 85% / 70% | 90% / 95% | yes |
+| Liberty views against flat timing; hand-off SDC against the sign-off's port slacks | 2 ps or 1%; 0.25 ps | 360 figures within 2 ps or 1%; within 0.063 ps | yes |
+
 Insertion delay, skew, the pass-through window, hold buffers, cells and SLVT
 are measured by `make checks` on the router's extraction, in each mode in a
 session of its own. The restated windows are measured by `make checks` on
@@ -160,6 +236,19 @@ for release 1.0 in more depth.
 
 Status
 ------
+
+Release 1.4 is **not signed off**. Run `release14` built it from a clean
+checkout of f3cbfec, byte for byte as the working run `r14-3`, and the
+sign-off command ended SIGNOFF PASS (29 passed), but `make checks` failed
+`check-layout-targets` (pass-through stage A as early as 240.7 ps against
+the requirements' 250 ps) and `check-r12-windows` (20 slave write data
+registers up to 1.1 ps past their restated window), so `make signoff` stops
+there and the release run (`--release`) was not started. The flow's stage A
+band was already narrow in release 1.2 (252.9 ps, 2.9 ps inside), and a fix
+needs the tree's leaf windows to move without breaking the upper bound of
+stage A; it was not attempted in this change. CI passes on dad7531 (14
+steps, 15 min 16 s on a clean clone with an empty HOME, while the release
+run ran beside it); the commits after it change documents and records.
 
 Release 1.3 is **signed off**: run `release13b` ends SIGNOFF PASS in the
 whole sign-off of all four configurations, releases 1.0, 1.1, 1.2 and 1.3,
@@ -229,6 +318,15 @@ Closed:
   register and smoke unit benches with release 1.3's expectations
   (`make eco2-unit-test`, in CI), and release 1.2's own checks on its
   database.
+- ECO 3, for release 1.4 (whose layout is not signed off, below): the RTL
+  patch and its bench cases, each failing on
+  release 1.3's RTL and passing on ECO 3's (`make eco3-bench-test`, in CI),
+  with a listed miss below; the sign-off's function checks on the patched
+  copy (`make eco3-mutants`, in CI); the layout by release 1.2's flow with a
+  hold repair in shift mode on the routes and no scan chain ending on a
+  register that feeds a macro; its LEF equal to release 1.3's
+  (`make r14-lef-check`); and the interface note's rules on flushes, resets
+  and the seven points it left open.
 - Release 1.2's open causes, read on its databases with its flow unchanged
   (runs/r12.rst, "Open causes read after the release"), and
   `make path-classes` mended to count the SRAM clock pins in the mean as the
@@ -242,6 +340,42 @@ Closed:
 
 Open and weak:
 
+- Release 1.4 misses the requirements' pass-through window (stage A as early
+  as 240.7 ps, early-derated, against 250 ps, 226 registers) and release
+  1.2's restated window for 20 slave write data registers (up to 311.4 ps
+  against 310.3 ps, 36.0 ps from the mean against 35), so it is not signed
+  off and its release run was not started.
+- Two mutants of ECO 3's new logic survive the sign-off's draw: the turn's
+  compare in the scanner's flush pick (`nie_cpl_scanner.sv` line 470,
+  inverted) and the live mark of the verdict queue's second entry
+  (`nie_intake.sv` line 378). No run yet checks the order in which two
+  flushing drives are taken, nor a give-up of the second queue entry while
+  the first is taken. They need better tests, which were not written.
+- ECO 3's bench run `apb_reset_response` fails, as listed: a write that the
+  register block served just before `rst_n` falls can end OKAY when its
+  acknowledge reaches `pclk` ahead of the reset state (209 of 551 cases), so
+  the rule that every access waiting during a core reset ends with PSLVERR
+  holds only with the exception the interface note now states. The write's
+  value is cleared by the reset. An access that starts within four `pclk`
+  edges after `rst_n` rises (seven after two close resets) can be refused.
+  Both follow from the crossing and were not removed.
+- The bench cannot see the register block's state for a reset that meets an
+  old acknowledge (RESYNC). A scratch copy that read it found 1,359 of the
+  3,378 cases of `apb_reset_twice` there; a change of timing could move the
+  sweep off it without a failure.
+- A command of a disabled drive that gave up its wait no longer holds the
+  flush, so its 0x0008 can reach `rc_cpl` after the flush's completions.
+  The interface note leaves that order free. The order of the two flushes
+  and the commands between them in `flush_two_drives` is printed, not
+  checked.
+- No unit bench runs on ECO 3's register block and bridge, whose ports
+  changed; the top-level bench covers them.
+- The PRP_LANES 4 exception in "Rates" and the bound on when an ID is free
+  were read from the RTL and are not tested; the bench runs at two lanes.
+- Release 1.4 rebuilt release 1.2's restated windows with the same flow, so
+  release 1.2's open points on hold buffers, pass-through bands, IR drop and
+  the router's readings below apply to it as well; their figures for release
+  1.4 are in the table above.
 - Release 1.2 holds 3,618 hold buffers against its ceiling of 4,000, more
   than the 2,800 that the record derived class by class (runs/r12.rst,
   "Targets"). The same flow gave 2,525 with the placer's own pins and 3,890
@@ -384,24 +518,24 @@ The test command, which CI runs on every landing, is:
     make ci
 
 It runs the unit benches, the reference model's tests, the sign-off's
-design, bench and mutant checks, the bench's bound checks on mutated RTL, the
-flow through global placement with its checks and the outline test,
-equivalence of the placed netlist to the RTL, the early sign-off on the
-placed design, and for ECO 1 the sign-off's design, bench, coverage and
-mutant checks on the patched copy, its bench cases on release 1.0's RTL and
-its own, the check that the patch changes no register outside its cone, the
-hold-buffer placement check seen failing and passing on its cases,
-release 1.2's flow through the scan stitch with its early sign-off, and for
-ECO 2 its bench cases on release 1.2's RTL and its own, the check that
-its patch changes no register outside its cone, and the register and smoke
-unit benches on its RTL with release 1.3's expectations. ECO 2's mutants, coverage,
-final-netlist comparison and gate-level cases need its layout or take long,
-so they run in `make signoff` (`signoff-eco2`) and in `make eco2-mutants`,
-not in CI. Other targets:
+design, bench and mutant checks on `rtl/`, the bench's bound checks on
+mutated RTL, release 1.0's flow through global placement with its checks and
+the outline test, equivalence of the placed netlist to the RTL, the early
+sign-off on the placed design, ECO 1's and ECO 2's bench cases on the RTL
+before and after each, ECO 2's register and smoke unit benches, the
+sign-off's design, bench, coverage and mutant checks on ECO 3's patched copy
+(`make eco3-mutants`), ECO 3's bench cases on release 1.3's RTL and ECO 3's
+with its listed miss (`make eco3-bench-test`), the hold-buffer placement
+check seen failing and passing on its cases, and release 1.4's flow through
+the scan stitch with its early sign-off (`make r14-early`). Release 1.4's
+layout, gate-level runs and the rest of its sign-off run in `make signoff`.
+Other targets:
 
 | Target | Does |
 |---|---|
-| `make signoff` | Rebuilds release 1.0 from synthesis to GDS and the views, runs its whole sign-off (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv), then `checks`, `check-handoff-sdc`, `check-views` and `check-pins`, and then does the same for ECO 1 on release 1.0's database (`signoff-eco1`), for release 1.2 (`signoff-r12`) and for ECO 2 on release 1.2's database (`signoff-eco2`, with `eco2-layers` and `eco2-equivalence`, their self-tests, and `eco2-gate-cases`). `-j 2` runs release 1.2 beside the others |
+| `make signoff` | Builds release 1.4 from ECO 3's synthesis to GDS and the views, runs its whole sign-off (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv), then `checks`, `check-handoff-sdc`, `check-views`, `check-pins` and `r14-lef-check` (`signoff-r14`). At commit 834230c it built and signed off releases 1.0 to 1.3 instead, and their targets below (`signoff-layout`, `signoff-eco1`, `signoff-r12`, `signoff-eco2` and those they call) are kept as they ran there, outside the build and CI |
+| `make r14-final`, `r14-gds`, `r14-views`, `r14-views-commit`, `r14-picture`, `r14-spares-list` | Release 1.4: release 1.2's stages on ECO 3's netlist, with the shift hold stage on the routes, then its GDS and views (committed as `views/flexen_nie_r14*`), its picture and its spare list |
+| `make eco3-src`, `eco3-synth`, `eco3-bench-test`, `eco3-mutants` | ECO 3: the patched copy, its synthesis, the bench cases on release 1.3's and ECO 3's RTL with the listed miss, and the sign-off's function checks on the copy |
 | `make eco2-final`, `eco2-gds`, `eco2-views`, `eco2-views-commit` | ECO 2: the patched copy, its synthesis, the changed registers, the arrivals and the cut (`eco2-cut`), and the wiring of the spares on release 1.2's database, then its GDS and views (committed as `views/flexen_nie_eco2*`) |
 | `make eco2-layers`, `eco2-layers-test`, `eco2-equivalence`, `eco2-equivalence-test`, `eco2-bench-test`, `eco2-unit-test`, `eco2-gate-cases`, `eco2-gate-cases-test`, `eco2-mutants` | The masks the change touched against the `[frozen]` list and that check seen failing on two wrong lists, the release and ECO netlists compared point by point and that comparison seen failing on a wrong cut, the bench cases on both RTLs, the register and smoke unit benches with `+eco2`, the cases on a netlist and seen failing on release 1.2's, and the sign-off's function checks on the patched copy |
 | `make eco2-drc-draws`, `eco2-drc-windows`, `eco2-spares-list`, `eco2-picture` | Further DRC draws with other seeds and the rerouted nets their windows reached, the spare list with each cell's use, the picture of the change |
@@ -449,5 +583,7 @@ Documents
 | [runs/release12.rst](runs/release12.rst) | The release run of 1.2, with releases 1.0 and 1.1 again |
 | [runs/eco2.rst](runs/eco2.rst) | ECO 2: patch, starting point, cut, spares, trials, masks, DRC draws, timing before and after |
 | [runs/release13.rst](runs/release13.rst) | The release run of 1.3, with releases 1.0 to 1.2 again |
+| [runs/r14.rst](runs/r14.rst) | ECO 3 and release 1.4: faults, repairs, layout runs and targets |
+| [runs/release14.rst](runs/release14.rst) | The release run of 1.4 |
 | [doc/scan_chains.rst](doc/scan_chains.rst) | The scan chains of release 1.2 (generated) |
 | [doc/spares.tsv](doc/spares.tsv) | The spare cells of release 1.2 by name, master and place, and their use in release 1.3 (generated) |
