@@ -40,9 +40,11 @@ mean, against 35). Release 1.4 is therefore no release yet, and **release
 
 Release 1.4's LEF equals release 1.3's byte for byte, so it can take
 release 1.3's place in the chip, and its views are committed as
-`views/flexen_nie_r14*`. `make signoff` builds and signs off release 1.4
-alone, and stops at the two failing checks. The scripts and configurations of the earlier releases stay in the
-tree, outside the build and CI: releases 1.0 to 1.3, and the ECO layouts of
+`views/flexen_nie_r14*`. The interface note states release 1.4's rules;
+where release 1.3's differ, runs/r14.rst ("Faults and repairs") says how.
+`make signoff` builds and signs off release 1.4 alone, and stops at the two
+failing checks. The scripts and configurations of the earlier releases stay
+in the tree, outside the build and CI: releases 1.0 to 1.3, and the ECO layouts of
 releases 1.1 and 1.3, are built and signed off by `make -j 2 signoff` at
 commit 834230c, as run `release13b` did.
 
