@@ -248,9 +248,11 @@ registers up to 1.1 ps past their restated window), so `make signoff` stops
 there and the release run (`--release`) was not started. The flow's stage A
 band was already narrow in release 1.2 (252.9 ps, 2.9 ps inside), and a fix
 needs the tree's leaf windows to move without breaking the upper bound of
-stage A; it was not attempted in this change. CI passes on dad7531 (14
-steps, 15 min 16 s on a clean clone with an empty HOME, while the release
-run ran beside it); the commits after it change documents and records.
+stage A; it was not attempted in this change. CI passes on a clean clone
+with an empty HOME: 14 steps in 15 min 16 s on dad7531, while the release run
+ran beside it, and in 15 min 50 s on cdf1889 (the longest steps: ECO 3's
+function checks 327 s, the release 1.0 function checks 189 s, release 1.4's
+early flow 188 s). The commits after cdf1889 change the README alone.
 
 Release 1.3 is **signed off**: run `release13b` ends SIGNOFF PASS in the
 whole sign-off of all four configurations, releases 1.0, 1.1, 1.2 and 1.3,
