@@ -162,8 +162,14 @@ Run ``release14`` (runs/release14.rst), against the targets above:
 The sign-off's own bars all pass. The two misses are the project's checks of
 the requirements' pass-through window and of release 1.2's restated windows.
 Release 1.2's flow holds stage A in a band of about 12 ps between them, and
-this layout spread stage A over 21.7 ps on the sign-off's extraction; the
-cause was not traced, and no run after ``r14-3`` tried a fix.
+this layout spread stage A over 21.7 ps on the sign-off's extraction, and
+267.6 to 294.7 ps nominal on the router's routes at the end of the ECO stage,
+which sizes stage A's leaves into 278 to 290 ps. The sizing
+(``size_clock_drivers`` in ``flow/clock_groups.tcl``) takes back a delay
+buffer that would put any pin of a leaf past the window's end, so a leaf
+whose own pins spread wider than the 12 ps window keeps its earliest pins
+early. That is the likely cause, read from the script; the spread of each
+stage A leaf was not measured, and no run after ``r14-3`` tried a fix.
 
 Not checked
 -----------
