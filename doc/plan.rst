@@ -331,7 +331,13 @@ window, and those that are port registers too, the slave's, into 308 to
 the skew over all sinks stays under 80 ps. A delay buffer that would put a
 register past its window is taken back. The ECO stage on the routed database
 resizes clock buffers by the measured gap between estimated and extracted
-arrival (8 to 17 ps). Hold is repaired at SS and FF.
+arrival (8 to 17 ps). It does so in three passes, each measuring the gap
+afresh, and the last one adds no buffer, because a buffer put in or taken out
+changes the load on its parent net and with it the gap of every leaf there.
+Stage A leaves whose parent net drives nothing else are first moved together
+by that parent, or by a leaf's own delay buffer. A buffer of the slave's write
+data registers that stays late behind a leaf delayed for its own registers
+takes its clock from that leaf's input. Hold is repaired at SS and FF.
 
 Clocks and resets
 -----------------

@@ -166,7 +166,7 @@ proc remove_late_delays {pins limit} {
   return $freed
 }
 
-proc size_clock_drivers {pins window cells slew_limit {level 0}} {
+proc size_clock_drivers {pins window cells slew_limit {level 0} {delays 1}} {
   set block [ord::get_db_block]
   set by_net [dict create]
   foreach pin $pins {
@@ -184,7 +184,7 @@ proc size_clock_drivers {pins window cells slew_limit {level 0}} {
     set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
     if {![string match BUF* [[$inst getMaster] getName]]} continue
     set early [best_clock_driver $inst $members $window $cells $slew_limit]
-    if {$early > 1.0} {
+    if {$delays && $early > 1.0} {
       lassign [$inst getLocation] x y
       set delay [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$inst getName]/A] \
         -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clock_delay -net_name clock_delay]
@@ -210,4 +210,57 @@ proc size_clock_drivers {pins window cells slew_limit {level 0}} {
     }
   }
   estimate_parasitics -placement
+}
+
+# The pins of every leaf whose parent net drives only leaves of the given pins, so that the parent's buffer, or a
+# leaf's own delay buffer, can be sized for them as one group.
+proc pins_with_own_parent {pins} {
+  set names [dict create]
+  foreach pin $pins { dict set names [get_full_name $pin] 1 }
+  set by_parent [dict create]
+  foreach pin $pins {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set parent [get_full_name [get_nets -of_objects [get_pins [get_full_name [get_cells -of_objects $driver]]/A]]]
+    dict lappend by_parent $parent $pin
+  }
+  set kept {}
+  dict for {parent members} $by_parent {
+    set own 1
+    foreach load [get_pins -of_objects [get_nets $parent] -filter "direction == input"] {
+      set leaf [get_cells -of_objects $load]
+      if {![string match BUF* [get_property $leaf ref_name]]} { set own 0; break }
+      foreach sink [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $leaf]/Y]] -filter "direction == input"] {
+        if {![dict exists $names [get_full_name $sink]]} { set own 0; break }
+      }
+      if {!$own} break
+    }
+    if {$own} { lappend kept {*}$members }
+  }
+  return $kept
+}
+
+# Moves the input of each buffer whose given pins come later than the limit to the input net of the buffer that
+# drives it, one stage up the tree, and returns the buffers that changed. A leaf delayed for its own registers
+# can leave a buffer behind it late at every size.
+proc raise_late_taps {pins limit} {
+  set block [ord::get_db_block]
+  set by_net [dict create]
+  foreach pin $pins { dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin }
+  set raised {}
+  dict for {net members} $by_net {
+    if {[lindex [arrival_range $members] 2] <= $limit} continue
+    set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    set upper [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$upper eq "NULL" || ![string match BUF* [[[$upper getInst] getMaster] getName]]} continue
+    if {[llength [[$upper getNet] getITerms]] <= 2} continue
+    set upper_net [[[$upper getInst] findITerm A] getNet]
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect $upper_net
+    lappend raised $inst [$upper getInst]
+    puts [format "ECO input of %s moved from %s to %s" [$inst getName] [[$upper getNet] getName] [$upper_net getName]]
+  }
+  estimate_parasitics -placement
+  return $raised
 }

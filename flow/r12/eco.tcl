@@ -21,42 +21,56 @@ set slow_cells {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_
 set top_cells {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set block [ord::get_db_block]
 
-# Two passes, because a moved tap changes the wires whose offsets the first pass measured.
-foreach pass {1 2} {
+# Three passes, because a moved tap changes the wires whose offsets the first pass measured. A buffer put in or
+# taken out changes its parent's load, and so the offsets of its neighbours, so the last pass adds no buffer and
+# takes out only a delay in front of a late slave port register's buffer.
+foreach pass {1 2 3} {
+  set delays [expr {$pass < 3}]
   set groups [clock_sink_groups]
   measure_arrival_offsets [concat {*}[dict values $groups]]
   set ::resized_clock_drivers {}
   global_route -start_incremental
+
+  # Stage A is held 3 ps above the early end of its window, where the early derate reads 250 ps. Its leaves whose
+  # parent drives them alone are moved as one group first, by the parent or by a leaf's own delay buffer.
   set stage_a [get_pins -quiet {u_passthru.fwd_stage_a*/CLK u_passthru.credit_stage_a*/CLK}]
-  size_clock_drivers $stage_a {278 290} $leaf_cells 50
-  size_clock_drivers [pins_without [dict get $groups passthru] $stage_a] {282 300} $leaf_cells 50
-  size_clock_drivers [pins_without [dict get $groups port] [dict get $groups feeding]] {276 292} $leaf_cells 50
-  size_clock_drivers [pins_before [dict get $groups other] 260] {260 276} $leaf_cells 50
-  lappend ::resized_clock_drivers {*}[remove_late_delays $stage_a 292]
-  set ::resized_clock_drivers [lmap inst $::resized_clock_drivers { if {[catch {$inst getName}]} continue; set inst }]
-  size_clock_drivers [pins_without [dict get $groups passthru] $stage_a] {282 300} $leaf_cells 50
-  size_clock_drivers $stage_a {278 290} $leaf_cells 50
+  set stage_b [pins_without [dict get $groups passthru] $stage_a]
+  size_clock_drivers [pins_with_own_parent $stage_a] {281 291} $leaf_cells 50 1 $delays
+  size_clock_drivers $stage_a {281 291} $leaf_cells 50 0 $delays
+  size_clock_drivers $stage_b {282 300} $leaf_cells 50 0 $delays
+  size_clock_drivers [pins_without [dict get $groups port] [dict get $groups feeding]] {276 292} $leaf_cells 50 0 $delays
+  size_clock_drivers [pins_before [dict get $groups other] 260] {260 276} $leaf_cells 50 0 $delays
+  if {$delays} { lappend ::resized_clock_drivers {*}[remove_late_delays $stage_a 294] }
+  size_clock_drivers $stage_b {282 300} $leaf_cells 50 0 $delays
+  size_clock_drivers $stage_a {281 291} $leaf_cells 50 0 $delays
 
   # The registers feeding the macros that are port registers too, the slave's, are held to the start of their
-  # window, because sign-off holds port registers within 50 ps of the mean over all registers, about 272 ps.
+  # window, because sign-off holds port registers within 50 ps of the mean over all registers, about 272 ps. One
+  # behind a leaf that was delayed for its own registers takes its clock from the leaf's input instead.
   set feeding_only [pins_without [dict get $groups feeding] [dict get $groups port]]
-  lappend ::resized_clock_drivers {*}[remove_late_delays [dict get $groups feeding] 320]
-  size_clock_drivers $feeding_only {311 318} $slow_cells 50
-  size_clock_drivers [pins_without [dict get $groups feeding] $feeding_only] {290 298} $slow_cells 50
+  set feeding_port [pins_without [dict get $groups feeding] $feeding_only]
+  if {$delays} { lappend ::resized_clock_drivers {*}[remove_late_delays [dict get $groups feeding] 320] }
+  size_clock_drivers $feeding_only {311 318} $slow_cells 50 0 $delays
+  lappend ::resized_clock_drivers {*}[remove_late_delays $feeding_port 302]
+  size_clock_drivers $feeding_port {290 298} $slow_cells 50 0 $delays
+  if {$delays} {
+    lappend ::resized_clock_drivers {*}[raise_late_taps $feeding_port 300]
+    size_clock_drivers $feeding_port {290 298} $slow_cells 50
+  }
 
   # A macro pair that stays late behind the strongest sizes takes its tap from the net one stage further up the
   # tree, and its buffers are sized again. The top buffer comes first, because its fallback adds a stage.
   set cq_pins [get_pins -quiet {u_mem_banks.u_pair_cq.*/clk}]
   set pair_pins [pins_without [dict get $groups sram] $cq_pins]
-  size_clock_drivers $pair_pins {277 288} $top_cells 50
-  size_clock_drivers $pair_pins {277 288} $slow_cells 50 1
-  size_clock_drivers $cq_pins {262 273} $top_cells 50
-  size_clock_drivers $cq_pins {262 273} $slow_cells 50 1
+  size_clock_drivers $pair_pins {277 288} $top_cells 50 0 $delays
+  size_clock_drivers $pair_pins {277 288} $slow_cells 50 1 $delays
+  size_clock_drivers $cq_pins {262 273} $top_cells 50 0 $delays
+  size_clock_drivers $cq_pins {262 273} $slow_cells 50 1 $delays
   set by_net [dict create]
   foreach pin [dict get $groups sram] { dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin }
   dict for {net pins} $by_net {
     lassign [arrival_range $pins] low mean high
-    if {$high <= 290} continue
+    if {!$delays || $high <= 290} continue
     set top [$block findInst [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]]]
     set tap [[[[$top findITerm A] getNet] getFirstOutput] getInst]
     set tapped [[$tap findITerm A] getNet]
@@ -66,8 +80,11 @@ foreach pass {1 2} {
     lappend ::resized_clock_drivers $tap [[$tapped getFirstOutput] getInst]
     puts [format "ECO tap of %s moved from %s to %s" $net [$tapped getName] $upper]
   }
-  size_clock_drivers $pair_pins {277 288} $slow_cells 50 1
-  size_clock_drivers $cq_pins {262 273} $slow_cells 50 1
+  size_clock_drivers $pair_pins {277 288} $slow_cells 50 1 $delays
+  size_clock_drivers $cq_pins {262 273} $slow_cells 50 1 $delays
+
+  # A delay buffer that was put in and taken out again in this pass is gone.
+  set ::resized_clock_drivers [lmap inst $::resized_clock_drivers { if {[catch {$inst getName}]} continue; set inst }]
   set touched [dict create]
   foreach inst $::resized_clock_drivers {
     foreach term [$inst getITerms] {
