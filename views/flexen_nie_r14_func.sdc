@@ -5,27 +5,27 @@
 # arrival, both in ps. Set flexen_nie_corner to SS, TT or FF before this file is read (SS by default).
 #
 #   corner  clock  mean      early     late      register nearest the mean
-#   SS      clk    275.362   254.268   296.450   u_regs.gen_drive[1].db_bits[4]$_SDFFE_PP0P_/CLK
-#   SS      pclk   222.153   207.104   236.984   u_apb_bridge.u_ack_sync.meta_stage$_DFF_P_/CLK
-#   TT      clk    205.916   191.333   220.500   u_prp_builder.exp_high[17]$_DFFE_PP_/CLK
-#   TT      pclk   167.655   156.456   178.978   u_apb_bridge.reg_req$_DFFE_PP_/CLK
-#   FF      clk    166.919   155.484   178.353   u_intake.sq_tail[76]$_SDFFE_PP0P_/CLK
-#   FF      pclk   136.916   128.081   146.153   u_apb_bridge.reg_req$_DFFE_PP_/CLK
+#   SS      clk    275.460   255.247   295.671   u_cpl_scanner.queue_dw0[27]$_DFFE_PP_/CLK
+#   SS      pclk   222.142   207.094   236.973   u_apb_bridge.u_ack_sync.meta_stage$_DFF_P_/CLK
+#   TT      clk    206.023   191.132   220.912   u_cpl_scanner.queue_dw0[20]$_DFFE_PP_/CLK
+#   TT      pclk   167.648   156.449   178.971   u_apb_bridge.reg_req$_DFFE_PP_/CLK
+#   FF      clk    167.031   154.218   179.850   u_axi_slave.return_data[3][143]$_DFFE_PP_/CLK
+#   FF      pclk   136.911   128.076   146.148   u_apb_bridge.reg_req$_DFFE_PP_/CLK
 if {![info exists flexen_nie_corner]} {
   set flexen_nie_corner SS
 }
 switch -- $flexen_nie_corner {
   SS {
-    array set clock_early {clk 254.268 pclk 207.104}
-    array set clock_late {clk 296.450 pclk 236.984}
+    array set clock_early {clk 255.247 pclk 207.094}
+    array set clock_late {clk 295.671 pclk 236.973}
   }
   TT {
-    array set clock_early {clk 191.333 pclk 156.456}
-    array set clock_late {clk 220.500 pclk 178.978}
+    array set clock_early {clk 191.132 pclk 156.449}
+    array set clock_late {clk 220.912 pclk 178.971}
   }
   FF {
-    array set clock_early {clk 155.484 pclk 128.081}
-    array set clock_late {clk 178.353 pclk 146.153}
+    array set clock_early {clk 154.218 pclk 128.076}
+    array set clock_late {clk 179.850 pclk 146.148}
   }
   default {
     error "flexen_nie_corner is $flexen_nie_corner, but the arrivals are measured at SS, TT and FF only"
