@@ -990,6 +990,21 @@ and on ECO 3's, where it must pass.
      - the same with drive 2 alone disabled. Drive 7 keeps its 16 commands
        outstanding and is then served
      - the same message
+   * - ``flush_held_drive``
+     - three commands of drive 1 with a list that fails its shape check wait
+       at a stalled ``rc_cpl``, the third in the intake, where it holds drive
+       1's flush. Drive 15 is disabled after drive 1 with nothing
+       outstanding. Its FLUSHING must fall within 3,000 cycles while
+       ``rc_cpl`` is still stalled and drive 1's still reads 1. The three
+       then get 0x4013 and drive 1's flush ends
+     - ``FLUSHING of drive 15 still set 3010 cycles after its disable``
+   * - ``lone_give_up``
+     - a two-page write to drive 1 is alone in the intake while the bench
+       holds back its scatter entry. Drive 1 is disabled, its FLUSHING must
+       fall within 5,000 cycles, and the drive is enabled again before the
+       entry is offered. The command must still get 0x0008 with no SQE, tail
+       doorbell or command ID
+     - ``FLUSHING of drive 1 still set 5040 cycles after its disable``
    * - ``reset_edge``
      - three core resets, ``rst_n`` falling 100 ps after an edge, with
        transfers offered on the ten ports and held across the next edge. All
@@ -1061,12 +1076,47 @@ whose reset in REOPEN goes straight to SETTLE (23 errors), where
 still passed, and its window checks failed with ``TWICE_REFUSAL_PCLK`` at 6.
 These were not kept. In run ``release14`` the sign-off's checks on the
 patched copy passed: coverage 99.5% of lines and 99.3% of branches, mutants
-90% and 95% in control. Two of the four survivors are in ECO 3's new logic:
-the turn's compare in the scanner's flush pick (``nie_cpl_scanner.sv`` line
-470) and the live mark of the verdict queue (``nie_intake.sv`` line 378).
-No run checks the order in which two flushing drives are taken, or a
-give-up of the second queue entry while the first leaves, and the better
-tests that would catch them were not written.
+90% and 95% in control. Two of the four survivors were in ECO 3's new logic,
+and ``flush_held_drive`` and ``lone_give_up`` now catch them:
+
+- Scanner, the turn's compare for drive 15 inverted in the flush pick
+  (``nie_cpl_scanner.sv`` line 470, one of the sixteen compares of the
+  loop). Drive 15 is then never taken after a lower drive, so a lower drive
+  whose intake still holds a command keeps drive 15's flush waiting.
+  ``flush_held_drive`` fails with ``FLUSHING of drive 15 still set 3010
+  cycles after its disable``.
+- Intake, ``vq_count == 2'd1`` inverted in the live mark of the verdict
+  queue (``nie_intake.sv`` line 378). A command alone in the queue is then
+  not live, so it neither gives up at the disable nor holds the flush, and
+  it is written when its drive is enabled again before it leaves.
+  ``lone_give_up`` fails with ``drive 1: tail 1 rings 1 entries, only 0
+  commands accepted``.
+
+The other two cannot change an output, and no test was written for them.
+
+- PRP builder, reset of ``pace_pending`` lost (line 186). In the reset the
+  register loads the scatter transfer, whose ``in_ready`` term is cleared at
+  the first edge, so it is 0 from the second edge on. The synchronizer holds
+  the core reset for two edges after ``rst_n`` rises, so every reset covers
+  at least two edges. In test mode a reset can cover one edge, but no entry
+  is taken before the memory clear ends, and by then ``pace_wait`` has run
+  down and the first entry of a list reloads ``pace_total``.
+- APB bridge, bit 1 of the hold count's next value inverted while
+  ``presetn`` is high (``nie_apb_bridge.sv`` line 88). The count is read
+  only in ABORT, which is entered from WAIT_ACK with the count loaded. The
+  mutant loads 3 in place of 1 and then steps to 0, so ABORT still lasts
+  two cycles.
+
+A scratch copy that inverted the bit in the ABORT arm alone ends an aborted
+access two ``pclk`` cycles late. The interface note bounds no access from
+above, so no check was kept for it.
+
+In run ``mut_check`` (``--only design,bench,coverage,mutants``, ``-j 4``) on
+the bench with the two cases, the same draw gave 28 of 30 caught and 20 of
+20 in control. ``give_up`` caught the two mutants of ECO 3's logic, and the
+two above survived. The twelve runs took 16.1 s of simulation, and coverage
+was 99.5% of lines and 99.3% of branches. Both cases also failed with their messages on scratch
+copies with the two mutants applied by hand.
 
 Open points
 ^^^^^^^^^^^
@@ -1078,6 +1128,11 @@ Open points
 - A write that the register block served before a reset and that ends with
   PSLVERR held its value for a few cycles before the reset cleared it. The
   runs judge only what WINDOW_HI reads after the reset.
+- The checks in ``flush_held_drive`` and ``lone_give_up`` that the case
+  reached its held state (drive 1 still flushing, the commands not yet
+  completed) were not seen to fail. The first relies on the intake holding
+  a flush for a list rejection that waits at ``rc_cpl``, which the interface
+  note does not require.
 - The unit benches run on ``rtl/`` and, with ``+eco2``, on ECO 2's copy.
   None runs on ECO 3's copy, whose register block and bridge have a new
   port.

@@ -109,7 +109,7 @@
      wait_flushed(9);
      if (by_tag.exists(c.tag))
        fail($sformatf("drive 9: tag %04h held for a list outlived the flush", c.tag));
-@@ -3545,6 +3589,818 @@
+@@ -3545,6 +3589,933 @@
  
    int run_limit_cycles = 400000;
  
@@ -283,6 +283,121 @@
 +
 +  task automatic run_flush_one_drive();
 +    flush_behind_other_drive(0);
++  endtask
++
++  // FLUSH PAST A HELD DRIVE
++  // Three list rejections of the held drive wait at a stalled rc_cpl, two in the completion merge and the third in
++  // the intake, which keeps that drive's flush from starting. The turn drive, the highest, is disabled after it with
++  // nothing outstanding, and its flush must end while rc_cpl is still stalled.
++  localparam int HELD_DRIVE = 1;
++  localparam int TURN_DRIVE = 15;
++  localparam int HELD_LIMIT_CYCLES = 3000;
++
++  task automatic run_flush_held_drive();
++    nie_command  c;
++    int          held_tags [$];
++    logic [31:0] data;
++    int          waited;
++
++    bring_up(2);
++    configure_drive(TURN_DRIVE, 4'h0, default_db_base(TURN_DRIVE), 4'b0111, 4'b0010);
++    enable_drive(TURN_DRIVE);
++
++    // Rejections held
++    cpl_stall_percent = 100;
++    wait_cycles(10);
++    for (int i = 0; i < 3; i++) begin
++      c = broken_command(STREAM_MAIN, HELD_DRIVE, "address");
++      send_command(c);
++      held_tags.push_back(c.tag);
++    end
++    waited = 0;
++    while (cmd_queue.size() > 0 || sg_queue.size() > 0) begin
++      @(negedge clk);
++      waited++;
++      if (waited > 2000)
++        abort_run($sformatf("drive %0d: list rejections not taken with rc_cpl stalled", HELD_DRIVE));
++    end
++    wait_cycles(200);
++
++    // Held drive, then the turn drive
++    expect_flush(HELD_DRIVE);
++    apb_write(drive_reg(HELD_DRIVE, DRV_CTRL), ctrl_shadow[HELD_DRIVE]);
++    disable_cycle[HELD_DRIVE] = cycle;
++    wait_cycles(100);
++    expect_flush(TURN_DRIVE);
++    apb_write(drive_reg(TURN_DRIVE, DRV_CTRL), ctrl_shadow[TURN_DRIVE]);
++    disable_cycle[TURN_DRIVE] = cycle;
++    wait_flushing_falls(TURN_DRIVE, HELD_LIMIT_CYCLES);
++    $display("drive %0d flush ended %0d cycles after its disable, with drive %0d held", TURN_DRIVE,
++             cycle - disable_cycle[TURN_DRIVE], HELD_DRIVE);
++    apb_read(drive_reg(HELD_DRIVE, DRV_STATE), data);
++    if (!data[1])
++      fail($sformatf("drive %0d: FLUSHING fell with its list rejection still held at rc_cpl (STATE %h)",
++                     HELD_DRIVE, data));
++    foreach (held_tags[i])
++      if (!by_tag.exists(held_tags[i]))
++        fail($sformatf("tag %04h completed with rc_cpl stalled", held_tags[i]));
++
++    // rc_cpl let go
++    cpl_stall_percent = 0;
++    foreach (held_tags[i])
++      wait_completed(held_tags[i], HELD_LIMIT_CYCLES);
++    wait_flushed(HELD_DRIVE);
++    wait_flushed(TURN_DRIVE);
++    wait_idle();
++    check_counters();
++  endtask
++
++  // LONE COMMAND GIVES UP
++  // A two-page command is alone in the intake, waiting for its scatter entry, which the bench holds back through
++  // the disable, the flush and the drive's enable after it. The command gave up at the disable, so once the entry
++  // comes it must still end with 0x0008, without an SQE, a tail doorbell or a command ID.
++  localparam int LONE_DRIVE = 1;
++
++  task automatic run_lone_give_up();
++    nie_command   waiting;
++    logic [511:0] slot_before;
++    int           slot;
++    int           rings;
++    int           waited;
++    bit           written;
++
++    bring_up(4);
++    slot = dm_tail_abs[LONE_DRIVE] % 32;
++    read_sq_slot(LONE_DRIVE, slot, slot_before);
++    rings = tail_rings[LONE_DRIVE];
++    flush_tags[LONE_DRIVE].delete();
++
++    // Entry held back
++    sg_gap_percent = 100;
++    waiting = build_command(STREAM_MAIN, LONE_DRIVE, 2, 1, 2'b10, 0);
++    send_command(waiting);
++    waited = 0;
++    while (cmd_queue.size() > 0) begin
++      @(negedge clk);
++      waited++;
++      if (waited > 1000)
++        abort_run($sformatf("tag %04h of drive %0d not taken", waiting.tag, LONE_DRIVE));
++    end
++    wait_cycles(200);
++
++    // Disable, flush and enable
++    expect_flush(LONE_DRIVE);
++    apb_write(drive_reg(LONE_DRIVE, DRV_CTRL), ctrl_shadow[LONE_DRIVE]);
++    disable_cycle[LONE_DRIVE] = cycle;
++    wait_flushing_falls(LONE_DRIVE, FLUSH_LIMIT_CYCLES);
++    if (!by_tag.exists(waiting.tag))
++      fail($sformatf("tag %04h completed before its scatter entry was offered", waiting.tag));
++    enable_drive(LONE_DRIVE);
++    wait_cycles(100);
++
++    // Entry let go
++    sg_gap_percent = 0;
++    wait_completed(waiting.tag, FLUSH_LIMIT_CYCLES);
++    check_waiting_command(LONE_DRIVE, waiting, slot, slot_before, rings, 0, written);
++    wait_idle();
++    check_counters();
 +  endtask
 +
 +  // HANDSHAKES AT THE FIRST EDGE OF A CORE RESET
@@ -928,7 +1043,7 @@
    // WATCHDOG
    initial begin
      wait (cycle > 0);
-@@ -3569,6 +4425,9 @@
+@@ -3569,6 +4540,9 @@
  
      // The write cases leave the ID to block_id, so that each can also run on
      // the RTL of a release that reads an earlier ID.
@@ -938,7 +1053,7 @@
      start_run(!(test_name inside {"refused_writes", "ignored_writes", "accepted_writes"}));
      case (test_name)
        "workload":     run_workload();
-@@ -3576,8 +4435,20 @@
+@@ -3576,8 +4550,20 @@
        "errors":       run_errors();
        "wrap":         run_wrap();
        "backpressure": run_backpressure();
@@ -961,7 +1076,7 @@
        "review":       run_review();
        "prp_vectors":  run_prp_vectors();
        "counters":     run_counters();
-@@ -3585,11 +4456,24 @@
+@@ -3585,11 +4571,30 @@
        "cid_flush":    run_cid_flush();
        "room_edge":    run_room_edge();
        "cid_edge":     run_cid_edge();
@@ -972,6 +1087,10 @@
 +        run_flush_two_drives();
 +        start_run();
 +        run_flush_one_drive();
++        start_run();
++        run_flush_held_drive();
++        start_run();
++        run_lone_give_up();
 +      end
        "refused_writes":  run_refused_writes();
        "ignored_writes":  run_ignored_writes();
@@ -979,6 +1098,8 @@
        "block_id":        run_block_id();
 +      "flush_two_drives": run_flush_two_drives();
 +      "flush_one_drive":  run_flush_one_drive();
++      "flush_held_drive": run_flush_held_drive();
++      "lone_give_up":     run_lone_give_up();
 +      "reset_edge":       run_reset_edge();
 +      "apb_reset_short":  run_apb_reset_short();
 +      "apb_reset_long":   run_apb_reset_long();

@@ -9,6 +9,8 @@ ECO3_BENCH_FILES = $(patsubst tb/%,$(ECO3_SRC)/tb/%,$(BENCH_FILES))
 ECO3_R13_RTL ?= $(ECO2_SRC)/rtl
 
 ECO3_FLUSH_MESSAGE := FLUSHING of drive 2 still set
+ECO3_HELD_MESSAGE := FLUSHING of drive 15 still set
+ECO3_LONE_MESSAGE := FLUSHING of drive 1 still set
 ECO3_EDGE_MESSAGE := rc_cmd_ready high at edge 1 of the core reset
 ECO3_APB_SHORT_MESSAGE := with PSLVERR across a core reset of
 ECO3_APB_LONG_MESSAGE := ended OKAY across a core reset of 200 cycles
@@ -44,6 +46,8 @@ eco3-bench-test: eco2-src eco3-src
 	printf '`timescale 1ns/1ps\n' > $(ECO3_TEST_DIR)/timescale.sv
 	$(call eco3_case,flush_two_drives,$(ECO3_FLUSH_MESSAGE))
 	$(call eco3_case,flush_one_drive,$(ECO3_FLUSH_MESSAGE))
+	$(call eco3_case,flush_held_drive,$(ECO3_HELD_MESSAGE))
+	$(call eco3_case,lone_give_up,$(ECO3_LONE_MESSAGE))
 	$(call eco3_case,reset_edge,$(ECO3_EDGE_MESSAGE))
 	$(call eco3_case,apb_reset_short,$(ECO3_APB_SHORT_MESSAGE))
 	$(call eco3_case,apb_reset_long,$(ECO3_APB_LONG_MESSAGE))
