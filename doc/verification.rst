@@ -1128,6 +1128,9 @@ Open points
 - A write that the register block served before a reset and that ends with
   PSLVERR held its value for a few cycles before the reset cleared it. The
   runs judge only what WINDOW_HI reads after the reset.
+- ``flush_held_drive`` disables drive 15, whose compare the drawn mutant
+  inverts. The same compare inverted for another drive would pass it, since
+  no case takes every drive in turn behind a held one.
 - The checks in ``flush_held_drive`` and ``lone_give_up`` that the case
   reached its held state (drive 1 still flushing, the commands not yet
   completed) were not seen to fail. The first relies on the intake holding
