@@ -257,7 +257,7 @@ Release 1.4 is laid out anew by release 1.2's flow and carries the same 612
 cells in the same 36 clusters, all unused. Legalization places some of them
 a row or a few sites from release 1.2's places, and every point of the band
 still lies within 18.5 um of one (``make r14-spares-list``, on run
-``release14``'s layout, writes their list into the build folder).
+``release14c``'s layout, writes their list into the build folder).
 
 Release 1.3 (ECO 2) is the first such change. It uses 14 of the 612 cells,
 all gates, in six clusters, and leaves every flop and every other cluster
@@ -407,7 +407,7 @@ database in ``build/flexen_nie_r12``. Its pins are those of releases 1.0 and
 byte for byte. Its Liberty views and SDCs are its own, because the layout
 under the pins is new.
 
-Release 1.4, not yet signed off (runs/release14.rst), has the same set
+Release 1.4 (runs/release14c.rst) has the same set
 under the name ``flexen_nie_r14``
 (``make r14-views``, ``make r14-views-commit``), built from its own routed
 database in ``build/flexen_nie_r14``. Its LEF equals release 1.3's byte for

@@ -1115,8 +1115,16 @@ In run ``mut_check`` (``--only design,bench,coverage,mutants``, ``-j 4``) on
 the bench with the two cases, the same draw gave 28 of 30 caught and 20 of
 20 in control. ``give_up`` caught the two mutants of ECO 3's logic, and the
 two above survived. The twelve runs took 16.1 s of simulation, and coverage
-was 99.5% of lines and 99.3% of branches. Both cases also failed with their messages on scratch
-copies with the two mutants applied by hand.
+was 99.5% of lines and 99.3% of branches. Run ``release14c``'s sign-off of
+release 1.4 gave the same figures. Both cases also failed with their
+messages on scratch copies with the two mutants applied by hand. The checks that each case
+reached its held state were seen to fail on scratch copies of ECO 3's bench
+that let the held state go 300 cycles before the disable: with ``rc_cpl`` no
+longer stalled, ``flush_held_drive`` failed with ``drive 1: FLUSHING fell
+with its list rejection still held at rc_cpl`` and ``tag 0001 completed
+with rc_cpl stalled`` (and tags 0002 and 0003), and with the scatter entry
+offered, ``lone_give_up`` failed with ``tag 0001 completed before its
+scatter entry was offered``. These copies were not kept.
 
 Open points
 ^^^^^^^^^^^
@@ -1131,11 +1139,9 @@ Open points
 - ``flush_held_drive`` disables drive 15, whose compare the drawn mutant
   inverts. The same compare inverted for another drive would pass it, since
   no case takes every drive in turn behind a held one.
-- The checks in ``flush_held_drive`` and ``lone_give_up`` that the case
-  reached its held state (drive 1 still flushing, the commands not yet
-  completed) were not seen to fail. The first relies on the intake holding
-  a flush for a list rejection that waits at ``rc_cpl``, which the interface
-  note does not require.
+- ``flush_held_drive`` relies on the intake holding a flush for a list
+  rejection that waits at ``rc_cpl``, which the interface note does not
+  require.
 - The unit benches run on ``rtl/`` and, with ``+eco2``, on ECO 2's copy.
   None runs on ECO 3's copy, whose register block and bridge have a new
   port.

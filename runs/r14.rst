@@ -8,10 +8,12 @@ verdict stages and the scanner's flush sequence, and with the reset
 handshake the synthesis grows by about 1,000 cells and three registers. The outline, pins and
 LEF are release 1.3's.
 
-Runs ``r14-1`` to ``r14-3`` were made in the working build folder, and run
+Runs ``r14-1`` to ``r14-4`` were made in the working build folder. Run
 ``release14`` (runs/release14.rst) built ``r14-3`` again from a clean
-checkout, byte for byte. The sign-off command passed it, but two of the
-project's checks failed, so release 1.4 is not signed off.
+checkout, byte for byte, and the sign-off command passed it, but two of the
+project's checks failed on its clock windows. Run ``r14-4`` mends them in
+the ECO stage, and run ``release14c`` (runs/release14c.rst) is its release
+run.
 
 Faults and repairs
 ------------------
@@ -101,6 +103,75 @@ Runs:
        feeding registers
      - partial sign-off passes: setup +53.5 ps at SS, hold +8.5 ps in
        ``func`` and +7.0 ps in ``shift`` at FF
+   * - ``r14-4``
+     - the ECO stage's clock window passes ("Clock windows" below)
+     - whole sign-off: 30 checks pass, ``record`` fails until a run with
+       ``--record`` has written its row. ``make checks``, the hand-off SDC,
+       views, pins and LEF checks pass
+
+Clock windows
+-------------
+
+Run ``release14`` missed two of release 1.2's checks. On the router's
+extraction 226 stage A registers came as early as 240.7 ps early-derated,
+under the requirements' 250 ps, and on the sign-off's extraction 20 of the
+slave's write data registers reached 311.4 ps, past the restated window of
+35 ps after the mean (310.3 ps). Both came from the ECO stage, which sizes
+the tree's buffers on the estimate plus each pin's measured offset to
+extraction. Replaying its passes on ``r14-3``'s routed database, leaf by
+leaf, showed the causes.
+
+- Nine stage A leaves share one parent net at the south end of the west
+  strip. The first pass left each behind a delay buffer at 290 to 292 ps.
+  The second took out eight of those delays, which read up to 2 ps past its
+  limit of 292 ps, so the parent net carried eight leaf inputs in place of
+  eight small buffers. The offsets, measured with the delays in place, then
+  read those leaves about 7 ps late, and the leaves were sized to 274 to
+  281 ps on the estimate and came out at 267 to 275 ps. No pass measured
+  them again.
+- A buffer of the slave's write data registers hangs from a tree leaf that
+  also clocks port registers. Where that leaf had a delay buffer in front for
+  its own registers, at 283 ps, the write data buffer read 311 to 312 ps at
+  its fastest size.
+
+The stage now runs three passes, each measuring the offsets afresh, and the
+third adds no buffer. Stage A leaves whose parent net drives nothing else
+are sized first as one group, through that parent or a leaf's own delay
+buffer. Stage A's window is 281 to 291 ps, 3 ps inside the early-derated
+250 ps, and a delay is taken out only past 294 ps. A slave write data
+buffer that stays past 300 ps takes its clock from the input of the leaf in
+front of it, and a delay in front of one past 302 ps is taken out. In the
+replay on ``r14-3``'s routes, stage A ended at 280.6 to 293.0 ps and the
+write data registers' buffers at most 298.6 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``r14-3``
+     - ``r14-4``
+   * - Pass-through stages, early to late derated (router)
+     - 240.7 to 309.4 ps
+     - 252.8 to 310.3 ps
+   * - Stage A on the sign-off's SS extraction
+     - 269.0 to 290.7 ps
+     - 282.3 to 294.7 ps (window to 295.4)
+   * - Slave write data registers, same
+     - 290.7 to 311.4 ps
+     - 288.3 to 299.9 ps (window to 310.4)
+   * - Port registers from the mean, same
+     - 36.0 ps
+     - 24.5 ps
+   * - Hold buffers
+     - 3,182
+     - 3,339
+   * - Setup and hold at sign-off
+     - +53.5 ps, +7.0 ps
+     - +53.4 ps, +7.1 ps
+
+Stage A's latest register now lies 0.7 ps inside its restated window on the
+sign-off's extraction, which is the thinnest margin of release 1.4's
+windows.
 
 Targets
 -------
@@ -123,7 +194,7 @@ the goals stand as they were:
 Results
 -------
 
-Run ``release14`` (runs/release14.rst), against the targets above:
+Run ``release14c`` (runs/release14c.rst), against the targets above:
 
 .. list-table::
    :header-rows: 1
@@ -133,48 +204,38 @@ Run ``release14`` (runs/release14.rst), against the targets above:
      - Release 1.4
    * - Setup at SS, ``func``
      - +39.7 ps
-     - +53.5 ps
+     - +53.4 ps
    * - Hold at FF, both modes
      - +8.3 ps
-     - +7.0 ps
+     - +7.1 ps
    * - Cell area, spares included
      - 8,423.6 um2
-     - 8,355.5 um2
+     - 8,369.8 um2
    * - Power (estimate)
      - 114.49 mW
-     - 113.67 mW
+     - 113.73 mW
    * - Hold buffers
      - 3,618
-     - 3,182
+     - 3,339
    * - Standard cells without taps, fill and spares
      - 56,153
-     - 56,102
+     - 56,271
    * - Static IR drop (estimate)
      - 2.31%
-     - 1.76%
+     - 1.77%
    * - Pass-through stages, early to late derated
      - 252.9 to 306.5 ps
-     - 240.7 to 309.4 ps, **missed**
+     - 252.8 to 310.3 ps
    * - Port registers from the mean (restated, 35 ps)
      - 30.7 ps
-     - 36.0 ps, **missed**
+     - 24.5 ps
 
-The sign-off's own bars all pass. The two misses are the project's checks of
-the requirements' pass-through window and of release 1.2's restated windows.
-Release 1.2's flow holds stage A in a band of about 12 ps between them, and
-this layout spread stage A over 21.7 ps on the sign-off's extraction, and
-267.6 to 294.7 ps nominal on the router's routes at the end of the ECO stage,
-which sizes stage A's leaves into 278 to 290 ps. The sizing
-(``size_clock_drivers`` in ``flow/clock_groups.tcl``) takes back a delay
-buffer that would put any pin of a leaf past the window's end, so a leaf
-whose own pins spread wider than the 12 ps window keeps its earliest pins
-early. That is the likely cause, read from the script; the spread of each
-stage A leaf was not measured, and no run after ``r14-3`` tried a fix.
+The sign-off's own bars and every check of the project pass.
 
 Not checked
 -----------
 
-- No layout of release 1.4 has passed ``make checks``, so its hand-off views,
-  though committed and compared by the sign-off, belong to a layout that is
-  not signed off.
 - Two mutants of ECO 3's logic survive (the README, "Open and weak").
+- The clock window passes were replayed leaf by leaf only on ``r14-3``'s
+  routed database. Release 1.2's layout, which the same ECO stage built at
+  commit 834230c, was not built again with them.

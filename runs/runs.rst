@@ -60,6 +60,9 @@ r14-1       sign-off timing     +28.3   0         -22.6        1,192      .     
 r14-2       sign-off            +28.3   0         +8.6         1,192      0      8,510           r14.rst
 r14-3       sign-off timing     +53.5   0         +7.0         1,449      .      .               r14.rst
 release14   sign-off, checks    +53.5   0         +7.0         1,449      0      8,355           release14.rst
+r14-4       sign-off, checks    +53.4   0         +7.1         1,449      0      8,370           r14.rst
+release14b  sign-off, checks    +53.4   0         +7.1         1,449      0      8,370           release14c.rst
+release14c  sign-off, release   +53.4   0         +7.1         1,449      0      8,370           release14c.rst
 ==========  ==================  ======  ========  ===========  =========  =====  ==============  ====================
 
 Run ``release`` rebuilt the database of run ``final2`` byte for byte from a
@@ -88,6 +91,11 @@ release 1.2's flow (runs/r14.rst). ``r14-1`` and ``r14-3`` ran the sign-off's
 slack, electrical and clocks checks alone, and their hold is the sign-off's
 worst over both modes. ``release14`` rebuilt ``r14-3`` from a clean checkout
 and passed the sign-off command, but failed two of the project's checks.
+``r14-4`` changes the ECO stage's clock window passes alone, so its stages up
+to the detailed route are ``r14-3``'s. ``release14b`` rebuilt it from a clean
+checkout and passed the whole sign-off and the project's checks, and its
+release run was stopped when the bench gained two cases. ``release14c``
+rebuilt it with that bench and signed it off.
 
 Runs ``r12-1`` to ``r12-7`` are release 1.2's layouts of release 1.1's
 function. ``release12a`` rebuilt ``r12-6`` from a clean checkout and failed

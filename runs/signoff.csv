@@ -71,3 +71,21 @@ flexen_nie_r12,setup_slack_ns,0.039665
 flexen_nie_r12,synth_cells,42922
 flexen_nie_r12,timed_endpoints,48696
 flexen_nie_r12,wire_length_um,1.00041e+06
+flexen_nie_r14,bench_cycles_per_completion,6.82
+flexen_nie_r14,bench_cycles_per_submission,6.83
+flexen_nie_r14,bench_prp_entries_per_cycle,2
+flexen_nie_r14,bench_prp_lanes,2
+flexen_nie_r14,cell_area_um2,8369.81
+flexen_nie_r14,core_area_um2,52893.4
+flexen_nie_r14,die_area_um2,55042.4
+flexen_nie_r14,excepted_endpoints,172
+flexen_nie_r14,exceptions,11
+flexen_nie_r14,hold_slack_ns,0.0071
+flexen_nie_r14,max_delays_ns,1
+flexen_nie_r14,period_ns,1
+flexen_nie_r14,power_mw,113.727
+flexen_nie_r14,prp_entries_per_lane_cycle,1
+flexen_nie_r14,setup_slack_ns,0.053424
+flexen_nie_r14,synth_cells,43884
+flexen_nie_r14,timed_endpoints,48708
+flexen_nie_r14,wire_length_um,1.01113e+06
