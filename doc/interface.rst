@@ -416,8 +416,9 @@ no effect. RO fields ignore writes. A write to a register without an RW bit
 (ID, STATUS, UNEXPECTED, DB_ERRORS, REJECTS and the STATE of every drive)
 also gets PSLVERR and has no effect. Every other access to a register gets
 OKAY, except a CTRL write during a flush and an access during a core reset
-(both below). Every access takes at least six ``pclk`` cycles, because it
-crosses into ``clk`` and back.
+(both below). Every access that reaches the core takes at least six ``pclk``
+cycles, because it crosses into ``clk`` and back. An access refused during a
+core reset does not cross, and takes at least three.
 
 .. list-table::
    :header-rows: 1
@@ -576,9 +577,10 @@ hold every list. Commands to other drives that waited behind the command then
 go on.
 
 Flushes of several drives run one at a time, taken in turn from the drive
-after the last one picked. A picked drive whose intake still holds a command
-is passed over until its turn comes again, so one drive's flush never holds
-up another's.
+after the last one picked. When no flush waits, the turn goes back to drive
+0, so the next flushes start from drive 1 up and drive 0 comes last. A picked
+drive whose intake still holds a command is passed over until its turn comes
+again, so one drive's flush never holds up another's.
 
 ENABLE is checked a second time, a cycle late, just before a command takes
 its command ID. A command of the drive that was checked before the disable
@@ -638,7 +640,8 @@ through a synchronizer, which gives two exceptions at the ends of a reset:
   write has then taken effect, and the reset clears it.
 - An access that starts (PSEL first seen high) at one of the first four
   ``pclk`` edges after ``rst_n`` rises can still end with PSLVERR, and then
-  has no effect.
+  has no effect. After a core reset that begins less than seven ``pclk``
+  cycles after the previous one ended, this holds for the first seven edges.
 
 The first access that starts later is served normally. No access ends with
 PSLVERR while its write takes effect.
