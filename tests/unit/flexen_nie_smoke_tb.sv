@@ -81,6 +81,12 @@ module flexen_nie_smoke_tb;
 
   int errors = 0;
 
+  // RELEASE
+  // +eco2 expects release 1.3's ID (ECO 2). +eco3 implies it and adds ECO 3's handshake outputs, closed at every
+  // clk edge while rst_n is low.
+  bit eco2;
+  bit eco3;
+
   flexen_nie dut (.*);
 
   // CLOCKS
@@ -129,7 +135,7 @@ module flexen_nie_smoke_tb;
   always @(posedge clk) begin
     if (!rst_n) begin
       m_axi_bvalid <= 1'b0;
-    end else if (m_axi_awvalid && m_axi_wvalid) begin
+    end else if (m_axi_awvalid && m_axi_wvalid && m_axi_awready && m_axi_wready) begin
       doorbell_addr.push_back(m_axi_awaddr);
       doorbell_value.push_back(m_axi_wstrb == 8'hF0 ? m_axi_wdata[63:32] : m_axi_wdata[31:0]);
       if (m_axi_wstrb != 8'h0F && m_axi_wstrb != 8'hF0)
@@ -243,7 +249,86 @@ module flexen_nie_smoke_tb;
     end
   end
 
+  // HANDSHAKE OUTPUTS
+  localparam string PORT_NAMES [10] = '{"rc_cmd_ready", "rc_sg_ready", "s_axi_awready", "s_axi_wready",
+                                        "s_axi_arready", "rc_cpl_valid", "s_axi_bvalid", "s_axi_rvalid",
+                                        "m_axi_awvalid", "m_axi_wvalid"};
+
+  function automatic logic [9:0] open_vector();
+    return {m_axi_wvalid, m_axi_awvalid, s_axi_rvalid, s_axi_bvalid, rc_cpl_valid, s_axi_arready, s_axi_wready,
+            s_axi_awready, rc_sg_ready, rc_cmd_ready};
+  endfunction
+
+  function automatic string port_list(input logic [9:0] ports);
+    string names;
+    names = "";
+    for (int i = 0; i < 10; i++)
+      if (ports[i] !== 1'b0)
+        names = {names, " ", PORT_NAMES[i]};
+    return names;
+  endfunction
+
+  // CORE RESET WITH OPEN PORTS
+  // rst_n falls 100 ps after a clk edge, with whatever the bench offers held across the reset. None of the ten
+  // handshake outputs may be high at a clk edge while rst_n is low, the first included. The outputs high just
+  // before are recorded, and READY must rise again after the reset.
+  logic [9:0] opened_before_reset = '0;
+
+  task automatic core_reset_with(input string what);
+    logic [31:0] status;
+    logic        status_err;
+    int          polls;
+    @(posedge clk);
+    #0.1;
+    if (open_vector() == '0)
+      fail($sformatf("no handshake output high before the core reset with %s", what));
+    opened_before_reset |= open_vector();
+    rst_n = 1'b0;
+    for (int edge_number = 1; edge_number <= 8; edge_number++) begin
+      @(posedge clk);
+      if (open_vector() != '0)
+        fail($sformatf("high at edge %0d of the core reset with %s:%s", edge_number, what,
+                       port_list(open_vector())));
+    end
+    #0.1;
+    rc_cmd_valid = 1'b0;
+    rc_sg_valid = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    rc_cpl_ready = 1'b1;
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    m_axi_awready = 1'b1;
+    m_axi_wready = 1'b1;
+    rst_n = 1'b1;
+    polls = 0;
+    do begin
+      apb_access(1'b0, 12'h004, 32'h0, status, status_err);
+      polls++;
+    end while (!(status[0] === 1'b1 && status_err === 1'b0) && polls < 100);
+    if (status[0] !== 1'b1 || status_err !== 1'b0)
+      fail($sformatf("STATUS.READY never rose after the core reset with %s", what));
+    doorbell_addr.delete();
+    doorbell_value.delete();
+  endtask
+
+  task automatic wait_high(input int port, input string what);
+    int waited;
+    waited = 0;
+    while (open_vector()[port] !== 1'b1 && waited < 500) begin
+      @(posedge clk);
+      #0.1;
+      waited++;
+    end
+    if (open_vector()[port] !== 1'b1)
+      fail($sformatf("%s never rose with %s", PORT_NAMES[port], what));
+  endtask
+
   initial begin
+    eco3 = $test$plusargs("eco3");
+    eco2 = $test$plusargs("eco2") || eco3;
+
     // RESET
     repeat (30) @(posedge clk);
     rst_n = 1'b1;
@@ -263,7 +348,7 @@ module flexen_nie_smoke_tb;
       fail("STATUS.READY never rose");
     // +eco2 expects release 1.3's ID (ECO 2); without it, that of releases 1.0 to 1.2.
     apb_access(1'b0, 12'h000, 32'h0, rdata, err);
-    if (rdata !== ($test$plusargs("eco2") ? 32'h4E49_0002 : 32'h4E49_0001) || err !== 1'b0)
+    if (rdata !== (eco2 ? 32'h4E49_0002 : 32'h4E49_0001) || err !== 1'b0)
       fail($sformatf("ID reads %h", rdata));
 
     // DRIVE 0 SET-UP
@@ -373,6 +458,91 @@ module flexen_nie_smoke_tb;
     apb_access(1'b0, 12'h104, 32'h0, rdata, err);
     if (rdata !== 32'h8101_0101)
       fail($sformatf("drive 0 STATE reads %h after the completion", rdata));
+
+    // CORE RESETS WITH OPEN PORTS
+    // With +eco3, each of the ten handshake outputs is brought high and held before one of the resets: the idle
+    // readies, a command to a disabled drive that waits for its list and then for rc_cpl, a read held at rready,
+    // a write held before its data and then at bready, and a doorbell held at both of its readies.
+    if (eco3) begin
+      core_reset_with("the ports idle");
+
+      fork
+        send_command({16'd7, LBA, NSID, 4'h0, 8'h02, 4'd0, HOST_TAG});
+      join_none
+      wait_high(1, "a read command to a disabled drive");
+      core_reset_with("a command waiting for its list");
+      disable fork;
+
+      rc_cpl_ready = 1'b0;
+      send_command({16'd0, 48'd0, NSID, 4'h0, 8'h00, 4'd0, HOST_TAG});
+      wait_high(5, "a command to a disabled drive");
+      core_reset_with("a completion held at rc_cpl_ready");
+
+      s_axi_rready = 1'b0;
+      @(negedge clk);
+      s_axi_araddr = 17'h0_0000;
+      s_axi_arlen = 8'd0;
+      s_axi_arvalid = 1'b1;
+      do
+        @(posedge clk);
+      while (s_axi_arready !== 1'b1);
+      #0.1;
+      s_axi_arvalid = 1'b0;
+      wait_high(7, "a read held at rready");
+      core_reset_with("a read held at rready");
+
+      @(negedge clk);
+      s_axi_awaddr = 17'h0_1000;
+      s_axi_awlen = 8'd0;
+      s_axi_awvalid = 1'b1;
+      do
+        @(posedge clk);
+      while (s_axi_awready !== 1'b1);
+      #0.1;
+      s_axi_awvalid = 1'b0;
+      wait_high(3, "a write address without its data");
+      core_reset_with("a write waiting for its data");
+
+      s_axi_bready = 1'b0;
+      @(negedge clk);
+      s_axi_awvalid = 1'b1;
+      s_axi_wdata = '0;
+      s_axi_wstrb = 32'h0000_FFFF;
+      s_axi_wlast = 1'b1;
+      s_axi_wvalid = 1'b1;
+      fork
+        begin
+          do
+            @(posedge clk);
+          while (s_axi_awready !== 1'b1);
+          #0.1;
+          s_axi_awvalid = 1'b0;
+        end
+        begin
+          do
+            @(posedge clk);
+          while (s_axi_wready !== 1'b1);
+          #0.1;
+          s_axi_wvalid = 1'b0;
+        end
+      join
+      wait_high(6, "a write held at bready");
+      core_reset_with("a write response held at bready");
+
+      apb_write(12'h108, DB_BASE[31:0]);
+      apb_write(12'h10C, DB_BASE[63:32]);
+      apb_write(12'h110, NSID);
+      apb_write(12'h100, 32'h0000_0101);
+      m_axi_awready = 1'b0;
+      m_axi_wready = 1'b0;
+      send_command({16'd0, 48'd0, NSID, 4'h0, 8'h00, 4'd0, HOST_TAG});
+      wait_high(8, "a doorbell held at its readies");
+      wait_high(9, "a doorbell held at its readies");
+      core_reset_with("a doorbell held at its readies");
+
+      if (opened_before_reset != '1)
+        fail($sformatf("never high before a core reset:%s", port_list(~opened_before_reset)));
+    end
 
     if (pt_checked < 1000)
       fail($sformatf("pass-through checked on only %0d cycles", pt_checked));

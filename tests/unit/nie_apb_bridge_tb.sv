@@ -24,6 +24,7 @@ module nie_apb_bridge_tb;
   logic [31:0] reg_rdata;
   logic        reg_err;
   logic        core_in_reset;
+  logic        reset_ack;
 
   logic [15:0]            drive_enable;
   logic [15:0][3:0]       drive_dstrd;
@@ -39,6 +40,13 @@ module nie_apb_bridge_tb;
   int cut_landed = 0;
   int cut_dropped = 0;
   int reset_errors = 0;
+
+  // RELEASE
+  // +eco2 expects release 1.3's ID. +eco3 implies it and adds ECO 3's reset state handshake, whose reset_ack the
+  // implicit connections below take only where the units have the port, so the bench elaborates on every release.
+  bit eco2;
+  bit eco3;
+  logic [31:0] id_value;
 
   // CLOCKS
   // The two clocks are made incommensurate so that the crossings are seen
@@ -87,7 +95,8 @@ module nie_apb_bridge_tb;
     .reg_wdata     (reg_wdata),
     .reg_rdata     (reg_rdata),
     .reg_err       (reg_err),
-    .core_in_reset (core_in_reset)
+    .core_in_reset (core_in_reset),
+    .*
   );
 
   nie_regs u_regs (
@@ -118,8 +127,62 @@ module nie_apb_bridge_tb;
     .ns_id          (ns_id),
     .db_base        (db_base),
     .window_base    (window_base),
-    .flush_start    (flush_start)
+    .flush_start    (flush_start),
+    .*
   );
+
+  // RESET ACKNOWLEDGE MONITOR
+  // The bridge sees the reset state through two flops and registers reset_ack, so with its request low the
+  // acknowledge must follow the state within four pclk edges either way, and it may rise only on a state that
+  // was there three edges before.
+  logic [3:0] reset_state_history = '0;
+  int         reset_state_edges = 0;
+  int         open_state_edges = 0;
+  logic       reset_ack_before = 1'b0;
+  int         reset_acks = 0;
+  bit         reset_ack_unknown = 1'b0;
+
+  always @(posedge pclk) begin
+    reset_state_history = {reset_state_history[2:0], core_in_reset === 1'b1};
+    reset_state_edges = (core_in_reset === 1'b1 && reg_req === 1'b0) ? reset_state_edges + 1 : 0;
+    open_state_edges = (core_in_reset === 1'b0) ? open_state_edges + 1 : 0;
+    if (eco3 && apb_rst_n === 1'b1) begin
+      if (reset_ack !== 1'b0 && reset_ack !== 1'b1) begin
+        if (!reset_ack_unknown) begin
+          $error("reset_ack is %b", reset_ack);
+          errors++;
+        end
+        reset_ack_unknown = 1'b1;
+      end else if (reset_ack && reg_req) begin
+        $error("reg_req and reset_ack high together");
+        errors++;
+      end else if (reset_ack && !reset_ack_before && !reset_state_history[3]) begin
+        $error("reset_ack rose without the reset state three pclk edges before");
+        errors++;
+      end else if (!reset_ack && reset_state_edges >= 4) begin
+        $error("reset_ack low %0d pclk edges into the reset state", reset_state_edges);
+        errors++;
+      end else if (reset_ack && open_state_edges >= 4) begin
+        $error("reset_ack high %0d pclk edges after the reset state was withdrawn", open_state_edges);
+        errors++;
+      end
+      if (reset_ack === 1'b1 && reset_ack_before === 1'b0)
+        reset_acks++;
+    end else begin
+      reset_state_edges = 0;
+      open_state_edges = 0;
+    end
+    reset_ack_before = reset_ack;
+  end
+
+  // A write's effect is seen at the register block's outputs.
+  logic [31:0] probe_value = '0;
+  bit          probe_seen = 1'b0;
+
+  always @(ns_id[7][2], ns_id[7][3], probe_value) begin
+    if (ns_id[7][2] === probe_value || ns_id[7][3] === probe_value)
+      probe_seen = 1'b1;
+  end
 
   // APB MASTER
   // An access ends early, without a response, when the APB reset falls.
@@ -195,12 +258,121 @@ module nie_apb_bridge_tb;
     return 12'(32'h110 + 32'h20 * d + 4 * i);
   endfunction
 
+  // RESET CASES
+  localparam int RESET_REFUSAL_PCLK = 4;                                    // pclk edges after rst_n rises
+  localparam int RESET_LENGTHS [6] = '{2, 3, 5, 8, 12, 20};                // clk cycles
+  localparam int WINDOW_LENGTHS [9] = '{2, 3, 5, 8, 10, 12, 15, 20, 200};  // clk cycles
+
+  // CORE RESET ACROSS A WRITE
+  // The write starts with PSEL, and rst_n falls offset_ns later for length_ns. A write that ends with PSLVERR
+  // must leave no value after the reset, one that ends OKAY must have taken effect, and one still waiting and not
+  // yet served when rst_n falls must end with PSLVERR.
+  int reset_cases = 0;
+  int served_before_reset = 0;
+  int refused_after_effect = 0;
+
+  task automatic write_across_reset(input real offset_ns, input real length_ns, input logic [31:0] wdata);
+    logic [31:0] rdata;
+    logic        err;
+    logic        done;
+    logic [31:0] after;
+    logic        read_err;
+    bit          waiting;
+    bit          served;
+    probe_value = wdata;
+    probe_seen = 1'b0;
+    waiting = 1'b0;
+    served = 1'b0;
+    fork
+      apb_access(1'b1, nsid_addr(7, 2), wdata, rdata, err, done);
+      begin
+        #(offset_ns);
+        waiting = (apb_psel === 1'b1);
+        served = probe_seen;
+        rst_n = 1'b0;
+        #(length_ns);
+        rst_n = 1'b1;
+      end
+    join
+    repeat (12) @(posedge pclk);
+    #0.2;
+    apb_access(1'b0, nsid_addr(7, 2), 32'h0, after, read_err, done);
+    reset_cases++;
+    if (waiting && served)
+      served_before_reset++;
+    if (err === 1'b1 && probe_seen)
+      refused_after_effect++;
+    if (err !== 1'b0 && err !== 1'b1) begin
+      $error("write across a core reset of %0.1f ns at %0.1f ns ended with pslverr %b", length_ns, offset_ns, err);
+      errors++;
+    end else if (err && after !== 32'h0) begin
+      $error("write ended with PSLVERR and took effect across a core reset of %0.1f ns at %0.1f ns", length_ns,
+             offset_ns);
+      errors++;
+    end else if (!err && !probe_seen) begin
+      $error("write ended OKAY without effect across a core reset of %0.1f ns at %0.1f ns", length_ns, offset_ns);
+      errors++;
+    end else if (!err && waiting && !served) begin
+      $error("write not served before a core reset of %0.1f ns at %0.1f ns ended OKAY", length_ns, offset_ns);
+      errors++;
+    end
+  endtask
+
+  // ACCESS AFTER A CORE RESET
+  // A write whose PSEL is first seen at the given pclk edge after rst_n rises. Within the window of four edges it
+  // may end with PSLVERR and then has no effect. Later it must be served.
+  int latest_refusal;
+
+  task automatic write_after_reset(input real phase_ns, input real length_ns, input int edge_number,
+                                   input logic [31:0] wdata);
+    logic [31:0] rdata;
+    logic        err;
+    logic        done;
+    logic [31:0] after;
+    logic        read_err;
+    @(posedge pclk);
+    #(phase_ns);
+    rst_n = 1'b0;
+    #(length_ns);
+    rst_n = 1'b1;
+    repeat (edge_number - 1) @(posedge pclk);
+    if (edge_number > 1)
+      #0.2;
+    probe_value = wdata;
+    probe_seen = 1'b0;
+    apb_access(1'b1, nsid_addr(7, 3), wdata, rdata, err, done);
+    repeat (2) @(posedge pclk);
+    #0.2;
+    apb_access(1'b0, nsid_addr(7, 3), 32'h0, after, read_err, done);
+    if (err === 1'b1 && edge_number > latest_refusal)
+      latest_refusal = edge_number;
+    if (err !== 1'b0 && err !== 1'b1) begin
+      $error("write at pclk edge %0d after a core reset of %0.1f ns ended with pslverr %b", edge_number, length_ns,
+             err);
+      errors++;
+    end else if (err && edge_number > RESET_REFUSAL_PCLK && clk_half_ns <= 0.5) begin
+      $error("write at pclk edge %0d after a core reset of %0.1f ns ended with PSLVERR", edge_number, length_ns);
+      errors++;
+    end else if (err && (probe_seen || after !== 32'h0)) begin
+      $error("write at pclk edge %0d after a core reset of %0.1f ns ended with PSLVERR and took effect", edge_number,
+             length_ns);
+      errors++;
+    end else if (!err && after !== wdata) begin
+      $error("write at pclk edge %0d after a core reset of %0.1f ns ended OKAY and reads %h", edge_number, length_ns,
+             after);
+      errors++;
+    end
+  endtask
+
   logic [31:0] rdata;
   logic        err;
   logic        done;
   logic [31:0] value;
 
   initial begin
+    eco3 = $test$plusargs("eco3");
+    eco2 = $test$plusargs("eco2") || eco3;
+    id_value = eco2 ? 32'h4E49_0002 : 32'h4E49_0001;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     apb_pwrite = 1'b0;
@@ -216,7 +388,7 @@ module nie_apb_bridge_tb;
     #0.2;
 
     // ORDINARY ACCESSES
-    apb_check(12'h000, 32'h4E49_0001, 1'b0);
+    apb_check(12'h000, id_value, 1'b0);
     apb_check(12'h004, 32'h1, 1'b0);
     for (int d = 0; d < 16; d++)
       apb_write(nsid_addr(d, d % 4), 32'hA000_0000 + d, 1'b0);
@@ -271,7 +443,8 @@ module nie_apb_bridge_tb;
     // The access starts in the pclk cycle in which the reset ends, at
     // several phases, and must be served. A core clock slower than a third
     // of pclk lets the reset state linger past the bridge's wait, so there
-    // the access may instead end with an error and no effect.
+    // the access may instead end with an error and no effect. With +eco3 the
+    // access starts within the window after the reset, so it may end so too.
     for (int phase = 0; phase < 10; phase++) begin
       rst_n = 1'b0;
       #40;
@@ -279,7 +452,7 @@ module nie_apb_bridge_tb;
       #(0.2 + 0.9 * phase);
       rst_n = 1'b1;
       apb_access(1'b1, nsid_addr(1, 1), 32'h1111_0000 + phase, rdata, err, done);
-      if (err !== 1'b0 && !(clk_half_ns > 1.6 && err === 1'b1)) begin
+      if (err !== 1'b0 && !((clk_half_ns > 1.6 || eco3) && err === 1'b1)) begin
         $error("first write after a core reset, phase %0d: pslverr %b", phase, err);
         errors++;
       end
@@ -323,6 +496,31 @@ module nie_apb_bridge_tb;
           $error("APB reset after %0d: drive %0d NSID changed", delay, d);
           errors++;
         end
+    end
+
+    // RESET STATE HANDSHAKE
+    if (eco3) begin
+      for (int length = 0; length < 6; length++) begin
+        for (int offset = 0; offset < 89; offset++)
+          write_across_reset(1.7 * offset, 2.0 * clk_half_ns * RESET_LENGTHS[length],
+                             32'hC000_0000 + 32'(length * 256 + offset));
+      end
+      for (int length = 0; length < 9; length++) begin
+        latest_refusal = 0;
+        for (int phase = 0; phase < 15; phase++) begin
+          for (int edge_number = 1; edge_number <= RESET_REFUSAL_PCLK + 2; edge_number++)
+            write_after_reset(0.7 * phase, 2.0 * clk_half_ns * WINDOW_LENGTHS[length], edge_number,
+                              32'hD000_0000 + 32'(length * 4096 + phase * 16 + edge_number));
+        end
+        $display("reset window: core reset of %0d cycles, latest refused start at pclk edge %0d",
+                 WINDOW_LENGTHS[length], latest_refusal);
+      end
+      if (clk_half_ns > 0.5)
+        $display("reset window not checked: the interface note gives it for a 1 ns clk, this run's is %0.1f ns",
+                 2.0 * clk_half_ns);
+      $display("writes across a core reset: %0d, %0d served before rst_n fell, %0d ended with PSLVERR %s",
+               reset_cases, served_before_reset, refused_after_effect, "after a passing effect");
+      $display("reset acknowledges seen: %0d", reset_acks);
     end
 
     $display("shortest access %0d pclk cycles", min_cycles);

@@ -52,6 +52,9 @@ module nie_cpl_scanner_tb;
   nie_cpl_scanner dut (.*);
 
   // TEST KNOBS
+  // +eco3 adds ECO 3's flush turn: flushes are taken in turn from the drive after the last one picked, and a
+  // picked drive whose intake is busy goes back to the turn.
+  bit  eco3;
   int  ready_percent = 70;
   int  write_percent = 75;
   bit  commit_late = 1'b0;
@@ -429,6 +432,10 @@ module nie_cpl_scanner_tb;
       @(posedge clk);
     if (!flush_done[d])
       fail($sformatf("flush of drive %0d did not finish", d));
+    flush_ended(d);
+  endtask
+
+  task automatic flush_ended(input int d);
     @(negedge clk);
     if (flushing[d])
       fail("FLUSHING still set");
@@ -470,6 +477,48 @@ module nie_cpl_scanner_tb;
     wait_flush_done(d);
     intake_busy = '0;
   endtask
+
+  // Flush two drives at once while the intake holds one of them. The other's flush must end while the held
+  // drive's intake is still busy, and the held drive's once it is idle.
+  task automatic flush_past_held(input int held, input int other);
+    int waited;
+    expect_flush(held);
+    expect_flush(other);
+    @(negedge clk);
+    intake_busy = 16'(1) << held;
+    flush_start = (16'(1) << held) | (16'(1) << other);
+    @(negedge clk);
+    flush_start = '0;
+    waited = 0;
+    while (!flush_done[other] && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!flush_done[other]) begin
+      fail($sformatf("flush of drive %0d waited %0d cycles behind drive %0d, whose intake is busy", other, waited,
+                     held));
+      intake_busy = '0;
+      fork
+        wait_flush_done(held);
+        wait_flush_done(other);
+      join
+      return;
+    end
+    flush_ended(other);
+    if (!flushing[held])
+      fail($sformatf("flush of drive %0d ended while its intake was busy", held));
+    intake_busy = '0;
+    wait_flush_done(held);
+  endtask
+
+  // Order in which flushes end
+  int flush_order [$];
+
+  always @(posedge clk) begin
+    for (int d = 0; d < 16; d++)
+      if (rst_n && flush_done[d])
+        flush_order.push_back(d);
+  end
 
   // Core reset in the middle of traffic: every valid low during it, state back to reset values
   task automatic core_reset();
@@ -513,6 +562,7 @@ module nie_cpl_scanner_tb;
   int slot;
 
   initial begin
+    eco3 = $test$plusargs("eco3");
     flush_start = '0;
     intake_busy = '0;
     bank_write = 1'b0;
@@ -664,6 +714,55 @@ module nie_cpl_scanner_tb;
     end
     wait_quiet(5000);
     check_drained("after reset");
+
+    // FLUSH TURN
+    // With +eco3, drives 3 and 12 start to flush while drive 9's flush runs, so the turn takes 12 before 3. Then
+    // every drive is held in turn at the intake while each other drive flushes with it. The sweep stops at the
+    // first pair that fails.
+    if (eco3) begin
+      expect_flush(9);
+      expect_flush(3);
+      expect_flush(12);
+      flush_order.delete();
+      @(negedge clk);
+      flush_start = 16'(1) << 9;
+      @(negedge clk);
+      flush_start = '0;
+      while (!cq_clr_valid)
+        @(negedge clk);
+      flush_start = (16'(1) << 3) | (16'(1) << 12);
+      @(negedge clk);
+      flush_start = '0;
+      fork
+        wait_flush_done(9);
+        wait_flush_done(3);
+        wait_flush_done(12);
+      join
+      if (flush_order.size() != 3 || flush_order[0] != 9 || flush_order[1] != 12 || flush_order[2] != 3) begin
+        string order;
+        order = "";
+        foreach (flush_order[i])
+          order = {order, (i == 0) ? "" : ", ", $sformatf("%0d", flush_order[i])};
+        fail($sformatf("flushes ended in the order %s, expected 9, 12, 3", order));
+      end
+      wait_quiet(5000);
+      check_drained("flush order");
+      begin
+        int sweep_errors;
+        int pairs;
+        sweep_errors = errors;
+        pairs = 0;
+        for (int held = 0; held < 16 && errors == sweep_errors; held++)
+          for (int other = 0; other < 16 && errors == sweep_errors; other++)
+            if (other != held) begin
+              flush_past_held(held, other);
+              pairs++;
+            end
+        $display("flush turn: %0d drive pairs", pairs);
+      end
+      wait_quiet(5000);
+      check_drained("flush turn");
+    end
 
     $display("completions %0d, engine %0d, unexpected %0d, frees %0d, head posts %0d",
              completions_seen, engine_seen, unexpected_seen, cid_free_seen, head_posts);

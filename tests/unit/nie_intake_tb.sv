@@ -55,6 +55,11 @@ module nie_intake_tb;
 
   nie_intake dut (.*);
 
+  // RELEASE
+  // +eco3 expects ECO 3's give-up: a command of a disabled or flushing drive that waits anywhere in the intake
+  // becomes a rejection with 0x0008 at once and no longer holds its drive's flush.
+  bit eco3;
+
   always #0.5 clk = !clk;
 
   // EXPECTATIONS
@@ -77,6 +82,7 @@ module nie_intake_tb;
     logic [4:0]  list;
     bit          racy;   // drive disabled around its checks: either outcome is right
     bit          flushed; // drive disabled while it waits: rejected with 0x0008
+    bit          discarded; // gave up before its build
   } command_t;
 
   command_t sent [$];     // in order, until completed or posted
@@ -191,13 +197,14 @@ module nie_intake_tb;
       end else begin
         command_t c;
         c = to_build.pop_front();
+        c.discarded = eco3 && c.flushed && (!drive_enable[c.drive] || flushing[c.drive]);
         if (c.racy) begin
           // a disable may or may not have been seen by the checks
-        end else if (build_discard !== c.check_reject || build_nlb !== c.nlb || build_drive !== c.drive
-            || (!c.check_reject && build_sector_4k !== c.sector_4k)) begin
+        end else if (build_discard !== (c.check_reject || c.discarded) || build_nlb !== c.nlb
+            || build_drive !== c.drive || (!build_discard && build_sector_4k !== c.sector_4k)) begin
           $error("build for tag %h: discard %0b nlb %h 4k %0b drive %0d, expected %0b %h %0b %0d",
-                 c.tag, build_discard, build_nlb, build_sector_4k, build_drive, c.check_reject, c.nlb,
-                 c.sector_4k, c.drive);
+                 c.tag, build_discard, build_nlb, build_sector_4k, build_drive, c.check_reject || c.discarded,
+                 c.nlb, c.sector_4k, c.drive);
           errors++;
         end
         at_verdict.push_back(c);
@@ -222,11 +229,11 @@ module nie_intake_tb;
         command_t c;
         c = at_verdict[0];
         verdict_valid <= 1'b1;
-        verdict_ok <= c.check_reject ? 1'b0 : c.verdict_ok;
-        verdict_status <= c.check_reject ? 15'd0 : c.verdict_status;
+        verdict_ok <= (c.check_reject || c.discarded) ? 1'b0 : c.verdict_ok;
+        verdict_status <= (c.check_reject || c.discarded) ? 15'd0 : c.verdict_status;
         verdict_prp1 <= c.prp1;
         verdict_prp2 <= c.prp2;
-        verdict_list_used <= !c.check_reject && c.verdict_ok && c.list_used;
+        verdict_list_used <= !c.check_reject && !c.discarded && c.verdict_ok && c.list_used;
         verdict_list <= c.list;
         verdict_wait = 0;
       end else begin
@@ -441,6 +448,7 @@ module nie_intake_tb;
     end
     c.racy = 1'b0;
     c.flushed = 1'b0;
+    c.discarded = 1'b0;
     return c;
   endfunction
 
@@ -465,6 +473,7 @@ module nie_intake_tb;
     int kind;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
+    eco3 = $test$plusargs("eco3");
     for (int d = 0; d < 16; d++) begin
       model_tail[d] = 5'd0;
       model_head[d] = 5'd0;
@@ -677,7 +686,13 @@ module nie_intake_tb;
             @(posedge clk);
             held++;
           end
-          if (sent.size() != 0) begin
+          if (eco3 && held != 0) begin
+            $error("flush of drive 4 held %0d cycles by tag %h after its disable", held, c.tag);
+            errors++;
+          end else if (eco3 && sent.size() == 0) begin
+            $error("tag %h left the intake before the flush of drive 4 went on", c.tag);
+            errors++;
+          end else if (!eco3 && sent.size() != 0) begin
             $error("flush of drive 4 went on after %0d cycles while tag %h waited in the intake", held, c.tag);
             errors++;
           end
@@ -703,6 +718,91 @@ module nie_intake_tb;
       wait_quiet(2000);
       drive_enable[4] <= 1'b1;
       @(posedge clk);
+    end
+
+    // GIVE-UP BEHIND ANOTHER COMMAND
+    // With +eco3, drive 4's command waits in the verdict queue, behind drive 5's command that waits for its
+    // verdict (rounds 0 and 1, drive 4's with a list and without), or alone, waiting for its own (round 2). Drive 4
+    // is disabled. Its flush must go on at once while the commands still wait, and the drive is enabled again
+    // before they leave. Drive 4's command must still complete with 0x0008, in its place and with no SQE.
+    if (eco3) begin
+      for (int round = 0; round < 3; round++) begin
+        command_t ahead;
+        command_t c;
+        int held;
+        hold_verdict = 1'b1;
+        if (round < 2) begin
+          ahead = draw(5, 0);
+          ahead.check_reject = 1'b0;
+          ahead.check_status = 15'd0;
+          ahead.nsid = ns_id[5][0];
+          ahead.sector_4k = ns_4k[5][0];
+          ahead.opcode[1:0] = 2'b01;
+          ahead.has_list = 1'b1;
+          ahead.verdict_ok = 1'b1;
+          send(ahead);
+        end
+        c = draw(4, 0);
+        c.check_reject = 1'b0;
+        c.check_status = 15'd0;
+        c.nsid = ns_id[4][0];
+        c.sector_4k = ns_4k[4][0];
+        c.opcode[1:0] = (round == 1) ? 2'b00 : 2'b01;
+        c.has_list = (round != 1);
+        c.verdict_ok = 1'b1;
+        c.list_used = (round != 1);
+        if (round == 1) begin
+          c.prp1 = 64'd0;
+          c.prp2 = 64'd0;
+        end
+        c.flushed = 1'b1;
+        send(c);
+        held = 0;
+        while (!(dut.vq_count == ((round < 2) ? 2'd2 : 2'd1) && to_build.size() == 0) && held < 200) begin
+          @(posedge clk);
+          held++;
+        end
+        if (held == 200) begin
+          $error("tag %h did not reach the verdict queue", c.tag);
+          errors++;
+        end
+        drive_enable[4] <= 1'b0;
+        @(posedge clk);
+        flushing[4] <= 1'b1;
+        @(posedge clk);
+        @(posedge clk);
+        held = 0;
+        while (intake_busy[4] && held < 200) begin
+          @(posedge clk);
+          held++;
+        end
+        if (held != 0 && round < 2) begin
+          $error("flush of drive 4 held %0d cycles by tag %h waiting behind tag %h", held, c.tag, ahead.tag);
+          errors++;
+        end else if (held != 0) begin
+          $error("flush of drive 4 held %0d cycles by tag %h alone in the verdict queue", held, c.tag);
+          errors++;
+        end else if (sent.size() != ((round < 2) ? 2 : 1)) begin
+          $error("tag %h left the intake before the flush of drive 4 went on", c.tag);
+          errors++;
+        end
+        flush_wait[4] = 1'b1;
+        repeat (30) @(posedge clk);
+        for (int s = 0; s < 32; s++)
+          cid_busy[4][s] = 1'b0;
+        model_tail[4] = 5'd0;
+        model_head[4] = 5'd0;
+        sq_head[4] <= 5'd0;
+        flush_done[4] <= 1'b1;
+        flush_wait[4] = 1'b0;
+        @(posedge clk);
+        flush_done[4] <= 1'b0;
+        flushing[4] <= 1'b0;
+        drive_enable[4] <= 1'b1;
+        repeat (10) @(posedge clk);
+        hold_verdict = 1'b0;
+        wait_quiet(2000);
+      end
     end
 
     // core reset in the middle of traffic, then the first command right after it

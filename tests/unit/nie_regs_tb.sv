@@ -42,8 +42,14 @@ module nie_regs_tb;
   // RELEASE
   // +eco2 expects the register rules of release 1.3 (ECO 2): ID reads 0x4E490002, and a write to a register
   // without a writable bit ends with an error and changes nothing. Without it, the bench expects releases 1.0 to 1.2.
+  // +eco3 adds the reset state handshake of ECO 3 and implies +eco2.
   bit                     eco2;
+  bit                     eco3;
   logic [31:0]            id_value;
+
+  // The implicit connection takes reset_ack only where the block has the port, so the same bench elaborates on
+  // every release and its ECO 3 checks can be run against release 1.3.
+  logic                   reset_ack = 1'b0;
 
   nie_regs dut (.*);
 
@@ -53,6 +59,18 @@ module nie_regs_tb;
     for (int d = 0; d < 16; d++)
       if (flush_start[d] === 1'b1)
         flush_pulses[d]++;
+  end
+
+  // BRIDGE'S RESET ACKNOWLEDGE
+  // With +eco3 the bench answers the reset state as the bridge does, through two flops and with its request low,
+  // unless a check drives reset_ack by hand.
+  bit                     ack_by_hand = 1'b0;
+  logic [1:0]             reset_state_seen = '0;
+
+  always @(posedge clk) begin
+    reset_state_seen <= {reset_state_seen[0], core_in_reset === 1'b1};
+    if (eco3 && !ack_by_hand)
+      reset_ack <= reset_state_seen[1] && !reg_req;
   end
 
   // ACCESS
@@ -179,6 +197,77 @@ module nie_regs_tb;
     model_window = '0;
   endtask
 
+  // RESET STATE CHECKS
+  task automatic expect_reset_state(input int cycles, input string what);
+    for (int i = 1; i <= cycles; i++) begin
+      @(negedge clk);
+      if (core_in_reset !== 1'b1) begin
+        $error("core_in_reset fell at cycle %0d %s", i, what);
+        errors++;
+        break;
+      end
+      if (reg_ack !== 1'b0) begin
+        $error("request served in the reset state at cycle %0d %s", i, what);
+        errors++;
+        break;
+      end
+    end
+  endtask
+
+  task automatic expect_reset_state_change(input logic level, input string what);
+    int waited;
+    waited = 0;
+    while (core_in_reset !== level && waited < 5) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (core_in_reset !== level) begin
+      $error("core_in_reset still %b 5 cycles %s", !level, what);
+      errors++;
+    end
+  endtask
+
+  task automatic raise_request(input logic [11:0] addr, input logic [31:0] wdata);
+    reg_write = 1'b1;
+    reg_addr = addr[11:2];
+    reg_wdata = wdata;
+    @(negedge clk);
+    reg_req = 1'b1;
+  endtask
+
+  task automatic drop_request();
+    reg_req = 1'b0;
+    reg_write = 1'bx;
+    reg_addr = 'x;
+    reg_wdata = 'x;
+    while (reg_ack !== 1'b0)
+      @(negedge clk);
+  endtask
+
+  task automatic expect_no_service(input int cycles, input string what);
+    for (int i = 1; i <= cycles; i++) begin
+      @(negedge clk);
+      if (reg_ack !== 1'b0) begin
+        $error("request served at cycle %0d %s", i, what);
+        errors++;
+        break;
+      end
+    end
+  endtask
+
+  task automatic expect_service(input string what);
+    int waited;
+    waited = 0;
+    while (reg_ack !== 1'b1 && waited < 10) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (reg_ack !== 1'b1 || reg_err !== 1'b0) begin
+      $error("request not served 10 cycles %s", what);
+      errors++;
+    end
+  endtask
+
   logic [31:0] rdata;
   logic        err;
   logic [11:0] addr;
@@ -192,7 +281,8 @@ module nie_regs_tb;
     reg_req = 1'b0;
     reg_write = 1'b0;
     reg_addr = '0;
-    eco2 = $test$plusargs("eco2");
+    eco3 = $test$plusargs("eco3");
+    eco2 = $test$plusargs("eco2") || eco3;
     id_value = eco2 ? 32'h4E49_0002 : 32'h4E49_0001;
     reg_wdata = '0;
     init_done = 1'b0;
@@ -369,6 +459,59 @@ module nie_regs_tb;
       model_nsid[d][1] = 32'h0BAD_F00D;
     #1;
     check_outputs("scan enable");
+
+    // RESET STATE HANDSHAKE
+    // The bench drives reset_ack by hand. The block must keep its reset state until it sees the acknowledge with
+    // no request, and then serve a request only once the acknowledge has fallen. A reset that meets the old
+    // acknowledge must wait for it to fall and show the reset state afresh.
+    if (eco3) begin
+      ack_by_hand = 1'b1;
+      reset_ack = 1'b0;
+      core_reset();
+      expect_reset_state(60, "after the core reset with reset_ack low");
+      raise_request(drive_addr(4, 16), 32'h4444_0001);
+      expect_reset_state(30, "of a request with reset_ack low");
+      reset_ack = 1'b1;
+      expect_reset_state(30, "of a request with reset_ack high");
+      reset_ack = 1'b0;
+      drop_request();
+      expect_reset_state(20, "after a request ended in the reset state");
+      #1;
+      check_outputs("request in the reset state");
+
+      reset_ack = 1'b1;
+      expect_reset_state_change(1'b0, "after reset_ack rose");
+      raise_request(drive_addr(4, 16), 32'h4444_0002);
+      expect_no_service(30, "after the reset state fell, with reset_ack still high");
+      reset_ack = 1'b0;
+      expect_service("after reset_ack fell");
+      drop_request();
+      model_write(drive_addr(4, 16), 32'h4444_0002);
+      #1;
+      check_outputs("first request after the reset state");
+
+      core_reset();
+      reset_ack = 1'b1;
+      expect_reset_state_change(1'b0, "after reset_ack rose");
+      core_reset();
+      raise_request(drive_addr(4, 20), 32'h4444_0003);
+      expect_no_service(30, "after a core reset that met the old reset_ack");
+      drop_request();
+      reset_ack = 1'b0;
+      expect_reset_state_change(1'b1, "after the old reset_ack fell");
+      expect_reset_state(30, "after the old reset_ack fell");
+      reset_ack = 1'b1;
+      expect_reset_state_change(1'b0, "after a fresh reset_ack rose");
+      repeat (5) @(negedge clk);
+      reset_ack = 1'b0;
+      repeat (5) @(negedge clk);
+      write_reg(drive_addr(4, 20), 32'h4444_0004, 1'b0);
+      model_write(drive_addr(4, 20), 32'h4444_0004);
+      #1;
+      check_outputs("after a reset that met the old reset_ack");
+      ack_by_hand = 1'b0;
+      check_all_reads();
+    end
 
     if (errors == 0)
       $display("TEST PASS nie_regs_tb");
