@@ -35,6 +35,7 @@ run_step eco2-bench-cases make eco2-bench-test
 run_step eco2-unit make eco2-unit-test
 run_step eco3-bench make eco3-mutants
 run_step eco3-bench-cases make eco3-bench-test
+run_step eco3-unit make eco3-unit-test
 run_step hold-placement make hold-placement-test
 run_step r14-early make r14-early
 

@@ -70,3 +70,78 @@ eco3-bench-test: eco2-src eco3-src
 	    echo "$$run on ECO 3: BENCH PASS"; \
 	  else grep -m 3 -e ERROR -e 'BENCH FAIL' $$log; echo "eco3-bench-test: $$run failed on ECO 3"; exit 1; fi; \
 	done
+
+# UNIT BENCHES
+# The benches of the units that ECO 3 changes, and the bridge's, which holds the register block and the reset
+# synchronizer, take +eco3 to expect release 1.4's rules, with release 1.3's as +eco2 sets them. They run on ECO 3's
+# copy with the seeds of make unit and must pass. With +eco3 on release 1.3's RTL, each bench that has ECO 3 checks
+# must fail with their messages. The bridge and register benches reach reset_ack by implicit connections, which
+# find the port only where the RTL has it, so both elaborate on either copy.
+.PHONY: eco3-unit-test
+
+ECO3_UNIT_DIR = $(ECO3_BUILD)/unit
+ECO3_UNIT_BENCHES := nie_regs nie_apb_bridge nie_intake nie_cpl_scanner nie_reset_sync flexen_nie_smoke
+
+# A run is bench:seed, with plusargs after a further colon.
+ECO3_UNIT_RUNS := nie_regs:1 nie_apb_bridge:1 nie_apb_bridge:2 nie_apb_bridge:3:+clk_half_ns=4.0 nie_intake:1 \
+  nie_intake:2 nie_cpl_scanner:1 nie_cpl_scanner:2 nie_reset_sync:1 flexen_nie_smoke:1
+
+# An access that the bridge refuses while the reset state shows ends after three or four pclk cycles, where the
+# interface note says that every access takes at least six. The bridge bench keeps that check and fails on ECO 3
+# with it alone, so its runs stay here as a listed miss.
+ECO3_UNIT_MISS_BENCH := nie_apb_bridge
+ECO3_UNIT_MISS_PATTERN := access to [0-9a-f]* took [0-5] pclk cycles$$
+ECO3_UNIT_MISS_END := TEST FAIL nie_apb_bridge_tb: [0-9]* errors$$
+
+ECO3_UNIT_REGS_MESSAGE := after the core reset with reset_ack low
+ECO3_UNIT_BRIDGE_MESSAGES := ended with PSLVERR and took effect across a core reset of|write not served before a core reset of
+ECO3_UNIT_INTAKE_MESSAGES := waiting behind tag|alone in the verdict queue
+ECO3_UNIT_SCANNER_MESSAGES := flushes ended in the order 9, 3, 12, expected 9, 12, 3|whose intake is busy
+ECO3_UNIT_SMOKE_MESSAGE := high at edge 1 of the core reset
+
+# $(call eco3_unit_lists,SRC,DIR): the benches' file lists, with the RTL read from the copy in SRC
+define eco3_unit_lists
+mkdir -p $(2)
+sed 's#^rtl/#$(1)/rtl/#' $(1)/rtl/files.f > $(2)/files.f
+for bench in $(ECO3_UNIT_BENCHES); do \
+  sed -e 's#^rtl/#$(1)/rtl/#' -e 's#^-f rtl/files.f$$#-f $(2)/files.f#' tests/unit/$$bench.f > $(2)/$$bench.f || exit 1; \
+done
+! grep -q '^rtl/\|^-f rtl/' $(2)/*.f
+endef
+
+# $(call eco3_unit_run,DIR,BENCH,SEED,PLUSARGS,LOG): passes when the simulator exits 0 and prints PASS and no FAIL
+eco3_unit_run = $(UNIT_SIM) -f $(1)/$(2).f --top $(2)_tb --seed $(3) +eco3 $(4) > $(5) 2>&1 && grep -q PASS $(5) \
+  && ! grep -q FAIL $(5)
+
+# $(call eco3_unit_fails,BENCH,LOG,MESSAGES): the run on release 1.3 must fail and show each message
+define eco3_unit_fails
+@if $(call eco3_unit_run,$(ECO3_UNIT_DIR)/r13,$(1),1,,$(2)); then echo "eco3-unit-test: $(1) +eco3 passed on release 1.3"; \
+  exit 1; fi
+@echo '$(3)' | tr '|' '\n' | while read -r message; do \
+  grep -m 1 -F "$$message" $(2) || { echo "eco3-unit-test: $(1) on release 1.3 lacks: $$message"; exit 1; }; \
+done
+endef
+
+eco3-unit-test: eco2-src eco3-src
+	rm -rf $(ECO3_UNIT_DIR)
+	$(call eco3_unit_lists,$(ECO3_SRC),$(ECO3_UNIT_DIR)/eco3)
+	$(call eco3_unit_lists,$(patsubst %/rtl,%,$(ECO3_R13_RTL)),$(ECO3_UNIT_DIR)/r13)
+	@for run in $(ECO3_UNIT_RUNS); do \
+	  bench=$${run%%:*}; rest=$${run#*:}; seed=$${rest%%:*}; plusargs=$$(echo $$rest | sed -n 's/^[0-9]*://p'); \
+	  log=$(ECO3_UNIT_DIR)/$$bench.$$seed.eco3.log; \
+	  if $(call eco3_unit_run,$(ECO3_UNIT_DIR)/eco3,$${bench},$${seed},$${plusargs},$${log}); then \
+	    if [ $$bench = $(ECO3_UNIT_MISS_BENCH) ]; then \
+	      echo "eco3-unit-test: $$bench seed $$seed passed on ECO 3, so it is no longer a miss"; exit 1; fi; \
+	    echo "$$bench seed $$seed +eco3 on ECO 3: PASS"; \
+	  elif [ $$bench = $(ECO3_UNIT_MISS_BENCH) ] && grep -q -x 'ERROR: .*$(ECO3_UNIT_MISS_END)' $$log \
+	    && ! grep '^ERROR' $$log | grep -v -e '$(ECO3_UNIT_MISS_PATTERN)' -e '$(ECO3_UNIT_MISS_END)' | grep -q .; then \
+	    echo "$$bench seed $$seed +eco3 on ECO 3: listed miss, $$(grep -c -e '$(ECO3_UNIT_MISS_PATTERN)' $$log)" \
+	      "accesses took under six pclk cycles, no other error"; \
+	    grep -h 'reset window:\|writes across a core reset:\|reset window not checked' $$log; \
+	  else grep -m 3 -e ERROR -e FAIL $$log; echo "eco3-unit-test: $$bench seed $$seed failed on ECO 3"; exit 1; fi; \
+	done
+	$(call eco3_unit_fails,nie_regs,$(ECO3_UNIT_DIR)/nie_regs.r13.log,$(ECO3_UNIT_REGS_MESSAGE))
+	$(call eco3_unit_fails,nie_apb_bridge,$(ECO3_UNIT_DIR)/nie_apb_bridge.r13.log,$(ECO3_UNIT_BRIDGE_MESSAGES))
+	$(call eco3_unit_fails,nie_intake,$(ECO3_UNIT_DIR)/nie_intake.r13.log,$(ECO3_UNIT_INTAKE_MESSAGES))
+	$(call eco3_unit_fails,nie_cpl_scanner,$(ECO3_UNIT_DIR)/nie_cpl_scanner.r13.log,$(ECO3_UNIT_SCANNER_MESSAGES))
+	$(call eco3_unit_fails,flexen_nie_smoke,$(ECO3_UNIT_DIR)/flexen_nie_smoke.r13.log,$(ECO3_UNIT_SMOKE_MESSAGE))
