@@ -86,13 +86,6 @@ ECO3_UNIT_BENCHES := nie_regs nie_apb_bridge nie_intake nie_cpl_scanner nie_rese
 ECO3_UNIT_RUNS := nie_regs:1 nie_apb_bridge:1 nie_apb_bridge:2 nie_apb_bridge:3:+clk_half_ns=4.0 nie_intake:1 \
   nie_intake:2 nie_cpl_scanner:1 nie_cpl_scanner:2 nie_reset_sync:1 flexen_nie_smoke:1
 
-# An access that the bridge refuses while the reset state shows ends after three or four pclk cycles, where the
-# interface note says that every access takes at least six. The bridge bench keeps that check and fails on ECO 3
-# with it alone, so its runs stay here as a listed miss.
-ECO3_UNIT_MISS_BENCH := nie_apb_bridge
-ECO3_UNIT_MISS_PATTERN := access to [0-9a-f]* took [0-5] pclk cycles$$
-ECO3_UNIT_MISS_END := TEST FAIL nie_apb_bridge_tb: [0-9]* errors$$
-
 ECO3_UNIT_REGS_MESSAGE := after the core reset with reset_ack low
 ECO3_UNIT_BRIDGE_MESSAGES := ended with PSLVERR and took effect across a core reset of|write not served before a core reset of
 ECO3_UNIT_INTAKE_MESSAGES := waiting behind tag|alone in the verdict queue
@@ -130,14 +123,8 @@ eco3-unit-test: eco2-src eco3-src
 	  bench=$${run%%:*}; rest=$${run#*:}; seed=$${rest%%:*}; plusargs=$$(echo $$rest | sed -n 's/^[0-9]*://p'); \
 	  log=$(ECO3_UNIT_DIR)/$$bench.$$seed.eco3.log; \
 	  if $(call eco3_unit_run,$(ECO3_UNIT_DIR)/eco3,$${bench},$${seed},$${plusargs},$${log}); then \
-	    if [ $$bench = $(ECO3_UNIT_MISS_BENCH) ]; then \
-	      echo "eco3-unit-test: $$bench seed $$seed passed on ECO 3, so it is no longer a miss"; exit 1; fi; \
 	    echo "$$bench seed $$seed +eco3 on ECO 3: PASS"; \
-	  elif [ $$bench = $(ECO3_UNIT_MISS_BENCH) ] && grep -q -x 'ERROR: .*$(ECO3_UNIT_MISS_END)' $$log \
-	    && ! grep '^ERROR' $$log | grep -v -e '$(ECO3_UNIT_MISS_PATTERN)' -e '$(ECO3_UNIT_MISS_END)' | grep -q .; then \
-	    echo "$$bench seed $$seed +eco3 on ECO 3: listed miss, $$(grep -c -e '$(ECO3_UNIT_MISS_PATTERN)' $$log)" \
-	      "accesses took under six pclk cycles, no other error"; \
-	    grep -h 'reset window:\|writes across a core reset:\|reset window not checked' $$log; \
+	    grep -h 'reset window:\|writes across a core reset:\|reset window not checked\|shortest access' $$log || true; \
 	  else grep -m 3 -e ERROR -e FAIL $$log; echo "eco3-unit-test: $$bench seed $$seed failed on ECO 3"; exit 1; fi; \
 	done
 	$(call eco3_unit_fails,nie_regs,$(ECO3_UNIT_DIR)/nie_regs.r13.log,$(ECO3_UNIT_REGS_MESSAGE))

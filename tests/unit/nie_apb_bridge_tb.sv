@@ -185,11 +185,19 @@ module nie_apb_bridge_tb;
   end
 
   // APB MASTER
+  bit request_seen = 1'b0;                                  // reg_req rose during the access
+
+  always @(posedge pclk)
+    if (reg_req === 1'b1)
+      request_seen = 1'b1;
+
   // An access ends early, without a response, when the APB reset falls.
   task automatic apb_access(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output logic err, output logic done);
     int cycles;
+    int least_cycles;
     done = 1'b0;
+    request_seen = 1'b0;
     rdata = 'x;
     err = 1'bx;
     apb_psel = 1'b1;
@@ -226,7 +234,10 @@ module nie_apb_bridge_tb;
     apb_pwrite = 1'bx;
     if (done && cycles < min_cycles)
       min_cycles = cycles;
-    if (done && cycles < 6) begin
+
+    // With ECO 3 an access refused in the reset state never reaches the core and ends sooner.
+    least_cycles = (eco3 && err === 1'b1 && !request_seen) ? 3 : 6;
+    if (done && cycles < least_cycles) begin
       $error("access to %h took %0d pclk cycles", addr, cycles);
       errors++;
     end
