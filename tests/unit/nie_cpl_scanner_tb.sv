@@ -511,6 +511,32 @@ module nie_cpl_scanner_tb;
     wait_flush_done(held);
   endtask
 
+  // Flushes one drive alone, lets the queue go idle, then starts two at once, of which first must end first.
+  task automatic idle_turn(input int alone, input int low, input int high, input int first);
+    expect_flush(alone);
+    @(negedge clk);
+    flush_start = 16'(1) << alone;
+    @(negedge clk);
+    flush_start = '0;
+    wait_flush_done(alone);
+    repeat (20) @(negedge clk);
+    expect_flush(low);
+    expect_flush(high);
+    flush_order.delete();
+    flush_start = (16'(1) << low) | (16'(1) << high);
+    @(negedge clk);
+    flush_start = '0;
+    fork
+      wait_flush_done(low);
+      wait_flush_done(high);
+    join
+    if (flush_order.size() != 2 || flush_order[0] != first)
+      fail($sformatf("after drive %0d's flush and an idle queue, drives %0d and %0d ended with %0d first, expected %0d",
+                     alone, low, high, (flush_order.size() > 0) ? flush_order[0] : -1, first));
+    wait_quiet(5000);
+    check_drained("idle turn");
+  endtask
+
   // Order in which flushes end
   int flush_order [$];
 
@@ -747,6 +773,10 @@ module nie_cpl_scanner_tb;
       end
       wait_quiet(5000);
       check_drained("flush order");
+
+      // Once no flush waits the turn goes back to drive 0, so after drive 9 alone, 3 comes before 12 and 5 before 0.
+      idle_turn(9, 3, 12, 3);
+      idle_turn(9, 0, 5, 5);
       begin
         int sweep_errors;
         int pairs;
