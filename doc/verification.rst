@@ -991,12 +991,13 @@ and on ECO 3's, where it must pass.
        outstanding and is then served
      - the same message
    * - ``flush_held_drive``
-     - three commands of drive 1 with a list that fails its shape check wait
+     - three commands of drive 0 with a list that fails its shape check wait
        at a stalled ``rc_cpl``, the third in the intake, where it holds drive
-       1's flush. Drive 15 is disabled after drive 1 with nothing
-       outstanding. Its FLUSHING must fall within 3,000 cycles while
-       ``rc_cpl`` is still stalled and drive 1's still reads 1. The three
-       then get 0x4013 and drive 1's flush ends
+       0's flush. Drives 15 down to 1 are then disabled one at a time with
+       nothing outstanding, each after the last one's flush has ended, so
+       each is taken after drive 0. Each FLUSHING must fall within 3,000
+       cycles while ``rc_cpl`` is still stalled, and drive 0's still reads 1
+       after the last. The three then get 0x4013 and drive 0's flush ends
      - ``FLUSHING of drive 15 still set 3010 cycles after its disable``
    * - ``lone_give_up``
      - a two-page write to drive 1 is alone in the intake while the bench
@@ -1120,11 +1121,19 @@ release 1.4 gave the same figures. Both cases also failed with their
 messages on scratch copies with the two mutants applied by hand. The checks that each case
 reached its held state were seen to fail on scratch copies of ECO 3's bench
 that let the held state go 300 cycles before the disable: with ``rc_cpl`` no
-longer stalled, ``flush_held_drive`` failed with ``drive 1: FLUSHING fell
+longer stalled, ``flush_held_drive`` failed with ``drive 0: FLUSHING fell
 with its list rejection still held at rc_cpl`` and ``tag 0001 completed
 with rc_cpl stalled`` (and tags 0002 and 0003), and with the scatter entry
 offered, ``lone_give_up`` failed with ``tag 0001 completed before its
-scatter entry was offered``. These copies were not kept.
+scatter entry was offered``. ``flush_held_drive`` takes each drive in turn
+behind the held one, so that it catches the turn compare inverted for any
+drive, not only the drawn one. On sixteen scratch copies of ECO 3's RTL,
+each with the compare of one drive inverted in the flush pick, it failed
+on every one: with drive 0's compare inverted, drive 0 is always taken and
+drive 15's flush never starts (``FLUSHING of drive 15 still set 3010 cycles
+after its disable``), and with drive k's inverted, for k from 1 to 15,
+``FLUSHING of drive k still set 3010 cycles after its disable``. These
+copies were not kept.
 
 Open points
 ^^^^^^^^^^^
@@ -1136,9 +1145,6 @@ Open points
 - A write that the register block served before a reset and that ends with
   PSLVERR held its value for a few cycles before the reset cleared it. The
   runs judge only what WINDOW_HI reads after the reset.
-- ``flush_held_drive`` disables drive 15, whose compare the drawn mutant
-  inverts. The same compare inverted for another drive would pass it, since
-  no case takes every drive in turn behind a held one.
 - ``flush_held_drive`` relies on the intake holding a flush for a list
   rejection that waits at ``rc_cpl``, which the interface note does not
   require.

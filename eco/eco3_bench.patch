@@ -109,7 +109,7 @@
      wait_flushed(9);
      if (by_tag.exists(c.tag))
        fail($sformatf("drive 9: tag %04h held for a list outlived the flush", c.tag));
-@@ -3545,6 +3589,933 @@
+@@ -3545,6 +3589,934 @@
  
    int run_limit_cycles = 400000;
  
@@ -286,11 +286,12 @@
 +  endtask
 +
 +  // FLUSH PAST A HELD DRIVE
-+  // Three list rejections of the held drive wait at a stalled rc_cpl, two in the completion merge and the third in
-+  // the intake, which keeps that drive's flush from starting. The turn drive, the highest, is disabled after it with
-+  // nothing outstanding, and its flush must end while rc_cpl is still stalled.
-+  localparam int HELD_DRIVE = 1;
-+  localparam int TURN_DRIVE = 15;
++  // Three list rejections of the held drive, the lowest, wait at a stalled rc_cpl, two in the completion merge and
++  // the third in the intake, which keeps that drive's flush from starting. Each other drive is then disabled in
++  // turn, from the highest down, with nothing outstanding, and its flush must end while rc_cpl is still stalled.
++  // Between two turns the flush sequence comes back to the held drive, so each turn drive is taken after the held
++  // one.
++  localparam int HELD_DRIVE = 0;
 +  localparam int HELD_LIMIT_CYCLES = 3000;
 +
 +  task automatic run_flush_held_drive();
@@ -299,9 +300,7 @@
 +    logic [31:0] data;
 +    int          waited;
 +
-+    bring_up(2);
-+    configure_drive(TURN_DRIVE, 4'h0, default_db_base(TURN_DRIVE), 4'b0111, 4'b0010);
-+    enable_drive(TURN_DRIVE);
++    bring_up(16);
 +
 +    // Rejections held
 +    cpl_stall_percent = 100;
@@ -320,17 +319,19 @@
 +    end
 +    wait_cycles(200);
 +
-+    // Held drive, then the turn drive
++    // Held drive, then each turn drive
 +    expect_flush(HELD_DRIVE);
 +    apb_write(drive_reg(HELD_DRIVE, DRV_CTRL), ctrl_shadow[HELD_DRIVE]);
 +    disable_cycle[HELD_DRIVE] = cycle;
 +    wait_cycles(100);
-+    expect_flush(TURN_DRIVE);
-+    apb_write(drive_reg(TURN_DRIVE, DRV_CTRL), ctrl_shadow[TURN_DRIVE]);
-+    disable_cycle[TURN_DRIVE] = cycle;
-+    wait_flushing_falls(TURN_DRIVE, HELD_LIMIT_CYCLES);
-+    $display("drive %0d flush ended %0d cycles after its disable, with drive %0d held", TURN_DRIVE,
-+             cycle - disable_cycle[TURN_DRIVE], HELD_DRIVE);
++    for (int d = 15; d > HELD_DRIVE; d--) begin
++      expect_flush(d);
++      apb_write(drive_reg(d, DRV_CTRL), ctrl_shadow[d]);
++      disable_cycle[d] = cycle;
++      wait_flushing_falls(d, HELD_LIMIT_CYCLES);
++      $display("drive %0d flush ended %0d cycles after its disable, with drive %0d held", d,
++               cycle - disable_cycle[d], HELD_DRIVE);
++    end
 +    apb_read(drive_reg(HELD_DRIVE, DRV_STATE), data);
 +    if (!data[1])
 +      fail($sformatf("drive %0d: FLUSHING fell with its list rejection still held at rc_cpl (STATE %h)",
@@ -343,8 +344,8 @@
 +    cpl_stall_percent = 0;
 +    foreach (held_tags[i])
 +      wait_completed(held_tags[i], HELD_LIMIT_CYCLES);
-+    wait_flushed(HELD_DRIVE);
-+    wait_flushed(TURN_DRIVE);
++    for (int d = 0; d < 16; d++)
++      wait_flushed(d);
 +    wait_idle();
 +    check_counters();
 +  endtask
@@ -1043,7 +1044,7 @@
    // WATCHDOG
    initial begin
      wait (cycle > 0);
-@@ -3569,6 +4540,9 @@
+@@ -3569,6 +4541,9 @@
  
      // The write cases leave the ID to block_id, so that each can also run on
      // the RTL of a release that reads an earlier ID.
@@ -1053,7 +1054,7 @@
      start_run(!(test_name inside {"refused_writes", "ignored_writes", "accepted_writes"}));
      case (test_name)
        "workload":     run_workload();
-@@ -3576,8 +4550,20 @@
+@@ -3576,8 +4551,20 @@
        "errors":       run_errors();
        "wrap":         run_wrap();
        "backpressure": run_backpressure();
@@ -1076,7 +1077,7 @@
        "review":       run_review();
        "prp_vectors":  run_prp_vectors();
        "counters":     run_counters();
-@@ -3585,11 +4571,30 @@
+@@ -3585,11 +4572,30 @@
        "cid_flush":    run_cid_flush();
        "room_edge":    run_room_edge();
        "cid_edge":     run_cid_edge();

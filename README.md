@@ -356,8 +356,7 @@ Open and weak:
   (doc/verification.rst, "ECO 3"). No proof of either was run, and the
   sign-off's own did not replace them. The two that survived in ECO 3's
   logic are caught by `flush_held_drive` and `lone_give_up`, which run
-  inside `give_up`. The first catches the turn compare of drive 15 alone,
-  the one that the draw inverts.
+  inside `give_up`; the first takes every drive in turn behind a held one.
 - ECO 3's bench run `apb_reset_response` fails, as listed: a write that the
   register block served just before `rst_n` falls can end OKAY when its
   acknowledge reaches `pclk` ahead of the reset state (209 of 551 cases), so
