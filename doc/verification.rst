@@ -1135,6 +1135,109 @@ after its disable``), and with drive k's inverted, for k from 1 to 15,
 ``FLUSHING of drive k still set 3010 cycles after its disable``. These
 copies were not kept.
 
+Unit benches
+^^^^^^^^^^^^
+
+``make eco3-unit-test`` (in CI) runs the unit benches of the units that ECO 3
+changes on ECO 3's copy, with ``+eco3`` and the seeds of ``make unit``: the
+register block, bridge, intake, scanner, reset synchronizer and smoke
+benches. The bridge bench also holds the register block and the reset
+synchronizer. ``+eco3`` implies ``+eco2``. The register and bridge benches
+reach ``reset_ack`` by implicit connections, so they also elaborate on
+release 1.3's RTL. Under ``+eco3`` the benches check the following.
+
+- The register bench drives ``reset_ack`` by hand. ``core_in_reset`` must
+  hold until the acknowledge is seen with no request, no request may be
+  served before the acknowledge has fallen, and a reset that meets an old
+  acknowledge must wait for it to fall and then show the reset state again.
+- The bridge bench checks that ``reset_ack`` follows the reset state within
+  four ``pclk`` edges either way and is never high with a request. It then
+  sweeps a core reset of 2 to 20 cycles across a write (534 cases). A write
+  that ends with PSLVERR must leave no value, and one that ends OKAY must
+  have taken effect. One still waiting and not yet served when ``rst_n``
+  falls must end with PSLVERR. Writes also start at each of the first six
+  ``pclk`` edges after resets of 2 to 200 cycles (810 cases), and from the
+  fifth edge on they must be served. An access that reaches the core must
+  take at least six ``pclk`` cycles, and one refused in the reset state
+  (no ``reg_req`` during it) at least three.
+- The intake bench disables a drive while its command waits in the check
+  stage, the resource stage, alone in the verdict queue, or behind drive 5's
+  command there. The flush must go on at once, and the command must still
+  get 0x0008 and no SQE when the drive is enabled again before it leaves.
+- The scanner bench starts flushes of drives 3 and 12 during drive 9's, which
+  must take 12 first. After drive 9 flushes alone and the queue goes idle,
+  3 and 12 started together must end 3 first, and 0 and 5 must end 5 first.
+  For each of the 240 ordered pairs of drives, one drive's flush must then
+  end while the other's intake is held busy.
+- The smoke bench brings each of the ten handshake outputs high before one of
+  seven core resets. All ten must be low at every ``clk`` edge while
+  ``rst_n`` is low, the first included.
+
+Every bench passes on ECO 3's copy. The bridge bench first held every access
+to the interface note's six ``pclk`` cycles and failed on ECO 3 with 405,
+407 and 473 accesses in its three seeds, each refused in the reset state
+after three to five cycles. ECO 3 refuses such an access without a request
+to the core, so the note now gives three cycles for it and six for every
+access that reaches the core. The scanner bench's idle check likewise
+follows the note's sentence on the turn after an idle queue, which a probe
+found missing. With ``+eco3`` on release 1.3's RTL the register, bridge,
+intake, scanner and smoke benches fail, and the target greps these
+messages:
+
+- ``core_in_reset fell at cycle 3 after the core reset with reset_ack low``
+- ``write ended with PSLVERR and took effect across a core reset of 2.0 ns at 15.3 ns``
+- ``write not served before a core reset of 2.0 ns at 0.0 ns ended OKAY``
+- ``flush of drive 4 held 200 cycles by tag 060f waiting behind tag 060e``
+- ``flush of drive 4 held 200 cycles by tag 0612 alone in the verdict queue``
+- ``flushes ended in the order 9, 3, 12, expected 9, 12, 3``
+- ``flush of drive 1 waited 2000 cycles behind drive 0, whose intake is busy``
+- ``high at edge 1 of the core reset with the ports idle: rc_cmd_ready s_axi_awready s_axi_arready``
+
+Release 1.3 has no ``reset_ack``, so the checks of the acknowledge itself,
+the cycle minimum and the idle turn were seen failing on scratch copies of
+ECO 3's RTL instead. These copies were not kept.
+
+- Register block, REOPEN left without waiting for the acknowledge to fall:
+  ``request served at cycle 5 after the reset state fell, with reset_ack still high``.
+- Register block, a reset in REOPEN sent to SETTLE, or RESYNC left at once:
+  ``core_in_reset still 0 5 cycles after the old reset_ack fell``.
+- Register block, SETTLE left with a request raised:
+  ``core_in_reset fell at cycle 3 of a request with reset_ack high``.
+- Register block, a request served in SETTLE:
+  ``request served in the reset state at cycle 5 of a request with reset_ack low``.
+- Bridge, ``reset_ack`` taken from the first synchronizer flop:
+  ``reset_ack rose without the reset state three pclk edges before``.
+- Bridge, ``reset_ack`` one register late:
+  ``reset_ack low 4 pclk edges into the reset state`` and
+  ``write at pclk edge 5 after a core reset of 2.0 ns ended with PSLVERR``.
+- Bridge, ``reset_ack`` held once raised:
+  ``reset_ack high 4 pclk edges after the reset state was withdrawn``.
+- Bridge, an aborted access answered OKAY:
+  ``write ended OKAY without effect across a core reset of 2.0 ns at 10.2 ns``.
+- Bridge, an access refused from IDLE while the reset state shows:
+  ``access to 134 took 2 pclk cycles`` (405 times in seed 1).
+- Intake, the live mark of the verdict queue (``vq_count == 2'd1``)
+  inverted: ``tag 0612 held at a disable: posted status 0000, expected a
+  reject with 0008``.
+- Scanner, the turn's compare inverted for one drive, once for each of the
+  16 drives: ``flush of drive N waited 2000 cycles behind drive 0, whose
+  intake is busy``, and the order message for drives 3 and 12.
+- Scanner, the last pick kept while no flush waits: ``after drive 9's flush
+  and an idle queue, drives 3 and 12 ended with 12 first, expected 3`` and
+  the same for drives 0 and 5.
+- Top level, the gate of one handshake output removed, once for each of the
+  ten: ``high at edge 1 of the core reset with ...`` and the output's name.
+
+One scratch mutant was not caught. It removes ``!reg_req`` from the bridge's
+``reset_ack``. We read it as equivalent, not proved: the bridge raises a
+request only while it sees no reset state, and it drops the request at the
+same edge at which the acknowledge can rise.
+
+With the unit bench's clocks (``pclk`` of 10.274 ns at a random phase), the
+latest refused start was edge 4 for resets of 2 to 10 cycles, edge 3 for 12
+to 20 cycles and edge 2 for 200 cycles. The window is not checked at a
+``clk`` of 8 ns (seed 3), where edge 5 was refused after a reset of 2 cycles.
+
 Open points
 ^^^^^^^^^^^
 
@@ -1148,9 +1251,12 @@ Open points
 - ``flush_held_drive`` relies on the intake holding a flush for a list
   rejection that waits at ``rc_cpl``, which the interface note does not
   require.
-- The unit benches run on ``rtl/`` and, with ``+eco2``, on ECO 2's copy.
-  None runs on ECO 3's copy, whose register block and bridge have a new
-  port.
+- The unit benches run no pair of close resets. That case rests on
+  ``apb_reset_twice`` at the top level.
+- In 18 and 19 of the bridge bench's 534 cases, a write ended with PSLVERR
+  after its value had shown at the register block's outputs before the
+  reset cleared it. The checks judge only the value left after the reset.
+- The unit checks of an unknown PSLVERR were not seen failing.
 
 Limits
 ------

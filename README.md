@@ -322,8 +322,11 @@ Closed:
 - ECO 3 and release 1.4: the RTL
   patch and its bench cases, each failing on
   release 1.3's RTL and passing on ECO 3's (`make eco3-bench-test`, in CI),
-  with a listed miss below; the sign-off's function checks on the patched
-  copy (`make eco3-mutants`, in CI); the layout by release 1.2's flow with a
+  with a listed miss below; the unit benches of the register block, bridge,
+  intake, scanner, reset synchronizer and top on ECO 3's copy with `+eco3`,
+  whose new checks fail on release 1.3's RTL or on scratch mutants
+  (`make eco3-unit-test`, in CI); the sign-off's function checks on the
+  patched copy (`make eco3-mutants`, in CI); the layout by release 1.2's flow with a
   hold repair in shift mode on the routes and no scan chain ending on a
   register that feeds a macro; its LEF equal to release 1.3's
   (`make r14-lef-check`); the ECO stage's clock window passes, which hold
@@ -365,17 +368,19 @@ Open and weak:
   value is cleared by the reset. An access that starts within four `pclk`
   edges after `rst_n` rises (seven after two close resets) can be refused.
   Both follow from the crossing and were not removed.
-- The bench cannot see the register block's state for a reset that meets an
-  old acknowledge (RESYNC). A scratch copy that read it found 1,359 of the
-  3,378 cases of `apb_reset_twice` there; a change of timing could move the
-  sweep off it without a failure.
+- The top-level bench cannot see the register block's state for a reset
+  that meets an old acknowledge (RESYNC). A scratch copy that read it found
+  1,359 of the 3,378 cases of `apb_reset_twice` there, so a change of timing
+  could move the sweep off it without a failure. The register block's unit
+  bench drives that case by hand, but no unit bench runs two close resets
+  through the bridge.
 - A command of a disabled drive that gave up its wait no longer holds the
   flush, so its 0x0008 can reach `rc_cpl` after the flush's completions.
   The interface note leaves that order free. The order of the two flushes
   and the commands between them in `flush_two_drives` is printed, not
   checked.
-- No unit bench runs on ECO 3's register block and bridge, whose ports
-  changed; the top-level bench covers them.
+- A scratch mutant that drops `!reg_req` from the bridge's `reset_ack`
+  survives the unit benches and is argued equivalent, not proved.
 - The PRP_LANES 4 exception in "Rates" and the bound on when an ID is free
   were read from the RTL and are not tested; the bench runs at two lanes.
 - Release 1.4 holds release 1.2's restated windows with the same flow, so
