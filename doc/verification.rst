@@ -1116,8 +1116,9 @@ In run ``mut_check`` (``--only design,bench,coverage,mutants``, ``-j 4``) on
 the bench with the two cases, the same draw gave 28 of 30 caught and 20 of
 20 in control. ``give_up`` caught the two mutants of ECO 3's logic, and the
 two above survived. The twelve runs took 16.1 s of simulation, and coverage
-was 99.5% of lines and 99.3% of branches. Run ``release14c``'s sign-off of
-release 1.4 gave the same figures. Both cases also failed with their
+was 99.5% of lines and 99.3% of branches. Runs ``release14c`` and ``release14d``, the
+latter with ``flush_held_drive`` as it stands, gave the same figures in
+their sign-off of release 1.4. Both cases also failed with their
 messages on scratch copies with the two mutants applied by hand. The checks that each case
 reached its held state were seen to fail on scratch copies of ECO 3's bench
 that let the held state go 300 cycles before the disable: with ``rc_cpl`` no

@@ -12,8 +12,9 @@ Runs ``r14-1`` to ``r14-4`` were made in the working build folder. Run
 ``release14`` (runs/release14.rst) built ``r14-3`` again from a clean
 checkout, byte for byte, and the sign-off command passed it, but two of the
 project's checks failed on its clock windows. Run ``r14-4`` mends them in
-the ECO stage, and run ``release14c`` (runs/release14c.rst) is its release
-run.
+the ECO stage, and runs ``release14c`` (runs/release14c.rst) and
+``release14d`` (runs/release14d.rst), on the final bench, are its release
+runs.
 
 Faults and repairs
 ------------------
@@ -194,7 +195,7 @@ the goals stand as they were:
 Results
 -------
 
-Run ``release14c`` (runs/release14c.rst), against the targets above:
+Run ``release14d`` (runs/release14d.rst), against the targets above:
 
 .. list-table::
    :header-rows: 1

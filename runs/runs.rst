@@ -63,6 +63,7 @@ release14   sign-off, checks    +53.5   0         +7.0         1,449      0     
 r14-4       sign-off, checks    +53.4   0         +7.1         1,449      0      8,370           r14.rst
 release14b  sign-off, checks    +53.4   0         +7.1         1,449      0      8,370           release14c.rst
 release14c  sign-off, release   +53.4   0         +7.1         1,449      0      8,370           release14c.rst
+release14d  sign-off, release   +53.4   0         +7.1         1,449      0      8,370           release14d.rst
 ==========  ==================  ======  ========  ===========  =========  =====  ==============  ====================
 
 Run ``release`` rebuilt the database of run ``final2`` byte for byte from a
@@ -95,7 +96,8 @@ and passed the sign-off command, but failed two of the project's checks.
 to the detailed route are ``r14-3``'s. ``release14b`` rebuilt it from a clean
 checkout and passed the whole sign-off and the project's checks, and its
 release run was stopped when the bench gained two cases. ``release14c``
-rebuilt it with that bench and signed it off.
+rebuilt it with that bench and signed it off, and ``release14d`` did the
+same with the final bench.
 
 Runs ``r12-1`` to ``r12-7`` are release 1.2's layouts of release 1.1's
 function. ``release12a`` rebuilt ``r12-6`` from a clean checkout and failed

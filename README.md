@@ -13,9 +13,9 @@ ASAP7 at 1.0 GHz, with 16 SRAM macros and 56,153 placed standard cells (and
 
 **Release 1.4 is the signed-off release.** It is release 1.3's function
 with ECO 3, laid out anew by release 1.2's flow on the same outline and pins,
-and was built and signed off from a clean checkout of commit 6794d27 (run
-`release14c`, [runs/r14.rst](runs/r14.rst),
-[runs/release14c.rst](runs/release14c.rst)). The whole sign-off and the
+and was built and signed off from a clean checkout of commit a1aa5a5 (run
+`release14d`, [runs/r14.rst](runs/r14.rst),
+[runs/release14d.rst](runs/release14d.rst)). The whole sign-off and the
 release run end SIGNOFF PASS, and every check of the project passes. ECO 3 mends three faults of release
 1.3's function, as patches in `eco/` on top of ECO 1 and ECO 2:
 
@@ -81,13 +81,13 @@ released, and `make` still rebuilds releases 1.0 and 1.1 byte for byte.
 | 1.1 (1.0 with ECO 1) | 3bcf4c7 | [runs/release11.rst](runs/release11.rst) |
 | 1.2 (1.1's function laid out anew, with spares) | 0824950 | [runs/release12.rst](runs/release12.rst) |
 | 1.3 (1.2 with ECO 2, metal only) | 834230c | [runs/release13.rst](runs/release13.rst) |
-| 1.4 (1.3's function with ECO 3, laid out anew) | 6794d27 | [runs/release14c.rst](runs/release14c.rst) |
+| 1.4 (1.3's function with ECO 3, laid out anew) | a1aa5a5 | [runs/release14d.rst](runs/release14d.rst) |
 
-![Release 1.4 as built, run release14c](doc/images/r14.png)
+![Release 1.4 as built, run release14d](doc/images/r14.png)
 
 Release 1.4 as built, drawn as release 1.2's picture below by
 `make r14-picture` from the final DEF of run `r14-4`, which run
-`release14c` rebuilt byte for byte (final DEF and netlist SHA-256
+`release14c` and `release14d` rebuilt byte for byte (final DEF and netlist SHA-256
 9f985f96... and 2e6e69a7...).
 
 ![ECO 2 on release 1.2, run eco2-7](doc/images/eco2.png)
@@ -164,9 +164,9 @@ Where a target holds in `func` and `shift` alike, both modes were measured.
 | Liberty views against flat timing, every bus, SS / TT / FF | 2 ps or 1% | within 0.63 ps | within 0.63 ps | yes |
 | Hand-off SDC against the sign-off's port slacks, both modes, SS and FF | 0.25 ps | within 0.046 ps | within 0.026 ps | yes |
 
-Release 1.4, run `release14c`: a clean checkout of 6794d27 beside the locked
+Release 1.4, run `release14d`: a clean checkout of a1aa5a5 beside the locked
 files with an empty build folder, `make -j 2 signoff SIGNOFF_FLAGS=--record`
-(41 minutes, with `make checks`, `check-handoff-sdc`, `check-views`,
+(43 minutes, with `make checks`, `check-handoff-sdc`, `check-views`,
 `check-pins` and `r14-lef-check`), then
 `signoff run signoff/flexen_nie_r14.toml --release`. Figures that rest on the
 macros' typical-only views are estimates.
@@ -236,20 +236,23 @@ for release 1.0 in more depth.
 Status
 ------
 
-Release 1.4 is **signed off**: run `release14c` built it from a clean
-checkout of 6794d27, byte for byte as the working run `r14-4`, and ends
+Release 1.4 is **signed off**: run `release14d` built it from a clean
+checkout of a1aa5a5, byte for byte as the working run `r14-4`, and ends
 SIGNOFF PASS in the whole sign-off, goals included, and in
 `signoff run signoff/flexen_nie_r14.toml --release`
-([runs/release14c.rst](runs/release14c.rst)). `make checks`, release 1.2's
+([runs/release14d.rst](runs/release14d.rst)). `make checks`, release 1.2's
 own checks included, `check-handoff-sdc`, `check-views`, `check-pins` and
 `r14-lef-check` pass on the same build, and `signoff/pending` is empty. The
 first release run, `release14` on f3cbfec, failed two of the project's
 checks on its clock windows; the ECO stage's clock window passes mend them
-(runs/r14.rst, "Clock windows"). CI (`.ci/run`, 14 steps) passes
-on a clean clone of 6794d27 with an empty HOME in 14 min 34 s, with run
-`release14c` running beside it (the longest steps: ECO 3's function checks 309 s,
-release 1.4's early sign-off 173 s, the bench 166 s, release 1.0's early
-sign-off 145 s).
+(runs/r14.rst, "Clock windows"). Run `release14c` signed off the same
+layout at 6794d27, with the bench before `flush_held_drive` took every drive
+in turn ([runs/release14c.rst](runs/release14c.rst)). CI (`.ci/run`, 15
+steps) passes on a clean clone of a1aa5a5 with an empty HOME in 15 min 3 s,
+with run `release14d` running beside it (the longest steps: ECO 3's function
+checks 334 s, release 1.4's early sign-off 188 s, the bench 167 s, release
+1.0's early sign-off 141 s). The commits after a1aa5a5 change records and
+documents alone.
 
 Release 1.3 was **signed off** by run `release13b`, which ends SIGNOFF PASS in the
 whole sign-off of all four configurations, releases 1.0, 1.1, 1.2 and 1.3,
@@ -596,6 +599,7 @@ Documents
 | [runs/release13.rst](runs/release13.rst) | The release run of 1.3, with releases 1.0 to 1.2 again |
 | [runs/r14.rst](runs/r14.rst) | ECO 3 and release 1.4: faults, repairs, layout runs and targets |
 | [runs/release14.rst](runs/release14.rst) | The first release run of 1.4, which failed two of the project's checks |
-| [runs/release14c.rst](runs/release14c.rst) | The release run of 1.4 |
+| [runs/release14c.rst](runs/release14c.rst) | The release run of 1.4 at 6794d27, with the bench before its last case change |
+| [runs/release14d.rst](runs/release14d.rst) | The release run of 1.4 |
 | [doc/scan_chains.rst](doc/scan_chains.rst) | The scan chains of release 1.2 (generated) |
 | [doc/spares.tsv](doc/spares.tsv) | The spare cells of release 1.2 by name, master and place, and their use in release 1.3 (generated) |
