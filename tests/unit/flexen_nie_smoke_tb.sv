@@ -202,6 +202,34 @@ module flexen_nie_smoke_tb;
     rc_sg_valid = 1'b0;
   endtask
 
+  // One beat of 16 bytes to the slave, address and data offered together
+  task automatic slave_write(input logic [16:0] addr, input logic [255:0] data);
+    @(negedge clk);
+    s_axi_awaddr = addr;
+    s_axi_awlen = 8'd0;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = 32'h0000_FFFF;
+    s_axi_wlast = 1'b1;
+    s_axi_wvalid = 1'b1;
+    fork
+      begin
+        do
+          @(posedge clk);
+        while (s_axi_awready !== 1'b1);
+        #0.1;
+        s_axi_awvalid = 1'b0;
+      end
+      begin
+        do
+          @(posedge clk);
+        while (s_axi_wready !== 1'b1);
+        #0.1;
+        s_axi_wvalid = 1'b0;
+      end
+    join
+  endtask
+
   task automatic wait_doorbell(input logic [63:0] addr, input logic [31:0] value, input string what);
     int waited;
     waited = 0;
@@ -408,30 +436,7 @@ module flexen_nie_smoke_tb;
     cqe[79:64] = 16'd1;
     cqe[111:96] = cid;
     cqe[112] = 1'b1;
-    @(negedge clk);
-    s_axi_awaddr = 17'h0_1000;
-    s_axi_awlen = 8'd0;
-    s_axi_awvalid = 1'b1;
-    s_axi_wdata = {128'd0, cqe};
-    s_axi_wstrb = 32'h0000_FFFF;
-    s_axi_wlast = 1'b1;
-    s_axi_wvalid = 1'b1;
-    fork
-      begin
-        do
-          @(posedge clk);
-        while (s_axi_awready !== 1'b1);
-        #0.1;
-        s_axi_awvalid = 1'b0;
-      end
-      begin
-        do
-          @(posedge clk);
-        while (s_axi_wready !== 1'b1);
-        #0.1;
-        s_axi_wvalid = 1'b0;
-      end
-    join
+    slave_write(17'h0_1000, {128'd0, cqe});
     waited = 0;
     while (s_axi_bvalid !== 1'b1 && waited < 100) begin
       @(posedge clk);
@@ -504,28 +509,7 @@ module flexen_nie_smoke_tb;
       core_reset_with("a write waiting for its data");
 
       s_axi_bready = 1'b0;
-      @(negedge clk);
-      s_axi_awvalid = 1'b1;
-      s_axi_wdata = '0;
-      s_axi_wstrb = 32'h0000_FFFF;
-      s_axi_wlast = 1'b1;
-      s_axi_wvalid = 1'b1;
-      fork
-        begin
-          do
-            @(posedge clk);
-          while (s_axi_awready !== 1'b1);
-          #0.1;
-          s_axi_awvalid = 1'b0;
-        end
-        begin
-          do
-            @(posedge clk);
-          while (s_axi_wready !== 1'b1);
-          #0.1;
-          s_axi_wvalid = 1'b0;
-        end
-      join
+      slave_write(17'h0_1000, '0);
       wait_high(6, "a write held at bready");
       core_reset_with("a write response held at bready");
 

@@ -452,6 +452,35 @@ module nie_intake_tb;
     return c;
   endfunction
 
+  // A write with a list that passes its checks on the drive's first namespace
+  function automatic command_t passing_write(input int drive);
+    command_t c;
+    c = draw(drive, 0);
+    c.check_reject = 1'b0;
+    c.check_status = 15'd0;
+    c.nsid = ns_id[drive][0];
+    c.sector_4k = ns_4k[drive][0];
+    c.opcode[1:0] = 2'b01;
+    c.has_list = 1'b1;
+    return c;
+  endfunction
+
+  // The scanner's side of a flush of drive 4: its wait, the drive's command IDs and queue cleared, and the done pulse
+  task automatic finish_flush(input int settle);
+    flush_wait[4] = 1'b1;
+    repeat (settle) @(posedge clk);
+    for (int s = 0; s < 32; s++)
+      cid_busy[4][s] = 1'b0;
+    model_tail[4] = 5'd0;
+    model_head[4] = 5'd0;
+    sq_head[4] <= 5'd0;
+    flush_done[4] <= 1'b1;
+    flush_wait[4] = 1'b0;
+    @(posedge clk);
+    flush_done[4] <= 1'b0;
+    flushing[4] <= 1'b0;
+  endtask
+
   task automatic wait_quiet(input int limit);
     int guard;
     guard = 0;
@@ -643,22 +672,10 @@ module nie_intake_tb;
         hold_build = 1'b1;
       if (round >= 6) begin
         command_t ahead;
-        ahead = draw(5, 0);
-        ahead.check_reject = 1'b0;
-        ahead.check_status = 15'd0;
-        ahead.nsid = ns_id[5][0];
-        ahead.sector_4k = ns_4k[5][0];
-        ahead.opcode[1:0] = 2'b01;
-        ahead.has_list = 1'b1;
+        ahead = passing_write(5);
         send(ahead);
       end
-      c = draw(4, 0);
-      c.check_reject = 1'b0;
-      c.check_status = 15'd0;
-      c.nsid = ns_id[4][0];
-      c.sector_4k = ns_4k[4][0];
-      c.opcode[1:0] = 2'b01;
-      c.has_list = 1'b1;
+      c = passing_write(4);
       c.verdict_ok = 1'b1;
       c.list_used = 1'b1;
       c.flushed = 1'b1;
@@ -703,18 +720,7 @@ module nie_intake_tb;
           hold_build = 1'b0;
         end
       join
-      flush_wait[4] = 1'b1;
-      repeat (10) @(posedge clk);
-      for (int s = 0; s < 32; s++)
-        cid_busy[4][s] = 1'b0;
-      model_tail[4] = 5'd0;
-      model_head[4] = 5'd0;
-      sq_head[4] <= 5'd0;
-      flush_done[4] <= 1'b1;
-      flush_wait[4] = 1'b0;
-      @(posedge clk);
-      flush_done[4] <= 1'b0;
-      flushing[4] <= 1'b0;
+      finish_flush(10);
       wait_quiet(2000);
       drive_enable[4] <= 1'b1;
       @(posedge clk);
@@ -732,21 +738,11 @@ module nie_intake_tb;
         int held;
         hold_verdict = 1'b1;
         if (round < 2) begin
-          ahead = draw(5, 0);
-          ahead.check_reject = 1'b0;
-          ahead.check_status = 15'd0;
-          ahead.nsid = ns_id[5][0];
-          ahead.sector_4k = ns_4k[5][0];
-          ahead.opcode[1:0] = 2'b01;
-          ahead.has_list = 1'b1;
+          ahead = passing_write(5);
           ahead.verdict_ok = 1'b1;
           send(ahead);
         end
-        c = draw(4, 0);
-        c.check_reject = 1'b0;
-        c.check_status = 15'd0;
-        c.nsid = ns_id[4][0];
-        c.sector_4k = ns_4k[4][0];
+        c = passing_write(4);
         c.opcode[1:0] = (round == 1) ? 2'b00 : 2'b01;
         c.has_list = (round != 1);
         c.verdict_ok = 1'b1;
@@ -786,18 +782,7 @@ module nie_intake_tb;
           $error("tag %h left the intake before the flush of drive 4 went on", c.tag);
           errors++;
         end
-        flush_wait[4] = 1'b1;
-        repeat (30) @(posedge clk);
-        for (int s = 0; s < 32; s++)
-          cid_busy[4][s] = 1'b0;
-        model_tail[4] = 5'd0;
-        model_head[4] = 5'd0;
-        sq_head[4] <= 5'd0;
-        flush_done[4] <= 1'b1;
-        flush_wait[4] = 1'b0;
-        @(posedge clk);
-        flush_done[4] <= 1'b0;
-        flushing[4] <= 1'b0;
+        finish_flush(30);
         drive_enable[4] <= 1'b1;
         repeat (10) @(posedge clk);
         hold_verdict = 1'b0;
