@@ -314,9 +314,10 @@ share.
 Firmware
 --------
 
-1. Wait for STATUS.READY after a core reset. A read that starts within four
-   ``pclk`` cycles after ``rst_n`` rises can end with PSLVERR, and is then
-   read again.
+1. Wait for STATUS.READY after a core reset. A read that starts in the
+   refusal window after ``rst_n`` rises, or after ``presetn`` rises when it
+   was low as ``rst_n`` rose (interface note, "Core reset"), can end with
+   PSLVERR, and is then read again.
 2. Write WINDOW_LO and WINDOW_HI with the window base, 128 KiB aligned.
 3. For each drive, write DB_LO and DB_HI with the address of its SQ tail
    doorbell for the engine's queue pair, CTRL.DSTRD with its doorbell stride,

@@ -636,12 +636,15 @@ ends with PSLVERR and has no effect. The core's reset state reaches ``pclk``
 through a synchronizer, which gives two exceptions at the ends of a reset:
 
 - An access that the engine served just before ``rst_n`` fell can end with
-  OKAY, when its acknowledge reaches ``pclk`` ahead of the reset state. Its
+  OKAY, when its acknowledge reaches ``pclk`` ahead of the reset state. It
+  ends no later than the fourth ``pclk`` edge after ``rst_n`` falls. Its
   write has then taken effect, and the reset clears it.
 - An access that starts (PSEL first seen high) at one of the first four
   ``pclk`` edges after ``rst_n`` rises can still end with PSLVERR, and then
   has no effect. After a core reset that begins less than seven ``pclk``
   cycles after the previous one ended, this holds for the first seven edges.
+  When ``presetn`` is low as ``rst_n`` rises, or falls within these edges,
+  they count from ``presetn`` rising.
 
 The first access that starts later is served normally. No access ends with
 PSLVERR while its write takes effect.

@@ -1044,6 +1044,14 @@ the 3,378 double-reset cases reached the state for a reset that meets an
 old acknowledge (RESYNC). The bench cannot see that state, so a change of
 timing could move the sweep off it without a failure.
 
+No committed run holds ``presetn`` low across the end of a core reset, or
+times how late a write served before ``rst_n`` falls can end OKAY. The
+interface note's rules for both follow from the handshake between the bridge
+and the register block. A scratch copy of the bench, not committed, swept
+both on ECO 3: refused starts came up to the fourth ``pclk`` edge after
+``presetn`` rose (the fifth after two resets less than seven ``pclk`` cycles
+apart), and OKAY ends up to the fourth ``pclk`` edge after ``rst_n`` fell.
+
 ``apb_reset_response`` expects PSLVERR for every write still waiting when
 ``rst_n`` falls. It fails on ECO 3 as on release 1.3: a write that the
 register block served just before the reset ends OKAY when its acknowledge

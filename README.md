@@ -28,9 +28,8 @@ release run end SIGNOFF PASS, and every check of the project passes. ECO 3 mends
 - The core reset state is a handshake with the APB bridge, so an APB access
   that waits or starts during a core reset, however short, ends with PSLVERR
   and no effect, and no access ends with PSLVERR while its write takes effect.
-  An access that starts within four `pclk` cycles after `rst_n` rises (seven
-  after two resets close together) can also be refused, and a write served
-  just before `rst_n` falls can still end OKAY
+  An access that starts just after a reset ends can also be refused, and a
+  write served just before `rst_n` falls can still end OKAY
   ([doc/interface.rst](doc/interface.rst), "Core reset").
 
 Release 1.4's LEF equals release 1.3's byte for byte, so it can take
@@ -370,9 +369,11 @@ Open and weak:
   acknowledge reaches `pclk` ahead of the reset state (209 of 551 cases), so
   the rule that every access waiting during a core reset ends with PSLVERR
   holds only with the exception the interface note now states. The write's
-  value is cleared by the reset. An access that starts within four `pclk`
-  edges after `rst_n` rises (seven after two close resets) can be refused.
-  Both follow from the crossing and were not removed.
+  value is cleared by the reset. An access that starts just after a core
+  reset ends can be refused. Both follow from the crossing and were not
+  removed. No committed run holds `presetn` low across the end of a core
+  reset or times how late such a write ends; the interface note's rules for
+  both were swept only in a scratch copy of the bench.
 - The top-level bench cannot see the register block's state for a reset
   that meets an old acknowledge (RESYNC). A scratch copy that read it found
   1,359 of the 3,378 cases of `apb_reset_twice` there, so a change of timing
