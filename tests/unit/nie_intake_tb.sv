@@ -465,20 +465,20 @@ module nie_intake_tb;
     return c;
   endfunction
 
-  // The scanner's side of a flush of drive 4: its wait, the drive's command IDs and queue cleared, and the done pulse
-  task automatic finish_flush(input int settle);
-    flush_wait[4] = 1'b1;
+  // The scanner's side of a drive's flush: its wait, the drive's command IDs and queue cleared, and the done pulse
+  task automatic finish_flush(input int drive, input int settle);
+    flush_wait[drive] = 1'b1;
     repeat (settle) @(posedge clk);
     for (int s = 0; s < 32; s++)
-      cid_busy[4][s] = 1'b0;
-    model_tail[4] = 5'd0;
-    model_head[4] = 5'd0;
-    sq_head[4] <= 5'd0;
-    flush_done[4] <= 1'b1;
-    flush_wait[4] = 1'b0;
+      cid_busy[drive][s] = 1'b0;
+    model_tail[drive] = 5'd0;
+    model_head[drive] = 5'd0;
+    sq_head[drive] <= 5'd0;
+    flush_done[drive] <= 1'b1;
+    flush_wait[drive] = 1'b0;
     @(posedge clk);
-    flush_done[4] <= 1'b0;
-    flushing[4] <= 1'b0;
+    flush_done[drive] <= 1'b0;
+    flushing[drive] <= 1'b0;
   endtask
 
   task automatic wait_quiet(input int limit);
@@ -639,18 +639,7 @@ module nie_intake_tb;
           @(posedge clk);
           while (intake_busy[3])
             @(posedge clk);
-          flush_wait[3] = 1'b1;
-          repeat (30) @(posedge clk);
-          for (int s = 0; s < 32; s++)
-            cid_busy[3][s] = 1'b0;
-          model_tail[3] = 5'd0;
-          model_head[3] = 5'd0;
-          sq_head[3] <= 5'd0;
-          flush_done[3] <= 1'b1;
-          flush_wait[3] = 1'b0;
-          @(posedge clk);
-          flush_done[3] <= 1'b0;
-          flushing[3] <= 1'b0;
+          finish_flush(3, 30);
         end
       join
       wait_quiet(20000);
@@ -720,7 +709,7 @@ module nie_intake_tb;
           hold_build = 1'b0;
         end
       join
-      finish_flush(10);
+      finish_flush(4, 10);
       wait_quiet(2000);
       drive_enable[4] <= 1'b1;
       @(posedge clk);
@@ -782,7 +771,7 @@ module nie_intake_tb;
           $error("tag %h left the intake before the flush of drive 4 went on", c.tag);
           errors++;
         end
-        finish_flush(30);
+        finish_flush(4, 30);
         drive_enable[4] <= 1'b1;
         repeat (10) @(posedge clk);
         hold_verdict = 1'b0;
