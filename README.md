@@ -251,10 +251,10 @@ steps) passes on a clean clone of a1aa5a5 with an empty HOME in 15 min 3 s,
 with run `release14d` running beside it (the longest steps: ECO 3's function
 checks 334 s, release 1.4's early sign-off 188 s, the bench 167 s, release
 1.0's early sign-off 141 s). The commits after a1aa5a5 change records,
-documents and the unit benches' helpers (one task for each piece of their
-setup that ECO 3's checks had copied), which no build or sign-off step
-reads. CI passes on e5bbfc6 too, 15 steps in 13 min 37 s, and on 71fa245
-in 14 min 23 s.
+documents, `.gitignore` and the unit benches' helpers (one task for each
+piece of their setup that ECO 3's checks had copied), which no build or
+sign-off step reads. CI passes on e5bbfc6 too, 15 steps in 13 min 37 s, and
+on 0353f98 in 14 min 50 s.
 
 Release 1.3 was **signed off** by run `release13b`, which ends SIGNOFF PASS in the
 whole sign-off of all four configurations, releases 1.0, 1.1, 1.2 and 1.3,
